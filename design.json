@@ -1,0 +1,47 @@
+{
+  "top": "pwb",
+  "files": [
+    "rtl/pwb_pkg.sv",
+    "rtl/pwb_sync.sv",
+    "rtl/pwb_reset_sync.sv",
+    "rtl/pwb_clock_gate.sv",
+    "rtl/pwb_clock_mux.sv",
+    "rtl/pwb_sram.sv",
+    "rtl/pwb_pipe.sv",
+    "rtl/pwb_apb.sv",
+    "rtl/pwb_regs.sv",
+    "rtl/pwb_flush.sv",
+    "rtl/pwb_hasher.sv",
+    "rtl/pwb_striper.sv",
+    "rtl/pwb_tx_fifo.sv",
+    "rtl/pwb_writer.sv",
+    "rtl/pwb_tracker.sv",
+    "rtl/pwb_prefetch_arbiter.sv",
+    "rtl/pwb_pick.sv",
+    "rtl/pwb_bank.sv",
+    "rtl/pwb_playout.sv",
+    "rtl/pwb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 9.3, "target_ns": 9.3},
+    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pwb_tb",
+    "files": ["tb/pwb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pwb_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pwb_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,442 @@
+Rankweil-PWB interface
+======================
+
+Rankweil-PWB bonds up to four TDM circuits (bundles) across member pseudowires and hashes packet
+flows onto those members. This note gives everything that can be seen at the ports and in the
+registers, so that the block can be verified from it. Sizes use the top's parameter ``MEMBERS``
+(12 to 24). All streams are valid/ready: a transfer happens on a rising edge of its clock where
+both are high, and a source never withdraws ``valid`` or changes its data until the transfer.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 9.30 ns
+     - everything except the APB bridge
+   * - ``pclk``
+     - 40 ns, asynchronous to ``clk``
+     - the APB side of the bridge
+
+Both resets are active low, asserted asynchronously and released synchronously inside the block
+(two edges of their own clock). ``test_mode`` is held low in functional operation.
+
+Core reset (``rst_n`` low, ``presetn`` high)
+  Every core register returns to its reset value, configuration included. While the core is in
+  reset, ``prx_ready``, ``ptx_valid``, ``fkey_ready``, ``fres_valid``, ``tdm_in_ready`` and
+  ``tdm_out_valid`` are low. Packets, keys and words in flight are lost. An APB access that is in
+  progress when ``rst_n`` falls, or that starts before the APB side has seen the core leave reset,
+  completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. The APB side sees the
+  core reset through a reset synchronizer on ``pclk``, so the flag is raised at once and lowered
+  two ``pclk`` edges after ``rst_n`` rises.
+
+APB reset (``presetn`` low, ``rst_n`` high)
+  Only the APB side of the bridge is reset. ``apb_pready`` is low during the reset. The core keeps
+  its configuration and traffic. An access cut by the reset has no effect or its full effect; the
+  order is free. The first access after the reset is served normally.
+
+First transfer after a reset
+  A port accepts nothing until its ready (or valid, for outputs) rises. The first transfer offered
+  while the ready is low waits and is accepted, complete and correct, when the ready rises. An APB
+  access whose setup phase falls in the last cycle of the APB reset is served once the bridge leaves
+  reset, because the bridge acts on ``apb_psel`` in either phase.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - signal
+     - dir
+     - meaning
+   * - ``prx_data[31:0]``, ``prx_last``, ``prx_valid``, ``prx_ready``
+     - in
+     - packets from the uplink MAC; ``prx_ready`` is high whenever the core is out of reset
+   * - ``ptx_data[31:0]``, ``ptx_last``, ``ptx_valid``, ``ptx_ready``
+     - out
+     - packets to the uplink MAC
+   * - ``fkey_data[319:0]``, ``fkey_valid``, ``fkey_ready``
+     - in
+     - flow keys from the header parser
+   * - ``fres_label[19:0]``, ``fres_member[4:0]``, ``fres_none``, ``fres_valid``, ``fres_ready``
+     - out
+     - one result for each key, in key order
+   * - ``tdm_in_data[31:0]``, ``tdm_in_bundle[1:0]``, ``tdm_in_last``, ``tdm_in_valid``, ``tdm_in_ready``
+     - in
+     - circuit words from the framer, in bursts of 16
+   * - ``tdm_out_data[31:0]``, ``tdm_out_bundle[1:0]``, ``tdm_out_lost``, ``tdm_out_valid``
+     - out
+     - played words to the framer, which takes every word shown with ``tdm_out_valid``
+   * - ``tdm_out_ready[3:0]``
+     - in
+     - one bit for each bundle: the framer can take more words of that bundle
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - APB requester signals, on ``pclk``
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - APB completer signals, on ``pclk``
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - in
+     - test; held low in functional operation
+   * - ``scan_out[7:0]``
+     - out
+     - scan chain outputs, low in functional operation
+
+Fragments
+---------
+
+A fragment is a packet of exactly 17 words: a header word and 16 payload words, with ``last`` on
+the 17th. Sequence numbers count payload words of a bundle modulo 2^16. The header carries the
+number of the first payload word, which is always a multiple of 16, so a fragment is also named by
+its fragment number, bits 15:4 of that sequence number.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:16
+     - sequence number of the first payload word
+   * - 15
+     - the sender's receive state for this member (``MEMBER_CTRL.enable`` and ``rx_active``)
+   * - 14:13
+     - zero; ignored on receive
+   * - 12:8
+     - member index
+   * - 7:0
+     - zero; ignored on receive
+
+Serial order is used for every comparison. For sequence numbers, b is later than a when
+(b - a) mod 2^16 lies in 1 to 32767. For fragment numbers, b is later than a when (b - a) mod 4096
+lies in 1 to 2047, and earlier when (a - b) mod 4096 does.
+
+Transmit
+--------
+
+The striper takes bursts from ``tdm_in``. A burst starts with the first word offered after reset or
+after the previous burst ended, and belongs to the bundle on ``tdm_in_bundle`` with that first word.
+Its member is the next one in the bundle's rotation: the first member after the one last used by
+this bundle, by rising index and wrapping round, whose ``MEMBER_CTRL`` has ``enable`` and
+``tx_active`` set and whose bundle is this one. After reset the search starts at member 0.
+
+* The striper first sends the header on ``ptx`` and holds ``tdm_in_ready`` low for that cycle, so
+  ``tdm_in`` carries at most 16 words in 17 cycles.
+* It then sends the burst's words as the 16 payload words. A burst whose ``tdm_in_last`` comes with
+  word k (k below 16) is padded with the bundle's ``PATTERN`` up to 16 words, and counted in
+  ``TX_PADDED``. A burst whose 16th word comes without ``tdm_in_last`` ends there, and the words that
+  follow are taken and discarded up to and including the next word with ``tdm_in_last``; it is
+  counted in ``TX_CUT``.
+* The bundle's ``TX_SEQ`` advances by 16 after each packet, and ``TX_BURSTS`` counts packets sent.
+* A burst for a bundle with no member in its rotation is taken and discarded, under the same
+  length rules, and counted in ``TX_DROPPED``. ``TX_SEQ`` does not advance.
+
+Packets leave on ``ptx`` from a 32-word FIFO at the west edge. ``ptx`` carries one word a cycle
+while ``ptx_ready`` is high and words are waiting. The striper sends only against credits from that
+FIFO, so ``ptx_ready`` never reaches ``tdm_in_ready`` in the same cycle.
+
+Flow hasher
+-----------
+
+Each key taken on ``fkey`` gives exactly one result on ``fres``, in the order of the keys. The
+hasher takes a key every cycle while ``fres_ready`` is high, and holds ``fres_valid`` with its
+fields steady until the result is taken.
+
+* Hash: H[31:0] is the exclusive OR, over every bit j (0 to 319) of the key that is one, of the seed
+  bits j+32 down to j+1. The seed is the 352-bit value in ``HASH_SEED0`` to ``HASH_SEED10``, where
+  word k holds seed bits 32k+31 down to 32k. This is the usual Toeplitz hash with the key's bit 319
+  taken first.
+* ``fres_label`` is H[19:0], except that values 0 to 15, which MPLS reserves, become H[19:0] + 16.
+* With n members set in ``ECMP_MASK``, ``fres_none`` is high and ``fres_member`` zero when n is 0.
+  Otherwise k = (H[31:16] * n) >> 16, and ``fres_member`` is the index of the set bit of rank k in
+  the mask, counting from bit 0 (rank 0 is the lowest set bit).
+
+A key taken eight cycles or more after an APB write to the seed or the mask completes is hashed with
+the new value. For keys in flight during the write the order is free.
+
+Receive
+-------
+
+``prx_ready`` is high whenever the core is out of reset, so the writer takes one word a cycle. The
+first word after reset, and each word after one with ``prx_last``, is a header. The writer handles
+one packet at a time, in this order:
+
+1. The header is accepted only for a member index below ``MEMBERS`` whose ``enable`` is set and that
+   is not being flushed. Otherwise the packet is discarded and ``RX_BAD_HEADERS`` counts it.
+2. An accepted header is counted in the member's ``COUNTS`` and ``far_rx`` takes its bit 15. While
+   the member's bundle is playing, its lead (sequence number minus the bundle's expected number, as
+   a signed 16-bit value) is measured into ``DELAY_LAST`` and ``DELAY_RANGE``. The writer sees the
+   expected number through a pipeline, at most four cycles old.
+3. A member without ``rx_active`` has its payload discarded.
+4. While the bundle is playing, a fragment is late when the expected number's fragment number is
+   later than its own. A late fragment is discarded and counted in ``DROPS.late``. It adds one to the
+   bundle's run of late fragments, and when the run reaches a non-zero ``LATE_LIMIT`` the bundle
+   restarts. A stored fragment ends the run. No late check is made in start-up.
+5. A fragment whose member has all 16 slots in use is discarded, counted in ``DROPS.full``, and
+   restarts the bundle. A full ring alone restarts nothing.
+6. Otherwise a slot is reserved and the payload is stored in it. The fragment is committed only when
+   ``prx_last`` is on its 17th word. A shorter or longer packet is counted in ``DROPS.length``, its
+   slot is released before the next header is checked, and the rest of a longer packet is discarded
+   up to ``prx_last``.
+
+Each member's committed fragments are offered to the realigner in the order in which they arrived
+on that member. Reordering within one member is not repaired (see Limits below).
+
+The realigner keeps each bundle in one of three states, shown in ``RX_STATE``.
+
+Idle
+  The bundle is not enabled. Nothing is played.
+
+Start-up
+  Entered when the bundle is enabled or restarts. Once any active member of the bundle offers a
+  fragment, a timer starts. When it reaches ``PLAYOUT_DELAY`` cycles, the expected number is set to
+  the first word of the earliest fragment offered by the bundle's active members, and the bundle
+  plays.
+
+Playing
+  A scheduler chooses one bundle a cycle, by round robin, among the bundles that are playing, not
+  stalled, and whose ``tdm_out_ready`` bit is high in that cycle. One cycle later the chosen bundle
+  is picked:
+
+  * Every active member of the bundle whose current fragment is earlier than the expected number's
+    fragment discards it as stale.
+  * The lowest-index active member whose current fragment holds the expected number supplies the
+    word. The expected number advances by one, and after the 16th word the member moves on to its
+    next fragment.
+  * With no match, the expected word is declared lost when every active member of the bundle holds
+    a later fragment, or when a non-zero ``WAIT_LIMIT`` has been reached. It is played as the
+    bundle's ``PATTERN`` with ``tdm_out_lost`` high, and the expected number advances.
+  * With no match, when at least one active member offers a fragment and every offered fragment
+    starts more than a non-zero ``MAX_LEAD`` words after the expected number, the bundle returns to
+    start-up without a flush, and its next expected number is taken from the fragments then held.
+    This rule is checked ahead of the loss rule.
+  * Otherwise the bundle is stalled and waits. It is not scheduled again until a fragment is offered
+    for one of its members or the wait reaches ``WAIT_LIMIT``. The wait counts cycles from the stall
+    and ends whenever the expected number advances.
+
+An active member is one whose ``enable`` and ``rx_active`` are set, whose bundle is this one, and
+that is not being flushed.
+
+A restart returns the bundle to start-up (idle when it has been disabled) and flushes every member
+of the bundle. Restarts from playing are counted in ``RESTARTS``. A member is flushed when an APB
+write changes its ``enable``, ``rx_active`` or bundle, and when its bundle restarts or is disabled.
+For the 32 cycles of a flush the member's headers are refused, a packet of that member in progress
+is discarded without commit, its stored fragments are dropped and its ring empties. Afterwards it
+starts empty. A write that changes only ``tx_active`` flushes nothing.
+
+Playout timing
+--------------
+
+Counted from the edge that samples ``tdm_out_ready`` and schedules a bundle (edge 0), the word is
+picked at edge 1, addresses its memory at edge 2, is captured beside the memory at edge 3, and is
+loaded into the east-edge output register at edge 4, where ``tdm_out_valid`` shows it for one
+cycle. So after a bundle's ready bit falls, at most four more words of that bundle appear, which
+the framer's skid buffer of five words absorbs. Lost words follow the same timing.
+
+Words of one bundle appear in expected-number order, each either the payload stored for that
+sequence number or the bundle's pattern with ``tdm_out_lost`` high. No word is played twice.
+
+Throughput
+----------
+
+The engine takes one word a cycle on ``prx`` and sends one word a cycle on ``ptx`` while the framer
+offers bursts back to back and ``ptx_ready`` is high. The workload run prints
+``FIGURE rx_words_per_cycle`` (``prx`` transfers over cycles, with ``prx_valid`` held high) and
+``FIGURE tx_words_per_cycle`` (``ptx`` transfers over cycles), and both must be 1.0. The realigner
+plays up to one word a cycle, which is above the 16 payload words in 17 that ``prx`` delivers.
+
+APB
+---
+
+The bridge is an APB completer with wait states. It acts on ``apb_psel`` in the setup or the access
+phase, passes the access to the core through a four-phase handshake, and completes it with
+``apb_pready`` high for one cycle. An access takes up to ten ``pclk`` cycles. ``apb_paddr[1:0]`` is
+ignored. Unmapped and reserved addresses read as zero and ignore writes, without an error.
+``apb_pslverr`` is raised only for an access made while the core is in reset.
+
+Registers
+---------
+
+Offsets are in bytes. RW registers reset to the value given, RO registers show live state, and
+counters wrap.
+
+.. list-table:: Global registers
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``CAPS``
+     - RO
+     - 7:0 ``MEMBERS``; 11:8 bundles (4); 23:16 banks (12); 31:24 revision (0 here)
+   * - 0x004
+     - ``ECMP_MASK``
+     - RW 0
+     - ``MEMBERS``-1:0 members eligible for ECMP
+   * - 0x008
+     - ``FLUSH_STATUS``
+     - RO
+     - ``MEMBERS``-1:0 members being flushed
+   * - 0x010
+     - ``TX_BURSTS``
+     - RO
+     - packets sent by the striper
+   * - 0x014
+     - ``TX_PADDED``
+     - RO
+     - bursts padded
+   * - 0x018
+     - ``TX_CUT``
+     - RO
+     - bursts cut
+   * - 0x01C
+     - ``TX_DROPPED``
+     - RO
+     - bursts discarded for want of a member
+   * - 0x020
+     - ``RX_BAD_HEADERS``
+     - RO
+     - packets discarded at the header check
+   * - 0x040 to 0x068
+     - ``HASH_SEED0`` to ``HASH_SEED10``
+     - RW 0
+     - seed bits 32k+31 to 32k in word k
+   * - 0x080 to 0x0FC
+     - reserved
+     - RO 0
+     - member protection controls (protection revision)
+
+.. list-table:: Bundle registers, at 0x100 + 0x40 * b
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - +0x00
+     - ``BUNDLE_CTRL``
+     - RW 0
+     - 0 enable
+   * - +0x04
+     - ``PLAYOUT_DELAY``
+     - RW 0
+     - 19:0 cycles from the first offered fragment to playing
+   * - +0x08
+     - ``WAIT_LIMIT``
+     - RW 0
+     - 15:0 cycles a stalled bundle waits for a missing word; 0 waits without limit
+   * - +0x0C
+     - ``MAX_LEAD``
+     - RW 0
+     - 15:0 words; 0 turns re-synchronization off
+   * - +0x10
+     - ``PATTERN``
+     - RW 0xFFFFFFFF
+     - replacement and padding word
+   * - +0x14
+     - ``LATE_LIMIT``
+     - RW 0
+     - 7:0 late fragments in a row that restart the bundle; 0 turns the rule off
+   * - +0x18
+     - ``RX_STATE``
+     - RO
+     - 1:0 state (0 idle, 1 start-up, 2 playing); 31:16 expected number
+   * - +0x1C
+     - ``TX_SEQ``
+     - RO
+     - 15:0 next transmit sequence number
+   * - +0x20
+     - ``PLAYED``
+     - RO
+     - words played, lost words included
+   * - +0x24
+     - ``LOST``
+     - RO
+     - words declared lost
+   * - +0x28
+     - ``RESTARTS``
+     - RO
+     - 15:0 returns from playing to start-up
+   * - +0x2C to +0x3C
+     - reserved
+     - RO 0
+     - protection revision
+
+.. list-table:: Member registers, at 0x400 + 0x20 * m, for m below MEMBERS (others read zero)
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - +0x00
+     - ``MEMBER_CTRL``
+     - RW 0
+     - 0 enable; 1 rx_active; 2 tx_active; 5:4 bundle
+   * - +0x04
+     - ``DELAY_LAST``
+     - RO
+     - 15:0 last measured lead in words (signed); 16 a measurement exists
+   * - +0x08
+     - ``DELAY_RANGE``
+     - RO, write clears
+     - 15:0 least lead; 31:16 greatest lead (signed). A write of any value clears the range and
+       ``DELAY_LAST`` bit 16
+   * - +0x0C
+     - ``COUNTS``
+     - RO
+     - 15:0 fragments committed; 31:16 headers accepted
+   * - +0x10
+     - ``DROPS``
+     - RO
+     - 7:0 late; 15:8 ring full; 23:16 length errors
+   * - +0x14
+     - ``MEMBER_STATUS``
+     - RO
+     - 4:0 slots in use; 8 ``far_rx`` (bit 15 of the last accepted header); 9 flushing
+   * - +0x18, +0x1C
+     - reserved
+     - RO 0
+     - protection revision
+
+Requests that meet
+------------------
+
+Writer and realigner on one slot
+  Never at once. A slot is offered to the realigner only after its last word is in the memory, and
+  is reserved again only after the realigner has released it.
+
+Two packets for one member back to back
+  The second header reserves the next slot before the first packet commits, so both are stored.
+
+Two APB accesses and a core reset
+  APB accesses are served one at a time in order. An access cut by a core reset ends with
+  ``apb_pslverr`` and no effect, and the next one is served once the core is out of reset.
+
+Bundle or active bit changed during traffic
+  The member is flushed as above. Words already scheduled for playout still appear. Fragments
+  stored before the change are never played in the new bundle.
+
+Configuration written during traffic
+  ``PATTERN``, ``WAIT_LIMIT``, ``MAX_LEAD`` and ``PLAYOUT_DELAY`` take effect within eight cycles of
+  the write's completion. For words in flight the order is free.
+
+Limits
+------
+
+* A member's fragments are played in their arrival order on that member. A fragment that arrives
+  behind a later one of the same member is played as lost and then discarded as stale.
+* The expected number measured by the writer may trail the realigner's by up to four cycles, so a
+  fragment that becomes late in that window is stored and later discarded as stale.

@@ -1,0 +1,31 @@
+include = "signoff/pwb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/pwb/synth.v"
+def = "build/pwb/final.def"
+gds = "build/pwb/final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pwb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pwb_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pwb_capture.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
