@@ -118,6 +118,9 @@ Serial order is used for every comparison. For sequence numbers, b is later than
 (b - a) mod 2^16 lies in 1 to 32767. For fragment numbers, b is later than a when (b - a) mod 4096
 lies in 1 to 2047, and earlier when (a - b) mod 4096 does.
 
+The receiver stores and plays a fragment by its fragment number. Bits 3:0 of a received sequence
+number, zero from a conforming sender, enter only the delay measurement.
+
 Transmit
 --------
 
@@ -135,8 +138,8 @@ this bundle, by rising index and wrapping round, whose ``MEMBER_CTRL`` has ``ena
   follow are taken and discarded up to and including the next word with ``tdm_in_last``; it is
   counted in ``TX_CUT``.
 * The bundle's ``TX_SEQ`` advances by 16 after each packet, and ``TX_BURSTS`` counts packets sent.
-* A burst for a bundle with no member in its rotation is taken and discarded, under the same
-  length rules, and counted in ``TX_DROPPED``. ``TX_SEQ`` does not advance.
+* A burst for a bundle with no member in its rotation is taken and discarded up to and including
+  its word with ``tdm_in_last``, and counted in ``TX_DROPPED`` only. ``TX_SEQ`` does not advance.
 
 Packets leave on ``ptx`` from a 32-word FIFO at the west edge. ``ptx`` carries one word a cycle
 while ``ptx_ready`` is high and words are waiting. The striper sends only against credits from that
@@ -178,9 +181,10 @@ one packet at a time, in this order:
 4. While the bundle is playing, a fragment is late when the expected number's fragment number is
    later than its own. A late fragment is discarded and counted in ``DROPS.late``. It adds one to the
    bundle's run of late fragments, and when the run reaches a non-zero ``LATE_LIMIT`` the bundle
-   restarts. A stored fragment ends the run. No late check is made in start-up.
+   restarts. A committed fragment of the bundle ends the run, and the run is cleared while the
+   bundle is not playing. No late check is made in start-up.
 5. A fragment whose member has all 16 slots in use is discarded, counted in ``DROPS.full``, and
-   restarts the bundle. A full ring alone restarts nothing.
+   restarts the bundle. A ring that fills without refusing a fragment restarts nothing.
 6. Otherwise a slot is reserved and the payload is stored in it. The fragment is committed only when
    ``prx_last`` is on its 17th word. A shorter or longer packet is counted in ``DROPS.length``, its
    slot is released before the next header is checked, and the rest of a longer packet is discarded
@@ -189,16 +193,17 @@ one packet at a time, in this order:
 Each member's committed fragments are offered to the realigner in the order in which they arrived
 on that member. Reordering within one member is not repaired (see Limits below).
 
-The realigner keeps each bundle in one of three states, shown in ``RX_STATE``.
+A member's current fragment is its oldest committed fragment that has not yet been played to its
+end or discarded. The realigner keeps each bundle in one of three states, shown in ``RX_STATE``.
 
 Idle
   The bundle is not enabled. Nothing is played.
 
 Start-up
-  Entered when the bundle is enabled or restarts. Once any active member of the bundle offers a
-  fragment, a timer starts. When it reaches ``PLAYOUT_DELAY`` cycles, the expected number is set to
-  the first word of the earliest fragment offered by the bundle's active members, and the bundle
-  plays.
+  Entered when the bundle is enabled or restarts. Once any active member of the bundle holds a
+  current fragment, a timer starts. When it reaches ``PLAYOUT_DELAY`` cycles, the expected number is
+  set to the first word of the earliest current fragment among the bundle's active members, and the
+  bundle plays.
 
 Playing
   A scheduler chooses one bundle a cycle, by round robin, among the bundles that are playing, not
@@ -210,26 +215,29 @@ Playing
   * The lowest-index active member whose current fragment holds the expected number supplies the
     word. The expected number advances by one, and after the 16th word the member moves on to its
     next fragment.
-  * With no match, the expected word is declared lost when every active member of the bundle holds
-    a later fragment, or when a non-zero ``WAIT_LIMIT`` has been reached. It is played as the
-    bundle's ``PATTERN`` with ``tdm_out_lost`` high, and the expected number advances.
-  * With no match, when at least one active member offers a fragment and every offered fragment
-    starts more than a non-zero ``MAX_LEAD`` words after the expected number, the bundle returns to
-    start-up without a flush, and its next expected number is taken from the fragments then held.
-    This rule is checked ahead of the loss rule.
+  * With no match, the expected word is declared lost when the bundle has at least one active
+    member and every active member holds a later current fragment, or when a non-zero
+    ``WAIT_LIMIT`` has been reached. It is played as the bundle's ``PATTERN`` with ``tdm_out_lost``
+    high, and the expected number advances.
+  * With no match, when at least one active member holds a current fragment and every current
+    fragment starts more than a non-zero ``MAX_LEAD`` words after the expected number, the bundle
+    returns to start-up without a flush, and its next expected number is taken from the fragments
+    then held. This rule is checked ahead of the loss rule.
   * Otherwise the bundle is stalled and waits. It is not scheduled again until a fragment is offered
     for one of its members or the wait reaches ``WAIT_LIMIT``. The wait counts cycles from the stall
-    and ends whenever the expected number advances.
+    and ends whenever the expected number advances. A pick that discards a stale fragment does not
+    stall the bundle, but its wait still counts.
 
 An active member is one whose ``enable`` and ``rx_active`` are set, whose bundle is this one, and
 that is not being flushed.
 
 A restart returns the bundle to start-up (idle when it has been disabled) and flushes every member
-of the bundle. Restarts from playing are counted in ``RESTARTS``. A member is flushed when an APB
-write changes its ``enable``, ``rx_active`` or bundle, and when its bundle restarts or is disabled.
-For the 32 cycles of a flush the member's headers are refused, a packet of that member in progress
-is discarded without commit, its stored fragments are dropped and its ring empties. Afterwards it
-starts empty. A write that changes only ``tx_active`` flushes nothing.
+whose ``MEMBER_CTRL`` names the bundle, enabled or not. Restarts and re-synchronizations from
+playing are counted in ``RESTARTS``. A member is flushed when an APB write changes its ``enable``,
+``rx_active`` or bundle, and when its bundle restarts or is disabled. For the 32 cycles of a flush
+the member's headers are refused, a packet of that member in progress is discarded without commit,
+its stored fragments are dropped and its ring empties. Afterwards it starts empty. A write that
+changes only ``tx_active`` flushes nothing.
 
 Playout timing
 --------------
@@ -392,8 +400,8 @@ counters wrap.
    * - +0x08
      - ``DELAY_RANGE``
      - RO, write clears
-     - 15:0 least lead; 31:16 greatest lead (signed). A write of any value clears the range and
-       ``DELAY_LAST`` bit 16
+     - 15:0 least lead; 31:16 greatest lead (signed). A write of any value clears the range to zero
+       and ``DELAY_LAST`` bit 16, and the next measurement opens a new range
    * - +0x0C
      - ``COUNTS``
      - RO
@@ -430,8 +438,8 @@ Bundle or active bit changed during traffic
   stored before the change are never played in the new bundle.
 
 Configuration written during traffic
-  ``PATTERN``, ``WAIT_LIMIT``, ``MAX_LEAD`` and ``PLAYOUT_DELAY`` take effect within eight cycles of
-  the write's completion. For words in flight the order is free.
+  ``PATTERN``, ``WAIT_LIMIT``, ``MAX_LEAD``, ``PLAYOUT_DELAY`` and ``LATE_LIMIT`` take effect within
+  eight cycles of the write's completion. For words in flight the order is free.
 
 Limits
 ------

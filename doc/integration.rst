@@ -1,0 +1,246 @@
+Rankweil-PWB integration notes
+==============================
+
+Rankweil-PWB is delivered as one hard block, ``pwb``, for sky130hd. It is 2830 x 2066 um with a
+keep-out in its north-east corner for the SoC PLL, and it contains twelve
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. The ports and registers are defined in the interface note
+(*Rankweil-PWB interface*), and the design behind them in the specification (*Rankweil-PWB
+specification*).
+
+Placement in the SoC
+--------------------
+
+The block sits with its west edge towards the uplink MAC and the header parser, its east edge
+towards the TDM framer, and its south edge towards the APB interconnect. The PLL goes in the
+keep-out, x >= 2122.5 um and y >= 1652.8 um in block coordinates. The block has no cells and no
+routing below met5 there, so the SoC may route met1 to met4 over the keep-out only for the PLL's own
+use.
+
+The block uses met1 to met4 for signals and met5 for power. SoC signal routing must not cross the
+block on met1 to met4. The block's met5 carries its own power straps, so SoC met5 meets it only at
+the feed points (see *Power*).
+
+Pins by edge
+------------
+
+All pins are on the block's boundary. West and east pins are on met3, south pins on met2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 10 34
+
+   * - edge
+     - signals
+     - pins
+     - span (um)
+   * - west
+     - ``fkey_data[319:0]``, ``fkey_valid``, ``fkey_ready``, ``fres_label[19:0]``,
+       ``fres_member[4:0]``, ``fres_none``, ``fres_valid``, ``fres_ready``, ``prx_data[31:0]``,
+       ``prx_last``, ``prx_valid``, ``prx_ready``, ``ptx_data[31:0]``, ``ptx_last``, ``ptx_valid``,
+       ``ptx_ready``
+     - 420
+     - y 0 to 1569.6
+   * - east
+     - ``tdm_in_data[31:0]``, ``tdm_in_bundle[1:0]``, ``tdm_in_last``, ``tdm_in_valid``,
+       ``tdm_in_ready``, ``tdm_out_data[31:0]``, ``tdm_out_bundle[1:0]``, ``tdm_out_lost``,
+       ``tdm_out_valid``, ``tdm_out_ready[3:0]``, ``clk``
+     - 78
+     - y 1509.6 to 1652.8, ``clk`` at the top, next to the keep-out
+   * - south
+     - ``apb_*`` (81 pins), ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 102
+     - x 0 to 490
+   * - north
+     - none
+     - 0
+     -
+
+The LEF abstract gives each pin's exact position. The framer's pins should face the short east
+span, because its paths have the tightest external budget.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``pclk``
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - func
+     - 9.30 ns (107.5 MHz)
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 0
+     - 0
+     - operation
+   * - shift
+     - 40 ns
+     - ignored
+     - 1
+     - 1
+     - scan load and unload
+   * - capture
+     - 40 ns
+     - ignored
+     - 1
+     - 0
+     - scan capture
+
+``clk`` drives a tree whose root is in the block's east spine, so the SoC should bring it to the
+east pin with the least skew to the framer's clock. In test mode a clock mux inside the block puts
+the ``pclk`` flops on ``clk``, so the tester drives ``clk`` only. Scan has eight chains from
+``scan_in[i]`` to ``scan_out[i]``, balanced by flop count, shifting at 25 MHz. ``test_mode`` and
+``scan_en`` must be tied low or driven low in functional operation.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through synchronizers on their
+own clocks, two edges after the pin rises. In test mode the synchronizers are bypassed and the
+pins act directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears the whole core, configuration included. Packets, keys and words in flight are lost.
+       ``prx_ready``, ``fkey_ready``, ``tdm_in_ready``, ``ptx_valid``, ``fres_valid`` and
+       ``tdm_out_valid`` are low during the reset. The APB side stays up and answers every access
+       with ``apb_pslverr`` until two ``pclk`` edges after ``rst_n`` rises.
+   * - ``presetn`` alone
+     - Resets the ``pclk`` side of the APB bridge only. ``apb_pready`` is low during the reset.
+       Configuration and traffic continue. An access cut by the reset has its full effect or
+       none.
+   * - both
+     - Release in either order. The first APB access should start after both are released and
+       two ``pclk`` edges have passed.
+
+Software must configure the block again after every core reset, because the configuration is
+held in the core.
+
+Bring-up
+--------
+
+After both resets are released:
+
+#. Read ``CAPS`` (0x000) and take ``MEMBERS`` from bits 7:0. Member registers above it read zero.
+#. Write the hash seed, ``HASH_SEED0`` to ``HASH_SEED10`` (0x040 to 0x068).
+#. Write ``ECMP_MASK`` (0x004). ``fres_none`` stays high until a bit is set.
+#. For each bundle b in use, write ``PLAYOUT_DELAY``, ``WAIT_LIMIT``, ``MAX_LEAD``, ``PATTERN``
+   and ``LATE_LIMIT`` at 0x100 + 0x40 b.
+#. For each member m, write ``MEMBER_CTRL`` at 0x400 + 0x20 m with its bundle, ``enable``,
+   ``rx_active`` and ``tx_active``. Each change flushes the member for 32 cycles.
+#. Write ``BUNDLE_CTRL.enable`` for each bundle in use. The bundle enters start-up and plays once
+   its first fragment has been held for ``PLAYOUT_DELAY`` cycles.
+
+Enable the bundles last. A member changed after its bundle is enabled is flushed, and a bundle
+already in start-up may take its expected number from the other members without it.
+
+The delays are counted in ``clk`` cycles of 9.30 ns:
+
+* ``PLAYOUT_DELAY`` (20 bits, up to 9.75 ms) should cover the largest differential delay among the
+  bundle's members plus the time to receive one fragment on the slowest member. Each member's
+  ring holds 16 fragments, so the delay must also stay below the time in which the fastest member
+  fills 16 slots.
+* ``WAIT_LIMIT`` (16 bits, up to 0.61 ms) bounds the wait for a word whose member holds nothing.
+  Each missing word waits this long, so it should stay below a sixteenth of the bundle's fragment
+  period (about 70 cycles for 24 members at 64k words a second each). 0 waits without limit.
+* ``MAX_LEAD`` (16 bits, in words) should exceed the playout delay expressed in words at the
+  bundle's rate, so that normal jitter never triggers a re-synchronization. 0 turns it off.
+* ``LATE_LIMIT`` (8 bits) restarts a bundle after that many late fragments in a row. 0 turns it off.
+
+Power
+-----
+
+The block has one supply pair, ``vccd1`` and ``vssd1``. The macros' ``vccd1`` and ``vssd1`` pins and
+the cells' power pins connect to them. The grid uses met1 rails, met4 vertical straps and met5
+horizontal straps across the full width, including over the keep-out. The SoC feeds the grid on met5
+at both ends of every strap, on the west and east edges, where its met5 trunks join the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - supply
+     - 1.80 V nominal, 1.60 V at the slow corner
+   * - SRAM current, for IR drop
+     - 6 mA each, 72 mA for twelve (estimate)
+   * - static IR drop inside the block
+     - at most 3% of the rail on each of ``vccd1`` and ``vssd1``, measured from the met5 feed
+       points
+
+The 3% is the block's share. The SoC's own drop to the feed points adds to it, so the SoC budget
+must leave room for it.
+
+Timing at the ports
+-------------------
+
+Every port has a register beside its pin, and no path runs from an input to an output of the
+block. The budgets are those the block is signed off with, referenced to the clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (max)
+     - output delay (max)
+   * - ``prx_*``, ``ptx_*``
+     - ``clk``
+     - 4.2 ns
+     - 4.6 ns
+   * - ``fkey_*``, ``fres_*``
+     - ``clk``
+     - 4.2 ns
+     - 4.2 ns
+   * - ``tdm_in_*``, ``tdm_out_*``
+     - ``clk``
+     - 3.3 ns
+     - 3.3 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 18 ns
+     - 18 ns
+
+Hold is checked with a minimum input and output delay of zero. The setup uncertainty is 0.30 ns and
+the hold uncertainty 50 ps. In shift and capture modes every port is timed on ``clk`` at 40 ns.
+
+``rst_n`` and ``presetn`` assert asynchronously and are released through synchronizers, so only
+the wire from each pin is bounded, to one core period, and they have no hold check. ``scan_in`` and
+``scan_out`` have 40% of the ``clk`` period each way. ``test_mode`` and ``scan_en`` are held static
+within each mode.
+
+The framer must absorb up to four words of a bundle after it lowers that bundle's
+``tdm_out_ready`` bit, and the block's playout uses all five cycles of the framer's skid budget.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the routed block with the SRAM macros merged
+   * - LEF
+     - abstract: outline, pins, obstructions on met1 to met4, the keep-out, met5 power straps
+   * - Liberty
+     - timing model of the block's ports at the slow, typical and fast corners
+   * - netlist
+     - Verilog, with and without power pins
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - one file per mode (func, shift, capture)
+
+The Makefile builds all of them from the routed database. Figures that rest on the SRAM's timing
+view are estimates, because that view exists at the typical corner only.
