@@ -237,6 +237,9 @@ module pwb_writer #(
         if (packet_flushed || payload_error || in_last) begin
           packet_store <= 1'b0;
         end
+      end else if (packet_flushed) begin
+        // The abort must not wait for the next word, since prx may idle for the whole flush
+        packet_store <= 1'b0;
       end
     end
   end
