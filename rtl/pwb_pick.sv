@@ -1,0 +1,526 @@
+// Realigner pick: member heads, bundle states, scheduler and the one-cycle pick loop.
+module pwb_pick
+  import pwb_pkg::*;
+#(
+  parameter int MEMBERS = 24,
+  parameter int GROUPS = 2
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [BUNDLES-1:0]       tdm_out_ready,
+
+  // CONFIGURATION
+  input  logic [BUNDLES-1:0]       bundle_enable,
+  input  logic [BUNDLES-1:0][19:0] playout_delay,
+  input  logic [BUNDLES-1:0][15:0] wait_limit,
+  input  logic [BUNDLES-1:0][15:0] max_lead,
+  input  logic [MEMBERS-1:0]       member_enable,
+  input  logic [MEMBERS-1:0]       member_rx_active,
+  input  logic [MEMBERS-1:0][1:0]  member_bundle,
+  input  logic [MEMBERS-1:0]       flushing,
+  input  logic [BUNDLES-1:0]       bundle_flushing,
+
+  // PREFETCH BUSES AND CONSUMED SLOTS
+  input  logic [GROUPS-1:0]        bus_valid,
+  input  logic [GROUPS-1:0][4:0]   bus_member,
+  input  logic [GROUPS-1:0][3:0]   bus_slot,
+  input  logic [GROUPS-1:0][11:0]  bus_seq,
+  output logic [MEMBERS-1:0]       consumed,
+
+  // READ REQUEST
+  output logic                     read_valid,
+  output logic [3:0]               read_bank,
+  output logic [8:0]               read_addr,
+  output logic [1:0]               read_bundle,
+  output logic                     read_lost,
+
+  // STATUS
+  output logic [BUNDLES-1:0][1:0]  bundle_state,
+  output logic [BUNDLES-1:0][15:0] expected,
+  output logic [BUNDLES-1:0][31:0] played_words,
+  output logic [BUNDLES-1:0][31:0] lost_words,
+  output logic [BUNDLES-1:0][15:0] restarts
+);
+
+  localparam int SCAN_BITS = $clog2(MEMBERS + 1);
+
+  // ACTIVE MEMBERS
+  logic [MEMBERS-1:0] active;
+
+  assign active = member_enable & member_rx_active & ~flushing;
+
+  // MEMBER HEADS
+  logic [MEMBERS-1:0]       head_valid;
+  logic [MEMBERS-1:0][11:0] head_fragment;
+  logic [MEMBERS-1:0][3:0]  head_slot;
+  logic [MEMBERS-1:0]       next_valid;
+  logic [MEMBERS-1:0][11:0] next_fragment;
+  logic [MEMBERS-1:0][3:0]  next_slot;
+
+  logic [BUNDLES-1:0] any_head;
+
+  always_comb begin
+    any_head = '0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (active[member] && head_valid[member]) begin
+        any_head[member_bundle[member]] = 1'b1;
+      end
+    end
+  end
+
+  // BUS ARRIVALS
+  logic [MEMBERS-1:0]       arrival;
+  logic [MEMBERS-1:0][11:0] arrival_fragment;
+  logic [MEMBERS-1:0][3:0]  arrival_slot;
+  logic [BUNDLES-1:0]       bundle_arrival;
+
+  always_comb begin
+    arrival = '0;
+    arrival_fragment = '0;
+    arrival_slot = '0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        if (bus_valid[group] && bus_member[group] == 5'(member)) begin
+          arrival[member] = 1'b1;
+          arrival_fragment[member] = bus_seq[group];
+          arrival_slot[member] = bus_slot[group];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    bundle_arrival = '0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (arrival[member] && active[member]) begin
+        bundle_arrival[member_bundle[member]] = 1'b1;
+      end
+    end
+  end
+
+  // BUNDLE REGISTERS
+  logic [BUNDLES-1:0]       playing;
+  logic [BUNDLES-1:0][15:0] expected_plus_one;
+  logic [BUNDLES-1:0][15:0] far_bound;      // E + MAX_LEAD + 1
+  logic [BUNDLES-1:0]       lead_rule;      // MAX_LEAD in 1 to 32767
+  logic [BUNDLES-1:0]       stalled;
+  logic [BUNDLES-1:0]       waiting;
+  logic [BUNDLES-1:0][15:0] wait_count;
+  logic [BUNDLES-1:0]       wait_expired;   // wait_count at or past WAIT_LIMIT
+  logic [BUNDLES-1:0][19:0] start_timer;
+
+  logic [BUNDLES-1:0][15:0] wait_count_plus_one;
+  logic [BUNDLES-1:0]       wait_due;
+  logic [BUNDLES-1:0]       start_ready;
+
+  for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_bundle_flags
+    assign playing[bundle] = bundle_state[bundle] == STATE_PLAYING;
+    assign wait_count_plus_one[bundle] = wait_count[bundle] + 16'(wait_count[bundle] != 16'hFFFF);
+    assign wait_due[bundle] = wait_limit[bundle] != '0 && wait_count_plus_one[bundle] >= wait_limit[bundle];
+    assign start_ready[bundle] = bundle_enable[bundle] && !bundle_flushing[bundle]
+                                 && bundle_state[bundle] == STATE_STARTUP && any_head[bundle]
+                                 && start_timer[bundle] >= playout_delay[bundle];
+  end
+
+  // SCHEDULER
+  logic [BUNDLES-1:0] eligible;
+  logic               schedule_found;
+  logic [1:0]         schedule_choice;
+  logic               schedule_valid;
+  logic [1:0]         schedule_bundle;
+
+  assign eligible = playing & ~stalled & tdm_out_ready;
+
+  always_comb begin
+    logic [1:0] candidate;
+    schedule_found = 1'b0;
+    schedule_choice = '0;
+    for (int step = 1; step <= BUNDLES; step++) begin
+      candidate = schedule_bundle + 2'(step);
+      if (!schedule_found && eligible[candidate]) begin
+        schedule_found = 1'b1;
+        schedule_choice = candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule_valid <= 1'b0;
+      schedule_bundle <= 2'(BUNDLES - 1);
+    end else begin
+      schedule_valid <= schedule_found;
+      if (schedule_found) begin
+        schedule_bundle <= schedule_choice;
+      end
+    end
+  end
+
+  // PICK OPERANDS
+  // A bundle that restarted or resynchronized since it was scheduled is not picked.
+  logic        pick_enable;
+  logic [15:0] pick_expected;
+  logic [15:0] pick_bound;
+  logic        pick_lead_rule;
+  logic        pick_wait_expired;
+
+  assign pick_enable = schedule_valid && playing[schedule_bundle] && !bundle_flushing[schedule_bundle];
+  assign pick_expected = expected[schedule_bundle];
+  assign pick_bound = far_bound[schedule_bundle];
+  assign pick_lead_rule = lead_rule[schedule_bundle];
+  assign pick_wait_expired = wait_expired[schedule_bundle];
+
+  // MEMBER COMPARES
+  logic [MEMBERS-1:0] in_pick;
+  logic [MEMBERS-1:0] holding;
+  logic [MEMBERS-1:0] same;
+  logic [MEMBERS-1:0] earlier;
+  logic [MEMBERS-1:0] later;
+  logic [MEMBERS-1:0] far;
+  logic [MEMBERS-1:0] hit;
+  logic [MEMBERS-1:0] stale;
+
+  for (genvar member = 0; member < MEMBERS; member++) begin : g_compare
+    logic        behind_sign;
+    logic [10:0] unused_behind;
+    logic        margin_sign;
+    logic [14:0] unused_margin;
+
+    assign {behind_sign, unused_behind} = pick_expected[15:4] - head_fragment[member];
+    assign {margin_sign, unused_margin} = {head_fragment[member], 4'b0000} - pick_bound;
+
+    // A head half the fragment space away counts as later, as in the loss rule.
+    // Far compares against E + MAX_LEAD + 1, so it needs one subtraction.
+    assign in_pick[member] = pick_enable && active[member] && member_bundle[member] == schedule_bundle;
+    assign holding[member] = in_pick[member] && head_valid[member];
+    assign same[member] = head_fragment[member] == pick_expected[15:4];
+    assign earlier[member] = !same[member] && !behind_sign;
+    assign later[member] = !same[member] && !earlier[member];
+    assign far[member] = later[member] && !margin_sign;
+    assign hit[member] = holding[member] && same[member];
+    assign stale[member] = holding[member] && earlier[member];
+  end
+
+  // WINNER AND OUTCOME
+  logic [MEMBERS-1:0] winner;
+  logic               any_hit;
+  logic               any_stale;
+  logic               all_later;
+  logic               all_far;
+  logic               resync;
+  logic               loss;
+  logic               advance;
+  logic               stall_case;
+  logic               stall_set;
+  logic               last_word;
+  logic [MEMBERS-1:0] consume;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      winner[member] = hit[member] && !seen;
+      seen = seen || hit[member];
+    end
+  end
+
+  assign any_hit = |hit;
+  assign any_stale = |stale;
+  assign all_later = &(~in_pick | (head_valid & later));
+  assign all_far = &(~holding | far);
+
+  assign resync = pick_lead_rule && !any_hit && |holding && all_far;
+  assign loss = pick_enable && !any_hit && !resync && ((|in_pick && all_later) || pick_wait_expired);
+  assign advance = any_hit || loss;
+  assign stall_case = pick_enable && !advance && !resync;
+  assign stall_set = stall_case && !any_stale;
+
+  assign last_word = &pick_expected[3:0];
+  assign consume = stale | (winner & {MEMBERS{last_word}});
+
+  // Consumed bits leave unregistered, because the two return stages in the top
+  // are the two stages that the flush window and the protocol model count
+  assign consumed = consume;
+
+  // HEAD AND NEXT UPDATE
+  for (genvar member = 0; member < MEMBERS; member++) begin : g_head
+    logic        held;
+    logic        spare;
+    logic        head_load;
+    logic [11:0] head_fragment_in;
+    logic [3:0]  head_slot_in;
+
+    // Head and next after this cycle's consumption
+    assign held = consume[member] ? next_valid[member] : head_valid[member];
+    assign spare = next_valid[member] && !consume[member];
+    assign head_load = consume[member] || (arrival[member] && !held);
+    assign head_fragment_in = consume[member] && next_valid[member] ? next_fragment[member] : arrival_fragment[member];
+    assign head_slot_in = consume[member] && next_valid[member] ? next_slot[member] : arrival_slot[member];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_valid[member] <= 1'b0;
+        next_valid[member] <= 1'b0;
+      end else if (flushing[member]) begin
+        head_valid[member] <= 1'b0;
+        next_valid[member] <= 1'b0;
+      end else begin
+        head_valid[member] <= held || arrival[member];
+        next_valid[member] <= spare || (held && arrival[member]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        head_fragment[member] <= head_fragment_in;
+        head_slot[member] <= head_slot_in;
+      end
+      if (arrival[member] && held) begin
+        next_fragment[member] <= arrival_fragment[member];
+        next_slot[member] <= arrival_slot[member];
+      end
+    end
+  end
+
+  // READ REQUEST
+  logic [3:0] winner_bank;
+  logic       winner_half;
+  logic [3:0] winner_slot;
+
+  always_comb begin
+    winner_bank = '0;
+    winner_half = 1'b0;
+    winner_slot = '0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      winner_bank = winner_bank | (4'(member % BANKS) & {4{winner[member]}});
+      winner_half = winner_half | (member >= BANKS && winner[member]);
+      winner_slot = winner_slot | (head_slot[member] & {4{winner[member]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_bank <= '0;
+      read_addr <= '0;
+      read_bundle <= '0;
+      read_lost <= 1'b0;
+    end else begin
+      read_valid <= advance;
+      read_bank <= winner_bank;
+      read_addr <= {winner_half, winner_slot, pick_expected[3:0]};
+      read_bundle <= schedule_bundle;
+      read_lost <= loss;
+    end
+  end
+
+  // START-UP SCAN
+  // One bundle at a time walks the members that held a head when its timer
+  // ran out, one a cycle, and keeps the earliest against a running candidate.
+  logic                 scan_busy;
+  logic [1:0]           scan_bundle;
+  logic [SCAN_BITS-1:0] scan_index;
+  logic [MEMBERS-1:0]   scan_mask;
+  logic                 candidate_valid;
+  logic [11:0]          candidate_fragment;
+  logic [4:0]           candidate_member;
+
+  logic                 scan_request_found;
+  logic [1:0]           scan_request;
+  logic [MEMBERS-1:0]   scan_members;
+  logic                 scan_done;
+  logic                 candidate_held;
+  logic                 scan_take;
+  logic [11:0]          scan_fragment;
+  logic [11:0]          scan_distance;
+  logic                 scan_better;
+  logic                 start_play;
+
+  always_comb begin
+    logic [1:0] candidate;
+    scan_request_found = 1'b0;
+    scan_request = '0;
+    for (int step = 1; step <= BUNDLES; step++) begin
+      candidate = scan_bundle + 2'(step);
+      if (!scan_request_found && start_ready[candidate]) begin
+        scan_request_found = 1'b1;
+        scan_request = candidate;
+      end
+    end
+  end
+
+  for (genvar member = 0; member < MEMBERS; member++) begin : g_scan_members
+    assign scan_members[member] = active[member] && head_valid[member] && member_bundle[member] == scan_request;
+  end
+
+  assign scan_done = scan_index == SCAN_BITS'(MEMBERS);
+
+  always_comb begin
+    scan_take = 1'b0;
+    scan_fragment = '0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (scan_index == SCAN_BITS'(member)) begin
+        scan_take = scan_mask[member] && active[member] && head_valid[member];
+        scan_fragment = head_fragment[member];
+      end
+    end
+  end
+
+  assign scan_distance = candidate_fragment - scan_fragment;
+  assign scan_better = scan_busy && !scan_done && scan_take
+                       && (!candidate_valid || (scan_distance != '0 && !scan_distance[11]));
+
+  // The candidate's head must still be there, because a flush may have taken it during the walk
+  always_comb begin
+    candidate_held = 1'b0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (candidate_member == 5'(member)) begin
+        candidate_held = active[member] && head_valid[member];
+      end
+    end
+  end
+
+  assign start_play = scan_busy && scan_done && candidate_valid && candidate_held && start_ready[scan_bundle];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_busy <= 1'b0;
+      scan_bundle <= 2'(BUNDLES - 1);
+      scan_index <= '0;
+      scan_mask <= '0;
+      candidate_valid <= 1'b0;
+    end else if (!scan_busy) begin
+      if (scan_request_found) begin
+        scan_busy <= 1'b1;
+        scan_bundle <= scan_request;
+        scan_index <= '0;
+        scan_mask <= scan_members;
+        candidate_valid <= 1'b0;
+      end
+    end else if (scan_done) begin
+      scan_busy <= 1'b0;
+    end else begin
+      scan_index <= scan_index + 1'b1;
+      if (scan_better) begin
+        candidate_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_better) begin
+      candidate_fragment <= scan_fragment;
+      candidate_member <= 5'(scan_index);
+    end
+  end
+
+  // BUNDLE STATE
+  for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_bundle
+    logic picked;
+    logic step;
+    logic start;
+    logic leave;
+
+    assign picked = pick_enable && schedule_bundle == 2'(bundle);
+    assign step = picked && advance;
+    assign start = start_play && scan_bundle == 2'(bundle);
+    assign leave = !bundle_enable[bundle] || bundle_flushing[bundle] || !playing[bundle] || (picked && resync);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bundle_state[bundle] <= STATE_IDLE;
+        restarts[bundle] <= '0;
+      end else if (!bundle_enable[bundle]) begin
+        bundle_state[bundle] <= STATE_IDLE;
+      end else if (bundle_flushing[bundle]) begin
+        bundle_state[bundle] <= STATE_STARTUP;
+        if (playing[bundle]) begin
+          restarts[bundle] <= restarts[bundle] + 16'd1;
+        end
+      end else if (bundle_state[bundle] == STATE_IDLE) begin
+        bundle_state[bundle] <= STATE_STARTUP;
+      end else if (start) begin
+        bundle_state[bundle] <= STATE_PLAYING;
+      end else if (picked && resync) begin
+        bundle_state[bundle] <= STATE_STARTUP;
+        restarts[bundle] <= restarts[bundle] + 16'd1;
+      end
+    end
+
+    // Start timer
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_timer[bundle] <= '0;
+      end else if (!bundle_enable[bundle] || bundle_flushing[bundle] || bundle_state[bundle] != STATE_STARTUP) begin
+        start_timer[bundle] <= '0;
+      end else if (any_head[bundle] && start_timer[bundle] < playout_delay[bundle]) begin
+        start_timer[bundle] <= start_timer[bundle] + 20'd1;
+      end
+    end
+
+    // Expected number
+    // The far bound is kept against both E and E + 1, so the loop only selects it.
+    logic [15:0] bound_hold;
+    logic [15:0] bound_step;
+
+    assign bound_hold = expected[bundle] + max_lead[bundle] + 16'd1;
+    assign bound_step = expected_plus_one[bundle] + max_lead[bundle] + 16'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        expected[bundle] <= '0;
+        expected_plus_one[bundle] <= 16'd1;
+        far_bound[bundle] <= '0;
+        lead_rule[bundle] <= 1'b0;
+      end else begin
+        if (start) begin
+          expected[bundle] <= {candidate_fragment, 4'h0};
+          expected_plus_one[bundle] <= {candidate_fragment, 4'h1};
+        end else if (step) begin
+          expected[bundle] <= expected_plus_one[bundle];
+          expected_plus_one[bundle] <= expected_plus_one[bundle] + 16'd1;
+        end
+        far_bound[bundle] <= step ? bound_step : bound_hold;
+        lead_rule[bundle] <= max_lead[bundle] != '0 && !max_lead[bundle][15];
+      end
+    end
+
+    // Wait and stall
+    // The limit compare is registered, so WAIT_LIMIT does not enter the pick loop.
+    // The count is zero whenever the bundle is not waiting, so only the counting
+    // branch needs the compare.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        waiting[bundle] <= 1'b0;
+        wait_count[bundle] <= '0;
+        wait_expired[bundle] <= 1'b0;
+        stalled[bundle] <= 1'b0;
+      end else if (leave || step) begin
+        waiting[bundle] <= 1'b0;
+        wait_count[bundle] <= '0;
+        wait_expired[bundle] <= 1'b0;
+        stalled[bundle] <= 1'b0;
+      end else begin
+        if (waiting[bundle] || (picked && stall_case)) begin
+          waiting[bundle] <= 1'b1;
+          wait_count[bundle] <= wait_count_plus_one[bundle];
+          wait_expired[bundle] <= wait_due[bundle];
+        end
+        // A clear in the same cycle as a set wins
+        stalled[bundle] <= (stalled[bundle] || (picked && stall_set)) && !bundle_arrival[bundle] && !wait_due[bundle];
+      end
+    end
+
+    // Counters
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        played_words[bundle] <= '0;
+        lost_words[bundle] <= '0;
+      end else if (step) begin
+        played_words[bundle] <= played_words[bundle] + 32'd1;
+        lost_words[bundle] <= lost_words[bundle] + 32'(loss);
+      end
+    end
+  end
+
+endmodule
