@@ -13,7 +13,9 @@ at the ports and in the registers is defined in the interface note (*Rankweil-PW
 this note does not repeat it.
 
 We write ``MEMBERS`` for the number of member lanes, a top-level parameter from 12 to 24. The first
-synthesis at full size sets it: **MEMBERS = [figure from the first synthesis count]**. Figures in
+synthesis at full size set it to 17. Placed at 16, 17, 18, 20, 22 and 24 members on the trial
+floorplan, the design had 80.6k, 82.0k, 84.4k, 90.6k, 94.6k and 96.0k cells (runs r07 to r10, r19
+and r22 in the run table), so 17 members come nearest the planned 82,000 placed cells. Figures in
 this note are given at 24 members unless stated.
 
 Units

@@ -1,6 +1,6 @@
 // Rankweil-PWB pseudowire bonding and load-balancing engine.
 module pwb #(
-  parameter int MEMBERS = 24
+  parameter int MEMBERS = 17
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
