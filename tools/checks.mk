@@ -1,0 +1,57 @@
+# CHECK SIMULATIONS
+# The kit's cell models run without delays or timing checks. The RTL needs
+# them too, for its clock gate and clock mux cells.
+CHECKS_DIR = build/checks
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+CHECK_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+  --threads 4 --seed 1 -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
+RESET_X_SIM = $(CHECK_SIM) --top pwb_reset_x_tb -f
+SCAN_SIM = $(CHECK_SIM) --top pwb_scan_shift_tb -f
+
+RESET_X_BENCH = tests/four_state/pwb_reset_x_tb.sv
+SCAN_BENCH = tests/scan/pwb_scan_shift_tb.sv
+# Chain lengths as the stitch reported them
+SCAN_REPORT = $(RUN_DIR)/orfs/logs/sky130hd/pwb/base/3_1_place_gp_skip_io.log
+
+# PLACED NETLIST
+PLACED_NETLIST = $(CHECKS_DIR)/placed.v
+
+$(PLACED_NETLIST): $(RUN_DIR)/placed.def scripts/def_to_verilog.tcl
+	@mkdir -p $(@D)
+	NETLIST_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_DIR)/lef/$(SRAM).lef" \
+	  NETLIST_DEF=$(RUN_DIR)/placed.def NETLIST_OUT=$@ \
+	  openroad -exit -no_init -threads 4 scripts/def_to_verilog.tcl > $(CHECKS_DIR)/placed_netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/placed_netlist.log; exit 1; }
+
+# RESET CHECK
+check-reset-x-rtl:
+	python3 scripts/check_reset_x.py --design design.json --bench $(RESET_X_BENCH) \
+	  --sim "$(RESET_X_SIM)" --work $(CHECKS_DIR)/reset_x_rtl --label rtl
+
+check-reset-x-synth: $(RUN_DIR)/synth.v
+	python3 scripts/check_reset_x.py --netlist $< --bench $(RESET_X_BENCH) \
+	  --sim "$(RESET_X_SIM)" --work $(CHECKS_DIR)/reset_x_synth --label synth
+
+check-reset-x-placed: $(PLACED_NETLIST)
+	python3 scripts/check_reset_x.py --netlist $< --bench $(RESET_X_BENCH) \
+	  --sim "$(RESET_X_SIM)" --work $(CHECKS_DIR)/reset_x_placed --label placed
+
+check-reset-x: check-reset-x-rtl check-reset-x-synth check-reset-x-placed
+
+check-reset-x-fails:
+	python3 scripts/check_reset_x.py --design design.json --bench $(RESET_X_BENCH) \
+	  --replace rtl/pwb_tx_fifo.sv=tests/cases/pwb_tx_fifo_bad_reset.sv --expect-unknown ptx_valid \
+	  --sim "$(RESET_X_SIM)" --work $(CHECKS_DIR)/reset_x_bad --label bad_tx_fifo
+
+# SCAN SHIFT
+check-scan: $(PLACED_NETLIST)
+	python3 scripts/check_scan.py --netlist $< --bench $(SCAN_BENCH) --report $(SCAN_REPORT) \
+	  --sim "$(SCAN_SIM)" --work $(CHECKS_DIR)/scan --label placed
+
+check-scan-fails: $(PLACED_NETLIST)
+	python3 scripts/check_scan.py --netlist $< --bench $(SCAN_BENCH) --report $(SCAN_REPORT) \
+	  --sim "$(SCAN_SIM)" --work $(CHECKS_DIR)/scan_cut --label cut --cut-one
+
+.PHONY: check-reset-x check-reset-x-rtl check-reset-x-synth check-reset-x-placed check-reset-x-fails \
+  check-scan check-scan-fails
