@@ -1,0 +1,2 @@
+set ::pwb_mode capture
+source constraints/pwb.sdc

@@ -1,0 +1,2 @@
+set ::pwb_mode flow
+source constraints/pwb.sdc

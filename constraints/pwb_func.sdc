@@ -1,0 +1,2 @@
+set ::pwb_mode func
+source constraints/pwb.sdc

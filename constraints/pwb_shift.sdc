@@ -1,0 +1,2 @@
+set ::pwb_mode shift
+source constraints/pwb.sdc
