@@ -29,3 +29,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# The tester drives and strobes the scan ports 40% of the core period from the edge.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.72]
+output_ns = [0.0, 3.72]
+
+# In the test modes every port is driven and strobed 40% of the 40 ns period from the edge.
+[[timing.port]]
+name = ["prx_*", "ptx_*", "fkey_*", "fres_*", "tdm_*", "apb_*", "scan_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]

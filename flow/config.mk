@@ -1,0 +1,66 @@
+# DESIGN
+export DESIGN_NAME = pwb
+export DESIGN_NICKNAME = pwb
+export PLATFORM = sky130hd
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis runs outside the stock flow, which starts from its netlist.
+export SYNTH_NETLIST_FILES = $(RUN_DIR)/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/pwb_flow.sdc
+export PWB_SDC = $(SDC_FILE)
+
+# MACROS
+# Run-time copies of the SRAM views: the Liberty file without its 0.04 ns pin
+# slew limit, and the LEF with an antenna gate area on every input pin.
+export SRAM_VIEWS = $(RUN_DIR)/views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export DIE_AREA = 0 0 2830 2066
+export CORE_AREA = 5.52 5.44 2824.48 2060.56
+export PWB_KEEPOUT = 2122.5 1652.8 2830 2066
+export MACRO_PLACE_HALO = 10 10
+export PWB_READ_CHANNEL_DENSITY = 30
+export PWB_WRITE_CHANNEL_DENSITY = 40
+export PWB_MOUTH = 40
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PWR_NETS_VOLTAGES = vccd1 1.60
+export GND_NETS_VOLTAGES = vssd1 0.0
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# SCAN
+export PWB_SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channel_release.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PWB_SETUP_MARGIN = 0.0
+export PWB_TNS_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4

@@ -1,0 +1,32 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# PLL KEEP-OUT
+# No cells and no wires below met5 in the north-east corner.
+set keepout [lmap value $::env(PWB_KEEPOUT) { expr {round($value * $dbu)} }]
+odb::dbBlockage_create $block {*}$keepout
+foreach layer_name {li1 met1 met2 met3 met4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$keepout
+}
+
+# Rows that enter the keep-out end 1 um short of its west edge, because the
+# rails run a little past the last site.
+set row_end [expr {[lindex $keepout 0] - $dbu}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [lindex $keepout 1] || [$box xMax] <= [lindex $keepout 0]} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($row_end - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+# SCAN FLOPS
+source $::env(FLOW_DIR)/scan_replace.tcl
