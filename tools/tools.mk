@@ -1,0 +1,27 @@
+# SYNTHESIS
+SYNTH_EXE ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+# Cells, registers, area and the estimated slack of the run
+SYNTH_SUMMARY = grep -h 'FLOW-04[0-6]'
+
+# PLACE AND ROUTE
+# The stock flow runs on laypnr in place of openroad. Pictures and the
+# signoff checks keep using openroad.
+PNR_EXE ?= /usr/local/bin/laypnr
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+# Overflow, hot spot and wire length of a global route
+ROUTE_SUMMARY = grep -h -A2 -E 'GRT-(0096|9011|9012|0018)'
+
+# SIMULATION AND EQUIVALENCE
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# VERSIONS
+tool-versions:
+	@$(SYNTH_EXE) --version | head -1
+	@$(PNR_EXE) -version | head -1
+	@$(SIM_EXE) --version 2>&1 | head -1
+	@$(EQUIV_EXE) --version 2>&1 | head -1
+
+.PHONY: tool-versions
