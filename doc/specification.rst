@@ -58,11 +58,11 @@ Units
      - 10k
      - east spine
    * - playout
-     - bank-side capture tags, read select, replacement pattern, east-edge output register
+     - capture tags, channel select, replacement pattern, east-edge output register
      - 3k
      - channels B and D, east spine
    * - banks
-     - twelve SRAM wrappers with their capture registers
+     - twelve SRAM wrappers with their capture registers and read select links
      - 12 x 0.3k
      - bank field
    * - APB bridge and registers
@@ -302,15 +302,24 @@ there (interface note, section *Playout timing*).
      - address in the macro's port 1, and the playout tag
      - macro, east spine
    * - 3
-     - read data after the macro's half-cycle read, in the capture register beside the bank, and
-       the bank and pattern selects, decoded one-hot
+     - read data after the macro's half-cycle read, in the capture register beside the bank, the
+       bank's own read flag, and the pattern select, decoded one-hot
      - beside each bank, east spine
    * - 4
-     - AND-OR select along channels B and D, channel select or pattern, in the output register
+     - select chain along channels B and D, OR of the two channels or pattern, in the output
+       register
      - east edge
 
 The budget is used in full, so no register may be added to this path. A lost word reads no macro.
 Its pattern is selected at edge 4 from the bundle's ``PATTERN`` register.
+
+The read select is a chain, not a tree at the playout. Each bank masks its capture register with
+its own read flag, which it registers at edge 3 from its bank decode, and ORs the result into a
+32-bit bus from the previous bank of its channel. Channel B chains banks 0, 3, 1, 4, 2 and 5, and
+channel D chains banks 9, 6, 10, 7, 11 and 8, each from the west end towards the spine, so only
+32 wires run along each read channel. The chain is combinational from edge 3 to edge 4. Every link
+is a kept net, because synthesis otherwise rebuilds the twelve banks' AND-OR as one tree at the
+playout and draws all 384 capture wires to the spine.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -369,8 +378,12 @@ Configuration and the APB bridge
 The bridge's ``pclk`` side acts on ``apb_psel`` in either phase, holds the address and data, and
 raises a request to the core. The core side samples the request through a two-stage synchronizer,
 acts on a rising request only, and answers with an acknowledge that the ``pclk`` side samples the
-same way. The four-phase handshake takes about two ``pclk`` cycles and two ``clk`` cycles each way,
-so an access completes within the ten ``pclk`` cycles that the interface note allows.
+same way. The four-phase handshake takes about two ``pclk`` cycles and two ``clk`` cycles each way.
+With the register file's four edges, an access takes six ``pclk`` cycles in simulation from its
+setup phase to its completion, and seven when its setup phase follows the previous completion at
+once, because the previous acknowledge must first be seen low. A synchronizer that resolves late
+can add one cycle, which still leaves the access within the ten ``pclk`` cycles that the interface
+note allows.
 
 The crossing survives a reset of either side:
 
@@ -389,6 +402,41 @@ and new ``enable``, ``rx_active`` and bundle fields and start a flush on any cha
 configuration register reaches its unit through at most three register stages, so ``PATTERN``,
 ``WAIT_LIMIT``, ``MAX_LEAD``, ``PLAYOUT_DELAY``, ``LATE_LIMIT``, the seed and the mask take effect
 within the eight cycles that the interface note states.
+
+The register file holds only the configuration and reads it back itself. Status words stay in the
+units that count them, and a read reaches them over a narrow registered bus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - registered
+   * - 0
+     - access from the bridge (``reg_valid``)
+   * - 1
+     - read strobe and word address, broadcast to the units (11 wires), and the configuration
+       region selects
+   * - 2
+     - each unit's 32-bit word, zero unless the address is its own, and the configuration word of
+       each region
+   * - 3
+     - OR of the words of each place (tracker groups 0 and 1, the east spine with the pick and the
+       striper, the west strip with the writer and the flush controller), and the configuration
+       merge
+   * - 4
+     - OR of the four places and the configuration word in ``reg_rdata``, with ``reg_done``
+
+The trackers answer for ``DELAY_LAST``, ``DELAY_RANGE``, ``COUNTS``, ``DROPS`` and
+``MEMBER_STATUS``, the pick for ``RX_STATE``, ``PLAYED``, ``LOST`` and ``RESTARTS``, the striper
+for ``TX_SEQ`` and its four counters, the writer for ``RX_BAD_HEADERS`` and the flush controller for
+``FLUSH_STATUS``. A unit samples its counters at edge 2. Every access, read or write, completes at
+edge 4. The bus replaces about 3,300 status wires into the south-west corner at 24 members with 11
+wires out and 4 x 32 back.
+
+The pick counts ``PLAYED``, ``LOST`` and the re-synchronizations in ``RESTARTS`` from a registered
+outcome (step, loss, re-synchronization and bundle) one cycle after the pick, which keeps these
+counters out of the pick loop.
 
 Protocol model
 --------------
@@ -661,10 +709,11 @@ to the cells and short hops.
      - 102
      - 79%
    * - C
-     - write bus 46, ``ptx`` words and credit 35, prefetch bus 22, consumed bits 12
-     - 115
+     - write bus 46, ``ptx`` words and credit 35, prefetch bus 22, consumed bits 12, status
+       address 11 and the spine's status word 32
+     - 158
      - 191
-     - 60%
+     - 83%
    * - D
      - read data 32, read address and enables 15, expected numbers of bundles 2 and 3 (34)
      - 81
@@ -678,7 +727,7 @@ to the cells and short hops.
 
 Channel A is the tightest, and met1 gives it relief over its 50 um of cell rows. A vertical cut at
 x = 2300 um crosses channels A to D and the spine below the keep-out, 403 um of open height or about
-593 met3 tracks. The buses that reach that far east need about 270 of them. With a wire set per
+593 met3 tracks. The buses that reach that far east need about 313 of them. With a wire set per
 member instead of the shared buses, the same cut would need 24 x 22 = 528 wires for the descriptors
 alone, which is why the buses are shared.
 
@@ -881,8 +930,8 @@ Read path
      - 4.65 ns less 0.3 ns uncertainty, the access (0.53 ns typical, 10% derate) and setup leaves
        about 3.5 ns
    * - 3 to 4
-     - capture register to the output register, AND-OR over six banks along the channel and the
-       channel select, about 3.3 mm from bank 0
+     - capture register to the output register, six AND-OR links along the channel and the OR of
+       the two channels, about 3.3 mm from bank 0
      - 9.0 ns, of which about 1.3 ns wire and 1.5 ns logic
 
 The macro's ``dout1`` may drive at most 27.6 fF, so the capture register sits within about 100 um of

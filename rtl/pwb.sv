@@ -142,30 +142,19 @@ module pwb #(
   logic [MEMBERS-1:0]                 member_changed;
   logic [MEMBERS-1:0]                 delay_clear;
 
-  logic [31:0]                        tx_bursts;
-  logic [31:0]                        tx_padded;
-  logic [31:0]                        tx_cut;
-  logic [31:0]                        tx_dropped;
-  logic [BUNDLES-1:0][15:0]           tx_seq;
-  logic [31:0]                        rx_bad_headers;
   logic [BUNDLES-1:0][1:0]            bundle_state;
   logic [BUNDLES-1:0][15:0]           expected;
-  logic [BUNDLES-1:0][31:0]           played_words;
-  logic [BUNDLES-1:0][31:0]           lost_words;
-  logic [BUNDLES-1:0][15:0]           restarts;
-  logic [MEMBERS-1:0][15:0]           delay_last;
-  logic [MEMBERS-1:0]                 delay_valid;
-  logic [MEMBERS-1:0][15:0]           delay_min;
-  logic [MEMBERS-1:0][15:0]           delay_max;
-  logic [MEMBERS-1:0][15:0]           fragment_count;
-  logic [MEMBERS-1:0][15:0]           header_count;
-  logic [MEMBERS-1:0][7:0]            late_count;
-  logic [MEMBERS-1:0][7:0]            full_count;
-  logic [MEMBERS-1:0][7:0]            length_error_count;
-  logic [MEMBERS-1:0][4:0]            occupancy;
-  logic [MEMBERS-1:0]                 far_rx;
   logic [MEMBERS-1:0]                 flushing;
   logic [BUNDLES-1:0]                 bundle_flushing;
+
+  logic                               status_read;
+  logic [9:0]                         status_address;
+  logic [31:0]                        status_data;
+  logic [MEMBERS-1:0][31:0]           tracker_status;
+  logic [31:0]                        pick_status;
+  logic [31:0]                        striper_status;
+  logic [31:0]                        writer_status;
+  logic [31:0]                        flush_status;
 
   pwb_regs #(
     .MEMBERS (MEMBERS)
@@ -193,29 +182,9 @@ module pwb #(
     .member_bundle      (member_bundle),
     .member_changed     (member_changed),
     .delay_clear        (delay_clear),
-    .tx_bursts          (tx_bursts),
-    .tx_padded          (tx_padded),
-    .tx_cut             (tx_cut),
-    .tx_dropped         (tx_dropped),
-    .tx_seq             (tx_seq),
-    .rx_bad_headers     (rx_bad_headers),
-    .bundle_state       (bundle_state),
-    .expected           (expected),
-    .played_words       (played_words),
-    .lost_words         (lost_words),
-    .restarts           (restarts),
-    .delay_last         (delay_last),
-    .delay_valid        (delay_valid),
-    .delay_min          (delay_min),
-    .delay_max          (delay_max),
-    .fragment_count     (fragment_count),
-    .header_count       (header_count),
-    .late_count         (late_count),
-    .full_count         (full_count),
-    .length_error_count (length_error_count),
-    .occupancy          (occupancy),
-    .far_rx             (far_rx),
-    .flushing           (flushing)
+    .status_read        (status_read),
+    .status_address     (status_address),
+    .status_data        (status_data)
   );
 
   // RING FLUSH
@@ -231,7 +200,10 @@ module pwb #(
     .bundle_enable   (bundle_enable),
     .restart_request (restart_request),
     .flushing        (flushing),
-    .bundle_flushing (bundle_flushing)
+    .bundle_flushing (bundle_flushing),
+    .status_read     (status_read),
+    .status_address  (status_address),
+    .status_data     (flush_status)
   );
 
   // FLOW HASHER
@@ -282,11 +254,9 @@ module pwb #(
     .word_last        (stripe_last),
     .word_data        (stripe_data),
     .credit_return    (stripe_credit),
-    .tx_seq           (tx_seq),
-    .tx_bursts        (tx_bursts),
-    .tx_padded        (tx_padded),
-    .tx_cut           (tx_cut),
-    .tx_dropped       (tx_dropped)
+    .status_read      (status_read),
+    .status_address   (status_address),
+    .status_data      (striper_status)
   );
 
   pwb_pipe #(
@@ -404,7 +374,9 @@ module pwb #(
     .drop_member      (drop_member),
     .drop_cause       (drop_cause),
     .restart_request  (restart_request),
-    .rx_bad_headers   (rx_bad_headers)
+    .status_read      (status_read),
+    .status_address   (status_address),
+    .status_data      (writer_status)
   );
 
   // RECEIVE: MEMBER TRACKERS AND PREFETCH BUSES
@@ -422,6 +394,7 @@ module pwb #(
   logic [GROUPS-1:0][4:0]    pick_bus_member;
   logic [GROUPS-1:0][3:0]    pick_bus_slot;
   logic [GROUPS-1:0][11:0]   pick_bus_seq;
+  logic [GROUPS-1:0][31:0]   group_status;
 
   pwb_pipe #(
     .WIDTH  (MEMBERS),
@@ -465,17 +438,9 @@ module pwb #(
       .prefetch_seq       (prefetch_seq[member]),
       .prefetch_grant     (prefetch_grant[member]),
       .delay_clear        (delay_clear[member]),
-      .delay_last         (delay_last[member]),
-      .delay_valid        (delay_valid[member]),
-      .delay_min          (delay_min[member]),
-      .delay_max          (delay_max[member]),
-      .fragment_count     (fragment_count[member]),
-      .header_count       (header_count[member]),
-      .late_count         (late_count[member]),
-      .full_count         (full_count[member]),
-      .length_error_count (length_error_count[member]),
-      .occupancy          (occupancy[member]),
-      .far_rx             (far_rx[member])
+      .status_read        (status_read),
+      .status_address     (status_address),
+      .status_data        (tracker_status[member])
     );
   end
 
@@ -507,6 +472,26 @@ module pwb #(
       .rst_n    (core_rst_n),
       .data_in  ({bus_valid[group], bus_member[group], bus_slot[group], bus_seq[group]}),
       .data_out ({pick_bus_valid[group], pick_bus_member[group], pick_bus_slot[group], pick_bus_seq[group]})
+    );
+
+    // Status words of the group
+    logic [31:0] members_status;
+
+    always_comb begin
+      members_status = '0;
+      for (int member = FIRST; member < FIRST + COUNT; member++) begin
+        members_status = members_status | tracker_status[member];
+      end
+    end
+
+    pwb_pipe #(
+      .WIDTH  (32),
+      .STAGES (1)
+    ) u_status_pipe (
+      .clk      (clk),
+      .rst_n    (core_rst_n),
+      .data_in  (members_status),
+      .data_out (group_status[group])
     );
   end
 
@@ -545,10 +530,43 @@ module pwb #(
     .read_lost        (read_lost),
     .bundle_state     (bundle_state),
     .expected         (expected),
-    .played_words     (played_words),
-    .lost_words       (lost_words),
-    .restarts         (restarts)
+    .status_read      (status_read),
+    .status_address   (status_address),
+    .status_data      (pick_status)
   );
+
+  // STATUS READ-BACK
+  // Each place ORs its units' words into one register, so every status word reaches the
+  // register file two edges after the broadcast, which its read pipeline counts on.
+  logic [31:0] spine_status;
+  logic [31:0] west_status;
+
+  pwb_pipe #(
+    .WIDTH  (32),
+    .STAGES (1)
+  ) u_spine_status_pipe (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  (pick_status | striper_status),
+    .data_out (spine_status)
+  );
+
+  pwb_pipe #(
+    .WIDTH  (32),
+    .STAGES (1)
+  ) u_west_status_pipe (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  (writer_status | flush_status),
+    .data_out (west_status)
+  );
+
+  always_comb begin
+    status_data = spine_status | west_status;
+    for (int group = 0; group < GROUPS; group++) begin
+      status_data = status_data | group_status[group];
+    end
+  end
 
   // WRITE CHANNELS A, C AND E
   localparam int CHANNELS = 3;
@@ -570,12 +588,26 @@ module pwb #(
     );
   end
 
-  // BANKS
-  logic [BANKS-1:0][31:0] bank_data;
+  // BANKS AND READ SELECT CHAINS
+  // The chains run from the west end towards the east spine: banks 0, 3, 1, 4, 2, 5 along
+  // channel B and 9, 6, 10, 7, 11, 8 along channel D. Each entry names the bank before.
+  localparam int CHAIN_PREVIOUS [BANKS] = '{-1, 3, 4, 0, 1, 2, 9, 10, 11, -1, 6, 7};
+
+  logic [BANKS-1:0][31:0] bank_chain;
+  logic [1:0][31:0]       read_channel_data;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     // Row 1 on channel A, rows 2 and 3 on channel C, row 4 on channel E
     localparam int CHANNEL = (bank < 3) ? 0 : (bank < 9) ? 1 : 2;
+    localparam int PREVIOUS = CHAIN_PREVIOUS[bank];
+
+    logic [31:0] chain_in;
+
+    if (PREVIOUS < 0) begin : g_chain_start
+      assign chain_in = '0;
+    end else begin : g_chain_link
+      assign chain_in = bank_chain[PREVIOUS];
+    end
 
     pwb_bank #(
       .INDEX (bank)
@@ -590,19 +622,21 @@ module pwb #(
       .read_bank   (read_bank),
       .read_addr   (read_addr),
       .read_lost   (read_lost),
-      .read_data   (bank_data[bank])
+      .chain_in    (chain_in),
+      .chain_out   (bank_chain[bank])
     );
   end
+
+  assign read_channel_data = {bank_chain[8], bank_chain[5]};
 
   // PLAYOUT
   pwb_playout u_playout (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .read_valid     (read_valid),
-    .read_bank      (read_bank),
     .read_bundle    (read_bundle),
     .read_lost      (read_lost),
-    .bank_data      (bank_data),
+    .channel_data   (read_channel_data),
     .pattern        (pattern),
     .tdm_out_data   (tdm_out_data),
     .tdm_out_bundle (tdm_out_bundle),

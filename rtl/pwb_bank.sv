@@ -1,4 +1,4 @@
-// One member-buffer bank and its read-data capture register.
+// One member-buffer bank, its read-data capture register and its link of the read select chain.
 module pwb_bank #(
   parameter int INDEX = 0
 ) (
@@ -12,13 +12,16 @@ module pwb_bank #(
   input  logic [3:0]  read_bank,
   input  logic [8:0]  read_addr,
   input  logic        read_lost,
-  output logic [31:0] read_data
+  input  logic [31:0] chain_in,
+  output logic [31:0] chain_out
 );
 
   logic        write_enable;
   logic        read_enable;
   logic        read_pending;
+  logic        read_mine;
   logic [31:0] macro_data;
+  logic [31:0] read_data;
 
   // BANK DECODE
   assign write_enable = write_valid && write_bank == 4'(INDEX);
@@ -41,8 +44,10 @@ module pwb_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      read_mine <= 1'b0;
     end else begin
       read_pending <= read_enable;
+      read_mine <= read_pending;
     end
   end
 
@@ -51,5 +56,13 @@ module pwb_bank #(
       read_data <= macro_data;
     end
   end
+
+  // READ SELECT CHAIN
+  // Kept as a net in every bank, because synthesis would otherwise rebuild the whole chain as
+  // one tree at the playout and pull every capture register's wires along the read channel.
+  (* keep *) logic [31:0] chain_link;
+
+  assign chain_link = chain_in | ({32{read_mine}} & read_data);
+  assign chain_out = chain_link;
 
 endmodule

@@ -11,8 +11,13 @@ module pwb_flush
   input  logic [BUNDLES-1:0]      bundle_enable,
   input  logic [BUNDLES-1:0]      restart_request,
   output logic [MEMBERS-1:0]      flushing,
-  output logic [BUNDLES-1:0]      bundle_flushing
+  output logic [BUNDLES-1:0]      bundle_flushing,
+  input  logic                    status_read,
+  input  logic [9:0]              status_address,
+  output logic [31:0]             status_data
 );
+
+  localparam logic [9:0] WORD_FLUSH_STATUS = 10'h002;
 
   localparam int FLUSH_CYCLES = 32;
   localparam int COUNT_BITS = $clog2(FLUSH_CYCLES);
@@ -62,5 +67,16 @@ module pwb_flush
   end
 
   assign {bundle_flushing, flushing} = timer_active;
+
+  // STATUS READ-BACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_data <= '0;
+    end else if (status_read && status_address == WORD_FLUSH_STATUS) begin
+      status_data <= 32'(flushing);
+    end else begin
+      status_data <= '0;
+    end
+  end
 
 endmodule

@@ -34,15 +34,21 @@ module pwb_pick
   output logic [1:0]               read_bundle,
   output logic                     read_lost,
 
-  // STATUS
+  // BUNDLE STATE AND STATUS READ-BACK
   output logic [BUNDLES-1:0][1:0]  bundle_state,
   output logic [BUNDLES-1:0][15:0] expected,
-  output logic [BUNDLES-1:0][31:0] played_words,
-  output logic [BUNDLES-1:0][31:0] lost_words,
-  output logic [BUNDLES-1:0][15:0] restarts
+  input  logic                     status_read,
+  input  logic [9:0]               status_address,
+  output logic [31:0]              status_data
 );
 
   localparam int SCAN_BITS = $clog2(MEMBERS + 1);
+
+  // STATUS WORDS
+  localparam logic [3:0] WORD_RX_STATE = 4'h6;
+  localparam logic [3:0] WORD_PLAYED = 4'h8;
+  localparam logic [3:0] WORD_LOST = 4'h9;
+  localparam logic [3:0] WORD_RESTARTS = 4'hA;
 
   // ACTIVE MEMBERS
   logic [MEMBERS-1:0] active;
@@ -108,6 +114,9 @@ module pwb_pick
   logic [BUNDLES-1:0][15:0] wait_count;
   logic [BUNDLES-1:0]       wait_expired;   // wait_count at or past WAIT_LIMIT
   logic [BUNDLES-1:0][19:0] start_timer;
+  logic [BUNDLES-1:0][31:0] played_words;
+  logic [BUNDLES-1:0][31:0] lost_words;
+  logic [BUNDLES-1:0][15:0] restarts;
 
   logic [BUNDLES-1:0][15:0] wait_count_plus_one;
   logic [BUNDLES-1:0]       wait_due;
@@ -314,6 +323,28 @@ module pwb_pick
     end
   end
 
+  // OUTCOME
+  // The counters take the outcome one cycle late, which keeps them off the loop.
+  // A resynchronization in the cycle that disables its bundle is not counted.
+  logic       outcome_step;
+  logic       outcome_lost;
+  logic       outcome_resync;
+  logic [1:0] outcome_bundle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outcome_step <= 1'b0;
+      outcome_lost <= 1'b0;
+      outcome_resync <= 1'b0;
+      outcome_bundle <= '0;
+    end else begin
+      outcome_step <= pick_enable && advance;
+      outcome_lost <= loss;
+      outcome_resync <= resync && bundle_enable[schedule_bundle];
+      outcome_bundle <= schedule_bundle;
+    end
+  end
+
   // START-UP SCAN
   // One bundle at a time walks the members that held a head when its timer
   // ran out, one a cycle, and keeps the earliest against a running candidate.
@@ -429,21 +460,16 @@ module pwb_pick
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bundle_state[bundle] <= STATE_IDLE;
-        restarts[bundle] <= '0;
       end else if (!bundle_enable[bundle]) begin
         bundle_state[bundle] <= STATE_IDLE;
       end else if (bundle_flushing[bundle]) begin
         bundle_state[bundle] <= STATE_STARTUP;
-        if (playing[bundle]) begin
-          restarts[bundle] <= restarts[bundle] + 16'd1;
-        end
       end else if (bundle_state[bundle] == STATE_IDLE) begin
         bundle_state[bundle] <= STATE_STARTUP;
       end else if (start) begin
         bundle_state[bundle] <= STATE_PLAYING;
       end else if (picked && resync) begin
         bundle_state[bundle] <= STATE_STARTUP;
-        restarts[bundle] <= restarts[bundle] + 16'd1;
       end
     end
 
@@ -512,13 +538,49 @@ module pwb_pick
     end
 
     // Counters
+    // A resynchronization leaves the playing state, so it never meets a flush
+    // restart of the same bundle in one cycle.
+    logic counted;
+    logic flush_restart;
+
+    assign counted = outcome_bundle == 2'(bundle);
+    assign flush_restart = bundle_enable[bundle] && bundle_flushing[bundle] && playing[bundle];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         played_words[bundle] <= '0;
         lost_words[bundle] <= '0;
-      end else if (step) begin
-        played_words[bundle] <= played_words[bundle] + 32'd1;
-        lost_words[bundle] <= lost_words[bundle] + 32'(loss);
+        restarts[bundle] <= '0;
+      end else begin
+        if (counted && outcome_step) begin
+          played_words[bundle] <= played_words[bundle] + 32'd1;
+          lost_words[bundle] <= lost_words[bundle] + 32'(outcome_lost);
+        end
+        if (flush_restart || (counted && outcome_resync)) begin
+          restarts[bundle] <= restarts[bundle] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // STATUS READ-BACK
+  logic [1:0] status_bundle;
+
+  assign status_bundle = status_address[5:4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_data <= '0;
+    end else begin
+      status_data <= '0;
+      if (status_read && status_address[9:6] == 4'b0001) begin
+        case (status_address[3:0])
+          WORD_RX_STATE: status_data <= {expected[status_bundle], 14'd0, bundle_state[status_bundle]};
+          WORD_PLAYED: status_data <= played_words[status_bundle];
+          WORD_LOST: status_data <= lost_words[status_bundle];
+          WORD_RESTARTS: status_data <= {16'd0, restarts[status_bundle]};
+          default: ;
+        endcase
       end
     end
   end

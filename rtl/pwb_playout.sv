@@ -1,14 +1,13 @@
-// Read-data select and east-edge output register of the playout.
+// Channel select, replacement pattern and east-edge output register of the playout.
 module pwb_playout
   import pwb_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     read_valid,
-  input  logic [3:0]               read_bank,
   input  logic [1:0]               read_bundle,
   input  logic                     read_lost,
-  input  logic [BANKS-1:0][31:0]   bank_data,
+  input  logic [1:0][31:0]         channel_data,   // ends of the chains along channels B and D
   input  logic [BUNDLES-1:0][31:0] pattern,
   output logic [31:0]              tdm_out_data,
   output logic [1:0]               tdm_out_bundle,
@@ -18,45 +17,36 @@ module pwb_playout
 
   // TAG AT THE MACRO ADDRESS EDGE
   logic       address_valid;
-  logic [3:0] address_bank;
   logic [1:0] address_bundle;
   logic       address_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
-      address_bank <= '0;
       address_bundle <= '0;
       address_lost <= 1'b0;
     end else begin
       address_valid <= read_valid;
-      address_bank <= read_bank;
       address_bundle <= read_bundle;
       address_lost <= read_lost;
     end
   end
 
   // TAG AT THE CAPTURE EDGE
-  // The sources are decoded one-hot here, so the last cycle carries only the
-  // AND-OR along the read channels.
-  logic                    capture_valid;
-  logic [BANKS-1:0]        bank_select;
-  logic [BUNDLES-1:0]      pattern_select;
-  logic [1:0]              capture_bundle;
-  logic                    capture_lost;
+  // Each bank flags its own read, so only the pattern select is decoded here.
+  logic               capture_valid;
+  logic [BUNDLES-1:0] pattern_select;
+  logic [1:0]         capture_bundle;
+  logic               capture_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      bank_select <= '0;
       pattern_select <= '0;
       capture_bundle <= '0;
       capture_lost <= 1'b0;
     end else begin
       capture_valid <= address_valid;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_select[bank] <= address_valid && !address_lost && address_bank == 4'(bank);
-      end
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
         pattern_select[bundle] <= address_valid && address_lost && address_bundle == 2'(bundle);
       end
@@ -69,10 +59,7 @@ module pwb_playout
   logic [31:0] selected_data;
 
   always_comb begin
-    selected_data = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      selected_data = selected_data | ({32{bank_select[bank]}} & bank_data[bank]);
-    end
+    selected_data = channel_data[0] | channel_data[1];
     for (int bundle = 0; bundle < BUNDLES; bundle++) begin
       selected_data = selected_data | ({32{pattern_select[bundle]}} & pattern[bundle]);
     end

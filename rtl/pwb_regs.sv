@@ -32,34 +32,10 @@ module pwb_regs
   output logic [MEMBERS-1:0]       member_changed,
   output logic [MEMBERS-1:0]       delay_clear,
 
-  // TRANSMIT STATUS
-  input  logic [31:0]              tx_bursts,
-  input  logic [31:0]              tx_padded,
-  input  logic [31:0]              tx_cut,
-  input  logic [31:0]              tx_dropped,
-  input  logic [BUNDLES-1:0][15:0] tx_seq,
-
-  // RECEIVE STATUS
-  input  logic [31:0]              rx_bad_headers,
-  input  logic [BUNDLES-1:0][1:0]  bundle_state,
-  input  logic [BUNDLES-1:0][15:0] expected,
-  input  logic [BUNDLES-1:0][31:0] played_words,
-  input  logic [BUNDLES-1:0][31:0] lost_words,
-  input  logic [BUNDLES-1:0][15:0] restarts,
-
-  // MEMBER STATUS
-  input  logic [MEMBERS-1:0][15:0] delay_last,
-  input  logic [MEMBERS-1:0]       delay_valid,
-  input  logic [MEMBERS-1:0][15:0] delay_min,
-  input  logic [MEMBERS-1:0][15:0] delay_max,
-  input  logic [MEMBERS-1:0][15:0] fragment_count,
-  input  logic [MEMBERS-1:0][15:0] header_count,
-  input  logic [MEMBERS-1:0][7:0]  late_count,
-  input  logic [MEMBERS-1:0][7:0]  full_count,
-  input  logic [MEMBERS-1:0][7:0]  length_error_count,
-  input  logic [MEMBERS-1:0][4:0]  occupancy,
-  input  logic [MEMBERS-1:0]       far_rx,
-  input  logic [MEMBERS-1:0]       flushing
+  // STATUS READ-BACK
+  output logic                     status_read,
+  output logic [9:0]               status_address,
+  input  logic [31:0]              status_data
 );
 
   localparam int SEED_WORDS = SEED_BITS / 32;
@@ -67,12 +43,6 @@ module pwb_regs
   // WORD OFFSETS
   localparam int GLOBAL_CAPS = 'h00;
   localparam int GLOBAL_ECMP_MASK = 'h01;
-  localparam int GLOBAL_FLUSH_STATUS = 'h02;
-  localparam int GLOBAL_TX_BURSTS = 'h04;
-  localparam int GLOBAL_TX_PADDED = 'h05;
-  localparam int GLOBAL_TX_CUT = 'h06;
-  localparam int GLOBAL_TX_DROPPED = 'h07;
-  localparam int GLOBAL_RX_BAD_HEADERS = 'h08;
   localparam int GLOBAL_HASH_SEED = 'h10;
 
   localparam int BUNDLE_CTRL = 'h0;
@@ -81,19 +51,10 @@ module pwb_regs
   localparam int BUNDLE_MAX_LEAD = 'h3;
   localparam int BUNDLE_PATTERN = 'h4;
   localparam int BUNDLE_LATE_LIMIT = 'h5;
-  localparam int BUNDLE_RX_STATE = 'h6;
-  localparam int BUNDLE_TX_SEQ = 'h7;
-  localparam int BUNDLE_PLAYED = 'h8;
-  localparam int BUNDLE_LOST = 'h9;
-  localparam int BUNDLE_RESTARTS = 'hA;
   localparam int BUNDLE_RW_WORDS = 6;
 
   localparam int MEMBER_CTRL = 'h0;
-  localparam int MEMBER_DELAY_LAST = 'h1;
   localparam int MEMBER_DELAY_RANGE = 'h2;
-  localparam int MEMBER_COUNTS = 'h3;
-  localparam int MEMBER_DROPS = 'h4;
-  localparam int MEMBER_STATUS = 'h5;
 
   // ADDRESS DECODE
   // Global words at 0x000, bundles at 0x100 + 0x40 * b, members at 0x400 + 0x20 * m.
@@ -359,6 +320,20 @@ module pwb_regs
     assign member_bundle[member] = control[4:3];
   end
 
+  // STATUS BROADCAST
+  // Status words live in their units, which answer two edges after this register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_read <= 1'b0;
+      status_address <= '0;
+    end else begin
+      status_read <= read_access;
+      if (read_access) begin
+        status_address <= reg_addr;
+      end
+    end
+  end
+
   // READ STAGE 1: REGION SELECTS
   logic               stage1_valid;
   logic               global_select;
@@ -383,7 +358,7 @@ module pwb_regs
   end
 
   // WORD TABLES
-  // Reserved and unmapped words stay zero
+  // Status and unmapped words stay zero here
   logic [63:0][31:0]                global_words;
   logic [BUNDLES-1:0][15:0][31:0]   bundle_words;
   logic [MEMBERS-1:0][7:0][31:0]    member_words;
@@ -392,12 +367,6 @@ module pwb_regs
     global_words = '0;
     global_words[GLOBAL_CAPS] = {8'd0, 8'(BANKS), 4'd0, 4'(BUNDLES), 8'(MEMBERS)};
     global_words[GLOBAL_ECMP_MASK][MEMBERS-1:0] = ecmp_mask;
-    global_words[GLOBAL_FLUSH_STATUS][MEMBERS-1:0] = flushing;
-    global_words[GLOBAL_TX_BURSTS] = tx_bursts;
-    global_words[GLOBAL_TX_PADDED] = tx_padded;
-    global_words[GLOBAL_TX_CUT] = tx_cut;
-    global_words[GLOBAL_TX_DROPPED] = tx_dropped;
-    global_words[GLOBAL_RX_BAD_HEADERS] = rx_bad_headers;
     for (int word = 0; word < SEED_WORDS; word++) begin
       global_words[GLOBAL_HASH_SEED + word] = hash_seed[32*word +: 32];
     end
@@ -412,12 +381,6 @@ module pwb_regs
       bundle_words[bundle][BUNDLE_MAX_LEAD][15:0] = max_lead[bundle];
       bundle_words[bundle][BUNDLE_PATTERN] = pattern[bundle];
       bundle_words[bundle][BUNDLE_LATE_LIMIT][7:0] = late_limit[bundle];
-      bundle_words[bundle][BUNDLE_RX_STATE][1:0] = bundle_state[bundle];
-      bundle_words[bundle][BUNDLE_RX_STATE][31:16] = expected[bundle];
-      bundle_words[bundle][BUNDLE_TX_SEQ][15:0] = tx_seq[bundle];
-      bundle_words[bundle][BUNDLE_PLAYED] = played_words[bundle];
-      bundle_words[bundle][BUNDLE_LOST] = lost_words[bundle];
-      bundle_words[bundle][BUNDLE_RESTARTS][15:0] = restarts[bundle];
     end
   end
 
@@ -428,18 +391,6 @@ module pwb_regs
       member_words[member][MEMBER_CTRL][1] = member_rx_active[member];
       member_words[member][MEMBER_CTRL][2] = member_tx_active[member];
       member_words[member][MEMBER_CTRL][5:4] = member_bundle[member];
-      member_words[member][MEMBER_DELAY_LAST][15:0] = delay_last[member];
-      member_words[member][MEMBER_DELAY_LAST][16] = delay_valid[member];
-      member_words[member][MEMBER_DELAY_RANGE][15:0] = delay_min[member];
-      member_words[member][MEMBER_DELAY_RANGE][31:16] = delay_max[member];
-      member_words[member][MEMBER_COUNTS][15:0] = fragment_count[member];
-      member_words[member][MEMBER_COUNTS][31:16] = header_count[member];
-      member_words[member][MEMBER_DROPS][7:0] = late_count[member];
-      member_words[member][MEMBER_DROPS][15:8] = full_count[member];
-      member_words[member][MEMBER_DROPS][23:16] = length_error_count[member];
-      member_words[member][MEMBER_STATUS][4:0] = occupancy[member];
-      member_words[member][MEMBER_STATUS][8] = far_rx[member];
-      member_words[member][MEMBER_STATUS][9] = flushing[member];
     end
   end
 
@@ -485,17 +436,33 @@ module pwb_regs
     member_read <= member_table[read_offset[2:0]];
   end
 
-  // READ STAGE 3: MERGE
+  // READ STAGE 3: CONFIGURATION MERGE
+  logic        stage3_valid;
+  logic [31:0] config_read;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_done <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
-      reg_done <= stage2_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    reg_rdata <= global_read | bundle_read | member_read;
+    config_read <= global_read | bundle_read | member_read;
+  end
+
+  // READ STAGE 4: STATUS MERGE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_done <= 1'b0;
+    end else begin
+      reg_done <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reg_rdata <= config_read | status_data;
   end
 
 endmodule

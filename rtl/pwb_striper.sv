@@ -20,14 +20,19 @@ module pwb_striper
   output logic                     word_last,
   output logic [31:0]              word_data,
   input  logic                     credit_return,
-  output logic [BUNDLES-1:0][15:0] tx_seq,
-  output logic [31:0]              tx_bursts,
-  output logic [31:0]              tx_padded,
-  output logic [31:0]              tx_cut,
-  output logic [31:0]              tx_dropped
+  input  logic                     status_read,
+  input  logic [9:0]               status_address,
+  output logic [31:0]              status_data
 );
 
   localparam int CREDITS = 32;   // transmit FIFO depth
+
+  // STATUS WORDS
+  localparam logic [5:0] WORD_TX_BURSTS = 6'h04;
+  localparam logic [5:0] WORD_TX_PADDED = 6'h05;
+  localparam logic [5:0] WORD_TX_CUT = 6'h06;
+  localparam logic [5:0] WORD_TX_DROPPED = 6'h07;
+  localparam logic [3:0] WORD_TX_SEQ = 4'h7;
 
   typedef enum logic [1:0] {
     MODE_START,
@@ -168,7 +173,8 @@ module pwb_striper
   end
 
   // HEADER
-  logic [31:0] header;
+  logic [BUNDLES-1:0][15:0] tx_seq;
+  logic [31:0]              header;
 
   always_comb begin
     header = '0;
@@ -298,6 +304,11 @@ module pwb_striper
   end
 
   // COUNTERS
+  logic [31:0] tx_bursts;
+  logic [31:0] tx_padded;
+  logic [31:0] tx_cut;
+  logic [31:0] tx_dropped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_seq <= '0;
@@ -318,6 +329,34 @@ module pwb_striper
       end
       if (dropped) begin
         tx_dropped <= tx_dropped + 32'd1;
+      end
+    end
+  end
+
+  // STATUS READ-BACK
+  logic global_hit;
+  logic bundle_hit;
+
+  assign global_hit = status_read && status_address[9:6] == 4'b0000;
+  assign bundle_hit = status_read && status_address[9:6] == 4'b0001
+                      && status_address[3:0] == WORD_TX_SEQ;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_data <= '0;
+    end else begin
+      status_data <= '0;
+      if (global_hit) begin
+        case (status_address[5:0])
+          WORD_TX_BURSTS: status_data <= tx_bursts;
+          WORD_TX_PADDED: status_data <= tx_padded;
+          WORD_TX_CUT: status_data <= tx_cut;
+          WORD_TX_DROPPED: status_data <= tx_dropped;
+          default: ;
+        endcase
+      end
+      if (bundle_hit) begin
+        status_data <= {16'd0, tx_seq[status_address[5:4]]};
       end
     end
   end

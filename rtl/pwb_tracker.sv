@@ -38,23 +38,22 @@ module pwb_tracker #(
 
   // REGISTERS
   input  logic        delay_clear,
-  output logic [15:0] delay_last,
-  output logic        delay_valid,
-  output logic [15:0] delay_min,
-  output logic [15:0] delay_max,
-  output logic [15:0] fragment_count,
-  output logic [15:0] header_count,
-  output logic [7:0]  late_count,
-  output logic [7:0]  full_count,
-  output logic [7:0]  length_error_count,
-  output logic [4:0]  occupancy,
-  output logic        far_rx
+  input  logic        status_read,
+  input  logic [9:0]  status_address,
+  output logic [31:0] status_data
 );
 
   import pwb_pkg::*;
 
   localparam logic [4:0] SELF = 5'(INDEX);
   localparam logic [1:0] CREDITS = 2'd2;   // head and next descriptor in the pick
+
+  // STATUS WORDS
+  localparam logic [2:0] WORD_DELAY_LAST = 3'h1;
+  localparam logic [2:0] WORD_DELAY_RANGE = 3'h2;
+  localparam logic [2:0] WORD_COUNTS = 3'h3;
+  localparam logic [2:0] WORD_DROPS = 3'h4;
+  localparam logic [2:0] WORD_STATUS = 3'h5;
 
   // EVENT DECODE
   logic header_hit;
@@ -101,6 +100,7 @@ module pwb_tracker #(
   // RING POINTERS AND ARRIVAL BITS
   logic [3:0]  offer_pointer;
   logic [3:0]  free_pointer;
+  logic [4:0]  occupancy;
   logic [15:0] arrived;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,6 +143,13 @@ module pwb_tracker #(
   assign prefetch_seq = slot_seq[offer_pointer];
 
   // COUNTERS
+  logic [15:0] fragment_count;
+  logic [15:0] header_count;
+  logic [7:0]  late_count;
+  logic [7:0]  full_count;
+  logic [7:0]  length_error_count;
+  logic        far_rx;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fragment_count <= '0;
@@ -171,9 +178,13 @@ module pwb_tracker #(
   end
 
   // MEASURED DELAY
-  logic measure;
-  logic lead_below;
-  logic lead_above;
+  logic [15:0] delay_last;
+  logic        delay_valid;
+  logic [15:0] delay_min;
+  logic [15:0] delay_max;
+  logic        measure;
+  logic        lead_below;
+  logic        lead_above;
 
   assign measure = header_hit && header_measured;
   assign lead_below = $signed(header_lead) < $signed(delay_min);
@@ -200,6 +211,29 @@ module pwb_tracker #(
       delay_valid <= 1'b0;
       delay_min <= '0;
       delay_max <= '0;
+    end
+  end
+
+  // STATUS READ-BACK
+  logic status_hit;
+
+  assign status_hit = status_read && status_address[9:3] == {2'b01, SELF};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_data <= '0;
+    end else begin
+      status_data <= '0;
+      if (status_hit) begin
+        case (status_address[2:0])
+          WORD_DELAY_LAST: status_data <= {15'd0, delay_valid, delay_last};
+          WORD_DELAY_RANGE: status_data <= {delay_max, delay_min};
+          WORD_COUNTS: status_data <= {header_count, fragment_count};
+          WORD_DROPS: status_data <= {8'd0, length_error_count, full_count, late_count};
+          WORD_STATUS: status_data <= {22'd0, flushing, far_rx, 3'd0, occupancy};
+          default: ;
+        endcase
+      end
     end
   end
 

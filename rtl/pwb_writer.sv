@@ -48,9 +48,13 @@ module pwb_writer #(
   output logic [4:0]                        drop_member,
   output logic [1:0]                        drop_cause,
 
-  // BUNDLE RESTARTS AND COUNTER
+  // BUNDLE RESTARTS
   output logic [pwb_pkg::BUNDLES-1:0]       restart_request,
-  output logic [31:0]                       rx_bad_headers
+
+  // STATUS READ-BACK
+  input  logic                              status_read,
+  input  logic [9:0]                        status_address,
+  output logic [31:0]                       status_data
 );
 
   import pwb_pkg::*;
@@ -58,6 +62,8 @@ module pwb_writer #(
   localparam logic [1:0] CAUSE_LATE = 2'd0;
   localparam logic [1:0] CAUSE_FULL = 2'd1;
   localparam logic [1:0] CAUSE_LENGTH = 2'd2;
+
+  localparam logic [9:0] WORD_RX_BAD_HEADERS = 10'h008;
 
   // Edges from the last word's check to commit_event, so that the commit leaves
   // after the falling edge on which the macro writes that word
@@ -365,11 +371,24 @@ module pwb_writer #(
   end
 
   // BAD HEADER COUNT
+  logic [31:0] rx_bad_headers;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_bad_headers <= '0;
     end else if (is_header && !header_accept) begin
       rx_bad_headers <= rx_bad_headers + 32'd1;
+    end
+  end
+
+  // STATUS READ-BACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_data <= '0;
+    end else if (status_read && status_address == WORD_RX_BAD_HEADERS) begin
+      status_data <= rx_bad_headers;
+    end else begin
+      status_data <= '0;
     end
   end
 
