@@ -30,7 +30,7 @@ read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 set_keep_hierarchy -all -across
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
-synthesize
+synthesize -stages $::env(SYNTH_STAGES)
 
 # REPORTS
 report_results > $out_dir/results.txt
