@@ -26,6 +26,13 @@ Clocks and resets
 Both resets are active low, asserted asynchronously and released synchronously inside the block
 (two edges of their own clock). ``test_mode`` is held low in functional operation.
 
+Test mode
+  With ``test_mode`` high the APB side of the bridge runs on ``clk`` instead of ``pclk``, and both
+  resets reach their flops straight from the pins, without the synchronizers, so that the scan
+  chains shift and capture on one clock and the tester controls every reset. An APB access in test
+  mode is timed to ``clk`` and behaves as in functional operation. ``scan_en`` high selects the scan
+  path of every flop and opens every clock gate.
+
 Core reset (``rst_n`` low, ``presetn`` high)
   Every core register returns to its reset value, configuration included. While the core is in
   reset, ``prx_ready``, ``ptx_valid``, ``fkey_ready``, ``fres_valid``, ``tdm_in_ready`` and
@@ -180,9 +187,10 @@ one packet at a time, in this order:
 3. A member without ``rx_active`` has its payload discarded.
 4. While the bundle is playing, a fragment is late when the expected number's fragment number is
    later than its own. A late fragment is discarded and counted in ``DROPS.late``. It adds one to the
-   bundle's run of late fragments, and when the run reaches a non-zero ``LATE_LIMIT`` the bundle
-   restarts. A committed fragment of the bundle ends the run, and the run is cleared while the
-   bundle is not playing. No late check is made in start-up.
+   bundle's run of late fragments, and when the run reaches or passes a non-zero ``LATE_LIMIT`` the
+   bundle restarts. A committed fragment of the bundle ends the run, and the run is cleared while the
+   bundle is not playing. The run also counts while ``LATE_LIMIT`` is 0, so a limit written in the
+   middle of a run restarts the bundle at the next late fragment. No late check is made in start-up.
 5. A fragment whose member has all 16 slots in use is discarded, counted in ``DROPS.full``, and
    restarts the bundle. A ring that fills without refusing a fragment restarts nothing.
 6. Otherwise a slot is reserved and the payload is stored in it. The fragment is committed only when
