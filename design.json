@@ -31,11 +31,24 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "pwb_tb",
-    "files": ["tb/pwb_tb.sv"],
-    "inc": [],
+    "files": ["tb/pwb_tb_pkg.sv", "tb/pwb_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=registers +seed=2",
+      "+test=hasher +seed=3",
+      "+test=delay +seed=4",
+      "+test=packets +seed=5",
+      "+test=bundle_change +seed=6",
+      "+test=stall_resync +seed=7",
+      "+test=stalled_bundle +seed=8",
+      "+test=late +seed=9",
+      "+test=core_reset +seed=10",
+      "+test=apb_reset +seed=11",
+      "+test=apb_core_reset +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pwb_model.py",
