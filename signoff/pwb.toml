@@ -44,3 +44,9 @@ name = ["prx_*", "ptx_*", "fkey_*", "fres_*", "tdm_*", "apb_*", "scan_*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# DIRECTED BENCH
+[[extra_bench]]
+top = "pwb_directed_tb"
+files = ["tb/pwb_tb_pkg.sv", "tb/pwb_directed_tb.sv"]
+plusargs = ["+test=member_flush", "+test=late_limit", "+test=slots", "+test=lead", "+test=test_mode", "+test=model_cases"]
