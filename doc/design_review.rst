@@ -4,7 +4,7 @@ Rankweil-PWB design review
 The plan was reviewed twice before design work, against the requirements only, by working concrete
 cases through it. The first review raised DR-01 to DR-13, the second SR-1 to SR-6 on the plan as
 fixed after the first. Every row gives the failing case, its severity, what was done, and what shows
-that it holds. Bench runs are named by the case they must show. Model tests are in the reference
+that it holds. Bench runs are those of the main testbench, directed runs those of the directed testbench. Model tests are in the reference
 model's unit tests. Layout rows are covered by flow runs and by the floorplan check in CI.
 
 .. list-table::
@@ -25,7 +25,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
        bundle returns to start-up and takes E from the heads. A fragment refused for a full ring
        restarts the bundle.
      - model: ``test_dr01_max_lead_resynchronizes``, ``test_dr01_without_max_lead_declares_loss``;
-       bench run: long framer stall; bench run: outage of every member
+       bench run ``stall_resync``
    * - DR-02
      - Member 7 moves from bundle 0 to bundle 1 with fragments stored. They match once bundle 1
        reaches their numbers and play bundle 0's payload in bundle 1 without a loss flag.
@@ -33,7 +33,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - Only active members store payload. A change of ``enable``, ``rx_active`` or bundle flushes the
        member for 32 cycles before it accepts anything.
      - model: ``test_dr02_bundle_change_flushes``, ``test_dr02_tx_active_alone_flushes_nothing``;
-       bench run: member moved between bundles in mid-traffic
+       bench run ``bundle_change``; directed run ``member_flush``
    * - DR-03
      - In the protection revision, a member that fails in one direction is removed at one end, then
        at the other for lack of traffic. Nothing is sent on it again, so its delay is never measured
@@ -41,7 +41,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - high (protection revision)
      - The protection revision's striper sends a copy of every Kth fragment on each removed member,
        with its original sequence number. The far end measures and discards it.
-     - protection revision bench run: member removed at both ends and restored
+     - not built yet: a run of the protection revision's bench (member removed at both ends and restored)
    * - DR-04
      - Row 4 must end west of the keep-out with its halo clear, which needs a width of about
        2830 um, and the rows and channels stack to 2065 um. At ``MEMBERS`` = 12, 53% gives about
@@ -49,7 +49,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - high
      - The specification states the floor of 2830 x 2066 um. If 53% calls for a smaller outline
        after the first synthesis, the arrangement is changed before RTL freeze.
-     - flow run: floorplan at the frozen outline; floorplan check of macros, halos and keep-out
+     - floorplan check in CI (macros, halos, keep-out, utilization, listed as open); the frozen outline is not set yet
    * - DR-05
      - A near-end core reset cuts a packet after 8 words. The MAC sends the next packet behind it,
        and the far end commits 16 words of which 9 belong to another fragment.
@@ -57,7 +57,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - A packet commits only with ``prx_last`` on its 17th word. Otherwise the slot is released and
        the packet counted in ``DROPS.length``. The striper always sends 16-word fragments.
      - model: ``test_dr05_short_packet_not_committed``, ``test_length_errors_release_slot``;
-       bench run: short and long packets on ``prx``
+       bench runs ``packets`` and ``core_reset``
    * - DR-06
      - Bundles 0 and 1 play, and bundle 1 waits 2000 cycles for a slow member. Plain round robin
        halves bundle 0's rate, and with 20 members in bundle 0 its rings overflow in about 18,000
@@ -65,8 +65,8 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - high
      - A stalled bit per bundle, set when its pick finds neither match nor loss, cleared by a
        descriptor for one of its members or the wait limit. The scheduler skips stalled bundles.
-     - model: ``test_dr06_stalled_bundle_skipped``, ``test_scheduler_round_robin``; bench run: one
-       bundle stalled while another plays at full rate
+     - model: ``test_dr06_stalled_bundle_skipped``, ``test_scheduler_round_robin``; bench run
+       ``stalled_bundle``
    * - DR-07
      - The schedule samples ``tdm_out_ready`` one cycle before the pick. With one more register
        in the read convergence, a word reaches the output six cycles after the sample, beyond the
@@ -74,7 +74,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - medium
      - The latency is counted from the ``tdm_out_ready`` sample, and the playout path has exactly
        five registers (edges 0 to 4). No register may be added.
-     - bench run: ready falls with words scheduled, at most four more words of that bundle
+     - bench run ``stalled_bundle`` (the latency is checked on every word of every run)
    * - DR-08
      - Fragments 0x0100 and 0x0140 arrive back to back on member 3. The second header is checked
        before the first commits, takes the same slot, overwrites it and plays as 0x0100 without a
@@ -82,8 +82,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - medium
      - The slot is reserved and the write pointer advanced when the header is accepted. A rejected
        packet releases it before the next header.
-     - model: ``test_dr08_back_to_back_fragments_both_stored``; bench run: back-to-back fragments on
-       one member
+     - model: ``test_dr08_back_to_back_fragments_both_stored``; bench run ``packets``
    * - DR-09
      - The unit table was mis-added (86.2k, not 80k). About 94k placed cells give 59% in the trial
        outline, and 64% after the protection drop.
@@ -97,8 +96,8 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - medium
      - A 32-word transmit FIFO and the ``ptx`` port register at the west edge, fed along channel C
        through registers, with credits back to the striper.
-     - bench run: ``ptx_ready`` toggling under back-to-back bursts; workload run
-       (``tx_words_per_cycle``); sign-off timing of the ``ptx`` ports
+     - bench runs ``packets`` and
+       ``workload`` (``tx_words_per_cycle``); sign-off timing of the ``ptx`` ports (not run yet)
    * - DR-11
      - Bank 9's data leave after the falling edge and would have to cross about 2.4 mm and a six-way
        select before edge 3, leaving about 2.6 ns for the macro's own access at ss, with no figure
@@ -106,7 +105,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - medium
      - ``dout1`` is captured beside each bank at edge 3, and the select runs in the next full cycle
        into the output register.
-     - flow run: routed timing of the read path at every corner
+     - flow run: routed timing of the read path at every corner (not reached yet at 17 members, see the run table)
    * - DR-12
      - A wire set per member needs 528 wires across the cut at x = 2300 um, which offers about 591
        met3 tracks in all. Channel E opens only through the west gap and a narrow slot, about 124
@@ -114,14 +113,14 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - medium
      - One narrow registered time-shared bus for each of two tracker groups (33 bits a cycle in all
        at 24 members). No tracker logic in channel E.
-     - flow run: global routing overflow; floorplan check that channel E holds no tracker cells
+     - flow runs r28 to r62 (global route overflow, see the run records)
    * - DR-13
      - met4 power straps were allowed across the keep-out, where nothing below met5 may run, and
        bank 11's halo ended 1.8 um inside it at the first outline.
      - medium
      - met4 straps stop at the keep-out's edge and only met5 crosses it. At 2830 um width the halo
        ends 13.2 um clear.
-     - floorplan check of the keep-out (no cells, no routing below met5); flow run: power grid
+     - floorplan check of the keep-out (no cells, no routing below met5) in CI
    * - SR-1
      - The paths to the far end become slower, and every fragment arrives late. Each is dropped,
        E never moves back, and the bundle plays only lost words.
@@ -129,14 +128,14 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - No late check in start-up. A bundle restarts (flush and start-up) after ``LATE_LIMIT``
        late fragments in a row. A committed fragment ends the run. 0 turns the rule off.
      - model: ``test_sr1_late_run_restarts``, ``test_sr1_stored_fragment_ends_late_run``,
-       ``test_sr1_no_late_check_in_startup``; bench run: path delay stepped up in mid-traffic
+       ``test_sr1_no_late_check_in_startup``; bench run ``late``; directed run ``late_limit``
    * - SR-2
      - A long framer stall fills the rings. Fragments are then refused for a full ring while
        E waits, and the bundle never returns to the arrivals.
      - high
      - A fragment refused for a full ring restarts its bundle: every member is flushed and the
        bundle enters start-up. A full ring alone restarts nothing.
-     - model: ``test_sr2_full_ring_refusal_restarts``; bench run: long framer stall
+     - model: ``test_sr2_full_ring_refusal_restarts``; bench run ``stall_resync``
    * - SR-3
      - A member fails in one direction only. The near end keeps striping onto it although the far
        end receives nothing on it.
@@ -144,8 +143,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - The base revision separates ``rx_active`` and ``tx_active``, sends the local receive state in
        header bit 15 and shows the far end's as ``far_rx``. Striping only onto members with
        ``far_rx`` set belongs to the protection revision.
-     - model: ``test_sr3_far_rx_from_header``, ``test_header_fields``; bench run: ``far_rx``
-       follows the far end's ``rx_active``
+     - model: ``test_sr3_far_rx_from_header``, ``test_header_fields``; bench run ``packets``
    * - SR-4
      - A flush ends while a descriptor, a consumed bit or an open packet for the member is still in
        flight, and the old message lands in the new ring.
@@ -154,8 +152,8 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
        the writer aborts the open packet without commit and refuses headers, the tracker clears,
        and the pick clears head and next and ignores messages for the member.
      - model: ``test_sr4_flush_aborts_open_packet_and_refuses_headers``,
-       ``test_sr4_flushed_member_not_matched``; protocol model; bench run: flush during an open
-       packet and during playout
+       ``test_sr4_flushed_member_not_matched``; protocol model; bench run
+       ``bundle_change``; directed run ``model_cases``
    * - SR-5
      - A short core reset during an APB access. The ``pclk`` side misses the pulse, or the core side
        takes the request still held across the reset as a new access.
@@ -163,8 +161,8 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - The ``pclk`` side sees the core reset through a reset synchronizer with asynchronous
        assertion, so no pulse is missed. The core side's previous-request register resets to one, so
        a held request is taken only after it has been seen low.
-     - bench run: core reset pulse during an APB access; bench run: APB access in the first cycle
-       after each reset
+     - bench runs ``apb_core_reset``, ``core_reset`` and ``apb_reset``;
+       directed run ``test_mode``
    * - SR-6
      - A fragment arrives behind a later fragment of the same member. It is played as lost and then
        discarded as stale.
@@ -172,5 +170,5 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - None in the base revision. Fragments are offered in arrival order per member, and this is
        stated as a limit in the interface note. A sort within each ring would cost a comparator
        tree per tracker.
-     - model: ``test_sr6_reordered_within_member_played_lost``; bench run: fragments reordered
-       within one member
+     - model: ``test_sr6_reordered_within_member_played_lost``; bench run ``late``
+       (shows the limit as specified; still open)
