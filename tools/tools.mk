@@ -9,7 +9,9 @@ SYNTH_SUMMARY = grep -h 'FLOW-04[0-6]'
 # The stock flow runs on laypnr in place of openroad. Pictures and the
 # signoff checks keep using openroad.
 PNR_EXE ?= /usr/local/bin/laypnr
-FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+# The routed design is repaired on extracted parasitics by the tool's own
+# command, as a hook after detailed routing.
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/route_repair.tcl
 # Overflow, hot spot and wire length of a global route
 ROUTE_SUMMARY = grep -h -A2 -E 'GRT-(0096|9011|9012|0018)'
 
