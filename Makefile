@@ -13,15 +13,21 @@ SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+RCX_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
-RTL_PACKAGE = rtl/pwb_pkg.sv
-RTL_TOP = rtl/pwb.sv
-RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE) $(RTL_TOP),$(sort $(wildcard rtl/*.sv))) $(RTL_TOP)
+# RTL_DIR may point at an exported revision, so that a run is not touched by edits in progress.
+RTL_DIR ?= rtl
+RTL_PACKAGE = $(RTL_DIR)/pwb_pkg.sv
+RTL_TOP = $(RTL_DIR)/pwb.sv
+RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE) $(RTL_TOP),$(sort $(wildcard $(RTL_DIR)/*.sv))) $(RTL_TOP)
 
 VIEWS = $(RUN_DIR)/views
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 STAMPS = $(RUN_DIR)/stamps
 ORFS_RESULTS = $(RUN_DIR)/orfs/results/sky130hd/pwb/base
+ORFS_REPORTS = $(RUN_DIR)/orfs/reports/sky130hd/pwb/base
+ORFS_LOGS = $(RUN_DIR)/orfs/logs/sky130hd/pwb/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(abspath $(RUN_DIR))/orfs \
   RUN_DIR=$(abspath $(RUN_DIR)) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
@@ -60,6 +66,7 @@ export SYNTH_LIBS = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(S
 export SYNTH_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef
 export SYNTH_THREADS = $(THREADS)
 export SYNTH_OUT_DIR = $(SYNTH_DIR)
+export SYNTH_STAGES = $(SYNTH_DIR)/stages
 export SYNTH_NETLIST = $(RUN_DIR)/synth.v
 # Scan twins are kept for the scan swap, and enable flops are left out because
 # their scan twins cost twice the setup time of a mux flop.
@@ -122,6 +129,118 @@ $(RUN_DIR)/congestion.rpt: $(RUN_DIR)/placed.def
 
 congestion: $(RUN_DIR)/congestion.rpt
 
+# CLOCK TREE
+# Each stage below runs one step of the stock flow with its do- target, so
+# that the stock flow's own file dates never decide what is rebuilt.
+# Hold in the test modes is repaired on the tree's database afterwards.
+CTS_INPUTS = $(STAMPS)/place.sha flow/cts.tcl flow/padding.tcl flow/test_hold.tcl
+
+$(STAMPS)/cts.sha: FORCE | $(RUN_DIR)/placed.def
+	$(call stamp,$(CTS_INPUTS),)
+
+$(RUN_DIR)/cts.done: $(STAMPS)/cts.sha $(RUN_DIR)/placed.def
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	PWB_ODB=$(ORFS_RESULTS)/4_cts.odb PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/test_hold.tcl > $(ORFS_LOGS)/4_2_test_hold.log 2>&1 \
+	  || { tail -5 $(ORFS_LOGS)/4_2_test_hold.log; exit 1; }
+	touch $@
+
+cts: $(RUN_DIR)/cts.done
+
+# GLOBAL ROUTE
+# The router stops the stage on any overflow, and leaves the congestion report.
+GROUTE_INPUTS = $(STAMPS)/cts.sha flow/global_route.tcl flow/antennas.tcl
+
+$(STAMPS)/groute.sha: FORCE | $(RUN_DIR)/cts.done
+	$(call stamp,$(GROUTE_INPUTS),)
+
+$(RUN_DIR)/groute.done: $(STAMPS)/groute.sha $(RUN_DIR)/cts.done
+	rm -f $(ORFS_RESULTS)/5_* $(RUN_DIR)/route.done $(RUN_DIR)/fill.done $(RUN_DIR)/final.done
+	$(ORFS) do-grt
+	$(ROUTE_SUMMARY) $(ORFS_LOGS)/5_1_grt.log
+	touch $@
+
+groute: $(RUN_DIR)/groute.done
+
+# DETAILED ROUTE
+$(STAMPS)/route.sha: FORCE | $(RUN_DIR)/groute.done
+	$(call stamp,$(STAMPS)/groute.sha tools/route_repair.tcl flow/cut_resistance.tcl,)
+
+$(RUN_DIR)/route.done: $(STAMPS)/route.sha $(RUN_DIR)/groute.done
+	$(ORFS) do-5_2_route
+	touch $@
+
+route: $(RUN_DIR)/route.done
+
+# ANTENNAS
+# Diodes go in after global route and the router cures what is left. This
+# check reads the routed database by the technology's rules.
+$(RUN_DIR)/antenna.rpt: $(RUN_DIR)/route.done
+	PWB_ODB=$(ORFS_RESULTS)/5_2_route.odb PWB_REPORT=$@.new \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/antenna_check.tcl > $(RUN_DIR)/antenna.log 2>&1 \
+	  || { tail -4 $(RUN_DIR)/antenna.log; exit 1; }
+	mv $@.new $@
+
+antenna: $(RUN_DIR)/antenna.rpt
+
+# FILL
+$(RUN_DIR)/fill.done: $(RUN_DIR)/route.done
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+fill: $(RUN_DIR)/fill.done
+
+# FINAL VIEWS
+# final.gds carries the pin shapes on datatype 20 as well, because the
+# sky130 decks read pins there and the stream writer puts them on 16 only.
+$(RUN_DIR)/final.done: $(RUN_DIR)/fill.done $(RUN_DIR)/antenna.rpt
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.def $(RUN_DIR)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(RUN_DIR)/final.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(RUN_DIR)/final.sdc
+	klayout -b -r flow/pin_datatypes.py -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(RUN_DIR)/final.gds
+	touch $@
+
+final: $(RUN_DIR)/final.done
+
+# ROUTE CHECKS
+# The flow runs as far as it goes. The checks then fail on a stage that was
+# not reached, an unrouted net, a router or antenna violation, an
+# unconstrained endpoint, a constraint that matches nothing, or negative slack
+# in any mode at either corner, unless signoff/pending lists the item. Each
+# mode and corner is timed in a session of its own, on the final parasitics,
+# or on placement estimates of the clock-tree database while the design does
+# not route.
+ROUTE_CHECK_DIR = $(RUN_DIR)/route_checks
+
+route-checks:
+	-$(MAKE) --no-print-directory final
+	@rm -rf $(ROUTE_CHECK_DIR) && mkdir -p $(ROUTE_CHECK_DIR)
+	if [ -f $(RUN_DIR)/final.done ]; then odb=$(ORFS_RESULTS)/6_final.odb; routed=1; \
+	elif [ -f $(RUN_DIR)/cts.done ]; then odb=$(ORFS_RESULTS)/4_cts.odb; routed=0; else exit 0; fi; \
+	for mode in func shift capture; do for corner in slow fast; do \
+	  PWB_MODE=$$mode PWB_CORNER=$$corner PWB_ODB=$$odb PWB_ROUTED=$$routed PWB_LOG_DIR=$(ROUTE_CHECK_DIR) \
+	  PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) PWB_FLOW_DIR=flow \
+	  PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/route_checks.tcl > $(ROUTE_CHECK_DIR)/$${mode}_$$corner.log 2>&1; \
+	done; done
+	python3 flow/route_checks.py --run $(RUN_DIR) --logs $(ROUTE_CHECK_DIR) \
+	  --congestion $(ORFS_REPORTS)/congestion.rpt --drc $(ORFS_REPORTS)/5_route_drc.rpt --antenna $(RUN_DIR)/antenna.log \
+	  --pending signoff/pending --out $(ROUTE_CHECK_DIR)/results.json
+
+# LAYOUT PICTURE
+# The routed design once it routes, else the placed one.
+doc/pwb_layout.png: $(RUN_DIR)/placed.def $(wildcard $(RUN_DIR)/final.done) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PWB_IMAGE=$(RUN_DIR)/layout.png \
+	  PWB_DEF=$$(if [ -f $(RUN_DIR)/final.done ]; then echo $(RUN_DIR)/final.def; else echo $(RUN_DIR)/placed.def; fi) \
+	  PWB_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef" \
+	  openroad -exit -no_init -no_splash flow/layout_image.tcl > $(RUN_DIR)/layout_image.log 2>&1
+	cp $(RUN_DIR)/layout.png $@
+
+layout-image: doc/pwb_layout.png
+
 # CHECKS
 check-floorplan: $(RUN_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(RUN_DIR)/placed.def --config flow/config.mk --pending signoff/pending \
@@ -138,6 +257,7 @@ early: $(RUN_DIR)/placed.def
 
 include tools/checks.mk
 include model/model.mk
+include tools/equiv.mk
 
 # MODEL AND BENCH
 test-model:
@@ -152,10 +272,14 @@ function:
 
 # CONTINUOUS INTEGRATION
 ci: test-model function place check-floorplan check-floorplan-fails \
-  check-reset-x check-reset-x-fails check-scan check-scan-fails early
+  check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks
 
 clean:
 	rm -rf $(RUN_DIR)
 
-.PHONY: views synth floorplan place congestion check-floorplan check-floorplan-fails early clean \
+# LAYOUT SIGN-OFF CHECKS
+signoff-layout: $(RUN_DIR)/final.done
+	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
+
+.PHONY: views synth floorplan place congestion cts groute route antenna fill final route-checks layout-image signoff-layout check-floorplan check-floorplan-fails early clean \
   test-model bench function ci

@@ -44,8 +44,12 @@ if {$mode in $test_modes} {
   # Case analysis on the mux select leaves the deselected clock propagating, so its arc is disabled.
   set_disable_timing -from A0 -to X [get_cells u_apb_clock_mux.u_cell]
 } else {
-  # Functional operation keeps test mode off.
-  set_case_analysis 0 [get_ports test_mode]
+  # Functional operation keeps test mode off. The flow mode leaves it free,
+  # because in the test modes rst_n bypasses the reset synchronizers and
+  # reaches every flop within the same 9.30 ns bound, which repair must see.
+  if {$mode ne "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
+  }
   # Case analysis on the mux select leaves the deselected clock propagating, so its arc is disabled.
   set_disable_timing -from A1 -to X [get_cells u_apb_clock_mux.u_cell]
 }

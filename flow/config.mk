@@ -28,7 +28,7 @@ export CORE_AREA = 5.52 5.44 2824.48 2060.56
 export PWB_KEEPOUT = 2122.5 1652.8 2830 2066
 export MACRO_PLACE_HALO = 10 10
 export PWB_READ_CHANNEL_DENSITY = 30
-export PWB_WRITE_CHANNEL_DENSITY = 40
+export PWB_WRITE_CHANNEL_DENSITY = 20
 export PWB_MOUTH = 40
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -60,7 +60,25 @@ export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
-# ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+# GLOBAL ROUTE
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PWB_GRT_ADJUST_MET1 = 0.2
+export PWB_GRT_ADJUST_MET2 = 0.2
+export PWB_GRT_ADJUST_MET3 = 0.2
+export PWB_GRT_ADJUST_MET4 = 0.2
+
+# DETAILED ROUTE
+# The routed repair aims past zero because the flow's timer reads long paths
+# a few percent faster than sign-off's.
+export PWB_RCX_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export PWB_ROUTED_SETUP_MARGIN = 0.10
+export PWB_ROUTED_HOLD_MARGIN = 0.05
+export PWB_ROUTED_SLEW_MARGIN = 10
+
+# ANTENNAS
+# The stock repair after global route runs without a margin, so it is left
+# to flow/antennas.tcl. The router cures what remains.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl

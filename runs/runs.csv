@@ -25,3 +25,41 @@ r23,2026-12-22,uncommitted,placement,0.25,0.00,,76681,,987162,97792,24,banks on 
 r24,2026-12-22,uncommitted,placement,-0.11,-5.78,,82979,,990172,97997,24,r23 on the RTL of 7f1f6e7 after the stale-database fix
 r25,2026-12-22,uncommitted,placement,0.55,0.00,,105926,,821301,81224,17,r24 on the RTL of 7a0f8dc with 17 members
 r26,2026-12-22,uncommitted,clock tree,0.59,0.00,0.15,,,845910,82929,17,r25 carried through the clock tree and its repair (a trial of the stage's hooks)
+r27,2026-12-22,c058bf6,global route,0.650,0.00,0.150,129936,,849506,82964,17,first run of the clock tree and global route stages; overflow along channel C
+r28,2026-12-22,77f4a48,global route,0.462,0.00,0.150,76235,,862059,83284,17,narrow status read-back and chained read select (RTL)
+r29,2026-12-22,77f4a48,global route,0.205,0.00,0.150,42106,,863466,83097,17,r28 with write channels at 20% density
+r30,2026-12-22,77f4a48,global route,0.359,0.00,0.150,70071,,872888,84023,17,r29 with pick striper and playout in a spine region below row 3's top
+r31,2026-12-22,77f4a48,global route,0.351,0.00,0.150,55735,,869411,85078,17,r30 with the region removed after global placement
+r32,2026-12-22,77f4a48,global route,0.462,0.00,0.150,76235,,862059,83284,17,r28 repeated from the commit; same netlist and figures
+r33,2026-12-22,77f4a48,placement,,,,,,,,17,r29 repeated from the commit; stopped once its netlist equalled r29's
+r34,2026-12-22,77f4a48,global route,0.356,0.00,0.150,985546,,991263,,17,r31 and a west region for the writer's units; west strip at 80%
+r35,2026-12-22,77f4a48,global route,0.230,0.00,0.150,1315930,,1036870,,17,r34 without the write channels' density limit
+r36,2026-12-22,77f4a48,global route,0.205,0.00,0.150,19354,,863466,83097,17,r29's tree with layer adjustments 0.1 and 0.05; detailed routing estimate worse
+r37,2026-12-22,77f4a48,global route,0.241,0.00,0.150,40860,,874196,84600,17,r31 with the spine region up to the keep-out; kept
+r38,2026-12-22,77f4a48,global route,0.310,0.00,0.150,138917,,891261,,17,r37 and the register file and APB bridge in the south-west corner
+r39,2026-12-22,77f4a48,global route,0.411,0.00,0.151,29903,,742008,71189,12,r29's floorplan at 12 members; overflow only in channel C
+r40,2026-12-22,77f4a48,global route,0.241,0.00,0.150,40860,,874196,84600,17,r37's settings from a clean checkout by make route-checks; same figures
+r41,2026-12-22,77f4a48,global route,0.322,0.00,0.150,33357,,880878,,17,r40 on a 2830 x 2186 um die with channels B C D 27 49 35 um wider (trial outside the repository)
+r42,2026-12-22,77f4a48,global route,0.346,0.00,0.150,45067,,876070,,17,r40 with test_mode free in the flow mode (test-mode reset tree timed)
+r43,2026-12-22,77f4a48,global route,0.409,0.00,0.150,46549,,764582,,12,r42 at 12 members
+r44,2026-12-22,77f4a48,final,0.033,0.00,0.062,6943,0,750289,,12,r43 without the spine region and with the test-mode hold step; routed clean
+r45,2026-12-22,77f4a48,global route,0.016,0.00,0.098,25121,,875815,,17,r44 at 17 members; 510 gcell edges short
+r46,2026-12-22,77f4a48,global route,,,,,,,,17,r45 with the striper and playout in a spine region; stopped at 23044 edges short
+r47,2026-12-22,77f4a48,global route,0.181,0.00,0.150,16286,,,,17,r45 with the read channels at 20%; 3344 edges short
+r48,2026-12-22,77f4a48,global route,0.016,0.00,0.098,25121,,875815,,17,r45 with 100 congestion rounds; same result
+r49,2026-12-22,77f4a48,global route,0.337,0.00,0.101,56361,,874632,,17,r45 with the playout held by the TDM pins and the flow's reset bound at 8.90 ns; 16791 edges short
+r50,2026-12-22,77f4a48,global route,0.090,0.00,0.104,52323,,867440,,17,r49 without the playout region; 15955 edges short
+r52,2026-12-22,77f4a48,global route,0.090,0.00,0.104,41036,,867440,,17,r50 with layer adjustments 0.15; 15183 edges short
+r53,2026-12-22,77f4a48,global route,0.016,0.00,0.098,15573,,875815,,17,r45's tree database routed again with layer adjustments 0.15; 450 edges short
+r54,2026-12-22,77f4a48,final,-0.091,-0.53,0.046,11016,0,753516,,12,r44 with the routed repair (reset pins aimed at 8.90 ns) and clkbuf_4; test-mode recovery -0.356
+r55,2026-12-22,77f4a48,global route,0.084,0.00,0.096,67282,,885169,,17,r45 with clkbuf_4 and the playout held by the TDM pins; 28940 edges short
+r56,2026-12-22,77f4a48,global route,0.090,0.00,0.104,52323,,867440,,17,flow of r55 without the playout region (as r50); 15955 edges short
+r57,2026-12-22,77f4a48,global route,0.267,0.00,0.087,20552,,742751,,12,r56 at 12 members; clean first route stopped after the repair's reroute (GRT-0232)
+r58,2026-12-22,77f4a48,global route,0.267,0.00,0.087,13906,,742751,,12,r57 with layer adjustments 0.15; stopped again after the repair's reroute
+r59,2026-12-22,77f4a48,final,-1.796,-191.65,0.100,6387,0,742751,,12,r58 with no repair after global route (repair on extracted parasitics only); routed clean but far from timing
+r60,2026-12-22,77f4a48,global route,0.090,0.00,0.104,41036,,867440,,17,r59 at 17 members; first route 12473 edges short
+r61,2026-12-22,77f4a48,global route,0.267,0.00,0.087,,,742751,,12,repair after global route restored with congestion allowed in its reroute; stopped by a wrong check of the first route
+r62,2026-12-22,77f4a48,global route,0.090,0.00,0.104,40469,,867440,,17,r61 at 17 members; first route 9442 edges short
+r63,2026-12-22,77f4a48,final,-2.800,-406.93,-0.028,6387,0,742751,,12,r61 with the first-route check mended; routed clean but the routed repair found -3.99 ns and could not recover it
+r64,2026-12-22,77f4a48,final,-0.092,-0.50,0.044,5211,0,753624,,12,the flow as delivered at 12 members: r44 with clkbuf_4 and the repair on extracted parasitics; routed clean
+r65,2026-12-22,77f4a48,global route,0.016,0.00,0.098,24460,,876864,,17,the flow as delivered at the RTL's 17 members; first route 151 edges short (997 after the rounds)
