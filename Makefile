@@ -272,7 +272,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 ci: test-model function place check-floorplan check-floorplan-fails \
-  check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks
+  check-reset-x check-reset-x-fails check-scan check-scan-fails equiv-placed early route-checks
 
 clean:
 	rm -rf $(RUN_DIR)
