@@ -419,7 +419,9 @@ def main():
                         reached = reached or pin == f'scan_out[{chain}]'
                     elif pin == 'SCD' and component in scan_flops:
                         scan_loads.append(component)
-                    elif pin == 'A' and BUFFERS.fullmatch(components[component][0]):
+                    elif pin == 'A' and (BUFFERS.fullmatch(components[component][0])
+                                         or component == f'scan_out_gate_{chain}'):
+                        # scan_out leaves through an AND gate that scan_en opens
                         output = 'Y' if 'inv' in components[component][0] else 'X'
                         following = pin_net.get((component, output))
                         if following and following not in visited:
