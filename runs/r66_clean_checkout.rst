@@ -3,25 +3,23 @@ r66: the CI target from a clean checkout
 
 r66 is ``make ci`` run by ``.ci/run`` in a fresh clone of commit 7f906e5 with an empty home
 folder. Every target passed, with the route-check items that signoff/pending lists reported as
-pending. Its global route is much worse than r65's, which ran the same RTL from the working tree::
+pending. The run repeats r65, which ran the same RTL from the working tree, line for line::
 
-    [INFO GRT-9038] Overflow of the first routes: 127310 tracks on 53210 gcell edges, 34610 edges short of tracks.
-    [INFO GRT-9038] Overflow: 51146 tracks on 33886 gcell edges, 11903 edges short of tracks.
+    [INFO GRT-9038] Overflow: 24460 tracks on 17233 gcell edges, 997 edges short of tracks.
+    [WARNING GRT-9012] 14% of the die asks for more than detailed routing can fill, up to 169% near (496.8, 924.6) um.
+      With 6815 tracks over 115% and 151 gcell edges short of free tracks ...
 
 =========================  ===========  ===========
 figure                     r65          r66
 =========================  ===========  ===========
-first route, edges short   151          34,610
-final overflow (tracks)    24,460       29,990
+first route, edges short   151          151
+overflow after the rounds  24,460       24,460
 setup, func, slow          0.016 ns     0.016 ns
 hold, fast                 0.098 ns     0.098 ns
 =========================  ===========  ===========
 
-The timing figures agree to the picosecond, so the netlist and the clock tree are the same, and
-the difference lies in global routing alone. We have not found its cause. Candidates are the
-route's dependence on the order of nets, which follows the database written by each stage, and
-the congestion rounds after repair. Either way 17 members sit at the edge of what the trial
-outline can route, and a result that swings this far with no change of input is not a basis for
-detailed routing.
+So the flow rebuilds its results from the committed files alone. The global-route stage fails as
+in r65: the repair after the first route reroutes with about 2,100 edges short, and the stage
+stops there.
 
-Not checked: the cause of the difference, detailed routing at 17 members.
+Not checked: detailed routing at 17 members.

@@ -63,5 +63,5 @@ r62,2026-12-22,77f4a48,global route,0.090,0.00,0.104,40469,,867440,,17,r61 at 17
 r63,2026-12-22,77f4a48,final,-2.800,-406.93,-0.028,6387,0,742751,,12,r61 with the first-route check mended; routed clean but the routed repair found -3.99 ns and could not recover it
 r64,2026-12-22,77f4a48,final,-0.092,-0.50,0.044,5211,0,753624,,12,the flow as delivered at 12 members: r44 with clkbuf_4 and the repair on extracted parasitics; routed clean
 r65,2026-12-22,77f4a48,global route,0.016,0.00,0.098,24460,,876864,,17,the flow as delivered at the RTL's 17 members; first route 151 edges short (997 after the rounds)
-r66,2026-12-22,7f906e5,global route,0.118,0.00,0.104,34330,,849984,,17,spine copy of the configuration over a 43-bit write bus (RTL not committed); first route 2001 edges short against 151; pick and striper placed in the west strip
-r66,2026-12-22,7f906e5,global route,0.016,0.00,0.098,29990,,,83044,17,the CI target from a clean checkout; first route 34610 edges short, so r65's 151 was not reproduced
+r66,2026-12-22,7f906e5,global route,0.016,0.00,0.098,24460,,,83044,17,the CI target from a clean checkout; the same global route as r65 line for line (151 edges short on the first route)
+r67,2026-12-22,7f906e5,global route,0.118,0.00,0.104,34330,,849984,,17,spine copy of the configuration over a 43-bit write bus (RTL not committed); first route 2001 edges short against 151; pick and striper placed in the west strip
