@@ -57,7 +57,7 @@ Open (each listed with its figure in [signoff/pending](signoff/pending)):
 
 * Global route overflows at 17 members at the trial outline, so detailed routing, GDS, IR drop, DRC,
   LVS and a whole sign-off run are not reached. The cause and the trials are in
-  [runs/](runs/) (records r28 to r66).
+  [runs/](runs/) (records r28 to r67).
 * Utilization is 45.2% at the trial outline against 53%. A 53% outline is below the bank field's
   floor, so the bank arrangement must change before RTL freeze, and RTL freeze is not declared.
 * At a release the main testbench alone must catch the mutants, and it catches 80% of the drawn ones
