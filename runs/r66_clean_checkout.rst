@@ -23,3 +23,22 @@ in r65: the repair after the first route reroutes with about 2,100 edges short, 
 stops there.
 
 Not checked: detailed routing at 17 members.
+
+Excerpts of the sign-off command's reports in this run::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 46 s
+    PASS  mutants      2 of 2 items passed, 171 s
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 23 (all): rtl/pwb_writer.sv:355: u_writer.commit_delay_member is never reset
+    figures: bench_rx_words_per_cycle=1 bench_tx_words_per_cycle=1 bench_cycles=9931
+
+and of the early check on the placed DEF::
+
+    PASS  placement    2 of 2 items passed, 43 s
+    PASS  exceptions   3 of 3 items passed, 54 s
+    PASS  constrained  26 of 26 items passed, 54 s
+    PASS  sdc          33 of 33 items passed, 55 s
+    SIGNOFF PARTIAL
+
+The same run's size check gave ``synth_cells=65833`` (65,545 cells against the planned size).
