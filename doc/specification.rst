@@ -876,7 +876,10 @@ hottest spot, up to 173% of what detailed routing can fill, lay near (2318.4, 13
 of channel 5. In r71, in the frozen outline, the first global route leaves no gcell edge short of
 tracks, with its hottest spot at 146% near (1407.6, 1297.2) um at the top of channel 3. After the
 repair's incremental routes 138 gcell edges carry more wires than free tracks, up to 166% near
-(2318.4, 1380.0) um at the top of channel 5. Both layouts routed with no router violation.
+(2318.4, 1380.0) um at the top of channel 5. Both layouts routed with no router violation. A
+whole global route of the repaired design (r73) still left 130 edges short, at the same spot, so
+the demand lies in the repaired netlist in the upper read channels and not in the incremental
+routing.
 
 Long nets and repeaters
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,3 +70,4 @@ r69,2026-12-22,8ab6c4d,global route,,,,14025,,,,17,r68 with each bank's capture 
 r70,2026-12-22,e8b0c64,sign-off,-0.199,-85.75,0.031,2,0,826715,81793,17,r68 rebuilt; first whole sign-off run fails slack (read chain -0.038 ns; test-mode reset recovery -0.199 ns) and electrical and crossings and structure; DRC and LVS and IR pass
 r71,2026-12-22,3b4899b,sign-off,0.018,0.00,0.095,138,0,821980,81871,17,frozen outline 2780 x 1983 um and the routed ECO in capture then functional mode; sign-off open only on one net's slew and load
 r72,2026-12-22,e88c063,sign-off,0.213,0.00,0.095,138,0,821976,81870,17,ECO sizes up drivers still over their limits; SIGNOFF PASS in every mode and corner
+r73,2026-12-22,uncommitted,final,0.162,0.00,0.084,130,0,,,17,r72 with a whole global route after the repair; 130 edges still short of free tracks and the test modes 0.17 ns worse; not kept
