@@ -15,9 +15,11 @@ global-route stage, ahead of the antenna diodes, to the scripts of 090126c.
 It left 130 edges short of free tracks, at the same spot, now up to 174%.
 The demand therefore comes from the repaired netlist in this placement and
 not from the incremental routing. Most crowded edges lie in the upper parts
-of the read channels 1, 3 and 5 (y 1200 to 1440 um), where the lower
-banks' read data, the clock branches and the repairs' buffers run north to
-the logic band. Routing the repaired nets anew also moved them off the
+of the read channels 1, 3 and 5 (y 1200 to 1440 um). In channel 5 almost
+every net on them is a bank's read data on its way from the capture logic
+beside the bank to the bank's read-chain gates (a22o cells), which the
+placer put in the logic band at y 1430 to 1480 um. Banks 7, 8 and 11 send
+their words up the channel so, in chains of repair buffers and inverters. Routing the repaired nets anew also moved them off the
 routes that the repair had timed, and the estimated setup slack fell from
 +0.234 ns to -1.272 ns. After detailed routing and the ECO stage the test
 modes lost 0.17 ns.
@@ -35,6 +37,7 @@ router violations                               0                    0
 ==============================================  ===================  ===================
 
 The change was not kept. A cure has to take demand out of the upper read
-channels, through fewer cells there or another strap arrangement, and so
-changes the signed-off layout. The 138 edges stay listed as open. No
+channels, for instance by holding each bank's read-chain gates beside the
+bank, and so changes the signed-off placement. A placement region for each
+bank's capture logic (r69) already overflowed. The 138 edges stay listed as open. No
 sign-off run was made on r73.

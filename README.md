@@ -80,8 +80,9 @@ Open and listed (see [signoff/pending](signoff/pending)):
   of 39,677 compare points of the RTL check (`u_hasher.rank[0]`) rests on random simulation.
 * After the global route's repair, 138 gcell edges carry more wires than free tracks, so detailed
   routing starts from guides with overflow (it resolves them with no violation). A whole global
-  route of the repaired design still left 130 (r73, not kept), so the demand comes from the
-  repaired netlist in the upper read channels, and a cure changes the signed-off placement.
+  route of the repaired design still left 130 (r73, not kept). The demand is read data buffered up
+  the read channels to read-chain gates that the placer put in the logic band, so a cure changes
+  the signed-off placement.
 * Fragments that arrive out of order within one member are played as lost (a stated limit of the
   base revision).
 * The protection revision (hitless member protection) is not built.
