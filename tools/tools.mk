@@ -14,6 +14,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/route_repair.tcl
 # Overflow, hot spot and wire length of a global route
 ROUTE_SUMMARY = grep -h -A2 -E 'GRT-(0096|9011|9012|0018)'
+# Gcell edges left with more wires than free tracks by the last global route
+# in a log, from the router's own verdict
+ROUTE_SHORT_EDGES = awk -f tools/short_edges.awk
 
 # SIMULATION AND EQUIVALENCE
 SIM_EXE ?= poppy
