@@ -239,7 +239,8 @@ final: $(RUN_DIR)/final.done
 
 # ROUTE CHECKS
 # The flow runs as far as it goes. The checks then fail on a stage that was
-# not reached, an unrouted net, a router or antenna violation, an
+# not reached, a gcell edge over its free tracks when detailed routing
+# starts, an unrouted net, a router or antenna violation, an
 # unconstrained endpoint, a constraint that matches nothing, or negative slack
 # in any mode at either corner, unless signoff/pending lists the item. Each
 # mode and corner is timed in a session of its own, on the final parasitics,
@@ -258,8 +259,9 @@ route-checks:
 	  PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/route_checks.tcl > $(ROUTE_CHECK_DIR)/$${mode}_$$corner.log 2>&1; \
 	done; done
+	-$(ROUTE_SHORT_EDGES) $(ORFS_LOGS)/5_1_grt.log > $(ROUTE_CHECK_DIR)/short_edges.txt
 	python3 flow/route_checks.py --run $(RUN_DIR) --logs $(ROUTE_CHECK_DIR) \
-	  --congestion $(ORFS_REPORTS)/congestion.rpt --drc $(ORFS_REPORTS)/5_route_drc.rpt --antenna $(RUN_DIR)/antenna.log \
+	  --congestion $(ORFS_REPORTS)/congestion.rpt --short-edges $(ROUTE_CHECK_DIR)/short_edges.txt --drc $(ORFS_REPORTS)/5_route_drc.rpt --antenna $(RUN_DIR)/antenna.log \
 	  --pending signoff/pending --out $(ROUTE_CHECK_DIR)/results.json
 
 # HAND-OFF VIEWS

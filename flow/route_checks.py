@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True)
 parser.add_argument("--logs", required=True)
 parser.add_argument("--congestion", required=True)
+parser.add_argument("--short-edges", required=True)
 parser.add_argument("--drc", required=True)
 parser.add_argument("--antenna", required=True)
 parser.add_argument("--pending", required=True)
@@ -38,6 +39,16 @@ if congestion.exists():
     record("route_checks.global_route", crowded, "groute" not in reached, "gcells over capacity in the report")
 else:
     record("route_checks.global_route", None, True, "no global route")
+
+# Detailed routing must start from guides that no gcell edge carries more
+# wires than it has free tracks for.
+short_edges = pathlib.Path(args.short_edges)
+counted = short_edges.read_text().split() if short_edges.exists() else []
+if "groute" in reached and len(counted) == 1 and counted[0].isdigit():
+    edges = int(counted[0])
+    record("route_checks.short_edges", edges, edges > 0, "gcell edges over their free tracks after the global-route stage")
+else:
+    record("route_checks.short_edges", None, True, "no count of the global-route stage")
 
 # ROUTER AND ANTENNA VIOLATIONS
 drc = pathlib.Path(args.drc)

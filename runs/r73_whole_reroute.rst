@@ -39,5 +39,8 @@ router violations                               0                    0
 The change was not kept. A cure has to take demand out of the upper read
 channels, for instance by holding each bank's read-chain gates beside the
 bank, and so changes the signed-off placement. A placement region for each
-bank's capture logic (r69) already overflowed. The 138 edges stay listed as open. No
-sign-off run was made on r73.
+bank's capture logic (r69) already overflowed. The 138 edges stay open. The
+route checks now count them and fail on them, and signoff/pending lists them
+under route_checks.short_edges. Before that row was added the check failed
+on r72's log with 138, and it fails with no figure when the log holds no
+verdict after its last route. No sign-off run was made on r73.

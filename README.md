@@ -82,7 +82,8 @@ Open and listed (see [signoff/pending](signoff/pending)):
   routing starts from guides with overflow (it resolves them with no violation). A whole global
   route of the repaired design still left 130 (r73, not kept). The demand is read data buffered up
   the read channels to read-chain gates that the placer put in the logic band, so a cure changes
-  the signed-off placement.
+  the signed-off placement. The route checks count these edges and fail on them unless pending
+  lists them (`route_checks.short_edges`).
 * Fragments that arrive out of order within one member are played as lost (a stated limit of the
   base revision).
 * The protection revision (hitless member protection) is not built.
@@ -113,15 +114,17 @@ tests, the sign-off command's lock, design, bench, coverage and mutant checks, t
 full size through the routed ECO, fill and GDS, the project's own checks (floorplan rules,
 four-state reset, scan shift, each with a bad input that must fail), the sign-off command's early
 check on the placed design, the route checks (every mode at both corners on extracted parasitics,
-failing on an unconstrained endpoint, a constraint that matches nothing, an unrouted net, a router
-or antenna violation or negative slack that signoff/pending does not list), the equivalence proof
-of the final netlist against the RTL and the scan shift on the final netlist.
+failing on an unconstrained endpoint, a constraint that matches nothing, a gcell edge over its free
+tracks when detailed routing starts, an unrouted net, a router or antenna violation or negative
+slack that signoff/pending does not list), the equivalence proof of the final netlist against the
+RTL and the scan shift on the final netlist.
 
 `make signoff` rebuilds everything from an empty build folder to GDS, runs the project's own checks
 on the result and then the whole `signoff run` in every mode. It runs outside CI. From a clean
 checkout at 65cce51 it took 58 minutes on 8 threads, rebuilt r72's final DEF byte for byte, passed
-every own check and ended in `SIGNOFF PASS pwb: 30 passed`, the record check included. `make handoff` writes the integration views (GDS, abstract LEF, Liberty models
-and SPEF at three corners, netlist, and each mode's constraints) into `build/pwb/handoff`.
+every own check and ended in `SIGNOFF PASS pwb: 30 passed`, the record check included.
+`make handoff` writes the integration views (GDS, abstract LEF, Liberty models and SPEF at three
+corners, netlist, and each mode's constraints) into `build/pwb/handoff`.
 
 Other targets: `make synth`, `floorplan`, `place`, `congestion`, `cts`, `groute`, `route`, `eco`,
 `final`, `route-checks`, `layout-image`, `model` (the Murphi models, outside CI), `bench`,
