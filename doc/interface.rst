@@ -216,11 +216,24 @@ one packet at a time, in this order:
    slot is released before the next header is checked, and the rest of a longer packet is discarded
    up to ``prx_last``.
 
-Each member's committed fragments are offered to the realigner in the order in which they arrived
-on that member. Reordering within one member is not repaired (see Limits below).
+Each member offers the realigner its fragments by sequence number, not by arrival. Fragment numbers
+are compared as 12-bit serial numbers: one fragment is earlier than another when it is behind it by
+1 to 2047 fragments.
 
-A member's current fragment is its oldest committed fragment that has not yet been played to its
-end or discarded. The realigner keeps each bundle in one of three states, shown in ``RX_STATE``.
+* A member's current fragment is its earliest committed fragment that has not yet been played to its
+  end or discarded. A fragment is offered at most 24 cycles after it commits.
+* A fragment that commits earlier than the member's current fragment replaces it as long as no word
+  of the current fragment has been played. The replaced fragment stays stored and is offered again
+  in its turn. Once a word of the current fragment has been played, it is never replaced: it plays
+  to its end, and an earlier fragment that committed in the meantime is then behind the expected
+  number and is discarded as stale when it comes up.
+* A fragment that is already behind the expected number when its header arrives is still late (rule
+  4 above): it is discarded and counted, and it is not stored.
+* Slots are taken and freed one by one, so the 16 slots of a member hold any 16 fragments in any
+  order. A slot is freed when its fragment has been played to its end or discarded as stale, or when
+  its packet fails the length check. The full-ring rules (rule 5) are unchanged.
+
+The realigner keeps each bundle in one of three states, shown in ``RX_STATE``.
 
 Idle
   The bundle is not enabled. Nothing is played.
@@ -470,7 +483,5 @@ Configuration written during traffic
 Limits
 ------
 
-* A member's fragments are played in their arrival order on that member. A fragment that arrives
-  behind a later one of the same member is played as lost and then discarded as stale.
 * The expected number measured by the writer may trail the realigner's by up to four cycles, so a
   fragment that becomes late in that window is stored and later discarded as stale.

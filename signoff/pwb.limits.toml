@@ -96,3 +96,10 @@ min = 1.0
 [[goal]]
 figure = "bench_tx_words_per_cycle"
 min = 1.0
+
+# OUTLINE
+# Frozen with the RTL: 53% utilization of the area that macros, halos and the
+# keep-out leave free gives 2780 x 1983 um. Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+max = 5512740
