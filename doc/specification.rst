@@ -1050,6 +1050,18 @@ halos. That is the outline frozen with the RTL, 2780 x 1983 um or 5,512,740 um2.
 r71 took 0.808 mm2 of cells, 52.0% of the 1,553,928 um2 free, within the floorplan check's 3
 points. ``MEMBERS`` is chosen so that the placed count comes nearest to 82k cells.
 
+The requirements ask for an outline of about 4:3 and for 53% utilization at RTL freeze, and with
+this bank field the two cannot both hold. The real macros are 0.285 mm2 each, not the planned
+0.3 mm2, and turned into six columns they fix the width at 2780 um. At that width 4:3 means
+H = 2085 um, which frees 2641 x 2085 um2 - 3.683 mm2 = 1.823 mm2 for cells, and r68's 0.823 mm2 of
+cells would fill only 45% of it (44% at r72's 0.808 mm2). Holding 53% instead gives H = 1983 um and
+1.40 to 1. We kept the utilization, because it is the figure that the protection revision's 57%
+is counted from, and because a taller die only lengthens the read channels' wires into the logic
+band. A 4:3 die of 53% would need the field to be narrower, which six columns of 416.54 um do not
+allow, or the banks to stand in rows again, whose layout at 17 members never routed because the
+logic was split between a west strip and an east spine (r56 to r67, replaced by the turned columns
+in r68).
+
 Timing budgets
 --------------
 
