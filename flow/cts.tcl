@@ -34,6 +34,15 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 source $::env(PWB_SDC)
 
+# SLEW AND LOAD MARGIN
+# Nets that global routing will lengthen past their limits are buffered here,
+# with room to spare, while the placer can still legalize the buffers and the
+# first global route sees them. Added after global routing, such buffers are
+# routed incrementally round the crowded mouths of the read channels.
+estimate_parasitics -placement
+repair_design -slew_margin 25 -cap_margin 25
+detailed_placement
+
 # SETUP AND HOLD REPAIR
 estimate_parasitics -placement
 repair_timing_helper
