@@ -71,3 +71,7 @@ r70,2026-12-22,e8b0c64,sign-off,-0.199,-85.75,0.031,2,0,826715,81793,17,r68 rebu
 r71,2026-12-22,3b4899b,sign-off,0.018,0.00,0.095,138,0,821980,81871,17,frozen outline 2780 x 1983 um and the routed ECO in capture then functional mode; sign-off open only on one net's slew and load
 r72,2026-12-22,e88c063,sign-off,0.213,0.00,0.095,138,0,821976,81870,17,ECO sizes up drivers still over their limits; SIGNOFF PASS in every mode and corner
 r73,2026-12-22,uncommitted,final,0.162,0.00,0.084,130,0,,,17,r72 with a whole global route after the repair; 130 edges still short of free tracks and the test modes 0.17 ns worse; not kept
+r74,2026-12-23,uncommitted,global route,,,,1608,,,,17,r72 with each bank's capture registers and chain link held by a region beside its read pins; 1608 edges short at the first route; stage stopped; not kept
+r75,2026-12-23,uncommitted,global route,,,,390,,,,17,r72 with no logic rebuilt by any repair; 343 edges short after the slew repair and 390 after routing anew; stage stopped; not kept
+r76,2026-12-23,668727e,global route,0.410,0.00,,34,,,,17,r72's placement with a 25% slew and load repair at the clock tree stage; 4 edges short after the slew repair and 34 after the setup repair; kept
+r77,2026-12-23,uncommitted,global route,0.481,0.00,,199,,,,17,r76 with a 0.5 ns setup margin at the clock tree stage; 1768 repair buffers and 199 edges short; not kept
