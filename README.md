@@ -68,8 +68,6 @@ Closed:
 
 Open and listed (see [signoff/pending](signoff/pending)):
 
-* The locked limits plan 164,000 cells, twice the 82,000 placed cells of the requirements. The size
-  check therefore allows more than the requirements plan; the design is sized to the requirements.
 * The crossing entry for the test modes' reset bypass is of the kind that sign-off takes on its
   reason alone, without a structural check; the testbench's test-mode runs exercise the bypass.
 * Two mutants survive the main testbench, each a register left without reset (the fourth write
@@ -87,6 +85,10 @@ Open and listed (see [signoff/pending](signoff/pending)):
 * Fragments that arrive out of order within one member are played as lost (a stated limit of the
   base revision).
 * The protection revision (hitless member protection) is not built.
+
+The locked limits' `cells = 164000` is the ceiling of sign-off's size check, which allows up to 1.5
+times that many synthesized cells. The planned size stays the requirements' 82,000 placed cells,
+which the project's own figures measure (the size row above).
 
 Skew at the port registers is measured by the sign-off command's clocks check, so the project has
 no script of its own for it. The design is one flat level, so no flat timing across a hierarchy is
