@@ -312,7 +312,8 @@ Registers
 ---------
 
 Offsets are in bytes. RW registers reset to the value given, RO registers show live state, and
-counters wrap.
+counters wrap. Registers marked (P) exist only in the protection revision (see *Protection
+revision*). In the base revision their offsets are reserved, so they read as zero and ignore writes.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -358,10 +359,26 @@ counters wrap.
      - ``HASH_SEED0`` to ``HASH_SEED10``
      - RW 0
      - seed bits 32k+31 to 32k in word k
-   * - 0x080 to 0x0FC
+   * - 0x080
+     - ``TX_COPIES`` (P)
+     - RO
+     - copies sent by the striper
+   * - 0x084
+     - ``PROT_SERVICE`` (P)
+     - RO
+     - ``MEMBERS``-1:0 members in service
+   * - 0x088
+     - ``PROT_ROTATION`` (P)
+     - RO
+     - ``MEMBERS``-1:0 members in the rotation of their bundle, fallback included
+   * - 0x08C
+     - ``PROT_EVENTS`` (P)
+     - RO
+     - 15:0 removals; 31:16 restorations (members of every bundle)
+   * - 0x090 to 0x0FC
      - reserved
      - RO 0
-     - member protection controls (protection revision)
+     -
 
 .. list-table:: Bundle registers, at 0x100 + 0x40 * b
    :header-rows: 1
@@ -415,10 +432,27 @@ counters wrap.
      - ``RESTARTS``
      - RO
      - 15:0 returns from playing to start-up
-   * - +0x2C to +0x3C
+   * - +0x2C
+     - ``PROT_CTRL`` (P)
+     - RW 0
+     - 0 protection enable
+   * - +0x30
+     - ``LOP_TIME`` (P)
+     - RW 0
+     - 11:0 loss-of-packets time T in units of 1024 cycles (9.52 us); 0 stops the timer
+   * - +0x34
+     - ``COPY_INTERVAL`` (P)
+     - RW 16
+     - 7:0 originals per periodic copy (K); 0 sends notification copies only
+   * - +0x38
+     - ``RESTORE`` (P)
+     - RW 0x00040030
+     - 15:0 least lead in words (signed); 19:16 fitting headers in a row that restore a member
+       (0 counts as 1)
+   * - +0x3C
      - reserved
      - RO 0
-     - protection revision
+     -
 
 .. list-table:: Member registers, at 0x400 + 0x20 * m, for m below MEMBERS (others read zero)
    :header-rows: 1
@@ -453,10 +487,15 @@ counters wrap.
      - ``MEMBER_STATUS``
      - RO
      - 4:0 slots in use; 8 ``far_rx`` (bit 15 of the last accepted header); 9 flushing
-   * - +0x18, +0x1C
+   * - +0x18
+     - ``PROT_STATUS`` (P)
+     - RO
+     - 0 in service; 1 standby; 2 last accepted header was a copy; 7:4 restoration run; 19:8 timer
+       units left (0 when stopped)
+   * - +0x1C
      - reserved
      - RO 0
-     - protection revision
+     -
 
 Requests that meet
 ------------------
@@ -485,3 +524,267 @@ Limits
 
 * The expected number measured by the writer may trail the realigner's by up to four cycles, so a
   fragment that becomes late in that window is stored and later discarded as stale.
+
+Protection revision
+-------------------
+
+The protection revision adds hitless member protection. A member whose packets stop arriving, or
+arrive late, is taken out of service. The realigner then stops waiting for it, and the far end
+learns of it from header bit 15 and stops striping onto it. Copies of some fragments keep every
+removed member measured, and the member returns to service once its lead fits the bundle again.
+No ring is flushed on the way.
+
+Everything in the sections above holds for the protection revision, which has no port of its own.
+Protection is turned on for each bundle by ``PROT_CTRL.enable``. While it is off in every bundle,
+as after reset, the protection revision behaves exactly as the base revision at every port, and
+only ``CAPS`` bits 31:24, which read 1, and the registers marked (P) differ. The rules below apply
+to the members of a bundle whose protection is on.
+
+A member is protected only when both of its ends run the protection revision with protection on. A
+base revision at the far end stores the copies described below as ordinary fragments, which is
+harmless because a copy carries its original's payload, but it never removes a member.
+``ECMP_MASK`` is not changed by protection.
+
+Service state
+~~~~~~~~~~~~~
+
+Each member is either in service or out of service for receive, as ``PROT_STATUS`` bit 0 and
+``PROT_SERVICE`` show. A core reset and every flush leave a member out of service, with its timer
+stopped, its restoration run at zero and its copy bit (``PROT_STATUS`` bit 2) clear.
+
+Each member has a loss-of-packets timer. Every accepted header of the member (rule 1 under
+*Receive*), copies included, loads the timer with the ``LOP_TIME`` (T) of its bundle at that moment.
+A tick shared by all members comes every 1024 cycles and counts every running timer down by one
+until it reaches zero. The first tick that finds a running timer at zero expires it. An expiry
+therefore comes no sooner than T x 1024 cycles and no later than (T + 1) x 1024 + 4 cycles after
+the member's last accepted header was taken on ``prx``, which is 9.5 us to 39.0 ms for T from 1 to
+4095. A header that loads T = 0 stops the timer. When a header of the member is accepted in the
+cycle of the tick that would expire its timer, the header wins and the timer is loaded.
+
+A member in service is removed, that is, taken out of service, in two cases:
+
+* Its timer expires.
+* One of its fragments is late (rule 4 under *Receive*) while the bundle plays. The fragment is
+  discarded and counted in ``DROPS.late``.
+
+A member out of service returns to service in two cases:
+
+* At any accepted header while the writer sees its bundle idle or in start-up, where there is no
+  expected number to test the member against.
+* At the header that completes its restoration run while the bundle plays (see *Restoration*
+  below).
+
+The payload of a header is always handled with the service state that the member had before that
+header. ``PROT_EVENTS`` counts removals and restorations, but not the returns to service in idle or
+start-up. An expiry stops the timer. An expiry of a member that is already out of service only sets
+its restoration run to zero.
+
+While protection is off, a member enters service at any accepted header and is never removed. Its
+timer still runs, but an expiry neither stops it nor does anything else, so a member that has been
+silent for longer than T is removed at the first tick after protection is turned on.
+
+Restoration
+~~~~~~~~~~~
+
+While the bundle plays, every accepted header of a member out of service, copies included, is tested
+with the lead that it writes to ``DELAY_LAST``. The header fits when its lead, taken as a signed
+number, is at least the least lead in ``RESTORE`` bits 15:0 and, while ``MAX_LEAD`` is 1 to 32767,
+at most ``MAX_LEAD``. A header that fits adds one to the member's restoration run (``PROT_STATUS``
+bits 7:4), and a header that does not fit sets the run to zero. An expiry and a flush set it to zero
+too, and it stays at zero while protection is off or the bundle does not play. The header that
+brings the run to ``RESTORE`` bits 19:16 (to 1 when they are zero) restores the member.
+``DELAY_RANGE`` keeps every lead as in the base revision, and a write to it leaves the run alone.
+
+A restored member's fragments are played without loss while its lead stays at or above a least lead
+that covers the words the bundle plays in 48 cycles, for packets whose words follow their header
+without a gap. The reset value of 48 words covers every rate.
+
+Receive
+~~~~~~~
+
+Header bit 14 marks a copy. A copy is an accepted header like any other. It is counted in ``COUNTS``
+bits 31:16, sets ``far_rx`` from its bit 15, is measured, loads the timer and is tested for
+restoration. Its payload is discarded up to ``prx_last`` without a late, full or length check, and
+nothing is counted in ``DROPS``. Every other accepted header clears the copy bit. In a bundle with
+protection off, bit 14 is ignored as in the base revision.
+
+With protection on, no late fragment adds to the bundle's run of late fragments, so ``LATE_LIMIT``
+never restarts the bundle. A late fragment removes its member instead, and a bundle whose members
+are all late returns to start-up once none of them is active (see *Realigner* below).
+
+For a member out of service, rules 4 and 5 under *Receive* change as follows:
+
+* While the bundle plays, a fragment that is late or does not fit is discarded and counted in
+  ``DROPS.late``.
+* A fragment refused for a full ring is counted in ``DROPS.full`` and restarts nothing.
+
+Every other fragment of a member out of service is stored and played as usual.
+
+Realigner
+~~~~~~~~~
+
+A member is in standby (``PROT_STATUS`` bit 1) when it has no slot in use (``MEMBER_STATUS`` bits
+4:0 are zero) and it is either out of service or its last accepted header was a copy
+(``PROT_STATUS`` bit 2). A member in standby is not active (as defined under *Receive*), so it takes
+no part in start-up, the stale, match and loss rules or re-synchronization, and the loss rule no
+longer waits for it. Standby applies, and bit 1 is set, only while the bundle's protection is on.
+The realigner applies a change of standby within 8 cycles of the change in its conditions. A header
+that reserves a slot therefore ends standby before its fragment can be offered, so a stored fragment
+is always waited for.
+
+When a member enters standby, its bundle is no longer stalled, as when a fragment is offered for one
+of its members.
+
+A playing bundle with no active member returns to start-up without a flush within 8 cycles, and the
+return is counted in ``RESTARTS``. Its members then return to service at their next header, and the
+bundle takes a new expected number in start-up.
+
+Transmit
+~~~~~~~~
+
+Header bit 15 is set when the member has ``enable`` and ``rx_active`` set and is in service.
+
+A bundle's rotation holds the members that have ``enable`` and ``tx_active`` set and name this
+bundle, as in the base revision, and that are also in service and have ``far_rx`` set. The striper
+goes round them in the base revision's order. When no member qualifies, the rotation falls back to
+the base revision's rule. ``PROT_ROTATION`` shows the members that are in their bundle's rotation.
+
+The packets of the base revision are called originals here. The copy members of a bundle are the
+members that have ``enable`` and ``tx_active`` set and name the bundle but are not in its rotation,
+while the rotation is not in fallback. An original is copied onto other members in two ways:
+
+* Periodic copies. An original is copied onto every copy member when, counting it, the bundle has
+  sent at least ``COPY_INTERVAL`` (K) originals since its last periodic copy or since reset. There
+  are no periodic copies with K = 0 or while the rotation is in fallback. The count goes on in both
+  cases and stops at 255.
+* Notifications. A member with ``enable`` and ``tx_active`` set has a notification pending from the
+  moment it becomes a copy member or its header bit 15 changes, until the next packet of its bundle,
+  original or copy, is sent on it. An original is copied onto every other member of its bundle that
+  has a notification pending, in fallback too.
+
+The members to copy onto and their bit 15 are taken when the original's header is sent. Each copy is
+a header with the original's sequence number, the copy member's bit 15, bit 14 set and the copy
+member's index, followed by the original's 16 payload words (padding included), with ``ptx_last`` on
+the 17th word. The copies follow their original at once, in rising member index. ``TX_SEQ`` advances
+once for the original. ``TX_BURSTS`` counts originals only, and ``TX_COPIES`` counts copies.
+Clearing a member's ``tx_active`` stops its copies. While copies are sent, ``tdm_in_ready`` is low
+once the striper's two-word input buffer is full, so a burst with c copies takes 17 x (1 + c) cycles
+of ``ptx``.
+
+A header that the striper starts 8 cycles or more after the expiry of a member's timer, or after a
+header that changes the member's service state or ``far_rx`` was taken on ``prx``, uses the new
+state. For headers started earlier the order is free.
+
+What a failure may lose
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Removal, restoration, standby and the return to start-up never flush a ring, never restart a bundle
+and never discard a stored fragment. Only the return to start-up changes the expected number, and
+it comes only when no member of the bundle holds a fragment. Every fragment that the writer stores
+is therefore played, unless ``WAIT_LIMIT`` has already declared its words lost or a limit of the
+base revision (see *Limits* above) discards it as stale.
+
+A failure of member m loses the originals that the near end A sends on m from the failure (at time
+F) until A stops striping onto m. With M = ``MEMBERS`` and T the ``LOP_TIME`` of the end that times
+out, A starts its last original on m no later than:
+
+* F + (T + 1) x 1024 + 17 x M + 39 cycles + D_AB + D_BA + P_B + Q_B, when only the direction from A
+  to B fails. B removes m by its timer, and a notification tells A.
+* F + (T + 1) x 1024 + 12 cycles + D_BA, when both directions fail. A removes m by its own timer.
+
+D_AB and D_BA are the network delays, P_B is the time that B's framer takes to offer the bundle's
+next burst after B's removal, and Q_B counts the cycles in which B's ``ptx_ready`` is low. The
+bounds hold while A's rotation keeps a member other than m, because in fallback A stripes onto
+every member. The words of the lost originals are played with ``tdm_out_lost`` high, and no other
+word is lost through the failure.
+
+Until m enters standby at B, B's bundle may stall on m's first missing word. The stall ends at most
+(T + 1) x 1024 + 12 cycles after B's last header on m, or sooner when ``WAIT_LIMIT`` declares the
+words lost first, and the other members' rings fill meanwhile. Protection is hitless only within
+two limits on T, where P is the far end's time between bursts of the bundle and N the number of
+members in its rotation:
+
+* T x 1024 cycles must exceed both N x P, the gap between originals on a member in the rotation,
+  and K x P, the gap between copies on a copy member. A shorter T removes working members. Such a
+  removal loses no stored word, but a copy member whose timer expires between copies never
+  completes a run.
+* (T + 1) x 1024 cycles plus ``PLAYOUT_DELAY`` must be shorter than the 16 x N x P cycles in which
+  a member receives 16 fragments. Otherwise a ring fills during the stall, and the refused fragment
+  restarts the bundle (rule 5 under *Receive*).
+
+Resets
+~~~~~~
+
+Core reset (``rst_n`` low, ``presetn`` high)
+  Every protection register returns to its reset value, so protection is off in every bundle. Every
+  member is out of service with its timer stopped, its run at zero and no notification pending.
+  ``far_rx``, the counts of originals since the last periodic copy, ``TX_COPIES`` and
+  ``PROT_EVENTS`` are zero. A copy being sent on ``ptx`` is cut like any packet. The far end then
+  receives nothing on any member, removes them by its timers, returns the bundle to start-up and
+  stripes in fallback until headers with bit 15 set arrive again.
+
+APB reset (``presetn`` low, ``rst_n`` high)
+  The service states, timers, runs, notifications and protection registers are kept, and traffic
+  goes on. An access cut by the reset has no effect or its full effect, as for every register.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Removal or restoration and a flush of the member
+  A removal or a restoration in the cycle in which a flush of the member starts (a write of its
+  ``enable``, ``rx_active`` or bundle, or a restart or disable of its bundle), or during the flush,
+  gives way to the flush. The member ends out of service with its timer stopped and its run at
+  zero. Whether ``PROT_EVENTS`` counts the removal or restoration is free.
+
+A write of ``tx_active`` alone
+  Nothing is flushed, and the service state, timer and run are kept. The member joins or leaves the
+  rotation and the copy members.
+
+A member moved to another bundle
+  The move flushes the member, so it starts out of service in the new bundle, with its timer stopped
+  and its run at zero, whatever its state was in the old one. It leaves the old bundle's rotation
+  and copy members. In the new bundle it is a copy member with a notification pending, when it has
+  ``enable`` and ``tx_active`` set and the rotation there is not in fallback, and it returns to
+  service by the new bundle's rules. If it was the last active member of a playing old bundle with
+  protection on, the old bundle returns to start-up.
+
+A member disabled or flushed while out of service
+  It stays out of service. A disabled member accepts no header, so its timer stays stopped. A member
+  flushed by its bundle's restart returns to service at its next header, because the bundle is then
+  in start-up.
+
+``LOP_TIME`` written during traffic
+  Each member takes the new T at its next accepted header, and a running timer counts down from the
+  value it was loaded with. A write of 0 stops each timer at its member's next header. Turning
+  protection off stops removals at once.
+
+``COPY_INTERVAL`` written during traffic
+  The new K applies from the next original whose header is sent 8 cycles or more after the write
+  completes. If the bundle's count of originals already reaches the new K, that original is copied.
+
+``RESTORE`` or ``MAX_LEAD`` written during traffic
+  The new bounds and count apply to headers checked 8 cycles or more after the write completes. A
+  run already counted is kept, so a run at or above a lower new count completes at the next fitting
+  header.
+
+``PROT_CTRL`` written during traffic
+  Turning protection on or off takes effect within 8 cycles of the write's completion and flushes
+  nothing. Members keep their service state, which headers keep up while protection is off. Copies
+  already started are completed. Turning protection on gives every copy member a notification
+  pending. With protection off, standby no longer applies, bit 14 is ignored on receive, and bit 15
+  and the rotation follow the base revision.
+
+A copy and its original at one receiver
+  With protection on, the copy is discarded and the original alone is played. With protection off
+  in the receiving bundle, both are stored, the lower-index member supplies the words and the other
+  fragment is discarded as stale. Both carry the same payload.
+
+Limits
+~~~~~~
+
+* A copy leaves after its original and the lower-index copies, so its measured lead is lower than
+  its original's by the words that the bundle plays in up to 17 x (``MEMBERS`` - 1) cycles.
+* The restoration test uses the writer's expected number, which may trail the realigner's by up to
+  four cycles (see *Limits* above).
+* A fragment that arrives on a member in standby with a lead below the words that the bundle plays
+  in 8 cycles may be declared lost before the member leaves standby.
