@@ -489,24 +489,321 @@ Protection revision
 -------------------
 
 The final RTL drop adds hitless member protection. It is designed in now and built later, as a
-patch applied to a copy of the frozen design. The drop adds:
-
-* A loss-of-packets timer for each member.
-* Removal of a failed member from the pick and from the striper's rotation.
-* Restoration after the member's delay has been measured again.
-* A copy of every Kth fragment, with its original sequence number, sent on each removed member.
-  The far end measures and discards these copies. Without them, a member removed at both ends would
-  never carry traffic again and could never be restored.
-* Striping only onto members that the far end reports receiving (header bit 15, ``far_rx``). This
-  covers a member that fails in one direction only, which the base revision shows but does not act
-  on.
+patch applied to a copy of the frozen design, and it goes through the full flow in the frozen
+outline with the same pins, macro placement and keep-out. The interface note (section *Protection
+revision*) gives its behaviour at the ports and registers.
 
 The base revision already has what the drop builds on. ``rx_active`` and ``tx_active`` are
 separate, the active mask gates the pick and the rotation, enabled but inactive members are
-measured without being stored, and header bit 14 is reserved for marking a copy. The drop's
-registers use the reserved space: 0x080 to 0x0FC, bundle offsets +0x2C to +0x3C, and member offsets
-+0x18 and +0x1C. They read as zero in the base revision. The removal mask lands inside the pick
-loop as one more term of the active mask.
+measured without being stored, header bit 15 carries our receive state and header bit 14 is
+reserved for marking a copy. The drop's registers use the reserved space (0x080 to 0x0FC, bundle
+offsets +0x2C to +0x3C and member offset +0x18), which reads as zero in the base revision. The drop
+adds no port.
+
+How it works
+~~~~~~~~~~~~
+
+Protection acts at both ends of a member. Each end decides from what it receives whether the member
+is in service, and tells the other end in header bit 15 of every packet that it sends on the
+member. The receiving end stops waiting for a member out of service, and the sending end stripes
+only onto members that it receives on itself and that the far end reports receiving. A member out of
+the rotation still gets copies of some fragments, so both ends keep measuring it.
+
+* A member leaves service when its loss-of-packets timer expires, because no header has come for T
+  units, or when one of its fragments is late. A late fragment no longer adds to the bundle's run of
+  late fragments. When every member has been removed, the bundle returns to start-up as below, which
+  does the job of the ``LATE_LIMIT`` restart without a flush.
+* It returns once a run of its headers, copies included, has been measured with a lead that fits
+  the bundle. While the bundle has no expected number (idle or start-up) its first header is
+  enough.
+* A removal flushes nothing. Fragments already stored still play, and the member goes to standby
+  only when its ring is empty. Standby is one more term of the active mask, so the loss rule stops
+  waiting for the member.
+* A member whose last header was a copy also goes to standby once its ring is empty. The far end
+  sends copies only on members outside its rotation, so no data is on its way.
+* The rotation needs our own service state as well as ``far_rx``. ``far_rx`` changes only when a
+  header arrives, so after a failure in both directions it keeps its last value, and only our timer
+  takes the member out of the rotation.
+* When no member qualifies, the rotation falls back to the base rule. This brings a bundle up after
+  reset, when neither end has received anything, and keeps it running when the far end reports every
+  member lost.
+
+These cases show the rules at work on member m between ends A and B.
+
+One-way failure, A to B
+  B's timer on m expires. m's ring at B drains and m goes to standby, so B's realigner declares m's
+  missing words lost instead of waiting. m leaves B's rotation and becomes a copy member, and B's
+  next original is followed by a notification copy on m with bit 15 low. A receives it, because B
+  to A works, clears ``far_rx`` and drops m from its rotation. From then on each end sends m only
+  copies. At A, m stays in service but its last header is a copy, so A does not wait for it either.
+
+Failure in both directions
+  Each end's own timer removes m from its realigner and its rotation. The notifications are lost and
+  not needed.
+
+Recovery
+  Copies get through again. Each end measures them and restores m after a run of fitting headers.
+  The change of bit 15 sends a notification, the far end sets ``far_rx``, and m rejoins the far
+  end's rotation in its turn. The first original on m ends standby before the fragment can be
+  offered. No ring is flushed and the expected number does not move.
+
+Bring-up
+  After reset every member is out of service and every ``far_rx`` is low, so both ends stripe in
+  fallback. Each bundle is in start-up, where any header puts its member in service. The headers
+  that an end sends after its first arrivals on a member carry bit 15 high, and the member joins
+  the far end's rotation once such a header has arrived there.
+
+Total outage
+  Every member is removed. Once the rings are empty the bundle has no active member and returns to
+  start-up, and both stripers fall back. When the paths return, the bundle starts as after reset.
+
+Loss-of-packets timer
+~~~~~~~~~~~~~~~~~~~~~
+
+A 10-bit prescaler in the writer ticks every 1024 cycles, 1024 x 9.30 ns = 9.5232 us. Each
+tracker holds a 12-bit down counter and a running bit. The header event carries the ``LOP_TIME`` of
+the header's bundle, and the tracker loads it one edge after the event, two edges after the header
+was taken on ``prx``. The first tick comes within 1024 cycles of the load, T ticks bring the count
+to zero and the next one expires it. The expiry therefore falls between T x 1024 + 3 and
+(T + 1) x 1024 + 2 cycles after the header's transfer, which the interface note widens to T x 1024
+and (T + 1) x 1024 + 4.
+
+The unit follows from the gaps between headers. A ring of 16 fragments covers 4 ms at the rates we
+sell, so a member in the rotation receives a fragment about every 250 us, and a detection time of a
+few gaps is about 1 ms (T = 105, 1.0 ms). The stall on a failed member must end before the other
+rings fill, so T stays below 4 ms less the playout delay, at most 420 units. The 12-bit field
+reaches 4095 units (39.0 ms), which serves bundles about ten times slower. One unit is under 4% of
+the 250 us gap, so the removal time is known closely enough, and the shared prescaler saves ten
+flops in each member against a counter of cycles.
+
+Loading T with each header, rather than comparing the count with the live register, spares each
+tracker a four-way select and a 12-bit comparator. A new T therefore applies from each member's next
+header.
+
+At the limits of the field:
+
+* T = 0 stops the timer at the member's next header. Removal then comes only from late fragments,
+  and restoration and standby still work. A failed member is waited for as in the base revision,
+  until ``WAIT_LIMIT`` or a full ring acts.
+* T = 1 removes a member after 9.5 to 19.1 us of silence. It suits only bundles whose members,
+  copy members included, receive a header at least every 1024 cycles, which needs both N x P and
+  K x P below 1024 cycles (P the far end's time between bursts of the bundle).
+* T = 4095 waits 39.0 ms. At the rates we sell the rings fill long before that, so a failure ends in
+  a restart by a full ring. It serves slow bundles only.
+
+Restoration test
+~~~~~~~~~~~~~~~~
+
+A member fits the bundle when its fragments reach the realigner before the expected number does,
+and never lead it so far that the realigner could take them for a reason to re-synchronize. In the
+terms that the trackers already measure, that is a lead in ``DELAY_LAST`` at or above the least lead
+in ``RESTORE`` and at or below ``MAX_LEAD``.
+
+The least lead covers the time from the measurement to the offer. The lead is measured at the
+header check with the writer's expected number, which may be four cycles old. The payload follows
+in 16 cycles, the commit leaves the writer three edges after the last word is checked, the tracker
+sets the arrival bit one edge later, and the fragment is offered at most 24 cycles after the commit.
+That is 44 cycles from the check to the offer, and 48 with the old expected number, in which a
+bundle plays at most one word a cycle. The reset value of 48 words therefore covers every rate. At
+the rates we sell a bundle plays less than one word in 48 cycles, so software may set it lower.
+
+``PLAYOUT_DELAY`` decides where the members' leads lie. Start-up takes the expected number from the
+earliest fragment ``PLAYOUT_DELAY`` cycles after the first one arrived, so the fastest member leads
+by about the words played in ``PLAYOUT_DELAY`` cycles, and a member slower by the whole playout
+delay leads by about zero. A member that fits is thus no slower than the slowest member that the
+playout delay covers, less the least lead.
+
+The upper bound is ``MAX_LEAD`` because a member that leads by more could, while the other members
+briefly hold nothing, be the only holder of a head and make the bundle re-synchronize. With
+``MAX_LEAD`` at 0 no upper bound applies, and a member whose lead exceeds what its ring can hold
+could be restored and fill its ring, so protected bundles should set ``MAX_LEAD``.
+
+A run of ``RESTORE`` count headers (4 after reset) guards against a single measurement that happens
+to fit. Copies come every K originals, so a member removed at both ends is restored after about
+count x K bursts of the far end, 64 at the reset values.
+
+Copies
+~~~~~~
+
+A copy carries its original's payload. A base revision at the far end ignores bit 14 and stores the
+copy as an ordinary fragment. With the pattern as payload, a copy on a member of lower index than
+the original's would then supply the words, and the far end would play the pattern with
+``tdm_out_lost`` low. The copy buffer that this takes is the largest single cost of the drop (see
+*Area*).
+
+Notifications shorten the time for which the far end keeps striping onto a member that we have
+removed, from up to K bursts to one. They are sent in fallback too, because a removal can put the
+rotation into fallback, where m may wait N bursts for its turn.
+
+Each copy costs 17 words of ``ptx``. With R copy members, periodic copies add R / K to the bundle's
+transmit load, 12.5% at the reset K of 16 with two copy members. The framer sees each copy as 17
+cycles of ``tdm_in_ready`` low. A copy leaves after its original and the copies of lower index, so
+its lead at the far end reads low by the words played in up to 17 x (``MEMBERS`` - 1) cycles, which
+only makes the restoration test stricter.
+
+Time to act
+~~~~~~~~~~~
+
+The failure of one direction, A to B, costs the originals that A sends on m until a notification
+from B reaches it. The chain runs through both chips:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - step
+     - cycles
+     - registers
+   * - B's last header on m to the expiry
+     - (T + 1) x 1024 + 2
+     - header event, timer load, ticks
+   * - expiry to B's rotation and header state
+     - 4
+     - service register, two stages east, member state, rotation
+   * - to B's next burst
+     - P_B
+     - the framer
+   * - behind the original and lower-index copies
+     - 17 x (M - 1)
+     - the striper
+   * - striper to the ``ptx`` pins
+     - 36, and Q_B
+     - three stages, 31 words ahead in the FIFO, port register
+   * - network
+     - D_BA
+     -
+   * - A's ``prx`` to its rotation
+     - 6
+     - header event, ``far_rx``, two stages east, member state, rotation
+
+With M members the on-chip steps add up to (T + 1) x 1024 + 17 x M + 31 cycles. The interface note
+allows 4 cycles for the expiry and 8 for each striper's update, and gives
+(T + 1) x 1024 + 17 x M + 39. With the network delay D_AB from the failure to B's last header, that
+is the window in which A's originals on m are lost.
+
+For example, take 17 members and T = 105. The timer term is 106 x 1024 = 108,544 cycles
+(1.009 ms), and the rest of the chip's share is 328 cycles (3.1 us). For a bundle of eight members
+at 64k words a second each, a burst every 31.25 us and one on m every 250 us, with 2 ms of network
+delay each way, the window is about 5.04 ms and A loses at most 21 originals (336 words). When both
+directions fail, A's own timer acts after D_BA + 1.01 ms, and at most 13 originals are lost. The
+network delay, not the timer, sets the cost of a one-way failure.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Member writer
+  Selects the header's bundle's ``PROT_CTRL``, ``LOP_TIME``, ``RESTORE`` and ``MAX_LEAD`` as it
+  selects ``LATE_LIMIT``. Tests the lead that it already forms against both bounds. Looks up the
+  member's service state in a vector from the trackers, as it looks up ``ring_full``. A copy
+  reserves no slot. For a member out of service the late check adds the fit test, and refusals ask
+  for no restart. With protection on, late fragments leave the run of late fragments alone. The
+  header event gains the copy bit, the fit bit, the protection bit, T and the count (19 bits). The
+  writer also holds the prescaler and answers ``PROT_SERVICE`` and ``PROT_EVENTS`` from the
+  trackers' removal and restoration pulses.
+
+Member trackers
+  Each holds the timer, the service state, the run, the copy bit and a registered standby bit, and
+  answers ``PROT_STATUS``. A late drop of its member while in service removes it. Standby is formed
+  from the service state, the copy bit and a zero occupancy, and only while the member's bundle has
+  protection on. The top selects that bit for each member from ``PROT_CTRL`` by its bundle, into a
+  register.
+
+Striper
+  The service state and ``far_rx`` of each member cross the band east through two register stages.
+  The striper forms each bundle's rotation from them and its member state, and selects the base set
+  when the rotation is empty. It keeps the copy members, the pending notifications (from the change
+  of copy membership and of bit 15) and each bundle's count of originals. When an original is to be
+  copied, its 16 payload words are written into a 16 x 32 copy buffer as they leave, with a clock
+  gate on each row. After the original's last word the striper sends the copies from a latched mask
+  of members, lowest index first, each a header with the latched sequence number and the buffer's
+  words. It answers ``TX_COPIES`` and ``PROT_ROTATION``.
+
+Realigner pick
+  The standby bits cross the band through two register stages, as the consumed bits do, into
+  registers at the pick. They join the AND that forms the active mask with ``enable``, ``rx_active``
+  and the flush bits. A rising standby bit clears its bundle's stalled bit, as a descriptor does. A
+  registered check per bundle returns a playing bundle with protection on to start-up when none of
+  its members is active, and counts it with the re-synchronizations in ``RESTARTS``.
+
+Registers
+  Four words per bundle behind their own clock gates, read back by the configuration path. The
+  trackers, the writer and the striper answer the status words over the status bus.
+
+The pick loop gains one input to the AND that forms the active mask. Like the flush bits, the
+standby bits are registers that settle at the start of the cycle, so the mask is ready while the
+compares run and the loop keeps the 17 levels and the budget given under *Timing budgets*. The
+protection logic adds no register to the playout path.
+
+The band gains 17 standby wires and 34 wires of service state and ``far_rx`` in the east direction,
+each in two register stages, against about 830 met3 tracks through the band. The header event bus
+to the trackers gains 19 wires in the west strip.
+
+Area
+~~~~
+
+The estimates are at the frozen 17 members, in synthesized cells, with area at 31.3 um2 for a scan
+flop with reset, 26.3 um2 without, 26.3 um2 for a four-way select and about 6 um2 for other cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 8 10 18
+
+   * - unit
+     - adds
+     - flops
+     - cells
+     - area (um2)
+   * - member trackers
+     - timer, service state, run, copy bit and standby in each of 17, ``PROT_STATUS``
+     - 340
+     - 1,500
+     - 17,700
+   * - member writer
+     - setting selects, fit test, out-of-service rules, longer header event, prescaler, event
+       counters
+     - 64
+     - 400
+     - 4,100
+   * - striper
+     - state stages, rotation and fallback, copy members and notifications, counts of originals,
+       copy buffer (512 flops), copy sequence, counters
+     - 740
+     - 1,650
+     - 29,500
+   * - realigner pick
+     - standby stages and term, stall clear, return to start-up
+     - 55
+     - 250
+     - 2,900
+   * - registers
+     - four words per bundle, clock gates, read-back
+     - 180
+     - 450
+     - 7,400
+   * - total
+     -
+     - 1,380
+     - 4,250
+     - 61,600
+
+That is 6.6% more than the 64.6k synthesized cells of the frozen design. In r01 placement added
+about 19% of area to the scan-swapped netlist, mostly buffers on long nets. The drop's logic is
+mostly local to its units, so we take 10 to 19%, which adds 0.068 to 0.073 mm2 to the 0.822 mm2 of
+r72. That is 8 to 9% more cell area, 0.890 to 0.895 mm2 or 57.3% to 57.6% of the 1.554 mm2 free, in
+line with the requirements' 8% and the 57% target. The margin is small, so the first synthesis of
+the patch decides whether the target holds.
+
+Model check
+~~~~~~~~~~~
+
+Before the patch's RTL is written, a third Murphi model checks the protection rules between two
+ends, at one bundle and two members, with each direction of each member able to fail and recover
+on its own. Fragments are whole units, an expiry is a free choice after a silence, and each
+realigner is reduced to the active mask, the loss rule and the return to start-up. The model checks
+that no removal or restoration discards a stored fragment, that no copy is played, that no state
+deadlocks, and that from every state in which both directions of a member work, a state with the
+member in service and in the rotation at both ends can be reached. Each counterexample becomes a
+test of the protection revision's testbench.
 
 Clocks, resets and test
 -----------------------
