@@ -746,7 +746,8 @@ A member moved to another bundle
   and copy members. In the new bundle it is a copy member with a notification pending, when it has
   ``enable`` and ``tx_active`` set and the rotation there is not in fallback, and it returns to
   service by the new bundle's rules. If it was the last active member of a playing old bundle with
-  protection on, the old bundle returns to start-up.
+  protection on, the old bundle returns to start-up. Copies on it that were taken with an original
+  before the move are still sent.
 
 A member disabled or flushed while out of service
   It stays out of service. A disabled member accepts no header, so its timer stays stopped. A member
@@ -788,3 +789,6 @@ Limits
   four cycles (see *Limits* above).
 * A fragment that arrives on a member in standby with a lead below the words that the bundle plays
   in 8 cycles may be declared lost before the member leaves standby.
+* ``far_rx`` comes only from the far end's headers, so in a bundle with protection on a member
+  carries originals only when the far end also sends on it. A member that is used in one direction
+  only belongs in a bundle with protection off.
