@@ -786,7 +786,7 @@ flop with reset, 26.3 um2 without, 26.3 um2 for a four-way select and about 6 um
      - 4,250
      - 61,600
 
-That is 6.6% more than the 64.6k synthesized cells of the frozen design. In r01 placement added
+That is 6.6% more than the 64.6k cells that synthesis gave at 17 members (r07). In r01 placement added
 about 19% of area to the scan-swapped netlist, mostly buffers on long nets. The drop's logic is
 mostly local to its units, so we take 10 to 19%, which adds 0.068 to 0.073 mm2 to the 0.822 mm2 of
 r72. That is 8 to 9% more cell area, 0.890 to 0.895 mm2 or 57.3% to 57.6% of the 1.554 mm2 free, in
