@@ -434,16 +434,18 @@ revision*). In the base revision their offsets are reserved, so they read as zer
      - 15:0 returns from playing to start-up
    * - +0x2C
      - ``PROT_CTRL`` (P)
-     - RW 0
-     - 0 protection enable
+     - RW
+     - 0 protection enable (reset 0); 5:4 tag sent and expected in header bits 1:0 (reset b)
    * - +0x30
      - ``LOP_TIME`` (P)
      - RW 0
-     - 11:0 loss-of-packets time T in units of 1024 cycles (9.52 us); 0 stops the timer
+     - 11:0 loss-of-packets time T in units of 1024 cycles (9.52 us); 0 stops the timer. A write
+       loads the timers of the bundle's members
    * - +0x34
      - ``COPY_INTERVAL`` (P)
      - RW 16
-     - 7:0 originals per periodic copy (K); 0 sends notification copies only
+     - 7:0 originals per periodic copy (K); 0 sends notification copies only and is not used with
+       protection on
    * - +0x38
      - ``RESTORE`` (P)
      - RW 0x00040030
@@ -538,7 +540,8 @@ Everything in the sections above holds for the protection revision, which has no
 Protection is turned on for each bundle by ``PROT_CTRL.enable``. While it is off in every bundle,
 as after reset, the protection revision behaves exactly as the base revision at every port, and
 only ``CAPS`` bits 31:24, which read 1, and the registers marked (P) differ. The rules below apply
-to the members of a bundle whose protection is on.
+to the members of a bundle whose protection is on, and hitless operation needs the settings given
+under *Settings* below.
 
 A member is protected only when both of its ends run the protection revision with protection on. A
 base revision at the far end stores the copies described below as ordinary fragments, which is
@@ -554,18 +557,27 @@ stopped, its restoration run at zero and its copy bit (``PROT_STATUS`` bit 2) cl
 
 Each member has a loss-of-packets timer. Every accepted header of the member (rule 1 under
 *Receive*), copies included, loads the timer with the ``LOP_TIME`` (T) of its bundle at that moment.
-A tick shared by all members comes every 1024 cycles and counts every running timer down by one
-until it reaches zero. The first tick that finds a running timer at zero expires it. An expiry
-therefore comes no sooner than T x 1024 cycles and no later than (T + 1) x 1024 + 4 cycles after
-the member's last accepted header was taken on ``prx``, which is 9.5 us to 39.0 ms for T from 1 to
-4095. A header that loads T = 0 stops the timer. When a header of the member is accepted in the
-cycle of the tick that would expire its timer, the header wins and the timer is loaded.
+A write of ``LOP_TIME`` loads it too (see *Requests that meet*). A tick shared by all members comes
+every 1024 cycles and counts every running timer down by one until it reaches zero. The first tick
+that finds a running timer at zero expires it, and a load of T = 0 stops the timer. Measured
+between the member's accepted headers on ``prx``:
 
-A member in service is removed, that is, taken out of service, in two cases:
+* A header that follows the previous one within T x 1024 cycles always comes before the expiry,
+  so the timer never expires while headers keep this pace.
+* Without a further header, the timer expires no later than (T + 1) x 1024 + 4 cycles after the
+  last one, and a header that comes that late or later is handled after the expiry.
+* For a header in between, the order is free.
+
+For T from 1 to 4095 this is 9.5 us to 39.0 ms.
+
+A member in service is removed, that is, taken out of service, in three cases:
 
 * Its timer expires.
 * One of its fragments is late (rule 4 under *Receive*) while the bundle plays. The fragment is
   discarded and counted in ``DROPS.late``.
+* A copy arrives on it while the bundle plays, and the copy's fragment is late, or its lead (as
+  written to ``DELAY_LAST``) is above a ``MAX_LEAD`` of 1 to 32767. The copy is discarded like
+  every copy, and nothing is counted in ``DROPS``.
 
 A member out of service returns to service in two cases:
 
@@ -581,32 +593,45 @@ its restoration run to zero.
 
 While protection is off, a member enters service at any accepted header and is never removed. Its
 timer still runs, but an expiry neither stops it nor does anything else, so a member that has been
-silent for longer than T is removed at the first tick after protection is turned on.
+silent for longer than T since its last header or the last write of ``LOP_TIME`` is removed at the
+first tick after protection is turned on.
 
 Restoration
 ~~~~~~~~~~~
 
 While the bundle plays, every accepted header of a member out of service, copies included, is tested
-with the lead that it writes to ``DELAY_LAST``. The header fits when its lead, taken as a signed
-number, is at least the least lead in ``RESTORE`` bits 15:0 and, while ``MAX_LEAD`` is 1 to 32767,
-at most ``MAX_LEAD``. A header that fits adds one to the member's restoration run (``PROT_STATUS``
-bits 7:4), and a header that does not fit sets the run to zero. An expiry and a flush set it to zero
-too, and it stays at zero while protection is off or the bundle does not play. The header that
-brings the run to ``RESTORE`` bits 19:16 (to 1 when they are zero) restores the member.
-``DELAY_RANGE`` keeps every lead as in the base revision, and a write to it leaves the run alone.
+with the lead that it writes to ``DELAY_LAST``. The header fits when ``MAX_LEAD`` is 1 to 32767 and
+its lead, taken as a signed number, is at least the least lead in ``RESTORE`` bits 15:0 and at most
+``MAX_LEAD``. With ``MAX_LEAD`` at 0 or above 32767 no header fits. A header that fits adds one to
+the member's restoration run (``PROT_STATUS`` bits 7:4), and a header that does not fit sets the
+run to zero. An expiry and a flush set it to zero too, and it stays at zero while protection is off
+or the bundle does not play. The header that brings the run to ``RESTORE`` bits 19:16 (to 1 when
+they are zero) restores the member. ``DELAY_RANGE`` keeps every lead as in the base revision, and a
+write to it leaves the run alone.
 
 A restored member's fragments are played without loss while its lead stays at or above a least lead
 that covers the words the bundle plays in 48 cycles, for packets whose words follow their header
 without a gap. The reset value of 48 words covers every rate.
+
+A copy on a member in service is not tested against the least lead, so a member that plays in time
+but leads by less than the least lead stays in service.
 
 Receive
 ~~~~~~~
 
 Header bit 14 marks a copy. A copy is an accepted header like any other. It is counted in ``COUNTS``
 bits 31:16, sets ``far_rx`` from its bit 15, is measured, loads the timer and is tested for
-restoration. Its payload is discarded up to ``prx_last`` without a late, full or length check, and
-nothing is counted in ``DROPS``. Every other accepted header clears the copy bit. In a bundle with
-protection off, bit 14 is ignored as in the base revision.
+removal or restoration. Its payload is discarded up to ``prx_last``. A copy is never stored, so it
+has no full or length check, and nothing is counted in ``DROPS``. Every other accepted header clears
+the copy bit. In a bundle with protection off, bit 14 is ignored as in the base revision.
+
+Header bit 13 marks a header that carries its bundle's tag in bits 1:0. Rule 1 under *Receive* also
+refuses a header with bit 13 set whose bits 1:0 differ from the tag in ``PROT_CTRL`` bits 5:4 of
+the member's bundle. The packet is discarded and counted in ``RX_BAD_HEADERS``, and the member's
+timer, service state, run and ``far_rx`` are left as they were. A header with bit 13 low is not
+checked. The check protects a bundle only when the four bundles at each end carry different tags
+and both ends of a circuit carry the same tag. The reset tags, which equal the bundle numbers, meet
+this when both ends number their circuits alike.
 
 With protection on, no late fragment adds to the bundle's run of late fragments, so ``LATE_LIMIT``
 never restarts the bundle. A late fragment removes its member instead, and a bundle whose members
@@ -642,7 +667,24 @@ bundle takes a new expected number in start-up.
 Transmit
 ~~~~~~~~
 
-Header bit 15 is set when the member has ``enable`` and ``rx_active`` set and is in service.
+A bundle with protection on sets these header bits in every packet that it sends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - field
+   * - 15
+     - the member has ``enable`` and ``rx_active`` set and is in service
+   * - 14
+     - the packet is a copy
+   * - 13
+     - set, as bits 1:0 carry the tag
+   * - 1:0
+     - the bundle's tag, ``PROT_CTRL`` bits 5:4
+
+With protection off, bits 15, 14, 13 and 1:0 are sent as in the base revision.
 
 A bundle's rotation holds the members that have ``enable`` and ``tx_active`` set and name this
 bundle, as in the base revision, and that are also in service and have ``far_rx`` set. The striper
@@ -653,27 +695,61 @@ The packets of the base revision are called originals here. The copy members of 
 members that have ``enable`` and ``tx_active`` set and name the bundle but are not in its rotation,
 while the rotation is not in fallback. An original is copied onto other members in two ways:
 
-* Periodic copies. An original is copied onto every copy member when, counting it, the bundle has
-  sent at least ``COPY_INTERVAL`` (K) originals since its last periodic copy or since reset. There
-  are no periodic copies with K = 0 or while the rotation is in fallback. The count goes on in both
-  cases and stops at 255.
+* Periodic copies. An original is a copy point when, counting it, the bundle has sent at least
+  ``COPY_INTERVAL`` (K) originals since its last copy point or since reset. A copy point is copied
+  onto every copy member, and it restarts the count even when the bundle has no copy member. With
+  K = 0 or while the rotation is in fallback no original is a copy point, and the count goes on up
+  to 255.
 * Notifications. A member with ``enable`` and ``tx_active`` set has a notification pending from the
-  moment it becomes a copy member or its header bit 15 changes, until the next packet of its bundle,
-  original or copy, is sent on it. An original is copied onto every other member of its bundle that
-  has a notification pending, in fallback too.
+  moment it becomes a copy member or its header bit 15 changes, until a packet of its bundle,
+  original or copy, whose header starts after that moment is sent on it. An original is copied onto
+  every other member of its bundle that has a notification pending, in fallback too.
 
-The members to copy onto and their bit 15 are taken when the original's header is sent. Each copy is
-a header with the original's sequence number, the copy member's bit 15, bit 14 set and the copy
-member's index, followed by the original's 16 payload words (padding included), with ``ptx_last`` on
-the 17th word. The copies follow their original at once, in rising member index. ``TX_SEQ`` advances
-once for the original. ``TX_BURSTS`` counts originals only, and ``TX_COPIES`` counts copies.
-Clearing a member's ``tx_active`` stops its copies. While copies are sent, ``tdm_in_ready`` is low
-once the striper's two-word input buffer is full, so a burst with c copies takes 17 x (1 + c) cycles
-of ``ptx``.
+The members to copy onto are taken when the original's header is sent, and every copy so taken is
+sent, even when the member's ``enable``, ``tx_active`` or bundle changes before the copy starts.
+Each copy is a header with the original's sequence number, the copy member's index and its own bit
+15, taken when the copy's header starts, followed by the original's 16 payload words (padding
+included), with ``ptx_last`` on the 17th word. The copies follow their original at once, in rising
+member index. ``TX_SEQ`` advances once for the original. ``TX_BURSTS`` counts originals only, and
+``TX_COPIES`` counts copies. While copies are sent, ``tdm_in_ready`` is low once the striper's
+two-word input buffer is full, so a burst with c copies takes 17 x (1 + c) cycles of ``ptx``.
 
 A header that the striper starts 8 cycles or more after the expiry of a member's timer, or after a
 header that changes the member's service state or ``far_rx`` was taken on ``prx``, uses the new
-state. For headers started earlier the order is free.
+state. For headers started earlier the order is free. A header that still carries the old bit 15
+leaves the notification pending.
+
+Settings
+~~~~~~~~
+
+A bundle with protection on is hitless only with the settings below. V is the bundle's word period
+in cycles (210 cycles at 512k words a second), P the far end's time between bursts of the bundle,
+and N the number of members in the far end's rotation.
+
+* ``WAIT_LIMIT`` is 1 to V - 10 cycles. While the bundle waits for a word that no member holds, two
+  of its words then leave on ``tdm_out`` at most ``WAIT_LIMIT`` + 10 cycles apart as long as its
+  ``tdm_out_ready`` bit stays high, so the framer takes every word on time.
+* ``MAX_LEAD`` is 1 to 32767 words, above every member's greatest lead by at least the words that
+  the bundle plays in 17 x (``MEMBERS`` - 1) cycles (see *Limits* below).
+* ``COPY_INTERVAL`` (K) is 1 to 255.
+* T x 1024 cycles exceeds both N x P, the gap between originals on a member in the rotation, and
+  K x P, the gap between copies on a copy member.
+
+Outside these settings the rules above still hold, with these results:
+
+* With ``WAIT_LIMIT`` at 0, the bundle stalls on the first missing word of a failed member until the
+  member enters standby, up to (T + 1) x 1024 + 12 cycles after its last header, and ``tdm_out``
+  carries nothing of the bundle meanwhile. When (T + 1) x 1024 cycles plus ``PLAYOUT_DELAY`` reach
+  the 16 x N x P cycles in which a member receives 16 fragments, a ring fills during the stall and
+  the refused fragment restarts the bundle (rule 5 under *Receive*). A larger ``WAIT_LIMIT`` plays
+  the failed member's words more slowly than the framer takes them.
+* With ``MAX_LEAD`` at 0, no member is restored while the bundle plays, so a removed member returns
+  only after the bundle has gone back to start-up.
+* With K = 0, a removed member gets at most one copy for each change of the far end's bit 15. With
+  a ``RESTORE`` count above one, or when a notification is lost, it returns only after the bundle
+  has gone back to start-up.
+* A shorter T removes working members. Such a removal loses no stored word, but a copy member whose
+  timer expires between copies never completes a run longer than one.
 
 What a failure may lose
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,28 +765,19 @@ F) until A stops striping onto m. With M = ``MEMBERS`` and T the ``LOP_TIME`` of
 out, A starts its last original on m no later than:
 
 * F + (T + 1) x 1024 + 17 x M + 39 cycles + D_AB + D_BA + P_B + Q_B, when only the direction from A
-  to B fails. B removes m by its timer, and a notification tells A.
+  to B fails. B removes m by its timer, and a notification tells A. Each notification lost on the
+  way from B to A adds K x P_B, until B's next periodic copy on m.
 * F + (T + 1) x 1024 + 12 cycles + D_BA, when both directions fail. A removes m by its own timer.
 
 D_AB and D_BA are the network delays, P_B is the time that B's framer takes to offer the bundle's
-next burst after B's removal, and Q_B counts the cycles in which B's ``ptx_ready`` is low. The
-bounds hold while A's rotation keeps a member other than m, because in fallback A stripes onto
-every member. The words of the lost originals are played with ``tdm_out_lost`` high, and no other
-word is lost through the failure.
+next burst after B's removal, K is B's ``COPY_INTERVAL``, and Q_B counts the cycles in which B's
+``ptx_ready`` is low. The bounds hold while A's rotation keeps a member other than m, because in
+fallback A stripes onto every member. The words of the lost originals are played with
+``tdm_out_lost`` high, and no other word is lost through the failure.
 
-Until m enters standby at B, B's bundle may stall on m's first missing word. The stall ends at most
-(T + 1) x 1024 + 12 cycles after B's last header on m, or sooner when ``WAIT_LIMIT`` declares the
-words lost first, and the other members' rings fill meanwhile. Protection is hitless only within
-two limits on T, where P is the far end's time between bursts of the bundle and N the number of
-members in its rotation:
-
-* T x 1024 cycles must exceed both N x P, the gap between originals on a member in the rotation,
-  and K x P, the gap between copies on a copy member. A shorter T removes working members. Such a
-  removal loses no stored word, but a copy member whose timer expires between copies never
-  completes a run.
-* (T + 1) x 1024 cycles plus ``PLAYOUT_DELAY`` must be shorter than the 16 x N x P cycles in which
-  a member receives 16 fragments. Otherwise a ring fills during the stall, and the refused fragment
-  restarts the bundle (rule 5 under *Receive*).
+Until m enters standby at B, B declares its missing words lost by ``WAIT_LIMIT``, at the pace given
+under *Settings*. Once m is in standby they are declared lost as soon as every other member holds a
+later fragment.
 
 Resets
 ~~~~~~
@@ -718,14 +785,43 @@ Resets
 Core reset (``rst_n`` low, ``presetn`` high)
   Every protection register returns to its reset value, so protection is off in every bundle. Every
   member is out of service with its timer stopped, its run at zero and no notification pending.
-  ``far_rx``, the counts of originals since the last periodic copy, ``TX_COPIES`` and
-  ``PROT_EVENTS`` are zero. A copy being sent on ``ptx`` is cut like any packet. The far end then
-  receives nothing on any member, removes them by its timers, returns the bundle to start-up and
-  stripes in fallback until headers with bit 15 set arrive again.
+  ``far_rx``, the counts of originals since the last copy point, ``TX_COPIES`` and ``PROT_EVENTS``
+  are zero. A copy being sent on ``ptx`` is cut like any packet.
+
+Far end of a core reset
+  ``TX_SEQ`` restarts at zero at the reset end, so what the far end B sees depends on how soon the
+  reset end sends again. When the reset end sends nothing on a member for (T + 1) x 1024 + 4
+  cycles, T being B's ``LOP_TIME``, B removes the member by its timer. Software at the reset end
+  gets this for every member by keeping each ``tx_active`` clear for that long after the reset.
+  B's bundle then returns to start-up once its rings are empty, and both ends stripe in fallback
+  until headers with bit 15 set arrive again.
+  When the reset end sends sooner, B's playing bundle, at expected number E, takes the new
+  fragments by their place from E:
+
+  * New fragments behind E are all late. Each member in service is removed by its first one, and
+    the rest are discarded and counted in ``DROPS.late``. The stored fragments play on. Once every
+    member is in standby, the bundle returns to start-up and takes its expected number from the new
+    fragments.
+  * New fragments ahead of E by more than ``MAX_LEAD`` words are stored. The old fragments play
+    first, and then the bundle re-synchronizes on the new ones.
+  * New fragments ahead of E by ``MAX_LEAD`` words or less are stored and played after the old
+    ones, and the words in between are played as lost.
+  * New fragments exactly 2048 fragments from E are neither behind nor ahead. The bundle declares
+    words lost by ``WAIT_LIMIT``, and after at most 16 of them the new fragments lie ahead, so one
+    of the two cases above applies.
+
+  Each return to start-up and each re-synchronization is counted in ``RESTARTS``.
 
 APB reset (``presetn`` low, ``rst_n`` high)
   The service states, timers, runs, notifications and protection registers are kept, and traffic
   goes on. An access cut by the reset has no effect or its full effect, as for every register.
+
+Both resets together
+  The core is reset as above, and the APB side as for an APB reset. The APB side's flag of the core
+  reset follows ``rst_n`` alone, whatever ``presetn`` does, and clears two ``pclk`` edges after
+  ``rst_n`` rises. The first access after both resets end is therefore served when the bridge takes
+  it after the flag has cleared. Otherwise it completes with ``apb_pslverr`` high, ``apb_prdata``
+  zero and no effect, whichever reset ended last.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -736,9 +832,22 @@ Removal or restoration and a flush of the member
   gives way to the flush. The member ends out of service with its timer stopped and its run at
   zero. Whether ``PROT_EVENTS`` counts the removal or restoration is free.
 
+Two causes of removal in one cycle
+  A late fragment or copy and an expiry of the same member in one cycle remove it once, and
+  ``PROT_EVENTS`` counts one removal.
+
+A header that ends standby and the return to start-up
+  When every member of a playing bundle is in standby and a header reserves a slot, the header may
+  end its member's standby first, and the bundle plays on. Otherwise the bundle first returns to
+  start-up, counted in ``RESTARTS``, and the fragment is stored in start-up. The order is free, and
+  no word is lost either way.
+
 A write of ``tx_active`` alone
   Nothing is flushed, and the service state, timer and run are kept. The member joins or leaves the
-  rotation and the copy members.
+  rotation and the copy members for originals whose header starts 8 cycles or more after the write
+  completes. Copies already taken with an original are sent. A member that leaves the rotation of A
+  this way carries no more originals, so the far end B loses no word. B is not told and removes the
+  member by its timer.
 
 A member moved to another bundle
   The move flushes the member, so it starts out of service in the new bundle, with its timer stopped
@@ -747,7 +856,9 @@ A member moved to another bundle
   ``enable`` and ``tx_active`` set and the rotation there is not in fallback, and it returns to
   service by the new bundle's rules. If it was the last active member of a playing old bundle with
   protection on, the old bundle returns to start-up. Copies on it that were taken with an original
-  before the move are still sent.
+  before the move are still sent. Until the far end moves the member too, the headers on it carry
+  the other bundle's tag at each end, so each end refuses them. The member stays out of service in
+  the new bundle, and the far end removes it from the old one by its timer.
 
 A member disabled or flushed while out of service
   It stays out of service. A disabled member accepts no header, so its timer stays stopped. A member
@@ -755,13 +866,16 @@ A member disabled or flushed while out of service
   in start-up.
 
 ``LOP_TIME`` written during traffic
-  Each member takes the new T at its next accepted header, and a running timer counts down from the
-  value it was loaded with. A write of 0 stops each timer at its member's next header. Turning
+  Within 8 cycles of the write's completion, the timer of every enabled member of the bundle that
+  is not being flushed is loaded with the new T, as a header loads it, so a write of 0 stops them.
+  Every header taken on ``prx`` after that loads the new T. A header taken earlier may load the old
+  T, but never after the write's own load, so every such timer counts down from the new T. Turning
   protection off stops removals at once.
 
 ``COPY_INTERVAL`` written during traffic
   The new K applies from the next original whose header is sent 8 cycles or more after the write
-  completes. If the bundle's count of originals already reaches the new K, that original is copied.
+  completes. If the bundle's count of originals already reaches the new K, that original is a copy
+  point.
 
 ``RESTORE`` or ``MAX_LEAD`` written during traffic
   The new bounds and count apply to headers checked 8 cycles or more after the write completes. A
@@ -769,11 +883,12 @@ A member disabled or flushed while out of service
   header.
 
 ``PROT_CTRL`` written during traffic
-  Turning protection on or off takes effect within 8 cycles of the write's completion and flushes
-  nothing. Members keep their service state, which headers keep up while protection is off. Copies
-  already started are completed. Turning protection on gives every copy member a notification
-  pending. With protection off, standby no longer applies, bit 14 is ignored on receive, and bit 15
-  and the rotation follow the base revision.
+  Turning protection on or off, and a new tag, take effect within 8 cycles of the write's
+  completion, for headers sent and checked, and flush nothing. Members keep their service state,
+  which headers keep up while protection is off. Copies already taken are sent. Turning protection
+  on gives every copy member a notification pending. With protection off, standby no longer
+  applies, bits 14 and 13 are ignored on receive, and bit 15 and the rotation follow the base
+  revision.
 
 A copy and its original at one receiver
   With protection on, the copy is discarded and the original alone is played. With protection off
@@ -784,7 +899,10 @@ Limits
 ~~~~~~
 
 * A copy leaves after its original and the lower-index copies, so its measured lead is lower than
-  its original's by the words that the bundle plays in up to 17 x (``MEMBERS`` - 1) cycles.
+  its original's by the words that the bundle plays in up to 17 x (``MEMBERS`` - 1) cycles, up to
+  2 words at 512k words a second with 17 members. The late test and the least lead are that much
+  stricter for copies, and ``MAX_LEAD`` is that much looser, which the margin under *Settings*
+  covers.
 * The restoration test uses the writer's expected number, which may trail the realigner's by up to
   four cycles (see *Limits* above).
 * A fragment that arrives on a member in standby with a lead below the words that the bundle plays
@@ -792,3 +910,10 @@ Limits
 * ``far_rx`` comes only from the far end's headers, so in a bundle with protection on a member
   carries originals only when the far end also sends on it. A member that is used in one direction
   only belongs in a bundle with protection off.
+* A lost notification is sent again only with the next periodic copy on the member, which the bound
+  under *What a failure may lose* includes. Repeating it until the far end's headers show that it
+  arrived would need bit 15 echoed back, which the header does not carry.
+* The tag is checked only in headers with bit 13 set. When the far end runs the base revision or has
+  protection off in the bundle, a member moved at one end only is measured and stored against the
+  new bundle, as in the base revision. Such a member should be moved with ``enable`` cleared at both
+  ends until both have moved.
