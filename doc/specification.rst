@@ -495,9 +495,10 @@ revision*) gives its behaviour at the ports and registers.
 
 The base revision already has what the drop builds on. ``rx_active`` and ``tx_active`` are
 separate, the active mask gates the pick and the rotation, enabled but inactive members are
-measured without being stored, header bit 15 carries our receive state and header bit 14 is
-reserved for marking a copy. The drop's registers use the reserved space (0x080 to 0x0FC, bundle
-offsets +0x2C to +0x3C and member offset +0x18), which reads as zero in the base revision. The drop
+measured without being stored, header bit 15 carries our receive state, header bit 14 is
+reserved for marking a copy, and header bits 13 and 1:0, which the bundle tag uses, are ignored on
+receive. The drop's registers use the reserved space (0x080 to 0x0FC, bundle offsets +0x2C to +0x3C
+and member offset +0x18), which reads as zero in the base revision. The drop
 adds no port.
 
 How it works
@@ -510,9 +511,10 @@ only onto members that it receives on itself and that the far end reports receiv
 the rotation still gets copies of some fragments, so both ends keep measuring it.
 
 * A member leaves service when its loss-of-packets timer expires, because no header has come for T
-  units, or when one of its fragments is late. A late fragment no longer adds to the bundle's run of
-  late fragments. When every member has been removed, the bundle returns to start-up as below, which
-  does the job of the ``LATE_LIMIT`` restart without a flush.
+  units, when one of its fragments is late, or when a copy on it is late or leads by more than
+  ``MAX_LEAD``. A late fragment no longer adds to the bundle's run of late fragments. When every
+  member has been removed, the bundle returns to start-up as below, which does the job of the
+  ``LATE_LIMIT`` restart without a flush.
 * It returns once a run of its headers, copies included, has been measured with a lead that fits
   the bundle. While the bundle has no expected number (idle or start-up) its first header is
   enough.
@@ -528,6 +530,10 @@ the rotation still gets copies of some fragments, so both ends keep measuring it
   reset, when neither end has received anything, and keeps it running when the far end reports every
   member lost.
 
+Header bit 15 therefore says that the member is received in time, not only that packets arrive. A
+member that carries only copies is still measured at both ends, and a change of its delay while it
+carries no data reaches the far end's rotation before any original is put on it.
+
 These cases show the rules at work on member m between ends A and B.
 
 One-way failure, A to B
@@ -540,6 +546,12 @@ One-way failure, A to B
 Failure in both directions
   Each end's own timer removes m from its realigner and its rotation. The notifications are lost and
   not needed.
+
+Delay change while m carries copies
+  B to A has failed, so A has removed m and sends B only copies, and m is in service at B. The path
+  from A to B then grows 1.5 ms longer. B's first late copy removes m, so B's bit 15 drops and stays
+  low. When B to A recovers and A restores m, ``far_rx`` at A is low and A keeps m out of its
+  rotation. m rejoins only once B measures copies that fit again.
 
 Recovery
   Copies get through again. Each end measures them and restores m after a run of fitting headers.
@@ -563,33 +575,56 @@ Loss-of-packets timer
 A 10-bit prescaler in the writer ticks every 1024 cycles, 1024 x 9.30 ns = 9.5232 us. Each
 tracker holds a 12-bit down counter and a running bit. The header event carries the ``LOP_TIME`` of
 the header's bundle, and the tracker loads it one edge after the event, two edges after the header
-was taken on ``prx``. The first tick comes within 1024 cycles of the load, T ticks bring the count
-to zero and the next one expires it. The expiry therefore falls between T x 1024 + 3 and
-(T + 1) x 1024 + 2 cycles after the header's transfer, which the interface note widens to T x 1024
-and (T + 1) x 1024 + 4.
+was taken on ``prx``. A load wins over a tick in the same cycle. The first tick comes within 1024
+cycles of the load, T ticks bring the count to zero and the next one expires it. The expiry
+therefore falls between T x 1024 + 3 and (T + 1) x 1024 + 2 cycles after the header's transfer.
+
+The interface note states this by the gap between two headers. A header that follows the previous
+one within T x 1024 cycles loads its tracker at most T x 1024 + 2 cycles after the previous header,
+before the earliest expiry. A tick that reaches the tracker in the two cycles between a header's
+transfer and its load can still expire the timer, but only when the gap is above T x 1024 + 1
+cycles, which the note leaves free. A gap of (T + 1) x 1024 + 4 cycles or more leaves two cycles
+for the service state to reach the writer before the late header is checked.
+
+A write of ``LOP_TIME`` loads the timers too. The register file tells the writer, whose copy of the
+bundle's ``LOP_TIME`` changes in the same cycle, and the writer puts a load event (valid, bundle
+and T, 15 wires) on its own registered bus to the trackers, beside the header event bus and with
+the same latency. Each tracker whose member is enabled, names that bundle and is not flushing loads
+T. A header checked before the writer's copy changed carries the old T and reaches its tracker
+before the load event, so the timer always ends with the new T. Without this load, a member that
+fell silent while T was 0, or before T was lowered, would keep a stopped or longer timer, because
+no header comes to reload it.
 
 The unit follows from the gaps between headers. A ring of 16 fragments covers 4 ms at the rates we
 sell, so a member in the rotation receives a fragment about every 250 us, and a detection time of a
-few gaps is about 1 ms (T = 105, 1.0 ms). The stall on a failed member must end before the other
-rings fill, so T stays below 4 ms less the playout delay, at most 420 units. The 12-bit field
-reaches 4095 units (39.0 ms), which serves bundles about ten times slower. One unit is under 4% of
-the 250 us gap, so the removal time is known closely enough, and the shared prescaler saves ten
-flops in each member against a counter of cycles.
+few gaps is about 1 ms (T = 105, 1.0 ms). The 12-bit field reaches 4095 units (39.0 ms), which
+serves bundles about ten times slower. One unit is under 4% of the 250 us gap, so the removal time
+is known closely enough, and the shared prescaler saves ten flops in each member against a counter
+of cycles.
+
+With ``WAIT_LIMIT`` within the word period (see *Waiting for a failed member* below), the bundle no
+longer stalls for the whole detection time, the other rings drain as usual, and T is bounded above
+only by the originals that a longer detection loses. With ``WAIT_LIMIT`` at 0, which the interface
+note excludes for protected bundles, the bundle stalls until the expiry and the other rings must
+hold the stall. (T + 1) x 1024 + ``PLAYOUT_DELAY`` must then stay below 16 x N x P. At
+N x P = 26,875 cycles (250 us) that is 430,000 cycles, so T is at most 418 less
+``PLAYOUT_DELAY`` / 1024.
 
 Loading T with each header, rather than comparing the count with the live register, spares each
-tracker a four-way select and a 12-bit comparator. A new T therefore applies from each member's next
-header.
+tracker a four-way select and a 12-bit comparator. The load event for a write costs a 2-bit compare
+and a second load source in each tracker instead.
 
 At the limits of the field:
 
-* T = 0 stops the timer at the member's next header. Removal then comes only from late fragments,
-  and restoration and standby still work. A failed member is waited for as in the base revision,
-  until ``WAIT_LIMIT`` or a full ring acts.
+* T = 0 stops the timer at the member's next header or at once after a write. Removal then comes
+  only from late fragments and copies, and restoration and standby still work. The far end keeps
+  striping onto a failed member, and its words are declared lost by ``WAIT_LIMIT`` until software
+  acts.
 * T = 1 removes a member after 9.5 to 19.1 us of silence. It suits only bundles whose members,
   copy members included, receive a header at least every 1024 cycles, which needs both N x P and
   K x P below 1024 cycles (P the far end's time between bursts of the bundle).
-* T = 4095 waits 39.0 ms. At the rates we sell the rings fill long before that, so a failure ends in
-  a restart by a full ring. It serves slow bundles only.
+* T = 4095 waits 39.0 ms, during which a one-way failure costs the far end's originals on the
+  member. It serves slow bundles only.
 
 Restoration test
 ~~~~~~~~~~~~~~~~
@@ -615,8 +650,18 @@ playout delay covers, less the least lead.
 
 The upper bound is ``MAX_LEAD`` because a member that leads by more could, while the other members
 briefly hold nothing, be the only holder of a head and make the bundle re-synchronize. With
-``MAX_LEAD`` at 0 no upper bound applies, and a member whose lead exceeds what its ring can hold
-could be restored and fill its ring, so protected bundles should set ``MAX_LEAD``.
+``MAX_LEAD`` at 0 there is no upper bound, and a member whose lead exceeds what its ring can hold
+could be restored and fill its ring. So with ``MAX_LEAD`` at 0 no header fits while the bundle
+plays, and a protected bundle must set it.
+
+A copy on a member in service is tested against the late rule and ``MAX_LEAD`` only. The late rule
+is what removes an original, so a copy removes the member when an original on the same path would
+have been late, apart from the copy's own lag (see *Copies*). Testing it against the least lead too would
+remove a slow member that plays in time, and it could then never be restored. The gap between the
+late rule and the least lead keeps a member from being removed and restored in turn by small
+changes of its delay. Removing a member that carries copies costs nothing, because the far end
+sends copies only on members outside its rotation, and the bit 15 that follows keeps the far end
+from putting originals on a direction that no longer fits.
 
 A run of ``RESTORE`` count headers (4 after reset) guards against a single measurement that happens
 to fit. Copies come every K originals, so a member removed at both ends is restored after about
@@ -633,13 +678,49 @@ the original's would then supply the words, and the far end would play the patte
 
 Notifications shorten the time for which the far end keeps striping onto a member that we have
 removed, from up to K bursts to one. They are sent in fallback too, because a removal can put the
-rotation into fallback, where m may wait N bursts for its turn.
+rotation into fallback, where m may wait N bursts for its turn. A notification is not repeated. A
+lost one leaves the far end striping onto m until our next periodic copy on m, K bursts later, and
+the interface note's loss bound includes this. Repeating it until the far end confirms would need
+bit 15 echoed in its headers, which the header has no field for.
+
+Each copy's bit 15 is taken from the member state when its own header starts, not with the
+original. A copy train lasts up to 17 x (``MEMBERS`` - 1) cycles, so a removal can come between the
+original and a later copy, and a bit taken at the original would report the old state and clear
+the notification with it. The pending notification is cleared by the header that carries the bit
+from the same register, so a header that still carries the old bit leaves it pending. The members
+to copy onto are latched with the original and every latched copy is sent, which keeps the copy
+sequence free of the member state and matches the move rule.
+
+K = 0 sends no periodic copy, so a member removed at both ends hears only the notifications, one
+for each change of bit 15. A run of more than one, or a lost notification, then never completes,
+and the member returns only through start-up. The interface note therefore requires K of 1 to 255
+in a protected bundle. Every original that reaches K is a copy point and restarts the count, with or
+without copy members, so ``TX_COPIES`` follows from the originals sent alone.
 
 Each copy costs 17 words of ``ptx``. With R copy members, periodic copies add R / K to the bundle's
 transmit load, 12.5% at the reset K of 16 with two copy members. The framer sees each copy as 17
 cycles of ``tdm_in_ready`` low. A copy leaves after its original and the copies of lower index, so
-its lead at the far end reads low by the words played in up to 17 x (``MEMBERS`` - 1) cycles, which
-only makes the restoration test stricter.
+its lead at the far end reads low by the words played in up to 17 x (``MEMBERS`` - 1) cycles. That
+makes the late test and the least lead stricter for a copy and ``MAX_LEAD`` looser, by up to 2
+words at 512k words a second with 17 members (272 cycles at 210 cycles a word). The interface note
+asks for that margin between ``MAX_LEAD`` and the greatest lead.
+
+Bundle tag
+~~~~~~~~~~
+
+The header names the member but not the bundle, so a member moved to another bundle at one end
+only carries one circuit's numbers into the other. Measured against a foreign expected number its
+leads are arbitrary, and those that fit could restore the member, which would then play another
+circuit's words with ``tdm_out_lost`` low, or set the expected number of a bundle in start-up. The
+base revision has the same hazard, but restoration makes it lasting.
+
+A bundle with protection on therefore sends a 2-bit tag from ``PROT_CTRL`` bits 5:4 in header
+bits 1:0, with bit 13 set, and the header check refuses a flagged header whose tag differs from the
+member's bundle's. The tag resets to the bundle's number. It is a setting rather than the number
+itself because the two ends need not number a circuit alike. A base far end, or one with protection
+off in the bundle, sends bit 13 low and is not checked, and the interface note lists this as a
+limit. The check costs a 2-bit select and compare in the writer, and three bits of header select
+in the striper.
 
 Time to act
 ~~~~~~~~~~~
@@ -679,32 +760,75 @@ from B reaches it. The chain runs through both chips:
 With M members the on-chip steps add up to (T + 1) x 1024 + 17 x M + 31 cycles. The interface note
 allows 4 cycles for the expiry and 8 for each striper's update, and gives
 (T + 1) x 1024 + 17 x M + 39. With the network delay D_AB from the failure to B's last header, that
-is the window in which A's originals on m are lost.
+is the window in which A's originals on m are lost. Each notification lost on the way adds K x P_B.
 
 For example, take 17 members and T = 105. The timer term is 106 x 1024 = 108,544 cycles
 (1.009 ms), and the rest of the chip's share is 328 cycles (3.1 us). For a bundle of eight members
 at 64k words a second each, a burst every 31.25 us and one on m every 250 us, with 2 ms of network
-delay each way, the window is about 5.04 ms and A loses at most 21 originals (336 words). When both
-directions fail, A's own timer acts after D_BA + 1.01 ms, and at most 13 originals are lost. The
-network delay, not the timer, sets the cost of a one-way failure.
+delay each way, the window is about 5.04 ms and A loses at most 21 originals (336 words). A lost
+notification adds 16 x 31.25 us = 0.5 ms, two more originals. When both directions fail, A's own
+timer acts after D_BA + 1.01 ms, and at most 13 originals are lost. The network delay, not the
+timer, sets the cost of a one-way failure.
+
+Waiting for a failed member
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until a failed member is removed and its ring is empty, it is active and holds no head, so the loss
+rule by later heads never fires for its missing words. Only the wait counter ends those picks. The
+framer keeps five words of skid and takes a bundle's words at the circuit's rate, and the playout
+delay lies in the rings, behind the missing word, where a stall cannot use it. Every word must
+therefore leave within one word period V of the previous word of its bundle, or the framer runs dry.
+
+Two words of a bundle leave at most ``WAIT_LIMIT`` + 10 cycles apart while its ready bit stays
+high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - from a pick to the bundle's next schedule, behind up to three other bundles, and its pick
+     - 4
+   * - the wait, counted from that pick's stall
+     - ``WAIT_LIMIT``
+   * - stalled bit and wait counter registers
+     - 2
+   * - from the cleared stall to the next schedule and the pick that declares the word lost
+     - 4
+
+So a protected bundle needs ``WAIT_LIMIT`` from 1 to V - 10, which is 200 cycles at 512k words a
+second (V = 210) and 60 cycles at 24 members of 64k words a second each (V = 70). The bound in
+*Limits* below for a member that holds nothing is the same rule at full size.
+
+With ``WAIT_LIMIT`` at 0 the bundle stalls on m's first missing word until m enters standby. The
+stall starts no sooner than one gap N x P after m's last header and ends up to (T + 1) x 1024 + 12
+cycles after it. At T = 105 and the example rates that is up to 108,556 - 26,875, about 81,700
+cycles (0.76 ms), in which the framer misses about 389 words. The sequence accounting shows no
+extra lost word, so only a framer model with a fixed drain rate finds this.
 
 Implementation
 ~~~~~~~~~~~~~~
 
 Member writer
   Selects the header's bundle's ``PROT_CTRL``, ``LOP_TIME``, ``RESTORE`` and ``MAX_LEAD`` as it
-  selects ``LATE_LIMIT``. Tests the lead that it already forms against both bounds. Looks up the
-  member's service state in a vector from the trackers, as it looks up ``ring_full``. A copy
-  reserves no slot. For a member out of service the late check adds the fit test, and refusals ask
-  for no restart. With protection on, late fragments leave the run of late fragments alone. The
-  header event gains the copy bit, the fit bit, the protection bit, T and the count (19 bits). The
-  writer also holds the prescaler and answers ``PROT_SERVICE`` and ``PROT_EVENTS`` from the
-  trackers' removal and restoration pulses.
+  selects ``LATE_LIMIT``. Tests the lead that it already forms against both bounds, and refuses a
+  flagged header whose tag differs from the bundle's. Looks up the member's service state in a
+  vector from the trackers, as it looks up ``ring_full``. A copy reserves no slot. For a member out
+  of service the late check adds the fit test, and refusals ask for no restart. For a copy on a
+  member in service it forms a removal bit from the late check and ``MAX_LEAD``. With protection
+  on, late fragments leave the run of late fragments alone. The header event gains the copy bit,
+  the fit bit, the copy's removal bit, the protection bit, T and the count (20 bits). On a write of
+  a bundle's ``LOP_TIME`` the writer sends the load event described under *Loss-of-packets timer*.
+  The writer also holds the prescaler and answers ``PROT_SERVICE`` and ``PROT_EVENTS`` from the
+  trackers' removal and restoration pulses, counting two removals of one member in one cycle once.
 
 Member trackers
   Each holds the timer, the service state, the run, the copy bit and a registered standby bit, and
-  answers ``PROT_STATUS``. A late drop of its member while in service removes it. Standby is formed
-  from the service state, the copy bit and a zero occupancy, and only while the member's bundle has
+  answers ``PROT_STATUS``. A late drop of its member while in service, or a copy with the removal
+  bit, removes it. The timer loads from the header event or from the load event, and takes the
+  header event when both come in one cycle, since both then carry the new T. Standby is formed from
+  the service state, the copy bit and a zero occupancy, and only while the member's bundle has
   protection on. The top selects that bit for each member from ``PROT_CTRL`` by its bundle, into a
   register.
 
@@ -712,11 +836,14 @@ Striper
   The service state and ``far_rx`` of each member cross the band east through two register stages.
   The striper forms each bundle's rotation from them and its member state, and selects the base set
   when the rotation is empty. It keeps the copy members, the pending notifications (from the change
-  of copy membership and of bit 15) and each bundle's count of originals. When an original is to be
-  copied, its 16 payload words are written into a 16 x 32 copy buffer as they leave, with a clock
-  gate on each row. After the original's last word the striper sends the copies from a latched mask
-  of members, lowest index first, each a header with the latched sequence number and the buffer's
-  words. It answers ``TX_COPIES`` and ``PROT_ROTATION``.
+  of copy membership and of bit 15) and each bundle's count of originals, which every copy point
+  clears. When an original is to be copied, its 16 payload words are written into a 16 x 32 copy
+  buffer as they leave, with a clock gate on each row. After the original's last word the striper
+  sends the copies from a latched mask of members, lowest index first, each a header with the
+  latched sequence number and tag, the member's current bit 15 and the buffer's words. A header
+  clears its member's pending notification, and a new cause in the same cycle sets it again, so no
+  header clears a notification whose bit it does not carry. With protection on, every header
+  carries bit 13 and the bundle's tag. It answers ``TX_COPIES`` and ``PROT_ROTATION``.
 
 Realigner pick
   The standby bits cross the band through two register stages, as the consumed bits do, into
@@ -726,8 +853,9 @@ Realigner pick
   its members is active, and counts it with the re-synchronizations in ``RESTARTS``.
 
 Registers
-  Four words per bundle behind their own clock gates, read back by the configuration path. The
-  trackers, the writer and the striper answer the status words over the status bus.
+  Four words per bundle behind their own clock gates, read back by the configuration path. A write
+  of ``LOP_TIME`` also pulses a strobe to the writer. The trackers, the writer and the striper
+  answer the status words over the status bus.
 
 The pick loop gains one input to the AND that forms the active mask. Like the flush bits, the
 standby bits are registers that settle at the start of the cycle, so the mask is ready while the
@@ -735,8 +863,8 @@ compares run and the loop keeps the 17 levels and the budget given under *Timing
 protection logic adds no register to the playout path.
 
 The band gains 17 standby wires and 34 wires of service state and ``far_rx`` in the east direction,
-each in two register stages, against about 830 met3 tracks through the band. The header event bus
-to the trackers gains 19 wires in the west strip.
+each in two register stages, against about 830 met3 tracks through the band. In the west strip the
+header event bus to the trackers gains 20 wires, and the load event bus adds 15.
 
 Area
 ~~~~
@@ -754,56 +882,67 @@ flop with reset, 26.3 um2 without, 26.3 um2 for a four-way select and about 6 um
      - cells
      - area (um2)
    * - member trackers
-     - timer, service state, run, copy bit and standby in each of 17, ``PROT_STATUS``
+     - timer with its second load source and bundle compare, service state, run, copy bit and
+       standby in each of 17, ``PROT_STATUS``
      - 340
-     - 1,500
-     - 17,700
+     - 1,800
+     - 19,600
    * - member writer
-     - setting selects, fit test, out-of-service rules, longer header event, prescaler, event
-       counters
-     - 64
-     - 400
-     - 4,100
+     - setting selects, fit test, copy removal test, tag check, out-of-service rules, longer header
+       event, load event and its stage, prescaler, event counters
+     - 95
+     - 470
+     - 5,200
    * - striper
      - state stages, rotation and fallback, copy members and notifications, counts of originals,
-       copy buffer (512 flops), copy sequence, counters
+       copy buffer (512 flops), copy sequence, tag in the header, counters
      - 740
-     - 1,650
-     - 29,500
+     - 1,660
+     - 29,600
    * - realigner pick
      - standby stages and term, stall clear, return to start-up
      - 55
      - 250
      - 2,900
    * - registers
-     - four words per bundle, clock gates, read-back
-     - 180
-     - 450
-     - 7,400
+     - four words per bundle with the tags, clock gates, read-back, ``LOP_TIME`` strobe
+     - 188
+     - 470
+     - 7,700
    * - total
      -
-     - 1,380
-     - 4,250
-     - 61,600
+     - 1,418
+     - 4,650
+     - 65,000
 
-That is 6.6% more than the 64.6k cells that synthesis gave at 17 members (r07). In r01 placement added
-about 19% of area to the scan-swapped netlist, mostly buffers on long nets. The drop's logic is
-mostly local to its units, so we take 10 to 19%, which adds 0.068 to 0.073 mm2 to the 0.822 mm2 of
-r72. That is 8 to 9% more cell area, 0.890 to 0.895 mm2 or 57.3% to 57.6% of the 1.554 mm2 free, in
-line with the requirements' 8% and the 57% target. The margin is small, so the first synthesis of
-the patch decides whether the target holds.
+That is 7.2% more than the 64.6k cells that synthesis gave at 17 members (r07). The fixes after the
+plan's review add about 400 cells and 3,400 um2, mostly the second load source of each timer. In
+r01 placement added about 19% of area to the scan-swapped netlist, mostly buffers on long nets. The
+drop's logic is mostly local to its units, so we take 10 to 19%, which adds 0.072 to 0.077 mm2 to
+the 0.822 mm2 of r72. That is about 9% more cell area, 0.894 to 0.899 mm2 or 57.5% to 57.9% of the
+1.554 mm2 free, against the requirements' 8% and the 57% target. The margin is gone at the upper
+end, so the first synthesis of the patch decides whether the target holds. The timers' second load
+source is the first saving to look at, since a header event slot for the load would remove it at
+the cost of a rule for the order of the two.
 
 Model check
 ~~~~~~~~~~~
 
 Before the patch's RTL is written, a third Murphi model checks the protection rules between two
 ends, at one bundle and two members, with each direction of each member able to fail and recover
-on its own. Fragments are whole units, an expiry is a free choice after a silence, and each
-realigner is reduced to the active mask, the loss rule and the return to start-up. The model checks
-that no removal or restoration discards a stored fragment, that no copy is played, that no state
-deadlocks, and that from every state in which both directions of a member work, a state with the
-member in service and in the rotation at both ends can be reached. Each counterexample becomes a
-test of the protection revision's testbench.
+on its own. Each working direction also carries a flag for whether its delay fits, which may change
+at any time, so that a member carrying only copies can change its delay. Fragments are whole units,
+an expiry is a free choice after a silence, and each realigner is reduced to the active mask, the
+loss rule and the return to start-up. Copies are latched with their original and sent later, with
+bit 15 taken at their own header, so a removal can fall between the two. The model runs at K = 1
+and K = 2, and once at K = 0.
+
+It checks that no removal or restoration discards a stored fragment, that no copy is played, that
+no state deadlocks, that an end puts a member in its rotation only while the far end's last
+measurement of that direction fits, and that from every state in which both directions of a member
+work and fit, a state with the member in service and in the rotation at both ends can be reached.
+At K = 0 that last property is expected to fail, since a member removed at both ends gets no
+periodic copy. Each counterexample becomes a test of the protection revision's testbench.
 
 Clocks, resets and test
 -----------------------
