@@ -312,7 +312,8 @@ Registers
 ---------
 
 Offsets are in bytes. RW registers reset to the value given, RO registers show live state, and
-counters wrap.
+counters wrap. Registers marked (P) exist only in the protection revision (see *Protection
+revision*). In the base revision their offsets are reserved, so they read as zero and ignore writes.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -358,10 +359,26 @@ counters wrap.
      - ``HASH_SEED0`` to ``HASH_SEED10``
      - RW 0
      - seed bits 32k+31 to 32k in word k
-   * - 0x080 to 0x0FC
+   * - 0x080
+     - ``TX_COPIES`` (P)
+     - RO
+     - copies sent by the striper
+   * - 0x084
+     - ``PROT_SERVICE`` (P)
+     - RO
+     - ``MEMBERS``-1:0 members in service
+   * - 0x088
+     - ``PROT_ROTATION`` (P)
+     - RO
+     - ``MEMBERS``-1:0 members in the rotation of their bundle, fallback included
+   * - 0x08C
+     - ``PROT_EVENTS`` (P)
+     - RO
+     - 15:0 removals; 31:16 restorations (members of every bundle)
+   * - 0x090 to 0x0FC
      - reserved
      - RO 0
-     - member protection controls (protection revision)
+     -
 
 .. list-table:: Bundle registers, at 0x100 + 0x40 * b
    :header-rows: 1
@@ -415,10 +432,29 @@ counters wrap.
      - ``RESTARTS``
      - RO
      - 15:0 returns from playing to start-up
-   * - +0x2C to +0x3C
+   * - +0x2C
+     - ``PROT_CTRL`` (P)
+     - RW
+     - 0 protection enable (reset 0); 5:4 tag sent and expected in header bits 1:0 (reset b)
+   * - +0x30
+     - ``LOP_TIME`` (P)
+     - RW 0
+     - 11:0 loss-of-packets time T in units of 1024 cycles (9.52 us); 0 stops the timer. A write
+       loads the timers of the bundle's members
+   * - +0x34
+     - ``COPY_INTERVAL`` (P)
+     - RW 16
+     - 7:0 originals per periodic copy (K); 0 sends notification copies only and is not used with
+       protection on
+   * - +0x38
+     - ``RESTORE`` (P)
+     - RW 0x00040030
+     - 15:0 least lead in words (signed); 19:16 fitting headers in a row that restore a member
+       (0 counts as 1)
+   * - +0x3C
      - reserved
      - RO 0
-     - protection revision
+     -
 
 .. list-table:: Member registers, at 0x400 + 0x20 * m, for m below MEMBERS (others read zero)
    :header-rows: 1
@@ -453,10 +489,15 @@ counters wrap.
      - ``MEMBER_STATUS``
      - RO
      - 4:0 slots in use; 8 ``far_rx`` (bit 15 of the last accepted header); 9 flushing
-   * - +0x18, +0x1C
+   * - +0x18
+     - ``PROT_STATUS`` (P)
+     - RO
+     - 0 in service; 1 standby; 2 last accepted header was a copy; 7:4 restoration run; 19:8 timer
+       units left (0 when stopped)
+   * - +0x1C
      - reserved
      - RO 0
-     - protection revision
+     -
 
 Requests that meet
 ------------------
@@ -485,3 +526,394 @@ Limits
 
 * The expected number measured by the writer may trail the realigner's by up to four cycles, so a
   fragment that becomes late in that window is stored and later discarded as stale.
+
+Protection revision
+-------------------
+
+The protection revision adds hitless member protection. A member whose packets stop arriving, or
+arrive late, is taken out of service. The realigner then stops waiting for it, and the far end
+learns of it from header bit 15 and stops striping onto it. Copies of some fragments keep every
+removed member measured, and the member returns to service once its lead fits the bundle again.
+No ring is flushed on the way.
+
+Everything in the sections above holds for the protection revision, which has no port of its own.
+Protection is turned on for each bundle by ``PROT_CTRL.enable``. While it is off in every bundle,
+as after reset, the protection revision behaves exactly as the base revision at every port, and
+only ``CAPS`` bits 31:24, which read 1, and the registers marked (P) differ. The rules below apply
+to the members of a bundle whose protection is on, and hitless operation needs the settings given
+under *Settings* below.
+
+A member is protected only when both of its ends run the protection revision with protection on. A
+base revision at the far end stores the copies described below as ordinary fragments, which is
+harmless because a copy carries its original's payload, but it never removes a member.
+``ECMP_MASK`` is not changed by protection.
+
+Service state
+~~~~~~~~~~~~~
+
+Each member is either in service or out of service for receive, as ``PROT_STATUS`` bit 0 and
+``PROT_SERVICE`` show. A core reset and every flush leave a member out of service, with its timer
+stopped, its restoration run at zero and its copy bit (``PROT_STATUS`` bit 2) clear.
+
+Each member has a loss-of-packets timer. Every accepted header of the member (rule 1 under
+*Receive*), copies included, loads the timer with the ``LOP_TIME`` (T) of its bundle at that moment.
+A write of ``LOP_TIME`` loads it too (see *Requests that meet*). A tick shared by all members comes
+every 1024 cycles and counts every running timer down by one until it reaches zero. The first tick
+that finds a running timer at zero expires it, and a load of T = 0 stops the timer. Measured
+between the member's accepted headers on ``prx``:
+
+* A header that follows the previous one within T x 1024 cycles always comes before the expiry,
+  so the timer never expires while headers keep this pace.
+* Without a further header, the timer expires no later than (T + 1) x 1024 + 4 cycles after the
+  last one, and a header that comes that late or later is handled after the expiry.
+* For a header in between, the order is free.
+
+For T from 1 to 4095 this is 9.5 us to 39.0 ms.
+
+A member in service is removed, that is, taken out of service, in three cases:
+
+* Its timer expires.
+* One of its fragments is late (rule 4 under *Receive*) while the bundle plays. The fragment is
+  discarded and counted in ``DROPS.late``.
+* A copy arrives on it while the bundle plays, and the copy's fragment is late, or its lead (as
+  written to ``DELAY_LAST``) is above a ``MAX_LEAD`` of 1 to 32767. The copy is discarded like
+  every copy, and nothing is counted in ``DROPS``.
+
+A member out of service returns to service in two cases:
+
+* At any accepted header while the writer sees its bundle idle or in start-up, where there is no
+  expected number to test the member against.
+* At the header that completes its restoration run while the bundle plays (see *Restoration*
+  below).
+
+The payload of a header is always handled with the service state that the member had before that
+header. ``PROT_EVENTS`` counts removals and restorations, but not the returns to service in idle or
+start-up. An expiry stops the timer. An expiry of a member that is already out of service only sets
+its restoration run to zero.
+
+While protection is off, a member enters service at any accepted header and is never removed. Its
+timer still runs, but an expiry neither stops it nor does anything else, so a member that has been
+silent for longer than T since its last header or the last write of ``LOP_TIME`` is removed at the
+first tick after protection is turned on.
+
+Restoration
+~~~~~~~~~~~
+
+While the bundle plays, every accepted header of a member out of service, copies included, is tested
+with the lead that it writes to ``DELAY_LAST``. The header fits when ``MAX_LEAD`` is 1 to 32767 and
+its lead, taken as a signed number, is at least the least lead in ``RESTORE`` bits 15:0 and at most
+``MAX_LEAD``. With ``MAX_LEAD`` at 0 or above 32767 no header fits. A header that fits adds one to
+the member's restoration run (``PROT_STATUS`` bits 7:4), and a header that does not fit sets the
+run to zero. An expiry and a flush set it to zero too, and it stays at zero while protection is off
+or the bundle does not play. The header that brings the run to ``RESTORE`` bits 19:16 (to 1 when
+they are zero) restores the member. ``DELAY_RANGE`` keeps every lead as in the base revision, and a
+write to it leaves the run alone.
+
+A restored member's fragments are played without loss while its lead stays at or above a least lead
+that covers the words the bundle plays in 48 cycles, for packets whose words follow their header
+without a gap. The reset value of 48 words covers every rate.
+
+A copy on a member in service is not tested against the least lead, so a member that plays in time
+but leads by less than the least lead stays in service.
+
+Receive
+~~~~~~~
+
+Header bit 14 marks a copy. A copy is an accepted header like any other. It is counted in ``COUNTS``
+bits 31:16, sets ``far_rx`` from its bit 15, is measured, loads the timer and is tested for
+removal or restoration. Its payload is discarded up to ``prx_last``. A copy is never stored, so it
+has no full or length check, and nothing is counted in ``DROPS``. Every other accepted header clears
+the copy bit. In a bundle with protection off, bit 14 is ignored as in the base revision.
+
+Header bit 13 marks a header that carries its bundle's tag in bits 1:0. Rule 1 under *Receive* also
+refuses a header with bit 13 set whose bits 1:0 differ from the tag in ``PROT_CTRL`` bits 5:4 of
+the member's bundle. The packet is discarded and counted in ``RX_BAD_HEADERS``, and the member's
+timer, service state, run and ``far_rx`` are left as they were. A header with bit 13 low is not
+checked. The check protects a bundle only when the four bundles at each end carry different tags
+and both ends of a circuit carry the same tag. The reset tags, which equal the bundle numbers, meet
+this when both ends number their circuits alike.
+
+With protection on, no late fragment adds to the bundle's run of late fragments, so ``LATE_LIMIT``
+never restarts the bundle. A late fragment removes its member instead, and a bundle whose members
+are all late returns to start-up once none of them is active (see *Realigner* below).
+
+For a member out of service, rules 4 and 5 under *Receive* change as follows:
+
+* While the bundle plays, a fragment that is late or does not fit is discarded and counted in
+  ``DROPS.late``.
+* A fragment refused for a full ring is counted in ``DROPS.full`` and restarts nothing.
+
+Every other fragment of a member out of service is stored and played as usual.
+
+Realigner
+~~~~~~~~~
+
+A member is in standby (``PROT_STATUS`` bit 1) when it has no slot in use (``MEMBER_STATUS`` bits
+4:0 are zero) and it is either out of service or its last accepted header was a copy
+(``PROT_STATUS`` bit 2). A member in standby is not active (as defined under *Receive*), so it takes
+no part in start-up, the stale, match and loss rules or re-synchronization, and the loss rule no
+longer waits for it. Standby applies, and bit 1 is set, only while the bundle's protection is on.
+The realigner applies a change of standby within 8 cycles of the change in its conditions. A header
+that reserves a slot therefore ends standby before its fragment can be offered, so a stored fragment
+is always waited for.
+
+When a member enters standby, its bundle is no longer stalled, as when a fragment is offered for one
+of its members.
+
+A playing bundle with no active member returns to start-up without a flush within 8 cycles, and the
+return is counted in ``RESTARTS``. Its members then return to service at their next header, and the
+bundle takes a new expected number in start-up.
+
+Transmit
+~~~~~~~~
+
+A bundle with protection on sets these header bits in every packet that it sends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - field
+   * - 15
+     - the member has ``enable`` and ``rx_active`` set and is in service
+   * - 14
+     - the packet is a copy
+   * - 13
+     - set, as bits 1:0 carry the tag
+   * - 1:0
+     - the bundle's tag, ``PROT_CTRL`` bits 5:4
+
+With protection off, bits 15, 14, 13 and 1:0 are sent as in the base revision.
+
+A bundle's rotation holds the members that have ``enable`` and ``tx_active`` set and name this
+bundle, as in the base revision, and that are also in service and have ``far_rx`` set. The striper
+goes round them in the base revision's order. When no member qualifies, the rotation falls back to
+the base revision's rule. ``PROT_ROTATION`` shows the members that are in their bundle's rotation.
+
+The packets of the base revision are called originals here. The copy members of a bundle are the
+members that have ``enable`` and ``tx_active`` set and name the bundle but are not in its rotation,
+while the rotation is not in fallback. An original is copied onto other members in two ways:
+
+* Periodic copies. An original is a copy point when, counting it, the bundle has sent at least
+  ``COPY_INTERVAL`` (K) originals since its last copy point or since reset. A copy point is copied
+  onto every copy member, and it restarts the count even when the bundle has no copy member. With
+  K = 0 or while the rotation is in fallback no original is a copy point, and the count goes on up
+  to 255.
+* Notifications. A member with ``enable`` and ``tx_active`` set has a notification pending from the
+  moment it becomes a copy member or its header bit 15 changes, until a packet of its bundle,
+  original or copy, whose header starts after that moment is sent on it. An original is copied onto
+  every other member of its bundle that has a notification pending, in fallback too.
+
+The members to copy onto are taken when the original's header is sent, and every copy so taken is
+sent, even when the member's ``enable``, ``tx_active`` or bundle changes before the copy starts.
+Each copy is a header with the original's sequence number, the copy member's index and its own bit
+15, taken when the copy's header starts, followed by the original's 16 payload words (padding
+included), with ``ptx_last`` on the 17th word. The copies follow their original at once, in rising
+member index. ``TX_SEQ`` advances once for the original. ``TX_BURSTS`` counts originals only, and
+``TX_COPIES`` counts copies. While copies are sent, ``tdm_in_ready`` is low once the striper's
+two-word input buffer is full, so a burst with c copies takes 17 x (1 + c) cycles of ``ptx``.
+
+A header that the striper starts 8 cycles or more after the expiry of a member's timer, or after a
+header that changes the member's service state or ``far_rx`` was taken on ``prx``, uses the new
+state. For headers started earlier the order is free. A header that still carries the old bit 15
+leaves the notification pending.
+
+Settings
+~~~~~~~~
+
+A bundle with protection on is hitless only with the settings below. V is the bundle's word period
+in cycles (210 cycles at 512k words a second), P the far end's time between bursts of the bundle,
+and N the number of members in the far end's rotation.
+
+* ``WAIT_LIMIT`` is 1 to V - 10 cycles. While the bundle waits for a word that no member holds, two
+  of its words then leave on ``tdm_out`` at most ``WAIT_LIMIT`` + 10 cycles apart as long as its
+  ``tdm_out_ready`` bit stays high, so the framer takes every word on time.
+* ``MAX_LEAD`` is 1 to 32767 words, above every member's greatest lead by at least the words that
+  the bundle plays in 17 x (``MEMBERS`` - 1) cycles (see *Limits* below).
+* ``COPY_INTERVAL`` (K) is 1 to 255.
+* T x 1024 cycles exceeds both N x P, the gap between originals on a member in the rotation, and
+  K x P, the gap between copies on a copy member.
+
+Outside these settings the rules above still hold, with these results:
+
+* With ``WAIT_LIMIT`` at 0, the bundle stalls on the first missing word of a failed member until the
+  member enters standby, up to (T + 1) x 1024 + 12 cycles after its last header, and ``tdm_out``
+  carries nothing of the bundle meanwhile. When (T + 1) x 1024 cycles plus ``PLAYOUT_DELAY`` reach
+  the 16 x N x P cycles in which a member receives 16 fragments, a ring fills during the stall and
+  the refused fragment restarts the bundle (rule 5 under *Receive*). A larger ``WAIT_LIMIT`` plays
+  the failed member's words more slowly than the framer takes them.
+* With ``MAX_LEAD`` at 0, no member is restored while the bundle plays, so a removed member returns
+  only after the bundle has gone back to start-up.
+* With K = 0, a removed member gets at most one copy for each change of the far end's bit 15. With
+  a ``RESTORE`` count above one, or when a notification is lost, it returns only after the bundle
+  has gone back to start-up.
+* A shorter T removes working members. Such a removal loses no stored word, but a copy member whose
+  timer expires between copies never completes a run longer than one.
+
+What a failure may lose
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Removal, restoration, standby and the return to start-up never flush a ring, never restart a bundle
+and never discard a stored fragment. Only the return to start-up changes the expected number, and
+it comes only when no member of the bundle holds a fragment. Every fragment that the writer stores
+is therefore played, unless ``WAIT_LIMIT`` has already declared its words lost or a limit of the
+base revision (see *Limits* above) discards it as stale.
+
+A failure of member m loses the originals that the near end A sends on m from the failure (at time
+F) until A stops striping onto m. With M = ``MEMBERS`` and T the ``LOP_TIME`` of the end that times
+out, A starts its last original on m no later than:
+
+* F + (T + 1) x 1024 + 17 x M + 39 cycles + D_AB + D_BA + P_B + Q_B, when only the direction from A
+  to B fails. B removes m by its timer, and a notification tells A. Each notification lost on the
+  way from B to A adds K x P_B, until B's next periodic copy on m.
+* F + (T + 1) x 1024 + 12 cycles + D_BA, when both directions fail. A removes m by its own timer.
+
+D_AB and D_BA are the network delays, P_B is the time that B's framer takes to offer the bundle's
+next burst after B's removal, K is B's ``COPY_INTERVAL``, and Q_B counts the cycles in which B's
+``ptx_ready`` is low. The bounds hold while A's rotation keeps a member other than m, because in
+fallback A stripes onto every member. The words of the lost originals are played with
+``tdm_out_lost`` high, and no other word is lost through the failure.
+
+Until m enters standby at B, B declares its missing words lost by ``WAIT_LIMIT``, at the pace given
+under *Settings*. Once m is in standby they are declared lost as soon as every other member holds a
+later fragment.
+
+Resets
+~~~~~~
+
+Core reset (``rst_n`` low, ``presetn`` high)
+  Every protection register returns to its reset value, so protection is off in every bundle. Every
+  member is out of service with its timer stopped, its run at zero and no notification pending.
+  ``far_rx``, the counts of originals since the last copy point, ``TX_COPIES`` and ``PROT_EVENTS``
+  are zero. A copy being sent on ``ptx`` is cut like any packet.
+
+Far end of a core reset
+  ``TX_SEQ`` restarts at zero at the reset end, so what the far end B sees depends on how soon the
+  reset end sends again. When the reset end sends nothing on a member for (T + 1) x 1024 + 4
+  cycles, T being B's ``LOP_TIME``, B removes the member by its timer. Software at the reset end
+  gets this for every member by keeping each ``tx_active`` clear for that long after the reset.
+  B's bundle then returns to start-up once its rings are empty, and both ends stripe in fallback
+  until headers with bit 15 set arrive again.
+  When the reset end sends sooner, B's playing bundle, at expected number E, takes the new
+  fragments by their place from E:
+
+  * New fragments behind E are all late. Each member in service is removed by its first one, and
+    the rest are discarded and counted in ``DROPS.late``. The stored fragments play on. Once every
+    member is in standby, the bundle returns to start-up and takes its expected number from the new
+    fragments.
+  * New fragments ahead of E by more than ``MAX_LEAD`` words are stored. The old fragments play
+    first, and then the bundle re-synchronizes on the new ones.
+  * New fragments ahead of E by ``MAX_LEAD`` words or less are stored and played after the old
+    ones, and the words in between are played as lost.
+  * New fragments exactly 2048 fragments from E are neither behind nor ahead. The bundle declares
+    words lost by ``WAIT_LIMIT``, and after at most 16 of them the new fragments lie ahead, so one
+    of the two cases above applies.
+
+  Each return to start-up and each re-synchronization is counted in ``RESTARTS``.
+
+APB reset (``presetn`` low, ``rst_n`` high)
+  The service states, timers, runs, notifications and protection registers are kept, and traffic
+  goes on. An access cut by the reset has no effect or its full effect, as for every register.
+
+Both resets together
+  The core is reset as above, and the APB side as for an APB reset. The APB side's flag of the core
+  reset follows ``rst_n`` alone, whatever ``presetn`` does, and clears two ``pclk`` edges after
+  ``rst_n`` rises. The first access after both resets end is therefore served when the bridge takes
+  it after the flag has cleared. Otherwise it completes with ``apb_pslverr`` high, ``apb_prdata``
+  zero and no effect, whichever reset ended last.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Removal or restoration and a flush of the member
+  A removal or a restoration in the cycle in which a flush of the member starts (a write of its
+  ``enable``, ``rx_active`` or bundle, or a restart or disable of its bundle), or during the flush,
+  gives way to the flush. The member ends out of service with its timer stopped and its run at
+  zero. Whether ``PROT_EVENTS`` counts the removal or restoration is free.
+
+Two causes of removal in one cycle
+  A late fragment or copy and an expiry of the same member in one cycle remove it once, and
+  ``PROT_EVENTS`` counts one removal.
+
+A header that ends standby and the return to start-up
+  When every member of a playing bundle is in standby and a header reserves a slot, the header may
+  end its member's standby first, and the bundle plays on. Otherwise the bundle first returns to
+  start-up, counted in ``RESTARTS``, and the fragment is stored in start-up. The order is free, and
+  no word is lost either way.
+
+A write of ``tx_active`` alone
+  Nothing is flushed, and the service state, timer and run are kept. The member joins or leaves the
+  rotation and the copy members for originals whose header starts 8 cycles or more after the write
+  completes. Copies already taken with an original are sent. A member that leaves the rotation of A
+  this way carries no more originals, so the far end B loses no word. B is not told and removes the
+  member by its timer.
+
+A member moved to another bundle
+  The move flushes the member, so it starts out of service in the new bundle, with its timer stopped
+  and its run at zero, whatever its state was in the old one. It leaves the old bundle's rotation
+  and copy members. In the new bundle it is a copy member with a notification pending, when it has
+  ``enable`` and ``tx_active`` set and the rotation there is not in fallback, and it returns to
+  service by the new bundle's rules. If it was the last active member of a playing old bundle with
+  protection on, the old bundle returns to start-up. Copies on it that were taken with an original
+  before the move are still sent. Until the far end moves the member too, the headers on it carry
+  the other bundle's tag at each end, so each end refuses them. The member stays out of service in
+  the new bundle, and the far end removes it from the old one by its timer.
+
+A member disabled or flushed while out of service
+  It stays out of service. A disabled member accepts no header, so its timer stays stopped. A member
+  flushed by its bundle's restart returns to service at its next header, because the bundle is then
+  in start-up.
+
+``LOP_TIME`` written during traffic
+  Within 8 cycles of the write's completion, the timer of every enabled member of the bundle that
+  is not being flushed is loaded with the new T, as a header loads it, so a write of 0 stops them.
+  Every header taken on ``prx`` after that loads the new T. A header taken earlier may load the old
+  T, but never after the write's own load, so every such timer counts down from the new T. Turning
+  protection off stops removals at once.
+
+``COPY_INTERVAL`` written during traffic
+  The new K applies from the next original whose header is sent 8 cycles or more after the write
+  completes. If the bundle's count of originals already reaches the new K, that original is a copy
+  point.
+
+``RESTORE`` or ``MAX_LEAD`` written during traffic
+  The new bounds and count apply to headers checked 8 cycles or more after the write completes. A
+  run already counted is kept, so a run at or above a lower new count completes at the next fitting
+  header.
+
+``PROT_CTRL`` written during traffic
+  Turning protection on or off, and a new tag, take effect within 8 cycles of the write's
+  completion, for headers sent and checked, and flush nothing. Members keep their service state,
+  which headers keep up while protection is off. Copies already taken are sent. Turning protection
+  on gives every copy member a notification pending. With protection off, standby no longer
+  applies, bits 14 and 13 are ignored on receive, and bit 15 and the rotation follow the base
+  revision.
+
+A copy and its original at one receiver
+  With protection on, the copy is discarded and the original alone is played. With protection off
+  in the receiving bundle, both are stored, the lower-index member supplies the words and the other
+  fragment is discarded as stale. Both carry the same payload.
+
+Limits
+~~~~~~
+
+* A copy leaves after its original and the lower-index copies, so its measured lead is lower than
+  its original's by the words that the bundle plays in up to 17 x (``MEMBERS`` - 1) cycles, up to
+  2 words at 512k words a second with 17 members. The late test and the least lead are that much
+  stricter for copies, and ``MAX_LEAD`` is that much looser, which the margin under *Settings*
+  covers.
+* The restoration test uses the writer's expected number, which may trail the realigner's by up to
+  four cycles (see *Limits* above).
+* A fragment that arrives on a member in standby with a lead below the words that the bundle plays
+  in 8 cycles may be declared lost before the member leaves standby.
+* ``far_rx`` comes only from the far end's headers, so in a bundle with protection on a member
+  carries originals only when the far end also sends on it. A member that is used in one direction
+  only belongs in a bundle with protection off.
+* A lost notification is sent again only with the next periodic copy on the member, which the bound
+  under *What a failure may lose* includes. Repeating it until the far end's headers show that it
+  arrived would need bit 15 echoed back, which the header does not carry.
+* The tag is checked only in headers with bit 13 set. When the far end runs the base revision or has
+  protection off in the bundle, a member moved at one end only is measured and stored against the
+  new bundle, as in the base revision. Such a member should be moved with ``enable`` cleared at both
+  ends until both have moved.
