@@ -1476,7 +1476,8 @@ the die less the macros, their 10 um halos and the keep-out.
      - 1.554
 
 At 53% the cells may take 0.824 mm2, about 10.0 um2 for each of 82k placed cells. The protection
-revision's 57% gives 0.886 mm2 in the same outline, 7.5% more.
+revision's 57% gives 0.886 mm2 in the same outline, 7.5% more. Its estimate (see *Protection
+revision*) comes to 0.894 to 0.899 mm2, 57.5% to 57.9%.
 
 The width is fixed by the bank field, so the height sets the utilization. The keep-out takes
 695 x H/5 = 139 H, so the free area grows by 2780 - 139 = 2641 um2 for every micron of height. At
