@@ -16,7 +16,6 @@
     "rtl/pwb_tx_fifo.sv",
     "rtl/pwb_writer.sv",
     "rtl/pwb_tracker.sv",
-    "rtl/pwb_prefetch_arbiter.sv",
     "rtl/pwb_pick.sv",
     "rtl/pwb_bank.sv",
     "rtl/pwb_playout.sv",

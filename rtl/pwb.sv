@@ -63,7 +63,7 @@ module pwb #(
 
   import pwb_pkg::*;
 
-  localparam int GROUPS = 2;
+  localparam int GROUPS = 2;   // tracker groups of the status read-back
   localparam int GROUP_SIZE = (MEMBERS + GROUPS - 1) / GROUPS;
 
   // CLOCKS AND RESETS
@@ -379,31 +379,24 @@ module pwb #(
     .status_data      (writer_status)
   );
 
-  // RECEIVE: MEMBER TRACKERS AND PREFETCH BUSES
+  // RECEIVE: MEMBER TRACKERS
+  logic [MEMBERS-1:0]        taken;
   logic [MEMBERS-1:0]        consumed;
+  logic [MEMBERS-1:0]        tracker_taken;
   logic [MEMBERS-1:0]        tracker_consumed;
-  logic [MEMBERS-1:0]        prefetch_request;
-  logic [MEMBERS-1:0][3:0]   prefetch_slot;
-  logic [MEMBERS-1:0][11:0]  prefetch_seq;
-  logic [MEMBERS-1:0]        prefetch_grant;
-  logic [GROUPS-1:0]         bus_valid;
-  logic [GROUPS-1:0][4:0]    bus_member;
-  logic [GROUPS-1:0][3:0]    bus_slot;
-  logic [GROUPS-1:0][11:0]   bus_seq;
-  logic [GROUPS-1:0]         pick_bus_valid;
-  logic [GROUPS-1:0][4:0]    pick_bus_member;
-  logic [GROUPS-1:0][3:0]    pick_bus_slot;
-  logic [GROUPS-1:0][11:0]   pick_bus_seq;
+  logic [MEMBERS-1:0]        offer_valid;
+  logic [MEMBERS-1:0][3:0]   offer_slot;
+  logic [MEMBERS-1:0][11:0]  offer_fragment;
   logic [GROUPS-1:0][31:0]   group_status;
 
   pwb_pipe #(
-    .WIDTH  (MEMBERS),
+    .WIDTH  (2 * MEMBERS),
     .STAGES (RETURN_STAGES)
-  ) u_consumed_pipe (
+  ) u_return_pipe (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .data_in  (consumed),
-    .data_out (tracker_consumed)
+    .data_in  ({taken, consumed}),
+    .data_out ({tracker_taken, tracker_consumed})
   );
 
   for (genvar member = 0; member < MEMBERS; member++) begin : g_tracker
@@ -432,11 +425,11 @@ module pwb #(
       .drop_cause         (drop_cause),
       .next_slot          (next_slot[member]),
       .ring_full          (ring_full[member]),
+      .taken              (tracker_taken[member]),
       .consumed           (tracker_consumed[member]),
-      .prefetch_request   (prefetch_request[member]),
-      .prefetch_slot      (prefetch_slot[member]),
-      .prefetch_seq       (prefetch_seq[member]),
-      .prefetch_grant     (prefetch_grant[member]),
+      .offer_valid        (offer_valid[member]),
+      .offer_slot         (offer_slot[member]),
+      .offer_fragment     (offer_fragment[member]),
       .delay_clear        (delay_clear[member]),
       .status_read        (status_read),
       .status_address     (status_address),
@@ -447,32 +440,6 @@ module pwb #(
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int FIRST = group * GROUP_SIZE;
     localparam int COUNT = (MEMBERS - FIRST < GROUP_SIZE) ? MEMBERS - FIRST : GROUP_SIZE;
-
-    pwb_prefetch_arbiter #(
-      .FIRST (FIRST),
-      .COUNT (COUNT)
-    ) u_arbiter (
-      .clk        (clk),
-      .rst_n      (core_rst_n),
-      .request    (prefetch_request[FIRST +: COUNT]),
-      .slot       (prefetch_slot[FIRST +: COUNT]),
-      .seq        (prefetch_seq[FIRST +: COUNT]),
-      .grant      (prefetch_grant[FIRST +: COUNT]),
-      .bus_valid  (bus_valid[group]),
-      .bus_member (bus_member[group]),
-      .bus_slot   (bus_slot[group]),
-      .bus_seq    (bus_seq[group])
-    );
-
-    pwb_pipe #(
-      .WIDTH  (22),
-      .STAGES (RETURN_STAGES)
-    ) u_bus_pipe (
-      .clk      (clk),
-      .rst_n    (core_rst_n),
-      .data_in  ({bus_valid[group], bus_member[group], bus_slot[group], bus_seq[group]}),
-      .data_out ({pick_bus_valid[group], pick_bus_member[group], pick_bus_slot[group], pick_bus_seq[group]})
-    );
 
     // Status words of the group
     logic [31:0] members_status;
@@ -503,8 +470,7 @@ module pwb #(
   logic        read_lost;
 
   pwb_pick #(
-    .MEMBERS (MEMBERS),
-    .GROUPS  (GROUPS)
+    .MEMBERS (MEMBERS)
   ) u_pick (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -518,10 +484,10 @@ module pwb #(
     .member_bundle    (member_bundle),
     .flushing         (flushing),
     .bundle_flushing  (bundle_flushing),
-    .bus_valid        (pick_bus_valid),
-    .bus_member       (pick_bus_member),
-    .bus_slot         (pick_bus_slot),
-    .bus_seq          (pick_bus_seq),
+    .offer_valid      (offer_valid),
+    .offer_slot       (offer_slot),
+    .offer_fragment   (offer_fragment),
+    .taken            (taken),
     .consumed         (consumed),
     .read_valid       (read_valid),
     .read_bank        (read_bank),

@@ -2,8 +2,7 @@
 module pwb_pick
   import pwb_pkg::*;
 #(
-  parameter int MEMBERS = 24,
-  parameter int GROUPS = 2
+  parameter int MEMBERS = 24
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -20,11 +19,11 @@ module pwb_pick
   input  logic [MEMBERS-1:0]       flushing,
   input  logic [BUNDLES-1:0]       bundle_flushing,
 
-  // PREFETCH BUSES AND CONSUMED SLOTS
-  input  logic [GROUPS-1:0]        bus_valid,
-  input  logic [GROUPS-1:0][4:0]   bus_member,
-  input  logic [GROUPS-1:0][3:0]   bus_slot,
-  input  logic [GROUPS-1:0][11:0]  bus_seq,
+  // TRACKER OFFERS AND RETURNS
+  input  logic [MEMBERS-1:0]       offer_valid,
+  input  logic [MEMBERS-1:0][3:0]  offer_slot,
+  input  logic [MEMBERS-1:0][11:0] offer_fragment,
+  output logic [MEMBERS-1:0]       taken,
   output logic [MEMBERS-1:0]       consumed,
 
   // READ REQUEST
@@ -59,9 +58,9 @@ module pwb_pick
   logic [MEMBERS-1:0]       head_valid;
   logic [MEMBERS-1:0][11:0] head_fragment;
   logic [MEMBERS-1:0][3:0]  head_slot;
-  logic [MEMBERS-1:0]       next_valid;
-  logic [MEMBERS-1:0][11:0] next_fragment;
-  logic [MEMBERS-1:0][3:0]  next_slot;
+  logic [MEMBERS-1:0]       head_started;   // a word of the head has been played
+  logic [MEMBERS-1:0]       take;
+  logic [MEMBERS-1:0]       loadable;       // offer taken unless the head matches
 
   logic [BUNDLES-1:0] any_head;
 
@@ -74,32 +73,17 @@ module pwb_pick
     end
   end
 
-  // BUS ARRIVALS
-  logic [MEMBERS-1:0]       arrival;
-  logic [MEMBERS-1:0][11:0] arrival_fragment;
-  logic [MEMBERS-1:0][3:0]  arrival_slot;
-  logic [BUNDLES-1:0]       bundle_arrival;
+  // HEAD LOADS BY BUNDLE
+  // A load after a consume never needs to wake its bundle, because that pick
+  // advanced or discarded a stale head and so set no stall. The wake therefore
+  // comes from the loads that need no pick, which keeps it off the loop.
+  logic [BUNDLES-1:0] bundle_load;
 
   always_comb begin
-    arrival = '0;
-    arrival_fragment = '0;
-    arrival_slot = '0;
+    bundle_load = '0;
     for (int member = 0; member < MEMBERS; member++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        if (bus_valid[group] && bus_member[group] == 5'(member)) begin
-          arrival[member] = 1'b1;
-          arrival_fragment[member] = bus_seq[group];
-          arrival_slot[member] = bus_slot[group];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    bundle_arrival = '0;
-    for (int member = 0; member < MEMBERS; member++) begin
-      if (arrival[member] && active[member]) begin
-        bundle_arrival[member_bundle[member]] = 1'b1;
+      if (loadable[member] && active[member]) begin
+        bundle_load[member_bundle[member]] = 1'b1;
       end
     end
   end
@@ -247,46 +231,48 @@ module pwb_pick
   assign last_word = &pick_expected[3:0];
   assign consume = stale | (winner & {MEMBERS{last_word}});
 
-  // Consumed bits leave unregistered, because the two return stages in the top
-  // are the two stages that the flush window and the protocol model count
+  // Taken and consumed bits leave unregistered, because the two return stages in
+  // the top are the two stages that the flush window and the protocol model count
+  assign taken = take;
   assign consumed = consume;
 
-  // HEAD AND NEXT UPDATE
+  // HEAD UPDATE
+  // A consumed or empty head loads the offer at once. An unstarted head is
+  // swapped for an earlier offer unless it matches in this pick, which keeps the
+  // swap off the winner chain. After a take the offer is ignored for the two
+  // cycles until the tracker has seen it.
   for (genvar member = 0; member < MEMBERS; member++) begin : g_head
-    logic        held;
-    logic        spare;
-    logic        head_load;
-    logic [11:0] head_fragment_in;
-    logic [3:0]  head_slot_in;
+    logic [1:0] take_wait;
+    logic       offer_usable;
+    logic       swap_ready;
 
-    // Head and next after this cycle's consumption
-    assign held = consume[member] ? next_valid[member] : head_valid[member];
-    assign spare = next_valid[member] && !consume[member];
-    assign head_load = consume[member] || (arrival[member] && !held);
-    assign head_fragment_in = consume[member] && next_valid[member] ? next_fragment[member] : arrival_fragment[member];
-    assign head_slot_in = consume[member] && next_valid[member] ? next_slot[member] : arrival_slot[member];
+    assign offer_usable = offer_valid[member] && take_wait == '0 && !flushing[member];
+    assign swap_ready = head_valid[member] && !head_started[member]
+                        && fragment_earlier(offer_fragment[member], head_fragment[member]);
+    assign loadable[member] = offer_usable && (!head_valid[member] || swap_ready);
+    assign take[member] = offer_usable && (consume[member] || !head_valid[member] || (swap_ready && !hit[member]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_valid[member] <= 1'b0;
-        next_valid[member] <= 1'b0;
-      end else if (flushing[member]) begin
-        head_valid[member] <= 1'b0;
-        next_valid[member] <= 1'b0;
+        head_started[member] <= 1'b0;
+        take_wait <= '0;
       end else begin
-        head_valid[member] <= held || arrival[member];
-        next_valid[member] <= spare || (held && arrival[member]);
+        take_wait <= {take_wait[0], take[member]};
+        if (flushing[member]) begin
+          head_valid[member] <= 1'b0;
+          head_started[member] <= 1'b0;
+        end else begin
+          head_valid[member] <= take[member] || (head_valid[member] && !consume[member]);
+          head_started[member] <= !take[member] && !consume[member] && (head_started[member] || winner[member]);
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (head_load) begin
-        head_fragment[member] <= head_fragment_in;
-        head_slot[member] <= head_slot_in;
-      end
-      if (arrival[member] && held) begin
-        next_fragment[member] <= arrival_fragment[member];
-        next_slot[member] <= arrival_slot[member];
+      if (take[member]) begin
+        head_fragment[member] <= offer_fragment[member];
+        head_slot[member] <= offer_slot[member];
       end
     end
   end
@@ -533,7 +519,7 @@ module pwb_pick
           wait_expired[bundle] <= wait_due[bundle];
         end
         // A clear in the same cycle as a set wins
-        stalled[bundle] <= (stalled[bundle] || (picked && stall_set)) && !bundle_arrival[bundle] && !wait_due[bundle];
+        stalled[bundle] <= (stalled[bundle] || (picked && stall_set)) && !bundle_load[bundle] && !wait_due[bundle];
       end
     end
 

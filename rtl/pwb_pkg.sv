@@ -11,7 +11,7 @@ package pwb_pkg;
 
   // CHANNEL PIPELINES
   localparam int TX_CHANNEL_STAGES = 3;   // striper to transmit FIFO, and its credits back
-  localparam int RETURN_STAGES = 2;       // prefetch buses, consumed slots, expected numbers
+  localparam int RETURN_STAGES = 2;       // taken and consumed bits, expected numbers
 
   // HEADER WORD
   localparam int HDR_SEQ_LSB = 16;     // sequence number, bits 31:16
@@ -23,5 +23,14 @@ package pwb_pkg;
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_STARTUP = 2'd1;
   localparam logic [1:0] STATE_PLAYING = 2'd2;
+
+  // FRAGMENT ORDER
+  // Serial order of 12-bit fragment numbers: a is earlier than b when it is
+  // behind b by 1 to 2047
+  function automatic logic fragment_earlier(logic [11:0] a, logic [11:0] b);
+    logic [11:0] behind;
+    behind = b - a;
+    return behind != '0 && !behind[11];
+  endfunction
 
 endpackage

@@ -1,4 +1,4 @@
-// Member tracker: slot ring, prefetch offers to the realigner, counters and measured delay.
+// Member tracker: slot bitmaps, the earliest committed fragment for the realigner, counters and measured delay.
 module pwb_tracker #(
   parameter int INDEX = 0
 ) (
@@ -30,11 +30,11 @@ module pwb_tracker #(
   output logic        ring_full,
 
   // REALIGNER
+  input  logic        taken,
   input  logic        consumed,
-  output logic        prefetch_request,
-  output logic [3:0]  prefetch_slot,
-  output logic [11:0] prefetch_seq,
-  input  logic        prefetch_grant,
+  output logic        offer_valid,
+  output logic [3:0]  offer_slot,
+  output logic [11:0] offer_fragment,
 
   // REGISTERS
   input  logic        delay_clear,
@@ -46,7 +46,7 @@ module pwb_tracker #(
   import pwb_pkg::*;
 
   localparam logic [4:0] SELF = 5'(INDEX);
-  localparam logic [1:0] CREDITS = 2'd2;   // head and next descriptor in the pick
+  localparam int SWEEP_STEPS = SLOTS / 2;   // two slots a cycle
 
   // STATUS WORDS
   localparam logic [2:0] WORD_DELAY_LAST = 3'h1;
@@ -61,86 +61,225 @@ module pwb_tracker #(
   logic reserve_hit;
   logic rewind_hit;
   logic commit_hit;
-  logic consume_hit;
-  logic grant_hit;
+  logic take_hit;
+  logic release_hit;
 
-  logic [1:0] credits;
+  logic       held_valid;   // the pick holds a slot as its head
+  logic [3:0] held_slot;
 
   assign header_hit = header_event && header_member == SELF;
   assign drop_hit = drop_event && drop_member == SELF;
   assign reserve_hit = reserve_event && reserve_member == SELF && !flushing;
   assign rewind_hit = rewind_event && rewind_member == SELF && !flushing;
   assign commit_hit = commit_event && commit_member == SELF && !flushing;
-  assign grant_hit = prefetch_grant && prefetch_request;
+  assign take_hit = taken && !flushing;
 
-  // A release with no slot outstanding is ignored, so a stray pulse cannot
-  // underflow the ring
-  assign consume_hit = consumed && credits != CREDITS && !flushing;
+  // A release with no slot held is ignored, so a stray pulse cannot free a
+  // slot that the pick never had
+  assign release_hit = consumed && held_valid && !flushing;
 
   // SLOT TABLE
-  logic             table_clk;
+  // Each slot has its own clock gate, which saves a load select on each of its
+  // twelve flops.
   logic [15:0][11:0] slot_seq;
-  logic [3:0]       write_pointer;
+  logic [3:0]        write_slot;      // free slot that the next reserve takes
 
-  pwb_clock_gate u_table_gate (
-    .clk       (clk),
-    .enable    (reserve_hit),
-    .scan_en   (scan_en),
-    .gated_clk (table_clk)
-  );
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [11:0] fragment;
 
-  always_ff @(posedge table_clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (write_pointer == 4'(slot)) begin
-        slot_seq[slot] <= reserve_seq;
+    pwb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reserve_hit && write_slot == 4'(slot)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      fragment <= reserve_seq;
+    end
+
+    assign slot_seq[slot] = fragment;
+  end
+
+  // SLOT BITMAPS
+  logic [15:0] free;
+  logic [15:0] committed;
+  logic [3:0]  reserved_slot;     // last reserved, the one a rewind releases
+  logic [4:0]  occupancy;
+  logic [15:0] free_next;
+  logic [3:0]  lowest_free;
+
+  always_comb begin
+    free_next = free;
+    if (reserve_hit) begin
+      free_next[write_slot] = 1'b0;
+    end
+    if (release_hit) begin
+      free_next[held_slot] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    lowest_free = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (free_next[slot]) begin
+        lowest_free = 4'(slot);
       end
     end
   end
 
-  // RING POINTERS AND ARRIVAL BITS
-  logic [3:0]  offer_pointer;
-  logic [3:0]  free_pointer;
-  logic [4:0]  occupancy;
-  logic [15:0] arrived;
-
+  // The writer checks a header against next_slot one cycle before its reserve
+  // reaches this tracker, so the write slot moves only when a reserve takes it,
+  // when a rewind gives back the slot that the writer then reuses, or while the
+  // ring is full. A slot given back by a rewind stays clear in free and is
+  // known as free only through write_slot, which saves a decoder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      offer_pointer <= '0;
-      free_pointer <= '0;
+      free <= '1;
+      committed <= '0;
+      write_slot <= '0;
+      reserved_slot <= '0;
       occupancy <= '0;
-      arrived <= '0;
-      credits <= CREDITS;
     end else if (flushing) begin
-      write_pointer <= '0;
-      offer_pointer <= '0;
-      free_pointer <= '0;
+      free <= '1;
+      committed <= '0;
+      write_slot <= '0;
+      reserved_slot <= '0;
       occupancy <= '0;
-      arrived <= '0;
-      credits <= CREDITS;
     end else begin
-      write_pointer <= write_pointer + 4'(reserve_hit) - 4'(rewind_hit);
-      occupancy <= occupancy + 5'(reserve_hit) - 5'(rewind_hit) - 5'(consume_hit);
-      offer_pointer <= offer_pointer + 4'(grant_hit);
-      free_pointer <= free_pointer + 4'(consume_hit);
-      credits <= credits - 2'(grant_hit) + 2'(consume_hit);
+      free <= free_next;
+      occupancy <= occupancy + 5'(reserve_hit) - 5'(rewind_hit) - 5'(release_hit);
+      if (reserve_hit) begin
+        reserved_slot <= write_slot;
+      end
+      if (rewind_hit) begin
+        write_slot <= reserved_slot;
+      end else if (reserve_hit || occupancy[4]) begin
+        write_slot <= lowest_free;
+      end
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (commit_hit && commit_slot == 4'(slot)) begin
-          arrived[slot] <= 1'b1;
-        end else if (consume_hit && free_pointer == 4'(slot)) begin
-          arrived[slot] <= 1'b0;
+          committed[slot] <= 1'b1;
+        end else if (release_hit && held_slot == 4'(slot)) begin
+          committed[slot] <= 1'b0;
         end
       end
     end
   end
 
-  assign next_slot = write_pointer;
+  assign next_slot = write_slot;
   assign ring_full = occupancy[4];
 
-  // PREFETCH OFFER
-  assign prefetch_request = arrived[offer_pointer] && credits != '0 && !flushing;
-  assign prefetch_slot = offer_pointer;
-  assign prefetch_seq = slot_seq[offer_pointer];
+  // HEAD HELD BY THE PICK
+  // Taken and consumed arrive two cycles after the pick acted, and a take
+  // names the slot that was offered then.
+  logic [1:0][3:0] shown_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_slot <= '0;
+      held_valid <= 1'b0;
+      held_slot <= '0;
+    end else begin
+      shown_slot <= {shown_slot[0], offer_slot};
+      if (flushing) begin
+        held_valid <= 1'b0;
+      end else if (take_hit) begin
+        held_valid <= 1'b1;
+        held_slot <= shown_slot[1];
+      end else if (release_hit) begin
+        held_valid <= 1'b0;
+      end
+    end
+  end
+
+  // EARLIEST COMMITTED SLOT
+  // A sweep reads two slots a cycle and keeps the earliest committed slot that
+  // the pick does not hold. A take starts a fresh sweep, because the taken slot
+  // is now held and a swapped-out head is back among the committed slots, and
+  // the offer stays low until it ends. A commit starts a sweep that keeps the
+  // offer, or one more after the sweep in progress.
+  logic                           sweep_active;
+  logic                           sweep_fresh;
+  logic                           sweep_again;
+  logic [$clog2(SWEEP_STEPS)-1:0] sweep_step;
+  logic                           sweep_last;
+  logic                           best_valid;
+  logic [3:0]                     slot_a;
+  logic [3:0]                     slot_b;
+  logic [11:0]                    fragment_a;
+  logic [11:0]                    fragment_b;
+  logic                           consider_a;
+  logic                           consider_b;
+  logic                           better_a;
+  logic                           better_b;
+  logic                           valid_a;
+  logic [3:0]                     best_slot_a;
+  logic [11:0]                    best_fragment_a;
+  logic                           found_valid;
+  logic [3:0]                     found_slot;
+  logic [11:0]                    found_fragment;
+
+  assign sweep_last = sweep_step == $bits(sweep_step)'(SWEEP_STEPS - 1);
+
+  assign slot_a = {sweep_step, 1'b0};
+  assign slot_b = {sweep_step, 1'b1};
+  assign fragment_a = slot_seq[slot_a];
+  assign fragment_b = slot_seq[slot_b];
+  assign consider_a = sweep_active && committed[slot_a] && !(held_valid && held_slot == slot_a);
+  assign consider_b = sweep_active && committed[slot_b] && !(held_valid && held_slot == slot_b);
+
+  assign better_a = consider_a && (!best_valid || fragment_earlier(fragment_a, offer_fragment));
+  assign valid_a = best_valid || consider_a;
+  assign best_slot_a = better_a ? slot_a : offer_slot;
+  assign best_fragment_a = better_a ? fragment_a : offer_fragment;
+
+  assign better_b = consider_b && (!valid_a || fragment_earlier(fragment_b, best_fragment_a));
+  assign found_valid = valid_a || consider_b;
+  assign found_slot = better_b ? slot_b : best_slot_a;
+  assign found_fragment = better_b ? fragment_b : best_fragment_a;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      sweep_fresh <= 1'b0;
+      sweep_again <= 1'b0;
+      sweep_step <= '0;
+      best_valid <= 1'b0;
+      offer_valid <= 1'b0;
+    end else if (flushing || take_hit) begin
+      sweep_active <= take_hit;
+      sweep_fresh <= take_hit;
+      sweep_again <= 1'b0;
+      sweep_step <= '0;
+      best_valid <= 1'b0;
+      offer_valid <= 1'b0;
+    end else begin
+      best_valid <= found_valid;
+      offer_valid <= found_valid && !(sweep_fresh && !sweep_last);
+      if (sweep_active) begin
+        sweep_step <= sweep_step + 1'b1;
+      end
+
+      // A commit in the last step is missed by that sweep too
+      if (!sweep_active) begin
+        sweep_active <= commit_hit;
+      end else if (sweep_last) begin
+        sweep_active <= sweep_again || commit_hit;
+        sweep_fresh <= 1'b0;
+        sweep_again <= 1'b0;
+      end else if (commit_hit) begin
+        sweep_again <= 1'b1;
+      end
+    end
+  end
+
+  // Without a found slot the found fields equal the offer, so no enable is needed
+  always_ff @(posedge clk) begin
+    offer_slot <= found_slot;
+    offer_fragment <= found_fragment;
+  end
 
   // COUNTERS
   logic [15:0] fragment_count;

@@ -146,14 +146,15 @@ module pwb_writer #(
   end
 
   // A length error on the previous packet sends its rewind in this cycle, one
-  // edge before the tracker shows it, so the ring check corrects for it here
+  // edge before the tracker shows it, so the ring check corrects for it here.
+  // The tracker hands the released slot out next, and packet_slot still names it.
   logic       rewind_pending;
   logic       check_full;
   logic [3:0] check_slot;
 
   assign rewind_pending = rewind_event && rewind_member == member;
   assign check_full = sel_full && !rewind_pending;
-  assign check_slot = rewind_pending ? sel_slot - 4'd1 : sel_slot;
+  assign check_slot = rewind_pending ? packet_slot : sel_slot;
 
   // LEAD AND LATE CHECK PER BUNDLE
   logic [BUNDLES-1:0][15:0] bundle_lead;
