@@ -189,34 +189,102 @@ Every bank is used at every size from 12 to 24, so the write and read buses alwa
 twelve macros. Port 0 of every macro only writes and port 1 only reads, so the writer and the
 realigner never contend for a bank.
 
-Trackers and prefetch buses
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Trackers and offers
+~~~~~~~~~~~~~~~~~~~
 
-Each tracker keeps its member's slot table (the fragment number, seq[15:4], of every slot), the
-arrival bits, the write, offer and free pointers, the measured delay and the counters. The realigner
-holds only two descriptors per member, the head and the next, and each tracker holds two credits
-that match them.
+Each tracker keeps its member's slot table (the fragment number, seq[15:4], of every slot), a free
+bitmap, a committed bitmap, the measured delay and the counters. The realigner holds one head per
+member, and each tracker offers it the member's earliest committed fragment that the pick does not
+hold, in serial order of 12-bit fragment numbers. The offer leaves a tracker register and runs
+straight to the pick, one wire set per member. The pick's answers go back through the two return
+stages.
 
-* A tracker requests the bus when its offer pointer points at an arrived slot and it holds a credit.
-* The trackers form two groups, members 0 to ceil(MEMBERS/2) - 1 and the rest. Each group has a
-  round-robin arbiter: the lowest requester above the last grant wins, else the lowest requester.
-* The grant is registered onto the group's bus (valid, member 5 bits, slot 4 bits, seq[15:4]
-  12 bits, 22 bits in all), which reaches the pick through two more register stages.
-* The pick fills the member's head, or its next when the head is held.
-* When the pick consumes a slot (the 16th word played, or a stale discard) it sends the member's
-  consumed bit back through two register stages. The tracker frees the slot and takes back a credit.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
 
-Every fragment crosses the bus once. The highest rate the buses must carry is one message per member
-per 16 cycles, because a fragment plays for at least 16 cycles. At 24 members that is
-24 x 22 / 16 = 33 bits a cycle, or 0.75 messages a cycle in each group, against one message a cycle
-that each bus can carry. In practice the pick plays one word a cycle in all, so fragments end at
-most once every 16 cycles and the queue at an arbiter is one or two deep.
+   * - signal, per member
+     - from
+     - meaning
+   * - ``offer_valid``, ``offer_slot[3:0]``, ``offer_fragment[11:0]``
+     - tracker
+     - earliest committed slot not held by the pick; low while a sweep after a take runs
+   * - ``taken``
+     - pick
+     - the head was loaded from the offer shown in that cycle
+   * - ``consumed``
+     - pick
+     - the head was played to its end or discarded as stale
 
-The next descriptor arrives well before it is needed. The path from consuming a head to holding a
-new next is about 7 cycles: two stages back, the credit and request, the bus register, two stages
-forward and the capture in the pick. The new head then plays for 16 cycles. When a burst of stale
-discards fills an arbiter's queue, the bundle only stalls until the descriptors arrive, because a
-loss by later heads needs every active member of the bundle to hold a head.
+Slots are taken and freed one by one. The writer sees the tracker's write slot and ring-full bit
+as before. A reserve takes the write slot, and the tracker then points the write slot at the
+lowest free slot. A rewind points it back at the slot just released. A consumed bit frees the
+held slot. Because the writer checks a header one cycle before its reserve reaches the tracker,
+the write slot changes only on a reserve, a rewind, or while the ring is full. Each slot of the
+table has its own clock gate, enabled by a reserve of that slot.
+
+A sweep reads two slots a cycle and keeps the earliest committed slot that is not held, so it covers
+the 16 slots in 8 cycles with two 12-bit compares. We avoid a compare for every slot, which at 17
+members would cost about 16 x 17 comparators.
+
+* A take starts a fresh sweep, and the offer stays low until it ends. The taken slot is now held,
+  and after a swap the old head is back among the committed slots.
+* A commit starts a sweep that keeps the current offer and only replaces it with an earlier slot.
+  A commit during a sweep runs one more sweep after it.
+* The tracker names the slot of a take from its own offer two cycles earlier, since the answer
+  arrives two cycles after the pick acted. It frees the held slot on a consumed bit.
+
+The pick holds for each member the head (valid, slot, fragment number) and a started bit, set once
+a word of the head has been played.
+
+* A head that is consumed or empty loads the offer in the same cycle.
+* A valid, unstarted head is swapped for an earlier offer. The swap only waits while the head
+  matches E in this pick, so it never enters the winner chain. Holding the swap off for every
+  cycle in which the member's bundle is picked would starve a bundle that is picked every cycle.
+* After a load the pick ignores the member's offer for two cycles, until the tracker has seen
+  ``taken`` and dropped the offer.
+
+The sweep has to be short enough for one member to carry a bundle at the arrival rate, 16 words in
+17 cycles, with no gap at a fragment boundary. A head is consumed by play at most once in 16
+advances of its bundle's E, because between two such consumptions E has to pass every word of the
+new head, a whole later fragment. At one advance a cycle that leaves 16 cycles between the load of
+a head in cycle t and its consumption, and the next offer must be ready by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - t
+     - the head is consumed and the offer is loaded as the new head
+   * - t + 1, t + 2
+     - ``taken`` and ``consumed`` in the two return stages, the offer ignored by the pick
+   * - end of t + 2
+     - the tracker frees the old slot, holds the new one and starts a fresh sweep
+   * - t + 3 to t + 10
+     - 8 sweep steps of two slots
+   * - t + 11
+     - the next offer is valid at the pick
+   * - t + 16
+     - the earliest consumption of the new head
+
+This leaves 5 cycles to spare. Return latency and start take 3 of the 16 cycles, so the sweep may
+last up to 13 cycles. One slot a cycle would need 16, and each fragment boundary would then cost 3
+cycles, 16 words in 19 cycles during a backlog, below the arrival rate.
+
+A fragment is offered at most 24 cycles after it commits. Its commit reaches the tracker five edges
+after its last word is taken on ``prx`` (cycle c). With no sweep running, the commit's sweep finds it
+by c + 8 and it is offered in c + 9 at the latest. A commit during a sweep is either seen by that
+sweep or by the one after it, which also ends by c + 9. The longest case is a take of the previous
+offer in cycle c, which the tracker learns at the end of c + 2. The fresh sweep then runs from
+c + 3 to c + 10, and the fragment is offered in c + 11. The pick loads or swaps it in that cycle,
+so it is the member's head 17 cycles after its last word was taken, 7 cycles inside the limit.
+
+Two cases fall outside the 16-cycle bound: a head that turns out stale, which is consumed in its
+first pick, and a swapped-in head whose first words were already declared lost. The next offer may
+then still be in its fresh sweep, and the member holds no head for up to 10 cycles. Its bundle
+waits only if E needs that member, and no word is lost by it, because a loss by later heads needs
+every active member to hold a head.
 
 Realigner states and the scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,9 +295,13 @@ bundle, the state, the expected number E, the start-up timer, the wait counter a
 The scheduler chooses one bundle a cycle by round robin among the bundles that are playing, not
 stalled, and whose ``tdm_out_ready`` bit is high. The choice is registered (edge 0 of the playout),
 and the chosen bundle is picked one cycle later. A stalled bit is set when a pick finds no match, no
-loss, no re-synchronization and no stale head. It is cleared when a descriptor arrives for one of
-the bundle's members, or when the wait counter reaches a non-zero ``WAIT_LIMIT``. The scheduler
-skips stalled bundles, so a bundle waiting for a slow member takes no cycles from the others.
+loss, no re-synchronization and no stale head. It is cleared when an active member of the bundle
+loads its offer into an empty head or swaps it for an unstarted one, or when the wait counter
+reaches a non-zero ``WAIT_LIMIT``. There is no prefetch bus whose arrival could wake the bundle, so
+the head load does it, in the cycle of the load. A load that follows a consume in the same pick
+needs no wake, because that pick advanced E or discarded a stale head and set no stall, so the
+wake is taken from the loads that need no pick and stays off the loop. The scheduler skips stalled
+bundles, so a bundle waiting for a slow member takes no cycles from the others.
 
 The pick loop
 ~~~~~~~~~~~~~
@@ -238,10 +310,11 @@ The pick closes in one cycle, from the head and expected registers back to thems
 playout issues a read every cycle. In the pick cycle of bundle b, with every rule looking at the
 heads as registered at the start of the cycle:
 
-#. Every active member of b whose head fragment is earlier than E[15:4] marks its head stale. The head is replaced by the next, and the slot is returned as consumed.
+#. Every active member of b whose head fragment is earlier than E[15:4] marks its head stale. The
+   head loads the member's offer, and the slot is returned as consumed.
 #. Every active member of b compares its head fragment number with E[15:4]. The lowest-index
-   match supplies word E[3:0] of its head slot. After word 15 the head is replaced by the next and
-   the slot is returned.
+   match supplies word E[3:0] of its head slot and marks the head started. After word 15 the head
+   loads the offer and the slot is returned.
 #. With no match, when at least one active member holds a head and every head starts more than a
    non-zero ``MAX_LEAD`` words after E, the bundle returns to start-up without a flush.
 #. With no match and no re-synchronization, E is declared lost when at least one active member
@@ -254,9 +327,9 @@ On a match or a loss, E advances by one and the wait counter clears. An active m
 ``rx_active``, in the bundle and not being flushed. The active and bundle masks come straight from
 the configuration and flush registers, so they add only a gate level to the loop.
 
-A stale discard must not stall the bundle. The member's next descriptor, already held, becomes its
-head, and no new descriptor may follow to clear the stall. If it did stall, a bundle whose next
-fragment was already in the pick would wait for the next arrival or the wait limit.
+A stale discard must not stall the bundle. The member's offer, when there is one, becomes its head
+in the same cycle, and that load does not clear a stall. If the discard did stall, a bundle whose
+next fragment was already offered would wait for the next arrival or the wait limit.
 
 We keep E + 1 for each bundle in a register beside E, so the loop holds no incrementer, only
 comparators and selects. The loop's estimated depth at ss is given under
