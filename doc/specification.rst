@@ -48,12 +48,12 @@ Units
      - 3k
      - ``prx``, west edge
    * - member trackers
-     - one per member: slot table (16 x seq[15:4]), arrival bits, pointers, measured delay, counters,
-       two prefetch credits, and the arbiter and message bus of each of two groups
+     - one per member: slot table (16 x seq[15:4]) with a clock gate per slot, free and committed
+       bitmaps, the sweep for the earliest committed slot, measured delay, counters
      - 24 x 1.7k
      - none
    * - realigner pick
-     - head and next descriptors per member, expected number and state per bundle, scheduler, loss
+     - one head per member, expected number and state per bundle, scheduler, loss
        and re-synchronization rules, read request
      - 10k
      - ``tdm_out_ready``, east edge
@@ -208,7 +208,7 @@ stages.
      - meaning
    * - ``offer_valid``, ``offer_slot[3:0]``, ``offer_fragment[11:0]``
      - tracker
-     - earliest committed slot not held by the pick; low while a sweep after a take runs
+     - earliest committed slot not held by the pick, low while a sweep after a take runs
    * - ``taken``
      - pick
      - the head was loaded from the offer shown in that cycle
@@ -426,9 +426,9 @@ bundle restarts or is disabled. The flush controller runs a 32-cycle timer for t
 it in ``FLUSH_STATUS``. A new cause inside the window starts the count again. For the whole window:
 
 * The writer refuses the member's headers and aborts its open packet without commit.
-* The tracker clears its slot table, arrival bits and pointers, sets its credits back to two and
-  makes no request.
-* The pick clears the member's head and next and ignores descriptors and consumed bits for it.
+* The tracker clears its bitmaps, its held slot and its offer, and ignores taken and consumed bits
+  for the member.
+* The pick clears the member's head and ignores its offer.
 * The member is not active for the pick, the start-up rule or the loss rule.
 
 The window must outlast every message about the member that is in flight when the flush starts,
@@ -443,10 +443,10 @@ so that no old message lands in the new ring. The longest of these paths is a fe
    * - commit
      - three-edge delay in the writer, tracker register
      - 4
-   * - descriptor
-     - arbiter bus register, two stages, pick capture
-     - 4
-   * - consumed bit
+   * - offer
+     - tracker register, pick capture
+     - 1
+   * - taken and consumed bits
      - two stages, tracker register
      - 3
    * - expected number to the writer
@@ -645,7 +645,7 @@ metastable stage off a ``scan_out`` pin.
 Clock gates are sky130_fd_sc_hd__sdlclkp cells behind a wrapper, with ``scan_en`` on the test
 input so that every gated flop shifts. They gate:
 
-* The trackers' slot tables, enabled by a reservation for that member.
+* The trackers' slot tables, one gate per slot, enabled by a reservation of that slot.
 * The hasher's stages, enabled when a key moves into the stage.
 * The configuration registers, enabled by an APB write to them.
 
@@ -1241,25 +1241,22 @@ hop if the copy register stands near the middle. At 0.4 ns a millimetre and thre
 is about 2 ns of the 8.5 ns left after the clock to output and the macro's setup, so one register
 per channel is enough. Where the copy registers stand is left to placement.
 
-Message buses
-~~~~~~~~~~~~~
+Offers and returns
+~~~~~~~~~~~~~~~~~~
 
-Each prefetch bus carries one 22-bit message a cycle and crosses at most the band's width, about 2.8
-mm, in three registered hops (the arbiter's bus register and two stages), about 1 mm each. The
-demand is at most 0.75 messages a cycle in a group at 24 members (33 bits a cycle in all), and about
-one message per 16 cycles in all in steady playout.
+Each tracker drives its offer (17 wires) straight from a register to the pick, and the pick
+returns two bits per member through two register stages. At 17 members that is 289 offer wires and
+34 return wires, against the 44 of the two prefetch buses that they replace. The offer has a whole
+cycle for up to about 2.8 mm of wire, the 12-bit compare against the head and the head's load
+select. These figures are estimates, because no layout has been run with the offers yet.
 
 Limits
 ------
 
-The design keeps the two limits of the interface note (section *Limits*):
+The design keeps the limit of the interface note (section *Limits*): the writer's copy of E trails
+the pick by up to four cycles.
 
-* A member's fragments are offered in their arrival order on that member. A fragment that arrives
-  behind a later one of the same member is played as lost and then discarded as stale. Repairing
-  this would need a sort within each ring, which the base revision does not have.
-* The writer's copy of E trails the pick by up to four cycles.
-
-A third follows from the loss rules. When the member that should carry a missing fragment holds
+A second follows from the loss rules. When the member that should carry a missing fragment holds
 nothing, the loss comes only from the wait counter, and each of the fragment's 16 words waits
 ``WAIT_LIMIT`` cycles. A ring of 1 KB covering 4 ms means about 64k words a second on each member,
 so a bundle of 24 members receives a fragment about every 10.4 us (1120 cycles). ``WAIT_LIMIT``
