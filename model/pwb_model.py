@@ -1,4 +1,3 @@
-from collections import deque
 from dataclasses import dataclass, field
 
 # SIZES
@@ -30,6 +29,11 @@ def fragment_later(b, a):
 def signed16(value):
     value %= SEQ_MODULUS
     return value - SEQ_MODULUS if value >= SEQ_MODULUS // 2 else value
+
+
+def signed12(value):
+    value %= FRAGMENT_MODULUS
+    return value - FRAGMENT_MODULUS if value >= FRAGMENT_MODULUS // 2 else value
 
 
 # FLOW HASHER
@@ -163,11 +167,21 @@ class Fragment:
     seq: int
     words: list
 
+    @property
+    def number(self):
+        return self.seq >> 4 & 0xFFF
+
+
+def earliest(fragments):
+    reference = fragments[0].number
+    return min(fragments, key=lambda fragment: signed12(fragment.number - reference))
+
 
 @dataclass
 class MemberState:
     control: MemberControl = field(default_factory=MemberControl)
-    ring: deque = field(default_factory=deque)
+    ring: list = field(default_factory=list)     # committed, in commit order
+    started: Fragment = None                     # current fragment once a word of it has played
     reserved: bool = False
     flush: int = 0
     far_rx: bool = False
@@ -184,6 +198,17 @@ class MemberState:
     @property
     def slots_in_use(self):
         return len(self.ring) + int(self.reserved)
+
+    @property
+    def current(self):
+        if self.started is not None:
+            return self.started
+        return earliest(self.ring) if self.ring else None
+
+    def release(self, fragment):
+        self.ring = [stored for stored in self.ring if stored is not fragment]
+        if self.started is fragment:
+            self.started = None
 
 
 @dataclass
@@ -288,6 +313,7 @@ class Receiver:
         state = self.member[member]
         state.flush = FLUSH_CYCLES
         state.ring.clear()
+        state.started = None
         state.reserved = False
         if self.open is not None and self.open.member == member:
             self.open.store = False
@@ -306,6 +332,10 @@ class Receiver:
 
     def offer(self, bundle):
         self.bundle[bundle].stalled = False
+
+    def current_seqs(self, members):
+        currents = [self.member[member].current for member in members]
+        return [fragment.seq for fragment in currents if fragment is not None]
 
     # ONE CYCLE
     def cycle(self, word=None):
@@ -392,14 +422,17 @@ class Receiver:
 
     def commit(self):
         state = self.member[self.open.member]
+        fragment = Fragment(self.open.seq, self.open.words)
         state.reserved = False
-        state.ring.append(Fragment(self.open.seq, self.open.words))
+        state.ring.append(fragment)
         state.committed += 1
         self.open.store = False
 
+        # A fragment that becomes the current one, on an empty member or in
+        # place of an unstarted later one, is offered at once.
         bundle = state.control.bundle
         self.bundle[bundle].late_run = 0
-        if len(state.ring) <= 2:
+        if state.current is fragment:
             self.offer(bundle)
 
     def length_error(self):
@@ -414,8 +447,7 @@ class Receiver:
         if state.state != STARTUP:
             return
 
-        heads = [self.member[member].ring[0].seq for member in self.active_members(bundle)
-                 if self.member[member].ring]
+        heads = self.current_seqs(self.active_members(bundle))
         if not heads:
             return
 
@@ -453,26 +485,29 @@ class Receiver:
         members = self.active_members(bundle)
         expected_fragment = state.expected >> 4
 
-        # stale heads
+        # stale fragments
         discarded = False
         for member in members:
-            ring = self.member[member].ring
-            while ring and fragment_later(expected_fragment, ring[0].seq >> 4):
-                ring.popleft()
+            member_state = self.member[member]
+            while member_state.current and fragment_later(expected_fragment, member_state.current.number):
+                member_state.release(member_state.current)
                 discarded = True
 
         # match
         for member in members:
-            ring = self.member[member].ring
-            if ring and ring[0].seq >> 4 == expected_fragment:
-                word = ring[0].words[state.expected & 0xF]
+            member_state = self.member[member]
+            current = member_state.current
+            if current and current.number == expected_fragment:
+                word = current.words[state.expected & 0xF]
                 if state.expected & 0xF == FRAGMENT_WORDS - 1:
-                    ring.popleft()
+                    member_state.release(current)
+                else:
+                    member_state.started = current
                 self.play(bundle, word, False)
                 return
 
         # re-synchronization, ahead of loss
-        heads = [self.member[member].ring[0].seq for member in members if self.member[member].ring]
+        heads = self.current_seqs(members)
         if state.max_lead and heads and all(
                 seq_later(seq, state.expected) and (seq - state.expected) % SEQ_MODULUS > state.max_lead
                 for seq in heads):

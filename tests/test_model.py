@@ -571,17 +571,107 @@ class ReviewCaseTest(unittest.TestCase):
         self.assertEqual(words_of(receiver.bundle[0].played), payload(0x0100))
         self.assertEqual(receiver.member[1].slots_in_use, 0)
 
-    def test_sr6_reordered_within_member_played_lost(self):
-        receiver = receiver_with([0], playout_delay=100)
-        for seq in (0x00F0, 0x0110, 0x0100, 0x0120):
-            send_fragment(receiver, seq, 0)
-        receiver.idle(200)
+    def test_sr6_fragment_behind_later_one_plays(self):
+        receiver = receiver_with([0, 1], playout_delay=200)
+        for seq, member in ((0x0000, 0), (0x0010, 1), (0x0040, 0), (0x0030, 1), (0x0020, 0)):
+            send_fragment(receiver, seq, member)
+        self.assertEqual(receiver.bundle[0].state, pwb.STARTUP)
+        receiver.idle(300)
         played = receiver.bundle[0].played
-        self.assertEqual(words_of(played[:16]), payload(0x00F0))
-        self.assertEqual(played[16:32], [(pwb.DEFAULT_PATTERN, True)] * 16)
-        self.assertEqual(words_of(played[32:]), payload(0x0110) + payload(0x0120))
+        self.assertEqual(words_of(played), [word for seq in range(0, 0x50, 0x10) for word in payload(seq)])
+        self.assertFalse(any(lost_flags(played)))
         self.assertEqual(receiver.member[0].slots_in_use, 0)
 
+    def test_sr6_earlier_fragment_late_once_head_started(self):
+        receiver = receiver_with([0, 1], playout_delay=0)
+        receiver.ready = 0
+        send_fragment(receiver, 0x0100, 1)
+        send_fragment(receiver, 0x0120, 0)
+        send_fragment(receiver, 0x0130, 1)
+        receiver.ready = 1
+        receiver.idle(36)
+        bundle = receiver.bundle[0]
+        self.assertEqual(bundle.expected, 0x0124)
+        self.assertIs(receiver.member[0].started, receiver.member[0].current)
+
+        send_fragment(receiver, 0x0110, 0)
+        receiver.idle(60)
+        self.assertEqual(receiver.member[0].late_drops, 1)
+        self.assertEqual(receiver.member[0].committed, 1)
+        self.assertEqual(words_of(bundle.played[:16]), payload(0x0100))
+        self.assertEqual(bundle.played[16:32], [(pwb.DEFAULT_PATTERN, True)] * 16)
+        self.assertEqual(words_of(bundle.played[32:]), payload(0x0120) + payload(0x0130))
+
+    def test_sr6_earlier_fragment_committed_after_head_started_is_stale(self):
+        receiver = receiver_with([0, 1], playout_delay=0)
+        receiver.ready = 0
+        send_fragment(receiver, 0x0100, 1)
+        send_fragment(receiver, 0x0120, 0)
+        send_fragment(receiver, 0x0130, 1)
+
+        # The header passes the late check, and the payload is held back
+        # until the later fragment on the same member has started.
+        packet = pwb.fragment_packet(0x0110, 0, payload(0x0110))
+        receiver.cycle(packet[0])
+        receiver.ready = 1
+        for word in packet[1:16]:
+            receiver.cycle(word)
+        receiver.idle(18)
+        member = receiver.member[0]
+        bundle = receiver.bundle[0]
+        self.assertEqual(bundle.expected, 0x0121)
+        receiver.cycle(packet[16])
+        self.assertEqual(member.slots_in_use, 2)
+        self.assertEqual(member.current.seq, 0x0120)
+
+        receiver.idle(60)
+        self.assertEqual(member.late_drops, 0)
+        self.assertEqual(member.committed, 2)
+        self.assertEqual(member.slots_in_use, 0)
+        self.assertEqual(words_of(bundle.played[:16]), payload(0x0100))
+        self.assertEqual(bundle.played[16:32], [(pwb.DEFAULT_PATTERN, True)] * 16)
+        self.assertEqual(words_of(bundle.played[32:]), payload(0x0120) + payload(0x0130))
+
+    def test_sr6_ring_filled_out_of_order(self):
+        receiver = receiver_with([0], playout_delay=400)
+        order = [5, 0, 12, 3, 15, 8, 1, 10, 6, 14, 2, 9, 13, 4, 11, 7]
+        for index in order:
+            send_fragment(receiver, 0x0200 + 16 * index, 0)
+        member = receiver.member[0]
+        self.assertEqual(member.slots_in_use, pwb.SLOTS)
+        self.assertEqual(member.current.seq, 0x0200)
+        self.assertEqual(receiver.bundle[0].state, pwb.STARTUP)
+
+        receiver.idle(200)
+        self.assertEqual(receiver.bundle[0].state, pwb.PLAYING)
+        for seq in (0x0320, 0x0300, 0x0310):
+            send_fragment(receiver, seq, 0)
+        receiver.idle(300)
+        played = receiver.bundle[0].played
+        self.assertEqual(words_of(played), [word for seq in range(0x0200, 0x0330, 0x10) for word in payload(seq)])
+        self.assertFalse(any(lost_flags(played)))
+        self.assertEqual(member.full_drops, 0)
+        self.assertEqual(member.slots_in_use, 0)
+
+    def test_sr6_unstarted_head_replaced(self):
+        receiver = receiver_with([0, 1], playout_delay=0)
+        send_fragment(receiver, 0x0100, 1)
+        send_fragment(receiver, 0x0120, 0)
+        receiver.idle(10)
+        bundle = receiver.bundle[0]
+        member = receiver.member[0]
+        self.assertEqual(bundle.expected, 0x0110)
+        self.assertTrue(bundle.stalled)
+        self.assertEqual(member.current.seq, 0x0120)
+        self.assertIsNone(member.started)
+
+        send_fragment(receiver, 0x0110, 0)
+        self.assertEqual(member.current.seq, 0x0110)
+        receiver.idle(60)
+        played = bundle.played
+        self.assertEqual(words_of(played), payload(0x0100) + payload(0x0110) + payload(0x0120))
+        self.assertEqual(bundle.lost_count, 0)
+        self.assertEqual(member.slots_in_use, 0)
 
 if __name__ == "__main__":
     unittest.main()
