@@ -632,6 +632,22 @@ class ReviewCaseTest(unittest.TestCase):
         self.assertEqual(bundle.played[16:32], [(pwb.DEFAULT_PATTERN, True)] * 16)
         self.assertEqual(words_of(bundle.played[32:]), payload(0x0120) + payload(0x0130))
 
+    def test_sr6_head_replaced_while_bundle_plays(self):
+        receiver = receiver_with([0, 1, 2], playout_delay=0)
+        receiver.ready = 0
+        for seq, member in ((0x0000, 1), (0x0010, 2), (0x0030, 0), (0x0040, 1), (0x0050, 2), (0x0020, 0)):
+            send_fragment(receiver, seq, member)
+        self.assertEqual(receiver.member[0].current.seq, 0x0020)
+
+        # The bundle is picked in every cycle from here on, so member 0 is never
+        # out of the pick, and members 1 and 2 hold later fragments when the
+        # expected number reaches 0x0020.
+        receiver.ready = 1
+        receiver.idle(120)
+        played = receiver.bundle[0].played
+        self.assertEqual(words_of(played), [word for seq in range(0, 0x60, 0x10) for word in payload(seq)])
+        self.assertFalse(any(lost_flags(played)))
+
     def test_sr6_ring_filled_out_of_order(self):
         receiver = receiver_with([0], playout_delay=400)
         order = [5, 0, 12, 3, 15, 8, 1, 10, 6, 14, 2, 9, 13, 4, 11, 7]
