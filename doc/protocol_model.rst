@@ -16,18 +16,67 @@ them, the writer reserves, commits and rewinds slots, the trackers lend slots to
 pick holds a head and a next descriptor per member, discards stale fragments, declares losses by
 later heads or by the wait limit, re-synchronizes on lead, and restarts on a full ring. A member
 can be deactivated and flushed in mid-traffic. A message that a unit does not expect in its state
-is an assertion failure.
+is an assertion failure. This model still offers each member's fragments in arrival order.
 
-``pwb_pick.m`` follows the pick pipeline cycle by cycle: the tracker tables, the arbiter register
-and two return stages to the pick, the two-stage consumed return, head and next with a word index,
-the stalled bit, the wait counter and the schedule one cycle ahead. It has only the stalls and
-bypasses that the specification states.
+``pwb_pick.m`` follows the pick pipeline cycle by cycle, at two members, two slots, two words a
+fragment and fragment numbers modulo 8. It holds:
 
-Both check that words play in sequence order, that a played word carries exactly the payload
-stored for its number, that no word plays twice, that no state deadlocks, and that slot and credit
-counts stay consistent. Liveness is checked as reachability of progress from every state.
+* For each tracker, the slot table with a committed bit per slot (free is its complement, since the
+  model has no reservation), the slot that the pick holds as far as the returns have told it, and
+  a registered offer. The offer is the earliest committed slot that the pick does not hold.
+* A commit while no sweep runs updates the offer for the next cycle. A take that reaches the
+  tracker clears the offer and starts a sweep. The sweep is a free delay of one to
+  ``SWEEP_LIMIT`` (2) cycles, after which the offer is the earliest eligible slot.
+* For each member, one head in the pick (valid, slot, fragment number, started). The pick loads the
+  offer when the head is empty or consumed in this cycle. It swaps the offer in when the head is
+  unstarted, later than the offer and does not match in this cycle's pick, and the swapped-out
+  slot becomes eligible again once the tracker has seen the take.
+* Taken and consumed go back through two return stages. The pick ignores the offer for two cycles
+  after a take, until the tracker has seen it.
+* The stalled bit, the wait counter and the schedule one cycle ahead. A match or a loss clears the
+  stall, and so does a head load for any member of the bundle.
+* A network that can hold one fragment back for one member while later ones arrive, so that
+  fragments reach a member out of order, and that can lose fragments.
 
-.. list-table:: Results of ``make model``
+Properties
+----------
+
+Both models check that a played word comes from a slot that is still held for the pick and holds
+the expected fragment, and that no state deadlocks. The protocol model also accounts for every
+lent slot. Words leave in order and never twice because the expected number only moves forward and
+every word is read at it. Liveness is checked as reachability of progress from every state.
+``pwb_pick.m`` also checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - what it means
+   * - a held head is committed and unchanged
+     - no slot is freed or rewritten while the pick holds it
+   * - an offer is committed and not held
+     - the tracker never offers its held slot or a free one
+   * - take and consume assertions
+     - a take never names a slot whose take or consume is still in a return stage, and a consume
+       always names the slot that the tracker holds
+   * - no loss of a fragment stored in time
+     - a loss by later heads never falls on a fragment committed six cycles or more before the pick
+   * - an earlier fragment stored in time has replaced an unstarted head
+     - from the sixth cycle after its commit, a fragment that is earlier than its member's
+       unstarted head, and not behind the expected number, is the head
+
+Six cycles is the model's path from a commit to the head: two return stages for a take that was
+already on its way, a sweep of two cycles, the take and the head register. With five cycles the
+offer rule fails, so the bound is exact. At full size the part of this path up to the offer, with
+the real sweep, must fit in the 24 cycles that the interface note allows.
+
+To check each fragment against its commit time without an age on every slot, one committed
+fragment at a time is watched, and the model chooses freely at each commit whether to watch it.
+Every fragment is watched on some path. States are stored with all numbers moved so that the
+sender's next number is 0, because serial order is the same after such a move.
+
+.. list-table:: Results of ``make model``, four threads
    :header-rows: 1
 
    * - model
@@ -36,12 +85,18 @@ counts stay consistent. Liveness is checked as reachability of progress from eve
      - result
    * - ``pwb_protocol``
      - 20,983,616
-     - 222 s
-     - no error
+     - 507 s
+     - no error, past the five-minute limit
    * - ``pwb_pick``
-     - 611,992
-     - 36 s
+     - 462,242
+     - 87 s
      - no error
+
+The protocol model spends most of its time in the liveness pass, which runs on one thread. At
+four threads on our build machine it needed 507 s, so ``make model`` stops at its time limit on
+it. A first
+form of the pick model, with an age on every slot and numbers not moved, had not finished after
+15 minutes at three threads.
 
 Rejected rules
 --------------
@@ -69,15 +124,38 @@ counterexample. This also shows that the checks can fail.
        never picked again, so the counter never expires
      - the wait counter runs in every cycle while the bundle waits
    * - a stall set wins over a stall clear in the same cycle
-     - none (the wait counter clears the stall anyway)
+     - none (the next match or the wait limit clears the stall anyway)
      - the clear wins
+   * - a head is loaded only when it is empty or consumed, so that each member plays in arrival
+       order (``REPLACE_UNSTARTED`` false)
+     - fragment 0 goes to member 1, fragment 1 is held back for member 0, and fragment 2 reaches
+       member 0 and becomes its head. Fragment 1 commits behind it, member 1 takes fragment 3,
+       and the pick declares fragment 1 lost with both heads later, six cycles after its commit.
+     - an earlier offer replaces an unstarted head
+   * - an unstarted head is swapped only while its member is out of the pick (``SWAP_IN_PICK``
+       false)
+     - fragment 1 commits on member 0 behind its unstarted head, fragment 2, and the bundle is
+       picked in every cycle from then on. Member 0 is never out of the pick, member 1 takes
+       fragment 3, and fragment 1 is lost with both heads later.
+     - the swap is barred only for a head that matches in that cycle's pick
 
 Decisions taken while modelling
 -------------------------------
 
-* A prefetch that arrives in the cycle of a pick is installed after the pick's own update, with no
-  bypass.
-* The wait limit must be longer than the far end's word interval. The models assume it.
+* Every pick compares the heads as registered. A head loaded or swapped in the cycle of a pick
+  takes part from the next pick on, with no bypass.
+* The pick ignores the offer for two cycles after a take, as many as the return stages. With one
+  cycle the pick takes the same slot again before the tracker has seen the first take.
+* A started head is never swapped. The model passes without this bar, because an offer earlier
+  than a started head is already behind the expected number. We keep it, since a started head
+  swapped out for such a stale fragment comes back only after a return and a sweep, and its
+  bundle waits for it meanwhile.
+* A loss by the wait limit may fall on a fragment that is stored but not yet in its head, for
+  example while its member's head is refilled after the previous one was consumed. The rule
+  allows it, so the in-time check covers losses by later heads only. The wait limit must
+  therefore be longer than the refill from commit to head, as well as the far end's word
+  interval. The models assume both, and a loss by the wait limit falls only on numbers that the
+  far end has already sent.
 * Words play in order between restarts. A restart may take the expected number back to earlier
   arrivals (this is how a bundle recovers from late paths), so order across a restart is not
   claimed.
@@ -85,20 +163,30 @@ Decisions taken while modelling
 What the models leave out
 -------------------------
 
-* Fragments of two words instead of 16, a network depth of one fragment per member, one bundle (a
-  replay across bundles stands as a flush-count tag on stored fragments) and a fixed-priority
-  arbiter.
+* Fragments of two words instead of 16 and one bundle. In the protocol model a replay across
+  bundles stands as a flush-count tag on stored fragments, and the arbiter has a fixed priority.
+* The protocol model's network depth is one fragment per member. The pick model's network holds
+  back at most one fragment at a time.
 * The writer's late check, reset, the protection revision, the SRAM's read timing and round robin
   between bundles.
-* The pick model has no restart, flush or writer reservation.
+* The pick model has no restart, flush or writer reservation, and a full ring drops the fragment
+  as if the network had lost it. It has no late check, so fragments already behind the expected
+  number can commit, as they can through the writer's lagging view of the expected number.
+* The sweep's own steps. A sweep is a free delay that ends with the earliest eligible slot, so a
+  commit during a sweep is seen when it ends.
+* The tracker's record of its own offers is modelled as the slot carried with ``taken``.
+* The start-up scan is a free choice of the cycle in which the bundle starts, with the earliest
+  head.
 * Live sequence numbers stay within three fragments of each other, so the 16-bit wrap is assumed
   away.
-* At two slots the tracker's limit of two lent slots is never reached, so the check that a
-  prefetch never meets a full head and next cannot fire.
 * Rumur's liveness shows that progress can be reached from every state, not that it must happen
   under fair scheduling.
 
-Each counterexample is a case of the directed testbench's ``model_cases`` run: a member deactivated in mid-packet with ``prx``
-idle through the flush, every member of a playing bundle deactivated, a lost fragment while another
-member is empty and the framer's ready toggles, and every member flushed during start-up after
-losses.
+Each counterexample is a case of the directed testbench's ``model_cases`` run: a member deactivated
+in mid-packet with ``prx`` idle through the flush, every member of a playing bundle deactivated, a
+lost fragment while another member is empty and the framer's ready toggles, and every member
+flushed during start-up after losses. The two offer-order counterexamples are cases in the
+reference model's unit tests (``test_sr6_fragment_behind_later_one_plays`` and
+``test_sr6_head_replaced_while_bundle_plays``). The second depends on the bundle being picked in
+every cycle between the commit and the expected number reaching the fragment, which the reference
+model does not time, so it also needs a testbench case with that timing.
