@@ -75,3 +75,7 @@ r74,2026-12-23,uncommitted,global route,,,,1608,,,,17,r72 with each bank's captu
 r75,2026-12-23,uncommitted,global route,,,,390,,,,17,r72 with no logic rebuilt by any repair; 343 edges short after the slew repair and 390 after routing anew; stage stopped; not kept
 r76,2026-12-23,668727e,global route,0.410,0.00,,34,,,,17,r72's placement with a 25% slew and load repair at the clock tree stage; 4 edges short after the slew repair and 34 after the setup repair; kept
 r77,2026-12-23,uncommitted,global route,0.481,0.00,,199,,,,17,r76 with a 0.5 ns setup margin at the clock tree stage; 1768 repair buffers and 199 edges short; not kept
+r78,2026-12-23,c99cef0,final,-1.280,,0.064,323,0,,,17,the SR-6 RTL with r76's flow; pick loop -0.348 ns (func) and rst_n to the north-east trackers -1.280 ns (test modes) at the slow corner; 323 edges short
+r79,2026-12-23,uncommitted,global route,,,,1837,,,,17,r78 with the pick held in a region during global placement and the reset synchronizer at channel 3's mouth; 1837 edges short at the first route; stage stopped
+r80,2026-12-23,uncommitted,global route,,,,1781,,,,17,r78 with only the reset synchronizer held at channel 3's mouth; 1781 edges short after the slew repair; stage stopped
+r81,2026-12-23,uncommitted,global route,,,,462,,,,17,r78 with the reset synchronizer held in the band's middle above channel 3; 462 edges short after the slew repair and 1084 nets across the band's lower edge against 930 tracks; stage stopped
