@@ -53,8 +53,8 @@ Units
      - 24 x 1.7k
      - none
    * - realigner pick
-     - one head per member, expected number and state per bundle, scheduler, loss
-       and re-synchronization rules, read request
+     - one head and one offer copy per member, expected number and state per bundle, scheduler,
+       loss and re-synchronization rules, read request
      - 10k
      - ``tdm_out_ready``, east edge
    * - playout
@@ -195,9 +195,9 @@ Trackers and offers
 Each tracker keeps its member's slot table (the fragment number, seq[15:4], of every slot), a free
 bitmap, a committed bitmap, the measured delay and the counters. The realigner holds one head per
 member, and each tracker offers it the member's earliest committed fragment that the pick does not
-hold, in serial order of 12-bit fragment numbers. The offer leaves a tracker register and runs
-straight to the pick, one wire set per member. The pick's answers go back through the two return
-stages.
+hold, in serial order of 12-bit fragment numbers. The offer leaves a tracker register and ends on
+a copy register in the pick, one per member, and the heads load only from that copy. The pick's
+answers go back through the two return stages.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ stages.
      - earliest committed slot not held by the pick, low while a sweep after a take runs
    * - ``taken``
      - pick
-     - the head was loaded from the offer shown in that cycle
+     - the head was loaded from the pick's copy of the offer in that cycle
    * - ``consumed``
      - pick
      - the head was played to its end or discarded as stale
@@ -231,24 +231,28 @@ members would cost about 16 x 17 comparators.
   and after a swap the old head is back among the committed slots.
 * A commit starts a sweep that keeps the current offer and only replaces it with an earlier slot.
   A commit during a sweep runs one more sweep after it.
-* The tracker names the slot of a take from its own offer two cycles earlier, since the answer
-  arrives two cycles after the pick acted. It frees the held slot on a consumed bit.
+* The tracker names the slot of a take from its own offer three cycles earlier. The answer arrives
+  two cycles after the pick acted, and the pick acted on a copy one cycle old. It frees the held
+  slot on a consumed bit.
 
-The pick holds for each member the head (valid, slot, fragment number) and a started bit, set once
-a word of the head has been played.
+The pick holds for each member the head (valid, slot, fragment number), a started bit, set once
+a word of the head has been played, and a copy of the member's offer (valid, slot, fragment
+number). The copy is loaded from the tracker every cycle and is cleared while the member is
+flushed. The long wires from the trackers therefore end on one register per member, and the pick
+loop stays inside the pick.
 
-* A head that is consumed or empty loads the offer in the same cycle.
-* A valid, unstarted head is swapped for an earlier offer. The swap only waits while the head
+* A head that is consumed or empty loads the copy in the same cycle.
+* A valid, unstarted head is swapped for an earlier copy. The swap only waits while the head
   matches E in this pick, so it never enters the winner chain. Holding the swap off for every
   cycle in which the member's bundle is picked would starve a bundle that is picked every cycle.
-* After a load the pick ignores the member's offer for two cycles, until the tracker has seen
-  ``taken`` and dropped the offer.
+* After a load the pick ignores the member's copy for three cycles. The tracker drops its offer
+  at the end of the second, and the copy shows that one cycle later.
 
 The sweep has to be short enough for one member to carry a bundle at the arrival rate, 16 words in
 17 cycles, with no gap at a fragment boundary. A head is consumed by play at most once in 16
 advances of its bundle's E, because between two such consumptions E has to pass every word of the
 new head, a whole later fragment. At one advance a cycle that leaves 16 cycles between the load of
-a head in cycle t and its consumption, and the next offer must be ready by then:
+a head in cycle t and its consumption, and the next offer must be usable in the pick's copy by then:
 
 .. list-table::
    :header-rows: 1
@@ -256,33 +260,39 @@ a head in cycle t and its consumption, and the next offer must be ready by then:
    * - cycle
      - step
    * - t
-     - the head is consumed and the offer is loaded as the new head
+     - the head is consumed and the copy is loaded as the new head
    * - t + 1, t + 2
-     - ``taken`` and ``consumed`` in the two return stages, the offer ignored by the pick
+     - ``taken`` and ``consumed`` in the two return stages, the copy ignored by the pick
    * - end of t + 2
-     - the tracker frees the old slot, holds the new one and starts a fresh sweep
+     - the tracker frees the old slot, holds the new one, starts a fresh sweep and drops its offer
+   * - t + 3
+     - the copy still shows the old offer and is ignored
    * - t + 3 to t + 10
      - 8 sweep steps of two slots
    * - t + 11
-     - the next offer is valid at the pick
+     - the next offer is valid in the tracker's register
+   * - t + 12
+     - the next offer is valid in the pick's copy and can be loaded
    * - t + 16
      - the earliest consumption of the new head
 
-This leaves 5 cycles to spare. Return latency and start take 3 of the 16 cycles, so the sweep may
-last up to 13 cycles. One slot a cycle would need 16, and each fragment boundary would then cost 3
-cycles, 16 words in 19 cycles during a backlog, below the arrival rate.
+This leaves 4 cycles to spare. Return latency, the start of the sweep and the copy take 4 of the 16
+cycles, so the sweep may last up to 12 cycles. One slot a cycle would need 16, and each fragment
+boundary would then cost 4 cycles, 16 words in 20 cycles during a backlog, below the arrival rate.
 
 A fragment is offered at most 24 cycles after it commits. Its commit reaches the tracker five edges
 after its last word is taken on ``prx`` (cycle c). With no sweep running, the commit's sweep finds it
-by c + 8 and it is offered in c + 9 at the latest. A commit during a sweep is either seen by that
-sweep or by the one after it, which also ends by c + 9. The longest case is a take of the previous
-offer in cycle c, which the tracker learns at the end of c + 2. The fresh sweep then runs from
-c + 3 to c + 10, and the fragment is offered in c + 11. The pick loads or swaps it in that cycle,
-so it is the member's head 17 cycles after its last word was taken, 7 cycles inside the limit.
+by c + 8, it is in the tracker's offer in c + 9 at the latest and in the pick's copy in c + 10. A
+commit during a sweep is either seen by that sweep or by the one after it, which also ends by
+c + 9. A take of the previous offer in cycle c, which the tracker learns at the end of c + 2,
+restarts the sweep. The fresh sweep then runs from c + 3 to c + 10, the fragment is in the
+tracker's offer in c + 11 and in the pick's copy in c + 12. The pick loads or swaps it in that
+cycle, so it is the member's head 18 cycles after its last word was taken, 6 cycles inside the
+limit.
 
 Two cases fall outside the 16-cycle bound: a head that turns out stale, which is consumed in its
 first pick, and a swapped-in head whose first words were already declared lost. The next offer may
-then still be in its fresh sweep, and the member holds no head for up to 10 cycles. Its bundle
+then still be in its fresh sweep, and the member holds no head for up to 11 cycles. Its bundle
 waits only if E needs that member, and no word is lost by it, because a loss by later heads needs
 every active member to hold a head.
 
@@ -296,7 +306,7 @@ The scheduler chooses one bundle a cycle by round robin among the bundles that a
 stalled, and whose ``tdm_out_ready`` bit is high. The choice is registered (edge 0 of the playout),
 and the chosen bundle is picked one cycle later. A stalled bit is set when a pick finds no match, no
 loss, no re-synchronization and no stale head. It is cleared when an active member of the bundle
-loads its offer into an empty head or swaps it for an unstarted one, or when the wait counter
+loads its offer copy into an empty head or swaps it for an unstarted one, or when the wait counter
 reaches a non-zero ``WAIT_LIMIT``. There is no prefetch bus whose arrival could wake the bundle, so
 the head load does it, in the cycle of the load. A load that follows a consume in the same pick
 needs no wake, because that pick advanced E or discarded a stale head and set no stall, so the
@@ -428,7 +438,7 @@ it in ``FLUSH_STATUS``. A new cause inside the window starts the count again. Fo
 * The writer refuses the member's headers and aborts its open packet without commit.
 * The tracker clears its bitmaps, its held slot and its offer, and ignores taken and consumed bits
   for the member.
-* The pick clears the member's head and ignores its offer.
+* The pick clears the member's head and its copy of the offer, and ignores the offer.
 * The member is not active for the pick, the start-up rule or the loss rule.
 
 The window must outlast every message about the member that is in flight when the flush starts,
@@ -444,8 +454,8 @@ so that no old message lands in the new ring. The longest of these paths is a fe
      - three-edge delay in the writer, tracker register
      - 4
    * - offer
-     - tracker register, pick capture
-     - 1
+     - tracker register, the pick's copy, head
+     - 2
    * - taken and consumed bits
      - two stages, tracker register
      - 3
@@ -1693,11 +1703,17 @@ per channel is enough. Where the copy registers stand is left to placement.
 Offers and returns
 ~~~~~~~~~~~~~~~~~~
 
-Each tracker drives its offer (17 wires) straight from a register to the pick, and the pick
-returns two bits per member through two register stages. At 17 members that is 289 offer wires and
-34 return wires, against the 44 of the two prefetch buses that they replace. The offer has a whole
-cycle for up to about 2.8 mm of wire, the 12-bit compare against the head and the head's load
-select. These figures are estimates, because no layout has been run with the offers yet.
+Each tracker drives its offer (17 wires) from a register to a copy register in the pick, and the
+pick returns two bits per member through two register stages. At 17 members that is 289 offer wires
+and 34 return wires, against the 44 of the two prefetch buses that they replace. The offer has a
+whole cycle for up to about 2.8 mm of wire and nothing else. The compare against the head and the
+head's load select run from the copy, inside the pick.
+
+The first layout with the offers loaded the heads straight from the tracker registers. Placement
+then pulled each member's head and compares toward its tracker, across about 1.5 mm of the logic
+band, and the pick loop missed setup by 0.35 ns at ss through 1.78 mm of wire. The copy registers
+(289 flops at 17 members) keep the heads next to the rest of the pick. They cost one cycle of offer
+latency, which the bound in *Trackers and offers* allows for.
 
 Limits
 ------

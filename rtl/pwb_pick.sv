@@ -239,16 +239,34 @@ module pwb_pick
   // HEAD UPDATE
   // A consumed or empty head loads the offer at once. An unstarted head is
   // swapped for an earlier offer unless it matches in this pick, which keeps the
-  // swap off the winner chain. After a take the offer is ignored for the two
-  // cycles until the tracker has seen it.
+  // swap off the winner chain. Heads load only from the pick's own copy of the
+  // offer, which trails the tracker by a cycle, so after a take the copy is
+  // ignored for three cycles until it shows the tracker's answer to the take.
   for (genvar member = 0; member < MEMBERS; member++) begin : g_head
-    logic [1:0] take_wait;
-    logic       offer_usable;
-    logic       swap_ready;
+    logic        copy_valid;
+    logic [3:0]  copy_slot;
+    logic [11:0] copy_fragment;
+    logic [2:0]  take_wait;
+    logic        offer_usable;
+    logic        swap_ready;
 
-    assign offer_usable = offer_valid[member] && take_wait == '0 && !flushing[member];
+    // Offer copy
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_valid <= 1'b0;
+      end else begin
+        copy_valid <= offer_valid[member] && !flushing[member];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      copy_slot <= offer_slot[member];
+      copy_fragment <= offer_fragment[member];
+    end
+
+    assign offer_usable = copy_valid && take_wait == '0 && !flushing[member];
     assign swap_ready = head_valid[member] && !head_started[member]
-                        && fragment_earlier(offer_fragment[member], head_fragment[member]);
+                        && fragment_earlier(copy_fragment, head_fragment[member]);
     assign loadable[member] = offer_usable && (!head_valid[member] || swap_ready);
     assign take[member] = offer_usable && (consume[member] || !head_valid[member] || (swap_ready && !hit[member]));
 
@@ -258,7 +276,7 @@ module pwb_pick
         head_started[member] <= 1'b0;
         take_wait <= '0;
       end else begin
-        take_wait <= {take_wait[0], take[member]};
+        take_wait <= {take_wait[1:0], take[member]};
         if (flushing[member]) begin
           head_valid[member] <= 1'b0;
           head_started[member] <= 1'b0;
@@ -271,8 +289,8 @@ module pwb_pick
 
     always_ff @(posedge clk) begin
       if (take[member]) begin
-        head_fragment[member] <= offer_fragment[member];
-        head_slot[member] <= offer_slot[member];
+        head_fragment[member] <= copy_fragment;
+        head_slot[member] <= copy_slot;
       end
     end
   end

@@ -172,9 +172,10 @@ module pwb_tracker #(
   assign ring_full = occupancy[4];
 
   // HEAD HELD BY THE PICK
-  // Taken and consumed arrive two cycles after the pick acted, and a take
-  // names the slot that was offered then.
-  logic [1:0][3:0] shown_slot;
+  // Taken and consumed arrive two cycles after the pick acted, and the pick
+  // acts on its own copy of the offer, one cycle old. A take therefore names
+  // the slot that was offered three cycles before it arrives.
+  logic [2:0][3:0] shown_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,12 +183,12 @@ module pwb_tracker #(
       held_valid <= 1'b0;
       held_slot <= '0;
     end else begin
-      shown_slot <= {shown_slot[0], offer_slot};
+      shown_slot <= {shown_slot[1:0], offer_slot};
       if (flushing) begin
         held_valid <= 1'b0;
       end else if (take_hit) begin
         held_valid <= 1'b1;
-        held_slot <= shown_slot[1];
+        held_slot <= shown_slot[2];
       end else if (release_hit) begin
         held_valid <= 1'b0;
       end
