@@ -221,7 +221,7 @@ are compared as 12-bit serial numbers: one fragment is earlier than another when
 1 to 2047 fragments.
 
 * A member's current fragment is its earliest committed fragment that has not yet been played to its
-  end or discarded. A fragment is offered at most 24 cycles after it commits.
+  end or discarded. A fragment is offered at most 32 cycles after its last word is taken on ``prx``.
 * A fragment that commits earlier than the member's current fragment replaces it as long as no word
   of the current fragment has been played. The replaced fragment stays stored and is offered again
   in its turn. Once a word of the current fragment has been played, it is never replaced: it plays

@@ -69,7 +69,7 @@ every word is read at it. Liveness is checked as reachability of progress from e
 Six cycles is the model's path from a commit to the head: two return stages for a take that was
 already on its way, a sweep of two cycles, the take and the head register. With five cycles the
 offer rule fails, so the bound is exact. At full size the part of this path up to the offer, with
-the real sweep, must fit in the 24 cycles that the interface note allows.
+the real sweep, must fit in the 32 cycles that the interface note allows.
 
 To check each fragment against its commit time without an age on every slot, one committed
 fragment at a time is watched, and the model chooses freely at each commit whether to watch it.

@@ -280,15 +280,17 @@ This leaves 4 cycles to spare. Return latency, the start of the sweep and the co
 cycles, so the sweep may last up to 12 cycles. One slot a cycle would need 16, and each fragment
 boundary would then cost 4 cycles, 16 words in 20 cycles during a backlog, below the arrival rate.
 
-A fragment is offered at most 24 cycles after it commits. Its commit reaches the tracker five edges
+A fragment is offered at most 32 cycles after its last word is taken on ``prx``. Its commit reaches the tracker five edges
 after its last word is taken on ``prx`` (cycle c). With no sweep running, the commit's sweep finds it
 by c + 8, it is in the tracker's offer in c + 9 at the latest and in the pick's copy in c + 10. A
 commit during a sweep is either seen by that sweep or by the one after it, which also ends by
 c + 9. A take of the previous offer in cycle c, which the tracker learns at the end of c + 2,
 restarts the sweep. The fresh sweep then runs from c + 3 to c + 10, the fragment is in the
 tracker's offer in c + 11 and in the pick's copy in c + 12. The pick loads or swaps it in that
-cycle, so it is the member's head 18 cycles after its last word was taken, 6 cycles inside the
-limit.
+cycle, so it is the member's head 18 cycles after its last word was taken. The latest case is a
+take of another offer just before the sweep shows the fragment, in c + 9. The tracker learns it at
+the end of c + 11, the fresh sweep runs from c + 12 to c + 19, and the fragment is in the pick's
+copy in c + 21 and the member's head 27 cycles after its last word, 5 cycles inside the limit.
 
 Two cases fall outside the 16-cycle bound: a head that turns out stale, which is consumed in its
 first pick, and a swapped-in head whose first words were already declared lost. The next offer may
