@@ -46,8 +46,7 @@
       "+test=stalled_bundle +seed=8",
       "+test=late +seed=9",
       "+test=core_reset +seed=10",
-      "+test=apb_reset +seed=11",
-      "+test=apb_core_reset +seed=12"
+      "+test=apb_reset,apb_core_reset +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

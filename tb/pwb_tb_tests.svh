@@ -1,17 +1,42 @@
   // RUN CONTROL
+  int     tests_left = 0;        // tests still to come in this run
+  int     checks_at_start;
+  int     errors_at_start;
+  longint cycle_at_start;
+
   task automatic bench_start(input longint limit);
     int unsigned seed;
     logic [31:0] caps;
+
+    // A test that follows another drops the resets away from both clock edges, since the
+    // monitors sample on those edges.
+    if (cycle > 0) begin
+      test_mode = 1'b0;
+      pclk_on = 1;
+      cycles(4);
+      @(posedge pclk);
+      #7.0;
+    end
+
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     debug = $test$plusargs("debug");
     rng_state = seed * 32'h9E37_79B9 ^ 32'h2545_F491;
     if (rng_state == 0)
       rng_state = 1;
-    watchdog_cycles = limit;
+    watchdog_cycles = cycle + limit;
+    checks_at_start = checks;
+    errors_at_start = errors;
+    cycle_at_start = cycle;
     members = 24;
     shadow_reset();
     models_init();
+
+    // A test that follows another in the same run starts from a fresh model, so the reset below
+    // must not be taken as a core reset in traffic.
+    core_out_of_reset = 0;
+    apb_on_clk = 0;
+    apb_limit = 10;
 
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -48,7 +73,9 @@
 
   task automatic bench_finish();
     $display("SUMMARY %s: %0d checks, %0d errors, %0d cycles, longest APB access %0d pclk cycles",
-             test_name, checks, errors, cycle, apb_cycles_max);
+             test_name, checks - checks_at_start, errors - errors_at_start, cycle - cycle_at_start, apb_cycles_max);
+    if (tests_left > 0)
+      return;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
@@ -1419,9 +1446,27 @@
   endtask
 
   // RUN SELECTION
+  // +test= takes one test or several separated by commas, run one after the other.
   initial begin : run
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
+    string list;
+    string names [$];
+    int    first;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    for (int k = 0; k < names.size(); k++) begin
+      test_name = names[k];
+      tests_left = names.size() - 1 - k;
+      run_test();
+    end
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload":       test_workload();
       "registers":      test_registers();
@@ -1437,7 +1482,8 @@
       "apb_core_reset": test_apb_core_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
+        tests_left = 0;
         bench_finish();
       end
     endcase
-  end
+  endtask
