@@ -39,6 +39,7 @@
   int           fe_loss [32];
   bit           fe_hold [32];
   int           fe_swap [32];
+  bit           fe_reordered [BUNDLES][4096];
   bit           fe_disturbed [32];
   bit           fe_far_rx [32];
   longint       fe_member_key [32];
@@ -79,6 +80,18 @@
   int           range_min_high [32];
   int           range_max_low [32];
   int           range_max_high [32];
+
+  // FRAGMENTS BEHIND A LATER ONE OF THEIR MEMBER
+  typedef struct packed {
+    logic [1:0]  bundle;
+    logic [15:0] seq;
+    logic [63:0] decide_at;
+  } reorder_check_t;
+
+  reorder_check_t reorder_checks [$];
+  int           reorder_due;            // stored in time, so they must play
+  int           reorder_late;           // behind the words shown at their header, so they are late
+  int           reorder_free;           // either outcome allowed
 
   // PLAYOUT SCOREBOARD
   bit           rx_known [BUNDLES];
@@ -209,6 +222,7 @@
       for (int f = 0; f < 4096; f++) begin
         fe_state[b][f] = ST_UNSENT;
         fe_member_of[b][f] = 0;
+        fe_reordered[b][f] = 0;
         arrival[b][f] = 0;
       end
       first_arrival[b] = 0;
@@ -246,6 +260,10 @@
     prx_header_next = 1;
     prx_filler = 0;
     prx_pause = 0;
+    reorder_checks.delete();
+    reorder_due = 0;
+    reorder_late = 0;
+    reorder_free = 0;
     last_tdm_out_cycle = 0;
     prx_filler_member = 31;
     counts_exact = 1;
@@ -334,6 +352,7 @@
         if (fe_swap[member] > 0) begin
           fe_swap[member]--;
           fe_state[b][number] = ST_MAYLOSE;
+          fe_reordered[b][number] = 1;
           key += 2 * longint'(fe_period[b]) * fe_member_count[b] + 1;
         end
         else
@@ -465,7 +484,8 @@
     exp_far_rx_known[m] = 1;
     if (prx_meta.kind == K_LENGTH)
       exp_length[m]++;
-    else if (member_rx(m) && prx_meta.kind != K_LATE)
+    else if (member_rx(m) && prx_meta.kind != K_LATE
+             && !(prx_meta.kind == K_GOOD && reorder_late_at_header(int'(prx_meta.bundle), seq)))
       exp_commits[m]++;
 
     // lead window against the played sequence
@@ -497,6 +517,58 @@
           if (low > range_max_low[m])
             range_max_low[m] = low;
         end
+      end
+    end
+  endfunction
+
+  // REORDERED FRAGMENTS
+  // The writer sees the expected number at most four cycles late, and the realigner has picked at
+  // least the words shown, so a fragment already passed by the words shown eight cycles before
+  // its header is late.
+  function automatic bit reorder_late_at_header(int b, logic [15:0] seq);
+    if (!fe_reordered[b][seq[15:4]])
+      return 0;
+    if (rx_known[b] && rx_history_known[b][8] && serial_diff(rx_history[b][8], seq + 16'd16) >= 0) begin
+      fe_reordered[b][seq[15:4]] = 0;
+      reorder_late++;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // A fragment is judged 40 cycles after its last word: eight cycles of write pipeline, 24 to its
+  // offer and eight more for the words picked by then to be shown.
+  function automatic void reorder_stored(int b, logic [15:0] seq);
+    reorder_check_t entry;
+    if (!fe_reordered[b][seq[15:4]])
+      return;
+    entry.bundle = 2'(b);
+    entry.seq = seq;
+    entry.decide_at = 64'(cycle + 40);
+    reorder_checks.push_back(entry);
+  endfunction
+
+  // Offered before the expected number reached it, the fragment replaced its member's unstarted
+  // current fragment and must play.
+  function automatic void reorder_decide();
+    reorder_check_t entry;
+    int             b;
+    logic [11:0]    number;
+    while (reorder_checks.size() > 0 && longint'(reorder_checks[0].decide_at) <= cycle) begin
+      entry = reorder_checks.pop_front();
+      b = int'(entry.bundle);
+      number = entry.seq[15:4];
+      fe_reordered[b][number] = 0;
+      if (fe_state[b][number] == ST_MAYLOSE && !rx_jump_allowed[b] && !fe_disturbed[fe_member_of[b][number]]
+          && (!rx_known[b] || serial_diff(rx_next[b], entry.seq) < 0)) begin
+        fe_state[b][number] = ST_SENT;
+        reorder_due++;
+        if (debug)
+          $display("DEBUG %0d fragment 0x%04h of bundle %0d stored in time behind a later one, must play", cycle, entry.seq, b);
+      end
+      else begin
+        reorder_free++;
+        counts_exact = 0;
       end
     end
   endfunction
@@ -871,6 +943,7 @@
     monitor_tdm_out();
     monitor_ptx();
     monitor_fres();
+    reorder_decide();
     if (scan_out !== 8'h00 && core_release_edges > 2 && test_mode === 1'b0)
       fail($sformatf("scan_out is 0x%02h in functional operation", scan_out));
 
@@ -901,6 +974,7 @@
       else if (prx_last === 1'b1 && prx_meta.kind == K_GOOD && prx_words.size() == 1 && int'(prx_meta.words) == 17
                && member_rx(int'(prx_meta.member))) begin
         arrival[prx_meta.bundle][prx_meta.seq[15:4]] = cycle;
+        reorder_stored(int'(prx_meta.bundle), prx_meta.seq);
         if (first_arrival[prx_meta.bundle] == 0 && cfg_bundle_enable[prx_meta.bundle])
           first_arrival[prx_meta.bundle] = cycle;
       end
@@ -974,6 +1048,7 @@
     end
     tx_expect.delete();
     tx_transfer_cycles.delete();
+    reorder_checks.delete();
     tx_phase = 0;
     ptx_words_in_packet = 0;
     ptx_hold = 0;

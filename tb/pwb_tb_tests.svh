@@ -1012,6 +1012,8 @@
     int          late;
     bit          negative;
     longint      deadline;
+    int          due;
+    int          free;
     bench_start(60000);
     fe_set_members(0, 0, 4, 1);
     for (int m = 0; m < 4; m++)
@@ -1035,10 +1037,16 @@
       cycles(500);
     end
 
-    // a fragment behind a later one of its member, while the framer holds the bundle back
+    // A fragment behind a later one of its member, stored while the framer holds the bundle
+    // back. The hold lasts until the fragment has been judged, so it is stored in time.
     out_ready_mode[1] = 1;
+    due = reorder_due;
+    free = reorder_free;
     fe_swap[5] = 1;
-    cycles(600);
+    deadline = cycle + 1500;
+    while (reorder_due == due && reorder_free == free && cycle < deadline)
+      @(posedge clk);
+    check(reorder_due > due, "bench: the fragment held back on member 5 was not stored before bundle 1 reached it");
     out_ready_mode[1] = 0;
     cycles(300);
 
@@ -1070,13 +1078,19 @@
     cycles(100);
     quiesce();
     check_all_played(0, 1000);
+    check_all_played(1, 300);
     check(rx_jumps[1] == 0, "bundle 1 restarted with LATE_LIMIT 0 (Registers, LATE_LIMIT: 0 turns the rule off)");
     late = 0;
     for (int m = 4; m < 6; m++) begin
       apb_read(member_reg(m, M_DROPS), data);
       late += int'(data[7:0]);
     end
-    check(late >= 3, $sformatf("%0d late fragments counted on bundle 1 for 4 held back (Registers, DROPS; Limits)", late));
+    $display("NOTE bundle 1: %0d held-back fragments late at their header, %0d stored in time, %0d near the expected number; DROPS.late %0d",
+             reorder_late, reorder_due, reorder_free, late);
+    check(late >= 3, $sformatf("%0d late fragments counted on bundle 1 for 4 held back (Registers, DROPS)", late));
+    check(late >= reorder_late && late <= reorder_late + reorder_free,
+          $sformatf("%0d late fragments counted on bundle 1, expected %0d to %0d from the words shown when the held-back fragments arrived (Receive, rule 4)",
+                    late, reorder_late, reorder_late + reorder_free));
     expect_read(bundle_reg(1, B_RESTARTS), 32'hFFFF, 32'd0, "RESTARTS of bundle 1 with LATE_LIMIT 0");
     check_play_counters(1);
     late = 0;
