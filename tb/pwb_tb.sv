@@ -122,12 +122,13 @@ module pwb_tb;
   string  test_name;
   int     errors = 0;
   int     checks = 0;
+  int     errors_shown_from = 0;   // a run of several parts prints the first errors of each
   longint cycle = 0;
   longint watchdog_cycles = 0;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= 60)
+    if (errors - errors_shown_from <= 60)
       $display("ERROR %0.1f ns cycle %0d [%s] %s", $realtime, cycle, test_name, what);
   endfunction
 

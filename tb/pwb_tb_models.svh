@@ -25,6 +25,7 @@
   localparam logic [2:0] K_FILLER  = 3'd3;  // idle filler, refused
   localparam logic [2:0] K_CUT     = 3'd4;  // remains of a packet cut by a core reset
   localparam logic [2:0] K_LATE    = 3'd5;  // accepted header, late for a playing bundle
+  localparam logic [2:0] K_FULL    = 3'd6;  // accepted header, refused for a full ring
 
   bit           fe_on [BUNDLES];
   int           fe_period [BUNDLES];
@@ -56,6 +57,8 @@
   packet_meta_t inject_meta [$];
   bit           prx_filler;
   bit           prx_pause;
+  bit           prx_gap_on;
+  int           prx_gap_left;           // words of the open packet held back while prx_gap_on
   int           prx_filler_member;
 
   // EXPECTED RECEIVE COUNTERS
@@ -260,6 +263,8 @@
     prx_header_next = 1;
     prx_filler = 0;
     prx_pause = 0;
+    prx_gap_on = 0;
+    prx_gap_left = 0;
     reorder_checks.delete();
     reorder_due = 0;
     reorder_late = 0;
@@ -484,7 +489,7 @@
     exp_far_rx_known[m] = 1;
     if (prx_meta.kind == K_LENGTH)
       exp_length[m]++;
-    else if (member_rx(m) && prx_meta.kind != K_LATE
+    else if (member_rx(m) && prx_meta.kind != K_LATE && prx_meta.kind != K_FULL
              && !(prx_meta.kind == K_GOOD && reorder_late_at_header(int'(prx_meta.bundle), seq)))
       exp_commits[m]++;
 
@@ -991,7 +996,7 @@
     fe_generate();
     if (prx_words.size() == 0)
       prx_next_packet();
-    if (prx_words.size() > 0) begin
+    if (prx_words.size() > 0 && !(prx_gap_on && !prx_header_next && prx_words.size() == prx_gap_left)) begin
       prx_valid <= 1'b1;
       prx_data <= prx_words[0].data;
       prx_last <= prx_words[0].last;

@@ -240,11 +240,12 @@
     expect_read(bundle_reg(b, B_LOST), '1, 32'(rx_lost[b]), $sformatf("LOST of bundle %0d", b));
   endtask
 
-  // Exact receive counters of a member, for runs without late, full or flushed fragments.
-  task automatic check_member_counters(input int m);
+  // Exact receive counters of a member, for runs without flushed fragments.
+  task automatic check_member_counters(input int m, input int late = 0, input int full = 0);
     logic [31:0] data;
     expect_read(member_reg(m, M_COUNTS), '1, {16'(exp_headers[m]), 16'(exp_commits[m])}, $sformatf("COUNTS of member %0d", m));
-    expect_read(member_reg(m, M_DROPS), 32'h00FF_FFFF, {8'd0, 8'(exp_length[m]), 8'd0, 8'd0}, $sformatf("DROPS of member %0d", m));
+    expect_read(member_reg(m, M_DROPS), 32'h00FF_FFFF, {8'd0, 8'(exp_length[m]), 8'(full), 8'(late)},
+                $sformatf("DROPS of member %0d (late %0d, full %0d expected)", m, late, full));
     apb_read(member_reg(m, M_STATUS), data);
     check(data[4:0] == 5'd0 && data[9] == 1'b0, $sformatf("MEMBER_STATUS of member %0d is 0x%08h after the traffic drained, expected no slot in use (Registers)", m, data));
     if (exp_far_rx_known[m])
@@ -1167,6 +1168,333 @@
     check_play_counters(1);
   endtask
 
+  // REORDERING WITHIN A MEMBER
+  // Bundle 0 takes members 0 and 1, bundle 1 members 2 and 3, bundle 2 member 4 alone and bundle 3
+  // members 6 and 7. Each part injects its fragments itself and waits for them to play out.
+  int scramble [16];
+  int part_errors;
+
+  function automatic void scramble_fragments();
+    int other;
+    int held;
+    for (int k = 0; k < 16; k++)
+      scramble[k] = k;
+    for (int k = 15; k > 0; k--) begin
+      other = random_range(0, k);
+      held = scramble[k];
+      scramble[k] = scramble[other];
+      scramble[other] = held;
+    end
+
+    // the earliest must not come first, so that arrival order and sequence order differ at once
+    if (scramble[0] == 0) begin
+      scramble[0] = scramble[15];
+      scramble[15] = 0;
+    end
+  endfunction
+
+  function automatic void send_fragment(logic [2:0] kind, int m, int b, logic [15:0] seq, byte state);
+    fe_state[b][seq[15:4]] = state;
+    fe_member_of[b][seq[15:4]] = byte'(m);
+    inject_packet(kind, m, b, seq, 17, 1);
+  endfunction
+
+  task automatic prx_drain();
+    longint deadline;
+    deadline = cycle + 2000;
+    while ((inject_meta.size() > 0 || prx_words.size() > 0) && cycle < deadline)
+      @(posedge clk);
+    check(inject_meta.size() == 0 && prx_words.size() == 0, "prx did not take the injected packets (Receive)");
+  endtask
+
+  // Wait until bundle b has shown word seq, played or lost.
+  task automatic wait_shown(input int b, input logic [15:0] seq, input int limit, output bit shown);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(rx_known[b] && serial_diff(rx_next[b], seq) > 0) && cycle < deadline)
+      @(posedge clk);
+    shown = rx_known[b] && serial_diff(rx_next[b], seq) > 0;
+  endtask
+
+  function automatic int words_played(int b, logic [15:0] seq);
+    int count;
+    count = 0;
+    for (int i = 0; i < 16; i++)
+      count += int'(played[b][seq + 16'(i)]);
+    return count;
+  endfunction
+
+  function automatic void part_start(string name);
+    test_name = name;
+    errors_shown_from = errors;
+    part_errors = errors;
+  endfunction
+
+  function automatic void part_end();
+    $display("NOTE %s: %0d errors", test_name, errors - part_errors);
+  endfunction
+
+  // Member 0 carries 0x0000, 0x0020 and 0x0040, with 0x0040 ahead of 0x0020, and member 1 carries
+  // 0x0010 and 0x0030. All are stored before playout starts.
+  task automatic reorder_review_case();
+    bit shown;
+    part_start("reorder a");
+    send_fragment(K_GOOD, 0, 0, 16'h0000, ST_SENT);
+    send_fragment(K_GOOD, 1, 0, 16'h0010, ST_SENT);
+    send_fragment(K_GOOD, 0, 0, 16'h0040, ST_SENT);
+    send_fragment(K_GOOD, 1, 0, 16'h0030, ST_SENT);
+    send_fragment(K_GOOD, 0, 0, 16'h0020, ST_SENT);
+    fe_seq[0] = 16'h0050;
+    prx_drain();
+    check(!rx_known[0], "bench: bundle 0 started before its five fragments were stored");
+    wait_shown(0, 16'h004F, 1200, shown);
+    check(shown, $sformatf("bundle 0 did not reach 0x004F, next word due 0x%04h (Receive, Playing)", rx_next[0]));
+    check(words_played(0, 16'h0020) == 16,
+          $sformatf("bundle 0 played %0d of the 16 words of 0x0020, which reached member 0 behind 0x0040 and before playout started (Receive, fragments offered by sequence number)",
+                    words_played(0, 16'h0020)));
+    cycles(20);
+    check_all_played(0, 80);
+    check(rx_lost[0] == 0, $sformatf("bundle 0 lost %0d words with every fragment stored", rx_lost[0]));
+    check_member_counters(0);
+    check_member_counters(1);
+    part_end();
+  endtask
+
+  // The earlier fragment meets a later head of its member that has started. Member 2 carries
+  // 0x0100, 0x0160 and 0x0140 in that order, member 3 carries 0x0110, 0x0130 and 0x0150, and
+  // 0x0120 is lost before it arrives. It then comes on member 2 while 0x0140 plays: first with its
+  // header after the expected number passed it (late), then, for the next fragments, with its
+  // header ahead of the expected number and its last word after (stored, then stale).
+  task automatic reorder_behind_started();
+    logic [15:0] base;
+    bit          shown;
+    int          lost;
+    longint      deadline;
+    part_start("reorder b");
+    base = 16'h0100;
+    lost = rx_lost[1];
+    send_fragment(K_GOOD, 2, 1, base, ST_SENT);
+    send_fragment(K_GOOD, 3, 1, base + 16'h10, ST_SENT);
+    send_fragment(K_GOOD, 2, 1, base + 16'h60, ST_SENT);
+    send_fragment(K_GOOD, 3, 1, base + 16'h30, ST_SENT);
+    send_fragment(K_GOOD, 2, 1, base + 16'h40, ST_SENT);
+    send_fragment(K_GOOD, 3, 1, base + 16'h50, ST_SENT);
+    fe_state[1][base[15:4] + 12'd2] = ST_DROPPED;
+    fe_member_of[1][base[15:4] + 12'd2] = 8'd2;
+    fe_seq[1] = base + 16'h70;
+    prx_drain();
+    check(!rx_known[1], "bench: bundle 1 started before its six fragments were stored");
+
+    // late at the writer
+    wait_shown(1, base + 16'h40, 1200, shown);
+    out_ready_mode[1] = 1;
+    check(shown, $sformatf("bundle 1 did not reach 0x0140, next word due 0x%04h (Receive, Playing)", rx_next[1]));
+    cycles(10);
+    check(serial_diff(rx_next[1], base + 16'h50) < 0, "bench: 0x0140 played to its end before 0x0120 was sent");
+    send_fragment(K_LATE, 2, 1, base + 16'h20, ST_DROPPED);
+    prx_drain();
+    cycles(60);
+    out_ready_mode[1] = 0;
+    wait_shown(1, base + 16'h6F, 600, shown);
+    check(shown, $sformatf("bundle 1 did not reach 0x016F, next word due 0x%04h (Receive, Playing)", rx_next[1]));
+    check(rx_lost[1] - lost == 16,
+          $sformatf("bundle 1 lost %0d words, expected the 16 of 0x0120 alone, which arrived late on member 2 (Receive, rule 4)", rx_lost[1] - lost));
+    cycles(20);
+    check_member_counters(2, 1, 0);
+    check_member_counters(3);
+
+    // stored, then stale
+    base += 16'h70;
+    lost = rx_lost[1];
+    out_ready_mode[1] = 1;
+    cycles(8);
+    send_fragment(K_GOOD, 2, 1, base, ST_SENT);
+    send_fragment(K_GOOD, 3, 1, base + 16'h10, ST_SENT);
+    send_fragment(K_GOOD, 2, 1, base + 16'h60, ST_SENT);
+    send_fragment(K_GOOD, 2, 1, base + 16'h40, ST_SENT);
+    send_fragment(K_GOOD, 3, 1, base + 16'h30, ST_SENT);
+    send_fragment(K_GOOD, 3, 1, base + 16'h50, ST_SENT);
+    fe_seq[1] = base + 16'h70;
+    prx_drain();
+
+    // The header and ten payload words of the third fragment go in while the framer holds the
+    // bundle at its first fragment, and the last six words follow once the fifth fragment plays.
+    prx_gap_left = 6;
+    prx_gap_on = 1;
+    send_fragment(K_GOOD, 2, 1, base + 16'h20, ST_DROPPED);
+    deadline = cycle + 200;
+    while (!(inject_meta.size() == 0 && prx_words.size() == 6 && !prx_header_next) && cycle < deadline)
+      @(posedge clk);
+    check(prx_words.size() == 6, "bench: the split packet did not start");
+    cycles(4);
+    out_ready_mode[1] = 0;
+    wait_shown(1, base + 16'h40, 600, shown);
+    out_ready_mode[1] = 1;
+    check(shown, $sformatf("bundle 1 did not reach 0x%04h, next word due 0x%04h (Receive, Playing)", base + 16'h40, rx_next[1]));
+    cycles(10);
+    check(serial_diff(rx_next[1], base + 16'h50) < 0, $sformatf("bench: 0x%04h played to its end before 0x%04h committed", base + 16'h40, base + 16'h20));
+    prx_gap_on = 0;
+    prx_drain();
+    cycles(60);
+    out_ready_mode[1] = 0;
+    wait_shown(1, base + 16'h6F, 600, shown);
+    check(shown, $sformatf("bundle 1 did not reach 0x%04h, next word due 0x%04h (Receive, Playing)", base + 16'h6F, rx_next[1]));
+    check(rx_lost[1] - lost == 16,
+          $sformatf("bundle 1 lost %0d words, expected the 16 of 0x%04h alone, stored on member 2 after 0x%04h started (Receive, a started fragment is never replaced)",
+                    rx_lost[1] - lost, base + 16'h20, base + 16'h40));
+    cycles(20);
+    check_member_counters(2, 1, 0);
+    check_member_counters(3);
+    part_end();
+  endtask
+
+  // Member 4 alone fills its ring twice with 16 fragments in a scrambled order. The first set is
+  // stored across the sequence wrap before playout and must play in full. The second is stored
+  // while the framer holds the bundle, and a 17th fragment must then be refused and restart it.
+  task automatic reorder_full_ring();
+    logic [15:0] base;
+    bit          shown;
+    int          jumps;
+    int          order [4];
+    part_start("reorder c");
+    base = 16'hFF80;
+    scramble_fragments();
+    for (int k = 0; k < 16; k++)
+      send_fragment(K_GOOD, 4, 2, base + 16'(16 * scramble[k]), ST_SENT);
+    fe_seq[2] = base + 16'd256;
+    prx_drain();
+    check(!rx_known[2], "bench: bundle 2 started before its 16 fragments were stored");
+    wait_shown(2, base + 16'd255, 1500, shown);
+    check(shown, $sformatf("bundle 2 did not reach 0x%04h, next word due 0x%04h (Receive, Playing)", base + 16'd255, rx_next[2]));
+    check(rx_lost[2] == 0, $sformatf("bundle 2 lost %0d words of 16 fragments stored out of order on member 4 (Receive, fragments offered by sequence number)", rx_lost[2]));
+    cycles(20);
+    check_all_played(2, 256);
+
+    // a full ring restarts nothing until a fragment is refused
+    base += 16'd256;
+    out_ready_mode[2] = 1;
+    rx_jump_allowed[2] = 1;
+    cycles(8);
+    scramble_fragments();
+    for (int k = 0; k < 16; k++)
+      send_fragment(K_GOOD, 4, 2, base + 16'(16 * scramble[k]), ST_DROPPED);
+    prx_drain();
+    cycles(40);
+    expect_read(member_reg(4, M_STATUS), 32'h1F, 32'd16, "MEMBER_STATUS slots of member 4 with 16 fragments stored out of order (Receive, slots taken one by one)");
+    expect_read(bundle_reg(2, B_RX_STATE), 32'h3, 32'd2, "RX_STATE of bundle 2 with a full ring and no fragment refused (Receive, rule 5)");
+    send_fragment(K_FULL, 4, 2, base + 16'd256, ST_DROPPED);
+    prx_drain();
+    cycles(60);
+    expect_read(member_reg(4, M_DROPS), 32'h0000_FF00, 32'h0000_0100, "DROPS.full of member 4 after a fragment refused for a full ring (Receive, rule 5)");
+    expect_read(bundle_reg(2, B_RESTARTS), 32'hFFFF, 32'd1, "RESTARTS of bundle 2 after a fragment refused for a full ring (Receive, rule 5)");
+    expect_read(bundle_reg(2, B_RX_STATE), 32'h3, 32'd1, "RX_STATE of bundle 2 after a fragment refused for a full ring (Receive, rule 5: restart)");
+    expect_read(member_reg(4, M_STATUS), 32'h21F, 32'd0, "MEMBER_STATUS of member 4 after its bundle restarted (flushed ring)");
+
+    // the restart takes the earliest of the next fragments
+    base += 16'd640;
+    out_ready_mode[2] = 0;
+    jumps = rx_jumps[2];
+    order = '{2, 0, 3, 1};
+    for (int k = 0; k < 4; k++)
+      send_fragment(K_GOOD, 4, 2, base + 16'(16 * order[k]), ST_SENT);
+    fe_seq[2] = base + 16'd64;
+    prx_drain();
+    wait_shown(2, base + 16'd63, 1200, shown);
+    check(shown, $sformatf("bundle 2 did not reach 0x%04h after its restart, next word due 0x%04h (Receive, Start-up)", base + 16'd63, rx_next[2]));
+    check(rx_jumps[2] == jumps + 1 && rx_base[2] == base,
+          $sformatf("bundle 2 resumed at 0x%04h after its restart, expected the earliest fragment stored, 0x%04h (Receive, Start-up)", rx_base[2], base));
+    rx_jump_allowed[2] = 0;
+    cycles(20);
+    check_all_played(2, 320);
+    check_member_counters(4, 0, 1);
+    part_end();
+  endtask
+
+  // An earlier fragment replaces the unstarted current fragment of its member. Member 6 carries
+  // 0x4000 and then 0x4080, member 7 0x4010 to 0x4060 and 0x4090, and 0x4070 reaches member 6 as
+  // soon as 0x4010 plays, about 90 words before its turn. Then member 6 gets 0x40A0 and 0x40C0,
+  // and 0x40B0 comes while the bundle waits for it.
+  task automatic reorder_replaced_head();
+    logic [15:0] base;
+    bit          shown;
+    longint      committed;
+    part_start("reorder d");
+    base = 16'h4000;
+    send_fragment(K_GOOD, 6, 3, base, ST_SENT);
+    for (int k = 1; k <= 6; k++)
+      send_fragment(K_GOOD, 7, 3, base + 16'(16 * k), ST_SENT);
+    send_fragment(K_GOOD, 6, 3, base + 16'h80, ST_SENT);
+    send_fragment(K_GOOD, 7, 3, base + 16'h90, ST_SENT);
+    fe_seq[3] = base + 16'hA0;
+    prx_drain();
+    check(!rx_known[3], "bench: bundle 3 started before its fragments were stored");
+    wait_shown(3, base + 16'h10, 1200, shown);
+    check(shown, $sformatf("bundle 3 did not reach 0x4010, next word due 0x%04h (Receive, Playing)", rx_next[3]));
+    send_fragment(K_GOOD, 6, 3, base + 16'h70, ST_SENT);
+    prx_drain();
+    committed = cycle;
+    wait_shown(3, base + 16'h70, 600, shown);
+    $display("NOTE 0x4070 was due %0d cycles after its last word reached the writer", cycle - committed);
+    check(shown && cycle - committed >= 40, $sformatf("bench: 0x4070 was due only %0d cycles after it committed", cycle - committed));
+    wait_shown(3, base + 16'h9F, 600, shown);
+    check(shown, $sformatf("bundle 3 did not reach 0x409F, next word due 0x%04h (Receive, Playing)", rx_next[3]));
+    check(words_played(3, base + 16'h70) == 16,
+          $sformatf("bundle 3 played %0d of the 16 words of 0x4070, which reached member 6 behind the unstarted 0x4080 well before its turn (Receive, an earlier fragment replaces an unstarted current fragment)",
+                    words_played(3, base + 16'h70)));
+
+    // the bundle waits for the earlier fragment
+    base += 16'hA0;
+    send_fragment(K_GOOD, 6, 3, base, ST_SENT);
+    send_fragment(K_GOOD, 6, 3, base + 16'h20, ST_SENT);
+    fe_state[3][base[15:4] + 12'd1] = ST_SENT;
+    fe_member_of[3][base[15:4] + 12'd1] = 8'd6;
+    fe_seq[3] = base + 16'h30;
+    prx_drain();
+    wait_shown(3, base + 16'h0F, 600, shown);
+    check(shown, $sformatf("bundle 3 did not reach 0x40AF, next word due 0x%04h (Receive, Playing)", rx_next[3]));
+    cycles(300);
+    check(rx_next[3] == base + 16'h10, $sformatf("bench: bundle 3 did not wait at 0x40B0, next word due 0x%04h", rx_next[3]));
+    send_fragment(K_GOOD, 6, 3, base + 16'h10, ST_SENT);
+    prx_drain();
+    wait_shown(3, base + 16'h2F, 400, shown);
+    check(shown, $sformatf("bundle 3 did not play 0x40B0 and 0x40C0 after 0x40B0 reached member 6 behind the unstarted 0x40C0 while the bundle waited; next word due 0x%04h (Receive, an earlier fragment replaces an unstarted current fragment)",
+                           rx_next[3]));
+    cycles(20);
+    check(rx_lost[3] == 0, $sformatf("bundle 3 lost %0d words with every fragment stored in time", rx_lost[3]));
+    check_all_played(3, 208);
+    check_member_counters(6);
+    check_member_counters(7);
+    part_end();
+  endtask
+
+  task automatic test_reorder();
+    bench_start(40000);
+    setup_member(0, 0, 1, 0);
+    setup_member(1, 0, 1, 0);
+    setup_member(2, 1, 1, 0);
+    setup_member(3, 1, 1, 0);
+    setup_member(4, 2, 1, 0);
+    setup_member(6, 3, 1, 0);
+    setup_member(7, 3, 1, 0);
+    for (int b = 0; b < BUNDLES; b++)
+      setup_bundle(b, 400, 0, 0, 0);
+    after_write_settle();
+
+    reorder_review_case();
+    reorder_behind_started();
+    reorder_full_ring();
+    reorder_replaced_head();
+
+    test_name = "reorder";
+    for (int b = 0; b < BUNDLES; b++) begin
+      check_play_counters(b);
+      expect_read(bundle_reg(b, B_RESTARTS), 32'hFFFF, b == 2 ? 32'd1 : 32'd0, $sformatf("RESTARTS of bundle %0d", b));
+    end
+    expect_read(12'(R_RX_BAD_HEADERS), '1, 32'd0, "RX_BAD_HEADERS");
+    expect_read(12'(R_FLUSH_STATUS), '1, 32'd0, "FLUSH_STATUS");
+    bench_finish();
+  endtask
+
   // Traffic for the reset runs: two bundles with four members each.
   task automatic reset_traffic_setup();
     for (int m = 0; m < 8; m++)
@@ -1494,6 +1822,7 @@
       "core_reset":     test_core_reset();
       "apb_reset":      test_apb_reset();
       "apb_core_reset": test_apb_core_reset();
+      "reorder":        test_reorder();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         tests_left = 0;
