@@ -180,8 +180,6 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - A fragment arrives behind a later fragment of the same member. It is played as lost and then
        discarded as stale.
      - low
-     - None in the base revision. Fragments are offered in arrival order per member, and this is
-       stated as a limit in the interface note. A sort within each ring would cost a comparator
-       tree per tracker.
-     - model: ``test_sr6_reordered_within_member_played_lost``; bench run ``late``
-       (shows the limit as specified; still open)
+     - Each member offers its fragments by sequence number: an earlier fragment that commits
+       replaces the current one while no word of it has been played, and slots are freed one by one.
+     - model: see the protocol model note; bench runs ``reorder`` and ``late``

@@ -6,12 +6,14 @@ models written from the interface note (*Rankweil-PWB interface*) alone. It inst
 once, as ``dut``, with its default ``MEMBERS``, and reads the member count from ``CAPS`` at the start
 of each run, so the same bench serves any size from 12 to 24. It never looks inside the design.
 
-A run is chosen with ``+test=NAME`` and seeded with ``+seed=N``. The core clock period comes from
-``+period_ns`` (9.30 ns by default), and ``pclk`` runs at 40 ns from a start at 13.7 ns, so its
-edges drift across the core clock through every run. Each run prints ``BENCH PASS`` as its last line
-only when no check failed and at least one check was made. Every run also checks at its end that the
-events it was built for took place (a restart, a re-synchronization, padded and cut bursts, words
-after a ready bit fell), so a run that exercises nothing fails. A watchdog ends a run that hangs.
+A run is chosen with ``+test=NAME`` and seeded with ``+seed=N``. Several names separated by commas
+run one after the other in one simulation, each from its own reset and with a fresh model. The core
+clock period comes from ``+period_ns`` (9.30 ns by default), and ``pclk`` runs at 40 ns from a start
+at 13.7 ns, so its edges drift across the core clock through every run. Each run prints
+``BENCH PASS`` as its last line only when no check failed and at least one check was made. Every
+run also checks at its end that the events it was built for took place (a restart, a
+re-synchronization, padded and cut bursts, words after a ready bit fell), so a run that exercises
+nothing fails. A watchdog ends a run that hangs.
 
 Structure
 ---------
@@ -26,10 +28,17 @@ Far end and receive scoreboard
   The far end builds fragments for each bundle from its own sequence counter and sends them round
   the bundle's members, each member with its own delay and loss rate. Fragments leave on ``prx`` in
   the order of their arrival time, which reorders them across members but keeps each member's order.
-  It can also hold a member back, swap two fragments of one member, inject packets of wrong length
-  and headers that must be refused, and fill the junk bits of headers. Every fragment number is
-  recorded as sent, dropped in the network, or possibly lost (its member was flushed or is
-  inactive).
+  It can also hold a member back, send a fragment behind later ones of its own member, inject
+  packets of wrong length, headers that must be refused and packets that pause between two words,
+  and fill the junk bits of headers. Every fragment number is recorded as sent, dropped in the
+  network, or possibly lost (its member was flushed or is inactive).
+
+  A fragment sent behind later ones of its member is judged from the words shown. It is late when
+  the words shown eight cycles before its header had already passed it, because the writer sees the
+  expected number at most four cycles old. It must play when its first word has still not been shown
+  40 cycles after its last word was taken, which covers eight cycles of write pipeline, the 24
+  cycles from commit to offer and the playout latency. Between the two, either outcome is accepted
+  and the receive counts are no longer compared exactly.
 
   Every ``tdm_out`` word is checked in the cycle it appears. A payload word must be exactly the word
   stored for its bundle and sequence number. A lost word must show the bundle's ``PATTERN``. Words
@@ -88,8 +97,9 @@ Resets
 Runs
 ----
 
-The runs take 2,000 to 14,000 core cycles each, except the register sweep at about 68,000. All
-twelve together take about 9 s of simulation in Verilator on a busy machine.
+The runs take 2,000 to 14,000 core cycles each, except the register sweep at about 68,000. The
+two APB reset tests share one run. All twelve runs together take 6 to 9 s of simulation in
+Verilator, depending on the load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -145,31 +155,55 @@ twelve together take about 9 s of simulation in Verilator on a busy machine.
      - DR-06, DR-07
    * - ``late``
      - Every path of bundle 0 slowed by 2000 cycles: lost words spaced by ``WAIT_LIMIT``, late
-       fragments, restart after ``LATE_LIMIT`` and recovery without loss. Bundle 1 gets fragments
-       held back behind later ones of the same member, with ``LATE_LIMIT`` 0 and during a framer
-       stall. At the end bundle 1 waits with ``LATE_LIMIT`` 2 and gets a good fragment, a late one, a
-       good one and two late ones: it must play both good fragments, stay playing until the second
-       late fragment in a row, then restart once, and ``DROPS.late`` must count the three.
+       fragments, restart after ``LATE_LIMIT`` and recovery without loss. Bundle 1 gets four
+       fragments held back behind later ones of the same member with ``LATE_LIMIT`` 0. They arrive
+       after the expected number passed them and ``DROPS.late`` must count them. One more is held
+       back while the framer holds the bundle until it is stored, and it must play. At the end
+       bundle 1 waits with ``LATE_LIMIT`` 2 and gets a good fragment, a late one, a good one and two
+       late ones: it must play both good fragments, stay playing until the second late fragment in a
+       row, then restart once, and ``DROPS.late`` must count the three.
      - SR-1, SR-6
    * - ``core_reset``
      - Core reset in full traffic: ports quiet during reset, the held transfers on ``prx``,
        ``tdm_in`` and ``fkey`` taken when ready rises, an APB write in the first ``pclk`` cycle after
        release, configuration and counters back at reset values, recovery after reconfiguration.
      - DR-05, SR-5
-   * - ``apb_reset``
-     - APB reset cutting an access in traffic (no effect or full effect), accesses whose setup phase
-       falls in the last cycle of the reset and in the cycles after it, configuration and traffic
-       undisturbed.
-     - SR-5
-   * - ``apb_core_reset``
-     - Twelve short core resets (13.9 and 31.7 ns) at steps of 18.3 ns through reads and writes, so
-       that the pulse falls between ``pclk`` edges and across them. An access in progress must end
+   * - ``apb_reset,apb_core_reset``
+     - Two tests in one run. ``apb_reset``: an APB reset cutting an access in traffic (no effect or
+       full effect), accesses whose setup phase falls in the last cycle of the reset and in the
+       cycles after it, configuration and traffic undisturbed. ``apb_core_reset``: twelve short core
+       resets (13.9 and 31.7 ns) at steps of 18.3 ns through reads and writes, so that the pulse
+       falls between ``pclk`` edges and across them. An access in progress must end
        with ``apb_pslverr``, reads return zero and no write takes effect. Accesses during a long core
        reset fail the same way. Then ``test_mode`` goes high with ``pclk`` stopped: writes and reads
        timed to ``clk``, and three core reset pulses of a quarter period between two ``clk`` edges,
        each right after a write. Every register must read its reset value afterwards, the write
        must not be repeated, and a write set up on the first edge after a pulse must take effect.
      - SR-5
+   * - ``reorder``
+     - Fragments out of order within one member, each case on a bundle of its own with
+       ``PLAYOUT_DELAY`` 400, and every word checked as above:
+
+       * Member 0 carries 0x0000, 0x0040 and 0x0020 in that order and member 1 carries 0x0010 and
+         0x0030, all stored before playout. 0x0020 must play with ``tdm_out_lost`` low.
+       * Member 2 carries 0x0100, 0x0160 and 0x0140, member 3 the fragments between, and 0x0120
+         arrives on member 2 after the first word of 0x0140 was shown. It is late (one in
+         ``DROPS.late``, no commit, 16 lost words). The next set repeats the pattern from 0x0170,
+         but 0x0190 sends its header before the expected number reaches it and its last six words
+         after the first word of 0x01B0, so it is committed and discarded as stale (16 lost words,
+         ``DROPS.late`` unchanged).
+       * Member 4 alone gets 16 fragments in a scrambled order across the sequence wrap before
+         playout, and all must play. With the framer holding the bundle it stores 16 more in another
+         order (16 slots in use, bundle still playing). A 17th must be refused and counted in
+         ``DROPS.full``, restart the bundle once and empty the ring, and the bundle must resume at the
+         earliest of the next four fragments.
+       * Member 6 gets 0x4070 behind its unstarted current fragment 0x4080 about 80 cycles before
+         its turn, and 0x40B0 behind 0x40C0 while the bundle waits for it. Both must play without
+         loss.
+
+       ``COUNTS``, ``DROPS``, ``MEMBER_STATUS``, ``PLAYED``, ``LOST`` and ``RESTARTS`` are compared
+       exactly.
+     - SR-6
 
 Running it
 ----------
@@ -228,8 +262,8 @@ Figures
      - 16 ``clk`` cycles
      - ``apb_core_reset``
    * - simulation time of all twelve runs
-     - 9.1 s
-     - Verilator, as sign-off builds it, on a machine shared with a layout run
+     - 6.0 s
+     - Verilator, as sign-off builds it, with the ``reorder`` run
 
 Where the interface note leaves a choice
 ----------------------------------------
@@ -249,9 +283,17 @@ The bench takes these readings and checks nothing beyond them:
   start-up. The bench accepts a ``MAX_LEAD`` return with or without a count.
 * When a ``MEMBER_CTRL`` write reaches the striper's rotation and header bit 15 is not stated. The
   bench pauses ``tdm_in`` at a burst boundary around every such write in traffic.
-* The time from a fragment's last word to its offer to the realigner is not stated. The first start
-  of a bundle with its ready held high must come within ``PLAYOUT_DELAY`` + 64 cycles of the first
-  fragment, and fragments that arrived 64 cycles before the timer could expire count as offered.
+* *Receive* gives at most 24 cycles from a fragment's commit to its offer, but not when it commits
+  after its last word is taken on ``prx``. The bench allows eight cycles of write pipeline. The first
+  start of a bundle with its ready held high must come within ``PLAYOUT_DELAY`` + 64 cycles of the
+  first fragment, and fragments that arrived 64 cycles before the timer could expire count as
+  offered.
+* The late check is made on the expected number seen when the header is taken, so a packet that
+  pauses after its header is judged then. A fragment that is stored and later discarded as stale
+  counts as committed in ``COUNTS``. A header refused for a full ring counts as accepted, since
+  the count comes before the ring check.
+* A fragment whose packet is still arriving is not current. The loss rule then sees its member's
+  later current fragment, so the expected word can be declared lost meanwhile.
 * After a ``DELAY_RANGE`` write the first new measurement is taken as both bounds.
 * Words lost by ``WAIT_LIMIT`` W must come between W - 2 and W + 12 cycles apart.
 * A new ``PATTERN`` may appear on ``tdm_out`` from the write's setup phase until 13 cycles after
@@ -272,8 +314,9 @@ Not covered
 * Counter wrap, and ``TX_SEQ`` wrap (the receive side crosses the sequence wrap).
 * ``FLUSH_STATUS`` and ``MEMBER_STATUS.flushing`` during a flush, which lasts 32 cycles, shorter
   than an APB read. Both are checked to be clear afterwards.
-* The absence of a late check in start-up, and a full ring that restarts nothing until a fragment
-  is refused, are not isolated by any run.
+* The absence of a late check in start-up is not isolated by any run.
+* An earlier fragment offered just as its member's current fragment starts, within the 24 cycles
+  from commit to offer. The bench accepts either outcome there.
 * ``MAX_LEAD`` and ``PLAYOUT_DELAY`` written during traffic.
 * Keys in flight during a hash seed or mask write, where the order is free. Keys are paused around
   every such write.
