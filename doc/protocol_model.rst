@@ -27,12 +27,16 @@ fragment and fragment numbers modulo 8. It holds:
 * A commit while no sweep runs updates the offer for the next cycle. A take that reaches the
   tracker clears the offer and starts a sweep. The sweep is a free delay of one to
   ``SWEEP_LIMIT`` (2) cycles, after which the offer is the earliest eligible slot.
+* For each member, the pick's copy of the offer (valid, slot, fragment number), loaded from the
+  tracker's offer register every cycle, so it trails the offer by one cycle. Heads load and swap
+  only from the copy.
 * For each member, one head in the pick (valid, slot, fragment number, started). The pick loads the
-  offer when the head is empty or consumed in this cycle. It swaps the offer in when the head is
-  unstarted, later than the offer and does not match in this cycle's pick, and the swapped-out
+  copy when the head is empty or consumed in this cycle. It swaps the copy in when the head is
+  unstarted, later than the copy and does not match in this cycle's pick, and the swapped-out
   slot becomes eligible again once the tracker has seen the take.
-* Taken and consumed go back through two return stages. The pick ignores the offer for two cycles
-  after a take, until the tracker has seen it.
+* Taken and consumed go back through two return stages, and a take carries the slot of the copy
+  that it loaded. The pick ignores its copy for three cycles after a take, until the copy shows the
+  offer that the tracker dropped on seeing the take.
 * The stalled bit, the wait counter and the schedule one cycle ahead. A match or a loss clears the
   stall, and so does a head load for any member of the bundle.
 * A network that can hold one fragment back for one member while later ones arrive, so that
@@ -57,19 +61,46 @@ every word is read at it. Liveness is checked as reachability of progress from e
      - no slot is freed or rewritten while the pick holds it
    * - an offer is committed and not held
      - the tracker never offers its held slot or a free one
+   * - the copy is committed and unchanged
+     - the pick's copy names a committed slot that still holds the copied fragment, although the
+       slot may already be held
    * - take and consume assertions
-     - a take never names a slot whose take or consume is still in a return stage, and a consume
-       always names the slot that the tracker holds
+     - a take never names a slot whose take or consume is still in a return stage, the slot that
+       the tracker holds, or the member's own head, and a consume always names the slot that the
+       tracker holds
    * - no loss of a fragment stored in time
-     - a loss by later heads never falls on a fragment committed six cycles or more before the pick
+     - a loss by later heads never falls on a fragment committed eight cycles or more before the
+       pick
    * - an earlier fragment stored in time has replaced an unstarted head
-     - from the sixth cycle after its commit, a fragment that is earlier than its member's
+     - from the eighth cycle after its commit, a fragment that is earlier than its member's
        unstarted head, and not behind the expected number, is the head
 
-Six cycles is the model's path from a commit to the head: two return stages for a take that was
-already on its way, a sweep of two cycles, the take and the head register. With five cycles the
-offer rule fails, so the bound is exact. At full size the part of this path up to the offer, with
-the real sweep, must fit in the 32 cycles that the interface note allows.
+Eight cycles is the model's path from a commit in cycle c to the head:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - c
+     - the commit makes the fragment the tracker's offer
+   * - c + 1
+     - the copy still shows the previous offer, and the pick takes it
+   * - c + 2, c + 3
+     - the take in the two return stages, after which the tracker drops its offer
+   * - c + 4, c + 5
+     - a sweep of two cycles
+   * - c + 6
+     - the fragment is the tracker's offer again, and the copy loads it
+   * - c + 7
+     - the pick swaps the copy in, and the head register loads it
+
+With seven cycles the offer rule fails on exactly this path, so the bound is exact
+(``IN_TIME`` is 7, the age in cycles after the commit cycle). The copy adds two cycles to the six
+of the earlier structure, in which the pick took from the tracker's offer: one because the pick
+can still take the previous offer in the cycle after the commit, and one between the new offer and
+the take. At full size the same path, with the real sweep, must fit in the 32 cycles that the
+interface note allows.
 
 To check each fragment against its commit time without an age on every slot, one committed
 fragment at a time is watched, and the model chooses freely at each commit whether to watch it.
@@ -88,15 +119,17 @@ sender's next number is 0, because serial order is the same after such a move.
      - 507 s
      - no error, past the five-minute limit
    * - ``pwb_pick``
-     - 462,242
-     - 87 s
+     - 1,087,459
+     - 200 s
      - no error
 
-The protocol model spends most of its time in the liveness pass, which runs on one thread. At
-four threads on our build machine it needed 507 s, so ``make model`` stops at its time limit on
-it. A first
-form of the pick model, with an age on every slot and numbers not moved, had not finished after
-15 minutes at three threads.
+Both models spend most of their time in the liveness pass, which runs on one thread. At four
+threads on our build machine the protocol model needed 507 s, so ``make model`` stops at its time
+limit on it. It has no copy register and was not run again for the pick's copy, because the build
+machine was loaded. The pick model's 200 s were measured on the loaded machine, and about 60 s of
+them are the search of the state space. The copy and the longer ignore window took the pick model
+from 462,242 states in 87 s to the figures above. A first form of the pick model, with an age on
+every slot and numbers not moved, had not finished after 15 minutes at three threads.
 
 Rejected rules
 --------------
@@ -120,32 +153,42 @@ counterexample. This also shows that the checks can fail.
        number past the far end
      - a loss by later heads needs at least one active member
    * - the wait counter counts only in the bundle's pick cycles
-     - fragment 1 is lost, member 0 holds fragment 2, member 1 is empty, and the stalled bundle is
-       never picked again, so the counter never expires
+     - fragments 0 and 1 play, fragment 2 is lost, the next pick finds both members empty and
+       stalls, and the stalled bundle is never picked again, so the counter never expires
      - the wait counter runs in every cycle while the bundle waits
    * - a stall set wins over a stall clear in the same cycle
      - none (the next match or the wait limit clears the stall anyway)
      - the clear wins
    * - a head is loaded only when it is empty or consumed, so that each member plays in arrival
        order (``REPLACE_UNSTARTED`` false)
-     - fragment 0 goes to member 1, fragment 1 is held back for member 0, and fragment 2 reaches
-       member 0 and becomes its head. Fragment 1 commits behind it, member 1 takes fragment 3,
-       and the pick declares fragment 1 lost with both heads later, six cycles after its commit.
+     - fragment 0 is held back for member 0, and fragment 1 reaches member 0 and becomes its
+       head. Fragment 0 commits behind it and is not the head eight cycles later. Once the other
+       member also holds a later head, the pick declares fragment 0 lost.
      - an earlier offer replaces an unstarted head
    * - an unstarted head is swapped only while its member is out of the pick (``SWAP_IN_PICK``
        false)
-     - fragment 1 commits on member 0 behind its unstarted head, fragment 2, and the bundle is
-       picked in every cycle from then on. Member 0 is never out of the pick, member 1 takes
-       fragment 3, and fragment 1 is lost with both heads later.
+     - fragment 0 is member 0's head, and fragment 1 commits on member 1 behind its unstarted
+       head, fragment 2. The bundle starts on fragment 0 and is picked in the cycle in which the
+       copy first shows fragment 1, so the swap waits, and fragment 1 is not the head eight cycles
+       after its commit. If the bundle is picked in every cycle from then on, fragment 1 is lost
+       with both heads later.
      - the swap is barred only for a head that matches in that cycle's pick
+   * - the pick ignores its copy for two cycles after a take (``TAKE_WAIT`` 2)
+     - fragment 0 commits on member 1 and becomes its head, and the bundle starts on it and plays
+       both words. The pick that consumes it falls in the third cycle after the take. The tracker
+       has dropped its offer by then, but the copy still shows it, so the same slot is taken a
+       second time.
+     - the pick ignores its copy for three cycles after a take
 
 Decisions taken while modelling
 -------------------------------
 
 * Every pick compares the heads as registered. A head loaded or swapped in the cycle of a pick
   takes part from the next pick on, with no bypass.
-* The pick ignores the offer for two cycles after a take, as many as the return stages. With one
-  cycle the pick takes the same slot again before the tracker has seen the first take.
+* Heads load and swap only from the pick's copy, never straight from the tracker's offer.
+* The pick ignores its copy for three cycles after a take, one more than the return stages,
+  because the copy shows the tracker's dropped offer a cycle after the tracker has seen the take.
+  With two cycles the same slot is taken twice.
 * A started head is never swapped. The model passes without this bar, because an offer earlier
   than a started head is already behind the expected number. We keep it, since a started head
   swapped out for such a stale fragment comes back only after a return and a sweep, and its
@@ -174,7 +217,8 @@ What the models leave out
   number can commit, as they can through the writer's lagging view of the expected number.
 * The sweep's own steps. A sweep is a free delay that ends with the earliest eligible slot, so a
   commit during a sweep is seen when it ends.
-* The tracker's record of its own offers is modelled as the slot carried with ``taken``.
+* The tracker's record of its offers over the last three cycles is modelled as the slot carried
+  with ``taken``, which is the copy's slot at the take.
 * The start-up scan is a free choice of the cycle in which the bundle starts, with the earliest
   head.
 * Live sequence numbers stay within three fragments of each other, so the 16-bit wrap is assumed

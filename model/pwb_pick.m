@@ -6,13 +6,14 @@ const
   WORDS: 2;                -- words per fragment
   WINDOW: 3;
   RETURN_STAGES: 2;        -- taken and consumed back to the trackers
-  TAKE_WAIT: 2;            -- cycles the pick ignores an offer after a take
+  TAKE_WAIT: 3;            -- cycles the pick ignores its copy after a take
   SWEEP_LIMIT: 2;          -- longest sweep, in cycles
   WAIT_LIMIT: 2;
-  IN_TIME: 5;              -- age at which a committed fragment must be in its head
+  IN_TIME: 7;              -- age at which a committed fragment must be in its head
 
   -- Decisions under test. Each one set to false brings back its counterexample,
   -- except CLEAR_WINS, which still passes because the wait limit clears the stall.
+  -- TAKE_WAIT at 2 takes the same slot twice, and IN_TIME at 6 fails the offer rule.
   CLEAR_WINS: true;          -- a stall clear in the same cycle as a stall set wins
   WAIT_COUNTS_CYCLES: true;  -- the wait counter runs in every cycle, not only in pick cycles
   REPLACE_UNSTARTED: true;   -- an earlier candidate replaces an unstarted head
@@ -52,6 +53,12 @@ type
     consumed_slot: slot_t; -- ghost, the tracker frees its held slot
   end;
 
+  offer_copy_t: record
+    valid: boolean;
+    slot: slot_t;
+    seq: seq_t;
+  end;
+
   head_t: record
     valid: boolean;
     slot: slot_t;
@@ -84,6 +91,7 @@ var
   tracker: array[member_t] of tracker_t;
   returns: array[0..RETURN_STAGES-1] of array[member_t] of return_t;
 
+  offer_copy: array[member_t] of offer_copy_t;   -- the tracker's offer one cycle late
   head: array[member_t] of head_t;
   take_wait: array[member_t] of 0..TAKE_WAIT;
 
@@ -230,6 +238,7 @@ begin
       endif;
     endfor;
     if tracker[m].offer_valid then tracker[m].offer_seq := shifted(tracker[m].offer_seq); endif;
+    if offer_copy[m].valid then offer_copy[m].seq := shifted(offer_copy[m].seq); endif;
     if head[m].valid then head[m].seq := shifted(head[m].seq); endif;
   endfor;
   if bundle_state = PLAYING then expected_seq := shifted(expected_seq); endif;
@@ -253,6 +262,18 @@ begin
   undefine r.taken_slot;
   r.consumed := false;
   undefine r.consumed_slot;
+end;
+
+procedure load_copy(var c: offer_copy_t; t: tracker_t);
+begin
+  c.valid := t.offer_valid;
+  if t.offer_valid then
+    c.slot := t.offer_slot;
+    c.seq := t.offer_seq;
+  else
+    undefine c.slot;
+    undefine c.seq;
+  endif;
 end;
 
 procedure clear_head(var h: head_t);
@@ -302,6 +323,7 @@ begin
     for i := 0 to RETURN_STAGES - 1 do
       clear_return(returns[i][m]);
     endfor;
+    load_copy(offer_copy[m], tracker[m]);
     clear_head(head[m]);
     take_wait[m] := 0;
   endfor;
@@ -376,14 +398,14 @@ ruleset ready: boolean; arrival: arrival_t; delay_done: boolean; sweep_done: 0..
     endif;
 
     -- HEAD LOADS
-    -- A consumed or empty head takes the offer. An unstarted head is swapped for
-    -- an earlier offer unless it matches in this pick.
+    -- A consumed or empty head takes the copy. An unstarted head is swapped for
+    -- an earlier copy unless it matches in this pick.
     stall_clear := false;
     for m: member_t do
       swap := REPLACE_UNSTARTED & head[m].valid & !head[m].started &
               (SWAP_IN_PICK & !hit[m] | !in_pick) &
-              tracker[m].offer_valid & later(head[m].seq, tracker[m].offer_seq);
-      take[m] := tracker[m].offer_valid & take_wait[m] = 0 & (!head[m].valid | consume[m] | swap);
+              offer_copy[m].valid & later(head[m].seq, offer_copy[m].seq);
+      take[m] := offer_copy[m].valid & take_wait[m] = 0 & (!head[m].valid | consume[m] | swap);
       clear_return(new_return[m]);
       if consume[m] then
         new_return[m].consumed := true;
@@ -391,14 +413,15 @@ ruleset ready: boolean; arrival: arrival_t; delay_done: boolean; sweep_done: 0..
       endif;
 
       if take[m] then
-        assert !slot_in_flight(m, tracker[m].offer_slot) "offer taken again before the tracker has seen it";
-        assert !(head[m].valid & head[m].slot = tracker[m].offer_slot) "offer is the head already";
-        assert tracker[m].slot[tracker[m].offer_slot].committed "offer is a free slot";
+        assert !slot_in_flight(m, offer_copy[m].slot) "copy taken again before the tracker has seen it";
+        assert !(tracker[m].held_valid & tracker[m].held_slot = offer_copy[m].slot) "copy taken again after the tracker has seen it";
+        assert !(head[m].valid & head[m].slot = offer_copy[m].slot) "copy is the head already";
+        assert tracker[m].slot[offer_copy[m].slot].committed "copy is a free slot";
         new_return[m].taken := true;
-        new_return[m].taken_slot := tracker[m].offer_slot;
+        new_return[m].taken_slot := offer_copy[m].slot;
         head[m].valid := true;
-        head[m].slot := tracker[m].offer_slot;
-        head[m].seq := tracker[m].offer_seq;
+        head[m].slot := offer_copy[m].slot;
+        head[m].seq := offer_copy[m].seq;
         head[m].started := false;
         take_wait[m] := TAKE_WAIT;
         stall_clear := true;
@@ -410,6 +433,9 @@ ruleset ready: boolean; arrival: arrival_t; delay_done: boolean; sweep_done: 0..
           head[m].started := true;
         endif;
       endif;
+
+      -- The copy takes the offer as registered, before this cycle's returns and commits
+      load_copy(offer_copy[m], tracker[m]);
     endfor;
 
     -- EXPECTED NUMBER AND WAIT
@@ -507,6 +533,13 @@ invariant "a held head is committed and unchanged"
   forall m: member_t do
     !head[m].valid |
     (tracker[m].slot[head[m].slot].committed & tracker[m].slot[head[m].slot].seq = head[m].seq)
+  end;
+
+invariant "the copy is committed and unchanged"
+  forall m: member_t do
+    !offer_copy[m].valid |
+    (tracker[m].slot[offer_copy[m].slot].committed &
+     tracker[m].slot[offer_copy[m].slot].seq = offer_copy[m].seq)
   end;
 
 invariant "an offer is committed and not held"
