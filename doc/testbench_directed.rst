@@ -14,9 +14,10 @@ Structure
 A single process samples the ports on every ``clk`` edge. It checks each ``tdm_out`` word against
 the bundle's expected number (the stored payload, or ``PATTERN`` with ``tdm_out_lost`` for a
 fragment that the run marked as one that may be lost), and it notes the cycle and sequence number
-of every header taken on ``prx``. Runs set the expected start of a bundle themselves, because each
-one knows which fragment must play first. A bundle can also be marked as still, and then any word
-of it fails the run.
+of every header taken on ``prx``. For a fragment that a run sends behind a later one of its member,
+it also notes how far its first word leads the last shown word when its last word is taken. Runs
+set the expected start of a bundle themselves, because each one knows which fragment must play
+first. A bundle can also be marked as still, and then any word of it fails the run.
 
 The APB requester follows ``pclk`` in functional mode and ``clk`` in test mode, where ``pclk`` is
 held low. Accesses in functional mode must finish within ten ``pclk`` cycles. On ``clk`` the
@@ -30,7 +31,7 @@ after 40,000 cycles.
 Runs
 ----
 
-The six runs take about 1.3 s together in Verilator, between 1,200 and 16,000 cycles each.
+The six runs take about 3 s together in Verilator, between 1,100 and 16,000 cycles each.
 
 .. list-table::
    :header-rows: 1
@@ -58,10 +59,17 @@ The six runs take about 1.3 s together in Verilator, between 1,200 and 16,000 cy
      - Every member carries 20 fragments, members 0 to 8 in bundle 0 and the rest in bundle 1
        (whose sequence numbers cross the wrap). ``PLAYOUT_DELAY`` 1500 and a framer that takes
        every other cycle keep about five fragments in each ring, so every slot is used with
-       fragments queued behind it. Four fragments of the top member arrive behind its next one:
-       each must play as 16 lost words and then be discarded as stale. ``COUNTS``, ``DROPS``,
-       ``MEMBER_STATUS``, ``PLAYED``, ``LOST`` and ``RESTARTS`` are compared exactly.
-     - *Receive*, *Playing*, *Limits*
+       fragments queued behind it. Four fragments of the top member arrive behind its next one.
+       Each must be stored in time (see below) and play with ``tdm_out_lost`` low. Bundle 1 then
+       waits with its other members empty, and the top member gets 14 fragments in a scrambled
+       order with two held back, then the earliest, which replaces its current fragment. Six
+       fragments play from scattered slots, after which ``MEMBER_STATUS`` must show 9 slots in
+       use. Seven more fill the ring to 16 with no drop and no restart, and one more must be
+       refused in ``DROPS.full``, restart the bundle once and empty the ring. The bundle must
+       start again from the earliest of four fragments sent out of order. ``COUNTS``, ``DROPS``,
+       ``MEMBER_STATUS``, ``PLAYED``, ``LOST`` (zero in both bundles) and ``RESTARTS`` are
+       compared exactly.
+     - *Receive*, steps 5 and 6, the order of offers, *Playing*
    * - ``lead``
      - The top member brings bundle 2 to playing and is then deactivated, so every member is
        enabled without ``rx_active`` and the expected number stands still. Leads of 0x0155,
@@ -121,13 +129,27 @@ The bench takes these readings:
   bridge runs on ``clk`` and both resets act straight from their pins, with no synchronizer.
 * A lead is measured for an enabled member without ``rx_active``, and no late check is made for
   it, because step 3 discards its payload before step 4.
+* A fragment is offered at most 32 cycles after its last word is taken. The realigner picks at
+  most one word a cycle, and up to four picked words are not yet shown, so a fragment whose first
+  word leads the last shown word by more than 36 words at that moment is stored in time. The
+  ``slots`` run requires a lead above 40 words and fails below it, because the note would then let
+  the words be declared lost.
+* The note does not say whether a word of the current fragment counts as played when it is picked
+  or when it is shown. Every earlier fragment that the bench sends to replace a current one arrives
+  while the bundle waits for it, well clear of either reading.
+* A header refused for a full ring is counted as accepted in ``COUNTS`` bits 31:16, because step 2
+  comes before step 5, and it commits nothing.
+* The note gives no time for a slot to be freed after its fragment has played. The bench reads
+  ``MEMBER_STATUS`` 40 cycles after the last word is shown.
 
 Running it
 ----------
 
 The bench is listed as an extra bench in the sign-off configuration, so it counts for coverage
-and mutants. One run by hand, from the project's root, builds and runs as for the main bench with
-``--top-module pwb_directed_tb`` and the files ``tb/pwb_tb_pkg.sv`` and ``tb/pwb_directed_tb.sv``::
+and mutants. The bench check runs only the main bench, so ``--only coverage`` is the smallest
+sign-off subset that runs these six. One run by hand, from the project's root, builds and runs as
+for the main bench with ``--top-module pwb_directed_tb`` and the files ``tb/pwb_tb_pkg.sv`` and
+``tb/pwb_directed_tb.sv``::
 
     obj_dir/Vpwb_directed_tb +test=lead +period_ns=9.3
 
@@ -136,4 +158,6 @@ Not covered
 
 * Scan shift and capture. ``scan_en`` stays low, also in test mode.
 * ``MAX_LEAD`` re-synchronization, which the main bench covers.
+* An earlier fragment that commits after the current fragment has started, which must be discarded
+  as stale. The main bench covers it in its ``reorder`` run.
 * ``DELAY_LAST`` bits 15:0 after a range clear, whose value is not given.

@@ -319,6 +319,9 @@ module pwb_directed_tb;
   bit          prx_at_header = 1;
   longint      header_cycle [32];
   logic [15:0] header_seq [32];
+  logic [20:0] packet_name;                    // {member, sequence number}
+  bit          reordered [logic [20:0]];       // bundle 1 fragments sent behind a later one
+  int          lead_at_last [logic [20:0]];    // their first word ahead of the shown word
 
   always @(posedge clk) begin
     cycle++;
@@ -354,6 +357,9 @@ module pwb_directed_tb;
       if (prx_at_header) begin
         header_cycle[prx_data[12:8]] = cycle;
         header_seq[prx_data[12:8]] = prx_data[31:16];
+        packet_name = {prx_data[12:8], prx_data[31:16]};
+      end else if (prx_last && reordered.exists(packet_name)) begin
+        lead_at_last[packet_name] = int'($signed(packet_name[15:0] - next_seq[1]));
       end
       prx_at_header = prx_last;
     end
@@ -618,10 +624,17 @@ module pwb_directed_tb;
   // EVERY SLOT OF EVERY MEMBER
   // Bundle 0 takes members 0 to 8 and bundle 1 the rest. Each member gets 20 fragments, so its
   // ring wraps once, and a long PLAYOUT_DELAY with the framer taking every other cycle keeps about
-  // five fragments in every ring. A slot is then reserved again while the realigner already holds
-  // two fragments of that member, so the new fragment waits in the ring behind later reservations. Three fragments of the top member arrive behind the next one of
-  // the same member: each is played as lost and then discarded as stale.
+  // five fragments in every ring. Four fragments of the top member arrive behind the next one of
+  // the same member and must play without loss.
   localparam int FRAGMENTS_EACH = 20;
+
+  // A fragment is offered within 32 cycles of its last word, and the realigner picks at most one
+  // word a cycle with four more picked than shown, so a lead above 36 words is in time.
+  localparam int IN_TIME_LEAD = 40;
+
+  task automatic expect_slots(int m, int slots, string why);
+    expect_read(member_reg(m, M_STATUS), 32'h21F, 32'(slots), $sformatf("MEMBER_STATUS of member %0d (%s)", m, why));
+  endtask
 
   task automatic run_slots();
     int          first [2];
@@ -629,10 +642,12 @@ module pwb_directed_tb;
     logic [15:0] base [2];
     int          order [2][$];
     int          top;
-    int          position;
     int          fragment;
-    int          stale [$];
-    logic [31:0] data;
+    logic [15:0] next;
+    logic [15:0] again;
+    int          headers;
+    int          commits;
+    int          arrival [4] = '{3, 1, 0, 2};
     bring_up();
     top = members - 1;
     first[0] = 0;
@@ -659,7 +674,8 @@ module pwb_directed_tb;
         order[b].push_back(k);
     for (int j = 3; j <= 18; j += 5) begin
       fragment = j * count[1] + count[1] - 1;
-      stale.push_back(fragment);
+      reordered[{5'(top), base[1] + 16'(16 * fragment)}] = 1;
+
       // move fragment behind the top member's next one
       for (int i = 0; i < order[1].size(); i++)
         if (order[1][i] == fragment) begin
@@ -671,8 +687,6 @@ module pwb_directed_tb;
           order[1].insert(i + 1, fragment);
           break;
         end
-      position = int'(base[1][15:4]) + fragment;
-      may_lose[1][position % 4096] = 1;
     end
 
     expect_start(0, base[0]);
@@ -690,20 +704,102 @@ module pwb_directed_tb;
       wait_played(b, base[b] + 16'(16 * FRAGMENTS_EACH * count[b]), 6000);
     cycles(20);
 
+    // reordered fragments were stored in time
+    foreach (reordered[name]) begin
+      check(lead_at_last.exists(name) && lead_at_last[name] > IN_TIME_LEAD,
+            $sformatf("fragment %04h of member %0d led the shown word by %0d words at its last word, %0d needed",
+                      name[15:0], name[20:16], lead_at_last.exists(name) ? lead_at_last[name] : 0, IN_TIME_LEAD));
+      note("reordered_in_time");
+    end
+
     // counters of every member
     for (int m = 0; m < members; m++) begin
       expect_read(member_reg(m, M_COUNTS), 32'hFFFF_FFFF, {16'(FRAGMENTS_EACH), 16'(FRAGMENTS_EACH)}, $sformatf("COUNTS of member %0d", m));
       expect_read(member_reg(m, M_DROPS), 32'hFF_FFFF, 32'd0, $sformatf("DROPS of member %0d", m));
-      expect_read(member_reg(m, M_STATUS), 32'h21F, 32'd0, $sformatf("MEMBER_STATUS of member %0d", m));
+      expect_slots(m, 0, "after the traffic");
     end
     expect_read(bundle_reg(0, B_LOST), 32'hFFFF_FFFF, 32'd0, "LOST of bundle 0");
-    expect_read(bundle_reg(1, B_LOST), 32'hFFFF_FFFF, 32'(16 * stale.size()), "LOST of bundle 1");
+    expect_read(bundle_reg(1, B_LOST), 32'hFFFF_FFFF, 32'd0, "LOST of bundle 1");
     expect_read(bundle_reg(0, B_PLAYED), 32'hFFFF_FFFF, 32'(16 * FRAGMENTS_EACH * count[0]), "PLAYED of bundle 0");
     expect_read(bundle_reg(1, B_PLAYED), 32'hFFFF_FFFF, 32'(16 * FRAGMENTS_EACH * count[1]), "PLAYED of bundle 1");
     expect_read(bundle_reg(1, B_RESTARTS), 32'hFFFF, 32'd0, "RESTARTS of bundle 1");
     expect_read(12'(R_RX_BAD_HEADERS), 32'hFFFF_FFFF, 32'd0, "RX_BAD_HEADERS");
-    check(lost[1] == 16 * stale.size(), $sformatf("bundle 1 showed %0d lost words, expected %0d", lost[1], 16 * stale.size()));
+    check(lost[1] == 0, $sformatf("bundle 1 showed %0d lost words, expected none", lost[1]));
     check(played[0] == 16 * FRAGMENTS_EACH * count[0] && played[1] == 16 * FRAGMENTS_EACH * count[1], "words played differ from words sent");
+
+    // TOP MEMBER RING OUT OF ORDER
+    // Bundle 1 now waits at next with every other member empty, so a missing fragment stalls it
+    // and nothing is declared lost. Fragments 0 and 6 are held back and the other 14 arrive
+    // scrambled, so the six that play first sit in scattered slots.
+    next = base[1] + 16'(16 * FRAGMENTS_EACH * count[1]);
+    headers = FRAGMENTS_EACH;
+    commits = FRAGMENTS_EACH;
+    for (int i = 0; i < 16; i++) begin
+      fragment = (7 * i + 3) % 16;
+      if (fragment != 0 && fragment != 6) begin
+        push_fragment(top, 1, next + 16'(16 * fragment));
+        headers++;
+        commits++;
+      end
+    end
+    prx_drain();
+    cycles(40);
+    expect_slots(top, 14, "14 fragments held");
+    check(next_seq[1] == next, $sformatf("bundle 1 played on to %04h without its fragment %04h", next_seq[1], next));
+    push_fragment(top, 1, next);
+    headers++;
+    commits++;
+    wait_played(1, next + 16'd96, 600);
+    cycles(40);
+    expect_slots(top, 9, "six fragments played from scattered slots");
+    note("freed_apart");
+
+    // the freed slots take new fragments until the ring is full
+    for (int k = 22; k >= 16; k--) begin
+      push_fragment(top, 1, next + 16'(16 * k));
+      headers++;
+      commits++;
+    end
+    prx_drain();
+    cycles(40);
+    expect_slots(top, 16, "ring filled again");
+    expect_read(member_reg(top, M_DROPS), 32'hFF_FFFF, 32'd0, $sformatf("DROPS of member %0d with a full ring", top));
+    expect_read(bundle_reg(1, B_RESTARTS), 32'hFFFF, 32'd0, "RESTARTS of bundle 1 with a full ring");
+    expect_state(1, ST_PLAYING, "ring full without a refusal");
+    check(next_seq[1] == next + 16'd96, $sformatf("bundle 1 played on to %04h past its missing fragment", next_seq[1]));
+    note("full_ring");
+
+    // one more is refused and restarts the bundle
+    synced[1] = 0;
+    push_fragment(top, 1, next + 16'(16 * 23));
+    headers++;
+    prx_drain();
+    cycles(40);
+    expect_read(member_reg(top, M_DROPS), 32'hFF_FFFF, 32'h00_0100, $sformatf("DROPS of member %0d after the refusal", top));
+    expect_read(bundle_reg(1, B_RESTARTS), 32'hFFFF, 32'd1, "RESTARTS of bundle 1 after the refusal");
+    expect_state(1, ST_STARTUP, "refused fragment");
+    expect_slots(top, 0, "ring flushed by the restart");
+    note("refused");
+
+    // start-up takes the earliest of fragments sent out of order
+    again = next + 16'h0200;
+    expect_start(1, again);
+    foreach (arrival[i]) begin
+      fragment = arrival[i];
+      push_fragment(top, 1, again + 16'(16 * fragment));
+      headers++;
+      commits++;
+    end
+    wait_played(1, again + 16'd64, 3000);
+    cycles(20);
+    expect_read(member_reg(top, M_COUNTS), 32'hFFFF_FFFF, {16'(headers), 16'(commits)}, $sformatf("COUNTS of member %0d at the end", top));
+    expect_read(bundle_reg(1, B_LOST), 32'hFFFF_FFFF, 32'd0, "LOST of bundle 1 at the end");
+    expect_read(bundle_reg(1, B_PLAYED), 32'hFFFF_FFFF, 32'(16 * (FRAGMENTS_EACH * count[1] + 10)), "PLAYED of bundle 1 at the end");
+    check(lost[1] == 0, $sformatf("bundle 1 showed %0d lost words at the end", lost[1]));
+    require("reordered_in_time", 4);
+    require("freed_apart", 1);
+    require("full_ring", 1);
+    require("refused", 1);
   endtask
 
   // MEASURED LEAD
