@@ -21,6 +21,10 @@
   verdict = substr($0, RSTART + 4, RLENGTH - 4) + 0
 }
 
+/GRT-9012\]/ && match($0, /and [0-9]+ gcell edges short of free tracks/) {
+  verdict = substr($0, RSTART + 4, RLENGTH - 4) + 0
+}
+
 END {
   if (verdict == "") {
     print "no verdict of the router after the last global route" > "/dev/stderr"
