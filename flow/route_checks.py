@@ -120,7 +120,8 @@ for line in pathlib.Path(args.pending).read_text().splitlines():
 
 failed = 0
 for key, result in sorted(results.items()):
-    if result["failed"] and key in pending:
+    # A figure that could not be measured fails, listed or not.
+    if result["failed"] and key in pending and result["value"] is not None:
         state = "PENDING"
     elif result["failed"]:
         state = "FAIL"
