@@ -500,7 +500,6 @@ module pwb_pick
       if (!rst_n) begin
         expected[bundle] <= '0;
         expected_plus_one[bundle] <= 16'd1;
-        far_bound[bundle] <= '0;
         lead_rule[bundle] <= 1'b0;
       end else begin
         if (start) begin
@@ -510,9 +509,15 @@ module pwb_pick
           expected[bundle] <= expected_plus_one[bundle];
           expected_plus_one[bundle] <= expected_plus_one[bundle] + 16'd1;
         end
-        far_bound[bundle] <= step ? bound_step : bound_hold;
         lead_rule[bundle] <= max_lead[bundle] != '0 && !max_lead[bundle][15];
       end
+    end
+
+    // The far bound is taken again every cycle and read only while the bundle
+    // plays, so it has no reset. A flop with reset needs 0.3 ns more setup at
+    // the end of the pick loop (r84).
+    always_ff @(posedge clk) begin
+      far_bound[bundle] <= step ? bound_step : bound_hold;
     end
 
     // Wait and stall
