@@ -72,6 +72,11 @@ export HOLD_SLACK_MARGIN = 0.15
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# A route that ends with gcell edges over their free tracks is kept and left
+# to detailed routing, and the route checks count those edges against the
+# pending list. Without this the stage stops when the repair's incremental
+# routes tip the crowded channel mouths over (r82).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PWB_GRT_ADJUST_MET1 = 0.2
 export PWB_GRT_ADJUST_MET2 = 0.2
 export PWB_GRT_ADJUST_MET3 = 0.2
