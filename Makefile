@@ -179,26 +179,50 @@ route: $(RUN_DIR)/route.done
 # The last setup misses are repaired on the routed database. The ECO reads
 # the router's database and writes the one that fill starts from.
 ECO_DIR = $(RUN_DIR)/eco
-# Each pass aims 0.35 ns past zero, because sign-off read the worst paths of
-# r70 and r71 0.2 ns short where the flow's timer had them met: the test
-# modes' reset paths, and the read chain into the playout, whose launch and
-# capture clocks part near the root. The capture pass serves shift mode too,
-# and runs first, since its changes on the reset tree cost functional slack.
-ECO_PASSES = capture:0.35 func:0.35
+# Each pass is mode:check:margin. The setup passes aim 0.35 ns past zero,
+# because sign-off read the worst paths of r70 and r71 0.2 ns short where the
+# flow's timer had them met: the test modes' reset paths, and the read chain
+# into the playout, whose launch and capture clocks part near the root. The
+# capture pass serves shift mode too, and runs first, since its changes on the
+# reset tree cost functional slack. A sizing pass follows for the pick loop,
+# which new buffers and their detours only lengthen. The hold passes at the
+# fast corner come last, for the input ports whose registers the tree clocks
+# late (r83).
+ECO_PASSES = capture:setup:0.35 func:setup:0.35 func:size:0.2 capture:hold:0.05 func:hold:0.05
+
+ECO_ENV = PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
+  PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib \
+  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# A setup pass is kept only if the worst setup slack over the functional and
+# capture modes did not fall: the changed nets' detours can cost the other
+# mode more than the pass won in its own (r84).
+eco_score = for mode in func capture; do PWB_ODB=$(1) PWB_ECO_MODE=$$mode $(ECO_ENV) \
+  $(PNR_EXE) -exit -no_init -threads 4 flow/eco_score.tcl 2>&1 | awk '/^ECO_SCORE/ { print $$3 }' & done \
+  | awk 'NF { n++; if (n == 1 || $$1 < worst) worst = $$1 } END { if (n != 2) exit 1; print worst }'
 
 $(STAMPS)/eco.sha: FORCE | $(RUN_DIR)/route.done
-	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/padding.tcl,$(ECO_PASSES))
+	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl,$(ECO_PASSES))
 
 $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	@mkdir -p $(ECO_DIR)
 	cp $(ORFS_RESULTS)/5_2_route_before_eco.odb $(ECO_DIR)/eco.odb
-	for pass in $(ECO_PASSES); do mode=$${pass%%:*}; \
-	  PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ECO_DIR)/eco.odb PWB_ECO_MODE=$$mode PWB_ECO_SETUP_MARGIN=$${pass##*:} \
-	  PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
-	  PWB_RCX_MAX=$(RCX_MAX) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(ORFS_LOGS)/5_2_eco_$$mode.log 2>&1 \
-	  || { tail -5 $(ORFS_LOGS)/5_2_eco_$$mode.log; exit 1; }; \
-	  grep -h -E 'FLW-095[012]|worst slack|DRT-0199|RSZ-00(38|39)' $(ORFS_LOGS)/5_2_eco_$$mode.log; \
+	score=$$($(call eco_score,$(ECO_DIR)/eco.odb)) || exit 1; echo "worst setup slack of every mode $$score ns before the passes"; \
+	for pass in $(ECO_PASSES); do mode=$${pass%%:*}; check=$${pass#*:}; check=$${check%%:*}; \
+	  rm -f $(ECO_DIR)/next.odb; \
+	  PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ECO_DIR)/next.odb PWB_ECO_MODE=$$mode PWB_ECO_CHECK=$$check PWB_ECO_MARGIN=$${pass##*:} \
+	  $(ECO_ENV) $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log 2>&1 \
+	  || { tail -5 $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log; exit 1; }; \
+	  grep -h -E 'FLW-095[0-4]|worst slack|DRT-0199|RSZ-00(32|38|39)' $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log; \
+	  [ -f $(ECO_DIR)/next.odb ] || continue; \
+	  if [ $$check = hold ]; then mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; continue; fi; \
+	  after=$$($(call eco_score,$(ECO_DIR)/next.odb)) || exit 1; \
+	  if awk "BEGIN { exit !($$after >= $$score) }"; then \
+	    echo "$$mode $$check pass kept: worst setup slack of every mode $$score ns before it, $$after ns after"; \
+	    mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; score=$$after; \
+	  else \
+	    echo "$$mode $$check pass dropped: worst setup slack of every mode $$score ns before it, $$after ns after"; \
+	  fi; \
 	done
 	cp $(ECO_DIR)/eco.odb $(ORFS_RESULTS)/5_2_route.odb
 	touch $@

@@ -1,25 +1,34 @@
-# Setup ECO on the routed database. Only resized cells move, and only their
+# ECO on the routed database. Only resized cells move, and only their
 # nets are routed again, so the clock tree and the rest of the wiring stay.
-read_liberty $::env(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+# A setup pass works at the slow corner and a hold pass at the fast one.
+set check $::env(PWB_ECO_CHECK)
+if {$check eq "hold"} {
+  read_liberty $::env(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  set rules $::env(PWB_RCX_MIN)
+} else {
+  read_liberty $::env(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+  set rules $::env(PWB_RCX_MAX)
+}
 read_liberty $::env(PWB_SRAM_LIB)
 read_db $::env(PWB_ODB_IN)
 
 # TIMING ON EXTRACTED PARASITICS
-# One pass for each of sign-off's modes at the slow corner, where the routed
-# misses are. In the flow's own constraints both modes' paths stand together,
-# and the test modes' reset paths would take the repair's attention away from
-# the functional ones.
+# One pass for each of sign-off's modes at the corner of its check. In the
+# flow's own constraints both modes' paths stand together, and the test modes'
+# reset paths would take the repair's attention away from the functional ones.
 set mode $::env(PWB_ECO_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/pwb_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/cut_resistance.tcl
-set spef $::env(PWB_ECO_DIR)/${mode}_slow.spef
-extract_parasitics -ext_model_file $::env(PWB_RCX_MAX)
+set spef $::env(PWB_ECO_DIR)/${mode}_${check}.spef
+extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+set slack_type [expr {$check eq "hold" ? "min" : "max"}]
+set slack_before [sta::worst_slack_cmd $slack_type]
 
 # REPAIR
 set block [ord::get_db_block]
@@ -78,15 +87,24 @@ proc route_changes {masters} {
 
 global_route -start_incremental
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(PWB_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+if {$check eq "hold"} {
+  repair_timing -hold -hold_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -verbose
+} elseif {$check eq "size"} {
+  # Sizing alone leaves every wire where it is, for paths that new buffers and
+  # their detours would only lengthen.
+  repair_timing -setup -setup_margin $::env(PWB_ECO_MARGIN) -sequence sizeup,swap -verbose
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -verbose
+}
 route_changes $masters
 
 # RESULT
-extract_parasitics -ext_model_file $::env(PWB_RCX_MAX)
+extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # DRIVERS STILL OVER THEIR LIMITS
 # A net that the router takes round a crowded channel mouth can end over its
@@ -128,16 +146,28 @@ foreach name [dict keys $drivers] {
     utl::info FLW 952 "$name from $master to $bigger for its slew or load limit"
   }
 }
-if {[dict size $drivers] > 0} {
+if {$check ne "hold" && [dict size $drivers] > 0} {
   global_route -start_incremental
   route_changes $masters
-  extract_parasitics -ext_model_file $::env(PWB_RCX_MAX)
+  extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef
   report_worst_slack -max -digits 3
   report_check_types -max_slew -max_capacitance -violators
 }
 
-report_checks -path_delay max -digits 3
+report_checks -path_delay $slack_type -digits 3
 file delete $spef
-write_db $::env(PWB_ODB_OUT)
+
+# KEEP OR DROP
+# The changed nets are routed round the crowded channel mouths, and a pass
+# can lose more on the detours than its repair won (r83's capture pass went
+# from +0.089 to -0.389 ns). Such a pass is dropped and the next one starts
+# from the database this one was given.
+set slack_after [sta::worst_slack_cmd $slack_type]
+if {$slack_after < $slack_before} {
+  utl::warn FLW 953 "$mode $check pass dropped: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"
+} else {
+  utl::info FLW 954 "$mode $check pass kept: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"
+  write_db $::env(PWB_ODB_OUT)
+}
