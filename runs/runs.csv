@@ -79,3 +79,7 @@ r78,2026-12-23,c99cef0,final,-1.280,,0.064,323,0,,,17,the SR-6 RTL with r76's fl
 r79,2026-12-23,uncommitted,global route,,,,1837,,,,17,r78 with the pick held in a region during global placement and the reset synchronizer at channel 3's mouth; 1837 edges short at the first route; stage stopped
 r80,2026-12-23,uncommitted,global route,,,,1781,,,,17,r78 with only the reset synchronizer held at channel 3's mouth; 1781 edges short after the slew repair; stage stopped
 r81,2026-12-23,uncommitted,global route,,,,462,,,,17,r78 with the reset synchronizer held in the band's middle above channel 3; 462 edges short after the slew repair and 1084 nets across the band's lower edge against 930 tracks; stage stopped
+r82,2026-12-23,7afa810,global route,,,,273,,,,17,the pick's own offer registers; the repair's incremental routes left 1071 nets across the band's lower edge against 930 tracks and the stage stopped
+r83,2026-12-23,uncommitted,final,-0.383,,-0.024,204,0,,,17,r82 with the route kept for detailed routing; pick loop -0.113 ns; test modes' reset path -0.383 ns after the capture ECO pass had taken it from +0.089 ns; port hold -0.024 ns
+r84,2026-12-23,uncommitted,final,-1.053,,0.142,204,0,,,17,r83 with each ECO pass kept only if its own mode gained and hold passes at the fast corner; hold met but the functional pass cost the test modes 1.1 ns
+r85,2026-12-23,31d4723,final,0.047,0.00,0.143,219,0,,,17,far bound without reset and ECO passes judged on both modes; route checks met; sign-off's slack check read the test modes' reset recovery at -0.057 ns
