@@ -194,20 +194,21 @@ ECO_ENV = PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_rou
   PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib \
   SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# A setup pass is kept only if the worst setup slack over the functional and
-# capture modes did not fall: the changed nets' detours can cost the other
-# mode more than the pass won in its own (r84).
+# A setup pass is kept only if the functional and capture modes together did
+# not fall further short of the passes' 0.35 ns target: the changed nets'
+# detours can cost the other mode more than the pass won in its own (r84).
+ECO_TARGET = 0.35
 eco_score = for mode in func capture; do PWB_ODB=$(1) PWB_ECO_MODE=$$mode $(ECO_ENV) \
   $(PNR_EXE) -exit -no_init -threads 4 flow/eco_score.tcl 2>&1 | awk '/^ECO_SCORE/ { print $$3 }' & done \
-  | awk 'NF { n++; if (n == 1 || $$1 < worst) worst = $$1 } END { if (n != 2) exit 1; print worst }'
+  | awk 'NF { n++; short = $$1 - $(ECO_TARGET); if (short < 0) total += short } END { if (n != 2) exit 1; printf "%.4f\n", total }'
 
 $(STAMPS)/eco.sha: FORCE | $(RUN_DIR)/route.done
-	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl,$(ECO_PASSES))
+	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl,$(ECO_PASSES) $(ECO_TARGET))
 
 $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	@mkdir -p $(ECO_DIR)
 	cp $(ORFS_RESULTS)/5_2_route_before_eco.odb $(ECO_DIR)/eco.odb
-	score=$$($(call eco_score,$(ECO_DIR)/eco.odb)) || exit 1; echo "worst setup slack of every mode $$score ns before the passes"; \
+	score=$$($(call eco_score,$(ECO_DIR)/eco.odb)) || exit 1; echo "setup slack short of the target $$score ns before the passes"; \
 	for pass in $(ECO_PASSES); do mode=$${pass%%:*}; check=$${pass#*:}; check=$${check%%:*}; \
 	  rm -f $(ECO_DIR)/next.odb; \
 	  PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ECO_DIR)/next.odb PWB_ECO_MODE=$$mode PWB_ECO_CHECK=$$check PWB_ECO_MARGIN=$${pass##*:} \
@@ -218,10 +219,10 @@ $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	  if [ $$check = hold ]; then mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; continue; fi; \
 	  after=$$($(call eco_score,$(ECO_DIR)/next.odb)) || exit 1; \
 	  if awk "BEGIN { exit !($$after >= $$score) }"; then \
-	    echo "$$mode $$check pass kept: worst setup slack of every mode $$score ns before it, $$after ns after"; \
+	    echo "$$mode $$check pass kept: setup slack short of the target $$score ns before it, $$after ns after"; \
 	    mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; score=$$after; \
 	  else \
-	    echo "$$mode $$check pass dropped: worst setup slack of every mode $$score ns before it, $$after ns after"; \
+	    echo "$$mode $$check pass dropped: setup slack short of the target $$score ns before it, $$after ns after"; \
 	  fi; \
 	done
 	cp $(ECO_DIR)/eco.odb $(ORFS_RESULTS)/5_2_route.odb
