@@ -899,7 +899,9 @@ Member writer
   Selects the header's bundle's ``PROT_CTRL``, ``LOP_TIME``, ``RESTORE`` and ``MAX_LEAD`` as it
   selects ``LATE_LIMIT``. Tests the lead that it already forms against both bounds, and refuses a
   flagged header whose tag differs from the bundle's. Looks up the member's service state in a
-  vector from the trackers, as it looks up ``ring_full``. A copy reserves no slot. For a member out
+  vector from the trackers, as it looks up ``ring_full``, but takes the state that each tracker
+  will register at the coming edge rather than its register (see *As built*). A copy reserves no
+  slot. For a member out
   of service the late check adds the fit test, and refusals ask for no restart. For a copy on a
   member in service it forms a removal bit from the late check and ``MAX_LEAD``. With protection
   on, late fragments leave the run of late fragments alone. The header event gains the copy bit,
@@ -922,8 +924,9 @@ Striper
   The striper forms each bundle's rotation from them and its member state, and selects the base set
   when the rotation is empty. It keeps the copy members, the pending notifications (from the change
   of copy membership and of bit 15) and each bundle's count of originals, which every copy point
-  clears. When an original is to be copied, its 16 payload words are written into a 16 x 32 copy
-  buffer as they leave, with a clock gate on each row. After the original's last word the striper
+  clears. When an original is to be copied, its 16 payload words are shifted into a 16 x 32 copy
+  buffer as they leave, and each copy shifts them once round (see *As built*). After the original's
+  last word the striper
   sends the copies from a latched mask of members, lowest index first, each a header with the
   latched sequence number and tag, the member's current bit 15 and the buffer's words. A header
   clears its member's pending notification, and a new cause in the same cycle sets it again, so no
@@ -1009,6 +1012,179 @@ the 0.822 mm2 of r72. That is about 9% more cell area, 0.894 to 0.899 mm2 or 57.
 end, so the first synthesis of the patch decides whether the target holds. The timers' second load
 source is the first saving to look at, since a header event slot for the load would remove it at
 the cost of a rule for the order of the two.
+
+The synthesis of the drop at 17 members, against the base revision's RTL at the same settings,
+gave these figures. Synthesis optimizes across the module borders, and logic that it moves out of
+a unit is counted at the top, so the pick and the top are given together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - unit
+     - cells, base
+     - cells, drop
+     - area, base (um2)
+     - area, drop (um2)
+     - added area (um2)
+   * - member trackers
+     - 22,984
+     - 25,298
+     - 254,872
+     - 277,354
+     - 22,482
+   * - striper
+     - 2,105
+     - 4,134
+     - 21,653
+     - 43,733
+     - 22,080
+   * - member writer
+     - 1,547
+     - 2,358
+     - 15,305
+     - 22,343
+     - 7,038
+   * - registers
+     - 2,347
+     - 2,669
+     - 37,089
+     - 42,854
+     - 5,764
+   * - realigner pick and top
+     - 9,395
+     - 10,320
+     - 78,904
+     - 84,385
+     - 5,480
+   * - band stages (service, standby, member protection)
+     - 0
+     - 156
+     - 0
+     - 3,269
+     - 3,269
+   * - other units
+     - 28,745
+     - 28,718
+     - 3,652,863
+     - 3,652,744
+     - -119
+   * - total
+     - 67,123
+     - 73,653
+     - 4,060,687
+     - 4,126,681
+     - 65,994
+
+The drop adds 1,429 flops against the 1,418 estimated, and 66.0k um2 of cell area against 65k, which
+is 10.2% of the base revision's 646.2k um2 of standard cells. The cell count rises 9.7% rather than
+7.2%, because synthesis builds the added logic from smaller cells than the estimate's 6 um2, so the
+area and not the count is the figure to hold against the outline. With the same 10 to 19% for
+placement, the drop adds 0.073 to 0.079 mm2 to r72, which gives 0.895 to 0.901 mm2 or 57.6% to 57.9%
+of the free area, against the estimate's 57.5% to 57.9%. Placement decides where in that range the
+drop lands.
+
+The copy buffer is built as a shift register, which took 3.6k um2 and 351 cells off the first
+synthesis of the patch (4,130,244 um2 and 74,004 cells). We kept the timers' second load source.
+A header event slot for the load would save about 12 select cells in each tracker, about 1.5k um2
+in all, but a load that waits for a cycle without a header event can be held back for as long as
+one-word packets arrive back to back, and the interface note promises the load within 8 cycles.
+
+As built
+~~~~~~~~
+
+The patch follows the units above. These notes give what the plan left to the RTL, the two places
+where it differs from the plan, and the latencies that the interface note promises.
+
+* Registers. ``PROT_CTRL``, ``LOP_TIME``, ``COPY_INTERVAL`` and ``RESTORE`` sit behind one clock
+  gate each. Fields whose reset value is not zero (the tag, K and ``RESTORE``) are held as their
+  difference from that value, as ``PATTERN`` is, so every flop resets to zero. ``lop_write`` is high
+  in the cycle in which the new ``LOP_TIME`` first shows, and ``CAPS`` bits 31:24 read 1.
+* Member writer. The service lookup takes each tracker's next state (``service_next``), not its
+  register. A one-word packet is an accepted header, and the header after it can be checked in the
+  next cycle, one edge before the tracker has registered the first header's outcome. With the
+  registered state that header would be handled as if the first had not come, so a member removed
+  by a late one-word packet would store its next fragment without the fit test. The lookup path
+  runs from the event registers through the tracker's service logic and the 17-way select, and the
+  synthesis estimate keeps it off the 20 worst paths.
+* ``PROT_EVENTS``. The writer adds the number of removal pulses in a cycle, because one tick can
+  expire several members at once. Two removals of one member never meet in a cycle here, since a
+  late header also loads the timer and a load wins over the tick.
+* Member trackers. A header with protection off, or while the writer sees the bundle idle or in
+  start-up, puts the member in service and counts nothing. The run is held at zero whenever the
+  member's bundle has protection off or is not playing. While protection is off a timer that
+  reaches zero keeps running at zero, so it expires at the first tick after protection is on.
+* Striper. Bit 15 is formed from ``enable``, ``rx_active``, the service state and the top's
+  register of each member's protection bit. The original's header bit 15 still comes from the
+  rotation's register, as in the base revision, and each member's bit 15 is registered as the bit
+  that its next header carries. A
+  copy's header takes that same register, so every header carries the bit that the notification
+  logic compares against. The count of originals runs whether or not protection is on, and only a
+  protected bundle outside fallback has copy points.
+* Copy buffer. The 16 words shift in as the original leaves, and each copy reads the last row and
+  shifts it round to the first, so after 16 words the buffer is back in order for the next copy. One
+  clock gate and a 32-bit select replace 16 row gates and a 16-way select of 32 bits. Every flop of
+  the buffer is clocked on each word of a copied original and of its copies, which costs little
+  power because copies are a small share of the traffic.
+* Realigner pick. The standby bits reach a register at the pick, ``standby_held``, which joins
+  ``enable``, ``rx_active`` and the flush bits in the active mask. A bit that rises at the input of
+  that register clears its bundle's stalled bit on the edge on which the mask changes. The empty
+  check registers the absence of an active member per bundle, and a playing bundle with protection
+  on leaves for start-up on the next edge.
+
+The pick loop's only new term is ``~standby_held`` in the active mask, one more input to an AND of
+registers. The synthesis estimate meets the 9.30 ns clock with 0.11 ns to spare, against 0.12 ns
+for the base revision, and the worst paths are the base revision's: the rotation search in the
+striper, the trackers' sweep and the pick's far bound.
+
+The latencies below count edges of ``clk``. Edge 0 is the one on which the header is taken on
+``prx``, or for a register write the one that registers ``reg_valid``, as under *Configuration and
+the APB bridge*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - step
+     - edges
+     - interface note
+   * - header event, and removal, restoration or return to service in the tracker
+     - 1, 2
+     -
+   * - timer loaded by a header
+     - 2
+     - expiry within T x 1024 + 3 to (T + 1) x 1024 + 2 cycles
+   * - ``LOP_TIME`` write: strobe, register, load event, timers loaded
+     - 1, 2, 3, 4, the last with ``reg_done``
+     - within 8 cycles of the write's completion
+   * - a later header checked with the new service state
+     - from the cycle after edge 1
+     - the state before that header
+   * - service state and ``far_rx`` at the striper, rotation and bit 15 registered
+     - 4, 5
+     - 8 cycles
+   * - expiry to the striper's rotation and bit 15
+     - 3 after the expiry's edge
+     - 8 cycles
+   * - standby condition registered, standby bit, two band stages, pick register
+     - c, c + 1, c + 3, c + 4
+     - 8 cycles
+   * - no active member at the pick to start-up
+     - 2 after the pick register
+     - 8 cycles
+   * - copy targets and copy point
+     - the original's header
+     -
+   * - first copy header
+     - the cycle after the original's last word
+     - at once
+
+We checked the drop with the base testbench, whose runs all pass except the register map run, which
+expects zero in the offsets that the drop now fills. With the protection bit clear in every bundle
+the port trace of every other run is identical, cycle for cycle, to the base revision's, apart from
+``CAPS`` bits 31:24. That comparison and short directed simulations of removal, copies and
+restoration between two looped ends were run outside the project and are not kept. The protection
+testbench is written from the interface note.
 
 Model check
 ~~~~~~~~~~~
