@@ -289,6 +289,20 @@ route-checks:
 	  --congestion $(ORFS_REPORTS)/congestion.rpt --short-edges $(ROUTE_CHECK_DIR)/short_edges.txt --drc $(ORFS_REPORTS)/5_route_drc.rpt --antenna $(RUN_DIR)/antenna.log \
 	  --pending signoff/pending --out $(ROUTE_CHECK_DIR)/results.json
 
+# PROTECTION REVISION
+# The final RTL drop is a patch to the frozen RTL, applied to a copy, so that
+# make still rebuilds the base revision unchanged. RTL_DIR=$(PROT_RTL) runs
+# the flow on the copy.
+PROT_RTL = build/prot/rtl
+
+$(PROT_RTL)/.applied: $(RTL_FILES) eco/pwb_prot_rtl.patch
+	rm -rf $(PROT_RTL) && mkdir -p $(dir $(PROT_RTL))
+	cp -r rtl $(PROT_RTL)
+	patch -d $(dir $(PROT_RTL)) -p1 --quiet --forward < eco/pwb_prot_rtl.patch
+	touch $@
+
+prot-rtl: $(PROT_RTL)/.applied
+
 # HAND-OFF VIEWS
 # Liberty models and SPEF for each corner, the abstract LEF, the netlist, the
 # GDS and the constraints of every mode written out with this layout's
@@ -376,5 +390,5 @@ signoff:
 signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
-.PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails early clean \
+.PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails early clean prot-rtl \
   test-model bench function ci
