@@ -2,9 +2,10 @@ Protocol model check
 ====================
 
 The realigner's ordering and loss rules are the block's main job, so we model-checked them in
-Murphi before the pick RTL was written. Two models stand in ``model/``, and ``make model`` runs
-both with Rumur (compiled with ``-O2 -mcx16``, four threads, at most five minutes each). They are
-not run in CI.
+Murphi before the pick RTL was written. Three models stand in ``model/``, and ``make model`` runs
+them with Rumur (compiled with ``-O2 -mcx16``, four threads, at most five minutes each). The third,
+``pwb_protection.m``, covers the protection revision and is described under *Protection model*
+below. They are not run in CI.
 
 Models
 ------
@@ -42,6 +43,15 @@ counts stay consistent. Liveness is checked as reachability of progress from eve
      - 611,992
      - 36 s
      - no error
+   * - ``pwb_protection``
+     - 14,338,562
+     - 92 s
+     - no error
+
+The last run of ``make model MODEL_THREADS=4`` on the build machine gave 53 s for ``pwb_pick``, and
+``pwb_protocol`` stopped at the five-minute limit in its liveness pass with about 16 million
+liveness constraints still open, so that target failed. The ``pwb_protocol`` figure above was not
+reproduced with four threads.
 
 Rejected rules
 --------------
@@ -102,3 +112,163 @@ Each counterexample is a case of the directed testbench's ``model_cases`` run: a
 idle through the flush, every member of a playing bundle deactivated, a lost fragment while another
 member is empty and the framer's ready toggles, and every member flushed during start-up after
 losses.
+
+Protection model
+----------------
+
+``pwb_protection.m`` checks the protection revision's removal and restoration rules between a near
+end A and a far end B, with one bundle and two members. It follows the words that A sends to B in
+full: A's striper with its rotation, far_rx gating, periodic copies every K originals and
+notification copies, the paths that may fail in either direction, and B's writer, loss-of-packets
+timers, service state, restoration run, standby and realigner with its return to start-up. The
+direction from B to A carries only what A's rotation needs, which is bit 15 of B's headers and A's
+own service state for each member.
+
+Sizes and abstractions
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - quantity
+     - model
+     - stands for
+   * - members
+     - 2
+     - ``MEMBERS``
+   * - live sequence numbers
+     - 4
+     - the 16-bit space, held as ages counted in A's originals, so the wrap is assumed away
+   * - ring slots
+     - 4
+     - enough for every live number, so a ring never fills
+   * - K (``COPY_INTERVAL``)
+     - 2
+     - originals per periodic copy
+   * - T (``LOP_TIME``)
+     - 2
+     - B's timer, counted in A's originals since the member's last header reached B
+   * - ``RESTORE`` count
+     - 2
+     - fitting headers in a row
+   * - network delay
+     - 2
+     - longest time on a path, in A's originals
+   * - path failures
+     - 1
+     - each direction of each member fails and recovers at most once
+
+A fragment is one word, and a header is the whole packet. A path that works delivers in order, and
+a packet sent while its path has failed is dropped. Packets already on a path when it fails are
+still delivered. Every path that delivers has a delay that the playout delay and the least lead
+cover, so the realigner never passes a number whose original is on a working path, and start-up
+does not begin while an earlier original is on its way. B's realigner runs ahead of every other
+event, which stands for a playout delay of zero.
+
+B's timer on a member expires exactly when A has sent T originals since the member's last header
+arrived and nothing is on its path. A's timer is not counted. It may expire at any time while its
+path from B has failed and holds nothing, and every header that reaches A returns its member to
+service at once. B's striper is reduced to a header on a member whenever its bit 15 would change
+something at A. This is enough because every member receives a header at least every K originals,
+as a member of the rotation or as a copy member, and a header that changes nothing at A has no
+effect there.
+
+Properties
+~~~~~~~~~~
+
+A word counts as lost when B declares it lost or when start-up passes over it. The checks are:
+
+* No word is played twice.
+* Words play in sequence order, also across returns to start-up.
+* A word is lost only if A sent it on a member while that member's path from A to B had failed.
+* Such a word is lost only while A still had far_rx set for that member, or while A's rotation
+  was in fallback. A word that A sends on a member after B has reported the member as not received
+  is never lost.
+* No stored fragment is discarded as stale.
+* Once the paths stop changing, A sends at most 5 originals before every member whose paths work
+  in both directions is in service at both ends and in A's rotation, and the sixth finds them so.
+  While a member is healthy in both directions, A's rotation is thus left empty (in fallback) for
+  at most those 5 originals.
+* No state deadlocks.
+
+The last bound counts A's originals only, so for it B reports a change of bit 15 before A's next
+original. The 5 originals come from bring-up, where a member whose first header reaches B after B
+has started playing needs a full restoration run while A still stripes in fallback.
+
+Results
+~~~~~~~
+
+``make model`` explores 14,338,562 states with 43,078,045 rules fired in 92 s on four threads. The
+model has 28 rules. Every property holds, and we found no counterexample to the protection rules as the
+interface note gives them.
+
+Removal and restoration themselves lose nothing in the model. A removal takes a member out of the
+loss rule only once its ring is empty, restoration flushes nothing, and the return to start-up comes
+only when no member holds a fragment. The stale rule never fires. Every lost word is one that A
+sent on a failed path, within the window that the interface note (section *What a failure may
+lose*) gives, or in fallback.
+
+Rejected rules
+~~~~~~~~~~~~~~
+
+``make model-rejected`` runs two copies of the model, each edited by ``sed`` with one rule or bound
+set back, and fails unless each copy fails with its own message. The committed model keeps the
+interface note's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - rule tried
+     - counterexample
+     - message
+   * - A's rotation takes a member that is in service at A without far_rx
+       (``ROTATION_NEEDS_FAR_RX`` false)
+     - At bring-up the path from A to B on member 1 fails. B's header on member 1 reports bit 15
+       low, because B has received nothing there, and A puts member 1 into service. A stripes the
+       next original onto member 1 and it is lost, although B had reported the member as not
+       received. B then returns to start-up and passes over the word.
+     - word sent after the far end's removal was known is lost
+   * - every healthy member restored by the fifth original after the paths settle
+       (``RESTORE_BOUND`` 5)
+     - The path from B to A on member 1 stays down and member 0 works. B starts playing on member
+       1's first fragment, so member 0 needs a run of two fitting headers. A is still in fallback
+       when it sends its fifth original, because B has not yet restored member 0.
+     - rotation stays empty while a member is healthy
+
+An edit that lets the realigner pass a number whose original is still on a working path fails
+too. B declares the word lost while its original is on its way to a member in standby, which is the
+case given under *Limits* in the interface note's protection section. Both traces above are to
+become cases of the protection revision's testbench.
+
+Decisions
+~~~~~~~~~
+
+* A copy always fits. It leaves after its original, and with the model's playout delay of zero the
+  original may already be played when the copy arrives, so its measured lead would be below zero.
+  In the block the least lead allows for this (interface note, section *Limits* under *Protection
+  revision*).
+* The count of originals since the last periodic copy restarts whenever an original meets the
+  count outside fallback, also when there is no copy member. The interface note does not say
+  whether a count met with no copy member restarts. It should.
+* A's notification copies reach B only as headers. B's rotation is not modelled, so what a
+  notification tells B is not checked, and a run with notifications removed also passes.
+* The copy bit of a member out of service is cleared, and far_rx at A is cleared with A's timer.
+  Neither is read before the next header sets it again, so this only merges equal states.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* Payload from B to A, A's realigner, A's restoration run and A's timer count. A's standby and its
+  late removals are not modelled.
+* B's striper, rotation and copies, beyond bit 15 of its headers.
+* Paths whose delay does not fit. Every header that arrives fits, so the restoration test's
+  bounds (``RESTORE`` least lead and ``MAX_LEAD``) and a restoration before the delay is measured
+  are not checked.
+* Ring filling during a stall, the second limit on T in the interface note, because the rings hold
+  every live number. The length of the loss window is not checked either, since B's reports and
+  the network take any time up to their bounds.
+* ``WAIT_LIMIT``, ``MAX_LEAD`` re-synchronization, ``LATE_LIMIT``, flushes, resets, APB writes
+  during traffic and protection turned off.
+* A path that fails more than once.
