@@ -36,8 +36,8 @@ Far end and receive scoreboard
   A fragment sent behind later ones of its member is judged from the words shown. It is late when
   the words shown eight cycles before its header had already passed it, because the writer sees the
   expected number at most four cycles old. It must play when its first word has still not been shown
-  40 cycles after its last word was taken, which covers eight cycles of write pipeline, the 24
-  cycles from commit to offer and the playout latency. Between the two, either outcome is accepted
+  40 cycles after its last word was taken, which covers the 32 cycles from the last word to the
+  offer and the playout latency. Between the two, either outcome is accepted
   and the receive counts are no longer compared exactly.
 
   Every ``tdm_out`` word is checked in the cycle it appears. A payload word must be exactly the word
@@ -283,8 +283,7 @@ The bench takes these readings and checks nothing beyond them:
   start-up. The bench accepts a ``MAX_LEAD`` return with or without a count.
 * When a ``MEMBER_CTRL`` write reaches the striper's rotation and header bit 15 is not stated. The
   bench pauses ``tdm_in`` at a burst boundary around every such write in traffic.
-* *Receive* gives at most 24 cycles from a fragment's commit to its offer, but not when it commits
-  after its last word is taken on ``prx``. The bench allows eight cycles of write pipeline. The first
+* *Receive* gives at most 32 cycles from a fragment's last word on ``prx`` to its offer. The first
   start of a bundle with its ready held high must come within ``PLAYOUT_DELAY`` + 64 cycles of the
   first fragment, and fragments that arrived 64 cycles before the timer could expire count as
   offered.
@@ -315,8 +314,8 @@ Not covered
 * ``FLUSH_STATUS`` and ``MEMBER_STATUS.flushing`` during a flush, which lasts 32 cycles, shorter
   than an APB read. Both are checked to be clear afterwards.
 * The absence of a late check in start-up is not isolated by any run.
-* An earlier fragment offered just as its member's current fragment starts, within the 24 cycles
-  from commit to offer. The bench accepts either outcome there.
+* An earlier fragment offered just as its member's current fragment starts, within the 32 cycles
+  from its last word to its offer. The bench accepts either outcome there.
 * ``MAX_LEAD`` and ``PLAYOUT_DELAY`` written during traffic.
 * Keys in flight during a hash seed or mask write, where the order is free. Keys are paused around
   every such write.

@@ -541,8 +541,8 @@
     return 0;
   endfunction
 
-  // A fragment is judged 40 cycles after its last word: eight cycles of write pipeline, 24 to its
-  // offer and eight more for the words picked by then to be shown.
+  // A fragment is judged 40 cycles after its last word: 32 to its offer and eight more for the
+  // words picked by then to be shown.
   function automatic void reorder_stored(int b, logic [15:0] seq);
     reorder_check_t entry;
     if (!fe_reordered[b][seq[15:4]])
