@@ -83,3 +83,4 @@ r82,2026-12-23,7afa810,global route,,,,273,,,,17,the pick's own offer registers;
 r83,2026-12-23,uncommitted,final,-0.383,,-0.024,204,0,,,17,r82 with the route kept for detailed routing; pick loop -0.113 ns; test modes' reset path -0.383 ns after the capture ECO pass had taken it from +0.089 ns; port hold -0.024 ns
 r84,2026-12-23,uncommitted,final,-1.053,,0.142,204,0,,,17,r83 with each ECO pass kept only if its own mode gained and hold passes at the fast corner; hold met but the functional pass cost the test modes 1.1 ns
 r85,2026-12-23,31d4723,final,0.047,0.00,0.143,219,0,,,17,far bound without reset and ECO passes judged on both modes; route checks met; sign-off's slack check read the test modes' reset recovery at -0.057 ns
+r86,2026-12-23,6ed2afd,sign-off,0.158,0.00,0.137,219,0,847922,84762,17,ECO passes judged by how far both modes fall short of the target; SIGNOFF PASS in every mode and corner
