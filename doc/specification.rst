@@ -540,8 +540,8 @@ Protocol model
 
 The bonding protocol and the realigner's message pipeline are checked in Murphi at one bundle, two
 members, two slots a ring and eight fragment numbers, with fragments as whole units. The model
-holds the writer, the trackers, the prefetch and consumed messages in flight, the pick's head and
-next, start-up, the stale, match and loss rules, re-synchronization and member flushes. It checks
+holds the writer, the trackers, the offer, taken and consumed messages in flight, the pick's head
+and its copy of the offer, start-up, the stale, match and loss rules, re-synchronization and member flushes. It checks
 that a played word was stored after the member's last flush and is still lent, that every lent slot
 is accounted for, that words leave in order and never twice, and that E never passes the sender.
 
@@ -1710,9 +1710,9 @@ to every met5 strap above it. A resistor model of the met4 and met5 straps that 
 (met4 at 0.047 ohm per square, vias and rails left out) gives about 28 mV on each rail at the middle
 banks of the lower row, and up to 20 mV on the upper row, from the SRAM current alone. That is 58%
 of the limit before the logic's current is added. These are estimates, and the SRAM figure is one
-too. The sign-off run of r72, from the workload run's activity with the feed points at both ends of
-every met5 strap, gives 2.51% (45.1 mV) on ``vccd1`` at bank 6 and 2.45% (44.1 mV) on ``vssd1`` at
-bank 9, also estimates because the SRAM current is assumed.
+too. The sign-off run of r86, from the workload run's activity with the feed points at both ends of
+every met5 strap, gives 2.50% (45 mV) on ``vccd1`` at bank 6 and 2.44% (44 mV) on ``vssd1`` at
+bank 9 (r72: 2.51% and 2.45%), also estimates because the SRAM current is assumed.
 
 Utilization and MEMBERS
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1746,7 +1746,9 @@ r68's cell area (0.823 mm2 at 2780 x 2000 um, 51.5%), exactly 53% comes at
 H = (0.823 / 0.53 + 3.683) mm2 / 2641 um, about 1983 um, where 3.683 mm2 is the macros with their
 halos. That is the outline frozen with the RTL, 2780 x 1983 um or 5,512,740 um2. Its placement in
 r71 took 0.808 mm2 of cells, 52.0% of the 1,553,928 um2 free, within the floorplan check's 3
-points. ``MEMBERS`` is chosen so that the placed count comes nearest to 82k cells.
+points. With the SR-6 change (r86) it takes 0.832 mm2, 53.5%, and 84,762 placed cells, 3.4% above
+82k, so ``MEMBERS`` stays at 17. ``MEMBERS`` is chosen so that the placed count comes nearest to
+82k cells.
 
 The requirements ask for an outline of about 4:3 and for 53% utilization at RTL freeze, and with
 this bank field the two cannot both hold. The real macros are 0.285 mm2 each, not the planned
