@@ -539,14 +539,14 @@ Protocol model
 --------------
 
 The bonding protocol and the realigner's message pipeline are checked in Murphi at one bundle, two
-members, two slots a ring and eight fragment numbers, with fragments as whole units. The model
-holds the writer, the trackers, the prefetch and consumed messages in flight, the pick's head and
-next, start-up, the stale, match and loss rules, re-synchronization and member flushes. It checks
-that a played word was stored after the member's last flush and is still lent, that every lent slot
-is accounted for, that words leave in order and never twice, and that E never passes the sender. This model still has the
-prefetch buses and arrival order of the revision before the SR-6 change. The offers by sequence
-number, the pick's copy of them and its one head are checked by the pick model instead (see the
-protocol model note).
+members, two slots a ring and eight fragment numbers, with fragments as whole units. The model holds
+the writer, the trackers, the prefetch and consumed messages in flight, the pick's head and next,
+start-up, the stale, match and loss rules, re-synchronization and member flushes. It checks that a
+played word was stored after the member's last flush and is still lent, that every lent slot is
+accounted for, that words leave in order and never twice, and that E never passes the sender. This
+model still has the prefetch buses and arrival order of the revision before the SR-6 change. The
+offers by sequence number, the pick's copy of them and its one head are checked by the pick model
+instead (see the protocol model note).
 
 Two decisions came from writing it, and each has a switch in the model that brings back its
 counterexample:
