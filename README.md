@@ -95,8 +95,10 @@ Open and listed (see [signoff/pending](signoff/pending)):
   42,137 compare points of the RTL check (the hasher's partial sums) rest on random simulation.
 * `make signoff` from a clean checkout was last run at 65cce51 on r72's layout; for r86 the whole
   run was made on the build that CI reproduces byte for byte (see *Building and testing*).
-* The message model `pwb_protocol` ran past `make model`'s five-minute limit on a loaded machine
-  (507 s), so `make model` fails there; the pick and protection models pass.
+* The message model `pwb_protocol` still has the prefetch buses and arrival order of the revision
+  before the SR-6 change (the pick model checks the offers), and it ran past `make model`'s
+  five-minute limit on a loaded machine (507 s), so `make model` fails there; the pick and
+  protection models pass.
 * The protection revision is not yet built. Its RTL is the patch `eco/pwb_prot_rtl.patch`, which
   `make prot-rtl` applies to a copy under `build/prot`; the base testbench passes on it with
   protection off except the `registers` run, which reads the new registers. Its own testbench,
