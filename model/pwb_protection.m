@@ -157,7 +157,7 @@ begin
   endfor;
 end;
 
--- REALIGNER HELPERS
+-- REALIGNER FUNCTIONS
 function active(m: member_t): boolean;
 begin
   return ring[m].count > 0 | (far[m].service & !far[m].copy);
