@@ -121,7 +121,7 @@ Documents
 | [doc/specification.rst](doc/specification.rst) | units, pipelines, floorplan, clocks and the derivation of sizes and budgets |
 | [doc/integration.rst](doc/integration.rst) | pins, clocks and modes, resets, bring-up, power and hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and the tests or runs that cover them |
-| [doc/protocol_model.rst](doc/protocol_model.rst) | the Murphi model check of the bonding protocol and the pick pipeline |
+| [doc/protocol_model.rst](doc/protocol_model.rst) | the Murphi model checks of the bonding protocol, the pick pipeline and protection |
 | [doc/testbench.rst](doc/testbench.rst) | the self-checking testbench and its runs |
 | [runs/](runs/) | the run table and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, place-and-route, simulation and equivalence tools and which step each runs |
