@@ -13,7 +13,10 @@ passed on the same layout (floorplan rules at 53.5% utilization, scan shift
 through 8 chains of 1,720 and 1,721 flops on the final netlist, and the
 four-state reset check on the RTL and the synthesized, placed and final
 netlists). ``.ci/run`` from a clean clone at 6ed2afd passed and rebuilt the
-final DEF byte for byte (sha256 ae7465e9...).
+final DEF byte for byte (sha256 ae7465e9...). ``make signoff`` from a clean
+checkout at 3253bd2, with runs/signoff.csv recorded, rebuilt the same DEF,
+passed every own check and ended in ``SIGNOFF PASS pwb: 30 passed``, the record
+check included, in 73 minutes.
 
 ::
 

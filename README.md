@@ -42,7 +42,8 @@ Status
 The base revision is **signed off**: the whole `signoff run` of r86, in every mode (func, shift,
 capture) at the slow, typical and fast corners, ends in `SIGNOFF PASS pwb: 29 passed`, and the
 project's own checks pass on the same layout. A rebuild by `.ci/run` from a clean checkout at
-6ed2afd gave r86's final DEF byte for byte, with the same route-check figures. The pass holds for
+6ed2afd gave r86's final DEF byte for byte, with the same route-check figures, and `make signoff`
+from a clean checkout at 3253bd2 passed again (see *Building and testing*). The pass holds for
 the layout of r86; the record of the run, with its worst paths, is
 [runs/r86_signoff_pass.rst](runs/r86_signoff_pass.rst).
 
@@ -93,8 +94,6 @@ Open and listed (see [signoff/pending](signoff/pending)):
   reason alone, without a structural check; the testbench's test-mode runs exercise the bypass.
 * Sign-off's DRC does not check density, and its LVS and DRC treat the SRAMs as black boxes. 28 of
   42,137 compare points of the RTL check (the hasher's partial sums) rest on random simulation.
-* `make signoff` from a clean checkout was last run at 65cce51 on r72's layout; for r86 the whole
-  run was made on the build that CI reproduces byte for byte (see *Building and testing*).
 * The message model `pwb_protocol` still has the prefetch buses and arrival order of the revision
   before the SR-6 change (the pick model checks the offers), and it ran past `make model`'s
   five-minute limit on a loaded machine (507 s), so `make model` fails there; the pick and
@@ -141,7 +140,7 @@ RTL and the scan shift on the final netlist.
 
 `make signoff` rebuilds everything from an empty build folder to GDS, runs the project's own checks
 on the result and then the whole `signoff run` in every mode. It runs outside CI. From a clean
-checkout at 65cce51 it took 58 minutes on 8 threads, rebuilt r72's final DEF byte for byte, passed
+checkout at 3253bd2 it took 73 minutes on 8 threads, rebuilt r86's final DEF byte for byte, passed
 every own check and ended in `SIGNOFF PASS pwb: 30 passed`, the record check included.
 `make handoff` writes the integration views (GDS, abstract LEF, Liberty models and SPEF at three
 corners, netlist, and each mode's constraints) into `build/pwb/handoff`.
