@@ -3,6 +3,17 @@ RUN_DIR ?= build/pwb
 # MEMBERS is the RTL's own unless given, as in make place MEMBERS=17.
 MEMBERS ?=
 THREADS ?= 8
+FLOW_CONFIG ?= flow/config.mk
+DESIGN_JSON ?= design.json
+
+# The protection revision's flow reads the base revision's layout.
+ifeq ($(PWB_REVISION),prot)
+FLOW_CONFIG = flow/prot_config.mk
+BASE_RUN_DIR = build/pwb
+BASE_RESULTS = $(BASE_RUN_DIR)/orfs/results/sky130hd/pwb/base
+BASE_FLOORPLAN = $(RUN_DIR)/base/floorplan.mk $(RUN_DIR)/base/macros.tcl flow/prot_config.mk flow/prot_macros.tcl
+BASE_PINS = $(RUN_DIR)/base/pins.tcl flow/prot_pins.tcl
+endif
 
 include tools/tools.mk
 
@@ -29,7 +40,7 @@ ORFS_RESULTS = $(RUN_DIR)/orfs/results/sky130hd/pwb/base
 ORFS_REPORTS = $(RUN_DIR)/orfs/reports/sky130hd/pwb/base
 ORFS_LOGS = $(RUN_DIR)/orfs/logs/sky130hd/pwb/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(abspath $(RUN_DIR))/orfs \
+  DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(RUN_DIR))/orfs \
   RUN_DIR=$(abspath $(RUN_DIR)) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
 ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULTS))/1_2_yosys.sdc
 
@@ -87,9 +98,9 @@ synth: $(RUN_DIR)/synth.v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(RUN_DIR)/synth.v $(SDC_FILES) flow/config.mk flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk
+  flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk $(BASE_FLOORPLAN)
 
-$(STAMPS)/floorplan.sha: FORCE | $(RUN_DIR)/synth.v
+$(STAMPS)/floorplan.sha: FORCE | $(RUN_DIR)/synth.v $(BASE_FLOORPLAN)
 	$(call stamp,$(FLOORPLAN_INPUTS),)
 
 # The stock flow starts from the netlist copied in as its synthesis result.
@@ -107,9 +118,9 @@ $(RUN_DIR)/floorplan.done: $(STAMPS)/floorplan.sha
 floorplan: $(RUN_DIR)/floorplan.done
 
 # PLACEMENT
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pins.tcl flow/scan_stitch.tcl flow/channel_release.tcl flow/padding.tcl flow/place_repair.tcl flow/write_def.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pins.tcl flow/scan_stitch.tcl flow/channel_release.tcl flow/padding.tcl flow/place_repair.tcl flow/write_def.tcl $(BASE_PINS)
 
-$(STAMPS)/place.sha: FORCE | $(RUN_DIR)/floorplan.done
+$(STAMPS)/place.sha: FORCE | $(RUN_DIR)/floorplan.done $(BASE_PINS)
 	$(call stamp,$(PLACE_INPUTS),)
 
 $(RUN_DIR)/placed.def: $(STAMPS)/place.sha $(RUN_DIR)/floorplan.done
@@ -290,18 +301,57 @@ route-checks:
 	  --pending signoff/pending --out $(ROUTE_CHECK_DIR)/results.json
 
 # PROTECTION REVISION
-# The final RTL drop is a patch to the frozen RTL, applied to a copy, so that
-# make still rebuilds the base revision unchanged. RTL_DIR=$(PROT_RTL) runs
-# the flow on the copy.
-PROT_RTL = build/prot/rtl
+# The final RTL drop is a patch to the frozen RTL and testbench, applied to
+# copies, so that make still rebuilds the base revision unchanged. The drop
+# runs the same flow in build/prot/pwb, at a thread count of its own so that
+# it can run beside the base, and takes the base's outline, keep-out, banks,
+# channel guides and pins from the base's floorplan and placement databases.
+PROT_DIR = build/prot
+PROT_RTL = $(PROT_DIR)/rtl
+PROT_TB = $(PROT_DIR)/tb
+PROT_RUN_DIR = $(PROT_DIR)/pwb
+PROT_THREADS = 7
+PROT_MAKE = $(MAKE) --no-print-directory PWB_REVISION=prot RUN_DIR=$(PROT_RUN_DIR) RTL_DIR=$(PROT_RTL) \
+  THREADS=$(PROT_THREADS) DESIGN_JSON=design_prot.json SIGNOFF_CONFIG=signoff/pwb_prot.toml
 
 $(PROT_RTL)/.applied: $(RTL_FILES) eco/pwb_prot_rtl.patch
-	rm -rf $(PROT_RTL) && mkdir -p $(dir $(PROT_RTL))
+	rm -rf $(PROT_RTL) && mkdir -p $(PROT_DIR)
 	cp -r rtl $(PROT_RTL)
-	patch -d $(dir $(PROT_RTL)) -p1 --quiet --forward < eco/pwb_prot_rtl.patch
+	patch -d $(PROT_DIR) -p1 --quiet --forward < eco/pwb_prot_rtl.patch
+	touch $@
+
+$(PROT_TB)/.applied: $(wildcard tb/*) eco/pwb_prot_tb.patch
+	rm -rf $(PROT_TB) && mkdir -p $(PROT_DIR)
+	cp -r tb $(PROT_TB)
+	patch -d $(PROT_DIR) -p1 --quiet --forward < eco/pwb_prot_tb.patch
 	touch $@
 
 prot-rtl: $(PROT_RTL)/.applied
+prot-tb: $(PROT_TB)/.applied
+prot-sources: prot-rtl prot-tb
+
+prot-synth: prot-rtl
+	$(PROT_MAKE) synth
+
+# Every later stage of the drop needs the base placed first.
+prot-%: prot-rtl prot-synth $(RUN_DIR)/placed.def
+	$(PROT_MAKE) $*
+
+ifeq ($(PWB_REVISION),prot)
+
+$(RUN_DIR)/base/floorplan.mk $(RUN_DIR)/base/macros.tcl &: $(BASE_RUN_DIR)/floorplan.done flow/base_layout.tcl
+	@mkdir -p $(@D)
+	PWB_ODB=$(BASE_RESULTS)/2_floorplan.odb PWB_BASE_PART=floorplan PWB_BASE_OUT=$(RUN_DIR)/base/floorplan.mk \
+	  PWB_BASE_MACROS=$(RUN_DIR)/base/macros.tcl \
+	  $(PNR_EXE) -exit -no_init -threads 1 flow/base_layout.tcl > $(RUN_DIR)/base/floorplan.log 2>&1 \
+	  || { tail -5 $(RUN_DIR)/base/floorplan.log; exit 1; }
+
+$(RUN_DIR)/base/pins.tcl: $(BASE_RUN_DIR)/placed.def flow/base_layout.tcl
+	@mkdir -p $(@D)
+	PWB_ODB=$(BASE_RESULTS)/3_place.odb PWB_BASE_PART=pins PWB_BASE_OUT=$@ \
+	  $(PNR_EXE) -exit -no_init -threads 1 flow/base_layout.tcl > $(RUN_DIR)/base/pins.log 2>&1 \
+	  || { tail -5 $(RUN_DIR)/base/pins.log; exit 1; }
+endif
 
 # HAND-OFF VIEWS
 # Liberty models and SPEF for each corner, the abstract LEF, the netlist, the
@@ -390,5 +440,5 @@ signoff:
 signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
-.PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails early clean prot-rtl \
+.PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails early clean prot-rtl prot-tb prot-sources prot-synth \
   test-model bench function ci
