@@ -1,7 +1,8 @@
 # CHECK SIMULATIONS
 # The kit's cell models run without delays or timing checks. The RTL needs
 # them too, for its clock gate and clock mux cells.
-CHECKS_DIR = build/checks
+# Beside the run folder: build/checks for the base revision.
+CHECKS_DIR = $(dir $(RUN_DIR))checks
 CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
 CHECK_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
@@ -12,7 +13,7 @@ SCAN_SIM = $(CHECK_SIM) --top pwb_scan_shift_tb -f
 RESET_X_BENCH = tests/four_state/pwb_reset_x_tb.sv
 SCAN_BENCH = tests/scan/pwb_scan_shift_tb.sv
 # Chain lengths as the stitch reported them
-SCAN_REPORT = $(RUN_DIR)/orfs/logs/sky130hd/pwb/base/3_1_place_gp_skip_io.log
+SCAN_REPORT = $(ORFS_LOGS)/3_1_place_gp_skip_io.log
 
 # PLACED NETLIST
 PLACED_NETLIST = $(CHECKS_DIR)/placed.v
@@ -36,7 +37,7 @@ $(FINAL_NETLIST): $(RUN_DIR)/final.def scripts/def_to_verilog.tcl
 
 # RESET CHECK
 check-reset-x-rtl:
-	python3 scripts/check_reset_x.py --design design.json --bench $(RESET_X_BENCH) \
+	python3 scripts/check_reset_x.py --design $(DESIGN_JSON) --bench $(RESET_X_BENCH) \
 	  --sim "$(RESET_X_SIM)" --work $(CHECKS_DIR)/reset_x_rtl --label rtl
 
 check-reset-x-synth: $(RUN_DIR)/synth.v
