@@ -5,6 +5,10 @@ MEMBERS ?=
 THREADS ?= 8
 FLOW_CONFIG ?= flow/config.mk
 DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/pwb.toml
+ROUTE_CHECK_NAME ?= route_checks
+# Sign-off's subsets write beside the run folder: build/signoff_early for the base.
+CHECK_OUT = $(dir $(RUN_DIR))
 
 # The protection revision's flow reads the base revision's layout.
 ifeq ($(PWB_REVISION),prot)
@@ -13,6 +17,9 @@ BASE_RUN_DIR = build/pwb
 BASE_RESULTS = $(BASE_RUN_DIR)/orfs/results/sky130hd/pwb/base
 BASE_FLOORPLAN = $(RUN_DIR)/base/floorplan.mk $(RUN_DIR)/base/macros.tcl flow/prot_config.mk flow/prot_macros.tcl
 BASE_PINS = $(RUN_DIR)/base/pins.tcl flow/prot_pins.tcl
+ROUTE_CHECK_NAME = route_checks_prot
+HANDOFF_DIR = build/handoff/pwb_prot
+FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
 endif
 
 include tools/tools.mk
@@ -39,7 +46,7 @@ STAMPS = $(RUN_DIR)/stamps
 ORFS_RESULTS = $(RUN_DIR)/orfs/results/sky130hd/pwb/base
 ORFS_REPORTS = $(RUN_DIR)/orfs/reports/sky130hd/pwb/base
 ORFS_LOGS = $(RUN_DIR)/orfs/logs/sky130hd/pwb/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(RUN_DIR))/orfs \
   RUN_DIR=$(abspath $(RUN_DIR)) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
 ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULTS))/1_2_yosys.sdc
@@ -298,7 +305,7 @@ route-checks:
 	-$(ROUTE_SHORT_EDGES) $(ORFS_LOGS)/5_1_grt.log > $(ROUTE_CHECK_DIR)/short_edges.txt
 	python3 flow/route_checks.py --run $(RUN_DIR) --logs $(ROUTE_CHECK_DIR) \
 	  --congestion $(ORFS_REPORTS)/congestion.rpt --short-edges $(ROUTE_CHECK_DIR)/short_edges.txt --drc $(ORFS_REPORTS)/5_route_drc.rpt --antenna $(RUN_DIR)/antenna.log \
-	  --pending signoff/pending --out $(ROUTE_CHECK_DIR)/results.json
+	  --pending signoff/pending --name $(ROUTE_CHECK_NAME) --out $(ROUTE_CHECK_DIR)/results.json
 
 # PROTECTION REVISION
 # The final RTL drop is a patch to the frozen RTL and testbench, applied to
@@ -311,7 +318,7 @@ PROT_RTL = $(PROT_DIR)/rtl
 PROT_TB = $(PROT_DIR)/tb
 PROT_RUN_DIR = $(PROT_DIR)/pwb
 PROT_THREADS = 7
-PROT_MAKE = $(MAKE) --no-print-directory PWB_REVISION=prot RUN_DIR=$(PROT_RUN_DIR) RTL_DIR=$(PROT_RTL) \
+PROT_MAKE = $(MAKE) --no-print-directory -j1 PWB_REVISION=prot RUN_DIR=$(PROT_RUN_DIR) RTL_DIR=$(PROT_RTL) \
   THREADS=$(PROT_THREADS) DESIGN_JSON=design_prot.json SIGNOFF_CONFIG=signoff/pwb_prot.toml
 
 $(PROT_RTL)/.applied: $(RTL_FILES) eco/pwb_prot_rtl.patch
@@ -356,10 +363,14 @@ endif
 # HAND-OFF VIEWS
 # Liberty models and SPEF for each corner, the abstract LEF, the netlist, the
 # GDS and the constraints of every mode written out with this layout's
-# figures, in one folder for integration.
-HANDOFF_DIR = $(RUN_DIR)/handoff
+# figures, in a folder for each revision.
+HANDOFF_DIR ?= build/handoff/pwb
 
-handoff: $(RUN_DIR)/final.done
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory prot-handoff-views
+
+handoff-views: $(RUN_DIR)/final.done
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for session in func:slow func:typical func:fast shift:slow capture:slow; do \
 	  PWB_MODE=$${session%%:*} PWB_CORNER=$${session##*:} PWB_ODB=$(ORFS_RESULTS)/6_final.odb PWB_HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -387,17 +398,22 @@ layout-image: doc/pwb_layout.png
 
 # CHECKS
 check-floorplan: $(RUN_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $(RUN_DIR)/placed.def --config flow/config.mk --pending signoff/pending \
-	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(VIEWS)/$(SRAM).lef
+	python3 scripts/check_floorplan.py --def $(RUN_DIR)/placed.def --config flow/config.mk $(FLOORPLAN_CHECK_ARGS) \
+	  --pending signoff/pending --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(VIEWS)/$(SRAM).lef
 
-check-floorplan-fails:
+check-floorplan-fails: $(RUN_DIR)/placed.def
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef; then \
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan.py refused the bad floorplan, as it must"; fi
+	@python3 scripts/check_floorplan.py --def $(RUN_DIR)/placed.def --config flow/config.mk --base tests/cases/floorplan_bad.def \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(VIEWS)/$(SRAM).lef > $(RUN_DIR)/floorplan_base_bad.txt || true
+	@if grep -q '^FAIL  base banks' $(RUN_DIR)/floorplan_base_bad.txt; then \
+	  echo "check_floorplan.py found the banks moved against a bad base, as it must"; \
+	else echo "check_floorplan.py passed the banks against a bad base"; exit 1; fi
 
 early: $(RUN_DIR)/placed.def
-	signoff run signoff/pwb.toml --early $(RUN_DIR)/placed.def --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/placed.def --out $(CHECK_OUT)signoff_early
 
 include tools/checks.mk
 include model/model.mk
@@ -408,32 +424,51 @@ test-model:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 bench:
-	signoff run signoff/pwb.toml --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)signoff_bench
 
 # Mutants run from the first landing whose bench passes, and coverage from
 # RTL freeze on.
 function:
-	signoff run signoff/pwb.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)signoff_function
 
 # CONTINUOUS INTEGRATION
-ci: test-model function place check-floorplan check-floorplan-fails \
+# The base and the drop run side by side, each through its checks in order.
+# The drop starts its floorplan once the base is placed, since it reads the
+# base's layout.
+CI_CHECKS = test-model function place check-floorplan check-floorplan-fails \
   check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks \
   equiv-final check-scan-final
+PROT_CI_CHECKS = function place check-floorplan check-reset-x check-scan early route-checks \
+  equiv-final check-scan-final
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-base ci-prot
+
+ci-base: $(RUN_DIR)/placed.def
+	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
+
+ci-prot: prot-rtl prot-synth $(RUN_DIR)/placed.def
+	$(PROT_MAKE) $(PROT_CI_CHECKS)
 
 clean:
-	rm -rf $(RUN_DIR)
+	rm -rf $(RUN_DIR) $(PROT_DIR)
 
 # SIGN-OFF
-# A rebuild from nothing to GDS, then the project's own checks and the whole
-# sign-off run in every mode. Every part runs even when an earlier one fails.
+# Both revisions rebuilt from nothing to GDS, then the project's own checks
+# and the whole sign-off run of each, one after the other. Every part runs
+# even when an earlier one fails.
 SIGNOFF_OUT = build/signoff
+PROT_SIGNOFF_OUT = build/signoff_prot
+LAYOUT_CHECKS = check-floorplan check-scan-final check-reset-x check-reset-x-final
 
 signoff:
-	rm -rf $(RUN_DIR) $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory final
+	rm -rf $(RUN_DIR) $(PROT_DIR) $(SIGNOFF_OUT) $(PROT_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory -j2 final prot-final
 	status=0; \
-	$(MAKE) --no-print-directory -k check-floorplan check-scan-final check-reset-x check-reset-x-final || status=1; \
+	$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) || status=1; \
+	$(PROT_MAKE) -k $(LAYOUT_CHECKS) || status=1; \
 	signoff run signoff/pwb.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/pwb_prot.toml --out $(PROT_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # LAYOUT SIGN-OFF CHECKS
@@ -441,4 +476,4 @@ signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
 .PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails early clean prot-rtl prot-tb prot-sources prot-synth \
-  test-model bench function ci
+  test-model bench function ci ci-base ci-prot handoff-views

@@ -8,3 +8,12 @@ export PWB_BASE_MACROS = $(RUN_DIR)/base/macros.tcl
 export PWB_BASE_PINS = $(RUN_DIR)/base/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prot_macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/prot_pins.tcl
+
+# CHANNEL GUIDES
+# The drop places about 10% more cell area in the same band, which overflows
+# at the base's guide densities, so the channels between the banks take a
+# larger share of the logic. Each base guide keeps its kind, read channel or
+# other, and takes the drop's density for that kind.
+export PWB_BASE_READ_CHANNEL_DENSITY := $(PWB_READ_CHANNEL_DENSITY)
+export PWB_READ_CHANNEL_DENSITY = 50
+export PWB_WRITE_CHANNEL_DENSITY = 40

@@ -11,7 +11,9 @@ foreach guide $base_guides {
   lassign $guide box soft density
   if {$soft} {
     create_blockage -region $box -soft
+  } elseif {$density == $::env(PWB_BASE_READ_CHANNEL_DENSITY)} {
+    create_blockage -region $box -max_density $::env(PWB_READ_CHANNEL_DENSITY)
   } else {
-    create_blockage -region $box -max_density $density
+    create_blockage -region $box -max_density $::env(PWB_WRITE_CHANNEL_DENSITY)
   }
 }

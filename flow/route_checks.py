@@ -13,6 +13,7 @@ parser.add_argument("--drc", required=True)
 parser.add_argument("--antenna", required=True)
 parser.add_argument("--pending", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--name", default="route_checks", help="key prefix of the items, as signoff/pending lists them")
 args = parser.parse_args()
 
 MODES = ["func", "shift", "capture"]
@@ -25,6 +26,7 @@ results = {}
 
 
 def record(key, value, failed, detail=""):
+    key = args.name + key[len("route_checks"):]
     results[key] = {"value": value, "failed": failed, "detail": detail}
 
 
@@ -108,14 +110,14 @@ for mode in MODES:
             unrouted = int(values["unrouted"])
             record("route_checks.unrouted", unrouted, unrouted > 0)
 
-if "route_checks.unrouted" not in results:
+if f"{args.name}.unrouted" not in results:
     record("route_checks.unrouted", None, True, "no routed database")
 
 # PENDING
 pending = set()
 for line in pathlib.Path(args.pending).read_text().splitlines():
     fields = line.split()
-    if fields and fields[0].startswith("route_checks."):
+    if fields and fields[0].startswith(args.name + "."):
         pending.add(fields[0])
 
 failed = 0

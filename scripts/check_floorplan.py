@@ -66,13 +66,15 @@ def read_pending(path):
     return keys
 
 
-def read_config(path):
+def read_config(paths):
+    # A later file overrides an earlier one, as make includes do.
     settings = {}
-    with open(path) as text:
-        for line in text:
-            found = re.match(r'\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$', line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                found = re.match(r'\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$', line)
+                if found:
+                    settings[found.group(1)] = found.group(2)
     return settings
 
 
@@ -118,7 +120,7 @@ def sections(path):
             if not words:
                 continue
             if current is None:
-                if words[0] in ('COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'VIAS') and len(words) > 1:
+                if words[0] in ('COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'VIAS', 'BLOCKAGES') and len(words) > 1:
                     current = words[0]
                     lines = []
                 else:
@@ -129,6 +131,36 @@ def sections(path):
             else:
                 lines.append(line.strip())
     return found
+
+
+def def_units(parts):
+    header = ' '.join(parts.get('HEADER', []))
+    return int(re.search(r'UNITS\s+DISTANCE\s+MICRONS\s+(\d+)', header).group(1))
+
+
+def die_area(parts, units):
+    header = ' '.join(parts.get('HEADER', []))
+    found = re.search(r'DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)', header)
+    return tuple(int(value) / units for value in found.groups())
+
+
+def frozen_items(parts, units):
+    """Macro places, blockages and signal pins of a DEF, for comparison with another."""
+    macros = {}
+    for words in statements(parts.get('COMPONENTS', '')):
+        if words[1] == SRAM:
+            placed = [index for index, word in enumerate(words) if word in ('PLACED', 'FIXED')]
+            at = placed[0] if placed else None
+            macros[unescape(words[0])] = (tuple(words[at:at + 6]) if at is not None else None)
+    blockages = sorted(' '.join(words) for words in statements(parts.get('BLOCKAGES', '')))
+    pins = {}
+    for words in statements(parts.get('PINS', '')):
+        text = ' '.join(words)
+        if not re.search(r'\+\s*SPECIAL', text) and not re.search(r'USE\s+(POWER|GROUND)', text):
+            # A pin fixed in place counts as the same as a placed one.
+            shape = re.sub(r'^.*?(\+\s*(PORT|LAYER))', r'\1', text)
+            pins[unescape(words[0])] = re.sub(r'\bFIXED\b', 'PLACED', shape)
+    return macros, blockages, pins
 
 
 def statements(text):
@@ -213,7 +245,8 @@ def wire_shapes(text, units):
 def main():
     parser = argparse.ArgumentParser(description='Hold a placed DEF and the flow settings to the floorplan and scan targets.')
     parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--config', required=True)
+    parser.add_argument('--config', action='append', required=True, help='flow settings; later files override')
+    parser.add_argument('--base', help='DEF of the base revision, whose banks, keep-out, outline and pins must recur')
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--utilization', type=float, default=53.0, help='target in percent')
     parser.add_argument('--tolerance', type=float, default=3.0, help='allowed distance from the target, in points')
@@ -224,10 +257,8 @@ def main():
     settings = read_config(args.config)
     masters, lef_vias = read_lefs(args.lef)
     parts = sections(args.def_file)
-    header = ' '.join(parts.get('HEADER', []))
-    units = int(re.search(r'UNITS\s+DISTANCE\s+MICRONS\s+(\d+)', header).group(1))
-    die_values = [int(value) / units for value in re.search(r'DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)', header).groups()]
-    die = tuple(die_values)
+    units = def_units(parts)
+    die = die_area(parts, units)
     keepout = tuple(float(value) for value in settings['PWB_KEEPOUT'].split())
     halo = [float(value) for value in settings.get('MACRO_PLACE_HALO', '10 10').split()]
     chain_count = int(settings.get('PWB_SCAN_CHAINS', '0'))
@@ -459,6 +490,30 @@ def main():
                  f'{len(chains)} chains of {chains}; {problems[:3]}')
     report.check('scan balance', chains and max(chains) - min(chains) <= 1 and loose == 0,
                  f'lengths {min(chains, default=0)} to {max(chains, default=0)}, {loose} scan flops in no chain')
+
+    # BASE REVISION
+    # Every bank keeps its origin and orientation, the keep-out and the other
+    # blockages recur exactly, and so do the outline and every pin's shape.
+    if args.base:
+        base_parts = sections(args.base)
+        base_units = def_units(base_parts)
+        base_macros, base_blockages, base_pins = frozen_items(base_parts, base_units)
+        macros, blockages, frozen_pins = frozen_items(parts, units)
+        report.check('base outline', units == base_units and die == die_area(base_parts, base_units),
+                     f'die {die}, base {die_area(base_parts, base_units)}')
+        moved = sorted(name for name in set(base_macros) | set(macros) if base_macros.get(name) != macros.get(name))
+        report.check('base banks', len(base_macros) == 12 and not moved,
+                     f'{len(macros)} banks, {len(moved)} differ from the base in origin or orientation '
+                     f'{[(name, base_macros.get(name), macros.get(name)) for name in moved[:2]]}')
+        missing = [line for line in base_blockages if line not in blockages]
+        added = [line for line in blockages if line not in base_blockages]
+        keepout_lines = [line for line in base_blockages if 'LAYER' in line or 'SOFT' not in line]
+        report.check('base keep-out', keepout_lines and not missing and not added,
+                     f'{len(blockages)} blockages, {len(keepout_lines)} of the base hard or on a layer; '
+                     f'{len(missing)} missing {missing[:2]}, {len(added)} added {added[:2]}')
+        changed = sorted(name for name in set(base_pins) | set(frozen_pins) if base_pins.get(name) != frozen_pins.get(name))
+        report.check('base pins', base_pins and not changed,
+                     f'{len(frozen_pins)} pins, {len(changed)} differ from the base {changed[:3]}')
 
     print(f'{report.failures} failed')
     return 1 if report.failures else 0
