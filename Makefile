@@ -15,8 +15,9 @@ ifeq ($(PWB_REVISION),prot)
 FLOW_CONFIG = flow/prot_config.mk
 BASE_RUN_DIR = build/pwb
 BASE_RESULTS = $(BASE_RUN_DIR)/orfs/results/sky130hd/pwb/base
-BASE_FLOORPLAN = $(RUN_DIR)/base/floorplan.mk $(RUN_DIR)/base/macros.tcl flow/prot_config.mk flow/prot_macros.tcl
-BASE_PINS = $(RUN_DIR)/base/pins.tcl flow/prot_pins.tcl
+PROT_FLOORPLAN = $(RUN_DIR)/base/floorplan.mk $(RUN_DIR)/base/macros.tcl flow/prot_config.mk flow/prot_macros.tcl
+PROT_PLACE = $(RUN_DIR)/base/pins.tcl flow/prot_pins.tcl flow/prot_reset.tcl
+SYNTH_SCRIPT = tools/synth_prot.tcl
 ROUTE_CHECK_NAME = route_checks_prot
 HANDOFF_DIR = build/handoff/pwb_prot
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
@@ -105,9 +106,9 @@ synth: $(RUN_DIR)/synth.v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(RUN_DIR)/synth.v $(SDC_FILES) flow/config.mk flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk $(BASE_FLOORPLAN)
+  flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk $(PROT_FLOORPLAN)
 
-$(STAMPS)/floorplan.sha: FORCE | $(RUN_DIR)/synth.v $(BASE_FLOORPLAN)
+$(STAMPS)/floorplan.sha: FORCE | $(RUN_DIR)/synth.v $(PROT_FLOORPLAN)
 	$(call stamp,$(FLOORPLAN_INPUTS),)
 
 # The stock flow starts from the netlist copied in as its synthesis result.
@@ -125,9 +126,9 @@ $(RUN_DIR)/floorplan.done: $(STAMPS)/floorplan.sha
 floorplan: $(RUN_DIR)/floorplan.done
 
 # PLACEMENT
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pins.tcl flow/scan_stitch.tcl flow/channel_release.tcl flow/padding.tcl flow/place_repair.tcl flow/write_def.tcl $(BASE_PINS)
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pins.tcl flow/scan_stitch.tcl flow/channel_release.tcl flow/padding.tcl flow/place_repair.tcl flow/write_def.tcl $(PROT_PLACE)
 
-$(STAMPS)/place.sha: FORCE | $(RUN_DIR)/floorplan.done $(BASE_PINS)
+$(STAMPS)/place.sha: FORCE | $(RUN_DIR)/floorplan.done $(PROT_PLACE)
 	$(call stamp,$(PLACE_INPUTS),)
 
 $(RUN_DIR)/placed.def: $(STAMPS)/place.sha $(RUN_DIR)/floorplan.done

@@ -17,3 +17,14 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/prot_pins.tcl
 export PWB_BASE_READ_CHANNEL_DENSITY := $(PWB_READ_CHANNEL_DENSITY)
 export PWB_READ_CHANNEL_DENSITY = 50
 export PWB_WRITE_CHANNEL_DENSITY = 40
+
+# TEST-MODE RESET BYPASS
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prot_reset.tcl
+
+# CLOCK TREE
+# In the fuller band the tree builder chose clusters of up to 29 sinks and
+# went 19 levels deep, 0.8 ns later than the base, which the port budgets
+# and the test modes' reset bound pay for. Clusters of at most 12 sinks
+# within 60 um keep it at 10 to 12 levels.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 60
