@@ -334,7 +334,7 @@ prot-synth: prot-rtl
 	$(PROT_MAKE) synth
 
 # Every later stage of the drop needs the base placed first.
-prot-%: prot-rtl prot-synth $(RUN_DIR)/placed.def
+prot-%: prot-sources prot-synth $(RUN_DIR)/placed.def
 	$(PROT_MAKE) $*
 
 ifeq ($(PWB_REVISION),prot)
