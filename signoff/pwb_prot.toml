@@ -98,6 +98,24 @@ top = "pwb_directed_tb"
 files = ["build/prot/tb/pwb_tb_pkg.sv", "build/prot/tb/pwb_directed_tb.sv"]
 plusargs = ["+test=member_flush", "+test=late_limit", "+test=slots", "+test=lead", "+test=test_mode", "+test=model_cases"]
 
+# The protection runs that do not fit in the main list's 40 seconds, in two lists
+# of the same bench.
+[[extra_bench]]
+top = "pwb_tb"
+files = ["build/prot/tb/pwb_tb_pkg.sv", "build/prot/tb/pwb_tb.sv"]
+inc = ["build/prot/tb"]
+plusargs = ["+test=prot_both_ways +seed=22", "+test=prot_one_way +seed=23", "+test=prot_copy_delay_step +seed=24",
+            "+test=prot_wait_pace +seed=25", "+test=prot_lop_write +seed=26", "+test=prot_copy_interval +seed=27",
+            "+test=prot_copy_bit15 +seed=28", "+test=prot_far_reset +seed=29"]
+
+[[extra_bench]]
+top = "pwb_tb"
+files = ["build/prot/tb/pwb_tb_pkg.sv", "build/prot/tb/pwb_tb.sv"]
+inc = ["build/prot/tb"]
+plusargs = ["+test=prot_member_move +seed=30", "+test=prot_timer_gap +seed=31", "+test=prot_restore_bounds +seed=32",
+            "+test=prot_tx_active_write +seed=33", "+test=prot_copy_count +seed=34", "+test=prot_orders +seed=35",
+            "+test=prot_ring_fill +seed=37"]
+
 # POWER
 # Each SRAM is taken as 6 mA at 1.8 V for the drop, since its view has no power
 # tables. The feed points, where the SoC's met5 trunks join the block, are in
