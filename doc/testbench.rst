@@ -320,4 +320,300 @@ Not covered
 * Keys in flight during a hash seed or mask write, where the order is free. Keys are paused around
   every such write.
 * Scan shift and capture (``scan_en`` stays low, and ``test_mode`` is raised only at the end of
-  ``apb_core_reset``, without traffic), and the protection revision.
+  ``apb_core_reset``, without traffic).
+
+Protection revision
+-------------------
+
+The protection revision's bench is a patch to the files above (``eco/pwb_prot_tb.patch``), which
+``make prot-tb`` applies to a copy in ``build/prot/tb``. The base revision's ``tb/`` stays as it was
+frozen. The patch adds the protection models (``pwb_tb_protection.svh``) and runs
+(``pwb_tb_prot_tests.svh``), and hooks them into the shadow, the APB requester and the receive and
+transmit models. The models are on when ``CAPS`` bits 31:24 read 1, and always in the protection
+runs, which therefore fail on the base revision. The base runs set no protection register and pass
+unchanged on both revisions. In the base revision the ``registers`` run also checks that every
+protection address (0x080 to 0x08C, bundle offsets +0x2C to +0x38, member offset +0x18) reads zero
+after writes of all ones and of random values. The check ``check-base-protection-space`` in
+``tests/protection_space.mk`` runs it that way on the base RTL in the four-state simulator.
+
+In the patched bench every test, base and protection, runs in a process of its own, which the run
+loop starts by name. With all tests in one process the C++ compile of the bench took over half an
+hour, and it takes about ten minutes this way.
+
+Models
+~~~~~~
+
+Far end
+  The far end runs the protection revision in the bundles that a run chooses. Its headers carry
+  bit 13, the tag and its own receive state in bit 15. It keeps its own rotation from the bit 15 it
+  hears on ``ptx``, and sends periodic and notification copies onto its copy members, each 17
+  cycles behind the one before. Each member has a link in each direction that a run can fail. A
+  failed link drops the far end's fragments and copies, or the block's packets, which the far end
+  then does not hear. The far end removes a member by its own timer (3 x 1024 + 4 cycles without a
+  header) and restores it after two headers.
+
+Receive model
+  Every accepted header updates the member's timer, service state, restoration run and copy bit.
+  The model keeps each state as a list of changes, each known to within a window of cycles, and
+  holds a value open where the interface note leaves the order free: an expiry between
+  T x 1024 and (T + 1) x 1024 + 4 cycles after the load, the expected number as the writer may see
+  it, and settings written in the last 8 cycles. It judges late, fit and above ``MAX_LEAD`` for
+  each header, marks the fragments that a member out of service must discard, and counts
+  removals, restorations and ``DROPS.late``. Copies never enter the playout scoreboard, so a copy
+  that is played fails as a word never delivered.
+
+Transmit model
+  Each original on ``ptx`` must go to a member that the rotation, with its fallback, allows for a
+  header started between the burst's first offer and the header's cycle on ``ptx``, 8 cycles
+  earlier for the striper's view of a new state. Bit 15, bit 14, bit 13 and the tag are checked on
+  every header. The model follows each bundle's count of originals and the pending notifications.
+  After each original it expects every copy that is certain, allows those that may be due, and
+  checks that the copies follow in rising member index with the original's sequence number and
+  payload, each in the cycle after the packet before it while ``ptx_ready`` stays high.
+  ``TX_COPIES`` must match the copies seen.
+
+Framer
+  The framer takes one word of a protected bundle every 20 cycles, or as a run states, and raises
+  its ready bit only while its skid is empty. The far end sends a fragment of each bundle
+  every 16 of those periods, so the rings keep the playout delay in front of the expected number
+  and a member leads by about 80 words.
+
+The protected bundles use ``PLAYOUT_DELAY`` 1600, ``WAIT_LIMIT`` 10, ``MAX_LEAD`` 400, ``RESTORE``
+0x0004_0010 (four fitting headers, least lead 16) and ``COPY_INTERVAL`` 4 unless a run states
+otherwise, with T of 2 to 5 so that every member gets a header well within T x 1024 cycles.
+
+Where the bench cannot follow a bundle, as after the far end's reset or a restart that flushes
+members, it stops judging the bundle's service states and takes them from ``PROT_STATUS`` once the
+run has settled. The run then checks the outcome on ``tdm_out`` and in the registers.
+
+Runs
+~~~~
+
+Each run checks at its end that the removals, restorations, copies or refusals it was built for
+took place, and ends with the checks of every counter, ``PROT_SERVICE``, ``PROT_ROTATION``,
+``PROT_EVENTS``, ``TX_COPIES`` and each member's ``PROT_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - test
+     - what it covers
+     - review rows
+   * - ``prot_registers``
+     - ``CAPS`` revision, reset value and fields of every protection register, back-to-back
+       accesses, read-only words after writes, a ``LOP_TIME`` write that loads only the enabled
+       members of its bundle, the timer counting down a unit a tick, and the rotation and standby
+       of members out of service.
+     -
+   * - ``prot_both_ways``
+     - A member fails both ways in traffic: removal by the block's timer and by the far end, the
+       block's last original on it within (T + 1) x 1024 + 12 cycles of its last header, standby,
+       lost words only of dropped fragments, restoration by copies at both ends with no lost word.
+       Then the member fails again and a second member of its bundle fails while it is restored.
+     -
+   * - ``prot_one_way``
+     - The far end's link to the block fails and the block's first notification back is lost: the
+       far end's last original on the member within the note's bound plus one copy interval. Then
+       the block's link to the far end fails: the block stops striping onto the member within 8
+       cycles of the header with bit 15 low, and keeps it in service and in standby on copies.
+     - PR-10
+   * - ``prot_copy_delay_step``
+     - A member that carries copies only is kept in service, removed by a late copy and by a copy
+       above ``MAX_LEAD`` with nothing counted in ``DROPS``, restored by copies that fit, and kept
+       in service by copies below a raised least lead.
+     - PR-1
+   * - ``prot_wait_pace``
+     - A failed member with ``WAIT_LIMIT`` 20 at 30 cycles a word: the framer never runs dry. With
+       ``WAIT_LIMIT`` 0 the bundle stalls until the member is in standby and the framer runs dry,
+       the outcome that the note states.
+     - PR-2
+   * - ``prot_lop_write``
+     - Traffic with T = 0 and protection off, then T and protection set: the silent member is
+       removed by the write's load. T lowered from 40 to 2 under a silent member, T = 1 against a
+       member with headers faster than 1024 cycles, T = 4095 counting down and overwritten while it
+       runs, T = 0 with protection on, and a timer that runs out while protection is off expiring at
+       the first tick after protection is turned on.
+     - PR-3
+   * - ``prot_copy_interval``
+     - ``COPY_INTERVAL`` 0 and 1 on two bundles, a member of each failing both ways with both
+       notifications lost: with 0 nothing more is sent on it and it never returns, with 1 every
+       original is copied and it returns.
+     - PR-4
+   * - ``prot_copy_bit15``
+     - Eight copy members and ``COPY_INTERVAL`` 1: a late copy removes member 11 just after an
+       original's header, and its copy in that train must carry bit 15 low. Removals of member 10
+       by its timer as copies go out.
+     - PR-5
+   * - ``prot_copy_train``
+     - Every member in one bundle and the far end reporting all but member 0 lost, with
+       ``COPY_INTERVAL`` 2, so that each copy point carries 16 copies. ``ptx`` must carry a word every
+       cycle over 1,500 cycles of trains with bursts back to back, and each copy must follow the
+       packet before it at once. The last copy member's timer expires four times while trains are
+       on ``ptx``, and a copy taken before the expiry and started 8 cycles after it must carry bit
+       15 low. Then 16 copies of one fragment arrive one after another while the expected number
+       moves a word between them, at leads from ``MAX_LEAD`` + 8 down to ``MAX_LEAD`` - 7: exactly
+       the members whose copy led by more than ``MAX_LEAD`` are removed.
+     - PR-5, PR-9
+   * - ``prot_far_reset``
+     - The far end restarts its numbers behind the expected number, ahead by more than
+       ``MAX_LEAD``, ahead by less and 2048 fragments away, one case a bundle, with ``RESTARTS``,
+       jumps and lost words checked. Then the far end falls silent on a bundle for longer than T:
+       every member is removed, the bundle returns to start-up, the rotation falls back, and the
+       bundle starts again.
+     - PR-6
+   * - ``prot_member_move``
+     - A member moved at the block only: its headers with the old bundle's tag are refused and
+       counted, no word of the old bundle plays in the new one, it starts out of service with its
+       timer stopped and gets a notification copy. Bundle 1 uses tag 2 at both ends. The far end
+       then moves it too and it is restored.
+     - PR-7
+   * - ``prot_timer_gap``
+     - Copies on one member at exact cycles: four gaps of T x 1024 never expire the timer and
+       three gaps of (T + 1) x 1024 + 4 always do, each followed by a restoration, at T = 1 and 2.
+     - PR-8
+   * - ``prot_restore_bounds``
+     - With the framer holding the bundle, the expected number stands still and copies arrive at
+       exact leads: ``MAX_LEAD`` + 1, ``MAX_LEAD``, least lead - 1, least lead and ``MAX_LEAD`` - 1
+       give the runs 0, 1, 0, 1 and 2, and the third fitting copy restores. With ``MAX_LEAD`` 0 no
+       copy fits at a lead of 30000, and 18 originals there are discarded and counted in
+       ``DROPS.late`` with no slot used and no restart.
+     - PR-9
+   * - ``prot_tx_active_write``
+     - ``tx_active`` cleared in traffic on a member of the rotation and on a copy member while a
+       copy train is on ``ptx``: latched copies still go, later originals leave the member out,
+       nothing is flushed, and the far end removes the silent member by its timer. Both set again.
+     - PR-11
+   * - ``prot_copy_count``
+     - Every member in the rotation and 40 originals with ``COPY_INTERVAL`` 16, then a member
+       becomes a copy member: ``TX_COPIES`` is 3 (bring-up notifications on the first original),
+       then 6 after 64 originals.
+     - PR-12
+   * - ``prot_settings_write``
+     - ``COPY_INTERVAL`` lowered from 8 to 3 with at least 3 originals counted, so the next
+       original is a copy point, and then set to 1. ``MAX_LEAD`` lowered below the lead of a copy
+       member's copies, which removes it, and raised again, which restores it. A new tag on a
+       bundle while the far end still sends the old one: its headers are refused and counted and
+       nothing is flushed until the far end follows. Headers with bit 13 low and bits 1:0 other
+       than the tag are taken and played in both bundles.
+     -
+   * - ``prot_orders``
+     - A late fragment at six steps through the expiry window of its member counts one removal
+       each time. A header that reserves a slot as every member of a playing bundle enters
+       standby loses no word. Both resets together, released in each order, with a read and a write
+       in the first ``pclk`` cycle after the later one.
+     - PR-13
+   * - ``prot_resets``
+     - Each reset alone while a member is being restored. An APB reset cuts a write, keeps every
+       protection register and state and lets the restoration complete, and a second APB reset
+       is followed by a read set up in the first ``pclk`` cycle after it, which must be served. A
+       core reset returns every protection register and state to reset, with a read in the first
+       ``pclk`` cycle after it, and the bundles set up again run.
+     - PR-13
+   * - ``prot_ring_fill``
+     - ``WAIT_LIMIT`` 0 and a failed member on two bundles with two members at 160 cycles a
+       fragment: at T = 3, where (T + 1) x 1024 + ``PLAYOUT_DELAY`` is below 16 x N x P, no
+       fragment is refused, and at T = 7 the ring fills and the refused fragment restarts the
+       bundle.
+     - PR-14
+   * - ``ring_rewind``
+     - Base behaviour, protection off: a short and a long packet on member 7 each reserve a slot
+       and give it back, and 16 fragments in a scrambled order then fill the ring before playout.
+       All must play without a lost word.
+     -
+
+Runs in sign-off
+~~~~~~~~~~~~~~~~
+
+``design_prot.json`` holds twelve runs, since sign-off takes no more. The base runs are chained in
+pairs and threes, each test from its own reset, and the workload run stays alone as the power run.
+The times below were measured on the protection RTL with four runs at a time on a loaded machine,
+where the base list of ``design.json`` takes 24 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14
+
+   * - plusargs
+     - cycles
+     - seconds
+   * - ``+test=workload +seed=1``
+     - 11,440
+     - 1.5
+   * - ``+test=registers,prot_registers +seed=2``
+     - 82,950
+     - 10.4
+   * - ``+test=hasher,ring_rewind +seed=3``
+     - 6,958
+     - 1.3
+   * - ``+test=delay +seed=4``
+     - 13,961
+     - 2.0
+   * - ``+test=packets +seed=5``
+     - 9,711
+     - 1.4
+   * - ``+test=bundle_change +seed=6``
+     - 13,932
+     - 2.0
+   * - ``+test=stall_resync,stalled_bundle +seed=7``
+     - 19,156
+     - 2.4
+   * - ``+test=late,reorder +seed=9``
+     - 19,264
+     - 2.7
+   * - ``+test=core_reset,apb_reset,apb_core_reset +seed=10``
+     - 18,427
+     - 2.3
+   * - ``+test=prot_copy_train +seed=38``
+     - 42,670
+     - 5.3
+   * - ``+test=prot_settings_write +seed=39``
+     - 27,032
+     - 3.4
+   * - ``+test=prot_resets +seed=36``
+     - 30,993
+     - 4.1
+
+That is about 39 s in all. The other fifteen protection runs stand in two further lists of the same
+bench in ``signoff/pwb_prot.toml``, one run each with seeds 22 to 37 (``prot_both_ways`` 22 to
+``prot_ring_fill`` 37, in the order of the table above, ``prot_member_move`` 30). They take 2 to 10 s
+each and about 85 s together. A further bench is not counted at a release, so the coverage and
+mutant bars must be met by the twelve runs alone.
+
+Readings of the protection rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The count of originals since the last copy point runs while protection is off and stops at 255,
+  so the first protected original after protection is turned on can be a copy point.
+* Within 8 cycles of a change, one header may take its member from the old rotation and its
+  copy point and copies from the new one. The bench does not tie the copies to the member chosen.
+* A change of bit 15 when protection is turned on (from ``enable`` and ``rx_active`` to the
+  service state) leaves a notification pending, as any other change of bit 15.
+* A member that loses ``tx_active`` holds no pending notification.
+* The start of a header is placed no earlier than 64 cycles before it appears on ``ptx`` while
+  ``ptx_ready`` stays high, since the FIFO holds 32 words.
+* "The copies follow their original at once" is read as no idle cycle on ``ptx`` between an
+  original and its first copy, or between two copies, while ``ptx_ready`` stays high.
+* Five words, not four, can reach a framer after the cycle in which it lowers its ready bit: the
+  four that *Playout timing* allows and the word already on the pins. The framer model raises its
+  bit only while its skid is empty.
+* Near 2048 fragments from the expected number a fragment can be late for one expected number the
+  writer may see and not late for the next, so the bench leaves that case open.
+* A write of ``LOP_TIME`` that meets an expiry may come before or after it.
+* A copy's lead is measured when its own header is taken, against the expected number then. The
+  bench does not model the far end's lag as a reduction of the original's lead.
+* Writes of ``COPY_INTERVAL`` and of the tag are made with ``tdm_in`` paused at a burst boundary
+  and, for the tag, ``prx`` paused at a packet boundary, so that no header falls in the 8 cycles in
+  which either value may apply. ``MAX_LEAD`` is written in full traffic.
+
+Not covered
+~~~~~~~~~~~
+
+* Headers sent or checked within the 8 cycles after a write of ``COPY_INTERVAL`` or of the tag,
+  where the order is free.
+* The loss bounds at the rates and T that the note's examples use. The runs scale the rates, so
+  that a timer unit is a few fragment periods, and ``prot_ring_fill`` checks the PR-14 rule at T = 3
+  rather than at T = 418, which would take 430,000 cycles.
+* A run of ``RESTORE`` count headers kept across a write of a lower count.
+* The exact cycle at which ``tdm_in_ready`` falls during a copy train. The bench checks the
+  train's length on ``ptx`` and that ``tdm_in`` never carries 17 words in 17 cycles.
