@@ -417,6 +417,7 @@ early: $(RUN_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/placed.def --out $(CHECK_OUT)signoff_early
 
 include tools/checks.mk
+include tests/protection_space.mk
 include model/model.mk
 include tools/equiv.mk
 
@@ -438,7 +439,7 @@ function:
 # base's layout.
 CI_CHECKS = test-model function place check-floorplan check-floorplan-fails \
   check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks \
-  equiv-final check-scan-final
+  equiv-final check-scan-final check-base-protection-space check-base-protection-space-fails
 PROT_CI_CHECKS = function place check-floorplan check-reset-x check-scan early route-checks \
   equiv-final check-scan-final
 
@@ -460,16 +461,18 @@ clean:
 # even when an earlier one fails.
 SIGNOFF_OUT = build/signoff
 PROT_SIGNOFF_OUT = build/signoff_prot
+# make signoff SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 LAYOUT_CHECKS = check-floorplan check-scan-final check-reset-x check-reset-x-final
 
 signoff:
 	rm -rf $(RUN_DIR) $(PROT_DIR) $(SIGNOFF_OUT) $(PROT_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory -j2 final prot-final
 	status=0; \
-	$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-base-protection-space || status=1; \
 	$(PROT_MAKE) -k $(LAYOUT_CHECKS) || status=1; \
-	signoff run signoff/pwb.toml --out $(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/pwb_prot.toml --out $(PROT_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/pwb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/pwb_prot.toml $(SIGNOFF_FLAGS) --out $(PROT_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # LAYOUT SIGN-OFF CHECKS

@@ -84,3 +84,16 @@ r83,2026-12-23,uncommitted,final,-0.383,,-0.024,204,0,,,17,r82 with the route ke
 r84,2026-12-23,uncommitted,final,-1.053,,0.142,204,0,,,17,r83 with each ECO pass kept only if its own mode gained and hold passes at the fast corner; hold met but the functional pass cost the test modes 1.1 ns
 r85,2026-12-23,31d4723,final,0.047,0.00,0.143,219,0,,,17,far bound without reset and ECO passes judged on both modes; route checks met; sign-off's slack check read the test modes' reset recovery at -0.057 ns
 r86,2026-12-23,6ed2afd,sign-off,0.158,0.00,0.137,219,0,847922,84762,17,ECO passes judged by how far both modes fall short of the target; SIGNOFF PASS in every mode and corner
+r87,2026-12-23,03a27fd,global route,,,,2479,,,,17,protection revision in the frozen outline with the base's channel guides; placement packed cells to a density of 0.99 and the first global route left 2479 gcell edges short; stopped in detailed routing
+r88,2026-12-23,uncommitted,placement,,,,2304,,,,17,r87 with the placer's density held to 0.75 as cells swell (congestion probe)
+r89,2026-12-23,uncommitted,placement,,,,3067,,,,17,r87 with no room made for wires in placement (congestion probe)
+r90,2026-12-23,uncommitted,placement,,,,45,,,,17,r88 with every channel guide opened to 50% in read channels and 40% elsewhere (congestion probe)
+r91,2026-12-23,uncommitted,placement,,,,272,,,,17,r88 with guides at 65% and 55%; the mouth of read channel 3 crowds (congestion probe)
+r92,2026-12-23,uncommitted,placement,,,,25,,,,17,r88 with only the vertical channels opened to 50% and 40% (congestion probe)
+r93,2026-12-23,uncommitted,placement,,,,0,,,,17,guides at 50% and 40% with the placer's own density limit (congestion probe)
+r94,2026-12-23,ec5fd75,final,-1.975,,0.137,0,0,,,17,r93 through the whole flow; the clock tree went 19 levels deep and 0.8 ns later than the base; test-mode reset recovery -1.975 ns and the pick loop -0.415 ns
+r95,2026-12-23,uncommitted,clock tree,,,,,,,,17,r94 with sink clusters of 8; 10 to 12 levels and 2.76 to 3.14 ns of latency but 374 ps of skew
+r96,2026-12-23,uncommitted,final,-0.532,,0.133,7,0,,,17,r94 with sink clusters of 12 within 60 um; latency 2.85 to 3.06 ns; reset recovery -0.418 ns and the pick loop -0.532 ns; ECO passes dropped
+r97,2026-12-23,uncommitted,route,,,,0,2,,,17,r96 with the test-mode reset bypass fixed at the top of channel 3; reset recovery -0.124 ns before the ECO; pick loop -0.837 ns
+r98,2026-12-23,uncommitted,clock tree,,,,,,,,17,r97 with a useful skew of 0.4 ns for the tree builder; the same tree as r97; stopped
+r99,2026-12-23,uncommitted,final,0.255,0.00,0.138,0,0,903638,,17,r97 with the netlist synthesized at high effort (72032 cells); every route check passes

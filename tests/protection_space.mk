@@ -1,10 +1,10 @@
 # BASE REVISION PROTECTION SPACE
 # The protection revision's bench runs its registers test on the base RTL, which
-# must read zero at every protection address. The bad case replaces the base
-# register file with one in which PROT_SERVICE reads one.
+# must read zero at every protection address. The bad case patches the base
+# register file so that PROT_SERVICE reads one.
 PROTECTION_SPACE_DIR = $(CHECKS_DIR)/protection_space
 PROTECTION_SPACE_RUN = +test=registers +seed=2 +period_ns=9.3
-PROTECTION_SPACE_BAD = tests/cases/pwb_regs_protection_nonzero.sv
+PROTECTION_SPACE_BAD = tests/cases/pwb_regs_protection_nonzero.patch
 
 # $(1) work folder, $(2) RTL folder
 define protection_space_sim
@@ -24,7 +24,7 @@ check-base-protection-space: $(PROT_TB)/.applied $(RTL_FILES)
 check-base-protection-space-fails: $(PROT_TB)/.applied $(RTL_FILES) $(PROTECTION_SPACE_BAD)
 	@rm -rf $(PROTECTION_SPACE_DIR)/bad_rtl && mkdir -p $(PROTECTION_SPACE_DIR)
 	cp -r $(RTL_DIR) $(PROTECTION_SPACE_DIR)/bad_rtl
-	cp $(PROTECTION_SPACE_BAD) $(PROTECTION_SPACE_DIR)/bad_rtl/pwb_regs.sv
+	patch -d $(PROTECTION_SPACE_DIR)/bad_rtl -p2 --quiet < $(PROTECTION_SPACE_BAD)
 	$(call protection_space_sim,$(PROTECTION_SPACE_DIR)/bad,$(PROTECTION_SPACE_DIR)/bad_rtl)
 	@if grep -qx 'BENCH PASS' $(PROTECTION_SPACE_DIR)/bad/sim.log && ! grep -q '^ERROR\|BENCH FAIL' $(PROTECTION_SPACE_DIR)/bad/sim.log; then \
 	  echo "the registers test passed a base revision in which PROT_SERVICE reads one"; exit 1; \
