@@ -20,6 +20,7 @@ PROT_PLACE = $(RUN_DIR)/base/pins.tcl flow/prot_pins.tcl flow/prot_reset.tcl
 SYNTH_SCRIPT = tools/synth_prot.tcl
 ROUTE_CHECK_NAME = route_checks_prot
 HANDOFF_DIR = build/handoff/pwb_prot
+LAYOUT_IMAGE = doc/pwb_prot_layout.png
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
 endif
 
@@ -388,14 +389,16 @@ handoff-views: $(RUN_DIR)/final.done
 
 # LAYOUT PICTURE
 # The routed design once it routes, else the placed one.
-doc/pwb_layout.png: $(RUN_DIR)/placed.def $(wildcard $(RUN_DIR)/final.done) flow/layout_image.tcl
+LAYOUT_IMAGE ?= doc/pwb_layout.png
+
+$(LAYOUT_IMAGE): $(RUN_DIR)/placed.def $(wildcard $(RUN_DIR)/final.done) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PWB_IMAGE=$(RUN_DIR)/layout.png \
 	  PWB_DEF=$$(if [ -f $(RUN_DIR)/final.done ]; then echo $(RUN_DIR)/final.def; else echo $(RUN_DIR)/placed.def; fi) \
 	  PWB_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef" \
 	  openroad -exit -no_init -no_splash flow/layout_image.tcl > $(RUN_DIR)/layout_image.log 2>&1
 	cp $(RUN_DIR)/layout.png $@
 
-layout-image: doc/pwb_layout.png
+layout-image: $(LAYOUT_IMAGE)
 
 # CHECKS
 check-floorplan: $(RUN_DIR)/placed.def

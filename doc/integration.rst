@@ -7,6 +7,43 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. The ports and registers are defined in
 (*Rankweil-PWB interface*), and the design behind them in the specification (*Rankweil-PWB
 specification*).
 
+Revisions
+---------
+
+The block comes in two revisions with one outline, one pin list and one pin order. The base
+revision ships first. The protection revision adds hitless member protection and replaces it once
+the protection behaviour is approved. Either drops into the same place in the SoC, with the same
+power feeds, clocks, resets and port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - base revision
+     - protection revision
+   * - ``CAPS`` bits 31:24
+     - 0
+     - 1
+   * - protection registers (marked (P) in the interface note)
+     - read zero, writes ignored
+     - as the interface note gives them
+   * - behaviour with ``PROT_CTRL.enable`` low in every bundle
+     - (no such control)
+     - exactly the base revision's at every port
+   * - outline, keep-out, pins, bank places, power grid
+     - 2780 x 1983 um, as below
+     - the same, taken from the base layout and compared with it by the floorplan check and by
+       sign-off's frozen check
+   * - hand-off folder
+     - ``build/handoff/pwb``
+     - ``build/handoff/pwb_prot``
+
+The two revisions differ inside: the protection revision has about 6% more cells and places at
+58% of the free area against 53.5%, and its clock tree, channel guides and timing differ. The
+timing views of each revision are its own, so the SoC must be timed with the views of the revision
+that it instantiates. The sign-off results of both are in the README's table of targets.
+
 Placement in the SoC
 --------------------
 
@@ -164,6 +201,12 @@ After both resets are released:
 #. Write ``BUNDLE_CTRL.enable`` for each bundle in use. The bundle enters start-up and plays once
    its first fragment has been held for ``PLAYOUT_DELAY`` cycles.
 
+In the protection revision, protection is off after reset and the block behaves as the base
+revision. To protect a bundle, write its ``LOP_TIME``, ``COPY_INTERVAL`` and ``RESTORE`` first, within
+the settings that the interface note gives (*Protection revision*, *Settings*), then set
+``PROT_CTRL.enable`` with the tag that the far end uses. Both ends of every member of the bundle must
+run the protection revision with protection on.
+
 Enable the bundles last. A member changed after its bundle is enabled is flushed, and a bundle
 already in start-up may take its expected number from the other members without it.
 
@@ -252,7 +295,9 @@ The framer must absorb up to four words of a bundle after it lowers that bundle'
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final routed database into ``build/pwb/handoff``.
+``make handoff`` writes the views of each revision from its final routed database, those of the base
+into ``build/handoff/pwb`` and those of the protection revision into ``build/handoff/pwb_prot``. The
+file names are the same in both folders, because both revisions are the module ``pwb``.
 
 .. list-table::
    :header-rows: 1

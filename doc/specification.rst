@@ -1136,9 +1136,10 @@ where it differs from the plan, and the latencies that the interface note promis
   on leaves for start-up on the next edge.
 
 The pick loop's only new term is ``~standby_held`` in the active mask, one more input to an AND of
-registers. The synthesis estimate meets the 9.30 ns clock with 0.11 ns to spare, against 0.12 ns
-for the base revision, and the worst paths are the base revision's: the rotation search in the
-striper, the trackers' sweep and the pick's far bound.
+registers. Yet the loop runs through it, and at the default synthesis effort the estimate for the
+finished patch missed the 9.30 ns clock by 0.009 ns, against 0.08 ns to spare for the base revision,
+with the pick's far bound as the worst path. The drop is therefore synthesized at high effort (see
+*In layout*).
 
 The latencies below count edges of ``clk``. Edge 0 is the one on which the header is taken on
 ``prx``, or for a register write the one that registers ``reg_valid``, as under *Configuration and
@@ -1188,6 +1189,31 @@ the port trace of every other run is identical, cycle for cycle, to the base rev
 ``CAPS`` bits 31:24. That comparison and short directed simulations of removal, copies and
 restoration between two looped ends were run outside the project and are not kept. The protection
 testbench is written from the interface note.
+
+In layout
+~~~~~~~~~
+
+The drop runs the base's flow. Its floorplan is read from the base layout, not set again: the
+outline, keep-out, bank places and the channel guides' boxes from the base's floorplan database,
+and the pins from its placement database. The floorplan check compares banks, blockages, outline
+and pins with the base's placed DEF, and sign-off's frozen check compares pins, pin order and
+outline with the base's final DEF. Four settings differ from the base's, found in runs r87 to r99
+(see the run record of the protection revision's layout).
+
+* The channel guides allow 50% of cells in the read channels and 40% in the others, against the
+  base's 30% and 20%. At the base's densities the band was too full: the placer packed it and the
+  first global route left 2,479 gcell edges short of free tracks. With the channels taking more of
+  the logic, none is short.
+* The clock tree's sink clusters hold at most 12 sinks within 60 um. In the fuller rows the tree
+  builder otherwise made clusters of up to 29 sinks and a tree 19 levels deep, 0.8 ns later than
+  the base's, and the port budgets and the test modes' reset bound follow the tree's latency.
+* The test-mode reset bypass mux is fixed at the top of channel 3, which carries ``rst_n`` north from
+  its pin, over the middle of the register field. Left to the placer it sat at the band's west end,
+  and ``rst_n`` ran there and back to the banks' flops.
+* The netlist is synthesized at high effort, which meets the estimate with 0.13 ns to spare and
+  has 72,032 cells, 2,277 fewer than at the default effort.
+
+Placed, the drop fills 58.2% of the free area (903,638 of 1,553,928 um2), against 53.5% for the base.
 
 Model check
 ~~~~~~~~~~~
