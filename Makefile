@@ -437,23 +437,27 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)signoff_function
 
 # CONTINUOUS INTEGRATION
-# The base and the drop run side by side, each through its checks in order.
-# The drop starts its floorplan once the base is placed, since it reads the
+# The base and the drop run side by side, each through its checks in order,
+# and the drop's function checks, its longest part, run beside its flow. The
+# drop starts its floorplan once the base is placed, since it reads the
 # base's layout.
 CI_CHECKS = test-model function place check-floorplan check-floorplan-fails \
   check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks \
   equiv-final check-scan-final check-base-protection-space check-base-protection-space-fails
-PROT_CI_CHECKS = function place check-floorplan check-reset-x check-scan early route-checks \
+PROT_CI_CHECKS = place check-floorplan check-reset-x check-scan early route-checks \
   equiv-final check-scan-final
 
 ci:
-	$(MAKE) --no-print-directory -j2 ci-base ci-prot
+	$(MAKE) --no-print-directory -j3 ci-base ci-prot ci-prot-function
 
 ci-base: $(RUN_DIR)/placed.def
 	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
 
-ci-prot: prot-rtl prot-synth $(RUN_DIR)/placed.def
+ci-prot: prot-sources prot-synth $(RUN_DIR)/placed.def
 	$(PROT_MAKE) $(PROT_CI_CHECKS)
+
+ci-prot-function: prot-sources
+	$(PROT_MAKE) function
 
 clean:
 	rm -rf $(RUN_DIR) $(PROT_DIR)
@@ -464,7 +468,8 @@ clean:
 # even when an earlier one fails.
 SIGNOFF_OUT = build/signoff
 PROT_SIGNOFF_OUT = build/signoff_prot
-# make signoff SIGNOFF_FLAGS=--release applies the release bars.
+# make signoff SIGNOFF_FLAGS=--release applies the release bars, which
+# compare with the recorded figures and so cannot record them.
 SIGNOFF_FLAGS ?=
 LAYOUT_CHECKS = check-floorplan check-scan-final check-reset-x check-reset-x-final
 
@@ -483,4 +488,4 @@ signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
 .PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails early clean prot-rtl prot-tb prot-sources prot-synth \
-  test-model bench function ci ci-base ci-prot handoff-views
+  test-model bench function ci ci-base ci-prot ci-prot-function handoff-views
