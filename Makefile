@@ -20,6 +20,7 @@ PROT_PLACE = $(RUN_DIR)/base/pins.tcl flow/prot_pins.tcl flow/prot_reset.tcl
 SYNTH_SCRIPT = tools/synth_prot.tcl
 ROUTE_CHECK_NAME = route_checks_prot
 HANDOFF_DIR = build/handoff/pwb_prot
+ROUTED_DONE = $(RUN_DIR)/ports.done
 LAYOUT_IMAGE = doc/pwb_prot_layout.png
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
 endif
@@ -253,7 +254,7 @@ eco: $(RUN_DIR)/eco.done
 # ANTENNAS
 # Diodes go in after global route and the router cures what is left. This
 # check reads the routed database by the technology's rules.
-$(RUN_DIR)/antenna.rpt: $(RUN_DIR)/eco.done
+$(RUN_DIR)/antenna.rpt: $(ROUTED_DONE)
 	PWB_ODB=$(ORFS_RESULTS)/5_2_route.odb PWB_REPORT=$@.new \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/antenna_check.tcl > $(RUN_DIR)/antenna.log 2>&1 \
 	  || { tail -4 $(RUN_DIR)/antenna.log; exit 1; }
@@ -261,8 +262,21 @@ $(RUN_DIR)/antenna.rpt: $(RUN_DIR)/eco.done
 
 antenna: $(RUN_DIR)/antenna.rpt
 
+# INPUT PORT BUFFERS
+# The drop's setup repair took the buffer off two input ports (r100), so
+# its flow puts one back on every input port that meets logic directly,
+# on the routed database, before the antenna check and fill.
+ROUTED_DONE ?= $(RUN_DIR)/eco.done
+
+$(RUN_DIR)/ports.done: $(RUN_DIR)/eco.done flow/port_buffers.tcl
+	PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb $(ECO_ENV) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/port_buffers.tcl > $(ORFS_LOGS)/5_2_port_buffers.log 2>&1 \
+	  || { tail -5 $(ORFS_LOGS)/5_2_port_buffers.log; exit 1; }
+	grep -h 'FLW-0970\|DRT-0199' $(ORFS_LOGS)/5_2_port_buffers.log
+	touch $@
+
 # FILL
-$(RUN_DIR)/fill.done: $(RUN_DIR)/eco.done
+$(RUN_DIR)/fill.done: $(ROUTED_DONE)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -25,6 +25,6 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prot_reset.tcl
 # In the fuller band the tree builder chose clusters of up to 29 sinks and
 # went 19 levels deep, 0.8 ns later than the base, which the port budgets
 # and the test modes' reset bound pay for. Clusters of at most 12 sinks
-# within 60 um keep it to 10 to 14 levels and about 3 ns.
+# within 60 um keep it at 10 to 12 levels.
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 60
