@@ -97,3 +97,4 @@ r96,2026-12-23,uncommitted,final,-0.532,,0.133,7,0,,,17,r94 with sink clusters o
 r97,2026-12-23,uncommitted,route,,,,0,2,,,17,r96 with the test-mode reset bypass fixed at the top of channel 3; reset recovery -0.124 ns before the ECO; pick loop -0.837 ns
 r98,2026-12-23,uncommitted,clock tree,,,,,,,,17,r97 with a useful skew of 0.4 ns for the tree builder; the same tree as r97; stopped
 r99,2026-12-23,uncommitted,final,0.255,0.00,0.138,0,0,903638,,17,r97 with the netlist synthesized at high effort (72032 cells); every route check passes
+r100,2026-12-23,c3a9964,sign-off,0.354,0.00,0.108,0,0,921530,91532,17,r99 with a buffer put back on the two input ports that setup repair left bare; SIGNOFF PASS pwb_prot in every mode and corner

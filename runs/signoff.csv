@@ -15,3 +15,20 @@ pwb,setup_slack_ns,0.157894
 pwb,synth_cells,67838
 pwb,timed_endpoints,106679
 pwb,wire_length_um,4.71909e+06
+pwb_prot,bench_cycles,11440
+pwb_prot,bench_rx_words_per_cycle,1
+pwb_prot,bench_tx_words_per_cycle,1
+pwb_prot,cell_area_um2,921530
+pwb_prot,core_area_um2,5.45996e+06
+pwb_prot,die_area_um2,5.51274e+06
+pwb_prot,excepted_endpoints,32108
+pwb_prot,exceptions,13
+pwb_prot,free_utilisation_pct,59.3033
+pwb_prot,hold_slack_ns,0.108308
+pwb_prot,max_delays_ns,9.3
+pwb_prot,period_ns,9.3
+pwb_prot,power_mw,300.217
+pwb_prot,setup_slack_ns,0.353761
+pwb_prot,synth_cells,72020
+pwb_prot,timed_endpoints,118052
+pwb_prot,wire_length_um,5.2367e+06

@@ -1,0 +1,82 @@
+What the protection revision changed
+====================================
+
+The protection revision adds hitless member protection to the base revision. It is laid out in the
+base's frozen outline with the base's pins, pin order, bank places and keep-out, and it is held to
+every target of the base. These notes give what the drop forced us to change and compare the
+figures of the two revisions' sign-off runs.
+
+RTL and testbench
+-----------------
+
+The drop is one patch to the frozen RTL, ``eco/pwb_prot_rtl.patch``, which make applies to a copy in
+``build/prot/rtl``. It changes the top, the package, the register file, the striper, the member
+writer, the trackers and the pick, and adds no module and no port. The largest additions are the
+striper's copy buffer and rotation logic (2,062 cells at the default synthesis effort), the
+trackers' timers and service state (1,952 cells over 17 trackers) and the writer's fit test (757
+cells). The removal mask joins the active mask inside the pick loop as one more input of an AND.
+
+The testbench changes are a second patch, ``eco/pwb_prot_tb.patch``, so that the base's testbench
+stays as it was signed off. A check of our own runs the drop's register test on the base RTL and
+shows that every protection address reads zero there.
+
+Synthesis
+---------
+
+At the default effort the pick loop missed the clock in the synthesis estimate by 0.009 ns and by
+0.4 to 0.8 ns after layout, and no ECO pass recovered it. The drop is synthesized at high effort
+(``tools/synth_prot.tcl``, the base's script with one setting), which meets the estimate with
+0.13 ns to spare and has 72,032 cells against 74,309.
+
+Constraints
+-----------
+
+None changed. Both revisions use the same SDC files for every mode, with the same exceptions.
+
+Floorplan and flow settings
+---------------------------
+
+* The floorplan is read from the base's databases (``flow/base_layout.tcl``) and compared with the
+  base's placed DEF by the floorplan check, so nothing of it is typed in twice.
+* The channel guides allow 50% of cells in the read channels and 40% in the others, against 30% and
+  20%. With the base's guides the first global route left 2,479 gcell edges short (r87).
+* Sink clusters of at most 12 within 60 um, since the tree builder otherwise built a tree 0.8 ns
+  later than the base's (r94).
+* A routed step puts a buffer back on every input port that setup repair left meeting logic
+  directly (``flow/port_buffers.tcl``), two ports in r99, which sign-off's electrical check refused.
+* The test-mode reset bypass mux is fixed at the top of channel 3 (``flow/prot_reset.tcl``). The
+  placer had put it at the band's west end, and the reset bound missed by 0.4 ns (r96).
+
+The scan, clock gating, power grid, routing, ECO passes and fill are the base's. The run record of
+the protection revision's layout gives the runs.
+
+Figures
+-------
+
+Base: run r86, layout built at 6ed2afd, whole sign-off. Protection revision: run r100, layout built
+at c3a9964 (r99 with the routed port-buffer step), whole sign-off.
+Slacks are at the slow corner for setup and the fast corner for hold. IR drop and power rest on the
+SRAM's typical-only view and are estimates.
+
+=========================================  ============  ============
+figure                                     base (r86)    drop (r100)
+=========================================  ============  ============
+setup, functional (ns)                     +0.169        +0.405
+setup, shift and capture (ns)              +0.158        +0.354
+hold, fast corner (ns)                     +0.137        +0.108
+synthesized cells                          67,838        72,020
+registers                                  13,765        15,194
+placed cells                               84,762        91,532
+cell area (um2)                            847,922       921,530
+utilization of the free area (placed)      53.5%         58.2%
+clock latency, slow corner (ns)            3.70          3.40
+port-register skew (ns)                    0.138         0.155
+wire length (mm)                           4,719         5,237
+static IR drop (estimate)                  2.50%         2.52%
+power on the workload (mW, estimate)       292           300
+DRC violations                             0             0
+mutants, all and control (all benches)     90.0%, 95.0%  86.7%, 95.0%
+=========================================  ============  ============
+
+The functional slack includes the pick loop with the removal mask. The drop has more setup slack
+than the base because it is synthesized at high effort and its clock tree is 0.3 ns shorter.
