@@ -1183,12 +1183,9 @@ the APB bridge*.
      - the cycle after the original's last word
      - at once
 
-We checked the drop with the base testbench, whose runs all pass except the register map run, which
-expects zero in the offsets that the drop now fills. With the protection bit clear in every bundle
-the port trace of every other run is identical, cycle for cycle, to the base revision's, apart from
-``CAPS`` bits 31:24. That comparison and short directed simulations of removal, copies and
-restoration between two looped ends were run outside the project and are not kept. The protection
-testbench is written from the interface note.
+The base testbench's runs all pass on the drop except the register map run, which expects zero in
+the offsets that the drop now fills. The protection testbench, written from the interface note,
+covers removal, copies and restoration (see the testbench note, *Protection revision*).
 
 In layout
 ~~~~~~~~~
