@@ -11,6 +11,7 @@ ROUTE_CHECK_NAME ?= route_checks
 CHECK_OUT = $(dir $(RUN_DIR))
 
 # The protection revision's flow reads the base revision's layout.
+PWB_REVISION ?= base
 ifeq ($(PWB_REVISION),prot)
 FLOW_CONFIG = flow/prot_config.mk
 BASE_RUN_DIR = build/pwb
@@ -23,7 +24,19 @@ HANDOFF_DIR = build/handoff/pwb_prot
 ROUTED_DONE = $(RUN_DIR)/ports.done
 LAYOUT_IMAGE = doc/pwb_prot_layout.png
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
+else
+PROT_FLOORPLAN =
+PROT_PLACE =
+FLOORPLAN_CHECK_ARGS =
 endif
+
+# The base revision's values of the above. Every variable that a rule's
+# targets or prerequisites name is set here, before the first rule, since make
+# expands those when it reads the rule.
+# The routed database that antenna check and fill start from
+ROUTED_DONE ?= $(RUN_DIR)/eco.done
+HANDOFF_DIR ?= build/handoff/pwb
+LAYOUT_IMAGE ?= doc/pwb_layout.png
 
 include tools/tools.mk
 
@@ -266,7 +279,6 @@ antenna: $(RUN_DIR)/antenna.rpt
 # The drop's setup repair took the buffer off two input ports (r100), so
 # its flow puts one back on every input port that meets logic directly,
 # on the routed database, before the antenna check and fill.
-ROUTED_DONE ?= $(RUN_DIR)/eco.done
 
 $(RUN_DIR)/ports.done: $(RUN_DIR)/eco.done flow/port_buffers.tcl
 	PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb $(ECO_ENV) \
@@ -380,8 +392,6 @@ endif
 # Liberty models and SPEF for each corner, the abstract LEF, the netlist, the
 # GDS and the constraints of every mode written out with this layout's
 # figures, in a folder for each revision.
-HANDOFF_DIR ?= build/handoff/pwb
-
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory prot-handoff-views
@@ -403,7 +413,6 @@ handoff-views: $(RUN_DIR)/final.done
 
 # LAYOUT PICTURE
 # The routed design once it routes, else the placed one.
-LAYOUT_IMAGE ?= doc/pwb_layout.png
 
 $(LAYOUT_IMAGE): $(RUN_DIR)/placed.def $(wildcard $(RUN_DIR)/final.done) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PWB_IMAGE=$(RUN_DIR)/layout.png \
