@@ -189,8 +189,10 @@ Protection revision
 -------------------
 
 The plan of the protection revision was reviewed in the same way, against the requirements alone and
-before its RTL, and the tests that cover PR-1 to PR-14 are planned runs of the protection testbench
-and checks of the protection model.
+before its RTL, and PR-1 to PR-14 are covered by runs of the protection testbench and checks of
+the protection model. Every bench run named below is in the protection revision's bench (its own
+runs or its further lists, as the testbench note gives them), and a model check still marked
+planned is not made yet.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,7 @@ and checks of the protection model.
        leads by more than a non-zero ``MAX_LEAD``. The member carries no originals, so the removal
        costs nothing, and its bit 15 keeps the far end from striping onto it. The least lead is not
        applied, so a slow member that plays in time stays in service.
-     - protection bench run ``prot_copy_delay_step`` (planned); protection model check with a fit
+     - protection bench run ``prot_copy_delay_step``; protection model check with a fit
        flag on each direction (planned)
    * - PR-2
      - m fails both ways with ``WAIT_LIMIT`` at 0. B's bundle stalls on m's first missing word until
@@ -219,12 +221,13 @@ and checks of the protection model.
        words of skid, runs dry for about 389 words of a bundle at 512k words a second.
      - high
      - A protected bundle needs ``WAIT_LIMIT`` from 1 to V - 10 cycles, V being its word period
-       (200 cycles at 512k words a second). Two words of the bundle then leave at most
-       ``WAIT_LIMIT`` + 10 cycles apart, and the ring-fill limit on T applies only with
-       ``WAIT_LIMIT`` at 0.
-     - protection bench run ``prot_wait_pace`` (planned), with a framer model that drains each
-       bundle at a fixed rate from five words and flags an underrun, at ``WAIT_LIMIT`` 0 and at
-       the limit
+       (210 cycles at 512k words a second, so ``WAIT_LIMIT`` at most 200). Two words of the bundle
+       then leave at most ``WAIT_LIMIT`` + 10 cycles apart, and the ring-fill limit on T applies
+       only with ``WAIT_LIMIT`` at 0.
+     - protection bench run ``prot_wait_pace``, with a framer model that drains each bundle at a
+       fixed rate from five words and flags an underrun, at ``WAIT_LIMIT`` 0 and at the limit. It
+       runs the bundle at V = 30 cycles with ``WAIT_LIMIT`` 20, the same rule at a shorter
+       period.
    * - PR-3
      - ``LOP_TIME`` is 0 while traffic starts, so every header stops its member's timer. Member 3
        fails, and then T is set to 105 and protection turned on. No header reloads member 3's
@@ -234,7 +237,7 @@ and checks of the protection model.
      - A write of ``LOP_TIME`` loads the new T into the timer of every enabled member of the
        bundle that is not being flushed, within 8 cycles, through a 15-bit load event from the
        writer to the trackers with the header events' latency.
-     - protection bench run ``prot_lop_write`` (planned), both cases, checking ``PROT_STATUS``
+     - protection bench run ``prot_lop_write``, both cases, checking ``PROT_STATUS``
        bits 19:8 and the time of removal
    * - PR-4
      - ``COPY_INTERVAL`` is 0. m fails both ways and each end's one notification is lost. After the
@@ -242,7 +245,7 @@ and checks of the protection model.
      - medium
      - A protected bundle needs K from 1 to 255 with K x P below T x 1024. The interface note
        states that at K = 0 a removed member returns only through start-up.
-     - protection bench run ``prot_copy_interval`` (planned) at K = 0 and K = 1, checking
+     - protection bench run ``prot_copy_interval`` at K = 0 and K = 1, checking
        ``PROT_SERVICE``; protection model check at K = 0, 1 and 2 (planned)
    * - PR-5
      - A copy onto member 16 is latched at an original's header and starts 272 cycles later. B's
@@ -252,7 +255,7 @@ and checks of the protection model.
      - medium
      - Each copy takes bit 15 when its own header starts, and a notification stays pending until a
        header started after its cause is sent on the member.
-     - protection bench run ``prot_copy_bit15`` (planned), with the expiry between an original's
+     - protection bench run ``prot_copy_bit15``, with the expiry between an original's
        header and a latched copy's header; protection model check with copies sent after their
        original (planned)
    * - PR-6
@@ -264,7 +267,7 @@ and checks of the protection model.
        ``MAX_LEAD`` and 2048 fragments apart, and the timer path when the reset end keeps
        ``tx_active`` clear for (T + 1) x 1024 + 4 cycles of B's T. A protected bundle needs
        ``MAX_LEAD`` and ``WAIT_LIMIT`` set, so every case ends.
-     - protection bench run ``prot_far_reset`` (planned), one case each, checking the played words
+     - protection bench run ``prot_far_reset``, one case each, checking the played words
        and ``RESTARTS`` at B
    * - PR-7
      - m moves from bundle 0 to bundle 1 at A, and 200 us later at B. At A, bundle 0's numbers are
@@ -275,7 +278,7 @@ and checks of the protection model.
        bundle's number) in bits 1:0 with bit 13 set, and a flagged header whose tag differs from the
        member's bundle's is refused and counted in ``RX_BAD_HEADERS``. A far end that sends bit 13
        low is not checked, which the interface note lists as a limit with the move order to use.
-     - protection bench run ``prot_member_move`` (planned), checking that no word of bundle 0 plays
+     - protection bench run ``prot_member_move``, checking that no word of bundle 0 plays
        in bundle 1
    * - PR-8
      - A header of m is taken on ``prx`` one cycle before a tick that finds m's timer at zero, and
@@ -285,7 +288,7 @@ and checks of the protection model.
      - The timer is stated by gaps between headers. A gap of at most T x 1024 cycles never expires
        it, one of (T + 1) x 1024 + 4 or more always does, and the order is free between the two.
        A load wins over a tick in the same cycle.
-     - protection bench run ``prot_timer_gap`` (planned), with gaps at both ends of the window
+     - protection bench run ``prot_timer_gap``, with gaps at both ends of the window
    * - PR-9
      - With ``MAX_LEAD`` at 0, a member leading by 30,000 words fits, is restored and fills its
        ring, and the refused fragment restarts the bundle. A copy's lead reads low by the words of
@@ -294,7 +297,7 @@ and checks of the protection model.
      - With ``MAX_LEAD`` at 0 no header fits while the bundle plays, and a protected bundle must set
        it. The copy's low reading, up to 2 words at 512k words a second with 17 members, is stated,
        and ``MAX_LEAD`` must exceed every member's greatest lead by that margin.
-     - protection bench run ``prot_restore_bounds`` (planned), at leads of ``MAX_LEAD`` - 1 and
+     - protection bench run ``prot_restore_bounds``, at leads of ``MAX_LEAD`` - 1 and
        + 1 with 16 copies queued, and at 30,000 with ``MAX_LEAD`` 0
    * - PR-10
      - A to B fails on m and B's notification on m is lost to a bit error. A keeps striping onto m
@@ -303,7 +306,7 @@ and checks of the protection model.
      - The one-way bound gains K x P_B for each notification lost. A notification repeated until
        the far end confirms it would need bit 15 echoed, which the header does not carry, and this
        stays a stated limit.
-     - protection bench run ``prot_one_way`` (planned), with the notification copy dropped
+     - protection bench run ``prot_one_way``, with the notification copy dropped
    * - PR-11
      - Software clears ``tx_active`` on m while a copy onto m is latched or being sent, or on a
        member of A's rotation. Whether latched copies still go was open, and B is not told.
@@ -311,7 +314,7 @@ and checks of the protection model.
      - Every copy taken with an original is sent, and a write of ``tx_active`` applies from
        originals started 8 cycles later. A member taken out of A's rotation this way carries no
        originals, so B loses nothing and removes it by its timer.
-     - protection bench run ``prot_tx_active_write`` (planned), with writes before and during a
+     - protection bench run ``prot_tx_active_write``, with writes before and during a
        copy train
    * - PR-12
      - All members are in the rotation, K = 16 and 40 originals are sent, and then a member becomes
@@ -320,7 +323,7 @@ and checks of the protection model.
      - low
      - An original that brings the count to K is a copy point and restarts the count, with or
        without copy members.
-     - protection bench run ``prot_copy_count`` (planned), reading ``TX_COPIES`` across a rotation
+     - protection bench run ``prot_copy_count``, reading ``TX_COPIES`` across a rotation
        change
    * - PR-13
      - Three orders were open: an APB access in the first ``pclk`` cycle after both resets end, a
@@ -330,7 +333,7 @@ and checks of the protection model.
      - The access is served once the core-reset flag, which follows ``rst_n`` alone, has cleared,
        and otherwise ends with ``apb_pslverr``. Two removals in one cycle count once. The header
        and the return to start-up may come in either order, and no word is lost either way.
-     - protection bench run ``prot_orders`` (planned), a directed case for each, with an APB read
+     - protection bench run ``prot_orders``, a directed case for each, with an APB read
        in the first cycle after each reset ends
    * - PR-14
      - At N x P = 26,875 cycles the rings hold 430,000 cycles, so (T + 1) x 1024 plus
@@ -338,5 +341,5 @@ and checks of the protection model.
      - low
      - The bound is T at most 418 less ``PLAYOUT_DELAY`` / 1024, and it applies only with
        ``WAIT_LIMIT`` at 0 (PR-2).
-     - protection bench run ``prot_ring_fill`` (planned), at ``WAIT_LIMIT`` 0 and T = 418, where no
+     - protection bench run ``prot_ring_fill``, at ``WAIT_LIMIT`` 0 and T = 418, where no
        fragment may be refused
