@@ -328,3 +328,10 @@ file names are the same in both folders, because both revisions are the module `
 
 Figures that rest on the SRAM's timing view are estimates, because that view exists at the typical
 corner only, and so are the slow and fast models.
+
+The models' arcs are tables over the transition at each port, so the driving cell that the
+constraints give every input (``sky130_fd_sc_hd__buf_4``, the clock port's included) is not inside
+them, and the top's own drivers count once. We checked this on the base revision's layout: a slow
+model written from the functional constraints with that driving cell left out came out identical
+to the one written with it, while the same session's timing report showed the cell's 0.15 ns at
+``clk`` vanish.
