@@ -2,92 +2,90 @@
 const
   MEMBERS: 2;
   SLOTS: 2;
-  SEQ_SPACE: 8;            -- fragment numbers, one for each 16 words
-  WINDOW: 3;               -- widest spread of live sequence numbers, under half the space
-  CHANNEL_DEPTH: 1;
-  PLAYOUT_DELAY: 1;        -- in fragments
-  EPOCHS: 2;
+  SEQ_SPACE: 8;            -- fragment numbers
+  WORDS: 2;                -- words per fragment
+  WINDOW: 3;               -- live fragments at most, under half the space
+  MAX_LEAD: 1;             -- in fragments
 
   -- Decisions under test. Setting either to false reproduces its counterexample.
-  FLUSH_DRAINS: true;      -- a flush lasts until the member's messages have drained
+  FLUSH_DRAINS: true;      -- a flush lasts until the member's returns and packet have drained
   LOSS_NEEDS_HEAD: true;   -- a loss needs at least one active member holding a later head
+
+  -- Offer rules. Each one set to false is a rejected rule and must fail.
+  SWAP_UNSTARTED: true;    -- an earlier offer replaces an unstarted head
+  OFFER_SKIPS_HELD: true;  -- the offer never names the slot held for the pick
+  SWAP_KEEPS_SLOT: true;   -- a swapped-out head goes back to the tracker's pool
 
 type
   member_t: 0..MEMBERS-1;
   slot_t: 0..SLOTS-1;
   seq_t: 0..SEQ_SPACE-1;
-  epoch_t: 0..EPOCHS-1;
-  depth_t: 0..CHANNEL_DEPTH;
-  hold_t: 0..2;
+  word_t: 0..WORDS-1;
 
-  wire_t: record
-    count: depth_t;
-    entry: array[0..CHANNEL_DEPTH-1] of seq_t;
-  end;
-
-  slot_state_t: enum { FREE, RESERVED, STORED, LENT };
+  slot_state_t: enum { FREE, RESERVED, STORED };
 
   slot_entry_t: record
     state: slot_state_t;
     seq: seq_t;
-    epoch: epoch_t;       -- ghost
   end;
 
   tracker_t: record
     slot: array[slot_t] of slot_entry_t;
-    write_ptr: slot_t;
-    lend_ptr: slot_t;
-    free_ptr: slot_t;
+    held_valid: boolean;    -- slot held for the pick, as far as the returns have told
+    held_slot: slot_t;
+    offer_valid: boolean;
+    offer_slot: slot_t;
   end;
 
-  lent_t: record
+  -- Returns in flight, oldest first. The pick sends no take while one is in
+  -- flight, and a head is consumed at most once between takes, so this order
+  -- covers every sequence that can be in flight.
+  return_t: record
+    consumed_first: boolean;
+    taken: boolean;
+    taken_slot: slot_t;
+    consumed_after: boolean;
+  end;
+
+  head_t: record
+    valid: boolean;
     slot: slot_t;
     seq: seq_t;
-    epoch: epoch_t;       -- ghost
+    started: boolean;       -- a word of it has been played
   end;
 
-  prefetch_wire_t: record
-    count: 0..SLOTS;
-    entry: array[0..SLOTS-1] of lent_t;
-  end;
-
-  consumed_wire_t: record
-    count: 0..SLOTS;
-    entry: array[0..SLOTS-1] of slot_t;
+  delayed_t: record
+    valid: boolean;
+    member: member_t;
+    seq: seq_t;
   end;
 
   bundle_state_t: enum { STARTUP, PLAYING };
 
 var
   -- SENDER AND NETWORK
-  next_seq: seq_t;
-  wire: array[member_t] of wire_t;
+  next_seq: seq_t;          -- always 0 between rules
+  delayed: delayed_t;       -- one fragment held back while later ones arrive
 
   -- CONFIGURATION
   active: array[member_t] of boolean;
   flushing: array[member_t] of boolean;
-  epoch: array[member_t] of epoch_t;
 
   -- MEMBER WRITER
   writer_busy: boolean;
   writer_member: member_t;
   writer_slot: slot_t;
 
-  -- TRACKERS AND THEIR MESSAGES
+  -- TRACKERS AND RETURNS
   tracker: array[member_t] of tracker_t;
-  prefetch: array[member_t] of prefetch_wire_t;
-  consumed: array[member_t] of consumed_wire_t;
+  returns: array[member_t] of return_t;
 
   -- PICK
-  held: array[member_t] of hold_t;
-  hold: array[member_t] of array[0..1] of lent_t;   -- head, then next
+  head: array[member_t] of head_t;
   bundle_state: bundle_state_t;
   expected: seq_t;
+  expected_word: word_t;
   expected_valid: boolean;
-
-  -- OUTPUT CHECK
-  last_out: seq_t;
-  last_out_valid: boolean;
 
 -- SERIAL ORDER
 function distance(a: seq_t; b: seq_t): seq_t;
@@ -100,65 +98,155 @@ begin
   return distance(a, b) >= 1 & distance(a, b) < SEQ_SPACE / 2;
 end;
 
-function next(s: seq_t): seq_t;
-begin
-  return (s + 1) % SEQ_SPACE;
-end;
-
-function slot_next(s: slot_t): slot_t;
-begin
-  return (s + 1) % SLOTS;
-end;
-
-function slot_previous(s: slot_t): slot_t;
-begin
-  return (s + SLOTS - 1) % SLOTS;
-end;
-
 -- ENVIRONMENT BOUND
 -- The far end may not lead any live number by more than WINDOW, so that
 -- serial order stays exact. This stands for a network and buffer delay well
--- under half the 16-bit space.
-function within_window(s: seq_t): boolean;
+-- under half the 12-bit space.
+function live(s: seq_t): boolean;
 begin
   return distance(next_seq, s) <= WINDOW - 1;
 end;
 
 function send_allowed(): boolean;
 begin
+  if delayed.valid then
+    if !live(delayed.seq) then return false; endif;
+  endif;
   for m: member_t do
-    for i := 0 to CHANNEL_DEPTH - 1 do
-      if i < wire[m].count then
-        if !within_window(wire[m].entry[i]) then return false; endif;
-      endif;
-    endfor;
     for s: slot_t do
-      if tracker[m].slot[s].state != FREE & !within_window(tracker[m].slot[s].seq) then
-        return false;
-      endif;
-    endfor;
-    for i := 0 to 1 do
-      if i < held[m] then
-        if !within_window(hold[m][i].seq) then return false; endif;
+      if tracker[m].slot[s].state != FREE then
+        if !live(tracker[m].slot[s].seq) then return false; endif;
       endif;
     endfor;
   endfor;
-  if expected_valid & !within_window(expected) then return false; endif;
-  if last_out_valid & !within_window(last_out) then return false; endif;
+  if expected_valid then
+    if !live(expected) then return false; endif;
+  endif;
   return true;
+end;
+
+-- Serial order does not change when every number moves by the same amount, so
+-- each state is stored with the sender's next number at 0.
+procedure advance_sender();
+var step: seq_t;
+begin
+  step := 1;
+  if delayed.valid then delayed.seq := distance(delayed.seq, step); endif;
+  for m: member_t do
+    for s: slot_t do
+      if tracker[m].slot[s].state != FREE then
+        tracker[m].slot[s].seq := distance(tracker[m].slot[s].seq, step);
+      endif;
+    endfor;
+    if head[m].valid then head[m].seq := distance(head[m].seq, step); endif;
+  endfor;
+  if expected_valid then expected := distance(expected, step); endif;
+end;
+
+-- TRACKER HELPERS
+function eligible(m: member_t; s: slot_t): boolean;
+begin
+  return tracker[m].slot[s].state = STORED &
+         (!OFFER_SKIPS_HELD | !(tracker[m].held_valid & tracker[m].held_slot = s));
+end;
+
+-- SLOTS when no slot is eligible
+function earliest_eligible(m: member_t): 0..SLOTS;
+var best: 0..SLOTS;
+begin
+  best := SLOTS;
+  for s: slot_t do
+    if eligible(m, s) then
+      if best = SLOTS then
+        best := s;
+      elsif later(tracker[m].slot[best].seq, tracker[m].slot[s].seq) then
+        best := s;
+      endif;
+    endif;
+  endfor;
+  return best;
+end;
+
+function offer_current(m: member_t): boolean;
+var best: 0..SLOTS;
+begin
+  best := earliest_eligible(m);
+  if best = SLOTS then return !tracker[m].offer_valid; endif;
+  return tracker[m].offer_valid & tracker[m].offer_slot = best;
+end;
+
+function free_slot(m: member_t): 0..SLOTS;
+begin
+  for s: slot_t do
+    if tracker[m].slot[s].state = FREE then return s; endif;
+  endfor;
+  return SLOTS;
+end;
+
+procedure clear_offer(m: member_t);
+begin
+  tracker[m].offer_valid := false;
+  undefine tracker[m].offer_slot;
+end;
+
+procedure free(m: member_t; s: slot_t);
+begin
+  tracker[m].slot[s].state := FREE;
+  undefine tracker[m].slot[s].seq;
+end;
+
+-- RETURN HELPERS
+function returns_empty(m: member_t): boolean;
+begin
+  return !returns[m].consumed_first & !returns[m].taken;
+end;
+
+-- The slot held for the pick once the returns in flight have arrived
+function held_after_returns(m: member_t): 0..SLOTS;
+var held: 0..SLOTS;
+begin
+  held := SLOTS;
+  if tracker[m].held_valid then held := tracker[m].held_slot; endif;
+  if returns[m].consumed_first then held := SLOTS; endif;
+  if returns[m].taken then held := returns[m].taken_slot; endif;
+  if returns[m].consumed_after then held := SLOTS; endif;
+  return held;
+end;
+
+procedure send_consumed(m: member_t);
+begin
+  if returns[m].taken then
+    assert !returns[m].consumed_after "second consume in flight";
+    returns[m].consumed_after := true;
+  else
+    assert !returns[m].consumed_first "second consume in flight";
+    returns[m].consumed_first := true;
+  endif;
+end;
+
+procedure send_taken(m: member_t; s: slot_t);
+begin
+  assert !returns[m].taken "second take in flight";
+  returns[m].taken := true;
+  returns[m].taken_slot := s;
 end;
 
 -- PICK HELPERS
 function has_head(m: member_t): boolean;
 begin
-  return active[m] & !flushing[m] & held[m] > 0;
+  return active[m] & !flushing[m] & head[m].valid;
+end;
+
+function matches(m: member_t): boolean;
+begin
+  return has_head(m) & head[m].seq = expected;
 end;
 
 function match_wins(m: member_t): boolean;
 begin
-  if !has_head(m) | hold[m][0].seq != expected then return false; endif;
+  if !matches(m) then return false; endif;
   for other: member_t do
-    if other < m & has_head(other) & hold[other][0].seq = expected then return false; endif;
+    if other < m & matches(other) then return false; endif;
   endfor;
   return true;
 end;
@@ -166,7 +254,7 @@ end;
 function any_match(): boolean;
 begin
   for m: member_t do
-    if has_head(m) & hold[m][0].seq = expected then return true; endif;
+    if matches(m) then return true; endif;
   endfor;
   return false;
 end;
@@ -177,154 +265,197 @@ begin
   some := false;
   for m: member_t do
     if active[m] & !flushing[m] then
-      if held[m] = 0 then return false; endif;
-      if !later(hold[m][0].seq, expected) then return false; endif;
+      if !head[m].valid then return false; endif;
+      if !later(head[m].seq, expected) then return false; endif;
       some := true;
     endif;
   endfor;
   return some | !LOSS_NEEDS_HEAD;
 end;
 
-function earliest_lead(): seq_t;
-var lead: seq_t;
+-- Every held head leads by more than MAX_LEAD, and one is held
+function lead_exceeded(): boolean;
+var some: boolean;
 begin
-  lead := SEQ_SPACE - 1;
+  some := false;
   for m: member_t do
-    if has_head(m) & later(hold[m][0].seq, expected) & distance(hold[m][0].seq, expected) < lead then
-      lead := distance(hold[m][0].seq, expected);
+    if has_head(m) then
+      if !later(head[m].seq, expected) | distance(head[m].seq, expected) <= MAX_LEAD then
+        return false;
+      endif;
+      some := true;
     endif;
   endfor;
-  return lead;
-end;
-
-function lent_count(m: member_t): 0..SLOTS;
-var n: 0..SLOTS;
-begin
-  n := 0;
-  for s: slot_t do
-    if tracker[m].slot[s].state = LENT then n := n + 1; endif;
-  endfor;
-  return n;
+  return some;
 end;
 
 function earliest_head(m: member_t): boolean;
 begin
   for other: member_t do
-    if has_head(other) & later(hold[m][0].seq, hold[other][0].seq) then return false; endif;
+    if has_head(other) & later(head[m].seq, head[other].seq) then return false; endif;
   endfor;
   return true;
 end;
 
-procedure output(s: seq_t);
+function load_due(m: member_t): boolean;
+var s: slot_t;
 begin
-  assert s = expected "word out of turn";
-  assert !last_out_valid | later(s, last_out) "word replayed or out of order";
-  last_out := s;
-  last_out_valid := true;
-  expected := next(s);
+  if !active[m] | flushing[m] | returns[m].taken | !tracker[m].offer_valid then return false; endif;
+  if !head[m].valid then return true; endif;
+  s := tracker[m].offer_slot;
+  return SWAP_UNSTARTED & !head[m].started & later(head[m].seq, tracker[m].slot[s].seq);
+end;
+
+-- A member has settled when no return is in flight, its offer is up to date,
+-- and the pick has no load or swap left to make on it.
+function settled(m: member_t): boolean;
+begin
+  return returns_empty(m) & offer_current(m) & !load_due(m);
+end;
+
+function held_for_pick(m: member_t; s: slot_t): boolean;
+begin
+  if returns[m].taken then return returns[m].taken_slot = s; endif;
+  return tracker[m].held_valid & tracker[m].held_slot = s;
+end;
+
+procedure clear_head(m: member_t);
+begin
+  head[m].valid := false;
+  undefine head[m].slot;
+  undefine head[m].seq;
+  head[m].started := false;
 end;
 
 procedure release_head(m: member_t);
 begin
-  assert consumed[m].count < SLOTS "consumed return overflows";
-  consumed[m].entry[consumed[m].count] := hold[m][0].slot;
-  consumed[m].count := consumed[m].count + 1;
-  if held[m] = 2 then hold[m][0] := hold[m][1]; endif;
-  undefine hold[m][held[m] - 1];
-  held[m] := held[m] - 1;
+  assert !expected_valid | later(expected, head[m].seq) "slot released before its fragment was played";
+  send_consumed(m);
+  clear_head(m);
 end;
 
-procedure clear_tracker(m: member_t);
+procedure output();
 begin
+  if expected_word = WORDS - 1 then
+    expected_word := 0;
+    expected := (expected + 1) % SEQ_SPACE;
+  else
+    expected_word := expected_word + 1;
+  endif;
+end;
+
+procedure flush_member(m: member_t);
+begin
+  flushing[m] := true;
   for s: slot_t do
-    tracker[m].slot[s].state := FREE;
-    undefine tracker[m].slot[s].seq;
-    undefine tracker[m].slot[s].epoch;
+    free(m, s);
   endfor;
-  tracker[m].write_ptr := 0;
-  tracker[m].lend_ptr := 0;
-  tracker[m].free_ptr := 0;
+  tracker[m].held_valid := false;
+  undefine tracker[m].held_slot;
+  clear_offer(m);
+  clear_head(m);
+end;
+
+-- A refused fragment restarts the bundle, which flushes every member
+procedure restart();
+begin
+  bundle_state := STARTUP;
+  for m: member_t do
+    flush_member(m);
+  endfor;
+end;
+
+-- MEMBER WRITER
+procedure header(m: member_t; f: seq_t);
+var s: 0..SLOTS;
+begin
+  if active[m] & !flushing[m] then
+    s := free_slot(m);
+    if s = SLOTS then
+      restart();
+    else
+      tracker[m].slot[s].state := RESERVED;
+      tracker[m].slot[s].seq := f;
+      writer_busy := true;
+      writer_member := m;
+      writer_slot := s;
+    endif;
+  endif;
 end;
 
 startstate
 begin
   next_seq := 0;
+  delayed.valid := false;
+  undefine delayed.member;
+  undefine delayed.seq;
   for m: member_t do
-    wire[m].count := 0;
-    undefine wire[m].entry;
     active[m] := true;
     flushing[m] := false;
-    epoch[m] := 0;
-    clear_tracker(m);
-    prefetch[m].count := 0;
-    undefine prefetch[m].entry;
-    consumed[m].count := 0;
-    undefine consumed[m].entry;
-    held[m] := 0;
-    undefine hold[m];
+    for s: slot_t do
+      free(m, s);
+    endfor;
+    tracker[m].held_valid := false;
+    undefine tracker[m].held_slot;
+    clear_offer(m);
+    returns[m].consumed_first := false;
+    returns[m].taken := false;
+    undefine returns[m].taken_slot;
+    returns[m].consumed_after := false;
+    clear_head(m);
   endfor;
   writer_busy := false;
   undefine writer_member;
   undefine writer_slot;
   bundle_state := STARTUP;
   undefine expected;
+  expected_word := 0;
   expected_valid := false;
-  undefine last_out;
-  last_out_valid := false;
 end;
 
 -- SENDER AND NETWORK
 ruleset m: member_t do
-  rule "send fragment"
-    wire[m].count < CHANNEL_DEPTH & send_allowed()
+  rule "fragment arrives"
+    !writer_busy & send_allowed()
   ==>
   begin
-    wire[m].entry[wire[m].count] := next_seq;
-    wire[m].count := wire[m].count + 1;
-    next_seq := next(next_seq);
+    header(m, next_seq);
+    advance_sender();
+  end;
+
+  rule "fragment held back"
+    !delayed.valid & send_allowed()
+  ==>
+  begin
+    delayed.valid := true;
+    delayed.member := m;
+    delayed.seq := next_seq;
+    advance_sender();
   end;
 end;
 
-ruleset m: member_t do
-  rule "network loses fragment"
-    wire[m].count > 0
-  ==>
-  begin
-    undefine wire[m].entry[wire[m].count - 1];
-    wire[m].count := wire[m].count - 1;
-  end;
+rule "held-back fragment arrives"
+  delayed.valid & !writer_busy
+==>
+var m: member_t;
+var f: seq_t;
+begin
+  m := delayed.member;
+  f := delayed.seq;
+  delayed.valid := false;
+  undefine delayed.member;
+  undefine delayed.seq;
+  header(m, f);
 end;
 
--- MEMBER WRITER
-ruleset m: member_t do
-  rule "writer checks header"
-    !writer_busy & wire[m].count > 0
-  ==>
-  var f: seq_t;
-  var t: slot_t;
-  begin
-    f := wire[m].entry[0];
-    undefine wire[m].entry[wire[m].count - 1];
-    wire[m].count := wire[m].count - 1;
-
-    if active[m] & !flushing[m] then
-      t := tracker[m].write_ptr;
-      if tracker[m].slot[t].state = FREE then
-        tracker[m].slot[t].state := RESERVED;
-        tracker[m].slot[t].seq := f;
-        tracker[m].slot[t].epoch := epoch[m];
-        tracker[m].write_ptr := slot_next(t);
-        writer_busy := true;
-        writer_member := m;
-        writer_slot := t;
-      elsif bundle_state = PLAYING then
-        bundle_state := STARTUP;
-      endif;
-    endif;
-  end;
+rule "network loses fragment"
+  send_allowed()
+==>
+begin
+  advance_sender();
 end;
 
--- A packet whose last flag misses the 17th word is rewound.
+-- A packet whose last flag misses the 17th word releases its slot
 ruleset good: boolean do
 rule "writer ends packet"
   writer_busy
@@ -335,17 +466,13 @@ begin
   m := writer_member;
   t := writer_slot;
   if flushing[m] then
-    -- The flush has cleared the ring, so the packet is dropped without a rewind.
+    -- The flush has cleared the ring, so the packet is dropped as it stands.
   elsif good then
     assert tracker[m].slot[t].state = RESERVED "commit to a slot that is not reserved";
     tracker[m].slot[t].state := STORED;
   else
-    assert tracker[m].slot[t].state = RESERVED "rewind of a slot that is not reserved";
-    assert slot_previous(tracker[m].write_ptr) = t "rewind of a slot that is not the last";
-    tracker[m].slot[t].state := FREE;
-    undefine tracker[m].slot[t].seq;
-    undefine tracker[m].slot[t].epoch;
-    tracker[m].write_ptr := t;
+    assert tracker[m].slot[t].state = RESERVED "release of a slot that is not reserved";
+    free(m, t);
   endif;
   writer_busy := false;
   undefine writer_member;
@@ -355,77 +482,88 @@ end;
 
 -- TRACKER
 ruleset m: member_t do
-  rule "tracker lends next slot"
-    !flushing[m] & tracker[m].slot[tracker[m].lend_ptr].state = STORED & prefetch[m].count < SLOTS
+  rule "tracker updates offer"
+    !flushing[m] & !offer_current(m)
   ==>
-  var t: slot_t;
+  var best: 0..SLOTS;
   begin
-    t := tracker[m].lend_ptr;
-    tracker[m].slot[t].state := LENT;
-    prefetch[m].entry[prefetch[m].count].slot := t;
-    prefetch[m].entry[prefetch[m].count].seq := tracker[m].slot[t].seq;
-    prefetch[m].entry[prefetch[m].count].epoch := tracker[m].slot[t].epoch;
-    prefetch[m].count := prefetch[m].count + 1;
-    tracker[m].lend_ptr := slot_next(t);
-  end;
-
-  rule "consumed slot reaches tracker"
-    consumed[m].count > 0
-  ==>
-  var t: slot_t;
-  begin
-    t := consumed[m].entry[0];
-    for i := 0 to SLOTS - 2 do
-      if i + 1 < consumed[m].count then consumed[m].entry[i] := consumed[m].entry[i + 1]; endif;
-    endfor;
-    undefine consumed[m].entry[consumed[m].count - 1];
-    consumed[m].count := consumed[m].count - 1;
-
-    if !flushing[m] then
-      assert tracker[m].free_ptr = t "consumed slot is not the oldest lent";
-      assert tracker[m].slot[t].state = LENT "consumed slot is not lent";
-      tracker[m].slot[t].state := FREE;
-      undefine tracker[m].slot[t].seq;
-      undefine tracker[m].slot[t].epoch;
-      tracker[m].free_ptr := slot_next(t);
+    best := earliest_eligible(m);
+    if best = SLOTS then
+      clear_offer(m);
+    else
+      tracker[m].offer_valid := true;
+      tracker[m].offer_slot := best;
     endif;
   end;
 
-  rule "prefetch reaches pick"
-    prefetch[m].count > 0
+  rule "return reaches tracker"
+    !returns_empty(m)
   ==>
-  var p: lent_t;
+  var s: slot_t;
   begin
-    p := prefetch[m].entry[0];
-    for i := 0 to SLOTS - 2 do
-      if i + 1 < prefetch[m].count then prefetch[m].entry[i] := prefetch[m].entry[i + 1]; endif;
-    endfor;
-    undefine prefetch[m].entry[prefetch[m].count - 1];
-    prefetch[m].count := prefetch[m].count - 1;
-
-    if !flushing[m] then
-      assert held[m] < 2 "prefetch with head and next both held";
-      hold[m][held[m]] := p;
-      held[m] := held[m] + 1;
+    if returns[m].consumed_first then
+      returns[m].consumed_first := false;
+      if !flushing[m] then
+        assert tracker[m].held_valid "consumed with no slot held";
+        assert tracker[m].slot[tracker[m].held_slot].state = STORED "consumed slot is not stored";
+        free(m, tracker[m].held_slot);
+        tracker[m].held_valid := false;
+        undefine tracker[m].held_slot;
+      endif;
+    else
+      s := returns[m].taken_slot;
+      returns[m].taken := false;
+      undefine returns[m].taken_slot;
+      returns[m].consumed_first := returns[m].consumed_after;
+      returns[m].consumed_after := false;
+      if !flushing[m] then
+        assert tracker[m].slot[s].state = STORED "taken slot is not stored";
+        tracker[m].held_valid := true;
+        tracker[m].held_slot := s;
+        clear_offer(m);
+      endif;
     endif;
   end;
 end;
 
 -- PICK
 ruleset m: member_t do
+  rule "pick loads offer"
+    load_due(m)
+  ==>
+  var s: slot_t;
+  begin
+    s := tracker[m].offer_slot;
+    assert tracker[m].slot[s].state = STORED "offer names a slot that is not stored";
+    assert !(head[m].valid & head[m].slot = s) "offer is the head already";
+    if head[m].valid & !SWAP_KEEPS_SLOT then
+      release_head(m);
+    endif;
+    head[m].valid := true;
+    head[m].slot := s;
+    head[m].seq := tracker[m].slot[s].seq;
+    head[m].started := false;
+    send_taken(m, s);
+  end;
+
   rule "pick plays head"
     bundle_state = PLAYING & match_wins(m)
   ==>
   begin
-    assert hold[m][0].epoch = epoch[m] "word stored before a flush is played";
-    assert tracker[m].slot[hold[m][0].slot].state = LENT "played slot is not lent";
-    assert tracker[m].slot[hold[m][0].slot].seq = expected "played slot holds another fragment";
-    output(expected);
-    release_head(m);
+    assert tracker[m].slot[head[m].slot].state = STORED "played slot is not stored";
+    assert tracker[m].slot[head[m].slot].seq = expected "played slot holds another fragment";
+    assert held_for_pick(m, head[m].slot) "played slot is not held for the pick";
+    if expected_word = WORDS - 1 then
+      output();
+      release_head(m);
+    else
+      output();
+      head[m].started := true;
+    endif;
   end;
 
   rule "pick discards stale head"
-    expected_valid & has_head(m) & later(expected, hold[m][0].seq)
+    expected_valid & has_head(m) & later(expected, head[m].seq)
   ==>
   begin
     release_head(m);
@@ -433,21 +571,30 @@ ruleset m: member_t do
 end;
 
 rule "pick declares loss"
-  bundle_state = PLAYING & !any_match() & all_heads_later()
+  bundle_state = PLAYING & !any_match() & !lead_exceeded() & all_heads_later()
 ==>
 begin
-  output(expected);
+  for m: member_t do
+    if active[m] & !flushing[m] & settled(m) then
+      for s: slot_t do
+        assert !(tracker[m].slot[s].state = STORED & tracker[m].slot[s].seq = expected)
+          "stored fragment declared lost";
+      endfor;
+    endif;
+  endfor;
+  output();
 end;
 
-rule "wait counter expires"
-  bundle_state = PLAYING & !any_match() & expected != next_seq
+-- The wait limit may fall on any number that the far end has sent
+rule "wait limit expires"
+  bundle_state = PLAYING & !any_match() & !lead_exceeded() & expected != next_seq
 ==>
 begin
-  output(expected);
+  output();
 end;
 
 rule "bundle restarts on lead"
-  bundle_state = PLAYING & !any_match() & earliest_lead() > PLAYOUT_DELAY & earliest_lead() < SEQ_SPACE - 1
+  bundle_state = PLAYING & !any_match() & lead_exceeded()
 ==>
 begin
   bundle_state := STARTUP;
@@ -455,10 +602,11 @@ end;
 
 ruleset m: member_t do
   rule "bundle starts playing"
-    bundle_state = STARTUP & has_head(m) & earliest_head(m) & !(expected_valid & later(expected, hold[m][0].seq))
+    bundle_state = STARTUP & has_head(m) & earliest_head(m) & !(expected_valid & later(expected, head[m].seq))
   ==>
   begin
-    expected := hold[m][0].seq;
+    expected := head[m].seq;
+    expected_word := 0;
     expected_valid := true;
     bundle_state := PLAYING;
   end;
@@ -473,9 +621,8 @@ rule "start-up floor expires"
 ==>
 begin
   undefine expected;
+  expected_word := 0;
   expected_valid := false;
-  undefine last_out;
-  last_out_valid := false;
 end;
 
 -- CONFIGURATION
@@ -485,15 +632,11 @@ ruleset m: member_t do
   ==>
   begin
     active[m] := false;
-    flushing[m] := true;
-    epoch[m] := (epoch[m] + 1) % EPOCHS;
-    clear_tracker(m);
-    held[m] := 0;
-    undefine hold[m];
+    flush_member(m);
   end;
 
   rule "flush ends"
-    flushing[m] & (!FLUSH_DRAINS | (prefetch[m].count = 0 & consumed[m].count = 0 & !(writer_busy & writer_member = m)))
+    flushing[m] & (!FLUSH_DRAINS | (returns_empty(m) & !(writer_busy & writer_member = m)))
   ==>
   begin
     flushing[m] := false;
@@ -508,19 +651,27 @@ ruleset m: member_t do
 end;
 
 -- OWNERSHIP
-invariant "every held fragment is lent and unchanged"
+invariant "every head is stored and unchanged"
   forall m: member_t do
-    flushing[m] | forall i: 0..1 do
-      i >= held[m] |
-      (tracker[m].slot[hold[m][i].slot].state = LENT &
-       tracker[m].slot[hold[m][i].slot].seq = hold[m][i].seq &
-       hold[m][i].epoch = epoch[m])
-    end
+    !head[m].valid |
+    (tracker[m].slot[head[m].slot].state = STORED & tracker[m].slot[head[m].slot].seq = head[m].seq)
   end;
 
-invariant "lent slots are all accounted for"
+invariant "the slot held for the pick, after the returns in flight, is the head"
   forall m: member_t do
-    flushing[m] | lent_count(m) = held[m] + prefetch[m].count + consumed[m].count
+    flushing[m] |
+    (head[m].valid & held_after_returns(m) = head[m].slot) |
+    (!head[m].valid & held_after_returns(m) = SLOTS)
+  end;
+
+invariant "an offer names a stored slot"
+  forall m: member_t do
+    !tracker[m].offer_valid | tracker[m].slot[tracker[m].offer_slot].state = STORED
+  end;
+
+invariant "a started head matches the expected number"
+  forall m: member_t do
+    !(head[m].valid & head[m].started) | (bundle_state = PLAYING & head[m].seq = expected)
   end;
 
 invariant "expected number never passes the far end"
