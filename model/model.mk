@@ -28,7 +28,7 @@ pwb_protection_far_rx_MESSAGE := word sent after the far end's removal was known
 pwb_protection_bound_EDIT := s/^  RESTORE_BOUND: 6;/  RESTORE_BOUND: 5;/
 pwb_protection_bound_MESSAGE := rotation stays empty while a member is healthy
 
-PROTOCOL_REJECTED := flush loss_head swap offer_held swap_release
+PROTOCOL_REJECTED := flush loss_head swap offer_held swap_release arrival
 pwb_protocol_flush_EDIT := s/^  FLUSH_DRAINS: true;/  FLUSH_DRAINS: false;/
 pwb_protocol_flush_MESSAGE := release of a slot that is not reserved
 pwb_protocol_loss_head_EDIT := s/^  LOSS_NEEDS_HEAD: true;/  LOSS_NEEDS_HEAD: false;/
@@ -39,6 +39,11 @@ pwb_protocol_offer_held_EDIT := s/^  OFFER_SKIPS_HELD: true;/  OFFER_SKIPS_HELD:
 pwb_protocol_offer_held_MESSAGE := an offer names a stored slot
 pwb_protocol_swap_release_EDIT := s/^  SWAP_KEEPS_SLOT: true;/  SWAP_KEEPS_SLOT: false;/
 pwb_protocol_swap_release_MESSAGE := slot released before its fragment was played
+
+# At two slots the pool holds at most one slot while the pick holds a head, so
+# offers in arrival order need a third slot to differ from offers by sequence.
+pwb_protocol_arrival_EDIT := s/^  OFFER_BY_SEQUENCE: true;/  OFFER_BY_SEQUENCE: false;/;s/^  SLOTS: 2;/  SLOTS: 3;/
+pwb_protocol_arrival_MESSAGE := stored fragment declared lost
 
 REJECTED := $(addprefix pwb_protection_,$(PROTECTION_REJECTED)) $(addprefix pwb_protocol_,$(PROTOCOL_REJECTED))
 

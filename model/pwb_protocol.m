@@ -15,6 +15,7 @@ const
   SWAP_UNSTARTED: true;    -- an earlier offer replaces an unstarted head
   OFFER_SKIPS_HELD: true;  -- the offer never names the slot held for the pick
   SWAP_KEEPS_SLOT: true;   -- a swapped-out head goes back to the tracker's pool
+  OFFER_BY_SEQUENCE: true; -- the offer is the earliest slot, not the oldest commit
 
 type
   member_t: 0..MEMBERS-1;
@@ -27,6 +28,7 @@ type
   slot_entry_t: record
     state: slot_state_t;
     seq: seq_t;
+    age: slot_t;            -- stored slots committed after this one, offers by arrival only
   end;
 
   tracker_t: record
@@ -159,7 +161,9 @@ begin
     if eligible(m, s) then
       if best = SLOTS then
         best := s;
-      elsif later(tracker[m].slot[best].seq, tracker[m].slot[s].seq) then
+      elsif OFFER_BY_SEQUENCE & later(tracker[m].slot[best].seq, tracker[m].slot[s].seq) then
+        best := s;
+      elsif !OFFER_BY_SEQUENCE & tracker[m].slot[s].age > tracker[m].slot[best].age then
         best := s;
       endif;
     endif;
@@ -191,8 +195,16 @@ end;
 
 procedure free(m: member_t; s: slot_t);
 begin
+  if !OFFER_BY_SEQUENCE & tracker[m].slot[s].state = STORED then
+    for other: slot_t do
+      if tracker[m].slot[other].state = STORED & tracker[m].slot[other].age > tracker[m].slot[s].age then
+        tracker[m].slot[other].age := tracker[m].slot[other].age - 1;
+      endif;
+    endfor;
+  endif;
   tracker[m].slot[s].state := FREE;
   undefine tracker[m].slot[s].seq;
+  undefine tracker[m].slot[s].age;
 end;
 
 -- RETURN HELPERS
@@ -393,7 +405,9 @@ begin
     active[m] := true;
     flushing[m] := false;
     for s: slot_t do
-      free(m, s);
+      tracker[m].slot[s].state := FREE;
+      undefine tracker[m].slot[s].seq;
+      undefine tracker[m].slot[s].age;
     endfor;
     tracker[m].held_valid := false;
     undefine tracker[m].held_slot;
@@ -469,6 +483,14 @@ begin
     -- The flush has cleared the ring, so the packet is dropped as it stands.
   elsif good then
     assert tracker[m].slot[t].state = RESERVED "commit to a slot that is not reserved";
+    if !OFFER_BY_SEQUENCE then
+      tracker[m].slot[t].age := 0;
+      for other: slot_t do
+        if tracker[m].slot[other].state = STORED then
+          tracker[m].slot[other].age := tracker[m].slot[other].age + 1;
+        endif;
+      endfor;
+    endif;
     tracker[m].slot[t].state := STORED;
   else
     assert tracker[m].slot[t].state = RESERVED "release of a slot that is not reserved";
