@@ -689,5 +689,52 @@ class ReviewCaseTest(unittest.TestCase):
         self.assertEqual(bundle.lost_count, 0)
         self.assertEqual(member.slots_in_use, 0)
 
+    def test_sr6_earliest_fragment_offered_behind_later_commit(self):
+        receiver = receiver_with([0, 1], playout_delay=40)
+        send_fragment(receiver, 0x0000, 0)
+        send_fragment(receiver, 0x0020, 1)
+        receiver.idle(60)
+        bundle = receiver.bundle[0]
+        self.assertEqual(bundle.expected, 0x0010)
+
+        # Member 1 holds 0x0020 and then commits 0x0030 ahead of 0x0010, so an
+        # offer in commit order would leave 0x0010 behind a later fragment.
+        receiver.ready = 0
+        receiver.write_member(0, rx_active=False)
+        send_fragment(receiver, 0x0030, 1)
+        send_fragment(receiver, 0x0010, 1)
+        self.assertEqual(receiver.member[1].current.seq, 0x0010)
+        receiver.ready = 1
+        receiver.idle(100)
+        self.assertEqual(words_of(bundle.played), [word for seq in range(0, 0x40, 0x10) for word in payload(seq)])
+        self.assertEqual(bundle.lost_count, 0)
+        self.assertEqual(receiver.member[1].slots_in_use, 0)
+
+    def test_sr6_stale_commit_leaves_unstarted_fragment_stored(self):
+        receiver = receiver_with([0], playout_delay=5)
+        receiver.ready = 0
+        send_fragment(receiver, 0x0110, 0)
+
+        # The header of 0x0100 passes in start-up, and the bundle starts on
+        # 0x0110 before the payload commits.
+        packet = pwb.fragment_packet(0x0100, 0, payload(0x0100))
+        for word in packet[:16]:
+            receiver.cycle(word)
+        bundle = receiver.bundle[0]
+        member = receiver.member[0]
+        self.assertEqual(bundle.state, pwb.PLAYING)
+        self.assertEqual(bundle.expected, 0x0110)
+        receiver.cycle(packet[16])
+        self.assertEqual(member.current.seq, 0x0100)
+
+        receiver.ready = 1
+        receiver.idle(40)
+        self.assertEqual(words_of(bundle.played), payload(0x0110))
+        self.assertEqual(bundle.lost_count, 0)
+        self.assertEqual(member.late_drops, 0)
+        self.assertEqual(member.committed, 2)
+        self.assertEqual(member.slots_in_use, 0)
+
+
 if __name__ == "__main__":
     unittest.main()
