@@ -10,14 +10,33 @@ below. They are not run in CI.
 Models
 ------
 
-``pwb_protocol.m`` follows the messages. One bundle with two members, two slots a ring, and
-fragment numbers modulo 8 (serial half range 4) stand for the full sizes. The sender stripes
-fragments over both members, the network delays, reorders between members, shortens and loses
-them, the writer reserves, commits and rewinds slots, the trackers lend slots to the pick, and the
-pick holds a head and a next descriptor per member, discards stale fragments, declares losses by
-later heads or by the wait limit, re-synchronizes on lead, and restarts on a full ring. A member
-can be deactivated and flushed in mid-traffic. A message that a unit does not expect in its state
-is an assertion failure. This model still offers each member's fragments in arrival order.
+``pwb_protocol.m`` follows the messages between the units, with each member offering its fragments
+by sequence number. One bundle with two members, two slots a ring, two words a fragment and
+fragment numbers modulo 8 stand for the full sizes. It holds:
+
+* The sender and the network. A fragment reaches the writer when the writer is idle, or the
+  network holds it back for its member while later ones arrive, one fragment at a time. The network
+  can also lose fragments. Arrivals are therefore out of order within a member and between members.
+* The writer, which reserves the lowest free slot at the header and then commits the fragment or
+  releases the slot after a length error. A header that finds its member's ring full restarts the
+  bundle, and the restart flushes both members.
+* For each tracker, the slot table (free, reserved or stored, with the fragment number), the slot
+  held for the pick as far as the returns have told it, and the offer register. The offer is the
+  earliest stored slot that is not held, in serial order of fragment numbers. It is brought up to
+  date at any time after it goes stale, which stands for the sweep, and a take that reaches the
+  tracker clears it.
+* Taken and consumed returns in flight, in order. A take names the slot that the pick loaded.
+* For each member, one head in the pick (slot, fragment number, started). The pick loads the offer
+  when the head is empty, and swaps it in when it is earlier than an unstarted head. The
+  swapped-out slot goes back to the tracker's pool when the take arrives. The pick reads the offer
+  only while no take of its own is in flight, which is the message form of the three cycles in
+  which it ignores its copy of the offer.
+* The pick's rules: a match plays a word, a stale head is discarded, a word is declared lost by
+  later heads or by the wait limit, and the bundle re-synchronizes when every head leads by more
+  than ``MAX_LEAD`` (one fragment). Start-up takes the earliest head.
+* Deactivation of either member at any time, with its flush, and reactivation.
+
+A message that a unit does not expect in its state is an assertion failure.
 
 ``pwb_pick.m`` follows the pick pipeline cycle by cycle, at two members, two slots, two words a
 fragment and fragment numbers modulo 8. It holds:
@@ -47,9 +66,37 @@ Properties
 ----------
 
 Both models check that a played word comes from a slot that is still held for the pick and holds
-the expected fragment, and that no state deadlocks. The protocol model also accounts for every
-lent slot. Words leave in order and never twice because the expected number only moves forward and
-every word is read at it. Liveness is checked as reachability of progress from every state.
+the expected fragment, and that no state deadlocks. Words leave in order and never twice because
+the expected number only moves forward and every word is read at it. Liveness is checked as
+reachability of progress from every state. ``pwb_protocol.m`` also checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - what it means
+   * - every head is stored and unchanged
+     - no slot is freed or rewritten while the pick holds it
+   * - the slot held for the pick, after the returns in flight, is the head
+     - the returns in flight, applied to the tracker's held slot, give exactly the pick's head,
+       so every slot lent to the pick is accounted for
+   * - an offer names a stored slot
+     - the tracker never offers a free or reserved slot
+   * - a slot is released only after its fragment has played
+     - a consume names a head that has played to its end or is stale
+   * - no stored fragment declared lost
+     - a loss by later heads never falls on a fragment that is stored on an active member once
+       that member has settled, that is, with no return in flight, its offer up to date, and no
+       load or swap left for the pick to make
+   * - the expected number never passes the far end
+     - a loss never runs ahead of the sender
+
+The message model has no clock, so the loss check asks for a settled member instead of a time
+after the commit. Until the member settles a loss by later heads may still fall on the fragment,
+as it may in the block while the offer is on its way. That path is the one that ``pwb_pick.m``
+bounds in cycles.
+
 ``pwb_pick.m`` also checks:
 
 .. list-table::
@@ -108,38 +155,99 @@ fragment at a time is watched, and the model chooses freely at each commit wheth
 Every fragment is watched on some path. States are stored with all numbers moved so that the
 sender's next number is 0, because serial order is the same after such a move.
 
-.. list-table:: Results of ``make model``, four threads
+Sizes of the protocol model
+---------------------------
+
+The earlier form of ``pwb_protocol.m``, with prefetch buses, a network queue per member and a
+flush count on every slot, had 20,983,616 states and ran past the five-minute limit. We cut it as
+follows and kept the sizes:
+
+* Numbers are stored relative to the sender's next number, as in the pick model, which divides the
+  states by about the size of the sequence space.
+* The network queue of one fragment per member is replaced by arrival at an idle writer and one
+  fragment held back in the network at a time.
+* The flush count on stored fragments is dropped. With offers no descriptor crosses a flush,
+  because the flush clears the tracker's table and offer and the pick's head. Only the returns in
+  flight cross it, and the held-slot check catches a return that outlives the flush.
+* The pick's copy of the offer and the sweep are merged into the offer register, which the pick
+  reads directly and the tracker brings up to date at a free time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - quantity
+     - model
+     - why it still shows the rules
+   * - members
+     - 2
+     - a loss by later heads needs a second member, and the deactivation of one leaves the other
+       playing alone
+   * - slots a ring
+     - 2
+     - the swap needs a head in one slot and an earlier fragment committed in the other, and the
+       full-ring restart needs a third live fragment for a member whose two slots are in use
+   * - live fragments (window)
+     - 3
+     - three fragments are enough for an earlier fragment held back behind a later head while the
+       other member holds a later head, for a refused third fragment on a full ring, and for heads
+       two fragments ahead, which is more than ``MAX_LEAD``
+   * - words a fragment
+     - 2
+     - a head can be started, so the bar on swapping a started head is in the model
+   * - fragment numbers
+     - 8
+     - the window is under half the space, so serial order is exact
+   * - held-back fragments
+     - 1
+     - a fragment reaches its member after a later one on the same member, or after a later one on
+       the other member
+
+At two slots the pool holds at most one slot while the pick holds a head. Offers in arrival order
+then differ from offers by sequence number only while the head is empty, and the swap repairs that,
+so the rejected rule of arrival order is run at three slots.
+
+Beside ``make model`` we ran the protocol model once at a window of 4 (1,459,974 states, 37 s) and
+once at three slots and a window of 4 (5,910,856 states, 186 s), each alone at four threads with
+the machine's load average at about 22. Both found no error. They are not part of ``make model``
+because the second does not fit beside the other two models on a loaded machine.
+
+Results
+-------
+
+We measured each model with ``make -j3 model MODEL_THREADS=4`` on the build machine (15 cores),
+with a layout run and its sign-off checks beside it. The load average is the one-minute figure over
+the run.
+
+.. list-table::
    :header-rows: 1
 
    * - model
      - states
-     - time
-     - result
+     - rules fired
+     - time, load average 9 to 14
+     - time, load average 26 to 41
    * - ``pwb_protocol``
-     - 20,983,616
-     - 507 s
-     - no error, past the five-minute limit
+     - 296,080
+     - 1,675,599
+     - 13 s
+     - 18 s
    * - ``pwb_pick``
      - 1,087,459
-     - 200 s
-     - no error
+     - 5,261,272
+     - 221 s
+     - stopped at 300 s
    * - ``pwb_protection``
      - 14,338,562
-     - 92 s
-     - no error
+     - 43,078,045
+     - 94 s
+     - 172 s
 
-The last run of ``make model MODEL_THREADS=4`` on the build machine gave 53 s for ``pwb_pick``, and
-``pwb_protocol`` stopped at the five-minute limit in its liveness pass with about 16 million
-liveness constraints still open, so that target failed. The ``pwb_protocol`` figure above was not
-reproduced with four threads.
-
-Both models spend most of their time in the liveness pass, which runs on one thread. At four
-threads on our build machine the protocol model needed 507 s, so ``make model`` stops at its time
-limit on it. It has no copy register and was not run again for the pick's copy, because the build
-machine was loaded. The pick model's 200 s were measured on the loaded machine, and about 60 s of
-them are the search of the state space. The copy and the longer ignore window took the pick model
-from 462,242 states in 87 s to the figures above. A first form of the pick model, with an age on
-every slot and numbers not moved, had not finished after 15 minutes at three threads.
+Every model that finished found no error. At load average 9 to 14 the whole ``make -j3 model``
+took 3 min 47 s. At 26 to 41 ``pwb_pick`` finished its state search in about 145 s and stopped at
+the five-minute limit in its liveness pass, with 282,355 of 674,207 liveness constraints still
+open, so that target failed. Both models with liveness spend most of their time in the liveness
+pass, which runs on one thread.
 
 Rejected rules
 --------------
@@ -147,21 +255,67 @@ Rejected rules
 Each rejected rule is kept in the models as a constant, and setting it back reproduces its
 counterexample. This also shows that the checks can fail.
 
+``make model-rejected`` runs six edited copies of the protocol model, and fails unless each copy
+fails with its own message. The committed model keeps the interface note's rules.
+
 .. list-table::
    :header-rows: 1
+   :widths: 28 52 20
+
+   * - rule tried
+     - counterexample
+     - message
+   * - a flush ends after a fixed time, whatever the writer holds (``FLUSH_DRAINS`` false)
+     - member 0 is deactivated while the writer holds the packet of fragment 0, the flush ends,
+       and the packet's length error releases a slot that the flush has already cleared
+     - release of a slot that is not reserved
+   * - a loss needs only that every active member holds a later head (``LOSS_NEEDS_HEAD`` false)
+     - fragment 0 plays on member 1, fragments 1 and 2 are lost in the network and declared lost
+       by the wait limit, and both members are deactivated. The condition then holds with no
+       active member, and the expected number passes the sender.
+     - expected number never passes the far end
+   * - a head is loaded only when it is empty (``SWAP_UNSTARTED`` false)
+     - fragment 1 is held back for member 1 while fragment 2 reaches member 1 and becomes its
+       head. Fragment 1 commits and is offered but never swapped in. Fragment 0 plays on member 0,
+       member 0 is deactivated, and fragment 1 is declared lost by the later head although it is
+       stored.
+     - stored fragment declared lost
+   * - the offer may name the held slot (``OFFER_SKIPS_HELD`` false)
+     - fragment 0 is member 0's head and the tracker offers its slot again. Once both words have
+       played, the consume frees the slot while the offer still names it, so the pick would load
+       a free slot as its next head.
+     - an offer names a stored slot
+   * - a swap releases the old head's slot (``SWAP_KEEPS_SLOT`` false)
+     - fragment 0 is held back while fragment 1 reaches member 0 and becomes its head. The bundle
+       starts on fragment 1, and fragment 0 then commits behind the expected number. The pick
+       swaps the stale fragment 0 in and releases the slot of fragment 1 before it has played.
+     - slot released before its fragment was played
+   * - offers in arrival order (``OFFER_BY_SEQUENCE`` false, at three slots)
+     - fragment 0 plays on member 0 while member 1 holds fragment 2 as its head and fragment 1 is
+       held back. Member 0 is deactivated, and fragments 3 and then 1 commit on member 1. The
+       oldest commit in the pool is fragment 3, which is later than the head, so fragment 1 is
+       never offered and is declared lost.
+     - stored fragment declared lost
+
+With the writer's packet drained but the returns not, ``FLUSH_DRAINS`` also fails: a full-ring
+restart flushes member 1 while its take is in flight, and the take would mark a slot of the new
+ring as held for a pick that holds nothing (message: the slot held for the pick, after the returns
+in flight, is the head). The 32-cycle flush outlasts both the packet and the two return stages.
+
+A swap of a started head passes in the protocol model. An offer earlier than a started head is
+behind the expected number, and the state that such a swap reaches is also reached when the first
+word of a fragment is lost by the wait limit and the fragment then loads unstarted. We keep the bar
+for the reason given below.
+
+The pick model's rejected rules are constants in ``pwb_pick.m``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
 
    * - rule tried
      - counterexample
      - rule kept
-   * - a flush ends after a fixed time, whatever the writer holds
-     - member 0 is deactivated while the writer holds its packet, the flush ends, and the packet's
-       rewind lands on a slot that the flush has cleared
-     - the writer aborts the member's open packet in every cycle of the flush, without commit or
-       rewind, and the window outlasts every message path
-   * - a loss needs only that every active member holds a later head
-     - with both members deactivated the condition holds trivially, and losses run the expected
-       number past the far end
-     - a loss by later heads needs at least one active member
    * - the wait counter counts only in the bundle's pick cycles
      - fragments 0 and 1 play, fragment 2 is lost, the next pick finds both members empty and
        stalls, and the stalled bundle is never picked again, so the counter never expires
@@ -190,23 +344,29 @@ counterexample. This also shows that the checks can fail.
        second time.
      - the pick ignores its copy for three cycles after a take
 
+No counterexample was found on either model as committed.
+
 Decisions taken while modelling
 -------------------------------
 
+* A flush lasts until the writer's packet of the member and every return about it have drained.
+  The 32-cycle window implements this rule.
+* A loss by later heads needs at least one active member holding a head.
 * Every pick compares the heads as registered. A head loaded or swapped in the cycle of a pick
   takes part from the next pick on, with no bypass.
 * Heads load and swap only from the pick's copy, never straight from the tracker's offer.
 * The pick ignores its copy for three cycles after a take, one more than the return stages,
   because the copy shows the tracker's dropped offer a cycle after the tracker has seen the take.
   With two cycles the same slot is taken twice.
-* A started head is never swapped. The model passes without this bar, because an offer earlier
+* A swapped-out head keeps its slot, which goes back to the tracker's pool when the take arrives.
+* A started head is never swapped. Both models pass without this bar, because an offer earlier
   than a started head is already behind the expected number. We keep it, since a started head
   swapped out for such a stale fragment comes back only after a return and a sweep, and its
   bundle waits for it meanwhile.
 * A loss by the wait limit may fall on a fragment that is stored but not yet in its head, for
   example while its member's head is refilled after the previous one was consumed. The rule
-  allows it, so the in-time check covers losses by later heads only. The wait limit must
-  therefore be longer than the refill from commit to head, as well as the far end's word
+  allows it, so the in-time and settled checks cover losses by later heads only. The wait limit
+  must therefore be longer than the refill from commit to head, as well as the far end's word
   interval. The models assume both, and a loss by the wait limit falls only on numbers that the
   far end has already sent.
 * Words play in order between restarts. A restart may take the expected number back to earlier
@@ -216,12 +376,17 @@ Decisions taken while modelling
 What the models leave out
 -------------------------
 
-* Fragments of two words instead of 16 and one bundle. In the protocol model a replay across
-  bundles stands as a flush-count tag on stored fragments, and the arbiter has a fixed priority.
-* The protocol model's network depth is one fragment per member. The pick model's network holds
-  back at most one fragment at a time.
+* Fragments of two words instead of 16 and one bundle, and an arbiter with a fixed priority.
 * The writer's late check, reset, the protection revision, the SRAM's read timing and round robin
   between bundles.
+* In the protocol model, the cycles. The sweep, the pick's copy and the take wait are reduced to
+  their order, so the offer bound of the interface note and the stall and schedule are checked
+  only in the pick model. A flush lasts as long as the model chooses once its member has drained,
+  and a member's flush after a restart may end before the other's, which the block's bundle flush
+  does not allow. The start-up delay is a free choice, and the activation of a member, which
+  flushes an empty ring, does not flush in the model.
+* The protocol model's network holds back one fragment at a time and reaches the writer only while
+  the writer is idle. The pick model's network also holds back at most one fragment at a time.
 * The pick model has no restart, flush or writer reservation, and a full ring drops the fragment
   as if the network had lost it. It has no late check, so fragments already behind the expected
   number can commit, as they can through the writer's lagging view of the expected number.
@@ -236,14 +401,16 @@ What the models leave out
 * Rumur's liveness shows that progress can be reached from every state, not that it must happen
   under fair scheduling.
 
-Each counterexample is a case of the directed testbench's ``model_cases`` run: a member deactivated
-in mid-packet with ``prx`` idle through the flush, every member of a playing bundle deactivated, a
-lost fragment while another member is empty and the framer's ready toggles, and every member
-flushed during start-up after losses. The two offer-order counterexamples are cases in the
-reference model's unit tests (``test_sr6_fragment_behind_later_one_plays`` and
-``test_sr6_head_replaced_while_bundle_plays``). The second depends on the bundle being picked in
-every cycle between the commit and the expected number reaching the fragment, which the reference
-model does not time, so it also needs a testbench case with that timing.
+Each counterexample of the flush and loss decisions is a case of the directed testbench's
+``model_cases`` run: a member deactivated in mid-packet with ``prx`` idle through the flush, every
+member of a playing bundle deactivated, a lost fragment while another member is empty and the
+framer's ready toggles, and every member flushed during start-up after losses. The offer-order
+counterexamples are cases in the reference model's unit tests
+(``test_sr6_fragment_behind_later_one_plays``, ``test_sr6_head_replaced_while_bundle_plays``,
+``test_sr6_earliest_fragment_offered_behind_later_commit`` and
+``test_sr6_stale_commit_leaves_unstarted_fragment_stored``). The second depends on the bundle being
+picked in every cycle between the commit and the expected number reaching the fragment, which the
+reference model does not time, so it also needs a testbench case with that timing.
 
 Protection model
 ----------------
@@ -344,8 +511,8 @@ lose*) gives, or in fallback.
 Rejected rules
 ~~~~~~~~~~~~~~
 
-``make model-rejected`` runs two copies of the model, each edited by ``sed`` with one rule or bound
-set back, and fails unless each copy fails with its own message. The committed model keeps the
+``make model-rejected`` also runs two copies of this model, each edited by ``sed`` with one rule or
+bound set back, and fails unless each copy fails with its own message. The committed model keeps the
 interface note's rules.
 
 .. list-table::
@@ -398,9 +565,3 @@ What it leaves out
 * Paths whose delay does not fit. Every header that arrives fits, so the restoration test's
   bounds (``RESTORE`` least lead and ``MAX_LEAD``) and a restoration before the delay is measured
   are not checked.
-* Ring filling during a stall, the second limit on T in the interface note, because the rings hold
-  every live number. The length of the loss window is not checked either, since B's reports and
-  the network take any time up to their bounds.
-* ``WAIT_LIMIT``, ``MAX_LEAD`` re-synchronization, ``LATE_LIMIT``, flushes, resets, APB writes
-  during traffic and protection turned off.
-* A path that fails more than once.
