@@ -66,7 +66,7 @@ type
 
 var
   -- SENDER AND NETWORK
-  next_seq: seq_t;          -- always 0 between rules
+  next_seq: seq_t;          -- stays 0, the stored numbers move instead
   delayed: delayed_t;       -- one fragment held back while later ones arrive
 
   -- CONFIGURATION
@@ -130,19 +130,17 @@ end;
 -- Serial order does not change when every number moves by the same amount, so
 -- each state is stored with the sender's next number at 0.
 procedure advance_sender();
-var step: seq_t;
 begin
-  step := 1;
-  if delayed.valid then delayed.seq := distance(delayed.seq, step); endif;
+  if delayed.valid then delayed.seq := distance(delayed.seq, 1); endif;
   for m: member_t do
     for s: slot_t do
       if tracker[m].slot[s].state != FREE then
-        tracker[m].slot[s].seq := distance(tracker[m].slot[s].seq, step);
+        tracker[m].slot[s].seq := distance(tracker[m].slot[s].seq, 1);
       endif;
     endfor;
-    if head[m].valid then head[m].seq := distance(head[m].seq, step); endif;
+    if head[m].valid then head[m].seq := distance(head[m].seq, 1); endif;
   endfor;
-  if expected_valid then expected := distance(expected, step); endif;
+  if expected_valid then expected := distance(expected, 1); endif;
 end;
 
 -- TRACKER HELPERS
