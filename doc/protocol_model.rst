@@ -226,28 +226,33 @@ the run.
      - states
      - rules fired
      - time, load average 9 to 14
+     - time, load average 8 to 16
      - time, load average 26 to 41
    * - ``pwb_protocol``
      - 296,080
      - 1,675,599
      - 13 s
+     - 19 s
      - 18 s
    * - ``pwb_pick``
      - 1,087,459
      - 5,261,272
      - 221 s
+     - 257 s
      - stopped at 300 s
    * - ``pwb_protection``
      - 14,338,562
      - 43,078,045
      - 94 s
+     - 120 s
      - 172 s
 
-Every model that finished found no error. At load average 9 to 14 the whole ``make -j3 model``
-took 3 min 47 s. At 26 to 41 ``pwb_pick`` finished its state search in about 145 s and stopped at
+Every model that finished found no error. The whole ``make -j3 model`` took 3 min 47 s and 4 min
+25 s in the first two runs. At load average 26 to 41 ``pwb_pick`` finished its state search in about 145 s and stopped at
 the five-minute limit in its liveness pass, with 282,355 of 674,207 liveness constraints still
 open, so that target failed. Both models with liveness spend most of their time in the liveness
-pass, which runs on one thread.
+pass, which runs on one thread. The pick model is therefore the one that decides whether
+``make model`` passes on a loaded machine, and at 257 s it has little margin left.
 
 Rejected rules
 --------------
