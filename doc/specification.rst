@@ -539,14 +539,15 @@ Protocol model
 --------------
 
 The bonding protocol and the realigner's message pipeline are checked in Murphi at one bundle, two
-members, two slots a ring and eight fragment numbers, with fragments as whole units. The model holds
-the writer, the trackers, the prefetch and consumed messages in flight, the pick's head and next,
-start-up, the stale, match and loss rules, re-synchronization and member flushes. It checks that a
-played word was stored after the member's last flush and is still lent, that every lent slot is
-accounted for, that words leave in order and never twice, and that E never passes the sender. This
-model still has the prefetch buses and arrival order of the revision before the SR-6 change. The
-offers by sequence number, the pick's copy of them and its one head are checked by the pick model
-instead (see the protocol model note).
+members, two slots a ring, eight fragment numbers and two words a fragment. The model holds
+the writer, the trackers with their offers, the taken and consumed returns in flight, the pick's one
+head per member, start-up, the stale, match and loss rules, re-synchronization and member flushes.
+It checks that a played word comes from a slot still held for the pick with the expected fragment,
+that the tracker's held slot agrees with the pick's head once the returns have arrived, that words
+leave in order and never twice, and that E never passes the sender. The model follows the offers
+by sequence number as built, with one head per member that is loaded from its tracker's offer and
+swapped for an earlier offer while unstarted, and the pick model checks the same offers cycle by
+cycle, including the pick's copy of the offer and the bound from commit to head.
 
 Two decisions came from writing it, and each has a switch in the model that brings back its
 counterexample:
@@ -558,9 +559,11 @@ counterexample:
   whose members hold nothing declares every number lost, E runs ahead of the sender, and every later
   fragment is late.
 
-The model leaves out the wait counter (a loss by wait is a free choice for numbers already sent),
-the start-up timer, ``LATE_LIMIT``, the flush of the other members on a restart, the scheduler over
-several bundles and the payload words. Its results and run time are kept with the runs.
+The model has no cycles, so a loss by the wait limit is a free choice, and the offer's bound from
+commit, the stall and the schedule are left to the pick model. It also leaves out the writer's late
+check (``LATE_LIMIT``), the flush on activation, the bundle-wide flush timer, reset, the scheduler
+over several bundles and the protection revision. Its states and run times are in the protocol
+model note.
 
 Reference model
 ---------------
