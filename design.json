@@ -46,7 +46,7 @@
       "+test=late +seed=9",
       "+test=core_reset +seed=10",
       "+test=apb_reset,apb_core_reset +seed=11",
-      "+test=reorder +seed=12"
+      "+test=reorder,ring_slots +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1787,6 +1787,8 @@
     bench_finish();
   endtask
 
+  `include "pwb_tb_ring_tests.svh"
+
   // RUN SELECTION
   // +test= takes one test or several separated by commas, run one after the other.
   initial begin : run
@@ -1823,6 +1825,7 @@
       "apb_reset":      test_apb_reset();
       "apb_core_reset": test_apb_core_reset();
       "reorder":        test_reorder();
+      "ring_slots":     test_ring_slots();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         tests_left = 0;
