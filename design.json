@@ -44,7 +44,7 @@
       "+test=stall_resync +seed=7",
       "+test=stalled_bundle +seed=8",
       "+test=late +seed=9",
-      "+test=core_reset +seed=10",
+      "+test=core_reset,ring_reset +seed=10",
       "+test=apb_reset,apb_core_reset +seed=11",
       "+test=reorder,ring_slots +seed=12"
     ]

@@ -1826,6 +1826,7 @@
       "apb_core_reset": test_apb_core_reset();
       "reorder":        test_reorder();
       "ring_slots":     test_ring_slots();
+      "ring_reset":     test_ring_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         tests_left = 0;
