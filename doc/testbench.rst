@@ -18,10 +18,11 @@ nothing fails. A watchdog ends a run that hangs.
 Structure
 ---------
 
-The bench is four files in ``tb/``: a package with the register map, the word encodings and the
+The bench is five files in ``tb/``: a package with the register map, the word encodings and the
 flow hash model (``pwb_tb_pkg.sv``), the top with clocks, resets, the APB requester and the
-configuration shadow (``pwb_tb.sv``), the traffic models and scoreboards (``pwb_tb_models.svh``) and
-the runs (``pwb_tb_tests.svh``). One process, clocked by ``clk``, samples every port, updates the
+configuration shadow (``pwb_tb.sv``), the traffic models and scoreboards (``pwb_tb_models.svh``), the
+runs (``pwb_tb_tests.svh``) and the ring and reset runs that it includes
+(``pwb_tb_ring_tests.svh``). One process, clocked by ``clk``, samples every port, updates the
 scoreboards and then drives the next cycle's inputs, so the checks see the same values as the design.
 
 Far end and receive scoreboard
@@ -97,9 +98,9 @@ Resets
 Runs
 ----
 
-The runs take 2,000 to 14,000 core cycles each, except the register sweep at about 68,000. The
-two APB reset tests share one run. All twelve runs together take 6 to 9 s of simulation in
-Verilator, depending on the load of the machine.
+The tests take 2,000 to 20,000 core cycles each, except the register sweep at about 68,000. The
+two APB reset tests share one run, ``ring_reset`` follows ``core_reset`` in another and
+``ring_slots`` follows ``reorder`` in a third, so that the list stays at twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +205,25 @@ Verilator, depending on the load of the machine.
        ``COUNTS``, ``DROPS``, ``MEMBER_STATUS``, ``PLAYED``, ``LOST`` and ``RESTARTS`` are compared
        exactly.
      - SR-6
+   * - ``ring_slots``
+     - Every slot of every member. Member m is in bundle m mod 4, and the members are taken four
+       at a time, one in each bundle, while each bundle plays with its framer holding it. Each
+       member gets a 9-word and a 21-word packet (two slots reserved and given back) and then the
+       16 fragments that follow the expected number, in a scrambled order. All 16 slots must be
+       in use with the bundle still playing, and when the framer takes words again all 256 words
+       must play in order with ``tdm_out_lost`` low. At the end ``COUNTS``, ``DROPS`` (two length
+       errors each), ``MEMBER_STATUS``, ``PLAYED``, ``LOST`` and ``RESTARTS`` are compared exactly.
+     - DR-08, SR-6
+   * - ``ring_reset``
+     - A core reset pulse of 0.4 clock periods, between two edges, while a packet is half way
+       through ``prx`` and every member of four bundles carries traffic. The held ``prx`` word must
+       be taken at the third or fourth edge after the pulse, and every member's ``MEMBER_CTRL``,
+       ``MEMBER_STATUS`` and ``COUNTS``, every bundle's ``RX_STATE`` and ``PLAYED``,
+       ``FLUSH_STATUS`` and ``TX_BURSTS`` must read their reset values. The same traffic is then
+       set up again and must play in full, with every ring empty once it has drained. The run is
+       repeated in test mode with ``pclk`` stopped, where the pulse reaches the flops from the pin
+       and the held word must be taken at the second or third edge.
+     - SR-5
 
 Running it
 ----------
@@ -304,6 +324,8 @@ The bench takes these readings and checks nothing beyond them:
 * The bound of ten ``pclk`` cycles for an APB access is not restated for test mode, where both
   ends of the crossing run on ``clk``. The bench allows 20 ``clk`` cycles there, and reads "timed to
   ``clk``" as a completion that rises on a rising edge of ``clk``.
+* The note does not say how the streams behave with ``test_mode`` high and ``scan_en`` low. The
+  bench takes them as in functional operation, with each reset acting straight from its pin.
 * ``scan_out`` is required to stay low in functional operation, as the port table says. A netlist
   with stitched chains must gate it for the gate-level runs to pass.
 
@@ -319,8 +341,40 @@ Not covered
 * ``MAX_LEAD`` and ``PLAYOUT_DELAY`` written during traffic.
 * Keys in flight during a hash seed or mask write, where the order is free. Keys are paused around
   every such write.
-* Scan shift and capture (``scan_en`` stays low, and ``test_mode`` is raised only at the end of
-  ``apb_core_reset``, without traffic).
+* Scan shift and capture. ``scan_en`` stays low, and ``test_mode`` is raised only at the end of
+  ``apb_core_reset``, without traffic, and in the second half of ``ring_reset``, with traffic.
+
+Mutants that no port can show
+-----------------------------
+
+Sign-off draws the same 30 mutants from the RTL on every run. Three of those that the twelve runs
+leave alive change a register in a way that never reaches a port, so no test can catch them. We
+applied each by hand to a scratch copy of the RTL and ran ``ring_reset``, which resets the core with
+writes, commits and slot sweeps in flight, and it passed on all three, as the arguments below say
+it must.
+
+* The write channel register loses its reset (``g_write_channel[3].u_write_pipe.stage``). It then
+  keeps clocking during a core reset. In functional operation the reset synchronizer holds the core
+  in reset for at least two edges, so the register loads the writer's idle bus before the core
+  leaves reset. In test mode a pulse between two edges leaves the last write in the register, and
+  it reaches its bank at the next edge. Every ring is empty by then and ``prx_ready`` is still low,
+  so the word lands in a free slot. A slot is read only after it commits, and a fragment commits
+  only once all 16 of its words have been written after the reset, so the stale word is
+  overwritten before anything can read it.
+* The writer's commit pipeline loses the reset of its member field
+  (``u_writer.commit_delay_member``). The valid bits beside it still reset, and each member field
+  moves through the pipeline with its own valid bit, so a stale member reaches the trackers only
+  with ``commit_event`` low, where no tracker reads it.
+* A tracker's sweep loses the reset of its active bit (``g_tracker[16].u_tracker.sweep_active``).
+  A sweep that was running when the reset came then goes on for at most eight cycles after the
+  core leaves reset, from step zero. Every slot is empty after the reset, so it finds nothing and
+  ``offer_valid`` stays low. It ends before any fragment can commit, because a commit needs the
+  member enabled by a ``MEMBER_CTRL`` write after the reset and then a header and 16 payload words
+  on ``prx``, which alone take 17 cycles. A commit during the sweep would still be found, by the
+  sweep that the commit starts again.
+
+Sign-off proves a fourth such mutant equivalent by itself (``u_pick.read_lost`` never reset) and
+draws another in its place.
 
 Protection revision
 -------------------
