@@ -99,7 +99,6 @@
   endtask
 
   task automatic ring_reset_pulse(input string what);
-    logic [31:0] data;
     int          prx_first;
     int          resets;
     resets = core_resets;
@@ -156,7 +155,7 @@
       check_play_counters(b);
     end
     for (int m = 0; m < members; m++)
-      expect_read(member_reg(m, M_STATUS), 32'h3FF, {22'd0, 1'b0, exp_far_rx[m], 8'd0},
+      expect_read(member_reg(m, M_STATUS), exp_far_rx_known[m] ? 32'h3FF : 32'h2FF, {22'd0, 1'b0, exp_far_rx[m], 8'd0},
                   $sformatf("MEMBER_STATUS of member %0d after the traffic that followed a core reset %s", m, what));
     check_transmit_counters();
     expect_read(12'(R_RX_BAD_HEADERS), '1, 32'(exp_bad_headers), "RX_BAD_HEADERS");
