@@ -225,6 +225,54 @@ two APB reset tests share one run, ``ring_reset`` follows ``core_reset`` in anot
        and the held word must be taken at the second or third edge.
      - SR-5
 
+The twelve runs of ``design.json`` below were timed in a sign-off bench check, four at a time on
+a machine with a load of about 20 on 15 cores. They take 21.3 s together, within the bench's
+40-second guideline. ``ring_slots`` and ``ring_reset`` add about 34,000 cycles and 3 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14
+
+   * - plusargs
+     - cycles
+     - seconds
+   * - ``+test=workload +seed=1``
+     - 11,440
+     - 1.2
+   * - ``+test=registers +seed=2``
+     - 67,806
+     - 6.6
+   * - ``+test=hasher +seed=3``
+     - 5,387
+     - 0.7
+   * - ``+test=delay +seed=4``
+     - 13,961
+     - 1.8
+   * - ``+test=packets +seed=5``
+     - 9,711
+     - 1.0
+   * - ``+test=bundle_change +seed=6``
+     - 13,932
+     - 1.4
+   * - ``+test=stall_resync +seed=7``
+     - 7,943
+     - 0.7
+   * - ``+test=stalled_bundle +seed=8``
+     - 11,208
+     - 1.1
+   * - ``+test=late +seed=9``
+     - 12,481
+     - 1.2
+   * - ``+test=core_reset,ring_reset +seed=10``
+     - 28,278
+     - 2.7
+   * - ``+test=apb_reset,apb_core_reset +seed=11``
+     - 10,001
+     - 0.9
+   * - ``+test=reorder,ring_slots +seed=12``
+     - 21,139
+     - 1.9
+
 Running it
 ----------
 
@@ -282,8 +330,8 @@ Figures
      - 16 ``clk`` cycles
      - ``apb_core_reset``
    * - simulation time of all twelve runs
-     - 6.0 s
-     - Verilator, as sign-off builds it, with the ``reorder`` run
+     - 21.3 s
+     - Verilator, as sign-off builds it, with ``ring_slots`` and ``ring_reset``, on a loaded machine
 
 Where the interface note leaves a choice
 ----------------------------------------
