@@ -510,6 +510,17 @@ took place, and ends with the checks of every counter, ``PROT_SERVICE``, ``PROT_
        core reset returns every protection register and state to reset, with a read in the first
        ``pclk`` cycle after it, and the bundles set up again run.
      - PR-13
+   * - ``prot_reset_base``
+     - Bundle 3 with protection on, members 0 and 3 removed by their own timers, then a core reset
+       while originals and copies are on ``ptx``. After the reset protection is off, and bundle 3
+       is set up again without it. Headers sent before any header arrives must carry bit 15 from
+       ``enable`` and ``rx_active`` alone, with bits 14, 13 and 1:0 clear, and no copy may follow.
+       No member may show standby, and with ``WAIT_LIMIT`` 0 the bundle must wait for member 3,
+       which is out of service and holds nothing, until member 3 holds a later fragment. Member 2
+       must stay in service after a silence longer than T, and the bundle must wait for it too.
+       These are the reset rules of the protection section and its rule that protection off gives
+       the base revision's behaviour.
+     -
    * - ``prot_ring_fill``
      - ``WAIT_LIMIT`` 0 and a failed member on two bundles with two members at 160 cycles a
        fragment: at T = 3, where (T + 1) x 1024 + ``PLAYOUT_DELAY`` is below 16 x N x P, no
@@ -527,8 +538,9 @@ Runs in sign-off
 
 ``design_prot.json`` holds twelve runs, since sign-off takes no more. The base runs are chained in
 pairs and threes, each test from its own reset, and the workload run stays alone as the power run.
-The times below were measured on the protection RTL with four runs at a time on a loaded machine,
-where the base list of ``design.json`` takes 24 s.
+``prot_reset_base`` follows ``prot_resets``, so the reset tests of both revisions share two runs. A
+new test joins the run of its group as one more name. The times below are those of sign-off's
+bench check with four cores, on a machine shared with other work.
 
 .. list-table::
    :header-rows: 1
@@ -539,46 +551,71 @@ where the base list of ``design.json`` takes 24 s.
      - seconds
    * - ``+test=workload +seed=1``
      - 11,440
-     - 1.5
+     - 1.9
    * - ``+test=registers,prot_registers +seed=2``
      - 82,950
-     - 10.4
+     - 13.4
    * - ``+test=hasher,ring_rewind +seed=3``
      - 6,958
-     - 1.3
+     - 1.0
    * - ``+test=delay +seed=4``
      - 13,961
-     - 2.0
+     - 2.2
    * - ``+test=packets +seed=5``
      - 9,711
-     - 1.4
+     - 1.8
    * - ``+test=bundle_change +seed=6``
      - 13,932
-     - 2.0
+     - 2.1
    * - ``+test=stall_resync,stalled_bundle +seed=7``
      - 19,156
-     - 2.4
+     - 3.0
    * - ``+test=late,reorder +seed=9``
      - 19,264
-     - 2.7
+     - 3.3
    * - ``+test=core_reset,apb_reset,apb_core_reset +seed=10``
      - 18,427
-     - 2.3
+     - 4.0
    * - ``+test=prot_copy_train +seed=38``
      - 42,670
-     - 5.3
+     - 8.2
    * - ``+test=prot_settings_write +seed=39``
      - 27,032
-     - 3.4
-   * - ``+test=prot_resets +seed=36``
-     - 30,993
-     - 4.1
+     - 5.0
+   * - ``+test=prot_resets,prot_reset_base +seed=36``
+     - 55,552
+     - 9.3
 
-That is about 39 s in all. The other fifteen protection runs stand in two further lists of the same
-bench in ``signoff/pwb_prot.toml``, one run each with seeds 22 to 37 (``prot_both_ways`` 22 to
+That is 55 s in all, above the 40 s that sign-off asks for. The register sweep (``registers``, about
+68,000 cycles) and the long protection runs (``prot_copy_train``, ``prot_resets`` and
+``prot_reset_base``) take more than half of it. ``prot_reset_base`` alone takes 24,554 cycles and
+about 3.5 s.
+
+The other fifteen protection runs stand in two further lists of the same bench in
+``signoff/pwb_prot.toml``, one run each with seeds 22 to 37 (``prot_both_ways`` 22 to
 ``prot_ring_fill`` 37, in the order of the table above, ``prot_member_move`` 30). They take 2 to 10 s
 each and about 85 s together. A further bench is not counted at a release, so the coverage and
 mutant bars must be met by the twelve runs alone.
+
+Changes that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The striper keeps a registered copy of each bundle's ``PROT_CTRL.enable`` (``bundle_protected`` in
+``pwb_striper.sv``), which it loads from the register file in every cycle. Sign-off's mutant check
+draws the loss of that copy's reset, and no run can catch it, because no port can show it:
+
+* In functional operation the core reset is held inside the block until two ``clk`` edges after
+  ``rst_n`` rises. ``PROT_CTRL.enable`` is zero from the moment the reset asserts, and the copy
+  loads it at each of those edges, so the copy is zero when the reset ends, as it would be with
+  its reset.
+* In test mode the reset comes straight from the pin and can start and end between two edges. The
+  copy may then hold its old value until the next edge, where it loads zero. Until that edge every
+  use of it is masked. The protected rotation and the copy members need a member in the striper's
+  eligible set, which is reset, and the header and the copy targets are taken only when a packet
+  starts, which cannot happen at that edge because the input buffer is empty and no bundle has a
+  member.
+
+``prot_reset_base`` checks the outcome at the ports all the same.
 
 Readings of the protection rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
