@@ -672,12 +672,12 @@ bench check with four cores, on a machine shared with other work.
    * - ``+test=stall_resync,stalled_bundle +seed=7``
      - 19,156
      - 3.0
-   * - ``+test=late,reorder +seed=9``
-     - 19,264
-     - 3.3
-   * - ``+test=core_reset,apb_reset,apb_core_reset +seed=10``
-     - 18,427
-     - 4.0
+   * - ``+test=late,reorder,ring_slots +seed=9``
+     - 33,625
+     - 10.0 (*)
+   * - ``+test=core_reset,ring_reset,apb_reset,apb_core_reset +seed=10``
+     - 38,302
+     - 10.9 (*)
    * - ``+test=prot_copy_train +seed=38``
      - 42,670
      - 8.2
@@ -688,10 +688,14 @@ bench check with four cores, on a machine shared with other work.
      - 55,552
      - 9.3
 
-That is 55 s in all, above the 40 s that sign-off asks for. The register sweep (``registers``, about
-68,000 cycles) and the long protection runs (``prot_copy_train``, ``prot_resets`` and
+Before the base bench's ``ring_slots`` and ``ring_reset`` joined the runs marked (*), the list took
+55 s in all, above the 40 s that sign-off asks for. The register sweep (``registers``, about 68,000
+cycles) and the long protection runs (``prot_copy_train``, ``prot_resets`` and
 ``prot_reset_base``) take more than half of it. ``prot_reset_base`` alone takes 24,554 cycles and
-about 3.5 s.
+about 3.5 s. The two base tests add 34,236 cycles, 11% of the list. With them, sign-off's bench
+check gave 77 s in all, run beside a whole sign-off run of the base revision, and the seconds of
+the two marked rows are from that check. The overrun slows gate-level simulation and mutants and
+fails nothing.
 
 The other fifteen protection runs stand in two further lists of the same bench in
 ``signoff/pwb_prot.toml``, one run each with seeds 22 to 37 (``prot_both_ways`` 22 to
@@ -718,6 +722,13 @@ draws the loss of that copy's reset, and no run can catch it, because no port ca
   member.
 
 ``prot_reset_base`` checks the outcome at the ports all the same.
+
+The drop's draw also keeps three never-reset survivors in logic that it shares with the base
+revision: write channel 3's pipe register, the commit pipeline's member field and tracker 16's
+sweep bit. The arguments under *Mutants that no port can show* hold in the drop too. Its patch
+leaves ``pwb_pipe.sv`` as it is, the commit member still travels with its own reset valid bit and
+is read only by the trackers' ``commit_hit``, which needs ``commit_event``, and the tracker's sweep
+still starts only on a take or a commit.
 
 Readings of the protection rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
