@@ -461,17 +461,20 @@ function:
 
 # CONTINUOUS INTEGRATION
 # The base and the drop run side by side, each through its checks in order,
-# and the drop's function checks, its longest part, run beside its flow. The
-# drop starts its floorplan once the base is placed, since it reads the
-# base's layout.
-CI_CHECKS = test-model function place check-floorplan check-floorplan-fails \
+# and each revision's function checks, about 20 minutes apiece, run beside
+# its flow. The drop starts its floorplan once the base is placed, since it
+# reads the base's layout.
+CI_CHECKS = test-model place check-floorplan check-floorplan-fails \
   check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks \
   equiv-final check-scan-final check-base-protection-space check-base-protection-space-fails
 PROT_CI_CHECKS = place check-floorplan check-reset-x check-scan early route-checks \
   equiv-final check-scan-final
 
 ci:
-	$(MAKE) --no-print-directory -j3 ci-base ci-prot ci-prot-function
+	$(MAKE) --no-print-directory -j4 ci-base ci-base-function ci-prot ci-prot-function
+
+ci-base-function:
+	$(MAKE) --no-print-directory -j1 function
 
 ci-base: $(RUN_DIR)/placed.def
 	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
@@ -511,4 +514,4 @@ signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
 .PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails early clean prot-rtl prot-tb prot-sources prot-synth \
-  test-model bench function ci ci-base ci-prot ci-prot-function handoff-views
+  test-model bench function ci ci-base ci-base-function ci-prot ci-prot-function handoff-views
