@@ -263,8 +263,10 @@ Playing
     returns to start-up without a flush, and its next expected number is taken from the fragments
     then held. This rule is checked ahead of the loss rule.
   * Otherwise the bundle is stalled and waits. It is not scheduled again until a fragment is offered
-    for one of its members or the wait reaches ``WAIT_LIMIT``. The wait counts cycles from the stall
-    and ends whenever the expected number advances. A pick that discards a stale fragment does not
+    for one of its members or the wait reaches ``WAIT_LIMIT``. A write that clears the ``rx_active``
+    bit of the member that it waits for does not end the stall either, so with ``WAIT_LIMIT`` at 0
+    the bundle waits for the next offer. The wait counts cycles from the stall and ends whenever the expected number
+    advances. A pick that discards a stale fragment does not
     stall the bundle, but its wait still counts.
 
 An active member is one whose ``enable`` and ``rx_active`` are set, whose bundle is this one, and
