@@ -98,3 +98,7 @@ r97,2026-12-23,uncommitted,route,,,,0,2,,,17,r96 with the test-mode reset bypass
 r98,2026-12-23,uncommitted,clock tree,,,,,,,,17,r97 with a useful skew of 0.4 ns for the tree builder; the same tree as r97; stopped
 r99,2026-12-23,uncommitted,final,0.255,0.00,0.138,0,0,903638,,17,r97 with the netlist synthesized at high effort (72032 cells); every route check passes
 r100,2026-12-23,c3a9964,sign-off,0.354,0.00,0.108,0,0,921530,91532,17,r99 with a buffer put back on the two input ports that setup repair left bare; SIGNOFF PASS pwb_prot in every mode and corner
+r101,2026-12-23,16d80ab,sign-off,0.158,0.00,0.137,219,0,847922,84762,17,make signoff from a clean checkout with the record: base final DEF equal to r86's; SIGNOFF PASS pwb with lock run apart
+r102,2026-12-23,16d80ab,sign-off,0.354,0.00,0.108,0,0,921530,91532,17,make signoff from a clean checkout with the record: protection final DEF equal to r100's; SIGNOFF PASS pwb_prot with lock run apart
+r103,2026-12-23,d901168,release,0.158,0.00,0.137,219,0,847922,84762,17,release bars on r101's build with the base bench's ring tests; own runs catch 28 of 30 and 19 of 20 mutants; SIGNOFF PASS pwb
+r104,2026-12-23,1080b5d,release,0.354,0.00,0.108,0,0,921530,91532,17,release bars on r102's build with the drop's bench rebased on the ring tests; own runs catch 27 of 30 and 19 of 20 mutants; SIGNOFF PASS pwb_prot

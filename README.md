@@ -14,19 +14,26 @@ again).
 
 ![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (run r86); the protection revision's layout is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png)](doc/pwb_layout.png)
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is the tag `v1.0`. It holds both revisions, built from this repository: the base
-revision's layout from the flow at 6ed2afd (run r86) and the protection revision's from the flow at
-c3a9964 (run r100). No input of a layout stage has changed since. `make signoff` from a clean
-checkout at a2e9fe1 rebuilt r86's final DEF and r99's (r100 without its routed port-buffer step)
-byte for byte. Both revisions end their whole `signoff run` in SIGNOFF PASS (r86 and r100). The release runs (`signoff run --release`) were not made for this release; see *Open*.
+Release 1.1 is commit 1080b5d, tagged `v1.1`. It holds both revisions, built from this repository:
+the base revision's layout from the flow at 6ed2afd (run r86) and the protection revision's from
+the flow at c3a9964 (run r100). No input of a layout stage has changed since. `make signoff` from a
+clean checkout of 16d80ab rebuilt both final DEFs byte for byte (sha256 `ae7465e9...` and
+`d59b2151...`) in 8,118 s, every own check passed, and both whole runs ended in SIGNOFF PASS (r101
+and r102). The release runs on that build, `signoff run --release` with 1080b5d's benches, end in
+`SIGNOFF PASS pwb: 30 passed` (r103) and `SIGNOFF PASS pwb_prot: 31 passed` (r104). The record of these runs is
+[runs/r101_release_1_1.rst](runs/r101_release_1_1.rst). The commits after 1080b5d change CI's
+order and the documents only.
+
+Release 1.0 is commit 20ca4ba, tagged `v1.0`: the same two layouts, signed off by r86 and r100
+without the release bars.
 
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r86) | protection revision (r100) |
+| target | specification | base revision (r86; r101, r103) | protection revision (r100; r102, r104) |
 |---|---|---|---|
 | core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV | +0.169 ns functional, +0.158 ns shift and capture | +0.405 ns functional, +0.354 ns shift and capture |
 | hold | 50 ps uncertainty, every mode and corner | +0.137 ns (fast corner) | +0.108 ns (fast corner) |
@@ -36,17 +43,19 @@ Targets against measured results
 | port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.138 ns on `clk` | met; skew 0.155 ns on `clk` |
 | throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) |
 | size | about 82,000 placed cells, about 8% more logic in the drop | 67,838 synthesized cells, 84,762 placed | 72,020 synthesized cells, 91,532 placed |
-| utilization | 53% at RTL freeze, about 57% for the drop | 53.5% of the free area after placement | 58.2% of the free area after placement (903,638 of 1,553,928 um2) |
+| utilization | 53% at RTL freeze, about 57% for the drop | 53.5% of the free area after placement; 54.6% on the final layout (847,922 um2) | 58.2% of the free area after placement (903,638 of 1,553,928 um2, floorplan check); 59.3% on the final layout (921,530 um2 of cells, sign-off's `free_utilisation_pct`, bound 60%) |
 | outline, pins and keep-out | frozen with the RTL; the drop keeps them | 2780 x 1983 um; keep-out x >= 2085, y >= 1586.4 clear | the same outline, pins, pin order, bank places and keep-out (floorplan check and sign-off's frozen check) |
 | layers | signals met1 to met4, met5 power | met1 to met4 | met1 to met4 |
 | routing | no overflow before detailed routing, zero DRC | none short at the first global route, 219 gcell edges short after the stage's repair (open); 0 router violations; DRC 0, LVS match | none short after the global-route stage; 0 router violations; DRC 0, LVS match |
 | static IR drop | 3% per rail, 6 mA per SRAM | 2.50% (estimate) | 2.52% (estimate) |
 | power | (no limit) | 292 mW on the workload (estimate) | 300 mW on the workload (estimate) |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.9%, branches 99.2%; mutants 90.0% and 95.0% | lines 99.9%, branches 98.4%; mutants 86.7% and 95.0% |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.2%; mutants 28 of 30 and 19 of 20 (r103 at d901168) | own runs: lines 99.6%, branches 98.4%; mutants 27 of 30 and 19 of 20 (function check at c5f460c, bench of r104) |
 | equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks) |
 
 Figures are from the whole sign-off run of each revision: r86's (base, layout built at 6ed2afd)
-and r100's (protection, layout built at c3a9964, recorded at the commit tagged `v1.0`). Utilization
+and r100's (protection, layout built at c3a9964, recorded at 20ca4ba). The clean rebuild at 16d80ab
+(r101, r102) and the release runs (r103, r104) gave the same layout figures, and the bench row
+gives the release runs' own-bench figures. Utilization
 and scan chain lengths come from the project's floorplan check, and the reasons behind each change
 of the protection revision are in [doc/protection_changes.rst](doc/protection_changes.rst). Paths
 that touch the SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates.
@@ -58,10 +67,17 @@ Status
 
 Closed:
 
-* Both revisions are signed off: the base revision by r86's whole `signoff run` (`SIGNOFF PASS pwb:
-  29 passed`, again with 30 checks in `make signoff` from a clean checkout at 3253bd2), and the
-  protection revision by r100's (`SIGNOFF PASS pwb_prot: 30 passed`, recorded in runs/signoff.csv), in every mode (func, shift, capture) at the slow,
-  typical and fast corners. The project's own checks pass on both layouts.
+* Both revisions are signed off at the release bars: `SIGNOFF PASS pwb: 30 passed` (r103) and
+  `SIGNOFF PASS pwb_prot: 31 passed` (r104), in every mode (func, shift, capture) at the slow, typical and fast corners,
+  on layouts rebuilt from a clean checkout by `make signoff` (r101 and r102, both SIGNOFF PASS, every
+  own check passed). The project's own checks pass on both layouts.
+* Both revisions' own runs meet the mutant bars at a release (28 of 30 and 19 of 20 for the base,
+  27 of 30 and 19 of 20 for the drop). Every mutant that survived release 1.0 has a test that
+  kills it or, for four never-reset registers that no port can show, an argument in
+  [doc/testbench.rst](doc/testbench.rst) backed by a mid-traffic reset test that passes with each.
+* The message model `pwb_protocol` follows the SR-6 offers by sequence number and finishes in 13 to
+  19 s beside the other two models (`make -j3 model`); see
+  [doc/protocol_model.rst](doc/protocol_model.rst) for what its cut leaves out.
 * The protection revision's plan, review (PR-1 to PR-14), reference model and Murphi model; its RTL
   and testbench as patches in `eco/`, applied to copies under `build/prot`; its layout in the frozen
   outline with the base's pins, pin order, bank places and keep-out read from the base layout; its
@@ -74,26 +90,27 @@ Closed:
 
 Open and listed:
 
-* The release runs, `signoff run --release` on `signoff/pwb.toml` and `signoff/pwb_prot.toml`, were
-  not made: the session's time went to closing the protection revision. One release miss is known
-  already: at a release only the design's own twelve runs count, and they catch 76.7% of the drawn
-  mutants of the protection revision (23 of 30, the bar being 26), from its function check at
-  a2e9fe1. With the further benches counted the bars are met, and five mutants survive them all:
-  `u_striper.bundle_protected` without reset, `u_pick.prot_enable[3]` stuck at 1 in the member
-  protection select, and three of the base's logic (the fourth write channel's pipe stage and the
-  writer's commit member without reset, tracker 16's sweep flag without reset). They need better
-  tests, as do the base's survivors listed in r86's record.
+* Four surviving mutants stay in the draw as survivors, since sign-off does not prove them
+  equivalent: write channel 3's pipe register, the commit pipeline's member field and tracker 16's
+  sweep bit without reset (both revisions), and the striper's copy of `PROT_CTRL.enable` without
+  reset (the drop). Their arguments are reasoning checked by simulation, not proofs.
 * The base revision's 219 gcell edges short after the global-route stage's repair
   (`route_checks.short_edges` in [signoff/pending](signoff/pending)); the protection revision has
   none.
-* The protection revision's twelve runs take 57 s together on a loaded machine against sign-off's
-  40 s guideline, which slows gate-level simulation and mutants but fails nothing.
-* CI runs both revisions side by side; its time for both together was not measured in this session.
+* The protection revision's twelve runs take 67 to 80 s together on this machine while other runs
+  share it, against sign-off's 40 s guideline, which slows gate-level simulation and mutants but
+  fails nothing. The base's take about 21 s.
+* CI (`.ci/run` on a clean clone, empty `HOME`) took 2,237 s at 1080b5d while a whole release run
+  and a function check shared the machine. The base's flow then waited 21 minutes after placement
+  for its function checks (bench, coverage and mutants), which now run beside it as the drop's do;
+  at e72dc1d it took 2,585 s, again with a whole release run beside it and a load average
+  of 30 to 46, so neither figure is CI alone on an idle machine.
+* `make model` as a whole can still fail on a loaded machine: the pick model `pwb_pick` took 221 to
+  257 s beside the others and passed its five minutes once, at a load average near 40, in its
+  single-thread liveness pass.
 * The crossing entry for the test modes' reset bypass rests on its reason; sign-off's DRC does not
   check density; LVS and DRC treat the SRAMs as black boxes; part of the RTL check's compare
   points (the hasher's partial sums) rest on random simulation.
-* The message model `pwb_protocol` predates the SR-6 change and runs past `make model`'s limit on
-  a loaded machine.
 
 The locked limits' `cells = 164000` is the ceiling of sign-off's size check. The planned size stays
 the requirements' 82,000 placed cells, which the size row measures.
@@ -126,8 +143,9 @@ tracks when detailed routing starts, an unrouted net, a router or antenna violat
 slack that signoff/pending does not list), the equivalence proof of the final netlist against the
 RTL and the scan shift on the final netlist.
 
-CI runs the base revision's list and the protection revision's side by side (`ci-base`, `ci-prot`
-and `ci-prot-function`): the drop's function checks, its flow through detailed routing, fill and
+CI runs the base revision's list and the protection revision's side by side (`ci-base`,
+`ci-base-function`, `ci-prot` and `ci-prot-function`), each revision's function checks beside its
+flow: the drop's function checks, its flow through detailed routing, fill and
 GDS, its floorplan check against the base layout, its route checks, early check, equivalence of
 its final netlist with the patched RTL and its scan shift, and on the base's side a check that the
 base revision reads zero at every protection address.
@@ -135,11 +153,10 @@ base revision reads zero at every protection address.
 `make signoff` rebuilds both revisions from an empty build folder to GDS, runs the project's own
 checks on each and then the whole `signoff run` of `signoff/pwb.toml` and of
 `signoff/pwb_prot.toml`, one after the other. It runs outside CI. `make signoff
-SIGNOFF_FLAGS=--release` applies the release bars. From a clean checkout at a2e9fe1 its rebuild
-gave r86's and r99's final DEFs byte for byte and every own check passed; its sign-off runs stopped
-at once, because the release bars were asked for together with `--record`, which sign-off refuses.
-From a clean checkout at 3253bd2 the base alone took 73 minutes and ended in `SIGNOFF PASS pwb: 30
-passed`. `make handoff` writes each revision's integration views (GDS, abstract LEF, Liberty
+SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews the
+recorded figures (sign-off refuses the two together). From a clean checkout of 16d80ab it took
+8,118 s on this machine (r101 and r102): 12 minutes for both flows side by side and about an hour
+for each whole run. `make handoff` writes each revision's integration views (GDS, abstract LEF, Liberty
 models and SPEF at three corners, netlist, and each mode's constraints) into `build/handoff/pwb`
 and `build/handoff/pwb_prot`.
 
