@@ -396,10 +396,10 @@ Mutants that no port can show
 -----------------------------
 
 Sign-off draws the same 30 mutants from the RTL on every run. Three of those that the twelve runs
-leave alive change a register in a way that never reaches a port, so no test can catch them. We
-applied each by hand to a scratch copy of the RTL and ran ``ring_reset``, which resets the core with
-writes, commits and slot sweeps in flight, and it passed on all three, as the arguments below say
-it must.
+leave alive change a register in a way that never reaches a port, so no test can catch them. Each
+change was made in a copy of the RTL outside the repository, and ``ring_reset``, which resets the core with
+writes, commits and slot sweeps in flight, passed on all three, as the arguments below say it
+must.
 
 * The write channel register loses its reset (``g_write_channel[3].u_write_pipe.stage``). It then
   keeps clocking during a core reset. In functional operation the reset synchronizer holds the core

@@ -97,7 +97,7 @@ unchanged. The bars are 26 of 30 and 14 of 20.
   revisions, and the striper's copy of ``PROT_CTRL.enable`` without reset in
   the drop. No sequence at the ports can show them, and the testbench note
   gives the argument for each. ``ring_reset`` and ``prot_reset_base`` reset
-  the core in mid-traffic and pass on hand-made copies of the RTL with each of
+  the core in mid-traffic and pass on copies of the RTL made with each of
   these changes.
 
 Coverage by the own runs stays above the bars: lines 99.6% and branches 99.2%
