@@ -30,7 +30,10 @@ read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 set_keep_hierarchy -all -across
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
-synthesize -stages $::env(SYNTH_STAGES)
+# Both revisions are built at high effort. At the default effort the drop's
+# pick loop missed the clock by the estimate and by 0.4 ns after layout
+# (r99), and the base came out 3% larger with less setup margin (r105).
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 # REPORTS
 report_results > $out_dir/results.txt
