@@ -17,24 +17,23 @@ FLOW_CONFIG = flow/prot_config.mk
 BASE_RUN_DIR = build/pwb
 BASE_RESULTS = $(BASE_RUN_DIR)/orfs/results/sky130hd/pwb/base
 PROT_FLOORPLAN = $(RUN_DIR)/base/floorplan.mk $(RUN_DIR)/base/macros.tcl flow/prot_config.mk flow/prot_macros.tcl
-PROT_PLACE = $(RUN_DIR)/base/pins.tcl flow/prot_pins.tcl flow/prot_reset.tcl
-SYNTH_SCRIPT = tools/synth_prot.tcl
+PROT_PLACE = $(RUN_DIR)/base/pins.tcl
 ROUTE_CHECK_NAME = route_checks_prot
 HANDOFF_DIR = build/handoff/pwb_prot
-ROUTED_DONE = $(RUN_DIR)/ports.done
 LAYOUT_IMAGE = doc/pwb_prot_layout.png
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
 else
 PROT_FLOORPLAN =
 PROT_PLACE =
-FLOORPLAN_CHECK_ARGS =
+FLOORPLAN_CHECK_ARGS = --base flow/frozen/pwb_floorplan.def
 endif
 
 # The base revision's values of the above. Every variable that a rule's
 # targets or prerequisites name is set here, before the first rule, since make
 # expands those when it reads the rule.
-# The routed database that antenna check and fill start from
-ROUTED_DONE ?= $(RUN_DIR)/eco.done
+# The routed database that antenna check and fill start from, in both
+# revisions: the one with the input port buffers
+ROUTED_DONE = $(RUN_DIR)/ports.done
 HANDOFF_DIR ?= build/handoff/pwb
 LAYOUT_IMAGE ?= doc/pwb_layout.png
 
@@ -141,7 +140,7 @@ $(RUN_DIR)/floorplan.done: $(STAMPS)/floorplan.sha
 floorplan: $(RUN_DIR)/floorplan.done
 
 # PLACEMENT
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pins.tcl flow/scan_stitch.tcl flow/channel_release.tcl flow/padding.tcl flow/place_repair.tcl flow/write_def.tcl $(PROT_PLACE)
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/frozen_pins.tcl flow/frozen/pwb_pins.tcl flow/reset_bypass.tcl flow/scan_stitch.tcl flow/channel_release.tcl flow/padding.tcl flow/place_repair.tcl flow/write_def.tcl $(PROT_PLACE)
 
 $(STAMPS)/place.sha: FORCE | $(RUN_DIR)/floorplan.done $(PROT_PLACE)
 	$(call stamp,$(PLACE_INPUTS),)
@@ -276,9 +275,10 @@ $(RUN_DIR)/antenna.rpt: $(ROUTED_DONE)
 antenna: $(RUN_DIR)/antenna.rpt
 
 # INPUT PORT BUFFERS
-# The drop's setup repair took the buffer off two input ports (r100), so
-# its flow puts one back on every input port that meets logic directly,
-# on the routed database, before the antenna check and fill.
+# Setup repair can take the buffer off an input port, as it did on two of
+# the drop's (r100), so the flow of each revision puts one back on every
+# input port that meets logic directly, on the routed database, before the
+# antenna check and fill.
 
 $(RUN_DIR)/ports.done: $(RUN_DIR)/eco.done flow/port_buffers.tcl
 	PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb $(ECO_ENV) \

@@ -32,8 +32,12 @@ export DIE_AREA = 0 0 2780 1983
 export CORE_AREA = 5.52 5.44 2774.48 1977.56
 export PWB_KEEPOUT = 2085 1586.4 2780 1983
 export MACRO_PLACE_HALO = 10 10
-export PWB_READ_CHANNEL_DENSITY = 30
-export PWB_WRITE_CHANNEL_DENSITY = 20
+# The channel guides allow 50% of cells in the read channels and 40% in the
+# others, so that more of the logic sits beside the banks and less crowds the
+# band above them: with the guides of 30% and 20% the global-route stage left
+# 265 gcell edges short (r106), with these none (r105).
+export PWB_READ_CHANNEL_DENSITY = 50
+export PWB_WRITE_CHANNEL_DENSITY = 40
 export PWB_MOUTH = 40
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -43,7 +47,11 @@ export PWR_NETS_VOLTAGES = vccd1 1.60
 export GND_NETS_VOLTAGES = vssd1 0.0
 
 # PINS
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# The pins are frozen with the RTL: each is drawn where release 1.1's layout
+# (run r86) has it, from the list that scripts/frozen_floorplan.py wrote from
+# that layout's placed DEF, and fixed there.
+export PWB_BASE_PINS = $(FLOW_DIR)/frozen/pwb_pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/frozen_pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 # The west edge beside the band holds 420 pins in 531 um, so pins may stand
@@ -62,11 +70,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PWB_SETUP_MARGIN = 0.0
 export PWB_TNS_PERCENT = 100
 
+# TEST-MODE RESET BYPASS
+# The bypass mux of the core reset synchronizer is fixed at the top of the
+# channel that carries rst_n north, the middle of the register field.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/reset_bypass.tcl
+
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# Clusters of at most 12 sinks within 60 um keep the tree at 10 to 12 levels
+# where the tree builder would otherwise make clusters of up to 29 sinks in
+# crowded rows and go 19 levels deep.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 60
 
 # GLOBAL ROUTE
 export MIN_ROUTING_LAYER = met1

@@ -13,12 +13,15 @@ foreach layer_name {li1 met1 met2 met3 met4} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$obstruction
 }
 
-# Rows that enter the keep-out end 1 um short of its west edge, because the
-# rails run a little past the last site.
-set row_end [expr {[lindex $keepout 0] - $dbu}]
+# Rows that enter the obstructions end at their west edge, 1 um short of the
+# keep-out's, because the rails run a little past the last site. That takes
+# in the row whose top 0.36 um lies under the obstructions' south edge, below
+# the keep-out itself: the router could reach the pins of cells near its top
+# only through the obstructions (r105).
+set row_end [lindex $obstruction 0]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $keepout 1] || [$box xMax] <= [lindex $keepout 0]} {
+  if {[$box yMax] <= [lindex $obstruction 1] || [$box xMax] <= [lindex $obstruction 0]} {
     continue
   }
   set site [$row getSite]

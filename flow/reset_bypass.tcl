@@ -1,10 +1,10 @@
 # TEST-MODE RESET BYPASS
 # In the test modes rst_n reaches every reset pin through the bypass mux of
-# the core reset synchronizer, within the 9.30 ns bound. The drop's fuller
-# band put the mux at the band's west end, so that rst_n ran north from its
-# pin, west to the mux, and back east and south to the banks' flops. The mux
-# is fixed instead at the top of the channel that carries rst_n north, which
-# is also the middle of the register field.
+# the core reset synchronizer, within the 9.30 ns bound. Left to the placer,
+# the mux landed at the band's west end in the drop (r96), so that rst_n ran
+# north from its pin, west to the mux, and back east and south to the banks'
+# flops. In both revisions the mux is fixed instead at the top of the channel
+# that carries rst_n north, which is also the middle of the register field.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

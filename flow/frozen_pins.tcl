@@ -1,6 +1,8 @@
-# PINS FROM THE BASE LAYOUT
-# Every signal pin is drawn where the base revision has it and fixed, so the
-# pin placer leaves it there.
+# FROZEN PINS
+# Every signal pin is drawn where the frozen list puts it, and fixed, so the
+# pin placer leaves it there. The base revision's list was written from
+# release 1.1's placed layout (flow/frozen/pwb_pins.tcl), and the protection
+# revision's from the base's placement database (flow/base_layout.tcl).
 source $::env(PWB_BASE_PINS)
 
 set block [ord::get_db_block]
