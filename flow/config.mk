@@ -31,6 +31,9 @@ export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 export DIE_AREA = 0 0 2780 1983
 export CORE_AREA = 5.52 5.44 2774.48 1977.56
 export PWB_KEEPOUT = 2085 1586.4 2780 1983
+# Rows end where they enter the keep-out's routing obstructions, which reach
+# 1 um further west and south than the keep-out (flow/floorplan.tcl).
+export PWB_ROW_TRIM = obstruction
 export MACRO_PLACE_HALO = 10 10
 # The channel guides allow 50% of cells in the read channels and 40% in the
 # others, so that more of the logic sits beside the banks and less crowds the

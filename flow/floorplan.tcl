@@ -14,14 +14,21 @@ foreach layer_name {li1 met1 met2 met3 met4} {
 }
 
 # Rows that enter the obstructions end at their west edge, 1 um short of the
-# keep-out's, because the rails run a little past the last site. That takes
-# in the row whose top 0.36 um lies under the obstructions' south edge, below
-# the keep-out itself: the router could reach the pins of cells near its top
-# only through the obstructions (r105).
+# keep-out's, because the rails run a little past the last site. In the base
+# revision that takes in the row whose top 0.36 um lies under the
+# obstructions' south edge, below the keep-out itself: the router could reach
+# the pins of cells near its top only through the obstructions (r105). The
+# protection revision keeps release 1.1's rows, which end only where they
+# enter the keep-out (PWB_ROW_TRIM in flow/prot_config.mk).
 set row_end [lindex $obstruction 0]
+switch $::env(PWB_ROW_TRIM) {
+  obstruction { set trim_south [lindex $obstruction 1] }
+  keepout { set trim_south [lindex $keepout 1] }
+  default { utl::error FLW 912 "PWB_ROW_TRIM is $::env(PWB_ROW_TRIM), not obstruction or keepout" }
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $obstruction 1] || [$box xMax] <= [lindex $obstruction 0]} {
+  if {[$box yMax] <= $trim_south || [$box xMax] <= [lindex $obstruction 0]} {
     continue
   }
   set site [$row getSite]

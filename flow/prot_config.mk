@@ -7,6 +7,12 @@ include $(RUN_DIR)/base/floorplan.mk
 export PWB_BASE_MACROS = $(RUN_DIR)/base/macros.tcl
 export PWB_BASE_PINS = $(RUN_DIR)/base/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prot_macros.tcl
+# The drop keeps release 1.1's rows, which end only where they enter the
+# keep-out itself. Its router reached the pins under the obstructions' south
+# edge with no violation (r100), and with that row ended as in the base, the
+# drop's placement moved and its global-route stage left 36 gcell edges short
+# (r108).
+export PWB_ROW_TRIM = keepout
 
 # CHANNEL GUIDES
 # The drop takes the base's guide boxes, each with the density of its kind,
