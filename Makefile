@@ -22,6 +22,9 @@ ROUTE_CHECK_NAME = route_checks_prot
 HANDOFF_DIR = build/handoff/pwb_prot
 LAYOUT_IMAGE = doc/pwb_prot_layout.png
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
+# The drop's routed ECO keeps release 1.1's passes, which took it to its
+# targets (r99).
+ECO_PASSES = capture:setup:0.35 func:setup:0.35 func:size:0.2 capture:hold:0.05 func:hold:0.05
 else
 PROT_FLOORPLAN =
 PROT_PLACE =
@@ -220,8 +223,11 @@ ECO_DIR = $(RUN_DIR)/eco
 # reset tree cost functional slack. A sizing pass follows for the pick loop,
 # which new buffers and their detours only lengthen. The hold passes at the
 # fast corner come last, for the input ports whose registers the tree clocks
-# late (r83).
-ECO_PASSES = capture:setup:0.35 func:setup:0.35 func:size:0.2 capture:hold:0.05 func:hold:0.05
+# late (r83). In the base, the functional pass aims 0.5 ns past zero and runs
+# twice: with one pass at 0.35 it stopped at +0.251 ns by the flow's timer and
+# sign-off read +0.125 ns on the read chain into the playout (r107); the two
+# passes end at +0.296 ns and sign-off reads +0.317 ns (r109).
+ECO_PASSES ?= capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05
 
 ECO_ENV = PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
   PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib \
