@@ -35,8 +35,8 @@ endif
 # targets or prerequisites name is set here, before the first rule, since make
 # expands those when it reads the rule.
 # The routed database that antenna check and fill start from, in both
-# revisions: the one with the input port buffers
-ROUTED_DONE = $(RUN_DIR)/ports.done
+# revisions: the one with the input port buffers and the contact repair
+ROUTED_DONE = $(RUN_DIR)/mcon.done
 HANDOFF_DIR ?= build/handoff/pwb
 LAYOUT_IMAGE ?= doc/pwb_layout.png
 
@@ -286,12 +286,56 @@ antenna: $(RUN_DIR)/antenna.rpt
 # input port that meets logic directly, on the routed database, before the
 # antenna check and fill.
 
-$(RUN_DIR)/ports.done: $(RUN_DIR)/eco.done flow/port_buffers.tcl
+$(STAMPS)/ports.sha: FORCE | $(RUN_DIR)/eco.done
+	$(call stamp,$(STAMPS)/eco.sha flow/port_buffers.tcl,)
+
+$(RUN_DIR)/ports.done: $(STAMPS)/ports.sha $(RUN_DIR)/eco.done
 	PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb $(ECO_ENV) \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/port_buffers.tcl > $(ORFS_LOGS)/5_2_port_buffers.log 2>&1 \
 	  || { tail -5 $(ORFS_LOGS)/5_2_port_buffers.log; exit 1; }
 	grep -h 'FLW-0970\|DRT-0199' $(ORFS_LOGS)/5_2_port_buffers.log
 	touch $@
+
+# CONTACT REPAIR
+# A routed via whose cut overlaps a cell's own contact, one that the cell's
+# LEF leaves out, merges with it in the GDS into a cut longer than the kit
+# allows (ct.1_b, two markers on one via in r110). The routed database is
+# searched for such vias, each net found is routed again clear of the
+# contact, and the stage fails if any is left. It changes nothing where it
+# finds none.
+MCON_DIR = $(RUN_DIR)/mcon
+MCON_SEARCH = python3 flow/mcon_overlaps.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+$(STAMPS)/mcon.sha: FORCE | $(RUN_DIR)/ports.done
+	$(call stamp,$(STAMPS)/ports.sha flow/mcon_overlaps.py flow/mcon_fix.tcl flow/write_def.tcl,)
+
+$(RUN_DIR)/mcon.done: $(STAMPS)/mcon.sha $(RUN_DIR)/ports.done
+	@rm -rf $(MCON_DIR) && mkdir -p $(MCON_DIR)
+	PWB_ODB=$(ORFS_RESULTS)/5_2_route.odb PWB_DEF=$(MCON_DIR)/routed.def \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $(MCON_DIR)/write_def.log 2>&1
+	$(MCON_SEARCH) --def $(MCON_DIR)/routed.def > $(MCON_DIR)/overlaps.txt
+	if [ -s $(MCON_DIR)/overlaps.txt ]; then \
+	  cp $(ORFS_RESULTS)/5_2_route.odb $(MCON_DIR)/before.odb; \
+	  PWB_ODB_IN=$(MCON_DIR)/before.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb PWB_OVERLAPS=$(MCON_DIR)/overlaps.txt $(ECO_ENV) \
+	    $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/mcon_fix.tcl > $(MCON_DIR)/fix.log 2>&1 \
+	    || { tail -5 $(MCON_DIR)/fix.log; exit 1; }; \
+	  grep -h 'FLW-0980\|DRT-0199' $(MCON_DIR)/fix.log; \
+	  PWB_ODB=$(ORFS_RESULTS)/5_2_route.odb PWB_DEF=$(MCON_DIR)/repaired.def \
+	    $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $(MCON_DIR)/write_def_repaired.log 2>&1; \
+	  $(MCON_SEARCH) --def $(MCON_DIR)/repaired.def > $(MCON_DIR)/left.txt; \
+	  if [ -s $(MCON_DIR)/left.txt ]; then echo "vias still over a cell contact:"; cat $(MCON_DIR)/left.txt; exit 1; fi; \
+	fi
+	touch $@
+
+# The search must list the via of a bad case and pass a good one.
+check-mcon-fails:
+	@$(MCON_SEARCH) --def tests/cases/mcon_overlap_bad.def > $(RUN_DIR)/mcon_bad.txt
+	@if [ -s $(RUN_DIR)/mcon_bad.txt ]; then echo "mcon_overlaps.py listed the bad via, as it must"; \
+	else echo "mcon_overlaps.py missed the bad via"; exit 1; fi
+	@$(MCON_SEARCH) --def tests/cases/mcon_overlap_good.def > $(RUN_DIR)/mcon_good.txt
+	@if [ -s $(RUN_DIR)/mcon_good.txt ]; then echo "mcon_overlaps.py listed a via that lies on the cell's contact"; exit 1; \
+	else echo "mcon_overlaps.py passed the via on the cell's contact, as it must"; fi
 
 # FILL
 $(RUN_DIR)/fill.done: $(ROUTED_DONE)
@@ -470,7 +514,7 @@ function:
 # and each revision's function checks, about 20 minutes apiece, run beside
 # its flow. The drop starts its floorplan once the base is placed, since it
 # reads the base's layout.
-CI_CHECKS = test-model place check-floorplan check-floorplan-fails \
+CI_CHECKS = test-model place check-floorplan check-floorplan-fails check-mcon-fails \
   check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks \
   equiv-final check-scan-final check-base-protection-space check-base-protection-space-fails
 PROT_CI_CHECKS = place check-floorplan check-reset-x check-scan early route-checks \
@@ -519,5 +563,5 @@ signoff:
 signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
-.PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails early clean prot-rtl prot-tb prot-sources prot-synth \
+.PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails check-mcon-fails early clean prot-rtl prot-tb prot-sources prot-synth \
   test-model bench function ci ci-base ci-base-function ci-prot ci-prot-function handoff-views
