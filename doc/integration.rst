@@ -39,8 +39,12 @@ power feeds, clocks, resets and port budgets.
      - ``build/handoff/pwb``
      - ``build/handoff/pwb_prot``
 
-The two revisions differ inside: the protection revision has about 6% more cells and places at
-58% of the free area against 53.5%, and its clock tree, channel guides and timing differ. The
+The two revisions differ inside: the protection revision has about 10% more cells and places at
+58.2% of the free area against 53.2% (release 1.2's base), and its timing differs. Since release
+1.2 both run the same flow settings, with two exceptions kept so that the protection revision's
+layout stays release 1.1's: its routed ECO runs one functional setup pass, and its cell row under
+the south edge of the keep-out's obstructions (y = 1583.04 to 1585.76 um) runs on under them,
+where the base's ends at x = 2084 um. Neither changes what the SoC sees at the block's edge. The
 timing views of each revision are its own, so the SoC must be timed with the views of the revision
 that it instantiates. The sign-off results of both are in the README's table of targets.
 

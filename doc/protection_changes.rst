@@ -24,9 +24,10 @@ Synthesis
 ---------
 
 At the default effort the pick loop missed the clock in the synthesis estimate by 0.009 ns and by
-0.4 to 0.8 ns after layout, and no ECO pass recovered it. The drop is synthesized at high effort
-(``tools/synth_prot.tcl``, the base's script with one setting), which meets the estimate with
-0.13 ns to spare and has 72,032 cells against 74,309.
+0.4 to 0.8 ns after layout, and no ECO pass recovered it. The drop was synthesized at high effort
+(r99), which meets the estimate with 0.13 ns to spare and has 72,032 cells against 74,309. Since
+release 1.2 both revisions run ``tools/synth.tcl`` at high effort, and the drop's netlist is the
+same as before.
 
 Constraints
 -----------
@@ -44,11 +45,16 @@ Floorplan and flow settings
   later than the base's (r94).
 * A routed step puts a buffer back on every input port that setup repair left meeting logic
   directly (``flow/port_buffers.tcl``), two ports in r99, which sign-off's electrical check refused.
-* The test-mode reset bypass mux is fixed at the top of channel 3 (``flow/prot_reset.tcl``). The
+* The test-mode reset bypass mux is fixed at the top of channel 3 (``flow/reset_bypass.tcl``). The
   placer had put it at the band's west end, and the reset bound missed by 0.4 ns (r96).
 
-The scan, clock gating, power grid, routing, ECO passes and fill are the base's. The run record of
-the protection revision's layout gives the runs.
+The scan, clock gating, power grid, routing, ECO passes and fill were the base's. Release 1.2 gave
+the base these five settings and the synthesis effort as well (run record r105 to r114), so that
+the two revisions now run the same flow with two differences, both kept in the drop so that its
+layout stays release 1.1's: the drop's rows end only where they enter the keep-out, where the
+base's also end under the south edge of the keep-out's routing obstructions (r105, r108), and the
+drop's routed ECO keeps one functional setup pass at 0.35 ns, where the base's runs two at 0.5 ns
+(r107, r109). The run record of the protection revision's layout gives its runs.
 
 Figures
 -------

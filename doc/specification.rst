@@ -1197,8 +1197,9 @@ The drop runs the base's flow. Its floorplan is read from the base layout, not s
 outline, keep-out, bank places and the channel guides' boxes from the base's floorplan database,
 and the pins from its placement database. The floorplan check compares banks, blockages, outline
 and pins with the base's placed DEF, and sign-off's frozen check compares pins, pin order and
-outline with the base's final DEF. Four settings differ from the base's, found in runs r87 to r99
-(see the run record of the protection revision's layout).
+outline with the base's final DEF. Four settings differed from release 1.1's base, found in runs
+r87 to r99 (see the run record of the protection revision's layout). Release 1.2 gave them to the
+base as well (run record r105 to r114), together with the routed input-port buffer step.
 
 * The channel guides allow 50% of cells in the read channels and 40% in the others, against the
   base's 30% and 20%. At the base's densities the band was too full: the placer packed it and the
@@ -1212,6 +1213,10 @@ outline with the base's final DEF. Four settings differ from the base's, found i
   and ``rst_n`` ran there and back to the banks' flops.
 * The netlist is synthesized at high effort, which meets the estimate with 0.13 ns to spare and
   has 72,032 cells, 2,277 fewer than at the default effort.
+
+Two settings of release 1.2's base stay out of the drop, so that its layout stays release 1.1's:
+the row trimmed under the keep-out's obstructions (see *Outline and keep-out*), which moved the
+drop's placement and left 36 gcell edges short (r108), and the base's second functional ECO pass.
 
 Placed, the drop fills 58.2% of the free area (903,638 of 1,553,928 um2), against 53.5% for the base.
 
@@ -1317,8 +1322,11 @@ the SoC PLL takes the north-east corner, a quarter of the width by a fifth of th
 covers x >= 2085 um and y >= 1586.4 um (695 x 396.6 um). It holds no cells
 and no routing below met5. The floorplan script puts a placement blockage over it and routing
 obstructions on li1 to met4 that reach 1 um further west and south, because the grid's met4 straps
-end a little past an obstruction's edge. Cell rows that enter it end 1 um short of x = 2085 um,
-because the rails run a little past the last site.
+end a little past an obstruction's edge. Cell rows that enter the obstructions end at their west
+edge, 1 um short of x = 2085 um, because the rails run a little past the last site. Since release
+1.2 that includes the row from y = 1583.04 to 1585.76 um, whose top 0.36 um lies under the
+obstructions' south edge at y = 1585.4 um: the router could reach the pins of cells near its top
+only through the obstructions, and left 8 violations there in run r105.
 
 The bank field sets the width. Six columns of turned banks, 416.54 um wide each, and seven channels
 of about 40 um give 40.02 + 6 x 416.54 + 5 x 39.78 + 41.84 = 2780 um. The field is
@@ -1470,12 +1478,16 @@ The channels are joined by three horizontal passages:
 The blockages are found from the macros' positions and the halo:
 
 * A partial blockage over every channel between the halos, from the core's south edge to 40 um
-  below the top halo, at most 30% full in read channels and 20% in write channels. It keeps the
-  channels sparse, so that the bank buses and the capture registers beside each bank find room.
+  below the top halo, at most 50% full in read channels and 40% in write channels. It keeps the
+  channels sparse enough for the bank buses and the capture registers beside each bank, and takes
+  logic off the band above. Up to release 1.1 the base allowed 30% and 20%; with those, its
+  global-route stage ended with 219 gcell edges short (r85), and 265 with release 1.2's other
+  settings (r106), against none at 50% and 40% (r105, r107).
 * A soft blockage over the top 40 um of every channel (y 1390.2 to 1430.2 um), which keeps the
   channel's mouth into the band free of cells.
-* A partial blockage, at most 20% full, over the south strip and the row gap under and between the
-  columns, which carry the pins on the banks' short edges.
+* A partial blockage, at most as full as the write channels' (40%, 20% up to release 1.1), over
+  the south strip and the row gap under and between the columns, which carry the pins on the banks'
+  short edges.
 
 The partial blockages guide global placement only. They are removed after it, because legalization
 would refuse the taps under them, and repair may use the room.
@@ -1710,6 +1722,12 @@ apart. The east edge holds 77 pins on about 194 tracks. Each south span is 30 or
 met2 tracks for 19 to 32 pins. The floorplan check holds every pin to its edge: west and east pins
 above the field's halo, the TDM pins below the keep-out, ``clk`` within 20 um below it, and south
 pins within a channel's span.
+
+The pin placer placed the pins within these spans up to release 1.1. The pins are frozen with the
+RTL, so since release 1.2 the flow draws every pin where release 1.1's layout (run r86) has it,
+from a list that ``scripts/frozen_floorplan.py`` wrote from that layout's placed DEF
+(``flow/frozen/``), and the floorplan check compares the outline, banks, blockages and every pin
+with the same layout.
 
 Power grid
 ~~~~~~~~~~

@@ -281,7 +281,7 @@ Sign-off builds the bench with Verilator (``--binary --timing``) and runs the tw
 
     signoff run signoff/pwb.toml --only design,bench
 
-One run by hand, from the project's root, with behavioural models of
+A run outside sign-off, from the project's root, with behavioural models of
 ``sky130_fd_sc_hd__sdlclkp_2`` and ``sky130_fd_sc_hd__mux2_2`` in ``cells.v``::
 
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \

@@ -147,7 +147,7 @@ Running it
 
 The bench is listed as an extra bench in the sign-off configuration, so it counts for coverage
 and mutants. The bench check runs only the main bench, so ``--only coverage`` is the smallest
-sign-off subset that runs these six. One run by hand, from the project's root, builds and runs as
+sign-off subset that runs these six. A run outside sign-off, from the project's root, builds and runs as
 for the main bench with ``--top-module pwb_directed_tb`` and the files ``tb/pwb_tb_pkg.sv`` and
 ``tb/pwb_directed_tb.sv``::
 
