@@ -102,3 +102,12 @@ r101,2026-12-23,16d80ab,sign-off,0.158,0.00,0.137,219,0,847922,84762,17,make sig
 r102,2026-12-23,16d80ab,sign-off,0.354,0.00,0.108,0,0,921530,91532,17,make signoff from a clean checkout with the record: protection final DEF equal to r100's; SIGNOFF PASS pwb_prot with lock run apart
 r103,2026-12-23,d901168,release,0.158,0.00,0.137,219,0,847922,84762,17,release bars on r101's build with the base bench's ring tests; own runs catch 28 of 30 and 19 of 20 mutants; SIGNOFF PASS pwb
 r104,2026-12-23,1080b5d,release,0.354,0.00,0.108,0,0,921530,91532,17,release bars on r102's build with the drop's bench rebased on the ring tests; own runs catch 27 of 30 and 19 of 20 mutants; SIGNOFF PASS pwb_prot
+r105,2026-12-24,uncommitted,route,,,,0,8,,,17,release 1.2 trial: the base synthesized at high effort (65769 cells) with the drop's channel guides and sink clusters and the reset bypass fixed; none short after the global-route stage with 1103 repair buffers; 8 router violations at the keep-out obstructions' south edge and 22 antenna nets; stopped
+r106,2026-12-24,uncommitted,global route,-2.070,,,265,,,,17,r105 with release 1.1's channel guides of 30% and 20% (7 threads); 265 edges short and 2691 repair buffers; not kept
+r107,2026-12-24,uncommitted,final,0.249,0.00,0.138,0,0,826393,,17,r105 with the row under the obstructions' south edge trimmed; every route check met; sign-off's slack check read +0.125 ns functional and +0.191 ns in the test modes
+r108,2026-12-24,uncommitted,final,0.277,0.00,0.141,36,0,,,17,protection revision with the base's trimmed row; 36 edges short after the global-route stage; not kept: the drop keeps release 1.1's rows
+r109,2026-12-24,uncommitted,final,0.189,,0.129,0,0,,,17,r107 with the base's functional ECO pass aimed 0.5 ns past zero and run twice; sign-off's slack check read +0.317 ns functional and +0.189 ns in the test modes
+r110,2026-12-24,96b6d4b,sign-off,0.189,0.00,0.129,0,2,833059,83094,17,make signoff with the record from a clean checkout: base final DEF equal to r109's; SIGNOFF FAIL pwb on drc alone (two ct.1_b markers on one via over a cell contact that the LEF leaves out)
+r111,2026-12-24,96b6d4b,sign-off,,,,0,,,,17,the drop's whole run in the same make signoff (final DEF equal to release 1.1's); stopped out of memory when a second whole run was started in another checkout by mistake
+r112,2026-12-24,96b6d4b,release,0.354,0.00,0.108,0,0,921530,91532,17,release bars on r110's build of the drop (final DEF equal to release 1.1's); own runs catch 27 of 30 and 19 of 20 mutants; SIGNOFF PASS pwb_prot
+r113,2026-12-24,bbaebef,sign-off,0.189,0.00,0.129,0,0,833059,83094,17,whole run with the record on a clean checkout's layout with the contact repair (final DEF a2ca2bde); no edge short and 0 router violations; SIGNOFF PASS pwb
