@@ -12,54 +12,77 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (run r86); the protection revision's layout is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (release 1.2, run r113); the protection revision's layout is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png)](doc/pwb_layout.png)
 
 Releases
 --------
 
-Release 1.1 is commit 1080b5d, tagged `v1.1`. It holds both revisions, built from this repository:
-the base revision's layout from the flow at 6ed2afd (run r86) and the protection revision's from
-the flow at c3a9964 (run r100). No input of a layout stage has changed since. `make signoff` from a
-clean checkout of 16d80ab rebuilt both final DEFs byte for byte (sha256 `ae7465e9...` and
-`d59b2151...`) in 8,118 s, every own check passed, and both whole runs ended in SIGNOFF PASS (r101
-and r102). The release runs on that build, `signoff run --release` with 1080b5d's benches, end in
-`SIGNOFF PASS pwb: 30 passed` (r103) and `SIGNOFF PASS pwb_prot: 31 passed` (r104). The record of these runs is
-[runs/r101_release_1_1.rst](runs/r101_release_1_1.rst). The commits after 1080b5d change CI's
-order and the documents only.
+Release 1.2 is commit 8dd4428, tagged `v1.2`. It re-lays out the base revision in its frozen
+outline with what the protection revision's layout taught (synthesis at high effort, channel
+guides of 50% and 40%, sink clusters of at most 12 within 60 um, the test-mode reset bypass fixed
+at the top of channel 3, the routed input-port buffer step) and three fixes found on the way: the
+cell row under the keep-out's obstructions is trimmed, the base's functional ECO pass aims 0.5 ns
+past zero and runs twice, and a contact repair reroutes any via whose cut overlaps a cell contact
+that the cell's LEF leaves out. The base's pins, pin order, outline, bank places, keep-out, scan
+structure, layers, RTL, constraints and testbench are release 1.1's, and the floorplan check holds
+the new layout to release 1.1's pins, banks and keep-out. The protection revision is unchanged:
+its final DEF is release 1.1's byte for byte (sha256 `d59b2151...`).
 
-Release 1.0 is commit 20ca4ba, tagged `v1.0`: the same two layouts, signed off by r86 and r100
-without the release bars.
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 96b6d4b rebuilt both layouts and
+passed every own check, but the base's whole run (r110) failed sign-off's drc check on one via
+over such a contact, and the drop's (r111) was stopped out of memory by a second whole run started
+in another checkout by mistake. The contact repair came next (bbaebef). From a clean checkout of
+bbaebef, `make -j2 final prot-final` rebuilt both layouts (base final DEF sha256 `a2ca2bde...`, the
+drop's `d59b2151...` again), every own check and the base's route checks passed, and the base's
+whole run with the record ended in `SIGNOFF PASS pwb: 29 passed` (r113). The release runs end in
+`SIGNOFF PASS pwb: 30 passed` (r114, on r113's build at 8dd4428) and `SIGNOFF PASS pwb_prot: 31 passed` (r112,
+on r110's build of the drop at 96b6d4b; the drop's final DEF rebuilt at bbaebef is the same file).
+No whole `make signoff` has run from one checkout of the release commit, and r112 stands in for
+the drop's whole run. The record of the trials and these runs, with release 1.1's base figures beside 1.2's,
+is [runs/r105_base_relayout.rst](runs/r105_base_relayout.rst).
+
+Release 1.1 is commit 1080b5d, tagged `v1.1`: the base revision's layout of run r86 and the
+protection revision's of run r100, signed off at the release bars by r103 and r104 (record:
+[runs/r101_release_1_1.rst](runs/r101_release_1_1.rst)). It stays buildable from its commit:
+check out `v1.1` into a clean folder, point `build/` at an empty folder and run `make signoff`,
+which rebuilds both layouts and runs both whole sign-offs. Its layout inputs gave the same final
+DEFs (base sha256 `ae7465e9...`, protection `d59b2151...`) from a clean checkout of 16d80ab
+(r101) and again at ae3377a, where this release started. Newer commits build release 1.2's base
+instead.
+
+Release 1.0 is commit 20ca4ba, tagged `v1.0`: the same two layouts as release 1.1, signed off by r86
+and r100 without the release bars.
 
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r86; r101, r103) | protection revision (r100; r102, r104) |
+| target | specification | base revision, release 1.2 (r113 at bbaebef; r114 at 8dd4428) | protection revision (r100; r112 at 96b6d4b) |
 |---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV | +0.169 ns functional, +0.158 ns shift and capture | +0.405 ns functional, +0.354 ns shift and capture |
-| hold | 50 ps uncertainty, every mode and corner | +0.137 ns (fast corner) | +0.108 ns (fast corner) |
-| removal mask in the one-cycle pick loop | 9.30 ns | (no mask) pick loop +0.198 ns | pick loop met, within the functional +0.405 ns |
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV | +0.317 ns functional, +0.189 ns shift and capture (release 1.1: +0.169 and +0.158) | +0.405 ns functional, +0.354 ns shift and capture |
+| hold | 50 ps uncertainty, every mode and corner | +0.129 ns (fast corner; release 1.1: +0.137) | +0.108 ns (fast corner) |
+| removal mask in the one-cycle pick loop | 9.30 ns | (no mask) pick loop within the functional +0.317 ns | pick loop met, within the functional +0.405 ns |
 | APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes |
 | scan | 8 chains, shift at 40 ns, clock gates | 8 chains of 1,720 to 1,721 flops; shift simulation through every chain passes | 8 chains of 1,899 to 1,900 flops; shift simulation through every chain passes |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.138 ns on `clk` | met; skew 0.155 ns on `clk` |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.199 ns on `clk` | met; skew 0.155 ns on `clk` |
 | throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) |
-| size | about 82,000 placed cells, about 8% more logic in the drop | 67,838 synthesized cells, 84,762 placed | 72,020 synthesized cells, 91,532 placed |
-| utilization | 53% at RTL freeze, about 57% for the drop | 53.5% of the free area after placement; 54.6% on the final layout (847,922 um2) | 58.2% of the free area after placement (903,638 of 1,553,928 um2, floorplan check); 59.3% on the final layout (921,530 um2 of cells, sign-off's `free_utilisation_pct`, bound 60%) |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | 2780 x 1983 um; keep-out x >= 2085, y >= 1586.4 clear | the same outline, pins, pin order, bank places and keep-out (floorplan check and sign-off's frozen check) |
+| size | about 82,000 placed cells, about 8% more logic in the drop | 65,757 synthesized cells, 83,094 placed (release 1.1: 67,838 and 84,762) | 72,020 synthesized cells, 91,532 placed |
+| utilization | 53% at RTL freeze, about 57% for the drop | 53.2% of the free area after placement (826,393 of 1,553,928 um2, floorplan check); 53.6% on the final layout (833,059 um2; release 1.1: 847,922) | 58.2% of the free area after placement (903,638 of 1,553,928 um2, floorplan check); 59.3% on the final layout (921,530 um2 of cells, sign-off's `free_utilisation_pct`, bound 60%) |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | 2780 x 1983 um; keep-out x >= 2085, y >= 1586.4 clear; pins, banks and keep-out equal to release 1.1's (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check and sign-off's frozen check) |
 | layers | signals met1 to met4, met5 power | met1 to met4 | met1 to met4 |
-| routing | no overflow before detailed routing, zero DRC | none short at the first global route, 219 gcell edges short after the stage's repair (open); 0 router violations; DRC 0, LVS match | none short after the global-route stage; 0 router violations; DRC 0, LVS match |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.50% (estimate) | 2.52% (estimate) |
-| power | (no limit) | 292 mW on the workload (estimate) | 300 mW on the workload (estimate) |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.2%; mutants 28 of 30 and 19 of 20 (r103 at d901168) | own runs: lines 99.6%, branches 98.4%; mutants 27 of 30 and 19 of 20 (function check at c5f460c, bench of r104) |
+| routing | no overflow before detailed routing, zero DRC | none short after the global-route stage (release 1.1: 219); 0 router violations; DRC 0, LVS match | none short after the global-route stage; 0 router violations; DRC 0, LVS match |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate; release 1.1: 2.50%) | 2.52% (estimate) |
+| power | (no limit) | 292.7 mW on the workload (estimate; release 1.1: 292.1) | 300 mW on the workload (estimate) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.2%; mutants 28 of 30 and 19 of 20 (r114) | own runs: lines 99.6%, branches 98.4%; mutants 27 of 30 and 19 of 20 (r112) |
 | equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks) |
 
-Figures are from the whole sign-off run of each revision: r86's (base, layout built at 6ed2afd)
-and r100's (protection, layout built at c3a9964, recorded at 20ca4ba). The clean rebuild at 16d80ab
-(r101, r102) and the release runs (r103, r104) gave the same layout figures, and the bench row
-gives the release runs' own-bench figures. Utilization
-and scan chain lengths come from the project's floorplan check, and the reasons behind each change
-of the protection revision are in [doc/protection_changes.rst](doc/protection_changes.rst). Paths
-that touch the SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates.
-Run ids refer to [runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
+The base's figures are from the whole sign-off run r113 (layout built at bbaebef) and the release
+run r114; release 1.1's base figures in brackets are r86's. The protection revision's layout
+figures are r100's (layout built at c3a9964), which r112 gave again on the same final DEF, and its
+bench row is r112's. Utilization and scan chain lengths come from the project's floorplan check,
+and the reasons behind each change of the protection revision are in
+[doc/protection_changes.rst](doc/protection_changes.rst). Paths that touch the SRAMs, power and IR
+drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
+[runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
 [runs/signoff.csv](runs/signoff.csv).
 
 Status
@@ -67,14 +90,18 @@ Status
 
 Closed:
 
-* Both revisions are signed off at the release bars: `SIGNOFF PASS pwb: 30 passed` (r103) and
-  `SIGNOFF PASS pwb_prot: 31 passed` (r104), in every mode (func, shift, capture) at the slow, typical and fast corners,
-  on layouts rebuilt from a clean checkout by `make signoff` (r101 and r102, both SIGNOFF PASS, every
-  own check passed). The project's own checks pass on both layouts.
-* Both revisions' own runs meet the mutant bars at a release (28 of 30 and 19 of 20 for the base,
-  27 of 30 and 19 of 20 for the drop). Every mutant that survived release 1.0 has a test that
-  kills it or, for four never-reset registers that no port can show, an argument in
-  [doc/testbench.rst](doc/testbench.rst) backed by a mid-traffic reset test that passes with each.
+* Both revisions are signed off at the release bars: `SIGNOFF PASS pwb: 30 passed` (r114) and
+  `SIGNOFF PASS pwb_prot: 31 passed` (r112), in every mode (func, shift, capture) at the slow,
+  typical and fast corners, on layouts rebuilt from clean checkouts. The project's own checks pass
+  on both layouts.
+* The base revision starts detailed routing with no gcell edge over its free tracks (r113), so the
+  pending list is empty. Against release 1.1 its cell area is 1.8% lower, it has 1,668 fewer placed
+  cells, its setup slack is higher in every mode (+0.317 and +0.189 ns against +0.169 and
+  +0.158), its hold slack stays positive (+0.129 ns) and its IR drop is 2.49% against 2.50%.
+* Both revisions' own runs meet the mutant bars at a release. Every mutant that survived release
+  1.0 has a test that kills it or, for four never-reset registers that no port can show, an
+  argument in [doc/testbench.rst](doc/testbench.rst) backed by a mid-traffic reset test that
+  passes with each.
 * The message model `pwb_protocol` follows the SR-6 offers by sequence number and finishes in 13 to
   19 s beside the other two models (`make -j3 model`); see
   [doc/protocol_model.rst](doc/protocol_model.rst) for what its cut leaves out.
@@ -84,27 +111,38 @@ Closed:
   sign-off configuration `signoff/pwb_prot.toml` with the locked limits, a `[frozen]` table and its
   utilization target. What the drop forced us to change is in
   [doc/protection_changes.rst](doc/protection_changes.rst).
-* Specification, interface, integration notes for both revisions, the review table, the base
-  revision's full flow, the routed ECO stage, the hand-off views of both revisions
-  (`make handoff`), and the project's own checks, each shown failing on a bad input.
+* CI (`.ci/run` on a clean clone, empty `HOME`) passes with both revisions: 1,075 s at 567926e
+  while the base's release run (r114) shared the machine, and 1,200 s at 96b6d4b beside r110,
+  against 2,237 s at 1080b5d.
+* Specification, interface, integration notes for both revisions, the review table, the full flow
+  of both revisions, the routed ECO stage, the hand-off views of both revisions (`make handoff`),
+  and the project's own checks, each shown failing on a bad input.
 
 Open and listed:
 
+* Power on the base's workload is 292.7 mW against release 1.1's 292.1 (estimates), against the
+  target of not higher; its wiring is 4.7% longer (4,943 against 4,719 mm). No attempt was made on
+  power alone. The base's port-register skew rose from 0.138 to 0.199 ns, within every check.
+* No whole `make signoff` has run from one checkout of the release commit. At 96b6d4b the base's
+  run failed on one via (fixed by the contact repair) and the drop's was stopped out of memory; the
+  release was then judged on a clean checkout of bbaebef (r113, r114) and the drop by its release
+  run r112 alone.
 * Four surviving mutants stay in the draw as survivors, since sign-off does not prove them
   equivalent: write channel 3's pipe register, the commit pipeline's member field and tracker 16's
   sweep bit without reset (both revisions), and the striper's copy of `PROT_CTRL.enable` without
   reset (the drop). Their arguments are reasoning checked by simulation, not proofs.
-* The base revision's 219 gcell edges short after the global-route stage's repair
-  (`route_checks.short_edges` in [signoff/pending](signoff/pending)); the protection revision has
-  none.
+* The protection revision keeps two settings of release 1.1 that the base left in release 1.2:
+  its rows under the keep-out's obstructions are not trimmed, where its router met no violation
+  (r100) but a change to them moved its placement and left 36 gcell edges short (r108), and its
+  routed ECO runs one functional setup pass. Both are kept so that its signed-off layout stays the
+  same; a later change to the drop's layout should take both.
+* In r107 the global-route stage's setup repair was taken back whole by the repair itself, and in
+  r110 and r113 again, on the same placement, so no buffer went in at that stage and the routed ECO did the
+  setup repair. The short-edge figure of the base rests on that stage as run; r105, whose
+  repair stood with 1,103 buffers, also left none short.
 * The protection revision's twelve runs take 67 to 80 s together on this machine while other runs
   share it, against sign-off's 40 s guideline, which slows gate-level simulation and mutants but
   fails nothing. The base's take about 21 s.
-* CI (`.ci/run` on a clean clone, empty `HOME`) took 2,237 s at 1080b5d while a whole release run
-  and a function check shared the machine. The base's flow then waited 21 minutes after placement
-  for its function checks (bench, coverage and mutants), which now run beside it as the drop's do;
-  at e72dc1d it took 2,585 s, again with a whole release run beside it and a load average
-  of 30 to 46, so neither figure is CI alone on an idle machine.
 * `make model` as a whole can still fail on a loaded machine: the pick model `pwb_pick` took 221 to
   257 s beside the others and passed its five minutes once, at a load average near 40, in its
   single-thread liveness pass.
@@ -136,7 +174,7 @@ Building and testing
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the reference model's unit
 tests, the sign-off command's lock, design, bench, coverage and mutant checks, the layout flow at
 full size through the routed ECO, fill and GDS, the project's own checks (floorplan rules,
-four-state reset, scan shift, each with a bad input that must fail), the sign-off command's early
+four-state reset, scan shift, the contact search, each with a bad input that must fail), the sign-off command's early
 check on the placed design, the route checks (every mode at both corners on extracted parasitics,
 failing on an unconstrained endpoint, a constraint that matches nothing, a gcell edge over its free
 tracks when detailed routing starts, an unrouted net, a router or antenna violation or negative
@@ -154,14 +192,15 @@ base revision reads zero at every protection address.
 checks on each and then the whole `signoff run` of `signoff/pwb.toml` and of
 `signoff/pwb_prot.toml`, one after the other. It runs outside CI. `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews the
-recorded figures (sign-off refuses the two together). From a clean checkout of 16d80ab it took
-8,118 s on this machine (r101 and r102): 12 minutes for both flows side by side and about an hour
-for each whole run. `make handoff` writes each revision's integration views (GDS, abstract LEF, Liberty
+recorded figures (sign-off refuses the two together). Both flows side by side take 6 to 12
+minutes on this machine, and a whole run 31 to 62 minutes (r101, r102, r110, r112). Never start
+`make -n signoff`: make runs every recipe line that calls make even in a dry run, and that line of
+the `signoff` target also starts both whole runs. `make handoff` writes each revision's integration views (GDS, abstract LEF, Liberty
 models and SPEF at three corners, netlist, and each mode's constraints) into `build/handoff/pwb`
 and `build/handoff/pwb_prot`.
 
 Other targets: `make synth`, `floorplan`, `place`, `congestion`, `cts`, `groute`, `route`, `eco`,
-`final`, `route-checks`, `layout-image`, `model` (the Murphi models, outside CI), `bench`,
+`final` (through the routed input-port buffers and the contact repair), `check-mcon-fails`, `route-checks`, `layout-image`, `model` (the Murphi models, outside CI), `bench`,
 `check-floorplan`, `check-reset-x`, `check-scan`, `check-scan-final`, `equiv-final`, `early`, and
 `prot-rtl` and `prot-tb` (the protection revision's patched copies under `build/prot`). Any stage
 target with the prefix `prot-` runs it for the protection revision (`make prot-final`,
