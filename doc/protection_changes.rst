@@ -59,30 +59,34 @@ drop's routed ECO keeps one functional setup pass at 0.35 ns, where the base's r
 Figures
 -------
 
-Base: run r86, layout built at 6ed2afd, whole sign-off. Protection revision: run r100, layout built
-at c3a9964 (r99 with the routed port-buffer step), whole sign-off.
+Base: release 1.1's run r86 (layout built at 6ed2afd) and release 1.2's run r113 (layout built at
+bbaebef), whole sign-off runs. Protection revision: run r100, layout built at c3a9964 (r99 with the
+routed port-buffer step), whole sign-off; release 1.2's release run r112 gave the same figures.
 Slacks are at the slow corner for setup and the fast corner for hold. IR drop and power rest on the
 SRAM's typical-only view and are estimates.
 
-=========================================  ============  ============
-figure                                     base (r86)    drop (r100)
-=========================================  ============  ============
-setup, functional (ns)                     +0.169        +0.405
-setup, shift and capture (ns)              +0.158        +0.354
-hold, fast corner (ns)                     +0.137        +0.108
-synthesized cells                          67,838        72,020
-registers                                  13,765        15,194
-placed cells                               84,762        91,532
-cell area (um2)                            847,922       921,530
-utilization of the free area (placed)      53.5%         58.2%
-clock latency, slow corner (ns)            3.70          3.40
-port-register skew (ns)                    0.138         0.155
-wire length (mm)                           4,719         5,237
-static IR drop (estimate)                  2.50%         2.52%
-power on the workload (mW, estimate)       292           300
-DRC violations                             0             0
-mutants, all and control (all benches)     90.0%, 95.0%  86.7%, 95.0%
-=========================================  ============  ============
+=========================================  ============  ============  ============
+figure                                     base 1.1      base 1.2      drop (r100)
+                                           (r86)         (r113)
+=========================================  ============  ============  ============
+setup, functional (ns)                     +0.169        +0.317        +0.405
+setup, shift and capture (ns)              +0.158        +0.189        +0.354
+hold, fast corner (ns)                     +0.137        +0.129        +0.108
+synthesized cells                          67,838        65,757        72,020
+registers                                  13,765        13,765        15,194
+placed cells                               84,762        83,094        91,532
+cell area (um2)                            847,922       833,059       921,530
+utilization of the free area (placed)      53.5%         53.2%         58.2%
+clock latency, slow corner (ns)            3.70          3.27          3.40
+port-register skew (ns)                    0.138         0.199         0.155
+wire length (mm)                           4,719         4,943         5,237
+static IR drop (estimate)                  2.50%         2.49%         2.52%
+power on the workload (mW, estimate)       292           293           300
+DRC violations                             0             0             0
+mutants, all and control (all benches)     90.0%, 95.0%  93.3%, 95.0%  86.7%, 95.0%
+=========================================  ============  ============  ============
 
-The functional slack includes the pick loop with the removal mask. The drop has more setup slack
-than the base because it is synthesized at high effort and its clock tree is 0.3 ns shorter.
+The functional slack includes the pick loop with the removal mask. Release 1.1's drop had more
+setup slack than its base because it was synthesized at high effort and its clock tree was 0.3 ns
+shorter. Release 1.2's base has both, and its tree is now the shorter. Its functional slack stays
+below the drop's; its worst functional path is the read chain from bank 7 into the playout (r113).

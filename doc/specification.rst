@@ -1218,7 +1218,8 @@ Two settings of release 1.2's base stay out of the drop, so that its layout stay
 the row trimmed under the keep-out's obstructions (see *Outline and keep-out*), which moved the
 drop's placement and left 36 gcell edges short (r108), and the base's second functional ECO pass.
 
-Placed, the drop fills 58.2% of the free area (903,638 of 1,553,928 um2), against 53.5% for the base.
+Placed, the drop fills 58.2% of the free area (903,638 of 1,553,928 um2), against 53.5% for release
+1.1's base and 53.2% for release 1.2's.
 
 Model check
 ~~~~~~~~~~~
@@ -1324,7 +1325,7 @@ and no routing below met5. The floorplan script puts a placement blockage over i
 obstructions on li1 to met4 that reach 1 um further west and south, because the grid's met4 straps
 end a little past an obstruction's edge. Cell rows that enter the obstructions end at their west
 edge, 1 um short of x = 2085 um, because the rails run a little past the last site. Since release
-1.2 that includes the row from y = 1583.04 to 1585.76 um, whose top 0.36 um lies under the
+1.2 that includes, in the base revision, the row from y = 1583.04 to 1585.76 um, whose top 0.36 um lies under the
 obstructions' south edge at y = 1585.4 um: the router could reach the pins of cells near its top
 only through the obstructions, and left 8 violations there in run r105.
 
@@ -1759,7 +1760,8 @@ banks of the lower row, and up to 20 mV on the upper row, from the SRAM current 
 of the limit before the logic's current is added. These are estimates, and the SRAM figure is one
 too. The sign-off run of r86, from the workload run's activity with the feed points at both ends of
 every met5 strap, gives 2.50% (45 mV) on ``vccd1`` at bank 6 and 2.44% (44 mV) on ``vssd1`` at
-bank 9 (r72: 2.51% and 2.45%), also estimates because the SRAM current is assumed.
+bank 9 (r72: 2.51% and 2.45%), and release 1.2's base (r113) 2.49% (45 mV) at worst, also
+estimates because the SRAM current is assumed.
 
 Utilization and MEMBERS
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1794,7 +1796,8 @@ H = (0.823 / 0.53 + 3.683) mm2 / 2641 um, about 1983 um, where 3.683 mm2 is the 
 halos. That is the outline frozen with the RTL, 2780 x 1983 um or 5,512,740 um2. Its placement in
 r71 took 0.808 mm2 of cells, 52.0% of the 1,553,928 um2 free, within the floorplan check's 3
 points. With the SR-6 change (r86) it takes 0.832 mm2, 53.5%, and 84,762 placed cells, 3.4% above
-82k, so ``MEMBERS`` stays at 17. ``MEMBERS`` is chosen so that the placed count comes nearest to
+82k, so ``MEMBERS`` stays at 17. Release 1.2's base, synthesized at high effort, takes 0.826 mm2
+placed, 53.2%, and 83,094 placed cells, 1.3% above 82k (r113). ``MEMBERS`` is chosen so that the placed count comes nearest to
 82k cells.
 
 The requirements ask for an outline of about 4:3 and for 53% utilization at RTL freeze, and with
