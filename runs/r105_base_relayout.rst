@@ -1,4 +1,4 @@
-r105 to r114: release 1.2, the base revision re-laid out in its frozen outline
+r105 to r116: release 1.2, the base revision re-laid out in its frozen outline
 =============================================================================
 
 Release 1.1 left the base revision with 219 gcell edges over their free tracks
@@ -127,6 +127,14 @@ Every trial ran at 8 threads, as the flow does, except r106 at 7.
 * r114 is ``signoff run signoff/pwb.toml --release`` on r113's build at
   8dd4428 (tagged ``v1.2``), with the record of r113, 1,930 s: ``SIGNOFF PASS pwb: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
 
+* r115 and r116 are one ``make signoff`` from a clean checkout of e31e8ff
+  (8dd4428 with the records and documents of r114), 4,143 s. Both
+  final DEFs came out equal to r113's and release 1.1's drop's, every own
+  check passed, and the whole runs ended in ``SIGNOFF PASS pwb: 30 passed;
+  not applicable: frozen, rebuilt, levels, faults`` (r115) and
+  ``SIGNOFF PASS pwb_prot: 31 passed; not applicable: rebuilt, levels, faults`` (r116). With these, both revisions have passed a whole
+  ``make signoff`` from one checkout of this release.
+
 The own runs of r114 catch 28 of 30 mutants of the whole draw and 19 of 20
 of the control draw, with lines 99.6% and branches 99.2%, as in release 1.1
 (r103); the survivors are the three never-reset registers of release 1.1's
@@ -189,11 +197,8 @@ Not run or not met
 * The port-register skew on ``clk`` rose from 0.138 to 0.199 ns, and the
   worst hold slack fell by 8 ps. Both pass every check; the hold target is
   only that it stays positive.
-* No whole ``make signoff`` ran from one checkout of the release commit:
-  r110 failed on the base's drc, r111 was stopped, and the release's base
-  was judged by r113 and r114 on a clean checkout of bbaebef with the own
-  checks of both revisions. The drop's only complete whole run of this
-  release is its release run r112, at 96b6d4b.
+* ``make signoff`` at 96b6d4b did not pass (r110 failed on the base's drc,
+  r111 was stopped); the one at e31e8ff did (r115, r116).
 * In r107, r110 and r113 the setup repair of the global-route stage was
   taken back whole by the repair, so the base starts detailed routing with
   the buffers of the clock-tree stage only, and the routed ECO does the

@@ -112,3 +112,5 @@ r111,2026-12-24,96b6d4b,sign-off,,,,0,,,,17,the drop's whole run in the same mak
 r112,2026-12-24,96b6d4b,release,0.354,0.00,0.108,0,0,921530,91532,17,release bars on r110's build of the drop (final DEF equal to release 1.1's); own runs catch 27 of 30 and 19 of 20 mutants; SIGNOFF PASS pwb_prot
 r113,2026-12-24,bbaebef,sign-off,0.189,0.00,0.129,0,0,833059,83094,17,whole run with the record on a clean checkout's layout with the contact repair (final DEF a2ca2bde); no edge short and 0 router violations; SIGNOFF PASS pwb
 r114,2026-12-24,8dd4428,release,0.189,0.00,0.129,0,0,833059,83094,17,release bars on r113's build; own runs catch 28 of 30 and 19 of 20 mutants with lines 99.6% and branches 99.2%; SIGNOFF PASS pwb
+r115,2026-12-24,e31e8ff,sign-off,0.189,0.00,0.129,0,0,833059,83094,17,make signoff from a clean checkout: base final DEF equal to r113's; every own check passed; SIGNOFF PASS pwb with the record check
+r116,2026-12-24,e31e8ff,sign-off,0.354,0.00,0.108,0,0,921530,91532,17,make signoff from a clean checkout: the drop's final DEF equal to release 1.1's; SIGNOFF PASS pwb_prot

@@ -37,8 +37,10 @@ drop's `d59b2151...` again), every own check and the base's route checks passed,
 whole run with the record ended in `SIGNOFF PASS pwb: 29 passed` (r113). The release runs end in
 `SIGNOFF PASS pwb: 30 passed` (r114, on r113's build at 8dd4428) and `SIGNOFF PASS pwb_prot: 31 passed` (r112,
 on r110's build of the drop at 96b6d4b; the drop's final DEF rebuilt at bbaebef is the same file).
-No whole `make signoff` has run from one checkout of the release commit, and r112 stands in for
-the drop's whole run. The record of the trials and these runs, with release 1.1's base figures beside 1.2's,
+Last, `make signoff` from a clean checkout of e31e8ff (the release commit with records and
+documents after it) rebuilt both final DEFs byte for byte in 4,143 s, every own check passed,
+and both whole runs ended in SIGNOFF PASS: `SIGNOFF PASS pwb: 30 passed` (r115) and `SIGNOFF PASS pwb_prot: 31 passed`
+(r116). The record of the trials and these runs, with release 1.1's base figures beside 1.2's,
 is [runs/r105_base_relayout.rst](runs/r105_base_relayout.rst).
 
 Release 1.1 is commit 1080b5d, tagged `v1.1`: the base revision's layout of run r86 and the
@@ -92,8 +94,9 @@ Closed:
 
 * Both revisions are signed off at the release bars: `SIGNOFF PASS pwb: 30 passed` (r114) and
   `SIGNOFF PASS pwb_prot: 31 passed` (r112), in every mode (func, shift, capture) at the slow,
-  typical and fast corners, on layouts rebuilt from clean checkouts. The project's own checks pass
-  on both layouts.
+  typical and fast corners, on layouts rebuilt from clean checkouts, and `make signoff` from a
+  clean checkout of e31e8ff passes as a whole (r115, r116). The project's own checks pass on both
+  layouts.
 * The base revision starts detailed routing with no gcell edge over its free tracks (r113), so the
   pending list is empty. Against release 1.1 its cell area is 1.8% lower, it has 1,668 fewer placed
   cells, its setup slack is higher in every mode (+0.317 and +0.189 ns against +0.169 and
@@ -123,10 +126,6 @@ Open and listed:
 * Power on the base's workload is 292.7 mW against release 1.1's 292.1 (estimates), against the
   target of not higher; its wiring is 4.7% longer (4,943 against 4,719 mm). No attempt was made on
   power alone. The base's port-register skew rose from 0.138 to 0.199 ns, within every check.
-* No whole `make signoff` has run from one checkout of the release commit. At 96b6d4b the base's
-  run failed on one via (fixed by the contact repair) and the drop's was stopped out of memory; the
-  release was then judged on a clean checkout of bbaebef (r113, r114) and the drop by its release
-  run r112 alone.
 * Four surviving mutants stay in the draw as survivors, since sign-off does not prove them
   equivalent: write channel 3's pipe register, the commit pipeline's member field and tracker 16's
   sweep bit without reset (both revisions), and the striper's copy of `PROT_CTRL.enable` without
