@@ -49,7 +49,7 @@ Floorplan and flow settings
   placer had put it at the band's west end, and the reset bound missed by 0.4 ns (r96).
 
 The scan, clock gating, power grid, routing, ECO passes and fill were the base's. Release 1.2 gave
-the base these five settings and the synthesis effort as well (run record r105 to r114), so that
+the base these five settings and the synthesis effort as well (run record r105 to r116), so that
 the two revisions now run the same flow with two differences, both kept in the drop so that its
 layout stays release 1.1's: the drop's rows end only where they enter the keep-out, where the
 base's also end under the south edge of the keep-out's routing obstructions (r105, r108), and the

@@ -1199,7 +1199,7 @@ and the pins from its placement database. The floorplan check compares banks, bl
 and pins with the base's placed DEF, and sign-off's frozen check compares pins, pin order and
 outline with the base's final DEF. Four settings differed from release 1.1's base, found in runs
 r87 to r99 (see the run record of the protection revision's layout). Release 1.2 gave them to the
-base as well (run record r105 to r114), together with the routed input-port buffer step.
+base as well (run record r105 to r116), together with the routed input-port buffer step.
 
 * The channel guides allow 50% of cells in the read channels and 40% in the others, against the
   base's 30% and 20%. At the base's densities the band was too full: the placer packed it and the
