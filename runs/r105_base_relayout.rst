@@ -125,8 +125,8 @@ Every trial ran at 8 threads, as the flow does, except r106 at 7.
   whole run took 1,435 s:
   ``SIGNOFF PASS pwb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
 * r114 is ``signoff run signoff/pwb.toml --release`` on r113's build at
-  8dd4428 (tagged ``v1.2``), with the record of r113, 1,930 s: ``SIGNOFF PASS pwb: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
-
+  8dd4428 (tagged ``v1.2``), with the record of r113, 1,930 s:
+  ``SIGNOFF PASS pwb: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
 * r115 and r116 are one ``make signoff`` from a clean checkout of e31e8ff
   (8dd4428 with the records and documents of r114), 4,143 s. Both
   final DEFs came out equal to r113's and release 1.1's drop's, every own
@@ -191,9 +191,10 @@ Not run or not met
 ------------------
 
 * Power on the workload is 0.6 mW (0.2%) above release 1.1's, against the
-  target of not higher. The wiring is 4.7% longer (4,943 against 4,719 mm)
-  with the logic that the wider guides put in the channels. No attempt was
-  made on power alone; both figures rest on the SRAM's typical-only view.
+  target of not higher. The wiring is 4.7% longer (4,943 against 4,719 mm);
+  how much of the difference that explains was not traced, and no attempt
+  was made on power alone. Both figures rest on the SRAM's typical-only
+  view.
 * The port-register skew on ``clk`` rose from 0.138 to 0.199 ns, and the
   worst hold slack fell by 8 ps. Both pass every check; the hold target is
   only that it stays positive.
