@@ -134,6 +134,9 @@ Every trial ran at 8 threads, as the flow does, except r106 at 7.
   not applicable: frozen, rebuilt, levels, faults`` (r115) and
   ``SIGNOFF PASS pwb_prot: 31 passed; not applicable: rebuilt, levels, faults`` (r116). With these, both revisions have passed a whole
   ``make signoff`` from one checkout of this release.
+* ``make handoff-views`` on r115's build then wrote all twelve views of the
+  new base (GDS, LEF, netlist, Liberty and SPEF at three corners, three
+  modes' constraints), each corner's in a session of its own, in 81 s.
 
 The own runs of r114 catch 28 of 30 mutants of the whole draw and 19 of 20
 of the control draw, with lines 99.6% and branches 99.2%, as in release 1.1
