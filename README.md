@@ -114,9 +114,9 @@ Closed:
   sign-off configuration `signoff/pwb_prot.toml` with the locked limits, a `[frozen]` table and its
   utilization target. What the drop forced us to change is in
   [doc/protection_changes.rst](doc/protection_changes.rst).
-* CI (`.ci/run` on a clean clone, empty `HOME`) passes with both revisions: 1,075 s at 567926e
-  while the base's release run (r114) shared the machine, and 1,200 s at 96b6d4b beside r110,
-  against 2,237 s at 1080b5d.
+* CI (`.ci/run` on a clean clone, empty `HOME`) passes with both revisions: 939 s at 90f6a7d with
+  no sign-off run beside it, 1,075 s at 567926e while the base's release run (r114) shared the
+  machine, and 1,200 s at 96b6d4b beside r110, against 2,237 s at 1080b5d.
 * Specification, interface, integration notes for both revisions, the review table, the full flow
   of both revisions, the routed ECO stage, the hand-off views of both revisions (`make handoff`),
   and the project's own checks, each shown failing on a bad input.
