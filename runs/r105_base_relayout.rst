@@ -190,6 +190,37 @@ r107    r105 with the trimmed row                                       0
 r113    r107 with two functional ECO passes and the contact repair      0
 ======  ==============================================================  =====
 
+Report excerpts
+---------------
+
+r110's drc check (sign-off's report.json)::
+
+    drc  fail  rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um'
+               at (1646.23, 1478.23) in pwb, (1646.23, 1478.07) in pwb
+
+The contact repair on r113's build (``build/pwb/mcon/fix.log``)::
+
+    [INFO FLW-0980] net net12653 routed again clear of the cell contact at (1646.29, 1478.15)
+    [INFO DRT-0199]   Number of violations = 0.
+
+The global-route stage of r107, r110 and r113 (``5_1_grt.log``)::
+
+    [INFO RSZ-9930] The repair is taken back (WNS -1.025, TNS -15.6, area +1.4%):
+                    timed in full, it ended worse than it began.
+
+The route checks on r113's build, slow corner for setup, fast for hold::
+
+    pass  route_checks.short_edges     0  gcell edges over their free tracks after the global-route stage
+    pass  route_checks.router_drc      0
+    pass  route_checks.antenna         0
+    pass  route_checks.setup_func_slow     0.295  parasitics extracted
+    pass  route_checks.setup_capture_slow  0.349  parasitics extracted
+    pass  route_checks.hold_func_fast      0.125  parasitics extracted
+
+Sign-off's worst functional path of r113 (func, ss_100C_1v60)::
+
+    g_bank[7].u_bank.read_data[0]$_DFFE_PP_ -> u_playout.tdm_out_data[0]$_DFFE_PP0P_  slack 0.3175
+
 Not run or not met
 ------------------
 
