@@ -263,9 +263,11 @@ Playing
     returns to start-up without a flush, and its next expected number is taken from the fragments
     then held. This rule is checked ahead of the loss rule.
   * Otherwise the bundle is stalled and waits. It is not scheduled again until a fragment is offered
-    for one of its members or the wait reaches ``WAIT_LIMIT``. A write that clears the ``rx_active``
-    bit of the member that it waits for does not end the stall either, so with ``WAIT_LIMIT`` at 0
-    the bundle waits for the next offer. The wait counts cycles from the stall and ends whenever the expected number
+    for one of its members or the wait reaches ``WAIT_LIMIT``. In the base revision and in metal
+    revision 0 of the protection revision, a write that clears the ``rx_active`` bit of the member
+    that it waits for does not end the stall either, so with ``WAIT_LIMIT`` at 0 the bundle waits for
+    the next offer. Metal revision 1 ends the stall on such writes (see *Metal revisions* below).
+    The wait counts cycles from the stall and ends whenever the expected number
     advances. A pick that discards a stale fragment does not
     stall the bundle, but its wait still counts.
 
@@ -328,7 +330,7 @@ revision*). In the base revision their offsets are reserved, so they read as zer
    * - 0x000
      - ``CAPS``
      - RO
-     - 7:0 ``MEMBERS``; 11:8 bundles (4); 23:16 banks (12); 31:24 revision (0 here)
+     - 7:0 ``MEMBERS``; 11:8 bundles (4); 15:12 metal revision (0 here); 23:16 banks (12); 31:24 revision (0 here)
    * - 0x004
      - ``ECMP_MASK``
      - RW 0
@@ -919,3 +921,33 @@ Limits
   protection off in the bundle, a member moved at one end only is measured and stored against the
   new bundle, as in the base revision. Such a member should be moved with ``enable`` cleared at both
   ends until both have moved.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+The protection revision's base layers hold spare cells, so that a late change can be made in the
+metal layers alone. ``CAPS`` bits 15:12 give the metal revision: 0 in metal revision 0 and 1 in
+metal revision 1. The base revision reads 0 there.
+
+Metal revision 1 changes one rule of the realigner. Every APB write, once the core has taken it,
+ends the stall of every stalled bundle, whether protection is on or off. The stall ends
+before the write completes on the APB side, and the bundle is scheduled again by the usual rules.
+Its next pick applies the match, loss and lead rules to the members that are then active. In
+particular, a write that flushes a member ends the stall of the bundle that the member named before
+the write. When another active member of that bundle holds a later fragment, the missing word is
+declared lost at once and the bundle plays on. A bundle that has no reason to advance at its next
+pick stalls again there, with no effect at the ports.
+
+A bundle left with no active member behaves as follows once its stall has ended:
+
+* With protection off, the loss rule needs at least one active member, so the bundle stalls again
+  at its next pick and waits, as in metal revision 0, until a fragment is offered for one of its
+  members or the wait reaches ``WAIT_LIMIT``.
+* With protection on, it returns to start-up without a flush within 8 cycles, as under *Realigner*,
+  whether or not it was stalled.
+
+With protection off in every bundle, metal revision 1 differs from the base revision at the ports in
+this one case: a bundle stalled on a member whose ``rx_active`` is cleared, or which is disabled or
+moved to another bundle, while another active member holds a later fragment. The base revision and
+metal revision 0 keep that bundle stalled until the next offer or ``WAIT_LIMIT``, and metal revision
+1 declares the missing word lost after the write.
