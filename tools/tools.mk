@@ -12,6 +12,8 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # The routed design is repaired on extracted parasitics by the tool's own
 # command, as a hook after detailed routing.
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/route_repair.tcl
+# The detailed route of a metal-only change, which may add no cell
+METAL_ROUTE_TCL = tools/metal_route.tcl
 # Overflow, hot spot and wire length of a global route
 ROUTE_SUMMARY = grep -h -A2 -E 'GRT-(0096|9011|9012|0018)'
 # Gcell edges left with more wires than free tracks by the last global route
