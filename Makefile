@@ -16,15 +16,22 @@ ifeq ($(PWB_REVISION),prot)
 FLOW_CONFIG = flow/prot_config.mk
 BASE_RUN_DIR = build/pwb
 BASE_RESULTS = $(BASE_RUN_DIR)/orfs/results/sky130hd/pwb/base
-PROT_FLOORPLAN = $(RUN_DIR)/base/floorplan.mk $(RUN_DIR)/base/macros.tcl flow/prot_config.mk flow/prot_macros.tcl
-PROT_PLACE = $(RUN_DIR)/base/pins.tcl
+PROT_FLOORPLAN = $(RUN_DIR)/base/floorplan.mk $(RUN_DIR)/base/macros.tcl flow/prot_config.mk flow/prot_macros.tcl flow/revision_ties.tcl
+PROT_PLACE = $(RUN_DIR)/base/pins.tcl flow/spares.tcl
 ROUTE_CHECK_NAME = route_checks_prot
 HANDOFF_DIR = build/handoff/pwb_prot
 LAYOUT_IMAGE = doc/pwb_prot_layout.png
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
-# The drop's routed ECO keeps release 1.1's passes, which took it to its
-# targets (r99).
-ECO_PASSES = capture:setup:0.35 func:setup:0.35 func:size:0.2 capture:hold:0.05 func:hold:0.05
+else ifeq ($(PWB_REVISION),m1)
+# Metal revision 1 is laid out on the drop's final database, and only its
+# metal changes.
+FLOW_CONFIG = flow/prot_config.mk
+DROP_RUN_DIR = build/prot/pwb
+DROP_RESULTS = $(DROP_RUN_DIR)/orfs/results/sky130hd/pwb/base
+ROUTE_CHECK_NAME = route_checks_m1
+HANDOFF_DIR = build/handoff/pwb_prot_m1
+PROT_FLOORPLAN =
+PROT_PLACE =
 else
 PROT_FLOORPLAN =
 PROT_PLACE =
@@ -121,6 +128,7 @@ $(RUN_DIR)/synth.v: $(STAMPS)/synth.sha
 
 synth: $(RUN_DIR)/synth.v
 
+ifneq ($(PWB_REVISION),m1)
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(RUN_DIR)/synth.v $(SDC_FILES) flow/config.mk flow/floorplan.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk $(PROT_FLOORPLAN)
@@ -268,6 +276,7 @@ $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	touch $@
 
 eco: $(RUN_DIR)/eco.done
+endif
 
 # ANTENNAS
 # Diodes go in after global route and the router cures what is left. This
@@ -280,6 +289,7 @@ $(RUN_DIR)/antenna.rpt: $(ROUTED_DONE)
 
 antenna: $(RUN_DIR)/antenna.rpt
 
+ifneq ($(PWB_REVISION),m1)
 # INPUT PORT BUFFERS
 # Setup repair can take the buffer off an input port, as it did on two of
 # the drop's (r100), so the flow of each revision puts one back on every
@@ -295,6 +305,7 @@ $(RUN_DIR)/ports.done: $(STAMPS)/ports.sha $(RUN_DIR)/eco.done
 	  || { tail -5 $(ORFS_LOGS)/5_2_port_buffers.log; exit 1; }
 	grep -h 'FLW-0970\|DRT-0199' $(ORFS_LOGS)/5_2_port_buffers.log
 	touch $@
+endif
 
 # CONTACT REPAIR
 # A routed via whose cut overlaps a cell's own contact, one that the cell's
@@ -338,9 +349,17 @@ check-mcon-fails:
 	else echo "mcon_overlaps.py passed the via on the cell's contact, as it must"; fi
 
 # FILL
+ifneq ($(PWB_REVISION),m1)
 $(RUN_DIR)/fill.done: $(ROUTED_DONE)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
+else
+# Metal revision 1 keeps the drop's fill.
+$(RUN_DIR)/fill.done: $(ROUTED_DONE)
+	cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(DROP_RESULTS)/5_route.sdc $(ORFS_RESULTS)/5_route.sdc
+	touch $@
+endif
 
 fill: $(RUN_DIR)/fill.done
 
@@ -411,6 +430,40 @@ $(PROT_TB)/.applied: $(wildcard tb/*) eco/pwb_prot_tb.patch
 	patch -d $(PROT_DIR) -p1 --quiet --forward < eco/pwb_prot_tb.patch
 	touch $@
 
+# Metal revision 1 is a late change to the drop made in metal only. Its RTL
+# and testbench are patches on copies of the drop's, and its layout is a
+# script on the drop's routed database.
+M1_DIR = build/prot_m1
+M1_RTL = $(M1_DIR)/rtl
+M1_TB = $(M1_DIR)/tb
+
+$(M1_RTL)/.applied: $(PROT_RTL)/.applied eco/pwb_prot_m1_rtl.patch
+	rm -rf $(M1_RTL) && mkdir -p $(M1_DIR)
+	cp -r $(PROT_RTL) $(M1_RTL) && rm $(M1_RTL)/.applied
+	patch -d $(M1_DIR) -p1 --quiet --forward < eco/pwb_prot_m1_rtl.patch
+	touch $@
+
+$(M1_TB)/.applied: $(PROT_TB)/.applied eco/pwb_prot_m1_tb.patch
+	rm -rf $(M1_TB) && mkdir -p $(M1_DIR)
+	cp -r $(PROT_TB) $(M1_TB) && rm $(M1_TB)/.applied
+	patch -d $(M1_DIR) -p1 --quiet --forward < eco/pwb_prot_m1_tb.patch
+	touch $@
+
+m1-sources: $(M1_RTL)/.applied $(M1_TB)/.applied
+
+# The revision's layout starts from the drop's final database. Its scan
+# chains are the drop's, as the stitch reported them.
+M1_RUN_DIR = $(M1_DIR)/pwb
+M1_MAKE = $(MAKE) --no-print-directory -j1 PWB_REVISION=m1 RUN_DIR=$(M1_RUN_DIR) RTL_DIR=$(M1_RTL) \
+  THREADS=$(PROT_THREADS) DESIGN_JSON=design_prot_m1.json SIGNOFF_CONFIG=signoff/pwb_prot_m1.toml \
+  SCAN_REPORT=$(PROT_RUN_DIR)/orfs/logs/sky130hd/pwb/base/3_1_place_gp_skip_io.log
+
+m1-synth: m1-sources
+	$(M1_MAKE) synth
+
+m1-%: m1-sources prot-final
+	$(M1_MAKE) $*
+
 prot-rtl: $(PROT_RTL)/.applied
 prot-tb: $(PROT_TB)/.applied
 prot-sources: prot-rtl prot-tb
@@ -436,6 +489,28 @@ $(RUN_DIR)/base/pins.tcl: $(BASE_RUN_DIR)/placed.def flow/base_layout.tcl
 	PWB_ODB=$(BASE_RESULTS)/3_place.odb PWB_BASE_PART=pins PWB_BASE_OUT=$@ \
 	  $(PNR_EXE) -exit -no_init -threads 1 flow/base_layout.tcl > $(RUN_DIR)/base/pins.log 2>&1 \
 	  || { tail -5 $(RUN_DIR)/base/pins.log; exit 1; }
+endif
+
+ifeq ($(PWB_REVISION),m1)
+# The ECO reads the drop's final database and writes the routed database that
+# the contact repair starts from. The revision's global route is the drop's,
+# so the route checks read the drop's global-route log and congestion report.
+$(RUN_DIR)/base/floorplan.mk: $(DROP_RUN_DIR)/base/floorplan.mk
+	@mkdir -p $(@D)
+	cp $(DROP_RUN_DIR)/base/floorplan.mk $(DROP_RUN_DIR)/base/macros.tcl $(DROP_RUN_DIR)/base/pins.tcl $(@D)/
+
+$(STAMPS)/ports.sha: FORCE
+	$(call stamp,$(DROP_RUN_DIR)/final.def flow/metal_eco.tcl flow/cut_resistance.tcl $(METAL_ROUTE_TCL),)
+
+$(RUN_DIR)/ports.done: $(STAMPS)/ports.sha | views $(RUN_DIR)/base/floorplan.mk
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS)
+	PWB_ODB_IN=$(DROP_RESULTS)/6_final.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb PWB_METAL_ROUTE_TCL=$(METAL_ROUTE_TCL) $(ECO_ENV) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/metal_eco.tcl > $(ORFS_LOGS)/5_2_metal_eco.log 2>&1 \
+	  || { tail -5 $(ORFS_LOGS)/5_2_metal_eco.log; exit 1; }
+	grep -h 'FLW-10[01][0-9]\|worst slack\|DRT-0199' $(ORFS_LOGS)/5_2_metal_eco.log
+	cp $(DROP_RUN_DIR)/orfs/logs/sky130hd/pwb/base/5_1_grt.log $(ORFS_LOGS)/5_1_grt.log
+	cp $(DROP_RUN_DIR)/orfs/reports/sky130hd/pwb/base/congestion.rpt $(ORFS_REPORTS)/congestion.rpt
+	touch $@
 endif
 
 # HAND-OFF VIEWS
@@ -489,6 +564,28 @@ check-floorplan-fails: $(RUN_DIR)/placed.def
 	  echo "check_floorplan.py found the banks moved against a bad base, as it must"; \
 	else echo "check_floorplan.py passed the banks against a bad base"; exit 1; fi
 
+# Spares of the drop, as placed and in the final layout. In metal revision 1
+# the spares that its change joined to logic are named.
+SPARES_PLACED = $(RUN_DIR)/placed.def
+SPARES_USED =
+ifeq ($(PWB_REVISION),m1)
+SPARES_PLACED = $(DROP_RUN_DIR)/placed.def
+SPARES_USED = --used "$$(awk -F'\t' 'NR > 1 { printf "%s,", $$1 }' $(ECO_DIR)/spares_used.tsv)"
+endif
+SPARES_LEFS = --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(VIEWS)/$(SRAM).lef
+
+check-spares: $(RUN_DIR)/final.done
+	python3 scripts/check_spares.py --placed $(SPARES_PLACED) --final $(RUN_DIR)/final.def $(SPARES_LEFS) $(SPARES_USED)
+
+check-spares-fails:
+	@python3 scripts/check_spares.py --placed tests/cases/spares_placed.def --final tests/cases/spares_placed.def \
+	  --min-groups 2 $(SPARES_LEFS) > $(RUN_DIR)/spares_good.txt
+	@python3 scripts/check_spares.py --placed tests/cases/spares_placed.def --final tests/cases/spares_moved.def \
+	  --min-groups 2 $(SPARES_LEFS) > $(RUN_DIR)/spares_moved.txt || true
+	@if grep -q '^FAIL  spare_g00_nand2 moved' $(RUN_DIR)/spares_moved.txt; then \
+	  echo "check_spares.py refused the moved spare, as it must"; \
+	else echo "check_spares.py passed a moved spare"; exit 1; fi
+
 early: $(RUN_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/placed.def --out $(CHECK_OUT)signoff_early
 
@@ -518,10 +615,11 @@ CI_CHECKS = test-model place check-floorplan check-floorplan-fails check-mcon-fa
   check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks \
   equiv-final check-scan-final check-base-protection-space check-base-protection-space-fails
 PROT_CI_CHECKS = place check-floorplan check-reset-x check-scan early route-checks \
-  equiv-final check-scan-final
+  equiv-final check-scan-final check-spares check-spares-fails
+M1_CI_CHECKS = route-checks equiv-final check-scan-final check-spares
 
 ci:
-	$(MAKE) --no-print-directory -j4 ci-base ci-base-function ci-prot ci-prot-function
+	$(MAKE) --no-print-directory -j5 ci-base ci-base-function ci-prot ci-prot-function ci-m1-function
 
 ci-base-function:
 	$(MAKE) --no-print-directory -j1 function
@@ -529,39 +627,49 @@ ci-base-function:
 ci-base: $(RUN_DIR)/placed.def
 	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
 
-ci-prot: prot-sources prot-synth $(RUN_DIR)/placed.def
+# Metal revision 1 starts once the drop's final database is written.
+ci-prot: prot-sources prot-synth m1-sources $(RUN_DIR)/placed.def
 	$(PROT_MAKE) $(PROT_CI_CHECKS)
+	$(M1_MAKE) $(M1_CI_CHECKS)
 
 ci-prot-function: prot-sources
 	$(PROT_MAKE) function
 
+ci-m1-function: m1-sources
+	$(M1_MAKE) function
+
 clean:
-	rm -rf $(RUN_DIR) $(PROT_DIR)
+	rm -rf $(RUN_DIR) $(PROT_DIR) $(M1_DIR)
 
 # SIGN-OFF
-# Both revisions rebuilt from nothing to GDS, then the project's own checks
-# and the whole sign-off run of each, one after the other. Every part runs
-# even when an earlier one fails.
+# The base, the drop and its metal revision 1 rebuilt from nothing to GDS,
+# then the project's own checks and the whole sign-off run of each, one after
+# the other. Every part runs even when an earlier one fails.
 SIGNOFF_OUT = build/signoff
 PROT_SIGNOFF_OUT = build/signoff_prot
+M1_SIGNOFF_OUT = build/signoff_prot_m1
 # make signoff SIGNOFF_FLAGS=--release applies the release bars, which
 # compare with the recorded figures and so cannot record them.
 SIGNOFF_FLAGS ?=
 LAYOUT_CHECKS = check-floorplan check-scan-final check-reset-x check-reset-x-final
+M1_LAYOUT_CHECKS = check-scan-final check-reset-x-rtl check-reset-x-synth check-reset-x-final check-spares
 
 signoff:
-	rm -rf $(RUN_DIR) $(PROT_DIR) $(SIGNOFF_OUT) $(PROT_SIGNOFF_OUT)
+	rm -rf $(RUN_DIR) $(PROT_DIR) $(M1_DIR) $(SIGNOFF_OUT) $(PROT_SIGNOFF_OUT) $(M1_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory -j2 final prot-final
+	$(MAKE) --no-print-directory -j2 m1-final m1-synth
 	status=0; \
 	$(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) check-base-protection-space || status=1; \
-	$(PROT_MAKE) -k $(LAYOUT_CHECKS) || status=1; \
+	$(PROT_MAKE) -k $(LAYOUT_CHECKS) check-spares || status=1; \
+	$(M1_MAKE) -k $(M1_LAYOUT_CHECKS) || status=1; \
 	signoff run signoff/pwb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/pwb_prot.toml $(SIGNOFF_FLAGS) --out $(PROT_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/pwb_prot_m1.toml $(SIGNOFF_FLAGS) --out $(M1_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # LAYOUT SIGN-OFF CHECKS
 signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
-.PHONY: views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails check-mcon-fails early clean prot-rtl prot-tb prot-sources prot-synth \
+.PHONY: m1-sources m1-synth check-spares check-spares-fails ci-m1-function views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails check-mcon-fails early clean prot-rtl prot-tb prot-sources prot-synth \
   test-model bench function ci ci-base ci-base-function ci-prot ci-prot-function handoff-views

@@ -109,7 +109,9 @@ def main():
         if instance is None:
             return cannot_run(label, f"no scan flop in {args.netlist}")
 
-    scan_flops = len(SCAN_PIN.findall(netlist.read_text()))
+    # Spare flops stand outside the chains, their scan input on their group's tie
+    scan_flops = len([net for net in SCAN_PIN.findall(netlist.read_text())
+                      if not re.fullmatch(r"\s*\\?spare_g\d+_tie_low\s*", net)])
 
     # SIMULATION
     cycles = max(expected.values()) + args.extra_cycles
