@@ -74,3 +74,33 @@ check-scan-fails: $(PLACED_NETLIST)
 
 .PHONY: check-reset-x check-reset-x-rtl check-reset-x-synth check-reset-x-placed check-reset-x-final \
   check-reset-x-fails check-scan check-scan-final check-scan-fails
+
+# METAL REVISION 1 RUNS ON METAL REVISION 0
+# Revision 1's directed runs for its stall rule must fail on revision 0's RTL, each at its
+# check of that rule. M1_TESTS_RTL=build/prot_m1/rtl runs them where they pass, so that
+# this check is seen to fail.
+M1_TESTS = wake_rx_active wake_member_move wake_last_member wake_protected
+M1_TESTS_RTL ?= $(PROT_RTL)
+M1_TESTS_DIR = $(M1_DIR)/checks/m1_tests_fail
+
+check-m1-tests-fail: $(PROT_RTL)/.applied $(M1_RTL)/.applied $(M1_TB)/.applied
+	@rm -rf $(M1_TESTS_DIR) && mkdir -p $(M1_TESTS_DIR)
+	@{ realpath $(M1_TESTS_RTL)/pwb_pkg.sv; \
+	  ls $(M1_TESTS_RTL)/*.sv | grep -v -e '/pwb_pkg\.sv$$' -e '/pwb\.sv$$' | xargs realpath; \
+	  realpath $(M1_TESTS_RTL)/pwb.sv $(M1_TB)/pwb_tb_pkg.sv $(M1_TB)/pwb_directed_tb.sv; } > $(M1_TESTS_DIR)/files.f
+	@status=0; \
+	for test in $(M1_TESTS); do \
+	  log=$(M1_TESTS_DIR)/$$test.log; \
+	  $(CHECK_SIM) --top pwb_directed_tb -f $(M1_TESTS_DIR)/files.f +test=$$test +period_ns=9.3 > $$log 2>&1; \
+	  if grep -qx 'BENCH PASS' $$log; then \
+	    echo "$$test passed on $(M1_TESTS_RTL)"; status=1; \
+	  elif grep -q '^ERROR.*(Metal revisions)$$' $$log; then \
+	    echo "$$test failed on $(M1_TESTS_RTL) at: $$(grep -m 1 '^ERROR.*(Metal revisions)$$' $$log)"; \
+	  else \
+	    echo "$$test failed on $(M1_TESTS_RTL), but not at its check of the stall rule:"; grep -m 3 '^ERROR' $$log; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "every metal revision 1 run fails on $(M1_TESTS_RTL)"; \
+	else echo "a metal revision 1 run did not fail on $(M1_TESTS_RTL) at its check"; exit 1; fi
+
+.PHONY: check-m1-tests-fail
