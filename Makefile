@@ -636,6 +636,7 @@ ci-prot-function: prot-sources
 	$(PROT_MAKE) function
 
 ci-m1-function: m1-sources
+	$(MAKE) --no-print-directory check-m1-tests-fail
 	$(M1_MAKE) function
 
 clean:

@@ -161,3 +161,96 @@ Not covered
 * An earlier fragment that commits after the current fragment has started, which must be discarded
   as stale. The main bench covers it in its ``reorder`` run.
 * ``DELAY_LAST`` bits 15:0 after a range clear, whose value is not given.
+
+Metal revision 1
+----------------
+
+Metal revision 1 of the protection revision ends every bundle's stall on each APB write
+(*Rankweil-PWB interface*, *Metal revisions*). Its testbench is a patch to the drop's
+(``eco/pwb_prot_m1_tb.patch``), which ``make m1-sources`` applies in ``build/prot_m1/tb``. The
+patch adds the four runs below to this bench and changes one check of the main bench, whose
+``registers`` run expects ``CAPS`` bits 15:12 to read 1. The drop's bench expects 0 there. The
+runs stand in the directed bench's list in ``signoff/pwb_prot_m1.toml``, so the bench check does
+not run them and ``--only coverage`` or ``--only mutants`` does.
+
+Each run brings a bundle to a stall with ``WAIT_LIMIT`` at 0. The awaited member lacks the
+fragment of the expected word, and every other active member holds a later fragment. A write of
+the awaited member's own ``MEMBER_CTRL`` value must then leave the bundle stalled, with no word
+shown. After the write that takes the member out, the first lost word must be shown no later
+than 8 ``clk`` cycles after the write completes, counted from the ``pclk`` edge that samples
+``apb_pready``. We derive the bound as follows:
+
+* The stall ends before the write completes.
+* The scheduler takes the bundle within four edges, since at most three other bundles come
+  first.
+* The word reaches the output register four edges after that.
+
+All 16 words of the missing fragment must then show ``PATTERN`` with ``tdm_out_lost``, the
+holders' fragments must follow in order, and ``LOST`` and ``RX_STATE`` are compared exactly. On
+the RTL the first lost word is shown 5 to 7 cycles before the completion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it checks
+   * - ``wake_rx_active``
+     - Bundle 0 with members 2 and 3, protection off. The stall ends when ``rx_active`` of member
+       2 is cleared, and again, once member 2 is back, when its ``enable`` is cleared. Member 2
+       then returns and four fragments play without loss.
+   * - ``wake_member_move``
+     - Member 2 is moved from bundle 0 to bundle 1 while bundle 0 waits for it and bundle 1 waits
+       with both its members empty. Bundle 0, which the member named before the write, must
+       declare the word lost within the bound. Bundle 1 must show no word and keep its expected
+       number, and afterwards plays fragments of member 2 and of its own members.
+   * - ``wake_last_member``
+     - Bundle 2 with members 8 and 9. The stall on member 8 ends as in ``wake_rx_active``. Member
+       9, the last active member, holds nothing and is then removed. Over 600 cycles and four
+       more writes, bundle 2 must show no word and keep ``RX_STATE`` and ``LOST``. A fragment
+       offered on member 9 after its return plays, and a ``WAIT_LIMIT`` of 50 written with no
+       active member declares words lost.
+   * - ``wake_protected``
+     - Protection on in bundles 0 and 1, every member in service from its headers in start-up,
+       ``LOP_TIME`` at 0. Member 2 is moved from bundle 0 to bundle 1: bundle 0 loses the word
+       within the bound, member 2 shows out of service and in standby, and bundle 1 shows no
+       word. ``rx_active`` of member 3 is cleared, with the same bound. Member 4, the last active
+       member, is removed: ``FLUSH_STATUS`` must show member 4 alone, and ``RX_STATE`` start-up
+       and ``RESTARTS`` 1 after the write. The bundle then starts again from members 3 and 4,
+       which are back in service.
+
+The four runs take 1,500 to 3,000 cycles each, under half a second together in Verilator.
+
+On metal revision 0 every run fails at its first write that takes an awaited member out, with an
+error that ends in "(Metal revisions)". ``make check-m1-tests-fail`` runs the four runs in the
+four-state simulator on revision 0's RTL with revision 1's bench, and fails unless each of them
+fails there with that error. With ``M1_TESTS_RTL=build/prot_m1/rtl`` the check itself fails,
+because the runs pass. The moves in ``wake_member_move`` and ``wake_protected`` also fail on a
+pick that wakes only the bundle that the member names after the write (design review ER-4). We
+tried such a pick in a copy of the RTL outside the repository, on which ``wake_rx_active`` and
+``wake_last_member`` passed and both moves failed.
+
+Some steps pass on both metal revisions, and the runs keep them to check that the change left
+those rules alone:
+
+* With protection off, a bundle left with no active member stalls again in both.
+* With protection on, a member flushed by a write leaves service with an empty ring, so it enters
+  standby, which already ends its bundle's stall in metal revision 0. Clearing ``rx_active`` of
+  the awaited member therefore ends the stall in both revisions.
+* A playing bundle with protection on and no active member returns to start-up in both.
+
+The main bench has no model of the stall. Its receive scoreboard accepts a lost word only for a
+fragment that was dropped, sent on a member that was flushed or marked as possibly lost, so it
+holds under either rule. Its runs pass unchanged on revision 1, also with other seeds and with
+``+chaos``.
+
+The bench takes these readings where the interface note leaves a choice:
+
+* A write is taken by the core no earlier than its setup phase, so a lost word shown before that
+  fails the run.
+* The note counts the wait "from the stall" and does not say whether a stall that comes back
+  after a write starts the count again. Every stall that a write ends here has ``WAIT_LIMIT`` at
+  0, and the limit of 50 in ``wake_last_member`` is written after the bundle has waited longer
+  than 50 cycles under either reading.
+* The return to start-up "within 8 cycles" is checked by reading ``RX_STATE`` after the write,
+  which reaches the core more than 8 cycles after the write was taken.
