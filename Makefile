@@ -22,6 +22,11 @@ ROUTE_CHECK_NAME = route_checks_prot
 HANDOFF_DIR = build/handoff/pwb_prot
 LAYOUT_IMAGE = doc/pwb_prot_layout.png
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
+# The drop's routed ECO starts with a sizing pass in the capture mode: its
+# reset tree missed the test modes' bound by 1.22 ns after routing, and the
+# capture setup pass's new buffers lengthened it to -1.505 ns, where sizing
+# alone took it to -0.129 ns and the setup pass after it to +0.011 ns (r122).
+ECO_PASSES = capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
 # metal changes.

@@ -8,11 +8,27 @@ export PWB_BASE_MACROS = $(RUN_DIR)/base/macros.tcl
 export PWB_BASE_PINS = $(RUN_DIR)/base/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prot_macros.tcl
 # The drop keeps release 1.1's rows, which end only where they enter the
-# keep-out itself. Its router reached the pins under the obstructions' south
-# edge with no violation (r100), and with that row ended as in the base, the
-# drop's placement moved and its global-route stage left 36 gcell edges short
-# (r108).
+# keep-out itself. With the row under the obstructions ended as in the base,
+# three global-route trials with the spares in place left 55, 13 and 1,313
+# gcell edges short, the last two with a density guide over the band under
+# the keep-out, and these rows none (r117 to r120). Its router reached the
+# pins under the obstructions' south edge with no violation (r100).
 export PWB_ROW_TRIM = keepout
+
+# GLOBAL ROUTE
+# The drop's timing is repaired after detailed routing alone, on extracted
+# parasitics. With the spares in place the global-route stage's repair read
+# the test modes' reset paths 2.8 ns short by its estimate and added 3,180
+# buffers and 40,000 um2 of cell area, which took the drop over its
+# utilization goal (r120), and its reroutes left the short gcell edges of
+# r117 to r119.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# METAL REVISION AND SPARE CELLS
+# The drop's base layers go to masks, so it carries spare cells and metal
+# revision ties for changes in metal only.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_ties.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
 
 # CHANNEL GUIDES
 # The drop takes the base's guide boxes, each with the density of its kind,
