@@ -343,3 +343,60 @@ planned is not made yet.
        ``WAIT_LIMIT`` at 0 (PR-2).
      - protection bench run ``prot_ring_fill``, at ``WAIT_LIMIT`` 0 and T = 418, where no
        fragment may be refused
+
+Spare cells and metal revision 1
+--------------------------------
+
+The plan for the drop's spare cells, its metal revision field and metal revision 1 was reviewed in
+the same way before its scripts and patches were written, and raised ER-1 to ER-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ER-1
+     - Spare cells at 1% of cell area break the drop's utilization goal of at most 60% of the free
+       area (932,357 um2): release 1.1's drop stands at 921,530 um2, and 150 groups of about 100
+       um2 give 60.27%.
+     - critical
+     - 56 groups of about 80 um2 (4,572 um2 in all) on a 162.9 by 136.8 um grid over the logic
+       band, every point of which lies within 106 um of a group; the goal is not widened.
+     - ``check-spares`` in CI (groups, area with and without spares, reach); sign-off's goal check
+       on the drop (r128)
+   * - ER-2
+     - The row trimmed under the keep-out's obstructions left the drop 36 gcell edges short once
+       (r108), and fixed spares move the placement again.
+     - high
+     - Three global-route trials with the spares in place and the row trimmed left 55, 13 and
+       1,313 edges short (r117 to r119), so release 1.1's rows stay; with them none is short.
+     - runs r117 to r121; route checks in CI
+   * - ER-3
+     - A new met2 route into a spare gate can break the antenna rule, and the usual cure adds a
+       diode cell, which a metal-only change may not.
+     - high
+     - Two diode cells with open pins in every group. The ECO's router cures antennas with metal
+       bridges alone, and a net still over the rule is joined to the nearest spare diode.
+     - ``flow/metal_eco.tcl`` fails on an added cell (it caught a router diode in its first
+       trial); sign-off's antenna and frozen checks on metal revision 1 (r129)
+   * - ER-4
+     - Member 5 moves from bundle 0 to bundle 1: a wake looked up by the member's current bundle
+       wakes bundle 1 and leaves bundle 0 stalled, and a bundle whose last active member is
+       removed stalls again. A test that only clears ``rx_active`` passes either way.
+     - high
+     - Every register write, once acknowledged in the core, ends every bundle's stall. The
+       interface note states the outcome for a bundle with no active member.
+     - directed runs ``wake_rx_active``, ``wake_member_move``, ``wake_last_member`` and
+       ``wake_protected``; ``check-m1-tests-fail`` shows each fails on metal revision 0's RTL
+   * - ER-5
+     - With ``CAPS`` bits 15:12 reading 0, synthesis folds them, so a tie cell alone changes
+       nothing and equivalence with the revision-1 RTL fails.
+     - high
+     - Each bit is a kept and2 of its own tie cell and the ``CAPS`` word select, marked dont_touch
+       before the tie repair.
+     - bench run ``registers`` reads ``CAPS`` in both metal revisions; sign-off's equiv and rtl
+       checks on metal revision 1 (r129)

@@ -542,8 +542,10 @@ No ring is flushed on the way.
 
 Everything in the sections above holds for the protection revision, which has no port of its own.
 Protection is turned on for each bundle by ``PROT_CTRL.enable``. While it is off in every bundle,
-as after reset, the protection revision behaves exactly as the base revision at every port, and
-only ``CAPS`` bits 31:24, which read 1, and the registers marked (P) differ. The rules below apply
+as after reset, metal revision 0 of the protection revision behaves exactly as the base revision
+at every port, and only ``CAPS`` bits 31:24, which read 1, and the registers marked (P) differ.
+Metal revision 1 also differs in ``CAPS`` bits 15:12 and in the one case given under *Metal
+revisions*. The rules below apply
 to the members of a bundle whose protection is on, and hitless operation needs the settings given
 under *Settings* below.
 
@@ -935,8 +937,10 @@ before the write completes on the APB side, and the bundle is scheduled again by
 Its next pick applies the match, loss and lead rules to the members that are then active. In
 particular, a write that flushes a member ends the stall of the bundle that the member named before
 the write. When another active member of that bundle holds a later fragment, the missing word is
-declared lost at once and the bundle plays on. A bundle that has no reason to advance at its next
-pick stalls again there, with no effect at the ports.
+declared lost at once and the bundle plays on, and the lost word leaves on ``tdm_out`` within 8
+cycles of the write's completion on the APB side while the bundle's ``tdm_out_ready`` bit is high.
+A bundle that has no reason to advance at its next pick stalls again there, with no effect at the
+ports, and its wait goes on counting from the first stall.
 
 A bundle left with no active member behaves as follows once its stall has ended:
 

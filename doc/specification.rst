@@ -1221,6 +1221,58 @@ drop's placement and left 36 gcell edges short (r108), and the base's second fun
 Placed, the drop fills 58.2% of the free area (903,638 of 1,553,928 um2), against 53.5% for release
 1.1's base and 53.2% for release 1.2's.
 
+Spare cells and metal revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop's base layers go to masks, so a change after them must be made in metal. Its layout
+therefore holds spare cells and a metal revision field, and metal revision 1 is made that way
+(*Metal revision 1* below).
+
+Each spare group holds a two-input NAND, NOR, AND and OR, an inverter, a 2:1 mux, an a21oi, an
+o21ai, an XOR, a buf_1 and a buf_4, two diode cells and its own conb_1 tie, and every fourth group
+also a scan flop with reset (sdfrtp_1). The inputs are tied to the group's LO output, the outputs
+and the diodes' pins are left open, and the flops are off the clock tree and outside the scan
+chains. ``flow/spares.tcl`` places 56 groups before global placement, on a grid of 17 columns by 4
+rows over the logic band (162.9 by 136.8 um), less the 12 places under the keep-out, and fixes
+them. Every point of the band then lies within 106 um of a group. The channels beside the banks
+get none, because their rows lie under the channel guides' soft blockages, and the gap rows and
+the south channel, which hold 1.4% of the cells, lie up to 1,490 um from a group. The spares are
+named ``spare_gNN_KIND``, are dont_touch and fixed, and take 798 cells and 4,572 um2.
+
+The count follows from the drop's utilization goal of at most 60% of the free area (932,357 um2),
+which sign-off's cell area counts with the spares. Release 1.1's drop stood at 921,530 um2, so 56
+groups of about 80 um2 leave about 6,000 um2 for both routed ECO passes. The pitch follows from
+the distance a spare may sit from the logic it joins. A spare gate 100 um away adds about 1.0 ns
+at the slow corner (a spare or2_1 that drove 97 um of wire back to its load took 1.017 ns in
+r127), so a join needs 1.5 ns of setup slack, and a group within about 115 um of every gate keeps
+that cost bounded at 9.30 ns.
+
+``CAPS`` bits 15:12 read the metal revision. Each bit is an and2_1 of one output of its own conb_1
+and the ``CAPS`` word select, instantiated in ``pwb_metal_revision``, so synthesis keeps a gate
+that it cannot fold, and a read of any other register is not affected. Metal revision 0 takes the
+LO output. ``flow/revision_ties.tcl`` marks the eight cells dont_touch before the flow's tie
+repair, which would otherwise replace each tie cell by a new one. A change of the gate's A pin
+from LO to HI, in met1 and its vias, sets the bit.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Metal revision 1 ends every bundle's stall when the core acknowledges an APB write
+(``write_acknowledge``, the acknowledge flop ANDed with ``reg_write``), so that a bundle that
+waits for a member that a write has flushed is picked again by the rules (interface note, section
+*Metal revisions*). In the RTL the wake joins the stall flop's clear terms, off the pick loop. The
+RTL and testbench changes are ``eco/pwb_prot_m1_rtl.patch`` and ``eco/pwb_prot_m1_tb.patch``.
+
+``flow/metal_eco.tcl`` makes the change on the drop's final database. A spare and2 beside the
+acknowledge and write flops forms the wake, and a spare buf_4 of the same group drives it across
+the band. The pick loop leaves the stall flops' D inputs under 0.5 ns of slack, so each join of
+D & ~wake is pushed back through gates that drive only that path, by the gate's function, until
+each join lies on an input with at least 1.5 ns of slack. A join is a spare OR with the wake, a
+spare AND with its complement (from a spare inverter), or a spare mux that the wake switches to
+the group's tie. The revision's tie is turned over by moving one pin. The touched nets are routed
+again, antennas are cured with metal bridges or spare diodes, and the script fails if any cell
+was added, removed, moved or resized.
+
 Model check
 ~~~~~~~~~~~
 

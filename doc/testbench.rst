@@ -340,7 +340,8 @@ The bench takes these readings and checks nothing beyond them:
 
 * The reset value of ``TX_SEQ`` is not given. The bench reads it after every reset and requires a
   multiple of 16.
-* ``CAPS`` bits 15:12 are read as zero. Unlisted bits of other registers are checked only at reset,
+* ``CAPS`` bits 15:12 give the metal revision: 0 in the base revision and metal revision 0, 1 in
+  metal revision 1, whose bench expects that value. Unlisted bits of other registers are checked only at reset,
   where every RW register must read zero (``PATTERN`` all ones).
 * The reset values of the expected number in ``RX_STATE``, of ``DELAY_LAST`` bits 15:0 and of
   ``DELAY_RANGE`` are not given and not checked.
