@@ -21,6 +21,8 @@ PROT_PLACE = $(RUN_DIR)/base/pins.tcl flow/spares.tcl
 ROUTE_CHECK_NAME = route_checks_prot
 HANDOFF_DIR = build/handoff/pwb_prot
 LAYOUT_IMAGE = doc/pwb_prot_layout.png
+# The drop's picture marks each spare group, which is too small to see at its scale.
+MARK_SPARES = python3 scripts/mark_spares.py --def $(RUN_DIR)/final.def --image $(RUN_DIR)/layout.png --resolution 5.5
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
 # The drop's routed ECO starts with a sizing pass in the capture mode: its
 # reset tree missed the test modes' bound by 1.22 ns after routing, and the
@@ -50,6 +52,7 @@ endif
 # revisions: the one with the input port buffers and the contact repair
 ROUTED_DONE = $(RUN_DIR)/mcon.done
 HANDOFF_DIR ?= build/handoff/pwb
+MARK_SPARES ?=
 LAYOUT_IMAGE ?= doc/pwb_layout.png
 
 include tools/tools.mk
@@ -132,6 +135,12 @@ $(RUN_DIR)/synth.v: $(STAMPS)/synth.sha
 	  --lib $(VIEWS)/$(SRAM).lib $(SYNTH_DIR)/units.v | tee $(SYNTH_DIR)/units.txt
 
 synth: $(RUN_DIR)/synth.v
+
+# Settings of the routed ECO stages, which metal revision 1 shares
+ECO_DIR = $(RUN_DIR)/eco
+ECO_ENV = PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
+  PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib \
+  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
 ifneq ($(PWB_REVISION),m1)
 # FLOORPLAN
@@ -227,7 +236,6 @@ route: $(RUN_DIR)/route.done
 # ROUTED ECO
 # The last setup misses are repaired on the routed database. The ECO reads
 # the router's database and writes the one that fill starts from.
-ECO_DIR = $(RUN_DIR)/eco
 # Each pass is mode:check:margin. The setup passes aim 0.35 ns past zero,
 # because sign-off read the worst paths of r70 and r71 0.2 ns short where the
 # flow's timer had them met: the test modes' reset paths, and the read chain
@@ -241,10 +249,6 @@ ECO_DIR = $(RUN_DIR)/eco
 # sign-off read +0.125 ns on the read chain into the playout (r107); the two
 # passes end at +0.296 ns and sign-off reads +0.317 ns (r109).
 ECO_PASSES ?= capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05
-
-ECO_ENV = PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
-  PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib \
-  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # A setup pass is kept only if the functional and capture modes together did
 # not fall further short of the passes' 0.35 ns target: the changed nets'
@@ -525,6 +529,7 @@ endif
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory prot-handoff-views
+	$(MAKE) --no-print-directory m1-handoff-views
 
 handoff-views: $(RUN_DIR)/final.done
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -549,6 +554,7 @@ $(LAYOUT_IMAGE): $(RUN_DIR)/placed.def $(wildcard $(RUN_DIR)/final.done) flow/la
 	  PWB_DEF=$$(if [ -f $(RUN_DIR)/final.done ]; then echo $(RUN_DIR)/final.def; else echo $(RUN_DIR)/placed.def; fi) \
 	  PWB_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef" \
 	  openroad -exit -no_init -no_splash flow/layout_image.tcl > $(RUN_DIR)/layout_image.log 2>&1
+	$(MARK_SPARES)
 	cp $(RUN_DIR)/layout.png $@
 
 layout-image: $(LAYOUT_IMAGE)
@@ -640,6 +646,11 @@ ci-prot: prot-sources prot-synth m1-sources $(RUN_DIR)/placed.def
 ci-prot-function: prot-sources
 	$(PROT_MAKE) function
 
+# The layers in which metal revision 1's GDS differs from the drop's, shape
+# by shape; it takes about 20 minutes and runs outside CI.
+m1-layer-diff:
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(PROT_RUN_DIR)/final.gds $(M1_RUN_DIR)/final.gds | tee $(M1_RUN_DIR)/layer_diff.txt
+
 ci-m1-function: m1-sources
 	$(MAKE) --no-print-directory check-m1-tests-fail
 	$(M1_MAKE) function
@@ -677,5 +688,5 @@ signoff:
 signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
-.PHONY: m1-sources m1-synth check-spares check-spares-fails ci-m1-function views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails check-mcon-fails early clean prot-rtl prot-tb prot-sources prot-synth \
+.PHONY: m1-layer-diff m1-sources m1-synth check-spares check-spares-fails ci-m1-function views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails check-mcon-fails early clean prot-rtl prot-tb prot-sources prot-synth \
   test-model bench function ci ci-base ci-base-function ci-prot ci-prot-function handoff-views

@@ -114,3 +114,16 @@ r113,2026-12-24,bbaebef,sign-off,0.189,0.00,0.129,0,0,833059,83094,17,whole run 
 r114,2026-12-24,8dd4428,release,0.189,0.00,0.129,0,0,833059,83094,17,release bars on r113's build; own runs catch 28 of 30 and 19 of 20 mutants with lines 99.6% and branches 99.2%; SIGNOFF PASS pwb
 r115,2026-12-24,e31e8ff,sign-off,0.189,0.00,0.129,0,0,833059,83094,17,make signoff from a clean checkout: base final DEF equal to r113's; every own check passed; SIGNOFF PASS pwb with the record check
 r116,2026-12-24,e31e8ff,sign-off,0.354,0.00,0.108,0,0,921530,91532,17,make signoff from a clean checkout: the drop's final DEF equal to release 1.1's; SIGNOFF PASS pwb_prot
+r117,2026-12-24,uncommitted,global route,,,,55,,,,17,drop with the spares and the row under the keep-out's obstructions trimmed; none short after the first route and 55 after the stage's repair; a placement density of 0.60 in place of 0.62 gave the same placement
+r118,2026-12-24,uncommitted,global route,,,,13,,,,17,r117 with a 50% density guide over the band under the keep-out; the band there fell from 47.7% to 31.9% full and the edges moved west
+r119,2026-12-24,uncommitted,global route,,,,1313,,,,17,r117 with the guide at 65%; the global-route stage's repair took the band at (496.8 759.0) um to 175%; third trial with the row trimmed: release 1.1's rows stay
+r120,2026-12-24,uncommitted,final,-0.421,,0.078,0,0,956214,94783,17,drop with the spares on release 1.1's rows: none short; the global-route repair added 3180 buffers and 40000 um2 (61.5% of the free area) and the trackers' offer paths end at -0.421 ns
+r121,2026-12-24,uncommitted,final,-0.519,,0.136,0,0,918876,91538,17,r120 without the global-route stage's repair: 59.1% of the free area; the test modes' reset tree at -1.222 ns which the capture setup pass lengthened to -1.505 ns
+r122,2026-12-24,db4e405,final,-0.757,,0.126,0,0,919880,91627,17,r121 with a capture sizing pass ahead of the capture setup pass: test modes -1.222 to +0.011 ns; functional passes dropped at -0.755 ns; the drop's metal revision 0 (final DEF 8efb1f90)
+r123,2026-12-24,uncommitted,final,-0.750,,0.126,0,0,,,17,r120 with the repair's end share at 10% and at 0%: the same layout both times and no gain
+r124,2026-12-24,8dd4428,final,0.258,,0.138,0,0,,,17,release 1.2 rebuilt: final DEF equal to release 1.1's drop (d59b2151); its global-route repair added 1113 buffers and +0.3% area
+r125,2026-12-24,uncommitted,final,-0.071,,0.111,0,0,,,17,the drop's new netlist without the spares and without the global-route repair
+r126,2026-12-24,uncommitted,final,-0.246,,0.137,0,0,,,17,the drop's new netlist without the spares with the global-route repair
+r127,2026-12-24,uncommitted,eco,-0.421,,,0,0,,,17,first metal revision 1 ECO on r120's database: 5 spares joined at 2.6 to 4.2 ns of slack; worst slack unchanged; no router violation; a router diode in the first try was refused
+r128,2026-12-24,db4e405,sign-off,-0.759,-18.58,0.116,0,0,919880,91627,17,whole run on r122's layout: SIGNOFF FAIL pwb_prot on slack and slew (listed) and on the record; frozen passed apart (its first try read the base's DEF while it was written); IR 2.51%; 300.97 mW
+r129,2026-12-24,M1COMMIT,sign-off,-0.759,-18.73,0.116,0,0,919880,91627,17,metal revision 1 on r122's final database with 7 spares: frozen base layers pins pin order and outline with 0 cells added removed moved or resized and 50 nets rerouted; equiv and rtl pass; SIGNOFF FAIL pwb_prot_m1 on slack and slew (listed); recorded
