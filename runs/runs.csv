@@ -126,4 +126,4 @@ r125,2026-12-24,uncommitted,final,-0.071,,0.111,0,0,,,17,the drop's new netlist 
 r126,2026-12-24,uncommitted,final,-0.246,,0.137,0,0,,,17,the drop's new netlist without the spares with the global-route repair
 r127,2026-12-24,uncommitted,eco,-0.421,,,0,0,,,17,first metal revision 1 ECO on r120's database: 5 spares joined at 2.6 to 4.2 ns of slack; worst slack unchanged; no router violation; a router diode in the first try was refused
 r128,2026-12-24,db4e405,sign-off,-0.759,-18.58,0.116,0,0,919880,91627,17,whole run on r122's layout: SIGNOFF FAIL pwb_prot on slack and slew (listed) and on the record; frozen passed apart (its first try read the base's DEF while it was written); IR 2.51%; 300.97 mW
-r129,2026-12-24,M1COMMIT,sign-off,-0.759,-18.73,0.116,0,0,919880,91627,17,metal revision 1 on r122's final database with 7 spares: frozen base layers pins pin order and outline with 0 cells added removed moved or resized and 50 nets rerouted; equiv and rtl pass; SIGNOFF FAIL pwb_prot_m1 on slack and slew (listed); recorded
+r129,2026-12-24,715fa3a,sign-off,-0.759,-18.73,0.116,0,0,919880,91627,17,metal revision 1 on r122's final database with 7 spares: frozen base layers pins pin order and outline with 0 cells added removed moved or resized and 50 nets rerouted; equiv and rtl pass; SIGNOFF FAIL pwb_prot_m1 on slack and slew (listed); recorded

@@ -90,7 +90,31 @@ drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
 Status
 ------
 
-Closed:
+Release 1.3 (commit 715fa3a, records after it) rebuilds the protection revision's tapeout
+database with 56 spare groups and a metal revision field (`CAPS` bits 15:12), as metal revision
+0, and makes metal revision 1, a change of the stall rule, on it in metal only
+([runs/r117_spares_metal_revision.rst](runs/r117_spares_metal_revision.rst)). Release 1.3 is
+**not signed off**:
+
+| figure | base (r114) | metal rev. 0 (r128) | metal rev. 1 (r129) |
+|---|---|---|---|
+| setup, functional | +0.317 ns | -0.759 ns (open) | -0.759 ns (open) |
+| setup, shift/capture | +0.189 ns | -0.041 ns (open) | -0.041 ns (open) |
+| hold, fast corner | +0.129 ns | +0.116 ns | +0.116 ns |
+| cell area with / without spares | 833,059 um2 | 919,880 / 915,308 um2 | the same |
+| utilization of the free area | 53.6% | 59.2% (goal at most 60%) | 59.2% |
+| short gcell edges, DRC, LVS, antennas | 0, 0, match, 0 | 0, 0, match, 0 | 0, 0, match, 0 |
+| IR drop / power (estimates) | 2.49% / 292.7 mW | 2.51% / 301.0 mW | 2.51% / 301.0 mW |
+| cells added, removed, moved, resized | | | 0, 0, 0, 0 (50 nets rerouted) |
+| verdict | SIGNOFF PASS | SIGNOFF FAIL (listed) | SIGNOFF FAIL (listed) |
+
+Open in release 1.3: the drop's functional setup, one test-mode reset endpoint and one slew
+limit (both revisions, in `signoff/pending`), the drop's record, `make signoff` from a clean
+checkout and the release runs (not made), and the models, which still follow the old stall rule.
+Metal revision 1's frozen, equiv, rtl, bench and gate-level checks pass. Release 1.2 stays
+buildable from its tag: `git checkout v1.2 && make signoff`. The figures below are release 1.2's.
+
+Closed in release 1.2:
 
 * Both revisions are signed off at the release bars: `SIGNOFF PASS pwb: 30 passed` (r114) and
   `SIGNOFF PASS pwb_prot: 31 passed` (r112), in every mode (func, shift, capture) at the slow,
