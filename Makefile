@@ -597,6 +597,17 @@ check-spares-fails:
 	  echo "check_spares.py refused the moved spare, as it must"; \
 	else echo "check_spares.py passed a moved spare"; exit 1; fi
 
+# A spare flop whose scan input is on no tie of its group counts as a scan
+# flop outside the chains.
+check-floorplan-spare-fails: $(RUN_DIR)/placed.def
+	@sed 's/spare_g00_tie_low/spare_g00_low/g' $(RUN_DIR)/placed.def > $(RUN_DIR)/placed_spare_untied.def
+	@python3 scripts/check_floorplan.py --def $(RUN_DIR)/placed_spare_untied.def --config flow/config.mk \
+	  $(FLOORPLAN_CHECK_ARGS) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(VIEWS)/$(SRAM).lef \
+	  > $(RUN_DIR)/floorplan_spare_untied.txt || true
+	@if grep -q '^FAIL  scan balance: .* 1 scan flops in no chain' $(RUN_DIR)/floorplan_spare_untied.txt; then \
+	  echo "check_floorplan.py counted the untied spare flop outside the chains, as it must"; \
+	else echo "check_floorplan.py passed an untied spare flop"; exit 1; fi
+
 early: $(RUN_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/placed.def --out $(CHECK_OUT)signoff_early
 
@@ -625,7 +636,7 @@ function:
 CI_CHECKS = test-model place check-floorplan check-floorplan-fails check-mcon-fails \
   check-reset-x check-reset-x-fails check-scan check-scan-fails early route-checks \
   equiv-final check-scan-final check-base-protection-space check-base-protection-space-fails
-PROT_CI_CHECKS = place check-floorplan check-reset-x check-scan early route-checks \
+PROT_CI_CHECKS = place check-floorplan check-floorplan-spare-fails check-reset-x check-scan early route-checks \
   equiv-final check-scan-final check-spares check-spares-fails
 M1_CI_CHECKS = route-checks equiv-final check-scan-final check-spares
 
@@ -688,5 +699,5 @@ signoff:
 signoff-layout: $(RUN_DIR)/final.done
 	signoff run signoff/pwb.toml --only slack,electrical,clocks,routing,antenna --out build/signoff_layout
 
-.PHONY: m1-layer-diff m1-sources m1-synth check-spares check-spares-fails ci-m1-function views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails check-mcon-fails early clean prot-rtl prot-tb prot-sources prot-synth \
+.PHONY: m1-layer-diff m1-sources m1-synth check-spares check-spares-fails check-floorplan-spare-fails ci-m1-function views synth floorplan place congestion cts groute route antenna eco fill final route-checks handoff layout-image signoff signoff-layout check-floorplan check-floorplan-fails check-mcon-fails early clean prot-rtl prot-tb prot-sources prot-synth \
   test-model bench function ci ci-base ci-base-function ci-prot ci-prot-function handoff-views

@@ -485,11 +485,19 @@ def main():
         if last and re.search(r'(^|[./])stage1(\$|$)', last):
             problems.append(f'chain {chain} ends on synchronizer stage {last}')
         chains.append(length)
-    loose = len(scan_flops - chained)
+    # A spare flop stands outside the chains, its scan input on the tie net of
+    # its own group (spare_gNN_tie_low); any other loose scan flop fails.
+    spares = set()
+    for name in scan_flops - chained:
+        group = re.fullmatch(r'spare_g(\d+)_\w+', name)
+        if group and pin_net.get((name, 'SCD')) == f'spare_g{group.group(1)}_tie_low':
+            spares.add(name)
+    loose = len(scan_flops - chained - spares)
     report.check('scan chains', chain_count == 8 and not problems and len(chains) == 8,
                  f'{len(chains)} chains of {chains}; {problems[:3]}')
     report.check('scan balance', chains and max(chains) - min(chains) <= 1 and loose == 0,
-                 f'lengths {min(chains, default=0)} to {max(chains, default=0)}, {loose} scan flops in no chain')
+                 f'lengths {min(chains, default=0)} to {max(chains, default=0)}, {loose} scan flops in no chain, '
+                 f'{len(spares)} spare flops on their ties')
 
     # BASE REVISION
     # Every bank keeps its origin and orientation, the keep-out and the other
