@@ -24,11 +24,18 @@ LAYOUT_IMAGE = doc/pwb_prot_layout.png
 # The drop's picture marks each spare group, which is too small to see at its scale.
 MARK_SPARES = python3 scripts/mark_spares.py --def $(RUN_DIR)/final.def --image $(RUN_DIR)/layout.png --resolution 5.5
 FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
-# The drop's routed ECO starts with a sizing pass in the capture mode: its
-# reset tree missed the test modes' bound by 1.22 ns after routing, and the
-# capture setup pass's new buffers lengthened it to -1.505 ns, where sizing
-# alone took it to -0.129 ns and the setup pass after it to +0.011 ns (r122).
-ECO_PASSES = capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05
+# The drop's routed ECO first moves the cells whose pins under the keep-out's
+# obstructions the router could not reach (r133). A sizing pass in the
+# capture mode follows: the test modes' reset tree missed its bound by 1.22 ns
+# after routing, and the capture setup pass's new buffers lengthened it to
+# -1.505 ns, where sizing alone took it to -0.129 ns (r122). The limits pass
+# repairs slew and load with the design repair and stands only if both modes
+# keep positive slack; its buffers on the reset nets took the test modes'
+# reset bound to -1.06 ns (r135), so it has been dropped since (r136 to r138).
+# The driver repair lists nets at 0.9 ns, since sign-off's extraction read the
+# slew of a port's net 7% above the flow's (1.235 against 1.15 ns, r133).
+ECO_SLEW_LISTING = 0.9
+ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 func:limits:0 capture:hold:0.05 func:hold:0.05
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
 # metal changes.
@@ -139,8 +146,9 @@ synth: $(RUN_DIR)/synth.v
 # Settings of the routed ECO stages, which metal revision 1 shares
 ECO_DIR = $(RUN_DIR)/eco
 ECO_ENV = PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
+  PWB_ROUTE_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc_before_eco.rpt \
   PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib \
-  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PWB_ECO_SLEW_LISTING=$(ECO_SLEW_LISTING)
 
 ifneq ($(PWB_REVISION),m1)
 # FLOORPLAN
@@ -229,6 +237,7 @@ $(RUN_DIR)/route.done: $(STAMPS)/route.sha $(RUN_DIR)/groute.done
 	rm -f $(RUN_DIR)/eco.done
 	$(ORFS) do-5_2_route
 	cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_before_eco.odb
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/5_route_drc_before_eco.rpt
 	touch $@
 
 route: $(RUN_DIR)/route.done
@@ -257,9 +266,12 @@ ECO_TARGET = 0.35
 eco_score = for mode in func capture; do PWB_ODB=$(1) PWB_ECO_MODE=$$mode $(ECO_ENV) \
   $(PNR_EXE) -exit -no_init -threads 4 flow/eco_score.tcl 2>&1 | awk '/^ECO_SCORE/ { print $$3 }' & done \
   | awk 'NF { n++; short = $$1 - $(ECO_TARGET); if (short < 0) total += short } END { if (n != 2) exit 1; printf "%.4f\n", total }'
+eco_worst = for mode in func capture; do PWB_ODB=$(1) PWB_ECO_MODE=$$mode $(ECO_ENV) \
+  $(PNR_EXE) -exit -no_init -threads 4 flow/eco_score.tcl 2>&1 | awk '/^ECO_SCORE/ { print $$3 }' & done \
+  | awk 'NF { n++; if (n == 1 || $$1 < worst) worst = $$1 } END { if (n != 2) exit 1; printf "%.4f\n", worst }'
 
 $(STAMPS)/eco.sha: FORCE | $(RUN_DIR)/route.done
-	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl,$(ECO_PASSES) $(ECO_TARGET))
+	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl flow/keepout_cells.tcl,$(ECO_PASSES) $(ECO_TARGET) $(ECO_SLEW_LISTING))
 
 $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	@mkdir -p $(ECO_DIR)
@@ -273,6 +285,14 @@ $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	  grep -h -E 'FLW-095[0-4]|worst slack|DRT-0199|RSZ-00(32|38|39)' $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log; \
 	  [ -f $(ECO_DIR)/next.odb ] || continue; \
 	  if [ $$check = hold ]; then mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; continue; fi; \
+	  if [ $$check = limits ] || [ $$check = keepout ]; then \
+	    worst=$$($(call eco_worst,$(ECO_DIR)/next.odb)) || exit 1; \
+	    if awk "BEGIN { exit !($$worst >= 0) }"; then \
+	      echo "$$mode $$check pass kept: worst setup slack of both modes $$worst ns after it"; \
+	      mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; score=$$($(call eco_score,$(ECO_DIR)/eco.odb)) || exit 1; \
+	    else echo "$$mode $$check pass dropped: worst setup slack of both modes $$worst ns after it"; fi; \
+	    continue; \
+	  fi; \
 	  after=$$($(call eco_score,$(ECO_DIR)/next.odb)) || exit 1; \
 	  if awk "BEGIN { exit !($$after >= $$score) }"; then \
 	    echo "$$mode $$check pass kept: setup slack short of the target $$score ns before it, $$after ns after"; \
@@ -503,7 +523,8 @@ endif
 ifeq ($(PWB_REVISION),m1)
 # The ECO reads the drop's final database and writes the routed database that
 # the contact repair starts from. The revision's global route is the drop's,
-# so the route checks read the drop's global-route log and congestion report.
+# so the route checks read the drop's global-route log and congestion report,
+# and the ECO's own detailed route stands for the route stage.
 $(RUN_DIR)/base/floorplan.mk: $(DROP_RUN_DIR)/base/floorplan.mk
 	@mkdir -p $(@D)
 	cp $(DROP_RUN_DIR)/base/floorplan.mk $(DROP_RUN_DIR)/base/macros.tcl $(DROP_RUN_DIR)/base/pins.tcl $(@D)/
@@ -519,7 +540,7 @@ $(RUN_DIR)/ports.done: $(STAMPS)/ports.sha | views $(RUN_DIR)/base/floorplan.mk
 	grep -h 'FLW-10[01][0-9]\|worst slack\|DRT-0199' $(ORFS_LOGS)/5_2_metal_eco.log
 	cp $(DROP_RUN_DIR)/orfs/logs/sky130hd/pwb/base/5_1_grt.log $(ORFS_LOGS)/5_1_grt.log
 	cp $(DROP_RUN_DIR)/orfs/reports/sky130hd/pwb/base/congestion.rpt $(ORFS_REPORTS)/congestion.rpt
-	touch $@
+	touch $(RUN_DIR)/groute.done $(RUN_DIR)/route.done $@
 endif
 
 # HAND-OFF VIEWS

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 
 # Legalizes the cells that are new or of another master since the masters
 # were noted, with all others locked, and routes their nets again.
-proc route_changes {masters} {
+proc route_changes {masters {moved {}}} {
   set block [ord::get_db_block]
   set changed {}
   set locked {}
@@ -54,7 +54,8 @@ proc route_changes {masters} {
       lappend changed $inst
     }
   }
-  utl::info FLW 950 "ECO changed or added [llength $changed] cells"
+  lappend changed {*}$moved
+  utl::info FLW 950 "ECO changed, added or moved [llength $changed] cells"
   source $::env(FLOW_DIR)/padding.tcl
   detailed_placement
   foreach inst $locked {
@@ -82,6 +83,13 @@ proc route_changes {masters} {
   utl::info FLW 951 "ECO routes [dict size $nets] nets again"
   global_route -end_incremental
   detailed_route -output_drc $::env(PWB_DRC_REPORT) -droute_end_iter 64 -verbose 0
+
+  # Rerouted nets can break the antenna rules again, so diodes go in where
+  # they do and the router runs again, up to three times.
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $::env(PWB_DRC_REPORT) -droute_end_iter 64 -verbose 0
+  }
   check_antennas
 }
 
@@ -93,11 +101,21 @@ if {$check eq "hold"} {
   # Sizing alone leaves every wire where it is, for paths that new buffers and
   # their detours would only lengthen.
   repair_timing -setup -setup_margin $::env(PWB_ECO_MARGIN) -sequence sizeup,swap -verbose
+} elseif {$check eq "limits"} {
+  # Slew and load limits alone, broken where the router's antenna buffers
+  # and diodes load long nets, with the pass's margin in percent
+  repair_design -slew_margin $::env(PWB_ECO_MARGIN) -cap_margin $::env(PWB_ECO_MARGIN)
+} elseif {$check eq "keepout"} {
+  source $::env(FLOW_DIR)/keepout_cells.tcl
 } else {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -verbose
 }
-route_changes $masters
+if {$check eq "keepout"} {
+  route_changes $masters $moved
+} else {
+  route_changes $masters
+}
 
 # RESULT
 extract_parasitics -ext_model_file $rules
@@ -110,9 +128,15 @@ report_worst_slack -min -digits 3
 # A net that the router takes round a crowded channel mouth can end over its
 # slew or load limit, and the design repair's buffers are routed round the
 # same way. Its driver is taken two sizes up instead.
+# Where the revision sets a listing limit below the constraints' slew limit,
+# the list takes in nets that sign-off's extraction reads slower.
+if {[info exists ::env(PWB_ECO_SLEW_LISTING)] && $::env(PWB_ECO_SLEW_LISTING) ne ""} {
+  set_max_transition $::env(PWB_ECO_SLEW_LISTING) [current_design]
+}
 set listing $::env(PWB_ECO_DIR)/${mode}_limits.rpt
 report_check_types -max_slew -max_capacitance -violators > $listing
 set drivers [dict create]
+set buffered {}
 set channel [open $listing]
 foreach line [split [read $channel] "\n"] {
   if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
@@ -125,6 +149,11 @@ foreach line [split [read $channel] "\n"] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
+
+  # An input port's net gets a buffer at the pin.
+  if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] > 0} {
+    lappend buffered [get_nets -of_objects $pin]
+  }
 }
 close $channel
 set masters [dict create]
@@ -132,8 +161,31 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 foreach name [dict keys $drivers] {
-  set master [[[$block findInst $name] getMaster] getName]
-  if {![regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf|inv|clkinv))_(\d+)$} $master -> family size]} {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+
+  # A logic gate, or a larger driver behind an SRAM output, which it would
+  # take over that pin's own load limit (r133), gets a buffer on its net.
+  set buffer_net [expr {![regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf|inv|clkinv))_(\d+)$} $master -> family size]}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal] && [[[$source getInst] getMaster] isBlock]} {
+        set buffer_net 1
+      }
+    }
+  }
+  if {$buffer_net} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend buffered [get_nets [[$iterm getNet] getName]]
+      }
+    }
     continue
   }
   set sizes [lsort -integer -unique [lmap cell [get_lib_cells */${family}_*] {
@@ -146,8 +198,12 @@ foreach name [dict keys $drivers] {
     utl::info FLW 952 "$name from $master to $bigger for its slew or load limit"
   }
 }
-if {$check ne "hold" && [dict size $drivers] > 0} {
+if {$check ne "hold" && [dict size $drivers] + [llength $buffered] > 0} {
   global_route -start_incremental
+  foreach net [lsort -unique $buffered] {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -buffer_name limit_buf -net_name limit_net]
+    utl::info FLW 955 "[get_full_name $buffer] on [get_full_name $net], behind a gate, an SRAM output or an input port, for its slew or load limit"
+  }
   route_changes $masters
   extract_parasitics -ext_model_file $rules
   write_spef $spef
@@ -164,8 +220,10 @@ file delete $spef
 # can lose more on the detours than its repair won (r83's capture pass went
 # from +0.089 to -0.389 ns). Such a pass is dropped and the next one starts
 # from the database this one was given.
+# A limits or keep-out pass stands while the slack stays positive, since
+# sign-off holds limits and router violations as hard as the slack.
 set slack_after [sta::worst_slack_cmd $slack_type]
-if {$slack_after < $slack_before} {
+if {$slack_after < $slack_before && !($check in {limits keepout} && $slack_after >= 0)} {
   utl::warn FLW 953 "$mode $check pass dropped: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"
 } else {
   utl::info FLW 954 "$mode $check pass kept: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"

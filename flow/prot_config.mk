@@ -24,6 +24,13 @@ export PWB_ROW_TRIM = keepout
 # r117 to r119.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# CLOCK TREE REPAIR
+# The drop's routed setup came out 1.06 ns under the estimate after the tree
+# (+0.304 to -0.755 ns, r122), where the base's loses 0.41 ns, so the repair
+# after the tree aims 1.0 ns past zero. That cost 3,400 um2 and left the drop
+# at +0.195 ns after routing (r130). At 1.3 ns it ended lower (r132).
+export SETUP_SLACK_MARGIN = 1.0
+
 # METAL REVISION AND SPARE CELLS
 # The drop's base layers go to masks, so it carries spare cells and metal
 # revision ties for changes in metal only.
