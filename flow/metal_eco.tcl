@@ -59,9 +59,10 @@ proc distance {a b} {
   expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
 }
 
-# Takes the free spare nearest a point, of the first kind in the list that
-# has one within 150 um, else of any kind in it. The inputs named are freed
-# from the group's tie, and the spare is noted for the report.
+# Takes the free spare nearest a point, of any kind in the list: an AND 141 um
+# away, taken while a mux stood nearer, loaded its input's driver over the
+# slew and load limits (r141). The inputs named are freed from the group's
+# tie, and the spare is noted for the report.
 proc take_spare {kinds point purpose pins} {
   global spares used dbu
   set best ""
@@ -73,9 +74,6 @@ proc take_spare {kinds point purpose pins} {
         set best_kind $kind
         set best_distance $d
       }
-    }
-    if {$best ne "" && $best_distance <= 150 * $dbu} {
-      break
     }
   }
   if {$best eq ""} {
