@@ -340,6 +340,43 @@ for {set bundle 0} {$bundle < 4} {incr bundle} {
 }
 touch $wake
 
+# WAKE AT THE JOINS
+# The joins lie together beside the pick, far from the wake's driver, so a
+# second spare buffer near them drives their wake inputs: with one driver the
+# wake reached them at 1.125 ns of slew (r141).
+set loads {}
+foreach iterm [$wake getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $driver} {
+    lappend loads $iterm
+  }
+}
+set repeater [take_spare {buf4} [pin_center $loads] "the write wake at its joins" {A}]
+set local_wake [odb::dbNet_create $block eco_write_wake_local]
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $local_wake
+}
+[$repeater findITerm X] connect $local_wake
+touch $local_wake
+
+# Spare buffers at most 300 um apart carry the wake from its driver to that
+# buffer: one wire across the band reached it at 1.19 ns of slew (r141).
+lassign [center $driver] x0 y0
+lassign [center $repeater] x1 y1
+set stages [expr {int(ceil([distance [list $x0 $y0] [list $x1 $y1]] / (300.0 * $dbu))) - 1}]
+set stage_net $wake
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set share [expr {double($stage) / ($stages + 1)}]
+  set point [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+  set buffer [take_spare {buf4} $point "the write wake's repeater $stage" {A}]
+  set next_net [odb::dbNet_create $block eco_write_wake_$stage]
+  [$buffer findITerm A] connect $stage_net
+  [$buffer findITerm X] connect $next_net
+  touch $next_net
+  set stage_net $next_net
+}
+[$repeater findITerm A] connect $stage_net
+
 # METAL REVISION 1
 # Bit 12 of CAPS is taken from the HI output of its own tie cell
 set tie [$block findInst {u_regs.u_metal_revision.g_bit\[0\].u_tie}]
