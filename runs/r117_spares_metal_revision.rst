@@ -144,3 +144,5 @@ Not done
 * The spare cover: 95.9% of the drop's logic cells lie within 115 um of a
   group; the gap rows between the banks and the south channel lie up to
   1,490 um from one.
+
+The misses above were closed afterwards, in run record r130 (r130 to r144).

@@ -127,3 +127,18 @@ r126,2026-12-24,uncommitted,final,-0.246,,0.137,0,0,,,17,the drop's new netlist 
 r127,2026-12-24,uncommitted,eco,-0.421,,,0,0,,,17,first metal revision 1 ECO on r120's database: 5 spares joined at 2.6 to 4.2 ns of slack; worst slack unchanged; no router violation; a router diode in the first try was refused
 r128,2026-12-24,db4e405,sign-off,-0.759,-18.58,0.116,0,0,919880,91627,17,whole run on r122's layout: SIGNOFF FAIL pwb_prot on slack and slew (listed) and on the record; frozen passed apart (its first try read the base's DEF while it was written); IR 2.51%; 300.97 mW
 r129,2026-12-24,715fa3a,sign-off,-0.759,-18.73,0.116,0,0,919880,91627,17,metal revision 1 on r122's final database with 7 spares: frozen base layers pins pin order and outline with 0 cells added removed moved or resized and 50 nets rerouted; equiv and rtl pass; SIGNOFF FAIL pwb_prot_m1 on slack and slew (listed); recorded
+r130,2026-12-24,uncommitted,eco,0.203,,0.137,0,,,,17,drop with the clock-tree repair aimed 1.0 ns past zero: +1.081 ns after the tree by the estimate and +3372 um2; routed +0.203 ns functional and +0.257 ns capture by the flow's timer; the antenna check after the ECO found 28 rerouted nets
+r131,2026-12-24,uncommitted,eco,-0.714,,,,,,,17,the routed ECO on r122's database with the tool's area price at 20: capture sizing as before and the functional pass dropped for the capture mode's loss; no gain and not kept
+r132,2026-12-24,uncommitted,eco,-0.131,,,,,,,17,r130 with the tree repair at 1.3 ns: routed -0.131 ns functional and -0.403 ns capture before the ECO; stopped
+r133,2026-12-24,uncommitted,sign-off,0.131,,0.076,0,2,,,17,r130 with antenna rounds after each ECO route: antennas 0; sign-off's slack and electrical checks alone: bank 2's output 31 at 29.2 fF over 27.56 and 11 pins at 1.233 ns slew on a port's net; two router violations at a cell under the keep-out's obstruction
+r134,2026-12-24,uncommitted,cts,,,,,,,,17,probe on r130's tree database: moving every cell with a pin under the keep-out's obstructions moved 42 cells up to 322 um; only cells beside router violations move since
+r135,2026-12-24,uncommitted,sign-off,0.137,,0.076,0,0,,,17,the keep-out pass (one cell) and a limits pass with the design repair: slew and load met but the test modes' reset bound at -1.060 ns (341 endpoints)
+r136,2026-12-24,uncommitted,sign-off,0.136,,0.089,0,0,,,17,the limits pass kept only with both modes' slack positive: dropped in the functional (-1.19 ns) and capture (-0.95 ns) forms; bank 2's load and 9 slew pins left
+r137,2026-12-24,uncommitted,sign-off,0.177,,0.089,0,0,,,17,buffers on nets behind SRAM outputs and input ports and a listing at 0.9 ns in the driver repair: load met; 7 pins at 1.117 ns behind a gate of bank 8
+r138,2026-12-24,uncommitted,sign-off,0.166,,0.089,0,0,,,17,and buffers behind logic gates: sign-off's slack and electrical checks pass (test modes +0.567 ns); the base rebuilt with the script at each step to its final DEF a2ca2bde
+r139,2026-12-24,c436732,final,0.222,,0.137,0,0,,,17,r138's layout rebuilt at c436732: final DEF d65713c6 as r138's; metal revision 1 on it with 7 spares (final DEF 7958cd0b); route checks of both pass
+r140,2026-12-24,c436732,sign-off,0.166,,0.089,0,0,923658,92965,17,whole run on r139's layout with --record: SIGNOFF PASS pwb_prot 30 passed; 59.44% of the free area with spares; IR 2.51%; 299.7 mW
+r141,2026-12-24,c436732,sign-off,,,,,,,,17,metal revision 1 on r139's database: the electrical check failed (a join 141 um from its logic at 1.466 ns of slew); stopped
+r142,2026-12-24,c436732,sign-off,0.166,,0.089,0,0,923658,92965,17,release run of r140's layout: SIGNOFF PASS pwb_prot 31 passed
+r143,2026-12-24,b1d6f94,sign-off,0.167,,0.089,0,0,923658,92965,17,metal revision 1 with the nearest spares and a buffered wake (10 spares) with --record: SIGNOFF PASS pwb_prot_m1 30 passed; frozen 0 cells added removed moved or resized and 148 nets rerouted; final DEF e9c649dc
+r144,2026-12-24,b1d6f94,sign-off,0.167,,0.089,0,0,923658,92965,17,release run of metal revision 1 (r143's layout): SIGNOFF PASS pwb_prot_m1 31 passed

@@ -18,34 +18,34 @@ pwb,wire_length_um,4.94338e+06
 pwb_prot,bench_cycles,11440
 pwb_prot,bench_rx_words_per_cycle,1
 pwb_prot,bench_tx_words_per_cycle,1
-pwb_prot,cell_area_um2,921530
+pwb_prot,cell_area_um2,923658
 pwb_prot,core_area_um2,5.45996e+06
 pwb_prot,die_area_um2,5.51274e+06
-pwb_prot,excepted_endpoints,32108
+pwb_prot,excepted_endpoints,32152
 pwb_prot,exceptions,13
-pwb_prot,free_utilisation_pct,59.3033
-pwb_prot,hold_slack_ns,0.108308
+pwb_prot,free_utilisation_pct,59.4402
+pwb_prot,hold_slack_ns,0.08857
 pwb_prot,max_delays_ns,9.3
 pwb_prot,period_ns,9.3
-pwb_prot,power_mw,300.217
-pwb_prot,setup_slack_ns,0.353761
-pwb_prot,synth_cells,72020
+pwb_prot,power_mw,299.677
+pwb_prot,setup_slack_ns,0.166119
+pwb_prot,synth_cells,71755
 pwb_prot,timed_endpoints,118052
-pwb_prot,wire_length_um,5.2367e+06
+pwb_prot,wire_length_um,5.23641e+06
 pwb_prot_m1,bench_cycles,11440
 pwb_prot_m1,bench_rx_words_per_cycle,1
 pwb_prot_m1,bench_tx_words_per_cycle,1
-pwb_prot_m1,cell_area_um2,919876
+pwb_prot_m1,cell_area_um2,923658
 pwb_prot_m1,core_area_um2,5.45996e+06
 pwb_prot_m1,die_area_um2,5.51274e+06
-pwb_prot_m1,excepted_endpoints,32096
+pwb_prot_m1,excepted_endpoints,32152
 pwb_prot_m1,exceptions,13
-pwb_prot_m1,free_utilisation_pct,59.1968
-pwb_prot_m1,hold_slack_ns,0.115951
+pwb_prot_m1,free_utilisation_pct,59.4402
+pwb_prot_m1,hold_slack_ns,0.089408
 pwb_prot_m1,max_delays_ns,9.3
 pwb_prot_m1,period_ns,9.3
-pwb_prot_m1,power_mw,300.969
-pwb_prot_m1,setup_slack_ns,-0.759003
+pwb_prot_m1,power_mw,299.68
+pwb_prot_m1,setup_slack_ns,0.166981
 pwb_prot_m1,synth_cells,71845
-pwb_prot_m1,timed_endpoints,118056
-pwb_prot_m1,wire_length_um,5.51984e+06
+pwb_prot_m1,timed_endpoints,118052
+pwb_prot_m1,wire_length_um,5.23841e+06
