@@ -367,14 +367,16 @@ the same way before its scripts and patches were written, and raised ER-1 to ER-
      - 56 groups of about 80 um2 (4,572 um2 in all) on a 162.9 by 136.8 um grid over the logic
        band, every point of which lies within 106 um of a group; the goal is not widened.
      - ``check-spares`` in CI (groups, area with and without spares, reach); sign-off's goal check
-       on the drop (r128)
+       on the drop (r128, r140)
    * - ER-2
      - The row trimmed under the keep-out's obstructions left the drop 36 gcell edges short once
        (r108), and fixed spares move the placement again.
      - high
      - Three global-route trials with the spares in place and the row trimmed left 55, 13 and
-       1,313 edges short (r117 to r119), so release 1.1's rows stay; with them none is short.
-     - runs r117 to r121; route checks in CI
+       1,313 edges short (r117 to r119), so release 1.1's rows stay; with them none is short. A
+       cell whose pin under the obstructions the router then fails to reach is moved out of the
+       row by the drop's routed ECO (``flow/keepout_cells.tcl``, r133 to r135).
+     - runs r117 to r121 and r133 to r139; route checks in CI; sign-off's drc check (r140)
    * - ER-3
      - A new met2 route into a spare gate can break the antenna rule, and the usual cure adds a
        diode cell, which a metal-only change may not.
@@ -382,7 +384,7 @@ the same way before its scripts and patches were written, and raised ER-1 to ER-
      - Two diode cells with open pins in every group. The ECO's router cures antennas with metal
        bridges alone, and a net still over the rule is joined to the nearest spare diode.
      - ``flow/metal_eco.tcl`` fails on an added cell (it caught a router diode in its first
-       trial); sign-off's antenna and frozen checks on metal revision 1 (r129)
+       trial); sign-off's antenna and frozen checks on metal revision 1 (r129, r143)
    * - ER-4
      - Member 5 moves from bundle 0 to bundle 1: a wake looked up by the member's current bundle
        wakes bundle 1 and leaves bundle 0 stalled, and a bundle whose last active member is
@@ -399,4 +401,4 @@ the same way before its scripts and patches were written, and raised ER-1 to ER-
      - Each bit is a kept and2 of its own tie cell and the ``CAPS`` word select, marked dont_touch
        before the tie repair.
      - bench run ``registers`` reads ``CAPS`` in both metal revisions; sign-off's equiv and rtl
-       checks on metal revision 1 (r129)
+       checks on metal revision 1 (r129, r143)

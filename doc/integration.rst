@@ -25,6 +25,15 @@ power feeds, clocks, resets and port budgets.
    * - ``CAPS`` bits 31:24
      - 0
      - 1
+   * - ``CAPS`` bits 15:12 (metal revision)
+     - 0
+     - 0 in metal revision 0, 1 in metal revision 1
+   * - write that flushes a member of a stalled bundle
+     - the bundle stays stalled until another member offers
+     - metal revision 1 ends the stall within 8 cycles (interface note, *Metal revisions*)
+   * - spare cells
+     - none
+     - 56 groups of 14 or 15 cells (798 cells, prefix ``spare_``), inputs tied, outputs open
    * - protection registers (marked (P) in the interface note)
      - read zero, writes ignored
      - as the interface note gives them
@@ -37,16 +46,19 @@ power feeds, clocks, resets and port budgets.
        sign-off's frozen check
    * - hand-off folder
      - ``build/handoff/pwb``
-     - ``build/handoff/pwb_prot``
+     - ``build/handoff/pwb_prot`` (metal revision 0) and ``build/handoff/pwb_prot_m1`` (metal
+       revision 1)
 
-The two revisions differ inside: the protection revision has about 10% more cells and places at
-58.2% of the free area against 53.2% (release 1.2's base), and its timing differs. Since release
-1.2 both run the same flow settings, with two exceptions kept so that the protection revision's
-layout stays release 1.1's: its routed ECO runs one functional setup pass, and its cell row under
-the south edge of the keep-out's obstructions (y = 1583.04 to 1585.76 um) runs on under them,
-where the base's ends at x = 2084 um. Neither changes what the SoC sees at the block's edge. The
-timing views of each revision are its own, so the SoC must be timed with the views of the revision
-that it instantiates. The sign-off results of both are in the README's table of targets.
+The two revisions differ inside: the protection revision has about 10% more cells and, with its
+spare cells, fills 59% of the free area against 53.6% (release 1.2's base), and its timing
+differs. Its layout of release 1.3 is the tapeout database of its base layers (metal revision 0).
+It keeps release 1.1's cell row under the south edge of the keep-out's obstructions (y = 1583.04 to
+1585.76 um), where the base's row ends at x = 2084 um, and its flow differs from the base's in the
+clock-tree repair's margin and in its routed ECO passes. Metal revision 1 is made on it by a change
+of the li1 and metal layers alone. None of this changes what the SoC sees at the block's edge
+beyond ``CAPS`` and the stall rule above. The timing views of each revision are its own, so the
+SoC must be timed with the views of the revision and metal revision that it instantiates. The
+sign-off results of all three are in the README's table of targets.
 
 Placement in the SoC
 --------------------
@@ -300,8 +312,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each revision from its final routed database, those of the base
-into ``build/handoff/pwb`` and those of the protection revision into ``build/handoff/pwb_prot``. The
-file names are the same in both folders, because both revisions are the module ``pwb``.
+into ``build/handoff/pwb``, those of the protection revision's metal revision 0 into
+``build/handoff/pwb_prot`` and those of its metal revision 1 into ``build/handoff/pwb_prot_m1``. The
+file names are the same in every folder, because every revision is the module ``pwb``. Metal
+revision 1's GDS takes every base layer (wells, diffusion, implants, poly and the local
+interconnect contacts) from metal revision 0 unchanged, and differs from it only in li1, mcon,
+met1, via, met2, via2, met3, via3 and met4 (``make m1-layer-diff``). Masks for metal revision 1
+are those layers alone.
 
 .. list-table::
    :header-rows: 1

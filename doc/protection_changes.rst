@@ -56,37 +56,58 @@ base's also end under the south edge of the keep-out's routing obstructions (r10
 drop's routed ECO keeps one functional setup pass at 0.35 ns, where the base's runs two at 0.5 ns
 (r107, r109). The run record of the protection revision's layout gives its runs.
 
+Release 1.3 lays the drop out again as the tapeout database of its base layers (metal revision 0),
+with 56 spare groups placed and fixed before the logic and the metal revision cells of ``CAPS``
+(run records r117 and r130). Its rows stay release 1.1's: three trials with the row under the
+obstructions trimmed left 13 to 1,313 gcell edges short (r117 to r119). Against release 1.1's drop
+it changes these settings:
+
+* The global-route stage's repair is skipped. With the spares in place it added 40,000 um2 and took
+  the drop over its 60% utilization goal (r120).
+* The clock-tree repair aims 1.0 ns past zero, because the drop lost 1.06 ns between the estimate
+  after the tree and the routed extraction (r122, r130).
+* The routed ECO first moves the cells whose pins under the keep-out's obstructions the router could
+  not reach, then sizes the test modes' reset tree, and runs the base's two functional passes at
+  0.5 ns. Each ECO route is followed by antenna diodes where needed, and nets over their slew or
+  load limit get a buffer behind a gate, an input port or an SRAM output (r133 to r138).
+
 Figures
 -------
 
 Base: release 1.1's run r86 (layout built at 6ed2afd) and release 1.2's run r113 (layout built at
 bbaebef), whole sign-off runs. Protection revision: run r100, layout built at c3a9964 (r99 with the
 routed port-buffer step), whole sign-off; release 1.2's release run r112 gave the same figures.
+Release 1.3's drop, metal revision 0 with its spares counted: run r140, layout built at c436732.
 Slacks are at the slow corner for setup and the fast corner for hold. IR drop and power rest on the
 SRAM's typical-only view and are estimates.
 
-=========================================  ============  ============  ============
-figure                                     base 1.1      base 1.2      drop (r100)
-                                           (r86)         (r113)
-=========================================  ============  ============  ============
-setup, functional (ns)                     +0.169        +0.317        +0.405
-setup, shift and capture (ns)              +0.158        +0.189        +0.354
-hold, fast corner (ns)                     +0.137        +0.129        +0.108
-synthesized cells                          67,838        65,757        72,020
-registers                                  13,765        13,765        15,194
-placed cells                               84,762        83,094        91,532
-cell area (um2)                            847,922       833,059       921,530
-utilization of the free area (placed)      53.5%         53.2%         58.2%
-clock latency, slow corner (ns)            3.70          3.27          3.40
-port-register skew (ns)                    0.138         0.199         0.155
-wire length (mm)                           4,719         4,943         5,237
-static IR drop (estimate)                  2.50%         2.49%         2.52%
-power on the workload (mW, estimate)       292           293           300
-DRC violations                             0             0             0
-mutants, all and control (all benches)     90.0%, 95.0%  93.3%, 95.0%  86.7%, 95.0%
-=========================================  ============  ============  ============
+=========================================  ============  ============  ============  ============
+figure                                     base 1.1      base 1.2      drop (r100)   drop 1.3
+                                           (r86)         (r113)                      (r140)
+=========================================  ============  ============  ============  ============
+setup, functional (ns)                     +0.169        +0.317        +0.405        +0.166
+setup, shift and capture (ns)              +0.158        +0.189        +0.354        +0.567
+hold, fast corner (ns)                     +0.137        +0.129        +0.108        +0.089
+synthesized cells                          67,838        65,757        72,020        71,755
+registers                                  13,765        13,765        15,194        15,194
+placed cells                               84,762        83,094        91,532        92,965
+cell area (um2)                            847,922       833,059       921,530       923,658
+utilization of the free area (placed)      53.5%         53.2%         58.2%         58.4%
+clock latency, slow corner (ns)            3.70          3.27          3.40          3.90
+port-register skew (ns)                    0.138         0.199         0.155         0.203
+wire length (mm)                           4,719         4,943         5,237         5,236
+static IR drop (estimate)                  2.50%         2.49%         2.52%         2.51%
+power on the workload (mW, estimate)       292           293           300           300
+DRC violations                             0             0             0             0
+mutants, all and control (all benches)     90.0%, 95.0%  93.3%, 95.0%  86.7%, 95.0%  90.0%, 95.0%
+=========================================  ============  ============  ============  ============
 
 The functional slack includes the pick loop with the removal mask. Release 1.1's drop had more
 setup slack than its base because it was synthesized at high effort and its clock tree was 0.3 ns
 shorter. Release 1.2's base has both, and its tree is now the shorter. Its functional slack stays
 below the drop's; its worst functional path is the read chain from bank 7 into the playout (r113).
+
+Release 1.3's drop has less functional slack than release 1.1's (+0.166 against +0.405 ns): its
+spares and metal revision cells moved the placement, its clock-tree repair now aims 1.0 ns past
+zero to make up the 1.06 ns that routing took, and its functional ECO passes are dropped because
+they took the test modes' reset paths below zero (run record r130).

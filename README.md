@@ -12,10 +12,20 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (release 1.2, run r113); the protection revision's layout is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (release 1.2, run r113); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (run r140)](doc/pwb_layout.png)
 
 Releases
 --------
+
+Release 1.3 (tag `v1.3`) lays the protection revision out again
+as the tapeout database of its base layers, metal revision 0, with 56 groups of spare cells and a
+metal revision field (`CAPS` bits 15:12, each bit from a kept tie cell), and makes metal revision 1
+on it in metal only: a write that flushes a member ends its old bundle's stall within 8 cycles.
+Metal revision 0's layout comes from c436732 and metal revision 1's from b1d6f94 ([runs/r117_spares_metal_revision.rst](runs/r117_spares_metal_revision.rst),
+[runs/r130_drop_setup_closure.rst](runs/r130_drop_setup_closure.rst)). The base revision is release
+1.2's: its final DEF comes out `a2ca2bde...` again. The release runs of metal revisions 0 and 1
+are r142 and r144 (see *Status*). Release 1.2 stays buildable from its tag: check out `v1.2` into a
+clean folder, point `build/` at an empty folder and run `make signoff`.
 
 Release 1.2 is commit 8dd4428, tagged `v1.2`. It re-lays out the base revision in its frozen
 outline with what the protection revision's layout taught (synthesis at high effort, channel
@@ -58,61 +68,77 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision, release 1.2 (r113 at bbaebef; r114 at 8dd4428) | protection revision (r100; r112 at 96b6d4b) |
-|---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV | +0.317 ns functional, +0.189 ns shift and capture (release 1.1: +0.169 and +0.158) | +0.405 ns functional, +0.354 ns shift and capture |
-| hold | 50 ps uncertainty, every mode and corner | +0.129 ns (fast corner; release 1.1: +0.137) | +0.108 ns (fast corner) |
-| removal mask in the one-cycle pick loop | 9.30 ns | (no mask) pick loop within the functional +0.317 ns | pick loop met, within the functional +0.405 ns |
-| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes |
-| scan | 8 chains, shift at 40 ns, clock gates | 8 chains of 1,720 to 1,721 flops; shift simulation through every chain passes | 8 chains of 1,899 to 1,900 flops; shift simulation through every chain passes |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.199 ns on `clk` | met; skew 0.155 ns on `clk` |
-| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) |
-| size | about 82,000 placed cells, about 8% more logic in the drop | 65,757 synthesized cells, 83,094 placed (release 1.1: 67,838 and 84,762) | 72,020 synthesized cells, 91,532 placed |
-| utilization | 53% at RTL freeze, about 57% for the drop | 53.2% of the free area after placement (826,393 of 1,553,928 um2, floorplan check); 53.6% on the final layout (833,059 um2; release 1.1: 847,922) | 58.2% of the free area after placement (903,638 of 1,553,928 um2, floorplan check); 59.3% on the final layout (921,530 um2 of cells, sign-off's `free_utilisation_pct`, bound 60%) |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | 2780 x 1983 um; keep-out x >= 2085, y >= 1586.4 clear; pins, banks and keep-out equal to release 1.1's (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check and sign-off's frozen check) |
-| layers | signals met1 to met4, met5 power | met1 to met4 | met1 to met4 |
-| routing | no overflow before detailed routing, zero DRC | none short after the global-route stage (release 1.1: 219); 0 router violations; DRC 0, LVS match | none short after the global-route stage; 0 router violations; DRC 0, LVS match |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate; release 1.1: 2.50%) | 2.52% (estimate) |
-| power | (no limit) | 292.7 mW on the workload (estimate; release 1.1: 292.1) | 300 mW on the workload (estimate) |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.2%; mutants 28 of 30 and 19 of 20 (r114) | own runs: lines 99.6%, branches 98.4%; mutants 27 of 30 and 19 of 20 (r112) |
-| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks) |
+| target | specification | base revision, release 1.2 (r113 at bbaebef; r114 at 8dd4428) | protection revision, metal revision 0 (r140, r142; layout at c436732) | metal revision 1 (r143, r144; layout at b1d6f94) |
+|---|---|---|---|---|
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.317 ns functional, +0.189 ns shift and capture (release 1.1: +0.169 and +0.158) | +0.166 ns functional (the drop's +0.30 ns target is missed), +0.567 ns shift and capture | +0.167 ns functional, +0.566 ns shift and capture (within 0.001 ns of metal revision 0) |
+| hold | 50 ps uncertainty, every mode and corner | +0.129 ns (fast corner; release 1.1: +0.137) | +0.089 ns (fast corner) | +0.089 ns |
+| removal mask in the one-cycle pick loop | 9.30 ns | (no mask) pick loop within the functional +0.317 ns | pick loop met, within the functional +0.166 ns | met, no join on the loop |
+| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | crossings check passes |
+| scan | 8 chains, shift at 40 ns, clock gates | 8 chains of 1,720 to 1,721 flops; shift simulation through every chain passes | 8 chains of 1,899 to 1,900 flops and 14 spare flops outside them; shift simulation through every chain passes | the same chains |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.199 ns on `clk` | met; skew 0.203 ns on `clk` | met |
+| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle |
+| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 65,757 synthesized cells, 83,094 placed (release 1.1: 67,838 and 84,762) | 71,755 synthesized cells; 92,167 placed without the 798 spares, 92,965 with them | the same cells |
+| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 53.2% of the free area after placement (floorplan check); 53.6% on the final layout (833,059 um2) | 59.44% on the final layout (923,658 um2 with spares, sign-off's `free_utilisation_pct`); 59.15% without (919,086 um2) | the same |
+| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, 798 cells, 4,572 um2 (0.49%), 162.9 x 136.8 um grid; spares kept as placed (`check-spares`) | 10 spares used, 21 to 84 um from their logic |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | 2780 x 1983 um; keep-out x >= 2085, y >= 1586.4 clear; pins, banks and keep-out equal to release 1.1's (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check and sign-off's frozen check against the base) | base layers, pins, pin order and outline kept: 0 cells added, removed, moved or resized (sign-off's frozen check against metal revision 0) |
+| layers | signals met1 to met4, met5 power | met1 to met4 | met1 to met4 | met1 to met4; its GDS differs from metal revision 0 in li1, mcon, met1 to met4 and their vias only |
+| routing | no overflow before detailed routing, zero DRC | none short after the global-route stage (release 1.1: 219); 0 router violations; DRC 0, LVS match | none short after the global-route stage; 0 router violations; DRC 0, LVS match | 0 router violations; DRC 0, LVS match |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate; release 1.1: 2.50%) | 2.51% (estimate) | 2.51% (estimate) |
+| power | (no limit) | 292.7 mW on the workload (estimate; release 1.1: 292.1) | 299.7 mW on the workload (estimate) | 299.7 mW on the workload (estimate) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.2%; mutants 28 of 30 and 19 of 20 (r114) | own runs: lines 99.9%, branches 98.6%; mutants 27 of 30 and 19 of 20 (r142) | own runs: lines 99.9%, branches 98.6%; mutants 27 of 30 and 19 of 20; the four directed wake runs pass in the bench and at gate level |
+| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved against the revision-1 RTL (equiv and rtl checks, CI's `equiv-final`) |
 
 The base's figures are from the whole sign-off run r113 (layout built at bbaebef) and the release
-run r114; release 1.1's base figures in brackets are r86's. The protection revision's layout
-figures are r100's (layout built at c3a9964), which r112 gave again on the same final DEF, and its
-bench row is r112's. Utilization and scan chain lengths come from the project's floorplan check,
-and the reasons behind each change of the protection revision are in
-[doc/protection_changes.rst](doc/protection_changes.rst). Paths that touch the SRAMs, power and IR
-drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
-[runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
-[runs/signoff.csv](runs/signoff.csv).
+run r114; release 1.1's base figures in brackets are r86's. Metal revision 0's figures are from the
+whole run r140 with `--record` and the release run r142, both on the layout built at c436732;
+metal revision 1's from r143 with `--record` and the release run r144 on the layout built at
+b1d6f94. Release 1.1's protection revision figures (r100) are in
+[doc/protection_changes.rst](doc/protection_changes.rst), with the reasons behind each change of
+the protection revision. Utilization after placement and scan chain lengths come from the
+project's floorplan check. Paths that touch the SRAMs, power and IR drop rest on the SRAM's
+typical-only view and are estimates. Run ids refer to [runs/runs.csv](runs/runs.csv), and each
+sign-off run's figures are in [runs/signoff.csv](runs/signoff.csv).
 
 Status
 ------
 
-Release 1.3 (commit 715fa3a, records after it) rebuilds the protection revision's tapeout
-database with 56 spare groups and a metal revision field (`CAPS` bits 15:12), as metal revision
-0, and makes metal revision 1, a change of the stall rule, on it in metal only
-([runs/r117_spares_metal_revision.rst](runs/r117_spares_metal_revision.rst)). Release 1.3 is
-**not signed off**:
+Release 1.3 is tagged `v1.3`. Its layouts were built at c436732 (metal revision 0, final DEF
+sha256 `d65713c6...`) and b1d6f94 (metal revision 1, `e9c649dc...`); the base's final DEF is
+`a2ca2bde...` as in release 1.2. The figures above come from those builds.
 
-| figure | base (r114) | metal rev. 0 (r128) | metal rev. 1 (r129) |
-|---|---|---|---|
-| setup, functional | +0.317 ns | -0.759 ns (open) | -0.759 ns (open) |
-| setup, shift/capture | +0.189 ns | -0.041 ns (open) | -0.041 ns (open) |
-| hold, fast corner | +0.129 ns | +0.116 ns | +0.116 ns |
-| cell area with / without spares | 833,059 um2 | 919,880 / 915,308 um2 | the same |
-| utilization of the free area | 53.6% | 59.2% (goal at most 60%) | 59.2% |
-| short gcell edges, DRC, LVS, antennas | 0, 0, match, 0 | 0, 0, match, 0 | 0, 0, match, 0 |
-| IR drop / power (estimates) | 2.49% / 292.7 mW | 2.51% / 301.0 mW | 2.51% / 301.0 mW |
-| cells added, removed, moved, resized | | | 0, 0, 0, 0 (50 nets rerouted) |
-| verdict | SIGNOFF PASS | SIGNOFF FAIL (listed) | SIGNOFF FAIL (listed) |
+Closed in release 1.3:
 
-Open in release 1.3: the drop's functional setup, one test-mode reset endpoint and one slew
-limit (both revisions, in `signoff/pending`), the drop's record, `make signoff` from a clean
-checkout and the release runs (not made), and the models, which still follow the old stall rule.
-Metal revision 1's frozen, equiv, rtl, bench and gate-level checks pass. Release 1.2 stays
-buildable from its tag: `git checkout v1.2 && make signoff`. The figures below are release 1.2's.
+* Metal revision 0 is signed off at the release bars: `SIGNOFF PASS pwb_prot: 31 passed` (r142),
+  after the record run `SIGNOFF PASS pwb_prot: 30 passed` (r140), and so is metal revision 1:
+  `SIGNOFF PASS pwb_prot_m1: 31 passed` (r144), after `SIGNOFF PASS pwb_prot_m1: 30 passed` (r143).
+* The drop's functional setup miss of r128 (-0.759 ns) is closed: the clock-tree repair aims 1.0
+  ns past zero, and the routed ECO moves the one cell whose pin under the keep-out's obstructions
+  the router could not reach, cures its reroutes' antennas and buffers the nets over their slew
+  or load limit ([runs/r130_drop_setup_closure.rst](runs/r130_drop_setup_closure.rst)).
+  `signoff/pending` is empty.
+* Spare cells: 56 groups of 14 or 15 cells, placed and fixed before the logic, outside the scan
+  chains, kept by every later step (`check-spares` in CI). Metal revision 1 joins 10 of them,
+  spares used and left in [runs/r130_drop_setup_closure.rst](runs/r130_drop_setup_closure.rst).
+* Metal revision 1's change is made in metal only (`flow/metal_eco.tcl`, `make m1-final`, in CI):
+  its RTL and testbench are patches in `eco/`, its four directed wake tests fail on metal revision
+  0's RTL (`check-m1-tests-fail`) and pass on its own, and its GDS differs from metal revision 0's
+  in li1, mcon, met1, via, met2, via2, met3, via3 and met4 alone (`make m1-layer-diff`).
+* `make handoff` writes the views of the base, metal revision 0 and metal revision 1
+  (`build/handoff/pwb`, `pwb_prot` and `pwb_prot_m1`).
+
+Open in release 1.3:
+
+* The drop's functional setup slack is +0.166 ns against its target of +0.30 ns (release 1.1's
+  drop: +0.405 ns). Every functional ECO pass that raised it took the test modes' reset paths
+  below zero and was dropped (r130 to r139).
+* `make signoff` was not run from a clean checkout in this release. The whole runs above are on
+  the working build. CI on a clean clone of b1d6f94 (`.ci/run`, empty `HOME`, 29 minutes beside
+  r143) passed and rebuilt the three final DEFs named above byte for byte.
+* The reference models still follow release 1.2's stall rule, so metal revision 1's wake is
+  checked by its directed tests and by sign-off's bench, not by the models. The directed wake tests
+  run as an extra bench, which the release bars do not count.
+
+Release 1.2 stays buildable from its tag: `git checkout v1.2 && make signoff`.
 
 Closed in release 1.2:
 
@@ -205,29 +231,34 @@ slack that signoff/pending does not list), the equivalence proof of the final ne
 RTL and the scan shift on the final netlist.
 
 CI runs the base revision's list and the protection revision's side by side (`ci-base`,
-`ci-base-function`, `ci-prot` and `ci-prot-function`), each revision's function checks beside its
-flow: the drop's function checks, its flow through detailed routing, fill and
-GDS, its floorplan check against the base layout, its route checks, early check, equivalence of
-its final netlist with the patched RTL and its scan shift, and on the base's side a check that the
-base revision reads zero at every protection address.
+`ci-base-function`, `ci-prot`, `ci-prot-function` and `ci-m1-function`), each revision's function
+checks beside its flow: the drop's function checks, its flow through detailed routing, fill and
+GDS, its floorplan check against the base layout (with a spare flop off its tie, which must fail),
+its route checks, early check, equivalence of its final netlist with the patched RTL, its scan
+shift and its spare check; then metal revision 1's ECO on the drop's final database with its route
+checks, equivalence, scan shift and spare check, its function checks, and a check that its
+directed tests fail on metal revision 0's RTL; and on the base's side a check that the base
+revision reads zero at every protection address.
 
-`make signoff` rebuilds both revisions from an empty build folder to GDS, runs the project's own
-checks on each and then the whole `signoff run` of `signoff/pwb.toml` and of
-`signoff/pwb_prot.toml`, one after the other. It runs outside CI. `make signoff
-SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews the
-recorded figures (sign-off refuses the two together). Both flows side by side take 6 to 12
-minutes on this machine, and a whole run 31 to 62 minutes (r101, r102, r110, r112). Never start
+`make signoff` rebuilds the base, metal revision 0 and metal revision 1 from an empty build folder
+to GDS, runs the project's own checks on each and then the whole `signoff run` of
+`signoff/pwb.toml`, `signoff/pwb_prot.toml` and `signoff/pwb_prot_m1.toml`, one after the other.
+It runs outside CI. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
+`SIGNOFF_FLAGS=--record` renews the recorded figures (sign-off refuses the two together). The
+flows take 6 to 20 minutes on this machine, and a whole run 31 to 62 minutes. Never start
 `make -n signoff`: make runs every recipe line that calls make even in a dry run, and that line of
-the `signoff` target also starts both whole runs. `make handoff` writes each revision's integration views (GDS, abstract LEF, Liberty
-models and SPEF at three corners, netlist, and each mode's constraints) into `build/handoff/pwb`
-and `build/handoff/pwb_prot`.
+the `signoff` target also starts the whole runs. `make handoff` writes each revision's integration
+views (GDS, abstract LEF, Liberty models and SPEF at three corners, netlist, and each mode's
+constraints) into `build/handoff/pwb`, `build/handoff/pwb_prot` and `build/handoff/pwb_prot_m1`.
+Metal revision 1's GDS shares every base layer with metal revision 0's and differs in the li1
+and metal layers alone (`make m1-layer-diff`, about 20 minutes).
 
 Other targets: `make synth`, `floorplan`, `place`, `congestion`, `cts`, `groute`, `route`, `eco`,
 `final` (through the routed input-port buffers and the contact repair), `check-mcon-fails`, `route-checks`, `layout-image`, `model` (the Murphi models, outside CI), `bench`,
 `check-floorplan`, `check-reset-x`, `check-scan`, `check-scan-final`, `equiv-final`, `early`, and
 `prot-rtl` and `prot-tb` (the protection revision's patched copies under `build/prot`). Any stage
 target with the prefix `prot-` runs it for the protection revision (`make prot-final`,
-`make prot-route-checks`).
+`make prot-route-checks`), and with `m1-` for metal revision 1 (`make m1-final`).
 `build/` holds every result and is rebuilt from the committed files.
 
 Needed on the machine: the sign-off command `signoff` (it alone signs the design off), the four
