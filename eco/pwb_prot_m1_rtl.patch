@@ -17,7 +17,7 @@ diff -ruN a/rtl/pwb.sv b/rtl/pwb.sv
      .reg_rdata   (reg_rdata)
    );
  
-@@ -607,6 +609,7 @@
+@@ -614,6 +616,7 @@
      .bundle_flushing  (bundle_flushing),
      .prot_enable      (prot_enable),
      .standby          (pick_standby),
@@ -38,7 +38,7 @@ diff -ruN a/rtl/pwb_apb.sv b/rtl/pwb_apb.sv
  );
  
    logic        request;
-@@ -167,6 +168,9 @@
+@@ -180,6 +181,9 @@
      end
    end
  
@@ -71,16 +71,16 @@ diff -ruN a/rtl/pwb_pick.sv b/rtl/pwb_pick.sv
  
    // TRACKER OFFERS AND RETURNS
    input  logic [MEMBERS-1:0]       offer_valid,
-@@ -591,9 +592,10 @@
+@@ -654,9 +655,10 @@
            wait_count[bundle] <= wait_count_plus_one[bundle];
            wait_expired[bundle] <= wait_due[bundle];
          end
 -        // A clear in the same cycle as a set wins
 +        // A clear in the same cycle as a set wins. A register write ends every stall, so that a
 +        // bundle whose awaited member was flushed is picked again by the rules.
-         stalled[bundle] <= (stalled[bundle] || (picked && stall_set)) && !bundle_load[bundle] && !bundle_standby[bundle]
--                           && !wait_due[bundle];
-+                           && !wait_due[bundle] && !write_wake;
+         stalled[bundle] <= (stalled[bundle] || (picked && stall_set)) && !bundle_wake[bundle] && !bundle_standby[bundle]
+-                           && !(wait_due[bundle] && !bundle_settling[bundle]);
++                           && !(wait_due[bundle] && !bundle_settling[bundle]) && !write_wake;
        end
      end
  

@@ -295,20 +295,22 @@ module pwb #(
   // RECEIVE: EXPECTED NUMBERS BACK TO THE WRITER
   logic [BUNDLES-1:0][15:0] writer_expected;
   logic [BUNDLES-1:0]       writer_playing;
+  logic [BUNDLES-1:0]       writer_kept;
   logic [BUNDLES-1:0]       bundle_playing;
+  logic [BUNDLES-1:0]       expected_kept;
 
   for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_playing
     assign bundle_playing[bundle] = bundle_state[bundle] == STATE_PLAYING;
   end
 
   pwb_pipe #(
-    .WIDTH  (BUNDLES * 17),
+    .WIDTH  (BUNDLES * 18),
     .STAGES (RETURN_STAGES)
   ) u_expected_pipe (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .data_in  ({bundle_playing, expected}),
-    .data_out ({writer_playing, writer_expected})
+    .data_in  ({bundle_playing, expected_kept, expected}),
+    .data_out ({writer_playing, writer_kept, writer_expected})
   );
 
   // RECEIVE: MEMBER WRITER
@@ -349,6 +351,7 @@ module pwb #(
     .member_bundle    (member_bundle),
     .flushing         (flushing),
     .expected         (writer_expected),
+    .expected_kept    (writer_kept),
     .playing          (writer_playing),
     .late_limit       (late_limit),
     .next_slot        (next_slot),
@@ -387,6 +390,8 @@ module pwb #(
   logic [MEMBERS-1:0]        offer_valid;
   logic [MEMBERS-1:0][3:0]   offer_slot;
   logic [MEMBERS-1:0][11:0]  offer_fragment;
+  logic [MEMBERS-1:0]        offer_new;
+  logic [MEMBERS-1:0]        offer_held;
   logic [GROUPS-1:0][31:0]   group_status;
 
   pwb_pipe #(
@@ -430,6 +435,8 @@ module pwb #(
       .offer_valid        (offer_valid[member]),
       .offer_slot         (offer_slot[member]),
       .offer_fragment     (offer_fragment[member]),
+      .offer_new          (offer_new[member]),
+      .offer_held         (offer_held[member]),
       .delay_clear        (delay_clear[member]),
       .status_read        (status_read),
       .status_address     (status_address),
@@ -487,6 +494,8 @@ module pwb #(
     .offer_valid      (offer_valid),
     .offer_slot       (offer_slot),
     .offer_fragment   (offer_fragment),
+    .offer_new        (offer_new),
+    .offer_held       (offer_held),
     .taken            (taken),
     .consumed         (consumed),
     .read_valid       (read_valid),
@@ -496,6 +505,7 @@ module pwb #(
     .read_lost        (read_lost),
     .bundle_state     (bundle_state),
     .expected         (expected),
+    .expected_kept    (expected_kept),
     .status_read      (status_read),
     .status_address   (status_address),
     .status_data      (pick_status)

@@ -35,15 +35,28 @@ module pwb_apb (
   logic [31:0] read_hold;
 
   // CORE RESET FLAG
-  // Taken from the rst_n pin, so a core reset pulse shorter than a pclk period is still seen.
+  // The synchronizer is cleared from the rst_n pin, so a core reset pulse shorter than a pclk
+  // period is still seen. Its output falls at the pin's edge, so one more register hands the
+  // flag to the bridge at a pclk edge, and every register below sees it change at the same edge.
+  logic core_ready_sync;
   logic core_ready;
 
   pwb_reset_sync u_core_ready (
     .clk         (apb_clk),
     .async_rst_n (core_rst_n_async),
     .test_mode   (test_mode),
-    .rst_n       (core_ready)
+    .rst_n       (core_ready_sync)
   );
+
+  // Set by an APB reset, so that the first access after it is not refused for a core reset
+  // that the flag has not yet seen. Such an access is refused one cycle later.
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      core_ready <= 1'b1;
+    end else begin
+      core_ready <= core_ready_sync;
+    end
+  end
 
   // ACKNOWLEDGE TO PCLK
   // Resets high, so after an APB reset the acknowledge counts as low only once a live sample has

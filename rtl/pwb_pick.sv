@@ -23,6 +23,8 @@ module pwb_pick
   input  logic [MEMBERS-1:0]       offer_valid,
   input  logic [MEMBERS-1:0][3:0]  offer_slot,
   input  logic [MEMBERS-1:0][11:0] offer_fragment,
+  input  logic [MEMBERS-1:0]       offer_new,
+  input  logic [MEMBERS-1:0]       offer_held,
   output logic [MEMBERS-1:0]       taken,
   output logic [MEMBERS-1:0]       consumed,
 
@@ -36,6 +38,7 @@ module pwb_pick
   // BUNDLE STATE AND STATUS READ-BACK
   output logic [BUNDLES-1:0][1:0]  bundle_state,
   output logic [BUNDLES-1:0][15:0] expected,
+  output logic [BUNDLES-1:0]       expected_kept,
   input  logic                     status_read,
   input  logic [9:0]               status_address,
   output logic [31:0]              status_data
@@ -61,6 +64,9 @@ module pwb_pick
   logic [MEMBERS-1:0]       head_started;   // a word of the head has been played
   logic [MEMBERS-1:0]       take;
   logic [MEMBERS-1:0]       loadable;       // offer taken unless the head matches
+  logic [MEMBERS-1:0]       renewed;        // copy of a new offer
+  logic [MEMBERS-1:0]       settling;       // empty head with an offer to come
+  logic [MEMBERS-1:0]       purge;          // stale head dropped in start-up
 
   logic [BUNDLES-1:0] any_head;
 
@@ -73,17 +79,23 @@ module pwb_pick
     end
   end
 
-  // HEAD LOADS BY BUNDLE
+  // WAKES AND SETTLING BY BUNDLE
+  // Every offer wakes a stalled bundle, and so does a load that needs no pick.
   // A load after a consume never needs to wake its bundle, because that pick
-  // advanced or discarded a stale head and so set no stall. The wake therefore
-  // comes from the loads that need no pick, which keeps it off the loop.
-  logic [BUNDLES-1:0] bundle_load;
+  // advanced or discarded a stale head and so set no stall, which keeps the
+  // wake off the loop.
+  logic [BUNDLES-1:0] bundle_wake;
+  logic [BUNDLES-1:0] bundle_settling;
 
   always_comb begin
-    bundle_load = '0;
+    bundle_wake = '0;
+    bundle_settling = '0;
     for (int member = 0; member < MEMBERS; member++) begin
-      if (loadable[member] && active[member]) begin
-        bundle_load[member_bundle[member]] = 1'b1;
+      if (active[member] && (loadable[member] || renewed[member])) begin
+        bundle_wake[member_bundle[member]] = 1'b1;
+      end
+      if (active[member] && settling[member]) begin
+        bundle_settling[member_bundle[member]] = 1'b1;
       end
     end
   end
@@ -98,6 +110,9 @@ module pwb_pick
   logic [BUNDLES-1:0][15:0] wait_count;
   logic [BUNDLES-1:0]       wait_expired;   // wait_count at or past WAIT_LIMIT
   logic [BUNDLES-1:0][19:0] start_timer;
+  logic [BUNDLES-1:0]       floor_valid;    // E kept from a resynchronization
+
+  assign expected_kept = floor_valid;
   logic [BUNDLES-1:0][31:0] played_words;
   logic [BUNDLES-1:0][31:0] lost_words;
   logic [BUNDLES-1:0][15:0] restarts;
@@ -217,13 +232,19 @@ module pwb_pick
     end
   end
 
+  logic pick_settling;
+
   assign any_hit = |hit;
   assign any_stale = |stale;
   assign all_later = &(~in_pick | (head_valid & later));
   assign all_far = &(~holding | far);
+  assign pick_settling = |(in_pick & settling);
 
+  // A member whose head is stale or still loading may hold the word, so the
+  // wait declares no loss until every head has settled
   assign resync = pick_lead_rule && !any_hit && |holding && all_far;
-  assign loss = pick_enable && !any_hit && !resync && ((|in_pick && all_later) || pick_wait_expired);
+  assign loss = pick_enable && !any_hit && !resync
+                && ((|in_pick && all_later) || (pick_wait_expired && !any_stale && !pick_settling));
   assign advance = any_hit || loss;
   assign stall_case = pick_enable && !advance && !resync;
   assign stall_set = stall_case && !any_stale;
@@ -234,7 +255,7 @@ module pwb_pick
   // Taken and consumed bits leave unregistered, because the two return stages in
   // the top are the two stages that the flush window and the protocol model count
   assign taken = take;
-  assign consumed = consume;
+  assign consumed = consume | purge;
 
   // HEAD UPDATE
   // A consumed or empty head loads the offer at once. An unstarted head is
@@ -244,6 +265,7 @@ module pwb_pick
   // ignored for three cycles until it shows the tracker's answer to the take.
   for (genvar member = 0; member < MEMBERS; member++) begin : g_head
     logic        copy_valid;
+    logic        copy_held;
     logic [3:0]  copy_slot;
     logic [11:0] copy_fragment;
     logic [2:0]  take_wait;
@@ -254,8 +276,12 @@ module pwb_pick
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         copy_valid <= 1'b0;
+        copy_held <= 1'b0;
+        renewed[member] <= 1'b0;
       end else begin
         copy_valid <= offer_valid[member] && !flushing[member];
+        copy_held <= offer_held[member] && !flushing[member];
+        renewed[member] <= offer_new[member] && !flushing[member];
       end
     end
 
@@ -264,11 +290,14 @@ module pwb_pick
       copy_fragment <= offer_fragment[member];
     end
 
-    assign offer_usable = copy_valid && take_wait == '0 && !flushing[member];
+    assign offer_usable = copy_valid && take_wait == '0 && !flushing[member] && !purge[member];
     assign swap_ready = head_valid[member] && !head_started[member]
                         && fragment_earlier(copy_fragment, head_fragment[member]);
     assign loadable[member] = offer_usable && (!head_valid[member] || swap_ready);
     assign take[member] = offer_usable && (consume[member] || !head_valid[member] || (swap_ready && !hit[member]));
+
+    // Between a take and the tracker's next offer, an empty head says nothing
+    assign settling[member] = !head_valid[member] && (take_wait != '0 || copy_valid || copy_held);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -277,7 +306,7 @@ module pwb_pick
         take_wait <= '0;
       end else begin
         take_wait <= {take_wait[1:0], take[member]};
-        if (flushing[member]) begin
+        if (flushing[member] || purge[member]) begin
           head_valid[member] <= 1'b0;
           head_started[member] <= 1'b0;
         end else begin
@@ -368,8 +397,12 @@ module pwb_pick
   logic                 scan_take;
   logic [11:0]          scan_fragment;
   logic [11:0]          scan_distance;
+  logic                 scan_stale;
+  logic                 scan_purge;
+  logic                 scan_purged;
   logic                 scan_better;
   logic                 start_play;
+  logic                 start_keep;
 
   always_comb begin
     logic [1:0] candidate;
@@ -377,7 +410,7 @@ module pwb_pick
     scan_request = '0;
     for (int step = 1; step <= BUNDLES; step++) begin
       candidate = scan_bundle + 2'(step);
-      if (!scan_request_found && start_ready[candidate]) begin
+      if (!scan_request_found && start_ready[candidate] && !bundle_settling[candidate]) begin
         scan_request_found = 1'b1;
         scan_request = candidate;
       end
@@ -401,9 +434,18 @@ module pwb_pick
     end
   end
 
+  // After a resynchronization, a head behind the kept E is stale. It is
+  // dropped, and the walk is repeated once its member has loaded again, so
+  // that E never moves back.
   assign scan_distance = candidate_fragment - scan_fragment;
-  assign scan_better = scan_busy && !scan_done && scan_take
+  assign scan_stale = floor_valid[scan_bundle] && fragment_earlier(scan_fragment, expected[scan_bundle][15:4]);
+  assign scan_purge = scan_busy && !scan_done && scan_take && scan_stale;
+  assign scan_better = scan_busy && !scan_done && scan_take && !scan_stale
                        && (!candidate_valid || (scan_distance != '0 && !scan_distance[11]));
+
+  for (genvar member = 0; member < MEMBERS; member++) begin : g_purge
+    assign purge[member] = scan_purge && scan_index == SCAN_BITS'(member);
+  end
 
   // The candidate's head must still be there, because a flush may have taken it during the walk
   always_comb begin
@@ -415,7 +457,9 @@ module pwb_pick
     end
   end
 
-  assign start_play = scan_busy && scan_done && candidate_valid && candidate_held && start_ready[scan_bundle];
+  assign start_play = scan_busy && scan_done && candidate_valid && candidate_held && !scan_purged
+                      && start_ready[scan_bundle];
+  assign start_keep = floor_valid[scan_bundle] && candidate_fragment == expected[scan_bundle][15:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -423,6 +467,7 @@ module pwb_pick
       scan_bundle <= 2'(BUNDLES - 1);
       scan_index <= '0;
       scan_mask <= '0;
+      scan_purged <= 1'b0;
       candidate_valid <= 1'b0;
     end else if (!scan_busy) begin
       if (scan_request_found) begin
@@ -430,12 +475,16 @@ module pwb_pick
         scan_bundle <= scan_request;
         scan_index <= '0;
         scan_mask <= scan_members;
+        scan_purged <= 1'b0;
         candidate_valid <= 1'b0;
       end
     end else if (scan_done) begin
       scan_busy <= 1'b0;
     end else begin
       scan_index <= scan_index + 1'b1;
+      if (scan_purge) begin
+        scan_purged <= 1'b1;
+      end
       if (scan_better) begin
         candidate_valid <= 1'b1;
       end
@@ -502,7 +551,7 @@ module pwb_pick
         expected_plus_one[bundle] <= 16'd1;
         lead_rule[bundle] <= 1'b0;
       end else begin
-        if (start) begin
+        if (start && !start_keep) begin
           expected[bundle] <= {candidate_fragment, 4'h0};
           expected_plus_one[bundle] <= {candidate_fragment, 4'h1};
         end else if (step) begin
@@ -510,6 +559,19 @@ module pwb_pick
           expected_plus_one[bundle] <= expected_plus_one[bundle] + 16'd1;
         end
         lead_rule[bundle] <= max_lead[bundle] != '0 && !max_lead[bundle][15];
+      end
+    end
+
+    // Floor
+    // A resynchronization keeps E, and start-up then starts from no fragment
+    // behind it. A restart with a flush takes E from the new arrivals.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        floor_valid[bundle] <= 1'b0;
+      end else if (!bundle_enable[bundle] || bundle_flushing[bundle] || start) begin
+        floor_valid[bundle] <= 1'b0;
+      end else if (picked && resync) begin
+        floor_valid[bundle] <= 1'b1;
       end
     end
 
@@ -536,13 +598,14 @@ module pwb_pick
         wait_expired[bundle] <= 1'b0;
         stalled[bundle] <= 1'b0;
       end else begin
-        if (waiting[bundle] || (picked && stall_case)) begin
+        if (waiting[bundle] || (picked && stall_set)) begin
           waiting[bundle] <= 1'b1;
           wait_count[bundle] <= wait_count_plus_one[bundle];
           wait_expired[bundle] <= wait_due[bundle];
         end
         // A clear in the same cycle as a set wins
-        stalled[bundle] <= (stalled[bundle] || (picked && stall_set)) && !bundle_load[bundle] && !wait_due[bundle];
+        stalled[bundle] <= (stalled[bundle] || (picked && stall_set)) && !bundle_wake[bundle]
+                           && !(wait_due[bundle] && !bundle_settling[bundle]);
       end
     end
 

@@ -35,6 +35,8 @@ module pwb_tracker #(
   output logic        offer_valid,
   output logic [3:0]  offer_slot,
   output logic [11:0] offer_fragment,
+  output logic        offer_new,        // a sweep ended with a fragment found
+  output logic        offer_held,       // a sweep after a take runs, offer low
 
   // REGISTERS
   input  logic        delay_clear,
@@ -200,7 +202,8 @@ module pwb_tracker #(
   // the pick does not hold. A take starts a fresh sweep, because the taken slot
   // is now held and a swapped-out head is back among the committed slots, and
   // the offer stays low until it ends. A commit starts a sweep that keeps the
-  // offer, or one more after the sweep in progress.
+  // offer, or one more after the sweep in progress. The end of every sweep that
+  // finds a slot is an offer, which wakes a stalled bundle.
   logic                           sweep_active;
   logic                           sweep_fresh;
   logic                           sweep_again;
@@ -213,6 +216,9 @@ module pwb_tracker #(
   logic [11:0]                    fragment_b;
   logic                           consider_a;
   logic                           consider_b;
+  logic                           a_before_offer;
+  logic                           b_before_offer;
+  logic                           b_before_a;
   logic                           better_a;
   logic                           better_b;
   logic                           valid_a;
@@ -231,12 +237,18 @@ module pwb_tracker #(
   assign consider_a = sweep_active && committed[slot_a] && !(held_valid && held_slot == slot_a);
   assign consider_b = sweep_active && committed[slot_b] && !(held_valid && held_slot == slot_b);
 
-  assign better_a = consider_a && (!best_valid || fragment_earlier(fragment_a, offer_fragment));
+  // Slot b is compared with both slot a and the offer at once, and the choice
+  // of slot a selects the result, which keeps one compare off the sweep path
+  assign a_before_offer = fragment_earlier(fragment_a, offer_fragment);
+  assign b_before_offer = fragment_earlier(fragment_b, offer_fragment);
+  assign b_before_a = fragment_earlier(fragment_b, fragment_a);
+
+  assign better_a = consider_a && (!best_valid || a_before_offer);
   assign valid_a = best_valid || consider_a;
   assign best_slot_a = better_a ? slot_a : offer_slot;
   assign best_fragment_a = better_a ? fragment_a : offer_fragment;
 
-  assign better_b = consider_b && (!valid_a || fragment_earlier(fragment_b, best_fragment_a));
+  assign better_b = consider_b && (better_a ? b_before_a : (!best_valid || b_before_offer));
   assign found_valid = valid_a || consider_b;
   assign found_slot = better_b ? slot_b : best_slot_a;
   assign found_fragment = better_b ? fragment_b : best_fragment_a;
@@ -249,6 +261,7 @@ module pwb_tracker #(
       sweep_step <= '0;
       best_valid <= 1'b0;
       offer_valid <= 1'b0;
+      offer_new <= 1'b0;
     end else if (flushing || take_hit) begin
       sweep_active <= take_hit;
       sweep_fresh <= take_hit;
@@ -256,9 +269,11 @@ module pwb_tracker #(
       sweep_step <= '0;
       best_valid <= 1'b0;
       offer_valid <= 1'b0;
+      offer_new <= 1'b0;
     end else begin
       best_valid <= found_valid;
       offer_valid <= found_valid && !(sweep_fresh && !sweep_last);
+      offer_new <= sweep_active && sweep_last && found_valid;
       if (sweep_active) begin
         sweep_step <= sweep_step + 1'b1;
       end
@@ -275,6 +290,8 @@ module pwb_tracker #(
       end
     end
   end
+
+  assign offer_held = sweep_fresh;
 
   // Without a found slot the found fields equal the offer, so no enable is needed
   always_ff @(posedge clk) begin

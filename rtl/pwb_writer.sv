@@ -18,6 +18,7 @@ module pwb_writer #(
   input  logic [MEMBERS-1:0]                flushing,
   input  logic [pwb_pkg::BUNDLES-1:0][15:0] expected,
   input  logic [pwb_pkg::BUNDLES-1:0]       playing,
+  input  logic [pwb_pkg::BUNDLES-1:0]       expected_kept,
   input  logic [pwb_pkg::BUNDLES-1:0][7:0]  late_limit,
 
   // RING STATE FROM THE TRACKERS
@@ -157,14 +158,17 @@ module pwb_writer #(
   assign check_slot = rewind_pending ? packet_slot : sel_slot;
 
   // LEAD AND LATE CHECK PER BUNDLE
+  // E stays in force through the start-up that follows a resynchronization
   logic [BUNDLES-1:0][15:0] bundle_lead;
   logic [BUNDLES-1:0][11:0] fragment_gap;
+  logic [BUNDLES-1:0]       late_check;
   logic [BUNDLES-1:0]       bundle_late;
 
   for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_bundle_check
     assign bundle_lead[bundle] = seq - expected[bundle];
     assign fragment_gap[bundle] = expected[bundle][15:4] - seq[15:4];
-    assign bundle_late[bundle] = playing[bundle] && fragment_gap[bundle] != '0 && !fragment_gap[bundle][11];
+    assign late_check[bundle] = playing[bundle] || expected_kept[bundle];
+    assign bundle_late[bundle] = late_check[bundle] && fragment_gap[bundle] != '0 && !fragment_gap[bundle][11];
   end
 
   // LATE RUNS
@@ -257,7 +261,7 @@ module pwb_writer #(
       late_run <= '0;
     end else begin
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        if (!playing[bundle]) begin
+        if (!late_check[bundle]) begin
           late_run[bundle] <= '0;
         end else if (header_late && sel_bundle == 2'(bundle)) begin
           if (run_limit_hit) begin
