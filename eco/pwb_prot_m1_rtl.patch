@@ -71,7 +71,7 @@ diff -ruN a/rtl/pwb_pick.sv b/rtl/pwb_pick.sv
  
    // TRACKER OFFERS AND RETURNS
    input  logic [MEMBERS-1:0]       offer_valid,
-@@ -654,9 +655,10 @@
+@@ -664,9 +665,10 @@
            wait_count[bundle] <= wait_count_plus_one[bundle];
            wait_expired[bundle] <= wait_due[bundle];
          end

@@ -232,19 +232,20 @@ module pwb_pick
     end
   end
 
-  logic pick_settling;
+  logic pick_wait_loss;
 
   assign any_hit = |hit;
   assign any_stale = |stale;
   assign all_later = &(~in_pick | (head_valid & later));
   assign all_far = &(~holding | far);
-  assign pick_settling = |(in_pick & settling);
 
   // A member whose head is stale or still loading may hold the word, so the
-  // wait declares no loss until every head has settled
+  // wait declares no loss until every head has settled. The settling part
+  // comes from registers alone, which keeps it off the loop.
+  assign pick_wait_loss = pick_wait_expired && !bundle_settling[schedule_bundle];
   assign resync = pick_lead_rule && !any_hit && |holding && all_far;
   assign loss = pick_enable && !any_hit && !resync
-                && ((|in_pick && all_later) || (pick_wait_expired && !any_stale && !pick_settling));
+                && ((|in_pick && all_later) || (pick_wait_loss && !any_stale));
   assign advance = any_hit || loss;
   assign stall_case = pick_enable && !advance && !resync;
   assign stall_set = stall_case && !any_stale;
@@ -443,8 +444,17 @@ module pwb_pick
   assign scan_better = scan_busy && !scan_done && scan_take && !scan_stale
                        && (!candidate_valid || (scan_distance != '0 && !scan_distance[11]));
 
+  // The drop is registered, which keeps the walk's compare off the head loads.
+  // A swap in between can only bring in an earlier fragment, so the head that
+  // is dropped is stale too.
   for (genvar member = 0; member < MEMBERS; member++) begin : g_purge
-    assign purge[member] = scan_purge && scan_index == SCAN_BITS'(member);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        purge[member] <= 1'b0;
+      end else begin
+        purge[member] <= scan_purge && scan_index == SCAN_BITS'(member);
+      end
+    end
   end
 
   // The candidate's head must still be there, because a flush may have taken it during the walk
