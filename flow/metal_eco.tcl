@@ -172,9 +172,30 @@ set join_slack 1.5
 
 # A gate is taken as F or ~F, where F is an AND of OR groups (o) or an OR of
 # AND groups (a), from its name. and4 is four groups of one under an AND,
-# o211ai three groups under an AND, inverted.
+# o211ai three groups under an AND, inverted. An input that the gate inverts
+# (nor2b's B_N, a21boi's B1_N) is marked with a ~.
 proc gate_groups {function} {
   set letters {A B C D E}
+  if {[regexp {^(and|nand|or|nor)([234])b$} $function -> kind count]} {
+    set groups [lmap pin [lrange $letters 0 [expr {$count - 1}]] { list $pin }]
+    if {$kind in {and nand}} {
+      lset groups 0 [list ~A_N]
+    } else {
+      lset groups end [list ~[lindex $letters [expr {$count - 1}]]_N]
+    }
+    switch -- $kind {
+      and { return [list o $groups 0] }
+      nand { return [list o $groups 1] }
+      or { return [list a $groups 0] }
+      nor { return [list a $groups 1] }
+    }
+  }
+  switch -- $function {
+    a21bo { return [list a {{A1 A2} {~B1_N}} 0] }
+    a21boi { return [list a {{A1 A2} {~B1_N}} 1] }
+    o21ba { return [list o {{A1 A2} {~B1_N}} 0] }
+    o21bai { return [list o {{A1 A2} {~B1_N}} 1] }
+  }
   if {[regexp {^(and|nand|or|nor)([234])$} $function -> kind count]} {
     set groups [lmap pin [lrange $letters 0 [expr {$count - 1}]] { list $pin }]
     switch -- $kind {
@@ -261,7 +282,12 @@ proc join_plan {iterm mode depth} {
       lassign $term pins term_mode
       set term_best [list 1000 {}]
       foreach pin $pins {
-        set found [join_plan [$driver findITerm $pin] $term_mode [expr {$depth - 1}]]
+        set pin_mode $term_mode
+        if {[string index $pin 0] eq "~"} {
+          set pin [string range $pin 1 end]
+          set pin_mode [expr {$term_mode eq "or" ? "and" : "or"}]
+        }
+        set found [join_plan [$driver findITerm $pin] $pin_mode [expr {$depth - 1}]]
         if {[lindex $found 0] < [lindex $term_best 0]} {
           set term_best $found
         }
@@ -311,7 +337,10 @@ proc make_join {iterm mode purpose} {
       [$gate findITerm A0] connect $value
       [$gate findITerm S] connect $wake
       if {$mode eq "or"} {
-        [$gate findITerm A1] connect [tie_high $gate]
+        set high [tie_high $gate]
+        $high setDoNotTouch 0
+        [$gate findITerm A1] connect $high
+        $high setDoNotTouch 1
       }
     }
   }
