@@ -41,11 +41,11 @@
       "+test=delay +seed=4",
       "+test=packets +seed=5",
       "+test=bundle_change +seed=6",
-      "+test=stall_resync +seed=7",
-      "+test=stalled_bundle +seed=8",
-      "+test=late +seed=9",
+      "+test=stall_resync,resync_floor +seed=7",
+      "+test=stalled_bundle,offer_wake +seed=8",
+      "+test=late,wait_after_take +seed=9",
       "+test=core_reset,ring_reset +seed=10",
-      "+test=apb_reset,apb_core_reset +seed=11",
+      "+test=apb_reset,apb_core_reset,apb_core_reset_edge +seed=11",
       "+test=reorder,ring_slots +seed=12"
     ]
   },

@@ -385,6 +385,15 @@ diff -ruN a/tb/pwb_tb_pkg.sv b/tb/pwb_tb_pkg.sv
    localparam int TICK_CYCLES = 1024;
  
    // FRAGMENT STATES AT THE FAR END
+@@ -57,7 +58,7 @@
+   localparam byte ST_MAYLOSE = 3;
+ 
+   // STALL RULE
+-  localparam bit WRITE_ENDS_STALL = 0;   // register writes end every stall (metal revision 1)
++  localparam bit WRITE_ENDS_STALL = 1;   // register writes end every stall (metal revision 1)
+ 
+   function automatic logic [11:0] bundle_reg(int b, int offset);
+     return 12'('h100 + 'h40 * b + offset);
 diff -ruN a/tb/pwb_tb_tests.svh b/tb/pwb_tb_tests.svh
 --- a/tb/pwb_tb_tests.svh
 +++ b/tb/pwb_tb_tests.svh

@@ -385,6 +385,15 @@ module pwb_tb;
   always @(posedge rst_n)
     core_reset_rise_time = $realtime;
 
+  // completions as the pins show them
+  int  apb_ready_rises = 0;
+  real apb_ready_rise_time = -1.0;
+
+  always @(posedge apb_pready) begin
+    apb_ready_rises++;
+    apb_ready_rise_time = $realtime;
+  end
+
   `include "pwb_tb_models.svh"
 
   `include "pwb_tb_tests.svh"

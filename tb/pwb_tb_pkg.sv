@@ -43,6 +43,9 @@ package pwb_tb_pkg;
   localparam byte ST_DROPPED = 2;
   localparam byte ST_MAYLOSE = 3;
 
+  // STALL RULE
+  localparam bit WRITE_ENDS_STALL = 0;   // register writes end every stall (metal revision 1)
+
   function automatic logic [11:0] bundle_reg(int b, int offset);
     return 12'('h100 + 'h40 * b + offset);
   endfunction

@@ -1698,12 +1698,20 @@
           rst_n = 1'b1;
         end
       join
+      // The bridge takes the fall at the next pclk edge and acts on it from the edge after. An
+      // access whose apb_pready had not risen by then ends there with apb_pslverr, and the
+      // requester sees it one pclk period later.
       fall = core_reset_fall_time;
-      must_fail = fall > apb_setup_time && fall < apb_done_time - 40.0;
+      must_fail = fall < apb_done_time - 80.0;
       $display("NOTE trial %0d: %s, core reset %0.1f ns after setup for %0.1f ns, completion %0.1f ns after setup, pslverr %0b",
                trial, write ? "write" : "read", fall - apb_setup_time, width, apb_done_time - apb_setup_time, error);
-      if (must_fail)
-        check(error === 1'b1, $sformatf("trial %0d: access in progress when rst_n fell completed without apb_pslverr (Clocks and resets, core reset)", trial));
+      check(error === must_fail,
+            $sformatf("trial %0d: rst_n fell %0.1f ns before the completion seen at %0.1f ns, apb_pslverr %0b, expected %0b (Clocks and resets, core reset)",
+                      trial, apb_done_time - fall, apb_done_time - apb_setup_time, error, must_fail));
+      if (error)
+        check(apb_done_time - fall < 120.0,
+              $sformatf("trial %0d: access cut by the core reset completed %0.1f ns after rst_n fell, later than the second pclk edge after it (Clocks and resets, core reset)",
+                        trial, apb_done_time - fall));
       if (error && !write)
         check(rdata === 32'd0, $sformatf("trial %0d: read with apb_pslverr returned 0x%08h, expected zero", trial, rdata));
       repeat (3) @(posedge pclk);
@@ -1787,7 +1795,173 @@
     bench_finish();
   endtask
 
+  // APB CORE RESET EDGE
+  // The bridge takes a fall of rst_n at the first pclk edge after it and acts on it from the
+  // second. An access is timed once without a reset, and then repeated at the same phase of both
+  // clocks with rst_n falling in the middle of a pclk cycle, so that the edge at which apb_pready
+  // rose is known in every trial.
+  localparam int RELEASE_EDGES = 3;   // pclk edges from the rise of rst_n to the fall of the flag
+
+  real clocks_aligned_ns;   // the edges of clk and pclk line up again after this time
+  real aligned_origin;
+
+  function automatic bit same_time(real a, real b);
+    return a - b < 0.001 && b - a < 0.001;
+  endfunction
+
+  // true for a whole number, where value is not negative
+  function automatic bit whole(real value);
+    real rest;
+    rest = value - $rtoi(value + 0.5);
+    return rest < 1.0e-6 && rest > -1.0e-6;
+  endfunction
+
+  // Wait for a pclk edge at the phase of both clocks that the first call found.
+  task automatic aligned_pclk_edge();
+    real since;
+    @(posedge pclk);
+    if (aligned_origin < 0.0) begin
+      aligned_origin = $realtime;
+      return;
+    end
+    forever begin
+      since = ($realtime - aligned_origin) / clocks_aligned_ns;
+      if (whole(since))
+        break;
+      @(posedge pclk);
+    end
+  endtask
+
+  // An access started at an aligned edge, with rst_n low from fall_after to rise_after ns after
+  // that edge (no reset for a negative fall_after). The times come back against the same edge.
+  task automatic edge_trial(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input real fall_after, input real rise_after,
+                            output real ready_after, output bit error, output logic [31:0] rdata);
+    real start;
+    int  taken;
+    int  rises;
+    aligned_pclk_edge();
+    start = $realtime;
+    rises = apb_ready_rises;
+    fork
+      apb_raw(write, address, wdata, rdata, error, taken, 14);
+      if (fall_after >= 0.0) begin
+        #(fall_after);
+        rst_n = 1'b0;
+        #(rise_after - fall_after);
+        rst_n = 1'b1;
+      end
+    join
+    ready_after = apb_ready_rise_time - start;
+    check(apb_ready_rises == rises + 1, $sformatf("%0d rises of apb_pready for one access (APB)", apb_ready_rises - rises));
+
+    // no completion without an access
+    rises = apb_ready_rises;
+    repeat (6) @(posedge pclk);
+    check(apb_ready_rises == rises, $sformatf("apb_pready rose %0d times with no access open (APB)", apb_ready_rises - rises));
+    cycles(8);
+  endtask
+
+  task automatic test_apb_core_reset_edge();
+    logic [31:0] rdata;
+    bit          error;
+    bit          write;
+    real         ready;
+    real         served [2];
+    real         fall;
+    int          periods;
+    int          first_served;
+    int          taken;
+    string       kind;
+    bench_start(40000);
+
+    // the smallest number of pclk periods that holds a whole number of clk periods
+    periods = 1;
+    while (periods < 1000 && !whole(periods * 40.0 / period_ns))
+      periods++;
+    check(periods < 1000, $sformatf("bench: no common period of pclk and clk at %0.3f ns", period_ns));
+    clocks_aligned_ns = periods * 40.0;
+    aligned_origin = -1.0;
+
+    // completion edges without a reset, a read and a write
+    for (int k = 0; k < 2; k++) begin
+      apb_write(bundle_reg(2, B_PATTERN), 32'h1357_9BDF);
+      kind = k == 1 ? "write" : "read";
+      edge_trial(k == 1, bundle_reg(2, B_PATTERN), 32'h2468_ACE0, -1.0, 0.0, served[k], error, rdata);
+      check(!error && (k == 1 || rdata == 32'h1357_9BDF), $sformatf("bench: the timing %s failed, pslverr %0b data 0x%08h", kind, error, rdata));
+      check(whole(served[k] / 40.0),
+            $sformatf("apb_pready rose %0.2f ns after a pclk edge, not on one (APB)", served[k]));
+      $display("NOTE %s served without a reset: apb_pready rose %0.1f ns after the edge before the setup phase", kind, served[k]);
+    end
+
+    // rst_n falls half a pclk period, one and a half and two and a half before apb_pready rose
+    for (int trial = 0; trial < 6; trial++) begin
+      write = trial % 2 == 1;
+      kind = write ? "write" : "read";
+      apb_write(bundle_reg(2, B_PATTERN), 32'h1357_9BDF);
+      fall = served[write] - 20.0 - 40.0 * (trial / 2);
+      edge_trial(write, bundle_reg(2, B_PATTERN), 32'h2468_ACE0, fall, fall + 240.0, ready, error, rdata);
+      $display("NOTE %s with rst_n falling %0.1f ns before apb_pready would rise: pslverr %0b, data 0x%08h, apb_pready rose %0.1f ns earlier",
+               kind, served[write] - fall, error, rdata, served[write] - ready);
+      if (trial < 2) begin
+        check(error === 1'b0, $sformatf("%s whose apb_pready rose at the first pclk edge after rst_n fell ended with apb_pslverr (Clocks and resets, core reset)",
+                                        kind));
+        check(write || rdata === 32'h1357_9BDF, $sformatf("read served before the core reset returned 0x%08h, expected the register's 0x13579BDF (Clocks and resets, core reset)", rdata));
+        check(same_time(ready, served[write]), $sformatf("apb_pready rose %0.1f ns from its edge without a reset", ready - served[write]));
+      end
+      else begin
+        check(error === 1'b1 && (write || rdata === 32'd0),
+              $sformatf("%s still in progress at the second pclk edge after rst_n fell: pslverr %0b, data 0x%08h, expected pslverr and zero (Clocks and resets, core reset)",
+                        kind, error, rdata));
+        check(same_time(ready, fall + 60.0),
+              $sformatf("%s cut by the core reset: apb_pready rose %0.1f ns after rst_n fell, expected at the second pclk edge, 60.0 ns after (Clocks and resets, core reset)",
+                        kind, ready - fall));
+      end
+      repeat (4) @(posedge pclk);
+      cycles(4);
+      expect_read(bundle_reg(2, B_PATTERN), '1, 32'hFFFF_FFFF, $sformatf("PATTERN after the %s around a core reset", kind));
+      shadow_reset();
+    end
+
+    // The release: rst_n rises half a pclk period before edge 1, and each access is driven so
+    // that the bridge first samples it at edge k.
+    first_served = 0;
+    for (int k = 1; k <= 5; k++) begin
+      @(posedge pclk);
+      #20.0;
+      rst_n = 1'b0;
+      #120.0;
+      fork
+        begin
+          #40.0;
+          rst_n = 1'b1;
+        end
+        begin
+          #(40.0 * (k - 1));
+          apb_raw(1'b0, bundle_reg(2, B_PATTERN), '0, rdata, error, taken, 14);
+        end
+      join
+      $display("NOTE read first sampled at pclk edge %0d after rst_n rose: pslverr %0b, data 0x%08h", k, error, rdata);
+      if (error)
+        check(rdata === 32'd0 && first_served == 0,
+              $sformatf("read sampled at edge %0d after rst_n rose: pslverr with data 0x%08h, served from edge %0d on (Clocks and resets, core reset)", k, rdata, first_served));
+      else begin
+        check(rdata === 32'hFFFF_FFFF, $sformatf("read sampled at edge %0d after rst_n rose returned 0x%08h, expected the reset value (Registers)", k, rdata));
+        if (first_served == 0)
+          first_served = k;
+      end
+      repeat (4) @(posedge pclk);
+    end
+    $display("NOTE first access served when sampled at pclk edge %0d after rst_n rose", first_served);
+    check(first_served == RELEASE_EDGES + 1,
+          $sformatf("first access served at pclk edge %0d after rst_n rose, expected %0d: the flag clears at edge %0d (Clocks and resets, core reset)",
+                    first_served, RELEASE_EDGES + 1, RELEASE_EDGES));
+    bench_finish();
+  endtask
+
   `include "pwb_tb_ring_tests.svh"
+
+  `include "pwb_tb_realign_tests.svh"
 
   // RUN SELECTION
   // +test= takes one test or several separated by commas, run one after the other.
@@ -1812,21 +1986,25 @@
 
   task automatic run_test();
     case (test_name)
-      "workload":       test_workload();
-      "registers":      test_registers();
-      "hasher":         test_hasher();
-      "delay":          test_delay();
-      "packets":        test_packets();
-      "bundle_change":  test_bundle_change();
-      "stall_resync":   test_stall_resync();
-      "stalled_bundle": test_stalled_bundle();
-      "late":           test_late();
-      "core_reset":     test_core_reset();
-      "apb_reset":      test_apb_reset();
-      "apb_core_reset": test_apb_core_reset();
-      "reorder":        test_reorder();
-      "ring_slots":     test_ring_slots();
-      "ring_reset":     test_ring_reset();
+      "workload":            test_workload();
+      "registers":           test_registers();
+      "hasher":              test_hasher();
+      "delay":               test_delay();
+      "packets":             test_packets();
+      "bundle_change":       test_bundle_change();
+      "stall_resync":        test_stall_resync();
+      "stalled_bundle":      test_stalled_bundle();
+      "offer_wake":          test_offer_wake();
+      "resync_floor":        test_resync_floor();
+      "wait_after_take":     test_wait_after_take();
+      "late":                test_late();
+      "core_reset":          test_core_reset();
+      "apb_reset":           test_apb_reset();
+      "apb_core_reset":      test_apb_core_reset();
+      "apb_core_reset_edge": test_apb_core_reset_edge();
+      "reorder":             test_reorder();
+      "ring_slots":          test_ring_slots();
+      "ring_reset":          test_ring_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         tests_left = 0;

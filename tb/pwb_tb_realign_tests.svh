@@ -1,0 +1,330 @@
+  // REALIGNER WAITS AND RE-SYNCHRONIZATION
+  localparam int OFFER_CYCLES = 32;   // last word on prx to its offer
+  localparam int PICK_CYCLES = 8;     // scheduler turns, then pick to the output register
+
+  // Wait until bundle b shows its next word, played or lost. at is -1 when none came.
+  task automatic wait_word(input int b, input int limit, output longint at);
+    int     words;
+    longint deadline;
+    words = rx_words[b];
+    deadline = cycle + limit;
+    while (rx_words[b] == words && cycle < deadline)
+      @(posedge clk);
+    at = rx_words[b] == words ? -1 : cycle;
+  endtask
+
+  // Cycles from the end of PLAYOUT_DELAY to the first word, with four bundles ending start-up together.
+  function automatic int startup_cycles(int b);
+    return cfg_playout[b] + 4 * (members + 2) + PICK_CYCLES;
+  endfunction
+
+  // Bundle b starts afresh in start-up, and the scoreboard with it.
+  task automatic bundle_restart(input int b);
+    apb_write(bundle_reg(b, B_CTRL), 32'd0);
+    cycles(40);
+    apb_write(bundle_reg(b, B_CTRL), 32'd1);
+    after_write_settle();
+    rx_known[b] = 0;
+    startup_checked[b] = 0;
+    first_arrival[b] = 0;
+    for (int f = 0; f < 4096; f++)
+      arrival[b][f] = 0;
+  endtask
+
+  // OFFER WAKE
+  // Bundle 0 waits at s + 32 for member 0, which holds nothing, while member 1 holds s + 48. A
+  // write then takes member 0 out, and later fragments commit behind member 1's head, so their
+  // offers change no head. In the base stall rule the first of those offers ends the stall, and in
+  // metal revision 1 the write already does.
+  task automatic test_offer_wake();
+    logic [15:0] s;
+    bit          shown;
+    longint      written;
+    longint      committed;
+    longint      first;
+    int          words;
+    bench_start(40000);
+    setup_member(0, 0, 1, 0);
+    setup_member(1, 0, 1, 0);
+    setup_bundle(0, 120, 0, 0, 0);
+    after_write_settle();
+    s = 16'(random32()) & 16'hFFF0;
+
+    // both members play, then the bundle waits for member 0
+    send_fragment(K_GOOD, 0, 0, s, ST_SENT);
+    send_fragment(K_GOOD, 1, 0, s + 16'd16, ST_SENT);
+    prx_drain();
+    wait_shown(0, s + 16'd31, 800, shown);
+    check(shown, $sformatf("bundle 0 did not play 0x%04h and 0x%04h, next word due 0x%04h (Receive, Start-up)", s, s + 16'd16, rx_next[0]));
+    fe_state[0][12'((s + 16'd32) >> 4)] = ST_DROPPED;
+    send_fragment(K_GOOD, 1, 0, s + 16'd48, ST_SENT);
+    prx_drain();
+    cycles(100);
+    expect_read(bundle_reg(0, B_RX_STATE), 32'hFFFF_0003, {s + 16'd32, 16'd2},
+                $sformatf("RX_STATE of bundle 0 waiting at 0x%04h for member 0, which holds nothing (Receive, Playing)", s + 16'd32));
+
+    // rx_active of member 0 cleared
+    words = rx_words[0];
+    setup_member(0, 0, 0, 0);
+    written = apb_done_cycle;
+    if (WRITE_ENDS_STALL) begin
+      wait_word(0, 200, first);
+      $display("NOTE offer wake: first lost word %0d cycles after the write completed", first - written);
+      check(first >= 0 && first <= written + 8,
+            $sformatf("bundle 0 showed its first word %0d cycles after the write that cleared rx_active of the awaited member 0, bound 8 (Metal revisions)", first - written));
+      wait_shown(0, s + 16'd63, 200, shown);
+      check(shown && rx_lost[0] == 16, $sformatf("bundle 0 lost %0d words and reached 0x%04h after the write, expected 0x%04h lost and 0x%04h played (Metal revisions)",
+                                                 rx_lost[0], rx_next[0], s + 16'd32, s + 16'd48));
+    end
+    while (cycle < written + 200)
+      @(posedge clk);
+    if (!WRITE_ENDS_STALL)
+      check(rx_words[0] == words, $sformatf("bundle 0 showed %0d words after the write that cleared rx_active of the awaited member; the stall lasts until an offer (Receive, Playing)",
+                                            rx_words[0] - words));
+
+    // three fragments commit behind member 1's head
+    first = -1;
+    fork
+      for (int k = 0; k < 3; k++) begin
+        send_fragment(K_GOOD, 1, 0, s + 16'd64 + 16'(16 * k), ST_SENT);
+        prx_drain();
+        cycles(20);
+      end
+      if (!WRITE_ENDS_STALL)
+        wait_word(0, 600, first);
+    join
+    committed = arrival[0][12'((s + 16'd64) >> 4)];
+    if (!WRITE_ENDS_STALL) begin
+      $display("NOTE offer wake: first lost word %0d cycles after the last word of 0x%04h", first - committed, s + 16'd64);
+      check(first > committed && first <= committed + OFFER_CYCLES + PICK_CYCLES,
+            first < 0 ? $sformatf("bundle 0 still waits at 0x%04h after 0x%04h committed on member 1, the only active member; every offer ends a stall (Receive, Playing)",
+                                  rx_next[0], s + 16'd64)
+                      : $sformatf("bundle 0 showed its first word %0d cycles after 0x%04h committed, bound %0d (Receive, Playing: offer)",
+                                  first - committed, s + 16'd64, OFFER_CYCLES + PICK_CYCLES));
+    end
+    wait_shown(0, s + 16'd111, 800, shown);
+    check(shown, $sformatf("bundle 0 did not reach 0x%04h, next word due 0x%04h (Receive, Playing)", s + 16'd111, rx_next[0]));
+    check(rx_lost[0] == 16, $sformatf("bundle 0 lost %0d words, expected the 16 of 0x%04h alone (Receive, Playing)", rx_lost[0], s + 16'd32));
+    for (int k = 3; k < 7; k++)
+      check(words_played(0, s + 16'(16 * k)) == 16, $sformatf("bundle 0 played %0d words of 0x%04h (Receive, Playing)", words_played(0, s + 16'(16 * k)), s + 16'(16 * k)));
+    fe_seq[0] = s + 16'd112;
+    check_all_played(0, 80);
+
+    // Member 0 returns empty, so the bundle waits at s + 112 although member 1 holds s + 128.
+    // MAX_LEAD is then lowered below that lead, and s + 144 commits behind member 1's head.
+    setup_member(0, 0, 1, 0);
+    cycles(40);
+    send_fragment(K_GOOD, 1, 0, s + 16'd128, ST_SENT);
+    prx_drain();
+    cycles(100);
+    check(rx_next[0] == s + 16'd112 && rx_lost[0] == 16,
+          $sformatf("bench: bundle 0 did not wait at 0x%04h with member 0 empty, next word due 0x%04h", s + 16'd112, rx_next[0]));
+    rx_jump_allowed[0] = 1;
+    words = rx_words[0];
+    apb_write(bundle_reg(0, B_MAX_LEAD), 32'd8);
+    written = apb_done_cycle;
+    if (WRITE_ENDS_STALL) begin
+      wait_word(0, startup_cycles(0) + 8, first);
+      $display("NOTE offer wake, MAX_LEAD: first word %0d cycles after the write completed", first - written);
+      check(first >= 0 && first <= written + 8 + startup_cycles(0),
+            $sformatf("bundle 0 showed its first word %0d cycles after the MAX_LEAD write, bound %0d (Metal revisions)", first - written, 8 + startup_cycles(0)));
+    end
+    while (cycle < written + 200)
+      @(posedge clk);
+    if (!WRITE_ENDS_STALL)
+      check(rx_words[0] == words, $sformatf("bundle 0 showed %0d words after a MAX_LEAD write; the stall lasts until an offer (Receive, Playing)", rx_words[0] - words));
+    first = -1;
+    fork
+      begin
+        send_fragment(K_GOOD, 1, 0, s + 16'd144, ST_SENT);
+        prx_drain();
+      end
+      if (!WRITE_ENDS_STALL)
+        wait_word(0, 800, first);
+    join
+    committed = arrival[0][12'((s + 16'd144) >> 4)];
+    if (!WRITE_ENDS_STALL) begin
+      $display("NOTE offer wake, MAX_LEAD: first word %0d cycles after the last word of 0x%04h", first - committed, s + 16'd144);
+      check(first > committed + cfg_playout[0] && first <= committed + OFFER_CYCLES + PICK_CYCLES + startup_cycles(0),
+            first < 0 ? $sformatf("bundle 0 still waits at 0x%04h after 0x%04h committed behind member 1's head with MAX_LEAD 8; every offer ends a stall (Receive, Playing)",
+                                  rx_next[0], s + 16'd144)
+                      : $sformatf("bundle 0 showed its first word %0d cycles after 0x%04h committed, expected %0d to %0d (Receive, Playing: MAX_LEAD)",
+                                  first - committed, s + 16'd144, cfg_playout[0] + 1, OFFER_CYCLES + PICK_CYCLES + startup_cycles(0)));
+    end
+    wait_shown(0, s + 16'd159, 800, shown);
+    check(shown && rx_jumps[0] == 1 && rx_base[0] == s + 16'd128,
+          $sformatf("bundle 0 resumed at 0x%04h with %0d jumps, next word due 0x%04h; expected a re-synchronization to 0x%04h by MAX_LEAD 8 (Receive, Playing)",
+                    rx_base[0], rx_jumps[0], rx_next[0], s + 16'd128));
+    check(rx_lost[0] == 16, $sformatf("bundle 0 lost %0d words in all, expected 16 (Receive, Playing)", rx_lost[0]));
+    rx_jump_allowed[0] = 0;
+
+    cycles(20);
+    check_play_counters(0);
+    expect_read(bundle_reg(0, B_RESTARTS), 32'hFFFF, 32'd1, "RESTARTS of bundle 0 after one re-synchronization");
+    check_member_counters(0);
+    check_member_counters(1);
+    bench_finish();
+  endtask
+
+  // RESYNC FLOOR
+  // Bundle b plays s from member early, s + 16 from member second and s + 32 from member main,
+  // and the framer holds it inside s + 32. Member second then gets s + 352, 20 fragments ahead,
+  // and a copy of s + 32 comes on member copy with its last 8 words held back on prx. Once the
+  // framer lets the bundle go, it re-synchronizes at s + 48 by MAX_LEAD, and the copy commits in
+  // the start-up that follows. The copy is behind the expected number, so the bundle must resume
+  // at s + 352.
+  task automatic resync_floor_case(input int b, input int early, input int second, input int main, input int copy,
+                                   input logic [15:0] s, input int held_after);
+    bit     shown;
+    longint deadline;
+    send_fragment(K_GOOD, early, b, s, ST_SENT);
+    send_fragment(K_GOOD, second, b, s + 16'd16, ST_SENT);
+    send_fragment(K_GOOD, main, b, s + 16'd32, ST_SENT);
+    prx_drain();
+    wait_shown(b, s + 16'd32 + 16'(held_after - 1), 800, shown);
+    out_ready_mode[b] = 1;
+    cycles(12);
+    check(shown && serial_diff(rx_next[b], s + 16'd44) < 0,
+          $sformatf("bench: bundle %0d not held inside 0x%04h, next word due 0x%04h", b, s + 16'd32, rx_next[b]));
+
+    send_fragment(K_GOOD, second, b, s + 16'd352, ST_SENT);
+    prx_drain();
+    prx_gap_left = 8;
+    prx_gap_on = 1;
+    inject_packet(K_GOOD, copy, b, s + 16'd32, 17, 1);
+    deadline = cycle + 200;
+    while (!(inject_meta.size() == 0 && prx_words.size() == 8 && !prx_header_next) && cycle < deadline)
+      @(posedge clk);
+    check(prx_words.size() == 8, "bench: the copy did not start on prx");
+
+    // the re-synchronization comes at s + 48, so the copy's last words follow it
+    rx_jump_allowed[b] = 1;
+    out_ready_mode[b] = 0;
+    wait_shown(b, s + 16'd47, 200, shown);
+    check(shown, $sformatf("bundle %0d did not finish 0x%04h, next word due 0x%04h (Receive, Playing)", b, s + 16'd32, rx_next[b]));
+    prx_gap_on = 0;
+    prx_drain();
+    wait_shown(b, s + 16'd367, 100 + startup_cycles(b) + 200, shown);
+    check(shown && rx_jumps[b] == 1 && rx_base[b] == s + 16'd352,
+          $sformatf("bundle %0d resumed at 0x%04h after its re-synchronization at 0x%04h, next word due 0x%04h; expected 0x%04h, since a copy of 0x%04h that commits in start-up is behind the expected number (Receive, Playing: MAX_LEAD)",
+                    b, rx_base[b], s + 16'd48, rx_next[b], s + 16'd352, s + 16'd32));
+    check(words_played(b, s + 16'd32) == 16, $sformatf("bundle %0d played %0d words of 0x%04h", b, words_played(b, s + 16'd32), s + 16'd32));
+    check(rx_lost[b] == 0, $sformatf("bundle %0d lost %0d words with every fragment before the jump stored (Receive, Playing)", b, rx_lost[b]));
+    rx_jump_allowed[b] = 0;
+    cycles(20);
+    expect_read(member_reg(copy, M_STATUS), 32'h21F, 32'd0,
+                $sformatf("MEMBER_STATUS of member %0d after its copy of 0x%04h was discarded as stale (Receive)", copy, s + 16'd32));
+    expect_read(bundle_reg(b, B_RESTARTS), 32'hFFFF, 32'd1, $sformatf("RESTARTS of bundle %0d after one re-synchronization", b));
+    check_play_counters(b);
+  endtask
+
+  // Bundle 0 gets the copy on member 2, and bundle 1 a network duplicate on member 3, which holds
+  // s + 32 itself.
+  task automatic test_resync_floor();
+    logic [15:0] s;
+    bench_start(40000);
+    for (int m = 0; m < 6; m++)
+      setup_member(m, m / 3, 1, 0);
+    setup_bundle(0, 100, 0, 63, 0);
+    setup_bundle(1, 100, 0, 63, 0);
+    after_write_settle();
+    s = 16'(random32()) & 16'hFFF0;
+    part_start("resync_floor copy");
+    resync_floor_case(0, 0, 1, 0, 2, s, 1);
+    part_end();
+    part_start("resync_floor duplicate");
+    resync_floor_case(1, 3, 4, 3, 3, s + 16'h5000, 5);
+    part_end();
+    for (int m = 0; m < 6; m++)
+      check_member_counters(m);
+    bench_finish();
+  endtask
+
+  // WAIT AFTER A TAKE
+  // Member m alone holds s, a network duplicate of s and s + 16 while the framer holds bundle b
+  // in play. When the framer lets it go, s plays and the next pick discards the duplicate as
+  // stale. s + 16 must then play in full, whatever WAIT_LIMIT is, since no stall came.
+  task automatic wait_take_case(input int b, input int m, input int wait_limit, input int gap, input logic [15:0] s);
+    bit shown;
+    int lost;
+    apb_write(bundle_reg(b, B_WAIT_LIMIT), 32'(wait_limit));
+    out_ready_mode[b] = 1;
+    bundle_restart(b);
+    startup_checked[b] = 1;   // the framer holds the bundle past PLAYOUT_DELAY
+    lost = rx_lost[b];
+    send_fragment(K_GOOD, m, b, s, ST_SENT);
+    if (gap > 0) begin
+      prx_drain();
+      cycles(gap);
+    end
+    inject_packet(K_GOOD, m, b, s, 17, 1);
+    send_fragment(K_GOOD, m, b, s + 16'd16, ST_SENT);
+    fe_state[b][12'((s + 16'd32) >> 4)] = ST_DROPPED;
+    prx_drain();
+    cycles(150);
+    out_ready_mode[b] = 0;
+    wait_shown(b, s + 16'd31, 400, shown);
+    check(shown, $sformatf("bundle %0d did not reach 0x%04h with WAIT_LIMIT %0d, next word due 0x%04h (Receive, Playing)", b, s + 16'd31, wait_limit, rx_next[b]));
+    check(words_played(b, s) == 16 && words_played(b, s + 16'd16) == 16 && rx_lost[b] == lost,
+          $sformatf("bundle %0d with WAIT_LIMIT %0d played %0d words of 0x%04h and %0d of 0x%04h and lost %0d, after its duplicate of 0x%04h was discarded as stale; no stall came, so no word may be lost (Receive, Playing)",
+                    b, wait_limit, words_played(b, s), s, words_played(b, s + 16'd16), s + 16'd16, rx_lost[b] - lost, s));
+    // the words after s + 31 are lost one by one until the bundle is disabled
+    rx_loss_allowed[b] = 1;
+    apb_write(bundle_reg(b, B_CTRL), 32'd0);
+    cycles(20);
+    rx_loss_allowed[b] = 0;
+  endtask
+
+  // In start-up member 8 of bundle 2 holds y + 32 and member 9 holds y + 48, and y comes on member
+  // 8 near the end of PLAYOUT_DELAY, one cycle later in each round. Whichever fragment sets the
+  // expected number, no word of y + 32 or y + 48 may be lost.
+  task automatic wait_take_startup(input logic [15:0] y, input int rounds);
+    bit          shown;
+    logic [15:0] base;
+    for (int round = 0; round < rounds; round++) begin
+      base = y + 16'(256 * round);
+      apb_write(bundle_reg(2, B_WAIT_LIMIT), 32'd2);
+      bundle_restart(2);
+      send_fragment(K_GOOD, 8, 2, base + 16'd32, ST_SENT);
+      send_fragment(K_GOOD, 9, 2, base + 16'd48, ST_SENT);
+      fe_state[2][12'((base + 16'd16) >> 4)] = ST_DROPPED;
+      fe_state[2][12'((base + 16'd64) >> 4)] = ST_DROPPED;
+      prx_drain();
+      cycles(74 + round);
+      send_fragment(K_GOOD, 8, 2, base, ST_SENT);
+      prx_drain();
+      wait_shown(2, base + 16'd63, 600, shown);
+      check(shown, $sformatf("bundle 2 did not reach 0x%04h in round %0d, next word due 0x%04h (Receive, Start-up)", base + 16'd63, round, rx_next[2]));
+      check(words_played(2, base + 16'd32) == 16 && words_played(2, base + 16'd48) == 16,
+            $sformatf("bundle 2 played %0d words of 0x%04h and %0d of 0x%04h in round %0d, with 0x%04h arriving %0d cycles after them and WAIT_LIMIT 2 (Receive, Playing)",
+                      words_played(2, base + 16'd32), base + 16'd32, words_played(2, base + 16'd48), base + 16'd48, round, base, 74 + round));
+      rx_loss_allowed[2] = 1;
+      apb_write(bundle_reg(2, B_CTRL), 32'd0);
+      cycles(20);
+      rx_loss_allowed[2] = 0;
+    end
+  endtask
+
+  task automatic test_wait_after_take();
+    logic [15:0] s;
+    int          limits [6];
+    bench_start(60000);
+    setup_member(0, 0, 1, 0);
+    setup_member(8, 2, 1, 0);
+    setup_member(9, 2, 1, 0);
+    setup_bundle(0, 100, 0, 0, 0);
+    setup_bundle(2, 100, 0, 0, 0);
+    after_write_settle();
+    s = 16'(random32()) & 16'hFFF0;
+    limits = '{1, 2, 3, 5, 10, 16};
+    part_start("wait_after_take stale discard");
+    for (int k = 0; k < 6; k++)
+      wait_take_case(0, 0, limits[k], k % 4, s + 16'(256 * k));
+    part_end();
+    part_start("wait_after_take start-up");
+    wait_take_startup(s + 16'h8000, 12);
+    part_end();
+    check_play_counters(0);
+    check_play_counters(2);
+    bench_finish();
+  endtask
