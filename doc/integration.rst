@@ -31,6 +31,11 @@ power feeds, clocks, resets and port budgets.
    * - write that flushes a member of a stalled bundle
      - the bundle stays stalled until another member offers
      - metal revision 1 ends the stall within 8 cycles (interface note, *Metal revisions*)
+   * - any write while a bundle is stalled
+     - no effect on the stall
+     - metal revision 1 gives every stalled bundle its scheduler turns for 12 or 13 cycles, so a
+       bundle playing beside one can miss up to seven output cycles per write (interface note,
+       *Metal revisions*)
    * - spare cells
      - none
      - 56 groups of 14 or 15 cells (798 cells, prefix ``spare_``), inputs tied, outputs open
@@ -39,7 +44,7 @@ power feeds, clocks, resets and port budgets.
      - as the interface note gives them
    * - behaviour with ``PROT_CTRL.enable`` low in every bundle
      - (no such control)
-     - exactly the base revision's at every port
+     - exactly the base revision's at every port, but for the two rows above in metal revision 1
    * - outline, keep-out, pins, bank places, power grid
      - 2780 x 1983 um, as below
      - the same, taken from the base layout and compared with it by the floorplan check and by
@@ -189,15 +194,17 @@ pins act directly.
    * - ``rst_n`` alone
      - Clears the whole core, configuration included. Packets, keys and words in flight are lost.
        ``prx_ready``, ``fkey_ready``, ``tdm_in_ready``, ``ptx_valid``, ``fres_valid`` and
-       ``tdm_out_valid`` are low during the reset. The APB side stays up and answers every access
-       with ``apb_pslverr`` until two ``pclk`` edges after ``rst_n`` rises.
+       ``tdm_out_valid`` are low during the reset. The APB side stays up. It raises its flag of the
+       core reset at the first ``pclk`` edge after ``rst_n`` falls and lowers it at the third after
+       ``rst_n`` rises. An access that completes at the first edge is served normally, and every
+       other access until the flag is lowered completes with ``apb_pslverr``.
    * - ``presetn`` alone
      - Resets the ``pclk`` side of the APB bridge only. ``apb_pready`` is low during the reset.
        Configuration and traffic continue. An access cut by the reset has its full effect or
        none.
    * - both
      - Release in either order. The first APB access should start after both are released and
-       two ``pclk`` edges have passed.
+       three ``pclk`` edges have passed.
 
 Software must configure the block again after every core reset, because the configuration is
 held in the core.
@@ -271,7 +278,8 @@ Timing at the ports
 -------------------
 
 Every port has a register beside its pin, and no path runs from an input to an output of the
-block. The budgets are those the block is signed off with, referenced to the clock at the pin.
+block. The budgets are those the block is signed off with, referenced to the mean arrival of the
+port's clock at the block's registers (``clk``, or ``pclk`` for ``apb_*``).
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +304,26 @@ block. The budgets are those the block is signed off with, referenced to the clo
      - ``pclk``
      - 18 ns
      - 18 ns
+
+The mean clock arrival at the registers lags the clock pin by the latency below, which an SoC budget
+referenced to the pin must add. The figures are the base revision's whole sign-off run r153; the
+protection revision's tree is built by the same script in the same outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``pclk``
+   * - slow (ss, 1.60 V, 100 C)
+     - 3.52 ns
+     - 1.88 ns
+   * - typical (tt, 1.80 V, 25 C)
+     - 1.95 ns
+     - 1.06 ns
+   * - fast (ff, 1.95 V, -40 C)
+     - 1.29 ns
+     - 0.71 ns
 
 Hold is checked with a minimum input and output delay of zero. The setup uncertainty is 0.30 ns and
 the hold uncertainty 50 ps. In shift and capture modes every port is timed on ``clk`` at 40 ns.

@@ -30,17 +30,26 @@ Test mode
   With ``test_mode`` high the APB side of the bridge runs on ``clk`` instead of ``pclk``, and both
   resets reach their flops straight from the pins, without the synchronizers, so that the scan
   chains shift and capture on one clock and the tester controls every reset. An APB access in test
-  mode is timed to ``clk`` and behaves as in functional operation. ``scan_en`` high selects the scan
-  path of every flop and opens every clock gate.
+  mode is timed to ``clk``, takes up to 17 ``clk`` cycles and otherwise behaves as in functional
+  operation. ``scan_en`` high selects the scan path of every flop and opens every clock gate.
 
 Core reset (``rst_n`` low, ``presetn`` high)
   Every core register returns to its reset value, configuration included. While the core is in
   reset, ``prx_ready``, ``ptx_valid``, ``fkey_ready``, ``fres_valid``, ``tdm_in_ready`` and
-  ``tdm_out_valid`` are low. Packets, keys and words in flight are lost. An APB access that is in
-  progress when ``rst_n`` falls, or that starts before the APB side has seen the core leave reset,
-  completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. The APB side sees the
-  core reset through a reset synchronizer on ``pclk``, so the flag is raised at once and lowered
-  two ``pclk`` edges after ``rst_n`` rises.
+  ``tdm_out_valid`` are low. ``prx_ready`` rises at the third ``clk`` edge after ``rst_n`` rises,
+  and the other five handshakes are low until then. Packets, keys and words in flight are lost.
+
+  The APB side sees the core reset as a flag on ``pclk``. The flag is raised at the first ``pclk``
+  edge after ``rst_n`` falls, however short the pulse, and lowered at the third ``pclk`` edge after
+  ``rst_n`` rises. When ``rst_n`` changes within the setup window of the first edge, the change is
+  taken one edge later. An access whose ``apb_pready`` rises at or before the edge that raises the
+  flag completes normally, because the core served it before the reset, and the reset then clears
+  what a write set. An access still in progress at that edge completes at the next ``pclk`` edge,
+  and one that the bridge takes while the flag is raised, up to the edge that lowers it, completes
+  at once, both with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. An APB reset holds the
+  flag lowered, and the flag follows ``rst_n`` again from the first ``pclk`` edge after the bridge
+  leaves reset, so an access taken at that edge while the core is in reset completes one edge later
+  in the same way.
 
 APB reset (``presetn`` low, ``rst_n`` high)
   Only the APB side of the bridge is reset. ``apb_pready`` is low during the reset. The core keeps
@@ -50,8 +59,9 @@ APB reset (``presetn`` low, ``rst_n`` high)
 First transfer after a reset
   A port accepts nothing until its ready (or valid, for outputs) rises. The first transfer offered
   while the ready is low waits and is accepted, complete and correct, when the ready rises. An APB
-  access whose setup phase falls in the last cycle of the APB reset is served once the bridge leaves
-  reset, because the bridge acts on ``apb_psel`` in either phase.
+  access whose setup phase falls in the last cycle of the APB reset is served within ten ``pclk``
+  cycles of the bridge leaving reset, two ``pclk`` edges after ``presetn`` rises, because the bridge
+  acts on ``apb_psel`` in either phase.
 
 Ports
 -----
@@ -173,9 +183,9 @@ FIFO, so ``ptx_ready`` never reaches ``tdm_in_ready`` in the same cycle.
 Flow hasher
 -----------
 
-Each key taken on ``fkey`` gives exactly one result on ``fres``, in the order of the keys. The
-hasher takes a key every cycle while ``fres_ready`` is high, and holds ``fres_valid`` with its
-fields steady until the result is taken.
+Each key taken on ``fkey`` gives exactly one result on ``fres``, in the order of the keys.
+``fkey_ready`` is high in every cycle that follows a cycle with ``fres_ready`` high. The hasher
+holds ``fres_valid`` with its fields steady until the result is taken.
 
 * Hash: H[31:0] is the exclusive OR, over every bit j (0 to 319) of the key that is one, of the seed
   bits j+32 down to j+1. The seed is the 352-bit value in ``HASH_SEED0`` to ``HASH_SEED10``, where
@@ -208,23 +218,31 @@ one packet at a time, in this order:
    bundle's run of late fragments, and when the run reaches or passes a non-zero ``LATE_LIMIT`` the
    bundle restarts. A committed fragment of the bundle ends the run, and the run is cleared while the
    bundle is not playing. The run also counts while ``LATE_LIMIT`` is 0, so a limit written in the
-   middle of a run restarts the bundle at the next late fragment. No late check is made in start-up.
+   middle of a run restarts the bundle at the next late fragment. No late check is made in start-up,
+   except in the start-up that follows a re-synchronization, where the kept expected number is
+   checked and the run counts as while playing (see *Start-up* below).
 5. A fragment whose member has all 16 slots in use is discarded, counted in ``DROPS.full``, and
    restarts the bundle. A ring that fills without refusing a fragment restarts nothing.
 6. Otherwise a slot is reserved and the payload is stored in it. The fragment is committed only when
    ``prx_last`` is on its 17th word. A shorter or longer packet is counted in ``DROPS.length``, its
    slot is released before the next header is checked, and the rest of a longer packet is discarded
-   up to ``prx_last``.
+   up to ``prx_last``. The commit takes effect 5 cycles after the 17th word is taken. A flush of the
+   member that starts before then discards the fragment without commit, so ``COUNTS`` does not count
+   it, as when the next header, after at most one idle cycle, restarts the bundle.
 
 Each member offers the realigner its fragments by sequence number, not by arrival. Fragment numbers
 are compared as 12-bit serial numbers: one fragment is earlier than another when it is behind it by
 1 to 2047 fragments.
 
 * A member's current fragment is its earliest committed fragment that has not yet been played to its
-  end or discarded. A fragment is offered at most 32 cycles after its last word is taken on ``prx``.
+  end or discarded.
+* The realigner learns a member's fragments from the member's offers. The member makes an offer
+  after each of its commits, at most 32 cycles after the fragment's last word is taken on ``prx``,
+  and after each fragment that the realigner takes from it. An offer names the earliest stored
+  fragment that the realigner does not already hold, and a fragment is held from its offer on.
 * A fragment that commits earlier than the member's current fragment replaces it as long as no word
-  of the current fragment has been played. The replaced fragment stays stored and is offered again
-  in its turn. Once a word of the current fragment has been played, it is never replaced: it plays
+  of the current fragment has been played. The replaced fragment stays stored and becomes the
+  current fragment again once the fragments ahead of it are gone. Once a word of the current fragment has been played, it is never replaced: it plays
   to its end, and an earlier fragment that committed in the meantime is then behind the expected
   number and is discarded as stale when it comes up.
 * A fragment that is already behind the expected number when its header arrives is still late (rule
@@ -239,10 +257,21 @@ Idle
   The bundle is not enabled. Nothing is played.
 
 Start-up
-  Entered when the bundle is enabled or restarts. Once any active member of the bundle holds a
-  current fragment, a timer starts. When it reaches ``PLAYOUT_DELAY`` cycles, the expected number is
-  set to the first word of the earliest current fragment among the bundle's active members, and the
-  bundle plays.
+  Entered when the bundle is enabled or restarts. The timer counts the cycles in which an active
+  member of the bundle holds a current fragment. A restart clears it, and a flush of a member does
+  not. When it reaches ``PLAYOUT_DELAY`` cycles, the expected number is set to the first word of the
+  earliest current fragment among the bundle's active members, and the bundle plays. The members are
+  scanned for that fragment one a cycle, one bundle at a time, so the bundle plays ``MEMBERS`` + 2
+  cycles after its timer reaches ``PLAYOUT_DELAY`` when no other bundle is in its scan or waiting
+  for one, and at most 4 x (``MEMBERS`` + 2) cycles after otherwise. A member that takes its first
+  current fragment just as the scan would start delays the scan by one cycle.
+
+  A start-up entered by a re-synchronization keeps the expected number E. Headers behind E are late
+  (rule 4 above), a stored fragment behind E is discarded as stale, and E is set from the earliest
+  current fragment that is not behind it, at the same word when that fragment holds E. A
+  re-synchronization therefore never moves E back. Each scan that discards a stale fragment is
+  repeated once the member has made its next offer, ``MEMBERS`` + 2 cycles more. A restart with a
+  flush takes E from the new arrivals.
 
 Playing
   A scheduler chooses one bundle a cycle, by round robin, among the bundles that are playing, not
@@ -257,19 +286,27 @@ Playing
   * With no match, the expected word is declared lost when the bundle has at least one active
     member and every active member holds a later current fragment, or when a non-zero
     ``WAIT_LIMIT`` has been reached. It is played as the bundle's ``PATTERN`` with ``tdm_out_lost``
-    high, and the expected number advances.
+    high, and the expected number advances. With a non-zero ``WAIT_LIMIT``, while a bundle waits for
+    a word that no member holds, its words leave at most ``WAIT_LIMIT`` + 10 cycles apart as long as
+    its ``tdm_out_ready`` bit stays high and none of its members changes its current fragment.
   * With no match, when at least one active member holds a current fragment and every current
     fragment starts more than a non-zero ``MAX_LEAD`` words after the expected number, the bundle
-    returns to start-up without a flush, and its next expected number is taken from the fragments
-    then held. This rule is checked ahead of the loss rule.
-  * Otherwise the bundle is stalled and waits. It is not scheduled again until a fragment is offered
-    for one of its members or the wait reaches ``WAIT_LIMIT``. In the base revision and in metal
+    re-synchronizes. It returns to start-up without a flush and keeps its expected number, from
+    which start-up takes the next one (see *Start-up* above). This rule is checked ahead of the
+    loss rule.
+  * Otherwise the bundle is stalled and waits. It is not scheduled again until one of its active
+    members makes an offer or the wait reaches ``WAIT_LIMIT``. In the base revision and in metal
     revision 0 of the protection revision, a write that clears the ``rx_active`` bit of the member
-    that it waits for does not end the stall either, so with ``WAIT_LIMIT`` at 0 the bundle waits for
-    the next offer. Metal revision 1 ends the stall on such writes (see *Metal revisions* below).
-    The wait counts cycles from the stall and ends whenever the expected number
-    advances. A pick that discards a stale fragment does not
-    stall the bundle, but its wait still counts.
+    that it waits for does not end the stall by itself, so with ``WAIT_LIMIT`` at 0 the bundle waits
+    for the next offer of another member. Metal revision 1 ends the stall on such writes (see *Metal
+    revisions* below). An offer that gives the bundle no reason to advance costs it one pick, which
+    takes one scheduler turn from the bundles that play. The wait counts cycles from the stall and
+    ends whenever the expected number advances. A pick that discards a stale fragment neither stalls
+    the bundle nor starts the wait.
+  * The wait declares no word lost in a pick that discards a stale fragment, nor while an active
+    member whose fragment was just taken or discarded waits for its next offer, which takes at most
+    11 cycles. A word whose fragment an active member holds is therefore never declared lost by
+    ``WAIT_LIMIT``. An offer can bring a loss by ``WAIT_LIMIT`` forward by one cycle.
 
 An active member is one whose ``enable`` and ``rx_active`` are set, whose bundle is this one, and
 that is not being flushed.
@@ -316,8 +353,10 @@ Registers
 ---------
 
 Offsets are in bytes. RW registers reset to the value given, RO registers show live state, and
-counters wrap. Registers marked (P) exist only in the protection revision (see *Protection
-revision*). In the base revision their offsets are reserved, so they read as zero and ignore writes.
+counters wrap. Bits outside the listed fields read zero and ignore writes. A read returns a status
+register's value at one ``clk`` edge between the access's setup phase and its completion. Registers
+marked (P) exist only in the protection revision (see *Protection revision*). In the base revision
+their offsets are reserved, so they read as zero and ignore writes.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -419,7 +458,7 @@ revision*). In the base revision their offsets are reserved, so they read as zer
    * - +0x18
      - ``RX_STATE``
      - RO
-     - 1:0 state (0 idle, 1 start-up, 2 playing); 31:16 expected number
+     - 1:0 state (0 idle, 1 start-up, 2 playing); 31:16 expected number (0 after reset)
    * - +0x1C
      - ``TX_SEQ``
      - RO
@@ -544,8 +583,8 @@ Everything in the sections above holds for the protection revision, which has no
 Protection is turned on for each bundle by ``PROT_CTRL.enable``. While it is off in every bundle,
 as after reset, metal revision 0 of the protection revision behaves exactly as the base revision
 at every port, and only ``CAPS`` bits 31:24, which read 1, and the registers marked (P) differ.
-Metal revision 1 also differs in ``CAPS`` bits 15:12 and in the one case given under *Metal
-revisions*. The rules below apply
+Metal revision 1 also differs in ``CAPS`` bits 15:12 and in the two effects of its stall rule given
+under *Metal revisions*. The rules below apply
 to the members of a bundle whose protection is on, and hitless operation needs the settings given
 under *Settings* below.
 
@@ -663,12 +702,13 @@ The realigner applies a change of standby within 8 cycles of the change in its c
 that reserves a slot therefore ends standby before its fragment can be offered, so a stored fragment
 is always waited for.
 
-When a member enters standby, its bundle is no longer stalled, as when a fragment is offered for one
-of its members.
+When a member enters standby, its bundle is no longer stalled, as at an offer of one of its
+members.
 
 A playing bundle with no active member returns to start-up without a flush within 8 cycles, and the
 return is counted in ``RESTARTS``. Its members then return to service at their next header, and the
-bundle takes a new expected number in start-up.
+bundle takes a new expected number in start-up from the new arrivals, since its members hold no
+fragment when it returns.
 
 Transmit
 ~~~~~~~~
@@ -708,8 +748,9 @@ while the rotation is not in fallback. An original is copied onto other members 
   to 255.
 * Notifications. A member with ``enable`` and ``tx_active`` set has a notification pending from the
   moment it becomes a copy member or its header bit 15 changes, until a packet of its bundle,
-  original or copy, whose header starts after that moment is sent on it. An original is copied onto
-  every other member of its bundle that has a notification pending, in fallback too.
+  original or copy, whose header starts after that moment is sent on it. A change of bit 15 caused
+  by turning protection on sets a notification pending like any other change. An original is copied
+  onto every other member of its bundle that has a notification pending, in fallback too.
 
 The members to copy onto are taken when the original's header is sent, and every copy so taken is
 sent, even when the member's ``enable``, ``tx_active`` or bundle changes before the copy starts.
@@ -732,9 +773,8 @@ A bundle with protection on is hitless only with the settings below. V is the bu
 in cycles (210 cycles at 512k words a second), P the far end's time between bursts of the bundle,
 and N the number of members in the far end's rotation.
 
-* ``WAIT_LIMIT`` is 1 to V - 10 cycles. While the bundle waits for a word that no member holds, two
-  of its words then leave on ``tdm_out`` at most ``WAIT_LIMIT`` + 10 cycles apart as long as its
-  ``tdm_out_ready`` bit stays high, so the framer takes every word on time.
+* ``WAIT_LIMIT`` is 1 to V - 10 cycles, so that at the pace of lost words given under *Receive*
+  (*Playing*) the framer takes every word on time.
 * ``MAX_LEAD`` is 1 to 32767 words, above every member's greatest lead by at least the words that
   the bundle plays in 17 x (``MEMBERS`` - 1) cycles (see *Limits* below).
 * ``COPY_INTERVAL`` (K) is 1 to 255.
@@ -782,8 +822,8 @@ fallback A stripes onto every member. The words of the lost originals are played
 ``tdm_out_lost`` high, and no other word is lost through the failure.
 
 Until m enters standby at B, B declares its missing words lost by ``WAIT_LIMIT``, at the pace given
-under *Settings*. Once m is in standby they are declared lost as soon as every other member holds a
-later fragment.
+under *Receive* (*Playing*). Once m is in standby they are declared lost as soon as every other
+member holds a later fragment.
 
 Resets
 ~~~~~~
@@ -824,10 +864,11 @@ APB reset (``presetn`` low, ``rst_n`` high)
 
 Both resets together
   The core is reset as above, and the APB side as for an APB reset. The APB side's flag of the core
-  reset follows ``rst_n`` alone, whatever ``presetn`` does, and clears two ``pclk`` edges after
-  ``rst_n`` rises. The first access after both resets end is therefore served when the bridge takes
-  it after the flag has cleared. Otherwise it completes with ``apb_pslverr`` high, ``apb_prdata``
-  zero and no effect, whichever reset ended last.
+  reset is held lowered by the APB reset and otherwise follows ``rst_n`` (see *Core reset* under
+  *Clocks and resets*), and it is lowered at the third ``pclk`` edge after ``rst_n`` rises. The first
+  access after both resets end is therefore served when the bridge takes it after the flag has been
+  lowered. Otherwise it completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect,
+  whichever reset ended last.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -939,19 +980,27 @@ particular, a write that flushes a member ends the stall of the bundle that the 
 the write. When another active member of that bundle holds a later fragment, the missing word is
 declared lost at once and the bundle plays on, and the lost word leaves on ``tdm_out`` within 8
 cycles of the write's completion on the APB side while the bundle's ``tdm_out_ready`` bit is high.
-A bundle that has no reason to advance at its next pick stalls again there, with no effect at the
-ports, and its wait goes on counting from the first stall.
+A bundle that has no reason to advance at its next pick stalls again there, and its wait goes on
+counting from the first stall.
+
+While the core acknowledges a write, for 12 or 13 cycles, every stalled bundle is scheduled at each
+of its turns, and it stalls again at its first pick after that time. Each such pick takes a
+scheduler turn from the bundles that play, so a bundle that plays at one word a cycle beside one
+stalled bundle can miss up to seven output cycles per write, and beside three stalled bundles up to
+twelve. A loss by ``WAIT_LIMIT`` can come one cycle early. Reads have no such effect. A synchronizer
+that resolves late can lengthen the acknowledge by one ``pclk`` cycle.
 
 A bundle left with no active member behaves as follows once its stall has ended:
 
 * With protection off, the loss rule needs at least one active member, so the bundle stalls again
-  at its next pick and waits, as in metal revision 0, until a fragment is offered for one of its
-  members or the wait reaches ``WAIT_LIMIT``.
+  at its next pick and waits, as in metal revision 0, until a member that is active again makes an
+  offer or the wait reaches ``WAIT_LIMIT``.
 * With protection on, it returns to start-up without a flush within 8 cycles, as under *Realigner*,
   whether or not it was stalled.
 
 With protection off in every bundle, metal revision 1 differs from the base revision at the ports in
-this one case: a bundle stalled on a member whose ``rx_active`` is cleared, or which is disabled or
-moved to another bundle, while another active member holds a later fragment. The base revision and
-metal revision 0 keep that bundle stalled until the next offer or ``WAIT_LIMIT``, and metal revision
-1 declares the missing word lost after the write.
+two ways. One is the scheduler turns that stalled bundles take during a write, given above. The
+other is a bundle stalled on a member whose ``rx_active`` is cleared, or which is disabled or moved
+to another bundle, while another active member holds a later fragment. The base revision and metal
+revision 0 keep that bundle stalled until the next offer or ``WAIT_LIMIT``, and metal revision 1
+declares the missing word lost after the write.

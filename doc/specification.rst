@@ -209,6 +209,12 @@ answers go back through the two return stages.
    * - ``offer_valid``, ``offer_slot[3:0]``, ``offer_fragment[11:0]``
      - tracker
      - earliest committed slot not held by the pick, low while a sweep after a take runs
+   * - ``offer_new``
+     - tracker
+     - a sweep ended with a slot found, one cycle, with the offer it found
+   * - ``offer_held``
+     - tracker
+     - a sweep after a take runs and the offer is held low
    * - ``taken``
      - pick
      - the head was loaded from the pick's copy of the offer in that cycle
@@ -224,7 +230,9 @@ the write slot changes only on a reserve, a rewind, or while the ring is full. E
 table has its own clock gate, enabled by a reserve of that slot.
 
 A sweep reads two slots a cycle and keeps the earliest committed slot that is not held, so it covers
-the 16 slots in 8 cycles with two 12-bit compares. We avoid a compare for every slot, which at 17
+the 16 slots in 8 cycles. The second slot is compared with the first and with the offer at once,
+and the first slot's compare selects between the two results, so the sweep takes three 12-bit
+compares and only one lies on its path. We avoid a compare for every slot, which at 17
 members would cost about 16 x 17 comparators.
 
 * A take starts a fresh sweep, and the offer stays low until it ends. The taken slot is now held,
@@ -295,8 +303,9 @@ copy in c + 21 and the member's head 27 cycles after its last word, 5 cycles ins
 Two cases fall outside the 16-cycle bound: a head that turns out stale, which is consumed in its
 first pick, and a swapped-in head whose first words were already declared lost. The next offer may
 then still be in its fresh sweep, and the member holds no head for up to 11 cycles. Its bundle
-waits only if E needs that member, and no word is lost by it, because a loss by later heads needs
-every active member to hold a head.
+waits only if E needs that member, and no word is lost by it. A loss by later heads needs every
+active member to hold a head, and a loss by ``WAIT_LIMIT`` waits while a member is settling, which
+covers those 11 cycles.
 
 Realigner states and the scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,12 +316,16 @@ bundle, the state, the expected number E, the start-up timer, the wait counter a
 The scheduler chooses one bundle a cycle by round robin among the bundles that are playing, not
 stalled, and whose ``tdm_out_ready`` bit is high. The choice is registered (edge 0 of the playout),
 and the chosen bundle is picked one cycle later. A stalled bit is set when a pick finds no match, no
-loss, no re-synchronization and no stale head. It is cleared when an active member of the bundle
-loads its offer copy into an empty head or swaps it for an unstarted one, or when the wait counter
-reaches a non-zero ``WAIT_LIMIT``. There is no prefetch bus whose arrival could wake the bundle, so
-the head load does it, in the cycle of the load. A load that follows a consume in the same pick
-needs no wake, because that pick advanced E or discarded a stale head and set no stall, so the
-wake is taken from the loads that need no pick and stays off the loop. The scheduler skips stalled
+loss, no re-synchronization and no stale head. It is cleared at every offer of an active member of
+the bundle, when an active member loads its offer copy into an empty head or swaps it for an
+unstarted one, and when the wait counter reaches a non-zero ``WAIT_LIMIT`` while no active member
+of the bundle is settling (see *The pick loop*). Each tracker flags the end of every sweep that
+finds a slot (``offer_new``), which is an offer in the interface note's sense, and the pick wakes
+the member's bundle from its copy of that flag. A commit behind a held head changes no head, so
+without that flag nothing would wake a bundle whose awaited member has left. A load that follows a
+consume in the same pick needs no wake, because that pick advanced E or discarded a stale head and
+set no stall, so the wakes are taken from registers and from the loads that need no pick, and stay
+off the loop. The scheduler skips stalled
 bundles, so a bundle waiting for a slow member takes no cycles from the others.
 
 The pick loop
@@ -331,8 +344,10 @@ heads as registered at the start of the cycle:
    non-zero ``MAX_LEAD`` words after E, the bundle returns to start-up without a flush.
 #. With no match and no re-synchronization, E is declared lost when at least one active member
    exists and every active member holds a later head, or when the wait counter has reached a
-   non-zero ``WAIT_LIMIT``.
-#. Otherwise the wait counter runs, and the bundle is marked stalled unless step 1 discarded a
+   non-zero ``WAIT_LIMIT`` while step 1 discarded no head and no active member is settling. A
+   member is settling while its head is empty and a take lies in the last three cycles, its offer
+   copy is valid, or its tracker runs the fresh sweep after a take (``offer_held``).
+#. Otherwise the bundle is marked stalled, and its wait counter starts, unless step 1 discarded a
    head in this pick.
 
 On a match or a loss, E advances by one and the wait counter clears. An active member is enabled,
@@ -355,11 +370,20 @@ In start-up the timer starts when any active member of the bundle holds a head. 
 members, and the bundle plays. No late check is made in start-up, so fragments that trail the
 later-chosen E are kept and sorted out by the stale rule.
 
+A re-synchronization keeps E in a start-up of its own (a floor bit for each bundle, sent to the
+writer with E). The writer's late check goes on against the kept E, and the scan drops any head
+behind it as consumed. A walk that dropped a head does not start the bundle, and the next walk
+waits until no active member of the bundle is settling, so that the member's next fragment is in
+its head. A candidate in E's own fragment keeps E as it is, at its word. A copy whose header passed
+the late check before the re-synchronization and which commits after it is therefore dropped, and
+no word is played twice.
+
 A bundle restarts when the writer asks (``LATE_LIMIT`` reached, or a fragment refused for a full
 ring). A restart flushes every member whose ``MEMBER_CTRL.bundle`` names the bundle, whether or not
 the member is enabled, and returns the bundle to start-up (idle when disabled). A
-re-synchronization by ``MAX_LEAD`` returns to start-up without a flush, and E is taken again from
-the heads then held. Both are counted in ``RESTARTS``.
+re-synchronization by ``MAX_LEAD`` returns to start-up without a flush and keeps E as above, so
+the new E is the earliest head held at the timer's end that is not behind it. Both are counted in
+``RESTARTS``.
 
 These rules cover the cases that break a simpler realigner:
 
@@ -485,9 +509,17 @@ note allows.
 
 The crossing survives a reset of either side:
 
-* The ``pclk`` side sees the core reset through a reset synchronizer on ``pclk`` with asynchronous
-  assertion, so even a short ``rst_n`` pulse raises its flag at once. An access in progress then
-  completes with ``apb_pslverr`` and no effect.
+* The ``pclk`` side sees the core reset through a reset synchronizer on ``pclk`` whose two stages
+  ``rst_n`` clears at once, so that even a short pulse is caught, and one more register on ``pclk``
+  that hands the flag to the bridge. The synchronizer's output falls at the pin's edge, and a bridge
+  register that sampled it directly could resolve differently from its neighbours when the fall met
+  its edge. Through the third register every bridge register sees the flag change at one ``pclk``
+  edge: raised at the first edge after ``rst_n`` falls and lowered at the third after it rises (one
+  edge later when the pin changes within the first edge's setup window). An access that completes
+  at the raising edge is served normally, and one still in progress completes at the next edge with
+  ``apb_pslverr`` and no effect. The third register is set by the APB reset, so that the access
+  taken at the bridge's first edge after that reset is not refused on a stale flag. When the core is
+  in reset at that edge, the access completes with ``apb_pslverr`` one edge later.
 * The core side's register of the previous request level resets to one. A request that is still
   high when the core leaves reset is therefore not a rising edge, and it is acted on only after it
   has been seen low.
@@ -887,6 +919,10 @@ high:
      - 2
    * - from the cleared stall to the next schedule and the pick that declares the word lost
      - 4
+
+A failed member holds nothing and has no offer coming, so it never settles and holds no loss
+off. A stale discard or a first load on another member in that time holds one loss off while that
+member settles, up to 11 cycles more.
 
 So a protected bundle needs ``WAIT_LIMIT`` from 1 to V - 10, which is 200 cycles at 512k words a
 second (V = 210) and 60 cycles at 24 members of 64k words a second each (V = 70). The bound in
@@ -1889,7 +1925,7 @@ period less 0.30 ns of setup uncertainty:
      - 4.8 ns to the port register
    * - ``prx``, ``ptx`` outputs
      - 4.6 ns
-     - 4.4 ns from the clock pin, insertion delay included
+     - 4.4 ns from the mean clock arrival at the registers
    * - ``fkey``, ``fres``
      - 4.2 ns in and out
      - 4.8 ns
@@ -1900,10 +1936,9 @@ period less 0.30 ns of setup uncertainty:
      - 18 ns in and out
      - 21.7 ns
 
-The west-edge outputs carry a long clock insertion delay, because their registers stand about
-2.8 mm from the ``clk`` pin on the east edge. A path across the die cannot meet them: ``ptx_ready``
-to ``tdm_in_ready`` would leave 9.30 - 0.30 - 4.2 - 3.3 = 1.5 ns for about 3 mm (2.78 mm across and
-0.2 to 0.5 mm up), which is why the transmit FIFO and its credits exist.
+A path across the die cannot meet these budgets: ``ptx_ready`` to ``tdm_in_ready`` would leave
+9.30 - 0.30 - 4.2 - 3.3 = 1.5 ns for about 3 mm (2.78 mm across and 0.2 to 0.5 mm up), which is why
+the transmit FIFO and its credits exist.
 
 Pick loop
 ~~~~~~~~~
