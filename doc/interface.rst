@@ -853,8 +853,10 @@ Far end of a core reset
   * New fragments ahead of E by ``MAX_LEAD`` words or less are stored and played after the old
     ones, and the words in between are played as lost.
   * New fragments exactly 2048 fragments from E are neither behind nor ahead. The bundle declares
-    words lost by ``WAIT_LIMIT``, and after at most 16 of them the new fragments lie ahead, so one
-    of the two cases above applies.
+    words lost by ``WAIT_LIMIT``, and after at most 16 of them the new fragments lie ahead by more
+    than ``MAX_LEAD``, so the bundle re-synchronizes and keeps E. New fragments that pass 2047
+    fragments beyond the kept E before its start-up ends are late and are discarded, so more words
+    are lost than the 16 (83 in the testbench's case of this input).
 
   Each return to start-up and each re-synchronization is counted in ``RESTARTS``.
 
