@@ -142,3 +142,12 @@ r141,2026-12-24,c436732,sign-off,,,,,,,,17,metal revision 1 on r139's database: 
 r142,2026-12-24,c436732,sign-off,0.166,,0.089,0,0,923658,92965,17,release run of r140's layout: SIGNOFF PASS pwb_prot 31 passed
 r143,2026-12-24,b1d6f94,sign-off,0.167,,0.089,0,0,923658,92965,17,metal revision 1 with the nearest spares and a buffered wake (10 spares) with --record: SIGNOFF PASS pwb_prot_m1 30 passed; frozen 0 cells added removed moved or resized and 148 nets rerouted; final DEF e9c649dc
 r144,2026-12-24,b1d6f94,sign-off,0.167,,0.089,0,0,923658,92965,17,release run of metal revision 1 (r143's layout): SIGNOFF PASS pwb_prot_m1 31 passed
+r145,2026-12-25,uncommitted,eco,-0.283,,,,,,,17,first layouts of the realigner and APB bridge repairs: base +0.467 ns functional by the flow's timer; the drop -0.283 ns on the trackers' sweep (two compares in series into offer_slot)
+r146,2026-12-25,2b98181,eco,0.499,,0.122,0,,,,17,the sweep compares slot b with slot a and with the offer at once: drop +0.499 functional and +0.762 capture by the flow's timer; base +0.352 and +0.352
+r147,2026-12-25,2b98181,sign-off,0.159,,0.134,0,,850990,,17,sign-off's physical checks alone on r146's base: all pass
+r148,2026-12-25,2b98181,sign-off,0.386,,0.105,0,,935430,,17,sign-off's physical checks alone on r146's drop: all pass; cell area 935430 um2 is 60.2% of the free area against the goal of at most 60%
+r149,2026-12-25,b0bc21a,route,-1.02,,,24,6,,,17,the drop with the empty return taking E from new arrivals: 24 gcell edges short and 17% of the die over capacity; the routed ECO stopped on the layout's faults
+r150,2026-12-25,uncommitted,eco,-1.10,,,1197,,,,17,probe: the wait's settling term taken from registers alone: 1197 gcell edges short; not kept
+r151,2026-12-25,364d4b6,final,-0.126,,0.109,0,0,,,17,settling from registers and the scan's stale drop registered: no edge short and no router violation; -0.126 ns on 14 tracker offer registers by the flow's timer; base +0.214 and +0.268
+r152,2026-12-25,1bf0777,final,-0.126,,,,0,,,17,metal revision 1 on r151's database A after the join plan reads inverted inputs and the second tie of a group: 10 spares; 18 nets routed again
+r153,2026-12-25,364d4b6,sign-off,0.262,,0.130,0,0,851452,83822,17,whole run on r151's base with --record: SIGNOFF PASS pwb 29 passed; IR 2.49%; 294.6 mW; mutants 27 of 30 and 19 of 20

@@ -17,6 +17,17 @@ again).
 Releases
 --------
 
+Since release 1.3 the RTL that both revisions share has four repairs: a stalled bundle ends its
+stall at every offer, a re-synchronization keeps its expected number so that no word is played
+twice, the wait by `WAIT_LIMIT` declares no word lost that an active member holds, and the APB
+side takes the core reset at one `pclk` edge. Each has a test in the project's testbench that
+fails on release 1.3's RTL. Both revisions were laid out again with them, in the frozen outline
+with the same pins, pin order, bank places and keep-out. The base revision's layout built at
+364d4b6 is signed off (see *Status*). The protection revision's layout, built at the same commit,
+and metal revision 1 on it, built at 1bf0777, are not: their open items are under *Status* and in
+`signoff/pending`. Every ECO script and patch of release 1.3 is still used by these layouts. The
+record is [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst).
+
 Release 1.3 (tag `v1.3`) lays the protection revision out again
 as the tapeout database of its base layers, metal revision 0, with 56 groups of spare cells and a
 metal revision field (`CAPS` bits 15:12, each bit from a kept tie cell), and makes metal revision 1
@@ -68,136 +79,77 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision, release 1.2 (r113 at bbaebef; r114 at 8dd4428) | protection revision, metal revision 0 (r140, r142; layout at c436732) | metal revision 1 (r143, r144; layout at b1d6f94) |
+| target | specification | base revision (r153, r154; layout at 364d4b6) | protection revision, metal revision 0 (r155; layout at 364d4b6), not signed off | metal revision 1 (r152, r156; layout at 1bf0777), not signed off |
 |---|---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.317 ns functional, +0.189 ns shift and capture (release 1.1: +0.169 and +0.158) | +0.166 ns functional (the drop's +0.30 ns target is missed), +0.567 ns shift and capture | +0.167 ns functional, +0.566 ns shift and capture (within 0.001 ns of metal revision 0) |
-| hold | 50 ps uncertainty, every mode and corner | +0.129 ns (fast corner; release 1.1: +0.137) | +0.089 ns (fast corner) | +0.089 ns |
-| removal mask in the one-cycle pick loop | 9.30 ns | (no mask) pick loop within the functional +0.317 ns | pick loop met, within the functional +0.166 ns | met, no join on the loop |
-| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | crossings check passes |
-| scan | 8 chains, shift at 40 ns, clock gates | 8 chains of 1,720 to 1,721 flops; shift simulation through every chain passes | 8 chains of 1,899 to 1,900 flops and 14 spare flops outside them; shift simulation through every chain passes | the same chains |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.199 ns on `clk` | met; skew 0.203 ns on `clk` | met |
-| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle |
-| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 65,757 synthesized cells, 83,094 placed (release 1.1: 67,838 and 84,762) | 71,755 synthesized cells; 92,167 placed without the 798 spares, 92,965 with them | the same cells |
-| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 53.2% of the free area after placement (floorplan check); 53.6% on the final layout (833,059 um2) | 59.44% on the final layout (923,658 um2 with spares, sign-off's `free_utilisation_pct`); 59.15% without (919,086 um2) | the same |
-| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, 798 cells, 4,572 um2 (0.49%), 162.9 x 136.8 um grid; spares kept as placed (`check-spares`) | 10 spares used, 21 to 84 um from their logic |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | 2780 x 1983 um; keep-out x >= 2085, y >= 1586.4 clear; pins, banks and keep-out equal to release 1.1's (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check and sign-off's frozen check against the base) | base layers, pins, pin order and outline kept: 0 cells added, removed, moved or resized (sign-off's frozen check against metal revision 0) |
-| layers | signals met1 to met4, met5 power | met1 to met4 | met1 to met4 | met1 to met4; its GDS differs from metal revision 0 in li1, mcon, met1 to met4 and their vias only |
-| routing | no overflow before detailed routing, zero DRC | none short after the global-route stage (release 1.1: 219); 0 router violations; DRC 0, LVS match | none short after the global-route stage; 0 router violations; DRC 0, LVS match | 0 router violations; DRC 0, LVS match |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate; release 1.1: 2.50%) | 2.51% (estimate) | 2.51% (estimate) |
-| power | (no limit) | 292.7 mW on the workload (estimate; release 1.1: 292.1) | 299.7 mW on the workload (estimate) | 299.7 mW on the workload (estimate) |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.2%; mutants 28 of 30 and 19 of 20 (r114) | own runs: lines 99.9%, branches 98.6%; mutants 27 of 30 and 19 of 20 (r142) | own runs: lines 99.9%, branches 98.6%; mutants 27 of 30 and 19 of 20; the four directed wake runs pass in the bench and at gate level |
-| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved against the revision-1 RTL (equiv and rtl checks, CI's `equiv-final`) |
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.285 ns functional, +0.262 ns shift and capture (release 1.3: +0.317 and +0.189) | sign-off's slack check passes (r155); -0.126 ns functional by the flow's timer (r151, listed) | the drop's, -0.126 ns by the flow's timer (r152, listed) |
+| hold | 50 ps uncertainty, every mode and corner | +0.130 ns (fast corner) | passes (r155) | not run |
+| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | not run |
+| scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains of 15,276 flops in all; shift simulation passes | not run |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.126 ns on `clk` | met (slack check) | not run |
+| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 (bench `workload`) | 1.0 and 1.0 |
+| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 65,510 synthesized cells, 83,822 placed | 72,625 synthesized cells | the same cells |
+| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 54.8% of the free area (851,452 um2) | about 60.6% (listed); 60.2% in r146's layout | the same |
+| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, 798 cells, kept as placed (`check-spares`) | 10 spares used, 21 to 82 um from their logic |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | 0 cells added, removed, moved or resized against the drop (sign-off's frozen check, r156) |
+| routing | no overflow before detailed routing, zero DRC | none short after the global-route stage; 0 router violations; DRC 0, LVS match | none short; 0 router violations; LVS match (r155) | 0 router violations |
+| electrical | slew 1 ns, clock slew 150 ps | pass | 5 pins at up to 1.009 ns; 28 clock pins at up to 159.9 ps at the typical corner (listed) | the drop's (listed) |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | passes (estimate) | not run |
+| power | (no limit) | 294.6 mW on the workload (estimate) | passes (estimate) | not run |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 27 of 30 and 19 of 20 (r153) | bench passes (`make prot-bench`); r155's function checks ran on a stale testbench copy and count for nothing | bench passes (`make m1-bench`) |
+| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (r155, CI's `equiv-final`) | CI's `equiv-final` |
 
-The base's figures are from the whole sign-off run r113 (layout built at bbaebef) and the release
-run r114; release 1.1's base figures in brackets are r86's. Metal revision 0's figures are from the
-whole run r140 with `--record` and the release run r142, both on the layout built at c436732;
-metal revision 1's from r143 with `--record` and the release run r144 on the layout built at
-b1d6f94. Release 1.1's protection revision figures (r100) are in
-[doc/protection_changes.rst](doc/protection_changes.rst), with the reasons behind each change of
-the protection revision. Utilization after placement and scan chain lengths come from the
-project's floorplan check. Paths that touch the SRAMs, power and IR drop rest on the SRAM's
-typical-only view and are estimates. Run ids refer to [runs/runs.csv](runs/runs.csv), and each
-sign-off run's figures are in [runs/signoff.csv](runs/signoff.csv).
+The base's figures are from the whole run r153 with `--record` and the release run r154, both on
+the layout built at 364d4b6. The drop's are from the whole run r155 on its layout built at the
+same commit, and from the flow's timer where the table says so. Metal revision 1's come from its
+build (r152) and a run of sign-off's layout checks alone (r156); its whole run was not made.
+Paths that touch the SRAMs, power and IR drop rest on the SRAM's typical-only view and are
+estimates. Run ids refer to [runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
+[runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
 
 Status
 ------
 
-Release 1.3 is tagged `v1.3`. Its layouts were built at c436732 (metal revision 0, final DEF
-sha256 `d65713c6...`) and b1d6f94 (metal revision 1, `e9c649dc...`); the base's final DEF is
-`a2ca2bde...` as in release 1.2. The figures above come from those builds.
+The figures above come from builds at 364d4b6 (base and metal revision 0) and 1bf0777 (metal
+revision 1).
 
-Closed in release 1.3:
+Closed:
 
-* Metal revision 0 is signed off at the release bars: `SIGNOFF PASS pwb_prot: 31 passed` (r142),
-  after the record run `SIGNOFF PASS pwb_prot: 30 passed` (r140), and so is metal revision 1:
-  `SIGNOFF PASS pwb_prot_m1: 31 passed` (r144), after `SIGNOFF PASS pwb_prot_m1: 30 passed` (r143).
-* The drop's functional setup miss of r128 (-0.759 ns) is closed: the clock-tree repair aims 1.0
-  ns past zero, and the routed ECO moves the one cell whose pin under the keep-out's obstructions
-  the router could not reach, cures its reroutes' antennas and buffers the nets over their slew
-  or load limit ([runs/r130_drop_setup_closure.rst](runs/r130_drop_setup_closure.rst)).
-  `signoff/pending` is empty.
-* Spare cells: 56 groups of 14 or 15 cells, placed and fixed before the logic, outside the scan
-  chains, kept by every later step (`check-spares` in CI). Metal revision 1 joins 10 of them,
-  spares used and left in [runs/r130_drop_setup_closure.rst](runs/r130_drop_setup_closure.rst).
-* Metal revision 1's change is made in metal only (`flow/metal_eco.tcl`, `make m1-final`, in CI):
-  its RTL and testbench are patches in `eco/`, its four directed wake tests fail on metal revision
-  0's RTL (`check-m1-tests-fail`) and pass on its own, and its GDS differs from metal revision 0's
-  in li1, mcon, met1, via, met2, via2, met3, via3 and met4 alone (`make m1-layer-diff`).
-* `make handoff` writes the views of the base, metal revision 0 and metal revision 1
-  (`build/handoff/pwb`, `pwb_prot` and `pwb_prot_m1`).
+* The base revision with the four repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r153,
+  `--record`) and the release run r154 (see its verdict in
+  [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst)).
+* The four repairs and their tests: `offer_wake`, `resync_floor` (and `prot_resync_floor`),
+  `wait_after_take` and `apb_core_reset_edge` fail on release 1.3's RTL and pass on the repaired
+  RTL in all three revisions.
+* The interface, integration and specification notes state the repaired behaviour, metal revision
+  1's scheduler turns during writes, and the rules that were left to guess.
+* Metal revision 1's ECO script builds on the new database A: its join plan reads gates with an
+  inverted input and ties a second mux of a group high.
 
-Open in release 1.3:
+Open and listed in `signoff/pending`:
 
-* The drop's functional setup slack is +0.166 ns against its target of +0.30 ns (release 1.1's
-  drop: +0.405 ns). Every functional ECO pass that raised it took the test modes' reset paths
-  below zero and was dropped (r130 to r139).
-* `make signoff` was not run from a clean checkout in this release. The whole runs above are on
-  the working build. CI on a clean clone of b1d6f94 (`.ci/run`, empty `HOME`, 29 minutes beside
-  r143) passed and rebuilt the three final DEFs named above byte for byte.
-* The reference models still follow release 1.2's stall rule, so metal revision 1's wake is
-  checked by its directed tests and by sign-off's bench, not by the models. The directed wake tests
-  run as an extra bench, which the release bars do not count.
+* The drop's layout of the repaired RTL is over its utilization goal (about 60.6% against at most
+  60%), leaves 5 pins up to 9 ps over the slew limit and 28 clock pins up to 159.9 ps against 150
+  ps at the typical corner, and reads -0.126 ns functional by the flow's timer while sign-off's
+  slack check passes (r151, r155). Its routed result moved between -1.10 and +0.499 ns with
+  netlists of the same repairs (r146 to r151). Metal revision 1 carries the same base layers.
+  Neither is signed off, and neither whole run was repeated on a current testbench.
+* The base's release run is r154; its verdict is in the run record.
 
-Release 1.2 stays buildable from its tag: `git checkout v1.2 && make signoff`.
+Open, not listed:
 
-Closed in release 1.2:
-
-* Both revisions are signed off at the release bars: `SIGNOFF PASS pwb: 30 passed` (r114) and
-  `SIGNOFF PASS pwb_prot: 31 passed` (r112), in every mode (func, shift, capture) at the slow,
-  typical and fast corners, on layouts rebuilt from clean checkouts, and `make signoff` from a
-  clean checkout of e31e8ff passes as a whole (r115, r116). The project's own checks pass on both
-  layouts.
-* The base revision starts detailed routing with no gcell edge over its free tracks (r113), so the
-  pending list is empty. Against release 1.1 its cell area is 1.8% lower, it has 1,668 fewer placed
-  cells, its setup slack is higher in every mode (+0.317 and +0.189 ns against +0.169 and
-  +0.158), its hold slack stays positive (+0.129 ns) and its IR drop is 2.49% against 2.50%.
-* Both revisions' own runs meet the mutant bars at a release. Every mutant that survived release
-  1.0 has a test that kills it or, for four never-reset registers that no port can show, an
-  argument in [doc/testbench.rst](doc/testbench.rst) backed by a mid-traffic reset test that
-  passes with each.
-* The message model `pwb_protocol` follows the SR-6 offers by sequence number and finishes in 13 to
-  19 s beside the other two models (`make -j3 model`); see
-  [doc/protocol_model.rst](doc/protocol_model.rst) for what its cut leaves out.
-* The protection revision's plan, review (PR-1 to PR-14), reference model and Murphi model; its RTL
-  and testbench as patches in `eco/`, applied to copies under `build/prot`; its layout in the frozen
-  outline with the base's pins, pin order, bank places and keep-out read from the base layout; its
-  sign-off configuration `signoff/pwb_prot.toml` with the locked limits, a `[frozen]` table and its
-  utilization target. What the drop forced us to change is in
-  [doc/protection_changes.rst](doc/protection_changes.rst).
-* CI (`.ci/run` on a clean clone, empty `HOME`) passes with both revisions: 939 s at 90f6a7d with
-  no sign-off run beside it, 1,075 s at 567926e while the base's release run (r114) shared the
-  machine, and 1,200 s at 96b6d4b beside r110, against 2,237 s at 1080b5d.
-* Specification, interface, integration notes for both revisions, the review table, the full flow
-  of both revisions, the routed ECO stage, the hand-off views of both revisions (`make handoff`),
-  and the project's own checks, each shown failing on a bad input.
-
-Open and listed:
-
-* Power on the base's workload is 292.7 mW against release 1.1's 292.1 (estimates), against the
-  target of not higher; its wiring is 4.7% longer (4,943 against 4,719 mm). No attempt was made on
-  power alone. The base's port-register skew rose from 0.138 to 0.199 ns, within every check.
-* Four surviving mutants stay in the draw as survivors, since sign-off does not prove them
-  equivalent: write channel 3's pipe register, the commit pipeline's member field and tracker 16's
-  sweep bit without reset (both revisions), and the striper's copy of `PROT_CTRL.enable` without
-  reset (the drop). Their arguments are reasoning checked by simulation, not proofs.
-* The protection revision keeps two settings of release 1.1 that the base left in release 1.2:
-  its rows under the keep-out's obstructions are not trimmed, where its router met no violation
-  (r100) but a change to them moved its placement and left 36 gcell edges short (r108), and its
-  routed ECO runs one functional setup pass. Both are kept so that its signed-off layout stays the
-  same; a later change to the drop's layout should take both.
-* In r107 the global-route stage's setup repair was taken back whole by the repair itself, and in
-  r110 and r113 again, on the same placement, so no buffer went in at that stage and the routed ECO did the
-  setup repair. The short-edge figure of the base rests on that stage as run; r105, whose
-  repair stood with 1,103 buffers, also left none short.
-* The protection revision's twelve runs take 67 to 80 s together on this machine while other runs
-  share it, against sign-off's 40 s guideline, which slows gate-level simulation and mutants but
-  fails nothing. The base's take about 21 s.
-* `make model` as a whole can still fail on a loaded machine: the pick model `pwb_pick` took 221 to
-  257 s beside the others and passed its five minutes once, at a load average near 40, in its
-  single-thread liveness pass.
-* The crossing entry for the test modes' reset bypass rests on its reason; sign-off's DRC does not
-  check density; LVS and DRC treat the SRAMs as black boxes; part of the RTL check's compare
-  points (the hasher's partial sums) rest on random simulation.
+* Sign-off's mutant draw keeps one survivor in the new logic (bit 2 of the pick's bundle wake
+  stuck at 1, r153), which a stalled bundle taking scheduler turns would show. A test for it is
+  being written and is not part of these runs.
+* The test `prot_far_reset`, outside the bench runs, fails in the protection revision and metal
+  revision 1: a far end that restarts exactly 2048 fragments from E now loses 82 or 83 words
+  against the 16 that release 1.3 lost, because its new fragments pass 2047 fragments beyond the
+  kept E during the start-up after the re-synchronization. The interface note states it.
+* A copy behind the old E that arrives during the start-up of the drop's empty return is played
+  again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
+  needs.
+* The protection revision's and metal revision 1's twelve runs take 35 to 47 s together, over
+  sign-off's 40 s guideline when the machine is loaded.
+* `make signoff` from a clean checkout was not run; CI's clean rebuild stands in for the flows.
 
 The locked limits' `cells = 164000` is the ceiling of sign-off's size check. The planned size stays
 the requirements' 82,000 placed cells, which the size row measures.
