@@ -151,3 +151,7 @@ r150,2026-12-25,uncommitted,eco,-1.10,,,1197,,,,17,probe: the wait's settling te
 r151,2026-12-25,364d4b6,final,-0.126,,0.109,0,0,,,17,settling from registers and the scan's stale drop registered: no edge short and no router violation; -0.126 ns on 14 tracker offer registers by the flow's timer; base +0.214 and +0.268
 r152,2026-12-25,1bf0777,final,-0.126,,,,0,,,17,metal revision 1 on r151's database A after the join plan reads inverted inputs and the second tie of a group: 10 spares; 18 nets routed again
 r153,2026-12-25,364d4b6,sign-off,0.262,,0.130,0,0,851452,83822,17,whole run on r151's base with --record: SIGNOFF PASS pwb 29 passed; IR 2.49%; 294.6 mW; mutants 27 of 30 and 19 of 20
+r154,2026-12-25,364d4b6,sign-off,0.262,,0.130,0,0,851452,83822,17,release run of r153's layout: SIGNOFF PASS pwb 30 passed
+r155,2026-12-25,364d4b6,sign-off,,,,0,,,,17,whole run on r151's drop: slack equiv frozen routing lvs ir and power pass; electrical 5 pins at up to 1.009 ns; clock slew 159.9 ps at 28 pins (tt); its function checks read a stale testbench copy; drc and goals unfinished at the time of the record
+r156,2026-12-25,1bf0777,sign-off,,,,,,,,17,metal revision 1's layout checks alone: frozen 4 of 4 and antenna pass; equiv found no synthesis netlist (not built)
+r157,2026-12-25,364d4b6,function,,,,,,,,17,the drop's function checks on the committed testbench: bench 16 of 16; coverage fails on the extra bench's prot_far_reset

@@ -95,7 +95,7 @@ Targets against measured results
 | electrical | slew 1 ns, clock slew 150 ps | pass | 5 pins at up to 1.009 ns; 28 clock pins at up to 159.9 ps at the typical corner (listed) | the drop's (listed) |
 | static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | passes (estimate) | not run |
 | power | (no limit) | 294.6 mW on the workload (estimate) | passes (estimate) | not run |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 27 of 30 and 19 of 20 (r153) | bench passes (`make prot-bench`); r155's function checks ran on a stale testbench copy and count for nothing | bench passes (`make m1-bench`) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 27 of 30 and 19 of 20 (r153, r154) | bench passes; coverage and mutants fail on the extra bench's `prot_far_reset` (r157, listed); r155's function checks ran on a stale testbench copy and count for nothing | bench passes; the same extra-bench run is listed |
 | equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (r155, CI's `equiv-final`) | CI's `equiv-final` |
 
 The base's figures are from the whole run r153 with `--record` and the release run r154, both on
@@ -114,9 +114,9 @@ revision 1).
 
 Closed:
 
-* The base revision with the four repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r153,
-  `--record`) and the release run r154 (see its verdict in
-  [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst)).
+* The base revision with the four repairs is signed off at the release bars:
+  `SIGNOFF PASS pwb: 30 passed` (r154, `--release`), after `SIGNOFF PASS pwb: 29 passed` (r153,
+  `--record`), both on the layout built at 364d4b6.
 * The four repairs and their tests: `offer_wake`, `resync_floor` (and `prot_resync_floor`),
   `wait_after_take` and `apb_core_reset_edge` fail on release 1.3's RTL and pass on the repaired
   RTL in all three revisions.
@@ -133,7 +133,6 @@ Open and listed in `signoff/pending`:
   slack check passes (r151, r155). Its routed result moved between -1.10 and +0.499 ns with
   netlists of the same repairs (r146 to r151). Metal revision 1 carries the same base layers.
   Neither is signed off, and neither whole run was repeated on a current testbench.
-* The base's release run is r154; its verdict is in the run record.
 
 Open, not listed:
 
