@@ -38,7 +38,7 @@ The drop's layout proved sensitive to its netlist. With only the empty return
 changed (r149), 24 gcell edges were left short after the global-route stage,
 17% of the die asked for more than detailed routing can fill against 7% in
 r146, six router violations stayed, and the routed ECO stopped on the faults
-of the layout (``RCX-0577``) at -1.02 ns. A probe with the wait's settling
+of the layout at -1.02 ns. A probe with the wait's settling
 term taken from registers alone left 1,197 edges short and -1.1 ns (r150,
 not kept). With that term and the scan's stale drop both registered
 (364d4b6, r151), global routing ended with no edge short, the router with no
