@@ -398,4 +398,6 @@ module pwb_tb;
 
   `include "pwb_tb_tests.svh"
 
+  `include "pwb_tb_schedule_tests.svh"
+
 endmodule

@@ -2005,6 +2005,7 @@
       "reorder":             test_reorder();
       "ring_slots":          test_ring_slots();
       "ring_reset":          test_ring_reset();
+      "schedule_skip":       test_schedule_skip();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         tests_left = 0;
