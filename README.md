@@ -136,9 +136,10 @@ Open and listed in `signoff/pending`:
 
 Open, not listed:
 
-* Sign-off's mutant draw keeps one survivor in the new logic (bit 2 of the pick's bundle wake
-  stuck at 1, r153), which a stalled bundle taking scheduler turns would show. A test for it is
-  being written and is not part of these runs.
+* Sign-off's mutant draw kept one survivor in the new logic (bit 2 of the pick's bundle wake
+  stuck at 1, r153). The test `schedule_skip`, added after r153 and r154, fails with that fault
+  forced in a copy of the RTL and passes in all three revisions; no sign-off run has measured the
+  mutants with it yet.
 * The test `prot_far_reset`, outside the bench runs, fails in the protection revision and metal
   revision 1: a far end that restarts exactly 2048 fragments from E now loses 82 or 83 words
   against the 16 that release 1.3 lost, because its new fragments pass 2047 fragments beyond the
