@@ -64,7 +64,7 @@ r146   2b98181   base, three-compare sweep               +0.352        +0.352   
 r146   2b98181   drop, three-compare sweep               +0.499        +0.762        0
 r149   b0bc21a   drop, empty return from new arrivals    -1.02         --            24
 r150   (probe)   drop, settling from registers           -1.10         +0.888        1,197
-r151   364d4b6   base                                    +0.214        +0.268        0
+r151   364d4b6   base                                    +0.214        +0.268        1
 r151   364d4b6   drop                                    -0.126        +0.227        0
 =====  ========  ======================================  ============  ============  ===========
 
