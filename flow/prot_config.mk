@@ -27,9 +27,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # CLOCK TREE REPAIR
 # The drop's routed setup came out 1.06 ns under the estimate after the tree
 # (+0.304 to -0.755 ns, r122), where the base's loses 0.41 ns, so the repair
-# after the tree aims 1.0 ns past zero. That cost 3,400 um2 and left the drop
-# at +0.195 ns after routing (r130). At 1.3 ns it ended lower (r132).
-export SETUP_SLACK_MARGIN = 1.0
+# after the tree aims past zero. At 1.0 ns it left the drop at +0.195 ns after
+# routing (r130); at 1.3 ns it ended lower (r132). With the realigner repairs
+# 1.0 ns cost 17,800 um2 after the tree and took the drop to about 60.6% of
+# the free area (r151). At 0.6 ns the repair reached +0.779 ns for 6,700 um2,
+# and the routed repair and ECO ended at +0.204 ns functional with 59.5%
+# (r161). Placing for timing with no repair kept, or giving spare slack back
+# for area, saved area in placement and spent more after the tree (r158, r159).
+export SETUP_SLACK_MARGIN = 0.6
 
 # METAL REVISION AND SPARE CELLS
 # The drop's base layers go to masks, so it carries spare cells and metal

@@ -1,4 +1,4 @@
-r145 to r158: layouts of the realigner and APB bridge repairs
+r145 to r157: layouts of the realigner and APB bridge repairs
 =============================================================
 
 Four repairs of the RTL that both revisions share went into one new layout of
