@@ -155,3 +155,15 @@ r154,2026-12-25,364d4b6,sign-off,0.262,,0.130,0,0,851452,83822,17,release run of
 r155,2026-12-25,364d4b6,sign-off,,,,0,,,,17,whole run on r151's drop: slack equiv frozen routing lvs ir and power pass; electrical 5 pins at up to 1.009 ns; clock slew 159.9 ps at 28 pins (tt); its function checks read a stale testbench copy; drc and goals unfinished at the time of the record
 r156,2026-12-25,1bf0777,sign-off,,,,,,,,17,metal revision 1's layout checks alone: frozen 4 of 4 and antenna pass; equiv found no synthesis netlist (not built)
 r157,2026-12-25,364d4b6,function,,,,,,,,17,the drop's function checks on the committed testbench: bench 16 of 16; coverage fails on the extra bench's prot_far_reset
+r158,2026-12-25,0bc0ac8,cts,1.016,,,,,938460,,17,drop trial: the timing-driven placement's repairs not kept; 34000 um2 less placed and more added after; area after the tree without spares
+r159,2026-12-25,0bc0ac8,cts,0.982,,,,,937808,,17,drop trial: the repairs give spare slack back for area; 881713 um2 placed and 31000 um2 added by the repair after the tree
+r160,2026-12-25,0bc0ac8,cts,0.998,,,,,930910,,17,drop trial: a lower price of area for speed; the placement's repairs 1400 um2 smaller
+r161,2026-12-25,uncommitted,final,0.204,,0.133,0,0,924942,,17,drop trial: the repair after the tree aims 0.6 ns past zero: 6729 um2 after the tree; 59.52% of the free area; capture +0.351; clock pins up to 134 ps at the typical corner by the flow
+r162,2026-12-25,uncommitted,place,,,,,,,,17,drop trial at 0.8 ns; stopped before routing once r161 had closed
+r163,2026-12-25,uncommitted,eco,,,-0.251,,0,,,17,probe: a clock-slew ECO pass on r151's database took 28 leaf drivers two sizes up; 26 cells moved up to 373 um; hold -0.251 ns at the typical corner; not kept
+r164,2026-12-25,1bce1be,final,0.204,,0.133,0,0,924942,,17,the drop at the committed margin with r161's figures; metal revision 1 on it with 10 spares and no router violation; both route checks pass with no pending row
+r165,2026-12-25,1bce1be,function,,,,,,,,17,base function checks with schedule_skip in the bench: bench 16 of 16; lines 99.6%; branches 99.3%; mutants 27 of 30 and 19 of 20; survivor 24 stays
+r166,2026-12-25,1bce1be,sign-off,0.167,,0.063,0,0,924942,91897,17,the drop's whole run with --record: SIGNOFF OPEN pwb_prot 28 passed; open coverage and mutants on the extra bench's prot_far_reset; 59.52%; clock pins up to 115.6 ps; IR 2.51%; 300.7 mW
+r167,2026-12-25,1bce1be,sign-off,,,,,,,,17,metal revision 1's whole run on r164: electrical fails on spare_g24_and2/A and remap21381/Y at 1.127 ns; stopped after 15 minutes
+r168,2026-12-25,uncommitted,final,-0.001,,,,0,,,17,probe: metal revision 1 with a spare buffer behind each join driver over 0.9 ns; the buffers stood 102 to 151 um away and the drivers read 1.20 to 1.92 ns; not kept
+r169,2026-12-25,1bce1be,final,0.204,,0.133,,0,924942,,17,metal revision 1 built again with the committed ECO script after r168

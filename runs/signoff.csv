@@ -18,20 +18,20 @@ pwb,wire_length_um,4.90743e+06
 pwb_prot,bench_cycles,11440
 pwb_prot,bench_rx_words_per_cycle,1
 pwb_prot,bench_tx_words_per_cycle,1
-pwb_prot,cell_area_um2,923658
+pwb_prot,cell_area_um2,924942
 pwb_prot,core_area_um2,5.45996e+06
 pwb_prot,die_area_um2,5.51274e+06
-pwb_prot,excepted_endpoints,32152
+pwb_prot,excepted_endpoints,32340
 pwb_prot,exceptions,13
-pwb_prot,free_utilisation_pct,59.4402
-pwb_prot,hold_slack_ns,0.08857
+pwb_prot,free_utilisation_pct,59.5228
+pwb_prot,hold_slack_ns,0.063381
 pwb_prot,max_delays_ns,9.3
 pwb_prot,period_ns,9.3
-pwb_prot,power_mw,299.677
-pwb_prot,setup_slack_ns,0.166119
-pwb_prot,synth_cells,71755
-pwb_prot,timed_endpoints,118052
-pwb_prot,wire_length_um,5.23641e+06
+pwb_prot,power_mw,300.668
+pwb_prot,setup_slack_ns,0.167283
+pwb_prot,synth_cells,72613
+pwb_prot,timed_endpoints,118796
+pwb_prot,wire_length_um,5.38756e+06
 pwb_prot_m1,bench_cycles,11440
 pwb_prot_m1,bench_rx_words_per_cycle,1
 pwb_prot_m1,bench_tx_words_per_cycle,1
