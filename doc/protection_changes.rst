@@ -71,6 +71,11 @@ it changes these settings:
   0.5 ns. Each ECO route is followed by antenna diodes where needed, and nets over their slew or
   load limit get a buffer behind a gate, an input port or an SRAM output (r133 to r138).
 
+With the realigner repairs the drop's cells grew past its goal (about 60.6% of the free area,
+r151), and most of the growth came from the clock-tree repair's 1.0 ns margin. The repair now aims
+0.6 ns past zero. It spends 6,700 um2 where 1.0 ns took 17,800, and the routed repair and ECO still
+end above zero (run record r158).
+
 Figures
 -------
 
@@ -78,29 +83,30 @@ Base: release 1.1's run r86 (layout built at 6ed2afd) and release 1.2's run r113
 bbaebef), whole sign-off runs. Protection revision: run r100, layout built at c3a9964 (r99 with the
 routed port-buffer step), whole sign-off; release 1.2's release run r112 gave the same figures.
 Release 1.3's drop, metal revision 0 with its spares counted: run r140, layout built at c436732.
+The drop with the realigner repairs: run r166, layout built at 1bce1be.
 Slacks are at the slow corner for setup and the fast corner for hold. IR drop and power rest on the
 SRAM's typical-only view and are estimates.
 
-=========================================  ============  ============  ============  ============
-figure                                     base 1.1      base 1.2      drop (r100)   drop 1.3
-                                           (r86)         (r113)                      (r140)
-=========================================  ============  ============  ============  ============
-setup, functional (ns)                     +0.169        +0.317        +0.405        +0.166
-setup, shift and capture (ns)              +0.158        +0.189        +0.354        +0.567
-hold, fast corner (ns)                     +0.137        +0.129        +0.108        +0.089
-synthesized cells                          67,838        65,757        72,020        71,755
-registers                                  13,765        13,765        15,194        15,194
-placed cells                               84,762        83,094        91,532        92,965
-cell area (um2)                            847,922       833,059       921,530       923,658
-utilization of the free area (placed)      53.5%         53.2%         58.2%         58.4%
-clock latency, slow corner (ns)            3.70          3.27          3.40          3.90
-port-register skew (ns)                    0.138         0.199         0.155         0.203
-wire length (mm)                           4,719         4,943         5,237         5,236
-static IR drop (estimate)                  2.50%         2.49%         2.52%         2.51%
-power on the workload (mW, estimate)       292           293           300           300
-DRC violations                             0             0             0             0
-mutants, all and control (all benches)     90.0%, 95.0%  93.3%, 95.0%  86.7%, 95.0%  90.0%, 95.0%
-=========================================  ============  ============  ============  ============
+=========================================  ============  ============  ============  ============  ============
+figure                                     base 1.1      base 1.2      drop (r100)   drop 1.3      drop, repairs
+                                           (r86)         (r113)                      (r140)        (r166)
+=========================================  ============  ============  ============  ============  ============
+setup, functional (ns)                     +0.169        +0.317        +0.405        +0.166        +0.167
+setup, shift and capture (ns)              +0.158        +0.189        +0.354        +0.567        +0.205
+hold, fast corner (ns)                     +0.137        +0.129        +0.108        +0.089        +0.063
+synthesized cells                          67,838        65,757        72,020        71,755        72,613
+registers                                  13,765        13,765        15,194        15,194        15,276
+placed cells                               84,762        83,094        91,532        92,965        91,897
+cell area (um2)                            847,922       833,059       921,530       923,658       924,942
+utilization of the free area (placed)      53.5%         53.2%         58.2%         58.4%         58.9%
+clock latency, slow corner (ns)            3.70          3.27          3.40          3.90          3.73
+port-register skew (ns)                    0.138         0.199         0.155         0.203         0.262
+wire length (mm)                           4,719         4,943         5,237         5,236         5,388
+static IR drop (estimate)                  2.50%         2.49%         2.52%         2.51%         2.51%
+power on the workload (mW, estimate)       292           293           300           300           301
+DRC violations                             0             0             0             0             0
+mutants, all and control (all benches)     90.0%, 95.0%  93.3%, 95.0%  86.7%, 95.0%  90.0%, 95.0%  (open)
+=========================================  ============  ============  ============  ============  ============
 
 The functional slack includes the pick loop with the removal mask. Release 1.1's drop had more
 setup slack than its base because it was synthesized at high effort and its clock tree was 0.3 ns
@@ -108,6 +114,11 @@ shorter. Release 1.2's base has both, and its tree is now the shorter. Its funct
 below the drop's; its worst functional path is the read chain from bank 7 into the playout (r113).
 
 Release 1.3's drop has less functional slack than release 1.1's (+0.166 against +0.405 ns): its
-spares and metal revision cells moved the placement, its clock-tree repair now aims 1.0 ns past
+spares and metal revision cells moved the placement, its clock-tree repair aimed 1.0 ns past
 zero to make up the 1.06 ns that routing took, and its functional ECO passes are dropped because
 they took the test modes' reset paths below zero (run record r130).
+
+The drop with the realigner repairs has no mutant figure. Its extra bench's run ``prot_far_reset``
+fails with no mutant on, so sign-off's coverage and mutant checks stay open (r166). A far end that
+restarts exactly 2048 fragments from E loses 82 or 83 words there, because the re-synchronization
+now keeps E.

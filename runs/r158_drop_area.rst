@@ -161,4 +161,10 @@ and 0.982 ns by the flow's timer). The nearest free buffers stood 102 to
 151 um from the drivers, which then read 1.20 to 1.92 ns, and one path fell
 to -0.001 ns. The probe was not kept, metal revision 1 was built again with
 the committed script (r169), and the pin is listed. Its whole run with the
-record is r170.
+record (r170) matched the drop's figures within 2 ps and left the pin open
+with coverage and mutants::
+
+    OPEN  electrical   25 of 28 items passed, 370 s
+    PASS  frozen       4 of 4 items passed, 552 s
+    PASS  drc          3 of 3 items passed, 1988 s
+    SIGNOFF OPEN pwb_prot_m1 (not signed off): 27 passed; open: coverage, mutants, electrical; not applicable: rebuilt, levels, faults, record

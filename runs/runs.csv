@@ -167,3 +167,4 @@ r166,2026-12-25,1bce1be,sign-off,0.167,,0.063,0,0,924942,91897,17,the drop's who
 r167,2026-12-25,1bce1be,sign-off,,,,,,,,17,metal revision 1's whole run on r164: electrical fails on spare_g24_and2/A and remap21381/Y at 1.127 ns; stopped after 15 minutes
 r168,2026-12-25,uncommitted,final,-0.001,,,,0,,,17,probe: metal revision 1 with a spare buffer behind each join driver over 0.9 ns; the buffers stood 102 to 151 um away and the drivers read 1.20 to 1.92 ns; not kept
 r169,2026-12-25,1bce1be,final,0.204,,0.133,,0,924942,,17,metal revision 1 built again with the committed ECO script after r168
+r170,2026-12-25,1bce1be,sign-off,0.167,,0.063,0,0,924942,91897,17,metal revision 1's whole run with --record: SIGNOFF OPEN pwb_prot_m1 27 passed; open coverage and mutants on prot_far_reset and electrical on the listed join pin at 1.127 ns

@@ -35,17 +35,17 @@ pwb_prot,wire_length_um,5.38756e+06
 pwb_prot_m1,bench_cycles,11440
 pwb_prot_m1,bench_rx_words_per_cycle,1
 pwb_prot_m1,bench_tx_words_per_cycle,1
-pwb_prot_m1,cell_area_um2,923658
+pwb_prot_m1,cell_area_um2,924942
 pwb_prot_m1,core_area_um2,5.45996e+06
 pwb_prot_m1,die_area_um2,5.51274e+06
-pwb_prot_m1,excepted_endpoints,32152
+pwb_prot_m1,excepted_endpoints,32340
 pwb_prot_m1,exceptions,13
-pwb_prot_m1,free_utilisation_pct,59.4402
-pwb_prot_m1,hold_slack_ns,0.089408
+pwb_prot_m1,free_utilisation_pct,59.5228
+pwb_prot_m1,hold_slack_ns,0.062614
 pwb_prot_m1,max_delays_ns,9.3
 pwb_prot_m1,period_ns,9.3
-pwb_prot_m1,power_mw,299.68
-pwb_prot_m1,setup_slack_ns,0.166981
-pwb_prot_m1,synth_cells,71845
-pwb_prot_m1,timed_endpoints,118052
-pwb_prot_m1,wire_length_um,5.23841e+06
+pwb_prot_m1,power_mw,300.672
+pwb_prot_m1,setup_slack_ns,0.167133
+pwb_prot_m1,synth_cells,72481
+pwb_prot_m1,timed_endpoints,118796
+pwb_prot_m1,wire_length_um,5.38956e+06
