@@ -483,6 +483,7 @@ m1-sources: $(M1_RTL)/.applied $(M1_TB)/.applied
 # The revision's layout starts from the drop's final database. Its scan
 # chains are the drop's, as the stitch reported them.
 M1_RUN_DIR = $(M1_DIR)/pwb
+NET_LOAD_TCL = tools/net_load.tcl
 M1_MAKE = $(MAKE) --no-print-directory -j1 PWB_REVISION=m1 RUN_DIR=$(M1_RUN_DIR) RTL_DIR=$(M1_RTL) \
   THREADS=$(PROT_THREADS) DESIGN_JSON=design_prot_m1.json SIGNOFF_CONFIG=signoff/pwb_prot_m1.toml \
   SCAN_REPORT=$(PROT_RUN_DIR)/orfs/logs/sky130hd/pwb/base/3_1_place_gp_skip_io.log
@@ -530,11 +531,11 @@ $(RUN_DIR)/base/floorplan.mk: $(DROP_RUN_DIR)/base/floorplan.mk
 	cp $(DROP_RUN_DIR)/base/floorplan.mk $(DROP_RUN_DIR)/base/macros.tcl $(DROP_RUN_DIR)/base/pins.tcl $(@D)/
 
 $(STAMPS)/ports.sha: FORCE
-	$(call stamp,$(DROP_RUN_DIR)/final.def flow/metal_eco.tcl flow/cut_resistance.tcl $(METAL_ROUTE_TCL),)
+	$(call stamp,$(DROP_RUN_DIR)/final.def flow/metal_eco.tcl flow/cut_resistance.tcl $(METAL_ROUTE_TCL) $(NET_LOAD_TCL),)
 
 $(RUN_DIR)/ports.done: $(STAMPS)/ports.sha | views $(RUN_DIR)/base/floorplan.mk
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS)
-	PWB_ODB_IN=$(DROP_RESULTS)/6_final.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb PWB_METAL_ROUTE_TCL=$(METAL_ROUTE_TCL) $(ECO_ENV) \
+	PWB_ODB_IN=$(DROP_RESULTS)/6_final.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb PWB_METAL_ROUTE_TCL=$(METAL_ROUTE_TCL) PWB_NET_LOAD_TCL=$(NET_LOAD_TCL) $(ECO_ENV) \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/metal_eco.tcl > $(ORFS_LOGS)/5_2_metal_eco.log 2>&1 \
 	  || { tail -5 $(ORFS_LOGS)/5_2_metal_eco.log; exit 1; }
 	grep -h 'FLW-10[01][0-9]\|worst slack\|DRT-0199' $(ORFS_LOGS)/5_2_metal_eco.log

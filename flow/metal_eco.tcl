@@ -6,6 +6,8 @@ read_liberty $::env(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(PWB_SRAM_LIB)
 read_db $::env(PWB_ODB_IN)
 
+source $::env(PWB_NET_LOAD_TCL)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_dir $::env(PWB_ECO_DIR)
@@ -254,12 +256,40 @@ proc pin_slack {iterm} {
   get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max
 }
 
+# A join also loads the value's driver with a spare's input and the wire to
+# it. A nor3_1 that drove 7.3 fF at 0.45 ns reached 1.127 ns with its spare
+# 62 um away (r167). The slew is taken to grow with the load, at 0.25 fF for
+# each um to the nearest free spare, and a join must keep it within 0.75 ns.
+set join_slew 0.75
+
+proc join_slew_estimate {iterm mode} {
+  global spares
+  set kinds [expr {$mode eq "or" ? {or2 mux2} : {and2 mux2}}]
+  set point [center [$iterm getInst]]
+  set nearest ""
+  foreach kind $kinds {
+    foreach inst [dict get $spares $kind] {
+      set d [distance [center $inst] $point]
+      if {$nearest eq "" || $d < $nearest} {
+        set nearest $d
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    return 1e9
+  }
+  set load [net_load [[$iterm getNet] getName]]
+  set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+  set added [expr {0.0015 + 0.00025 * $nearest / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  expr {$slew * ($load + $added) / $load}
+}
+
 # The fewest joins, as {count {{iterm mode} ...}}, that give the input pin
 # its join
 proc join_plan {iterm mode depth} {
-  global join_slack
+  global join_slack join_slew
   set best [list 1000 {}]
-  if {[pin_slack $iterm] >= $join_slack} {
+  if {[pin_slack $iterm] >= $join_slack && [join_slew_estimate $iterm $mode] <= $join_slew} {
     set best [list 1 [list [list $iterm $mode]]]
   }
   set net [$iterm getNet]
@@ -356,11 +386,11 @@ for {set bundle 0} {$bundle < 4} {incr bundle} {
   set flop [register "u_pick.stalled\[$bundle\]\$"]
   lassign [join_plan [$flop findITerm D] and 8] count joins
   if {$count >= 1000} {
-    utl::error FLW 1004 "no join with $join_slack ns of slack for the stall of bundle $bundle"
+    utl::error FLW 1004 "no join with $join_slack ns of slack and room for its load for the stall of bundle $bundle"
   }
   foreach join $joins {
     lassign $join iterm mode
-    utl::info FLW 1005 "bundle $bundle: wake joined ($mode) at [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.3f [pin_slack $iterm]] ns of setup slack"
+    utl::info FLW 1005 "bundle $bundle: wake joined ($mode) at [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.3f [pin_slack $iterm]] ns of setup slack, [format %.3f [join_slew_estimate $iterm $mode]] ns of slew expected"
   }
   foreach join $joins {
     lassign $join iterm mode
