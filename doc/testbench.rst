@@ -18,11 +18,12 @@ nothing fails. A watchdog ends a run that hangs.
 Structure
 ---------
 
-The bench is five files in ``tb/``: a package with the register map, the word encodings and the
+The bench is seven files in ``tb/``: a package with the register map, the word encodings and the
 flow hash model (``pwb_tb_pkg.sv``), the top with clocks, resets, the APB requester and the
 configuration shadow (``pwb_tb.sv``), the traffic models and scoreboards (``pwb_tb_models.svh``), the
-runs (``pwb_tb_tests.svh``) and the ring and reset runs that it includes
-(``pwb_tb_ring_tests.svh``). One process, clocked by ``clk``, samples every port, updates the
+runs (``pwb_tb_tests.svh``), the ring and reset runs and the realigner runs that it includes
+(``pwb_tb_ring_tests.svh``, ``pwb_tb_realign_tests.svh``) and the scheduler run
+(``pwb_tb_schedule_tests.svh``). One process, clocked by ``clk``, samples every port, updates the
 scoreboards and then drives the next cycle's inputs, so the checks see the same values as the design.
 
 Far end and receive scoreboard
@@ -98,9 +99,11 @@ Resets
 Runs
 ----
 
-The tests take 2,000 to 20,000 core cycles each, except the register sweep at about 68,000. The
-two APB reset tests share one run, ``ring_reset`` follows ``core_reset`` in another and
-``ring_slots`` follows ``reorder`` in a third, so that the list stays at twelve runs.
+The tests take 2,000 to 20,000 core cycles each, except the register sweep at about 68,000. Tests
+share runs so that the list stays at twelve. The three APB reset tests share one run,
+``ring_reset`` follows ``core_reset`` and ``ring_slots`` follows ``reorder``. ``resync_floor``
+follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_bundle``, and
+``wait_after_take`` follows ``late``.
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +153,41 @@ two APB reset tests share one run, ``ring_reset`` follows ``core_reset`` in anot
        recovery) and an outage of every member of bundle 0 with ``MAX_LEAD`` set (re-synchronization
        without a lost word).
      - DR-01, SR-2
+   * - ``resync_floor``
+     - A re-synchronization by ``MAX_LEAD`` (63) while a copy of the fragment in play is still
+       arriving. The framer holds bundle 0 inside a fragment of member 0, member 1 gets a fragment
+       320 words ahead, and a copy of the held fragment on member 2 pauses before its last 8 words
+       on ``prx``. When the framer lets go, the bundle re-synchronizes after the held
+       fragment and the copy commits in the start-up that follows. It is behind the kept expected
+       number, so it must be discarded as stale and the bundle must resume at member 1's fragment,
+       with no word played twice or lost and one count in ``RESTARTS``. Bundle 1 repeats the case
+       with a network duplicate on the member that holds the fragment. These are the start-up rules
+       after a re-synchronization in *Receive*.
+     - DR-01
    * - ``stalled_bundle``
      - Bundle 1 waiting 2600 cycles for a slow member while bundle 0 keeps its input rate, and bundle 2
        with a toggling ready bit for the playout latency.
      - DR-06, DR-07
+   * - ``offer_wake``
+     - Bundle 0 waits for member 0, which holds nothing, while member 1 holds a later fragment. A
+       write clears ``rx_active`` of member 0, and the bundle must show no word in the 200 cycles
+       after it. Member 1 then commits three fragments behind its head. The first offer must end
+       the stall, with the first lost word within 40 cycles of the fragment's last word, and only
+       the 16 missing words may be lost. Member 0 then returns empty and a write lowers
+       ``MAX_LEAD`` below member 1's lead. Again the bundle must wait for member 1's next offer and
+       then re-synchronize to the fragment at its head, with one count in ``RESTARTS``. In metal
+       revision 1 each write must end the stall itself (*Metal revisions*), and the first lost
+       word must come within 8 cycles of the write's completion.
+     - DR-06
+   * - ``schedule_skip``
+     - Bundle 2 plays one fragment on member 2 and then waits, with ``WAIT_LIMIT`` 0, for a word
+       that no member holds. Every other member joins bundle 0 and stores three fragments, dealt
+       round the members in sequence order, while the framer holds the bundle. With its ready bit
+       then high and no APB access, bundle 0 must show a word in each of 480 cycles, in which every
+       member finishes its first fragment and offers its third. An offer that also woke bundle 2,
+       from any member, would take a scheduler turn and leave a gap. Bundle 2 must show no word,
+       and every stored fragment must play without loss.
+     - DR-06
    * - ``late``
      - Every path of bundle 0 slowed by 2000 cycles: lost words spaced by ``WAIT_LIMIT``, late
        fragments, restart after ``LATE_LIMIT`` and recovery without loss. Bundle 1 gets four
@@ -164,22 +198,47 @@ two APB reset tests share one run, ``ring_reset`` follows ``core_reset`` in anot
        late ones: it must play both good fragments, stay playing until the second late fragment in a
        row, then restart once, and ``DROPS.late`` must count the three.
      - SR-1, SR-6
+   * - ``wait_after_take``
+     - Member 0 alone holds a fragment, a network duplicate of it and the next fragment while the
+       framer holds bundle 0, with 0 to 3 idle cycles before the duplicate. When the framer lets
+       go, the duplicate is discarded as stale after the first fragment, and the next fragment
+       must play in full with ``WAIT_LIMIT`` 1, 2, 3, 5, 10 and 16, since no stall came. Then
+       bundle 2, with ``WAIT_LIMIT`` 2, holds two fragments on members 8 and 9 in start-up, and an
+       earlier one arrives on member 8 near the end of ``PLAYOUT_DELAY``, a cycle later in each of
+       12 rounds. Whichever fragment sets the expected number, no word of the two held fragments
+       may be lost. These are the ``WAIT_LIMIT`` rules of *Playing*.
+     -
    * - ``core_reset``
      - Core reset in full traffic: ports quiet during reset, the held transfers on ``prx``,
        ``tdm_in`` and ``fkey`` taken when ready rises, an APB write in the first ``pclk`` cycle after
        release, configuration and counters back at reset values, recovery after reconfiguration.
      - DR-05, SR-5
-   * - ``apb_reset,apb_core_reset``
-     - Two tests in one run. ``apb_reset``: an APB reset cutting an access in traffic (no effect or
-       full effect), accesses whose setup phase falls in the last cycle of the reset and in the
-       cycles after it, configuration and traffic undisturbed. ``apb_core_reset``: twelve short core
-       resets (13.9 and 31.7 ns) at steps of 18.3 ns through reads and writes, so that the pulse
-       falls between ``pclk`` edges and across them. An access in progress must end
-       with ``apb_pslverr``, reads return zero and no write takes effect. Accesses during a long core
-       reset fail the same way. Then ``test_mode`` goes high with ``pclk`` stopped: writes and reads
-       timed to ``clk``, and three core reset pulses of a quarter period between two ``clk`` edges,
-       each right after a write. Every register must read its reset value afterwards, the write
-       must not be repeated, and a write set up on the first edge after a pulse must take effect.
+   * - ``apb_reset``, ``apb_core_reset``
+     - ``apb_reset``: an APB reset cutting an access in traffic (no effect or full effect),
+       accesses whose setup phase falls in the last cycle of the reset and in the cycles after it,
+       configuration and traffic undisturbed. ``apb_core_reset``: twelve short core resets (13.9
+       and 31.7 ns) at steps of 18.3 ns through reads and writes, so that the pulse falls between
+       ``pclk`` edges and across them. An access whose ``apb_pready`` has not risen by the first
+       ``pclk`` edge after the fall must end with ``apb_pslverr`` within three ``pclk`` periods of
+       the fall, and any other must complete normally. Reads with ``apb_pslverr`` return zero, and
+       the registers written read their reset values afterwards. Accesses during a long core reset
+       fail with ``apb_pslverr`` too. Then ``test_mode`` goes high with ``pclk`` stopped: writes
+       and reads timed to ``clk``, and three core reset pulses of a quarter period between two
+       ``clk`` edges, each right after a write. Every register must read its reset value
+       afterwards, the write must not be repeated, and a write set up on the first edge after a
+       pulse must take effect.
+     - SR-5
+   * - ``apb_core_reset_edge``
+     - Every trial starts at a ``pclk`` edge with the same phase to ``clk``. A read and a write are
+       timed without a reset, then repeated with ``rst_n`` falling half a ``pclk`` period, one and a
+       half and two and a half before their ``apb_pready`` would rise. An access whose
+       ``apb_pready`` rises at the first ``pclk`` edge after the fall must complete normally at that
+       edge, a read with the register's value. One still in progress there must complete at the
+       second edge, 60 ns after the fall, with ``apb_pslverr`` and zero data. Every access must
+       give exactly one rise of ``apb_pready``, and none may come with no access open. Then reads
+       first sampled at the first to fifth ``pclk`` edge after ``rst_n`` rises must fail up to the
+       third edge and be served from the fourth. These are the core reset rules of *Clocks and
+       resets*.
      - SR-5
    * - ``reorder``
      - Fragments out of order within one member, each case on a bundle of its own with
@@ -225,9 +284,9 @@ two APB reset tests share one run, ``ring_reset`` follows ``core_reset`` in anot
        and the held word must be taken at the second or third edge.
      - SR-5
 
-The twelve runs of ``design.json`` below were timed in a sign-off bench check, four at a time on
-a machine with a load of about 20 on 15 cores. They take 21.3 s together, within the bench's
-40-second guideline. ``ring_slots`` and ``ring_reset`` add about 34,000 cycles and 3 s.
+The twelve runs of ``design.json`` take 232,589 cycles together, of which the five newest tests
+(``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take`` and
+``apb_core_reset_edge``) take 19,236.
 
 .. list-table::
    :header-rows: 1
@@ -238,40 +297,43 @@ a machine with a load of about 20 on 15 cores. They take 21.3 s together, within
      - seconds
    * - ``+test=workload +seed=1``
      - 11,440
-     - 1.2
+     - 0.7
    * - ``+test=registers +seed=2``
      - 67,806
-     - 6.6
+     - 2.6
    * - ``+test=hasher +seed=3``
      - 5,387
-     - 0.7
+     - 0.4
    * - ``+test=delay +seed=4``
      - 13,961
-     - 1.8
+     - 0.8
    * - ``+test=packets +seed=5``
      - 9,711
-     - 1.0
+     - 0.6
    * - ``+test=bundle_change +seed=6``
      - 13,932
-     - 1.4
-   * - ``+test=stall_resync +seed=7``
-     - 7,943
-     - 0.7
-   * - ``+test=stalled_bundle +seed=8``
-     - 11,208
-     - 1.1
-   * - ``+test=late +seed=9``
-     - 12,481
-     - 1.2
+     - 0.9
+   * - ``+test=stall_resync,resync_floor +seed=7``
+     - 10,279
+     - 0.6
+   * - ``+test=stalled_bundle,offer_wake,schedule_skip +seed=8``
+     - 16,821
+     - 1.0
+   * - ``+test=late,wait_after_take +seed=9``
+     - 20,352
+     - 0.9
    * - ``+test=core_reset,ring_reset +seed=10``
      - 28,278
-     - 2.7
-   * - ``+test=apb_reset,apb_core_reset +seed=11``
-     - 10,001
-     - 0.9
+     - 1.7
+   * - ``+test=apb_reset,apb_core_reset,apb_core_reset_edge +seed=11``
+     - 13,483
+     - 0.8
    * - ``+test=reorder,ring_slots +seed=12``
      - 21,139
-     - 1.9
+     - 0.9
+
+The figures come from the base's function checks of run r171, where the twelve runs took 11.8 s
+together, within the bench's 40-second guideline.
 
 Running it
 ----------
@@ -318,20 +380,22 @@ Figures
      - 4 edges, every word
      - all runs
    * - first word after the first fragment
-     - ``PLAYOUT_DELAY`` + 34 to 37 cycles
+     - ``PLAYOUT_DELAY`` + 33 to 46 cycles
      - all runs with traffic
    * - spacing of words lost by ``WAIT_LIMIT`` 32
      - 34 to 35 cycles
      - ``late``
    * - longest APB access outside resets
-     - 6 ``pclk`` cycles
-     - all runs
+     - 7 ``pclk`` cycles
+     - ``registers`` (6 in every other run)
    * - longest APB access in test mode
      - 16 ``clk`` cycles
      - ``apb_core_reset``
    * - simulation time of all twelve runs
-     - 21.3 s
-     - Verilator, as sign-off builds it, with ``ring_slots`` and ``ring_reset``, on a loaded machine
+     - 11.8 s
+     - Verilator, as sign-off builds it
+
+The figures are those of the base's function checks of run r171.
 
 Where the interface note leaves a choice
 ----------------------------------------
@@ -367,9 +431,10 @@ The bench takes these readings and checks nothing beyond them:
 * A new ``PATTERN`` may appear on ``tdm_out`` from the write's setup phase until 13 cycles after
   its completion (eight cycles and the four-edge playout). Padding on ``ptx`` may show the pattern
   held when its burst ended or any value written since.
-* An APB access whose completion cycle had already begun when ``rst_n`` fell, and an access set up in
-  the first ``pclk`` cycle after ``rst_n`` rose, may end either way, but with ``apb_pslverr`` it must
-  have had no effect.
+* An APB access set up in the first ``pclk`` cycle after ``rst_n`` rose may end either way in
+  ``core_reset``, whose reset is not timed to ``pclk``, but with ``apb_pslverr`` it must have had
+  no effect. ``apb_core_reset`` and ``apb_core_reset_edge`` time ``rst_n`` against ``pclk`` and
+  require the outcome that *Clocks and resets* gives.
 * The bound of ten ``pclk`` cycles for an APB access is not restated for test mode, where both
   ends of the crossing run on ``clk``. The bench allows 20 ``clk`` cycles there, and reads "timed to
   ``clk``" as a completion that rises on a rising edge of ``clk``.
@@ -635,74 +700,115 @@ took place, and ends with the checks of every counter, ``PROT_SERVICE``, ``PROT_
        and give it back, and 16 fragments in a scrambled order then fill the ring before playout.
        All must play without a lost word.
      -
+   * - ``prot_resync_floor``
+     - The two ``resync_floor`` cases in bundles 0 and 1 with protection on, where every member
+       takes its first header in start-up and so is in service. Bundle 0 then waits with nothing
+       held. Copies put members 0 and 1 in standby, and a duplicate of a fragment already played,
+       on member 2, is late, so it is discarded and removes member 2. With no active member left
+       the bundle must return to start-up without a flush, counted in ``RESTARTS``, and take its
+       expected number from the next fragment. These are the rules of *Realigner* in the
+       protection section.
+     -
 
 Runs in sign-off
 ~~~~~~~~~~~~~~~~
 
-``design_prot.json`` holds twelve runs, since sign-off takes no more. The base runs are chained in
-pairs and threes, each test from its own reset, and the workload run stays alone as the power run.
-``prot_reset_base`` follows ``prot_resets``, so the reset tests of both revisions share two runs. A
-new test joins the run of its group as one more name. The times below are those of sign-off's
-bench check with four cores, on a machine shared with other work.
+``design_prot.json`` holds twelve runs, since sign-off takes no more, and ``design_prot_m1.json``
+holds the same twelve for metal revision 1. Metal revision 1's bench is a further patch
+(``eco/pwb_prot_m1_tb.patch``) on a copy of the protection bench in ``build/prot_m1/tb``, with
+which the runs expect ``CAPS`` bits 15:12 to read 1 and every register write to end a stall. The
+base tests are chained up to five in a run, each test from its own reset, and the workload run
+stays alone as the power run. ``prot_reset_base`` follows ``prot_resets``, so the reset tests of
+both revisions share two runs. A new test joins the run of its group as one more name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 14 14
+   :widths: 48 13 13 13 13
 
    * - plusargs
-     - cycles
-     - seconds
+     - cycles, metal revision 0
+     - seconds, metal revision 0
+     - cycles, metal revision 1
+     - seconds, metal revision 1
    * - ``+test=workload +seed=1``
      - 11,440
-     - 1.9
+     - 1.6
+     - 11,440
+     - 1.2
    * - ``+test=registers,prot_registers +seed=2``
      - 82,950
-     - 13.4
+     - 7.4
+     - 82,950
+     - 7.9
    * - ``+test=hasher,ring_rewind +seed=3``
      - 6,958
-     - 1.0
+     - 0.7
+     - 6,958
+     - 1.1
    * - ``+test=delay +seed=4``
      - 13,961
-     - 2.2
+     - 1.3
+     - 13,961
+     - 1.6
    * - ``+test=packets +seed=5``
      - 9,711
-     - 1.8
+     - 1.4
+     - 9,711
+     - 1.3
    * - ``+test=bundle_change +seed=6``
      - 13,932
-     - 2.1
-   * - ``+test=stall_resync,stalled_bundle +seed=7``
-     - 19,156
-     - 3.0
-   * - ``+test=late,reorder,ring_slots +seed=9``
-     - 33,625
-     - 10.0 (*)
-   * - ``+test=core_reset,ring_reset,apb_reset,apb_core_reset +seed=10``
-     - 38,302
-     - 10.9 (*)
+     - 1.4
+     - 13,932
+     - 1.5
+   * - ``+test=stall_resync,stalled_bundle,offer_wake,resync_floor,schedule_skip +seed=7``
+     - 27,105
+     - 3.4
+     - 26,937
+     - 3.6
+   * - ``+test=late,reorder,ring_slots,wait_after_take +seed=9``
+     - 41,496
+     - 5.0
+     - 41,496
+     - 5.0
+   * - ``+test=core_reset,ring_reset,apb_reset,apb_core_reset,apb_core_reset_edge +seed=10``
+     - 41,784
+     - 4.2
+     - 41,784
+     - 4.2
    * - ``+test=prot_copy_train +seed=38``
      - 42,670
-     - 8.2
-   * - ``+test=prot_settings_write +seed=39``
-     - 27,032
-     - 5.0
+     - 3.7
+     - 42,670
+     - 5.1
+   * - ``+test=prot_settings_write,prot_resync_floor +seed=39``
+     - 29,763
+     - 3.4
+     - 29,763
+     - 3.1
    * - ``+test=prot_resets,prot_reset_base +seed=36``
      - 55,552
-     - 9.3
+     - 6.1
+     - 55,552
+     - 6.0
 
-Before the base bench's ``ring_slots`` and ``ring_reset`` joined the runs marked (*), the list took
-55 s in all, above the 40 s that sign-off asks for. The register sweep (``registers``, about 68,000
-cycles) and the long protection runs (``prot_copy_train``, ``prot_resets`` and
-``prot_reset_base``) take more than half of it. ``prot_reset_base`` alone takes 24,554 cycles and
-about 3.5 s. The two base tests add 34,236 cycles, 11% of the list. With them, sign-off's bench
-check gave 77 s in all, run beside a whole sign-off run of the base revision, and the seconds of
-the two marked rows are from that check. The overrun slows gate-level simulation and mutants and
-fails nothing.
+The figures of both metal revisions come from bench runs with the current testbench. The twelve
+runs took 39.6 s in metal revision 0, within the 40 s that sign-off asks for, and 41.4 s in metal
+revision 1, above it. The seventh run is shorter in metal revision 1 mainly because the writes of
+``offer_wake`` end its stalls there (1,875 cycles against 2,038).
+
+The register sweep (``registers``, about 68,000 cycles) and the long protection runs
+(``prot_copy_train``, ``prot_resets`` and ``prot_reset_base``) take 48% of the cycles.
+``prot_reset_base`` alone takes 24,554 cycles. The base's ``ring_slots`` and ``ring_reset`` add
+34,225 cycles, and the six newest tests (the five of the base bench and ``prot_resync_floor``)
+21,962. The time of the list depends heavily on the machine's load. Before ``ring_slots`` and
+``ring_reset`` joined it, it took 55 s, and with them 77 s beside a whole sign-off run of the base
+revision. An overrun slows gate-level simulation and mutants and fails nothing.
 
 The other fifteen protection runs stand in two further lists of the same bench in
-``signoff/pwb_prot.toml``, one run each with seeds 22 to 37 (``prot_both_ways`` 22 to
-``prot_ring_fill`` 37, in the order of the table above, ``prot_member_move`` 30). They take 2 to 10 s
-each and about 85 s together. A further bench is not counted at a release, so the coverage and
-mutant bars must be met by the twelve runs alone.
+``signoff/pwb_prot.toml`` and ``signoff/pwb_prot_m1.toml``, one run each with seeds 22 to 37
+(``prot_both_ways`` 22 to ``prot_ring_fill`` 37, in the order of the table of protection tests,
+``prot_member_move`` 30). They take 2 to 10 s each and about 85 s together. A further bench is not
+counted at a release, so the coverage and mutant bars must be met by the twelve runs alone.
 
 Changes that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
