@@ -25,7 +25,8 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
        bundle returns to start-up and takes E from the heads. A fragment refused for a full ring
        restarts the bundle.
      - model: ``test_dr01_max_lead_resynchronizes``, ``test_dr01_without_max_lead_declares_loss``;
-       bench run ``stall_resync``
+       bench runs ``stall_resync`` and ``resync_floor`` (a re-synchronization keeps E, so a stale
+       copy in the start-up that follows is discarded)
    * - DR-02
      - Member 7 moves from bundle 0 to bundle 1 with fragments stored. They match once bundle 1
        reaches their numbers and play bundle 0's payload in bundle 1 without a loss flag.
@@ -70,8 +71,9 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - high
      - A stalled bit per bundle, set when its pick finds neither match nor loss, cleared by a
        descriptor for one of its members or the wait limit. The scheduler skips stalled bundles.
-     - model: ``test_dr06_stalled_bundle_skipped``, ``test_scheduler_round_robin``; bench run
-       ``stalled_bundle``
+     - model: ``test_dr06_stalled_bundle_skipped``, ``test_scheduler_round_robin``; bench runs
+       ``stalled_bundle``, ``offer_wake`` (every offer ends a stall), ``wait_after_take`` and
+       ``schedule_skip`` (a stalled bundle takes no scheduler turn)
    * - DR-07
      - The schedule samples ``tdm_out_ready`` one cycle before the pick. With one more register
        in the read convergence, a word reaches the output six cycles after the sample, beyond the
@@ -174,7 +176,7 @@ model's unit tests. Layout rows are covered by flow runs and by the floorplan ch
      - The ``pclk`` side sees the core reset through a reset synchronizer with asynchronous
        assertion, so no pulse is missed. The core side's previous-request register resets to one, so
        a held request is taken only after it has been seen low.
-     - bench runs ``apb_core_reset``, ``core_reset`` and ``apb_reset``;
+     - bench runs ``apb_core_reset``, ``apb_core_reset_edge``, ``core_reset`` and ``apb_reset``;
        directed run ``test_mode``
    * - SR-6
      - A fragment arrives behind a later fragment of the same member. It is played as lost and then
