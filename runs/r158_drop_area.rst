@@ -1,4 +1,4 @@
-r158 to r170: the drop's area with the realigner repairs
+r158 to r174: the drop's area with the realigner repairs
 =======================================================
 
 The drop's layout of the repaired RTL (r151) came out at 942,334 um2 of
@@ -104,6 +104,36 @@ The route checks of both passed with no pending row: +0.203 ns functional
 and +0.35 ns in the test modes for the drop, +0.204 ns for metal revision 1,
 hold +0.133 ns.
 
+Joins with room for their load
+------------------------------
+
+The driver of a join's value takes the spare's input and the wire to it on
+top of its own load. ``remap21381`` drove 7.3 fF at 0.45 ns, which grew
+about in proportion to 1.127 ns with a spare 62 um away. The ECO script now
+estimates each candidate join's slew that way, at 0.25 fF for each um to the
+nearest free spare of the kind the join needs, and takes a join only within
+0.75 ns, besides the 1.5 ns of setup slack it asked before. The plan then
+moved three of the four stall clears to other pins (r172)::
+
+    [INFO FLW-1005] bundle 0: wake joined (and) at u_pick._07562_/D, 4.658 ns of setup slack, 0.565 ns of slew expected
+    [INFO FLW-1005] bundle 1: wake joined (and) at u_pick._07658_/C1, 4.512 ns of setup slack, 0.742 ns of slew expected
+    [INFO FLW-1005] bundle 2: wake joined (or) at u_pick._09408_/B1, 2.287 ns of setup slack, 0.617 ns of slew expected
+    [INFO FLW-1005] bundle 3: wake joined (and) at u_pick._08134_/D, 3.482 ns of setup slack, 0.620 ns of slew expected
+    [INFO FLW-1007] 17 nets routed again
+    [INFO DRT-0199]   Number of violations = 0.
+
+It used ten spares again (spare_g20_and2, spare_g20_buf4, spare_g25_and2,
+spare_g24_inv, spare_g25_mux2, spare_g25_or2, spare_g24_mux2, spare_g24_buf4,
+spare_g21_buf4, spare_g23_buf4). Sign-off's electrical, slack, frozen,
+equivalence, routing and antenna checks alone (r173) passed, and flagged the
+three pending rows of the slew pin as stale. The same script with the net's
+load read through ``tools/net_load.tcl`` gave the same final DEF
+(sha256 ``8dea6a79...``). The whole run with the record (r174) passed every
+check but coverage and mutants, with the drop's figures within 2 ps::
+
+    PASS  electrical   28 of 28 items passed
+    SIGNOFF OPEN pwb_prot_m1 (not signed off): 28 passed; open: coverage, mutants; not applicable: rebuilt, levels, faults, record
+
 The base
 --------
 
@@ -116,8 +146,15 @@ layout (r153, r154), so the edge is listed under
 
 The base's function checks with ``schedule_skip`` in the bench (r165) kept
 mutant 24 alive. The fault sits in one member's turn of the pick's wake
-loop, so only a load on that member wakes bundle 2 as well, and
-``schedule_skip`` keeps only members 0, 1 and 2 active.
+loop, so only an offer of that member wakes bundle 2 as well, and
+``schedule_skip`` kept only members 0, 1 and 2 active. The test now plays
+every member but 2 in bundle 0, and each of them offers within the checked
+stretch. With the fault injected for each member in turn it fails for all
+sixteen, and the base's function checks caught the mutant (r171)::
+
+    PASS  mutants      2 of 2 items passed, 454 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
 
 Sign-off
 --------

@@ -168,3 +168,7 @@ r167,2026-12-25,1bce1be,sign-off,,,,,,,,17,metal revision 1's whole run on r164:
 r168,2026-12-25,uncommitted,final,-0.001,,,,0,,,17,probe: metal revision 1 with a spare buffer behind each join driver over 0.9 ns; the buffers stood 102 to 151 um away and the drivers read 1.20 to 1.92 ns; not kept
 r169,2026-12-25,1bce1be,final,0.204,,0.133,,0,924942,,17,metal revision 1 built again with the committed ECO script after r168
 r170,2026-12-25,1bce1be,sign-off,0.167,,0.063,0,0,924942,91897,17,metal revision 1's whole run with --record: SIGNOFF OPEN pwb_prot_m1 27 passed; open coverage and mutants on prot_far_reset and electrical on the listed join pin at 1.127 ns
+r171,2026-12-25,1d8fa95,function,,,,,,,,17,base function checks with the reworked schedule_skip: bench 16 of 16; lines 99.6%; branches 99.3%; mutants 28 of 30 and 19 of 20; survivor 24 caught
+r172,2026-12-25,ce59887,final,0.204,,0.133,,0,924942,,17,metal revision 1 with joins chosen for slew room: three of four stall clears moved; 10 spares; no router violation
+r173,2026-12-25,ce59887,sign-off,0.167,,,,,,,17,metal revision 1: sign-off's electrical slack frozen equiv routing and antenna checks alone; all pass; the three slew pending rows stale
+r174,2026-12-25,ce59887,sign-off,0.167,,0.063,0,0,924942,91897,17,metal revision 1's whole run with --record on r172's layout: SIGNOFF OPEN pwb_prot_m1 28 passed; open coverage and mutants on prot_far_reset; electrical passes

@@ -41,11 +41,11 @@ pwb_prot_m1,die_area_um2,5.51274e+06
 pwb_prot_m1,excepted_endpoints,32340
 pwb_prot_m1,exceptions,13
 pwb_prot_m1,free_utilisation_pct,59.5228
-pwb_prot_m1,hold_slack_ns,0.062614
+pwb_prot_m1,hold_slack_ns,0.062631
 pwb_prot_m1,max_delays_ns,9.3
 pwb_prot_m1,period_ns,9.3
 pwb_prot_m1,power_mw,300.672
 pwb_prot_m1,setup_slack_ns,0.167133
 pwb_prot_m1,synth_cells,72481
 pwb_prot_m1,timed_endpoints,118796
-pwb_prot_m1,wire_length_um,5.38956e+06
+pwb_prot_m1,wire_length_um,5.38981e+06

@@ -12,7 +12,7 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (release 1.2, run r113); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (run r140)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 364d4b6, run r151); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at 1bce1be, run r164)](doc/pwb_layout.png)
 
 Releases
 --------
@@ -23,10 +23,13 @@ twice, the wait by `WAIT_LIMIT` declares no word lost that an active member hold
 side takes the core reset at one `pclk` edge. Each has a test in the project's testbench that
 fails on release 1.3's RTL. Both revisions were laid out again with them, in the frozen outline
 with the same pins, pin order, bank places and keep-out. The base revision's layout built at
-364d4b6 is signed off (see *Status*). The protection revision's layout, built at the same commit,
-and metal revision 1 on it, built at 1bf0777, are not: their open items are under *Status* and in
-`signoff/pending`. Every ECO script and patch of release 1.3 is still used by these layouts. The
-record is [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst).
+364d4b6 is signed off (see *Status*). The protection revision's layout took more cell area with
+the repairs than its goal allows, so its repair after the clock tree now aims 0.6 ns past zero in
+place of 1.0 ns. Metal revision 0, built at 1bce1be, and metal revision 1 on it, built at
+ce59887, pass every physical check of sign-off, and both stay open on coverage and mutants alone,
+for one failing run of the drop's extra bench (see *Status*). Every ECO script and patch of release 1.3 is still
+used by these layouts. The records are [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst)
+and [runs/r158_drop_area.rst](runs/r158_drop_area.rst).
 
 Release 1.3 (tag `v1.3`) lays the protection revision out again
 as the tapeout database of its base layers, metal revision 0, with 56 groups of spare cells and a
@@ -79,38 +82,38 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r153, r154; layout at 364d4b6) | protection revision, metal revision 0 (r155; layout at 364d4b6), not signed off | metal revision 1 (r152, r156; layout at 1bf0777), not signed off |
+| target | specification | base revision (r153, r154; layout at 364d4b6) | protection revision, metal revision 0 (r166; layout at 1bce1be) | metal revision 1 (r174; layout at ce59887) |
 |---|---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.285 ns functional, +0.262 ns shift and capture (release 1.3: +0.317 and +0.189) | sign-off's slack check passes (r155); -0.126 ns functional by the flow's timer (r151, listed) | the drop's, -0.126 ns by the flow's timer (r152, listed) |
-| hold | 50 ps uncertainty, every mode and corner | +0.130 ns (fast corner) | passes (r155) | not run |
-| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | not run |
-| scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains of 15,276 flops in all; shift simulation passes | not run |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.126 ns on `clk` | met (slack check) | not run |
-| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 (bench `workload`) | 1.0 and 1.0 |
-| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 65,510 synthesized cells, 83,822 placed | 72,625 synthesized cells | the same cells |
-| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 54.8% of the free area (851,452 um2) | about 60.6% (listed); 60.2% in r146's layout | the same |
-| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, 798 cells, kept as placed (`check-spares`) | 10 spares used, 21 to 82 um from their logic |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | 0 cells added, removed, moved or resized against the drop (sign-off's frozen check, r156) |
-| routing | no overflow before detailed routing, zero DRC | none short after the global-route stage; 0 router violations; DRC 0, LVS match | none short; 0 router violations; LVS match (r155) | 0 router violations |
-| electrical | slew 1 ns, clock slew 150 ps | pass | 5 pins at up to 1.009 ns; 28 clock pins at up to 159.9 ps at the typical corner (listed) | the drop's (listed) |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | passes (estimate) | not run |
-| power | (no limit) | 294.6 mW on the workload (estimate) | passes (estimate) | not run |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 27 of 30 and 19 of 20 (r153, r154) | bench passes; coverage and mutants fail on the extra bench's `prot_far_reset` (r157, listed); r155's function checks ran on a stale testbench copy and count for nothing | bench passes; the same extra-bench run is listed |
-| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (r155, CI's `equiv-final`) | CI's `equiv-final` |
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.285 ns functional, +0.262 ns shift and capture (release 1.3: +0.317 and +0.189) | +0.167 ns functional (the drop's +0.30 ns target is missed, as in release 1.3 at +0.166), +0.205 ns shift and capture | +0.167 ns functional, +0.205 ns shift and capture |
+| hold | 50 ps uncertainty, every mode and corner | +0.130 ns (fast corner) | +0.063 ns (fast corner, test modes), +0.116 ns functional | +0.063 ns (fast corner, test modes), +0.116 ns functional |
+| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | crossings check passes |
+| scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains of 15,276 flops in all; shift simulation passes | shift simulation on the final netlist passes |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.126 ns on `clk` | met; skew 0.262 ns on `clk` | met; skew 0.264 ns on `clk` |
+| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 (bench `workload`) | 1.0 and 1.0 (bench `workload`) |
+| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 65,510 synthesized cells, 83,822 placed | 72,613 synthesized cells, 91,897 placed | the same cells |
+| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 54.8% of the free area (851,452 um2) | 59.52% (924,942 um2) | the same cell area, no cell added |
+| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, 798 cells, kept as placed (`check-spares`) | 10 spares used, 18.6 to 85.0 um from their logic |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | 0 cells added, removed, moved or resized against the drop (sign-off's frozen check) |
+| routing | no overflow before detailed routing, zero DRC | 1 gcell edge short after the global-route stage (listed); 0 router violations; DRC 0, LVS match | none short; 0 router violations; DRC 0, LVS match | 0 router violations; DRC 0, LVS match |
+| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 119.1 ps | pass; clock pins up to 115.6 ps | pass; clock pins up to 115.6 ps |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | 2.51% (estimate) | 2.51% (estimate) |
+| power | (no limit) | 294.6 mW on the workload (estimate) | 300.7 mW (estimate) | 300.7 mW (estimate) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 28 of 30 and 19 of 20 (r171, with the reworked `schedule_skip`; 27 of 30 in r153 and r154) | bench passes; coverage and mutants stay open on the extra bench's `prot_far_reset` (listed) | bench passes; coverage and mutants stay open on the same extra-bench run (listed) |
+| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) |
 
 The base's figures are from the whole run r153 with `--record` and the release run r154, both on
-the layout built at 364d4b6. The drop's are from the whole run r155 on its layout built at the
-same commit, and from the flow's timer where the table says so. Metal revision 1's come from its
-build (r152) and a run of sign-off's layout checks alone (r156); its whole run was not made.
-Paths that touch the SRAMs, power and IR drop rest on the SRAM's typical-only view and are
-estimates. Run ids refer to [runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
+the layout built at 364d4b6, and r165 ran its function checks again with `schedule_skip` in the
+bench. The drop's come from the whole run r166 with `--record` on its layout built at 1bce1be, and
+metal revision 1's from its whole run r174 with `--record`, built on that drop at ce59887. Paths that touch the
+SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
+[runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
 [runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
 
 Status
 ------
 
-The figures above come from builds at 364d4b6 (base and metal revision 0) and 1bf0777 (metal
-revision 1).
+The figures above come from builds at 364d4b6 (base), 1bce1be (metal revision 0) and ce59887
+(metal revision 1).
 
 Closed:
 
@@ -120,36 +123,45 @@ Closed:
 * The four repairs and their tests: `offer_wake`, `resync_floor` (and `prot_resync_floor`),
   `wait_after_take` and `apb_core_reset_edge` fail on release 1.3's RTL and pass on the repaired
   RTL in all three revisions.
+* The mutant that survived in the new wake logic (r153) is caught: `schedule_skip` now plays every
+  member but 2 beside the stalled bundle 2, fails with the fault injected for each of them, and the
+  base's function checks count 28 of 30 and 19 of 20 mutants (r171).
+* The drop's layout of the repaired RTL meets every physical target that sign-off measures:
+  59.52% of the free area, setup, hold, slew, clock slew, port skew, IR drop, DRC, LVS, antennas
+  and the frozen outline and pins (r166), and so does metal revision 1 on it (r174). Their only
+  open checks are coverage and mutants (below).
 * The interface, integration and specification notes state the repaired behaviour, metal revision
   1's scheduler turns during writes, and the rules that were left to guess.
-* Metal revision 1's ECO script builds on the new database A: its join plan reads gates with an
-  inverted input and ties a second mux of a group high.
+* Metal revision 1's ECO script builds on the new database: its join plan reads gates with an
+  inverted input, ties a second mux of a group high, and takes a join only where the value's
+  driver keeps room in slew for the spare's load (r172).
 
 Open and listed in `signoff/pending`:
 
-* The drop's layout of the repaired RTL is over its utilization goal (about 60.6% against at most
-  60%), leaves 5 pins up to 9 ps over the slew limit and 28 clock pins up to 159.9 ps against 150
-  ps at the typical corner, and reads -0.126 ns functional by the flow's timer while sign-off's
-  slack check passes (r151, r155). Its routed result moved between -1.10 and +0.499 ns with
-  netlists of the same repairs (r146 to r151). Metal revision 1 carries the same base layers.
-  Neither is signed off, and neither whole run was repeated on a current testbench.
+* The test `prot_far_reset`, a run of the drop's extra bench, fails in the protection revision
+  and metal revision 1: a far end that restarts exactly 2048 fragments from E now loses 82 or 83
+  words against the 16 that release 1.3 lost, because its new fragments pass 2047 fragments beyond
+  the kept E during the start-up after the re-synchronization. The interface note states it. The
+  test stays in as a listed miss, so both revisions' coverage and mutant checks stay open, and
+  neither is signed off: `SIGNOFF OPEN pwb_prot: 28 passed; open: coverage, mutants` (r166) and
+  `SIGNOFF OPEN pwb_prot_m1: 28 passed; open: coverage, mutants` (r174).
+* The base layout leaves one gcell edge short after the global-route stage, which the project's
+  route check counts (`route_checks.short_edges`). The router finished it with no violation and
+  sign-off passed on that layout.
 
 Open, not listed:
 
-* Sign-off's mutant draw kept one survivor in the new logic (bit 2 of the pick's bundle wake
-  stuck at 1, r153). The test `schedule_skip`, added after r153 and r154, fails with that fault
-  forced in a copy of the RTL and passes in all three revisions; no sign-off run has measured the
-  mutants with it yet.
-* The test `prot_far_reset`, outside the bench runs, fails in the protection revision and metal
-  revision 1: a far end that restarts exactly 2048 fragments from E now loses 82 or 83 words
-  against the 16 that release 1.3 lost, because its new fragments pass 2047 fragments beyond the
-  kept E during the start-up after the re-synchronization. The interface note states it.
+* The drop's functional setup slack is +0.167 ns against its own +0.30 ns target from the design
+  review (release 1.3: +0.166 ns).
 * A copy behind the old E that arrives during the start-up of the drop's empty return is played
   again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
   needs.
-* The protection revision's and metal revision 1's twelve runs take 35 to 47 s together, over
-  sign-off's 40 s guideline when the machine is loaded.
-* `make signoff` from a clean checkout was not run; CI's clean rebuild stands in for the flows.
+* The protection revision's and metal revision 1's twelve runs took 39.6 and 41.4 s together with
+  the current testbench, around sign-off's 40 s guideline.
+* The drop's whole run r166 ran before `schedule_skip` was reworked; the reworked test passes in
+  all three revisions' bench runs, and metal revision 1's whole run r174 ran with it.
+* No release run (`--release`) of the drop or of metal revision 1 was made on these layouts, and
+  `make signoff` from a clean checkout was not run; CI's clean rebuild stands in for the flows.
 
 The locked limits' `cells = 164000` is the ceiling of sign-off's size check. The planned size stays
 the requirements' 82,000 placed cells, which the size row measures.
