@@ -1,4 +1,4 @@
-r158 to r174: the drop's area with the realigner repairs
+r158 to r175: the drop's area with the realigner repairs
 =======================================================
 
 The drop's layout of the repaired RTL (r151) came out at 942,334 um2 of
@@ -205,3 +205,12 @@ with coverage and mutants::
     PASS  frozen       4 of 4 items passed, 552 s
     PASS  drc          3 of 3 items passed, 1988 s
     SIGNOFF OPEN pwb_prot_m1 (not signed off): 27 passed; open: coverage, mutants, electrical; not applicable: rebuilt, levels, faults, record
+
+Clean rebuild
+-------------
+
+CI's test command ran from a clean clone of d835582 with an empty ``HOME``
+(r175) and passed in about 30 minutes. The base's route checks read the
+listed short edge as pending, and the three final DEFs came out the same as
+the ones signed off here: base ``d777b741...`` (r153, r154), drop
+``a2d00f5a...`` (r166) and metal revision 1 ``8dea6a79...`` (r174).
