@@ -61,23 +61,29 @@ proc distance {a b} {
   expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
 }
 
+# The free spare nearest a point, of any kind in the list, as {inst kind
+# distance}, or an empty list
+proc nearest_spare {kinds point} {
+  global spares
+  set best {}
+  foreach kind $kinds {
+    foreach inst [dict get $spares $kind] {
+      set d [distance [center $inst] $point]
+      if {$best eq "" || $d < [lindex $best 2]} {
+        set best [list $inst $kind $d]
+      }
+    }
+  }
+  return $best
+}
+
 # Takes the free spare nearest a point, of any kind in the list: an AND 141 um
 # away, taken while a mux stood nearer, loaded its input's driver over the
 # slew and load limits (r141). The inputs named are freed from the group's
 # tie, and the spare is noted for the report.
 proc take_spare {kinds point purpose pins} {
   global spares used dbu
-  set best ""
-  foreach kind $kinds {
-    foreach inst [dict get $spares $kind] {
-      set d [distance [center $inst] $point]
-      if {$best eq "" || $d < $best_distance} {
-        set best $inst
-        set best_kind $kind
-        set best_distance $d
-      }
-    }
-  }
+  lassign [nearest_spare $kinds $point] best best_kind best_distance
   if {$best eq ""} {
     utl::error FLW 1001 "no free spare of [join $kinds { or }] for $purpose"
   }
@@ -263,18 +269,8 @@ proc pin_slack {iterm} {
 set join_slew 0.75
 
 proc join_slew_estimate {iterm mode} {
-  global spares
   set kinds [expr {$mode eq "or" ? {or2 mux2} : {and2 mux2}}]
-  set point [center [$iterm getInst]]
-  set nearest ""
-  foreach kind $kinds {
-    foreach inst [dict get $spares $kind] {
-      set d [distance [center $inst] $point]
-      if {$nearest eq "" || $d < $nearest} {
-        set nearest $d
-      }
-    }
-  }
+  set nearest [lindex [nearest_spare $kinds [center [$iterm getInst]]] 2]
   if {$nearest eq ""} {
     return 1e9
   }
