@@ -102,8 +102,8 @@ Targets against measured results
 | equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) |
 
 The base's figures are from the whole run r153 with `--record` and the release run r154, both on
-the layout built at 364d4b6, and r165 ran its function checks again with `schedule_skip` in the
-bench. The drop's come from the whole run r166 with `--record` on its layout built at 1bce1be, and
+the layout built at 364d4b6. Its function checks ran again with `schedule_skip` in the bench
+(r165) and with the reworked `schedule_skip` (r171), which gives its mutant figures. The drop's come from the whole run r166 with `--record` on its layout built at 1bce1be, and
 metal revision 1's from its whole run r174 with `--record`, built on that drop at ce59887. Paths that touch the
 SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
 [runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
