@@ -173,3 +173,4 @@ r172,2026-12-25,ce59887,final,0.204,,0.133,,0,924942,,17,metal revision 1 with j
 r173,2026-12-25,ce59887,sign-off,0.167,,,,,,,17,metal revision 1: sign-off's electrical slack frozen equiv routing and antenna checks alone; all pass; the three slew pending rows stale
 r174,2026-12-25,ce59887,sign-off,0.167,,0.063,0,0,924942,91897,17,metal revision 1's whole run with --record on r172's layout: SIGNOFF OPEN pwb_prot_m1 28 passed; open coverage and mutants on prot_far_reset; electrical passes
 r175,2026-12-25,d835582,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 30 minutes; the base's drop's and metal revision 1's final DEFs rebuilt byte for byte
+r176,2026-12-25,eec6dd7,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME after the ECO's nearest-spare proc: passes in about 28 minutes; the same three final DEFs

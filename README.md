@@ -161,10 +161,10 @@ Open, not listed:
 * The drop's whole run r166 ran before `schedule_skip` was reworked; the reworked test passes in
   all three revisions' bench runs, and metal revision 1's whole run r174 ran with it.
 * No release run (`--release`) of the drop or of metal revision 1 was made on these layouts, and
-  `make signoff` from a clean checkout was not run. CI's test command from a clean clone of d835582
-  with an empty `HOME` passed in about 30 minutes and rebuilt the three final DEFs signed off above
+  `make signoff` from a clean checkout was not run. CI's test command from clean clones of d835582
+  and eec6dd7 with an empty `HOME` passed in about 30 minutes each and rebuilt the three final DEFs signed off above
   byte for byte (base sha256 `d777b741...`, drop `a2d00f5a...`, metal revision 1 `8dea6a79...`,
-  r175).
+  r175, r176).
 
 The locked limits' `cells = 164000` is the ceiling of sign-off's size check. The planned size stays
 the requirements' 82,000 placed cells, which the size row measures.
