@@ -17,7 +17,7 @@ diff -ruN a/rtl/pwb.sv b/rtl/pwb.sv
      .reg_rdata   (reg_rdata)
    );
  
-@@ -614,6 +616,7 @@
+@@ -617,6 +619,7 @@
      .bundle_flushing  (bundle_flushing),
      .prot_enable      (prot_enable),
      .standby          (pick_standby),
@@ -71,7 +71,7 @@ diff -ruN a/rtl/pwb_pick.sv b/rtl/pwb_pick.sv
  
    // TRACKER OFFERS AND RETURNS
    input  logic [MEMBERS-1:0]       offer_valid,
-@@ -664,9 +665,10 @@
+@@ -698,9 +699,10 @@
            wait_count[bundle] <= wait_count_plus_one[bundle];
            wait_expired[bundle] <= wait_due[bundle];
          end

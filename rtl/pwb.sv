@@ -296,21 +296,23 @@ module pwb #(
   logic [BUNDLES-1:0][15:0] writer_expected;
   logic [BUNDLES-1:0]       writer_playing;
   logic [BUNDLES-1:0]       writer_kept;
+  logic [BUNDLES-1:0][11:0] writer_kept_head;
   logic [BUNDLES-1:0]       bundle_playing;
   logic [BUNDLES-1:0]       expected_kept;
+  logic [BUNDLES-1:0][11:0] kept_head;
 
   for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_playing
     assign bundle_playing[bundle] = bundle_state[bundle] == STATE_PLAYING;
   end
 
   pwb_pipe #(
-    .WIDTH  (BUNDLES * 18),
+    .WIDTH  (BUNDLES * 30),
     .STAGES (RETURN_STAGES)
   ) u_expected_pipe (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .data_in  ({bundle_playing, expected_kept, expected}),
-    .data_out ({writer_playing, writer_kept, writer_expected})
+    .data_in  ({bundle_playing, expected_kept, kept_head, expected}),
+    .data_out ({writer_playing, writer_kept, writer_kept_head, writer_expected})
   );
 
   // RECEIVE: MEMBER WRITER
@@ -352,6 +354,7 @@ module pwb #(
     .flushing         (flushing),
     .expected         (writer_expected),
     .expected_kept    (writer_kept),
+    .kept_head        (writer_kept_head),
     .playing          (writer_playing),
     .late_limit       (late_limit),
     .next_slot        (next_slot),
@@ -506,6 +509,7 @@ module pwb #(
     .bundle_state     (bundle_state),
     .expected         (expected),
     .expected_kept    (expected_kept),
+    .kept_head        (kept_head),
     .status_read      (status_read),
     .status_address   (status_address),
     .status_data      (pick_status)

@@ -39,6 +39,7 @@ module pwb_pick
   output logic [BUNDLES-1:0][1:0]  bundle_state,
   output logic [BUNDLES-1:0][15:0] expected,
   output logic [BUNDLES-1:0]       expected_kept,
+  output logic [BUNDLES-1:0][11:0] kept_head,
   input  logic                     status_read,
   input  logic [9:0]               status_address,
   output logic [31:0]              status_data
@@ -111,8 +112,10 @@ module pwb_pick
   logic [BUNDLES-1:0]       wait_expired;   // wait_count at or past WAIT_LIMIT
   logic [BUNDLES-1:0][19:0] start_timer;
   logic [BUNDLES-1:0]       floor_valid;    // E kept from a resynchronization
+  logic [BUNDLES-1:0][11:0] resync_head;    // a head held at the last pick
 
   assign expected_kept = floor_valid;
+  assign kept_head = resync_head;
   logic [BUNDLES-1:0][31:0] played_words;
   logic [BUNDLES-1:0][31:0] lost_words;
   logic [BUNDLES-1:0][15:0] restarts;
@@ -207,6 +210,26 @@ module pwb_pick
     assign far[member] = later[member] && !margin_sign;
     assign hit[member] = holding[member] && same[member];
     assign stale[member] = holding[member] && earlier[member];
+  end
+
+  // HEAD AHEAD OF A RESYNCHRONIZATION
+  // The head of the lowest-numbered holding member. A resynchronization finds
+  // every holding head ahead of E by more than MAX_LEAD, and start-up then takes
+  // as stale only what lies behind both E and this head, so that new fragments
+  // half the fragment space from E stay in. It comes from registers alone, which
+  // keeps it off the loop.
+  logic [11:0] pick_head;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    pick_head = '0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (holding[member] && !seen) begin
+        pick_head = head_fragment[member];
+      end
+      seen = seen || holding[member];
+    end
   end
 
   // WINNER AND OUTCOME
@@ -435,11 +458,12 @@ module pwb_pick
     end
   end
 
-  // After a resynchronization, a head behind the kept E is stale. It is
-  // dropped, and the walk is repeated once its member has loaded again, so
-  // that E never moves back.
+  // After a resynchronization, a head behind both the kept E and the head kept
+  // with it is stale. It is dropped, and the walk is repeated once its member
+  // has loaded again, so that E never moves back.
   assign scan_distance = candidate_fragment - scan_fragment;
-  assign scan_stale = floor_valid[scan_bundle] && fragment_earlier(scan_fragment, expected[scan_bundle][15:4]);
+  assign scan_stale = floor_valid[scan_bundle] && fragment_earlier(scan_fragment, expected[scan_bundle][15:4])
+                      && fragment_earlier(scan_fragment, resync_head[scan_bundle]);
   assign scan_purge = scan_busy && !scan_done && scan_take && scan_stale;
   assign scan_better = scan_busy && !scan_done && scan_take && !scan_stale
                        && (!candidate_valid || (scan_distance != '0 && !scan_distance[11]));
@@ -582,6 +606,16 @@ module pwb_pick
         floor_valid[bundle] <= 1'b0;
       end else if (picked && resync) begin
         floor_valid[bundle] <= 1'b1;
+      end
+    end
+
+    // The head is taken at every pick, so after a resynchronization it holds the
+    // head of that pick until the bundle plays again.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        resync_head[bundle] <= '0;
+      end else if (picked) begin
+        resync_head[bundle] <= pick_head;
       end
     end
 

@@ -19,6 +19,7 @@ module pwb_writer #(
   input  logic [pwb_pkg::BUNDLES-1:0][15:0] expected,
   input  logic [pwb_pkg::BUNDLES-1:0]       playing,
   input  logic [pwb_pkg::BUNDLES-1:0]       expected_kept,
+  input  logic [pwb_pkg::BUNDLES-1:0][11:0] kept_head,
   input  logic [pwb_pkg::BUNDLES-1:0][7:0]  late_limit,
 
   // RING STATE FROM THE TRACKERS
@@ -158,17 +159,24 @@ module pwb_writer #(
   assign check_slot = rewind_pending ? packet_slot : sel_slot;
 
   // LEAD AND LATE CHECK PER BUNDLE
-  // E stays in force through the start-up that follows a resynchronization
+  // E stays in force through the start-up that follows a resynchronization. A
+  // fragment is late there only if it lies behind the head kept with E as well,
+  // so that new fragments half the fragment space from E are not taken as late.
   logic [BUNDLES-1:0][15:0] bundle_lead;
   logic [BUNDLES-1:0][11:0] fragment_gap;
+  logic [BUNDLES-1:0][11:0] head_gap;
   logic [BUNDLES-1:0]       late_check;
+  logic [BUNDLES-1:0]       behind_head;
   logic [BUNDLES-1:0]       bundle_late;
 
   for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_bundle_check
     assign bundle_lead[bundle] = seq - expected[bundle];
     assign fragment_gap[bundle] = expected[bundle][15:4] - seq[15:4];
+    assign head_gap[bundle] = kept_head[bundle] - seq[15:4];
     assign late_check[bundle] = playing[bundle] || expected_kept[bundle];
-    assign bundle_late[bundle] = late_check[bundle] && fragment_gap[bundle] != '0 && !fragment_gap[bundle][11];
+    assign behind_head[bundle] = playing[bundle] || (head_gap[bundle] != '0 && !head_gap[bundle][11]);
+    assign bundle_late[bundle] = late_check[bundle] && behind_head[bundle]
+                                 && fragment_gap[bundle] != '0 && !fragment_gap[bundle][11];
   end
 
   // LATE RUNS
