@@ -29,13 +29,16 @@ FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_D
 # capture mode follows: the test modes' reset tree missed its bound by 1.22 ns
 # after routing, and the capture setup pass's new buffers lengthened it to
 # -1.505 ns, where sizing alone took it to -0.129 ns (r122). The limits pass
-# repairs slew and load with the design repair and stands only if both modes
-# keep positive slack; its buffers on the reset nets took the test modes'
-# reset bound to -1.06 ns (r135), so it has been dropped since (r136 to r138).
+# repairs slew and load with the design repair. It stands, as the keep-out
+# pass does, only if both modes keep positive slack or, from negative slack,
+# lose none; its buffers on the reset nets took the test modes' reset bound to
+# -1.06 ns (r135), so it has been dropped since (r136 to r138). The keep-out
+# pass, which comes first, met -0.661 ns after the router in the drop built at
+# 8235ee7 and was dropped under the older rule of positive slack alone.
 # The driver repair lists nets at 0.9 ns, since sign-off's extraction read the
 # slew of a port's net 7% above the flow's (1.235 against 1.15 ns, r133).
 ECO_SLEW_LISTING = 0.9
-ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 func:limits:0 capture:hold:0.05 func:hold:0.05
+ECO_PASSES = func:keepout:0 capture:branch:0.35 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 func:limits:0 capture:hold:0.05 func:hold:0.05
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
 # metal changes.
@@ -256,8 +259,10 @@ route: $(RUN_DIR)/route.done
 # late (r83). In the base, the functional pass aims 0.5 ns past zero and runs
 # twice: with one pass at 0.35 it stopped at +0.251 ns by the flow's timer and
 # sign-off read +0.125 ns on the read chain into the playout (r107); the two
-# passes end at +0.296 ns and sign-off reads +0.317 ns (r109).
-ECO_PASSES ?= capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05
+# passes end at +0.296 ns and sign-off reads +0.317 ns (r109). The branch
+# pass comes first in both revisions and feeds the reset tree's far leaves
+# from new chains (flow/reset_branch.tcl).
+ECO_PASSES ?= capture:branch:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05
 
 # A setup pass is kept only if the functional and capture modes together did
 # not fall further short of the passes' 0.35 ns target: the changed nets'
@@ -271,7 +276,7 @@ eco_worst = for mode in func capture; do PWB_ODB=$(1) PWB_ECO_MODE=$$mode $(ECO_
   | awk 'NF { n++; if (n == 1 || $$1 < worst) worst = $$1 } END { if (n != 2) exit 1; printf "%.4f\n", worst }'
 
 $(STAMPS)/eco.sha: FORCE | $(RUN_DIR)/route.done
-	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl flow/keepout_cells.tcl,$(ECO_PASSES) $(ECO_TARGET) $(ECO_SLEW_LISTING))
+	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl flow/keepout_cells.tcl flow/reset_branch.tcl,$(ECO_PASSES) $(ECO_TARGET) $(ECO_SLEW_LISTING))
 
 $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	@mkdir -p $(ECO_DIR)
@@ -286,8 +291,9 @@ $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	  [ -f $(ECO_DIR)/next.odb ] || continue; \
 	  if [ $$check = hold ]; then mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; continue; fi; \
 	  if [ $$check = limits ] || [ $$check = keepout ]; then \
+	    before=$$($(call eco_worst,$(ECO_DIR)/eco.odb)) || exit 1; \
 	    worst=$$($(call eco_worst,$(ECO_DIR)/next.odb)) || exit 1; \
-	    if awk "BEGIN { exit !($$worst >= 0) }"; then \
+	    if awk "BEGIN { exit !($$worst >= 0 || $$worst >= $$before) }"; then \
 	      echo "$$mode $$check pass kept: worst setup slack of both modes $$worst ns after it"; \
 	      mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; score=$$($(call eco_score,$(ECO_DIR)/eco.odb)) || exit 1; \
 	    else echo "$$mode $$check pass dropped: worst setup slack of both modes $$worst ns after it"; fi; \

@@ -107,11 +107,13 @@ if {$check eq "hold"} {
   repair_design -slew_margin $::env(PWB_ECO_MARGIN) -cap_margin $::env(PWB_ECO_MARGIN)
 } elseif {$check eq "keepout"} {
   source $::env(FLOW_DIR)/keepout_cells.tcl
+} elseif {$check eq "branch"} {
+  source $::env(FLOW_DIR)/reset_branch.tcl
 } else {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -verbose
 }
-if {$check eq "keepout"} {
+if {$check in {keepout branch}} {
   route_changes $masters $moved
 } else {
   route_changes $masters
@@ -220,8 +222,9 @@ file delete $spef
 # can lose more on the detours than its repair won (r83's capture pass went
 # from +0.089 to -0.389 ns). Such a pass is dropped and the next one starts
 # from the database this one was given.
-# A limits or keep-out pass stands while the slack stays positive, since
-# sign-off holds limits and router violations as hard as the slack.
+# A limits or keep-out pass stands while the slack stays positive, or loses
+# none where it was negative, since sign-off holds limits and router
+# violations as hard as the slack.
 set slack_after [sta::worst_slack_cmd $slack_type]
 if {$slack_after < $slack_before && !($check in {limits keepout} && $slack_after >= 0)} {
   utl::warn FLW 953 "$mode $check pass dropped: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"

@@ -3,6 +3,11 @@
 # its logic, and sign-off wants a buffer, an inverter or a register at every
 # input. One is put back on each such port, with every other cell locked,
 # and only the changed nets are routed again.
+# A port whose net still breaks an antenna rule gets a large buffer beside
+# its loads, so that the wire from the pin ends on the buffer's gate. The
+# router's diode did not cure fkey_data[146] in front of a hold delay cell's
+# small gate, nor did a buffer at the pin, whose net kept the long met3 wire
+# (the drop built at 8235ee7).
 read_liberty $::env(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(PWB_SRAM_LIB)
 read_db $::env(PWB_ODB_IN)
@@ -24,11 +29,26 @@ foreach bterm [$block getBTerms] {
       set bare 1
     }
   }
-  if {!$bare} {
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+      -buffer_name port_buffer -net_name port_net]
+  } elseif {[check_antennas -net [$net getName]] > 0} {
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set count [llength [$net getITerms]]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+      -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+      -buffer_name antenna_buffer -net_name antenna_net]
+  } else {
     continue
   }
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
-    -buffer_name port_buffer -net_name port_net]
   set name [get_full_name $buffer]
   utl::info FLW 970 "[$bterm getName] gets $name"
   lappend added $name
