@@ -219,8 +219,9 @@ one packet at a time, in this order:
    bundle restarts. A committed fragment of the bundle ends the run, and the run is cleared while the
    bundle is not playing. The run also counts while ``LATE_LIMIT`` is 0, so a limit written in the
    middle of a run restarts the bundle at the next late fragment. No late check is made in start-up,
-   except in the start-up that follows a re-synchronization, where the kept expected number is
-   checked and the run counts as while playing (see *Start-up* below).
+   except in the start-up that follows a re-synchronization, where a fragment behind both the kept
+   expected number and the kept head is late and the run counts as while playing (see *Start-up*
+   below).
 5. A fragment whose member has all 16 slots in use is discarded, counted in ``DROPS.full``, and
    restarts the bundle. A ring that fills without refusing a fragment restarts nothing.
 6. Otherwise a slot is reserved and the payload is stored in it. The fragment is committed only when
@@ -266,12 +267,15 @@ Start-up
   for one, and at most 4 x (``MEMBERS`` + 2) cycles after otherwise. A member that takes its first
   current fragment just as the scan would start delays the scan by one cycle.
 
-  A start-up entered by a re-synchronization keeps the expected number E. Headers behind E are late
-  (rule 4 above), a stored fragment behind E is discarded as stale, and E is set from the earliest
-  current fragment that is not behind it, at the same word when that fragment holds E. A
-  re-synchronization therefore never moves E back. Each scan that discards a stale fragment is
-  repeated once the member has made its next offer, ``MEMBERS`` + 2 cycles more. A restart with a
-  flush takes E from the new arrivals.
+  A start-up entered by a re-synchronization keeps the expected number E and a kept head H, the
+  current fragment of the lowest-index active member that held one at the re-synchronization. H
+  lies more than ``MAX_LEAD`` words ahead of E. A fragment behind both E and H is late when its header
+  arrives (rule 4 above) and stale when it is stored, and stale fragments are discarded. E is then
+  set from the earliest current fragment that is not stale, at the same word when that fragment
+  holds E. While H is still held, that fragment lies from E to H, so a re-synchronization never moves
+  E back, and new fragments up to 2047 fragments beyond H are kept. Each scan that discards a stale
+  fragment is repeated once the member has made its next offer, ``MEMBERS`` + 2 cycles more. A
+  restart with a flush takes E from the new arrivals.
 
 Playing
   A scheduler chooses one bundle a cycle, by round robin, among the bundles that are playing, not
@@ -854,9 +858,8 @@ Far end of a core reset
     ones, and the words in between are played as lost.
   * New fragments exactly 2048 fragments from E are neither behind nor ahead. The bundle declares
     words lost by ``WAIT_LIMIT``, and after at most 16 of them the new fragments lie ahead by more
-    than ``MAX_LEAD``, so the bundle re-synchronizes and keeps E. New fragments that pass 2047
-    fragments beyond the kept E before its start-up ends are late and are discarded, so more words
-    are lost than the 16 (83 in the testbench's case of this input).
+    than ``MAX_LEAD``, so the bundle re-synchronizes. The new fragments lie ahead of the kept head,
+    so they are kept and the bundle plays them from the first one it holds.
 
   Each return to start-up and each re-synchronization is counted in ``RESTARTS``.
 

@@ -371,8 +371,12 @@ members, and the bundle plays. No late check is made in start-up, so fragments t
 later-chosen E are kept and sorted out by the stale rule.
 
 A re-synchronization keeps E in a start-up of its own (a floor bit for each bundle, sent to the
-writer with E). The writer's late check goes on against the kept E, and the scan drops any head
-behind it as consumed. A walk that dropped a head does not start the bundle, and the next walk
+writer with E). The pick also takes, at every pick, the head of the lowest-index holding member, so
+that after a re-synchronization it keeps a head H that leads E by more than ``MAX_LEAD``, and sends
+it to the writer with E. The writer's late check goes on against the kept E, and the scan drops as
+consumed any head behind it, but in both only a fragment behind H as well counts. New fragments
+half the fragment space from E (a far end that restarts 2048 fragments away) lie behind E once they
+pass E + 2047 fragments, and ahead of H, so the start-up keeps them. A walk that dropped a head does not start the bundle, and the next walk
 waits until no active member of the bundle is settling, so that the member's next fragment is in
 its head. A candidate in E's own fragment keeps E as it is, at its word. A copy whose header passed
 the late check before the re-synchronization and which commits after it is therefore dropped, and
