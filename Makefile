@@ -34,11 +34,14 @@ FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_D
 # lose none; its buffers on the reset nets took the test modes' reset bound to
 # -1.06 ns (r135), so it has been dropped since (r136 to r138). The keep-out
 # pass, which comes first, met -0.661 ns after the router in the drop built at
-# 8235ee7 and was dropped under the older rule of positive slack alone.
+# 8235ee7 and was dropped under the older rule of positive slack alone. In
+# that drop the functional setup passes took the functional mode from -0.506
+# to +0.411 ns and the capture mode to -0.216 ns, so the branch pass and a
+# second capture sizing pass follow them (+0.008 and +0.175 ns).
 # The driver repair lists nets at 0.9 ns, since sign-off's extraction read the
 # slew of a port's net 7% above the flow's (1.235 against 1.15 ns, r133).
 ECO_SLEW_LISTING = 0.9
-ECO_PASSES = func:keepout:0 capture:branch:0.35 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 func:limits:0 capture:hold:0.05 func:hold:0.05
+ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.35 func:limits:0 capture:hold:0.05 func:hold:0.05
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
 # metal changes.
