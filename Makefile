@@ -37,11 +37,14 @@ FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_D
 # 8235ee7 and was dropped under the older rule of positive slack alone. In
 # that drop the functional setup passes took the functional mode from -0.506
 # to +0.411 ns and the capture mode to -0.216 ns, so the branch pass and a
-# second capture sizing pass follow them (+0.008 and +0.175 ns).
+# second capture sizing pass follow them. That sizing pass aims 0.6 ns past
+# zero: sign-off read the drop's test-mode paths from rst_n 0.39 ns below the
+# flow's timer (+0.348 against -0.039 ns), 0.22 ns of it in the late clock
+# arrival at the input delay's reference pin.
 # The driver repair lists nets at 0.9 ns, since sign-off's extraction read the
 # slew of a port's net 7% above the flow's (1.235 against 1.15 ns, r133).
 ECO_SLEW_LISTING = 0.9
-ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.35 func:limits:0 capture:hold:0.05 func:hold:0.05
+ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
 # metal changes.
