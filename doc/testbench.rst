@@ -161,8 +161,10 @@ follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_
        fragment and the copy commits in the start-up that follows. It is behind the kept expected
        number, so it must be discarded as stale and the bundle must resume at member 1's fragment,
        with no word played twice or lost and one count in ``RESTARTS``. Bundle 1 repeats the case
-       with a network duplicate on the member that holds the fragment. These are the start-up rules
-       after a re-synchronization in *Receive*.
+       with a network duplicate on the member that holds the fragment. In bundle 2 the far end
+       restarts 2048 fragments from the expected number, and the bundle must re-synchronize once,
+       losing at most 16 words, and play every new fragment in full, none counted in ``DROPS.late``.
+       These are the start-up rules after a re-synchronization in *Receive*.
      - DR-01
    * - ``stalled_bundle``
      - Bundle 1 waiting 2600 cycles for a slow member while bundle 0 keeps its input rate, and bundle 2
@@ -284,9 +286,9 @@ follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_
        and the held word must be taken at the second or third edge.
      - SR-5
 
-The twelve runs of ``design.json`` take 232,589 cycles together, of which the five newest tests
+The twelve runs of ``design.json`` take 234,327 cycles together, of which the five newest tests
 (``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take`` and
-``apb_core_reset_edge``) take 19,236.
+``apb_core_reset_edge``) take 20,974.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +316,7 @@ The twelve runs of ``design.json`` take 232,589 cycles together, of which the fi
      - 13,932
      - 0.9
    * - ``+test=stall_resync,resync_floor +seed=7``
-     - 10,279
+     - 12,017
      - 0.6
    * - ``+test=stalled_bundle,offer_wake,schedule_skip +seed=8``
      - 16,821

@@ -218,15 +218,107 @@
     check_play_counters(b);
   endtask
 
+  // Members first and first + 1 of bundle b carry six fragments from s and fall silent, so the
+  // words after them are lost one by one. The far end then restarts 2048 fragments from the
+  // expected number and keeps sending. The bundle re-synchronizes at the first new fragment, and
+  // those that come in the start-up lie 2047 fragments beyond the kept expected number but just
+  // ahead of the kept head, so they must be stored and played.
+  task automatic resync_half_space_case(input int b, input int first, input logic [15:0] s);
+    bit          shown;
+    bit          pacing;
+    int          period;
+    int          sent;
+    int          lost;
+    logic [15:0] old_end;
+    logic [15:0] target;
+    logic [15:0] start;
+    longint      deadline;
+    period = random_range(20, 30);
+    fe_set_members(b, first, 2, 1);
+    fe_seq[b] = s;
+
+    // The framer takes the bundle every other cycle, slower than the far end sends, so the
+    // bundle never runs dry after the jump and WAIT_LIMIT has no word to declare lost there.
+    pacing = 1;
+    fork
+      while (pacing) begin
+        out_ready_mode[b] = out_ready_mode[b] == 0 ? 1 : 0;
+        @(posedge clk);
+      end
+      begin
+        // six fragments, then silence
+        far_end_start(b, period);
+        while (fe_generated[b] < 6)
+          @(posedge clk);
+        fe_on[b] = 0;
+        old_end = fe_seq[b];
+        wait_shown(b, old_end - 16'd1, 1500, shown);
+        check(shown && rx_lost[b] == 0,
+              $sformatf("bench: bundle %0d did not play 0x%04h to 0x%04h in full, next word due 0x%04h", b, s, old_end - 16'd1, rx_next[b]));
+
+        // new numbers 2048 fragments from the expected number
+        rx_jump_allowed[b] = 1;
+        target = {old_end[15:4] + 12'd2048, 4'd0};
+        send_fragment(K_GOOD, first, b, target, ST_SENT);
+        prx_drain();
+
+        // The rest follow at least 40 cycles after the first one's last word, which covers its
+        // offer and the return of the kept head to the writer. A header that comes while the
+        // bundle still plays at the old expected number is late by rule 4.
+        while (cycle < arrival[b][target[15:4]] + 40)
+          @(posedge clk);
+        fe_seq[b] = target + 16'd16;
+        sent = fe_generated[b];
+        far_end_start(b, period);
+        deadline = cycle + 1500;
+        while (rx_jumps[b] == 0 && cycle < deadline)
+          @(posedge clk);
+        lost = rx_lost[b];
+        start = rx_base[b];
+        $display("NOTE resync_floor half space: %0d words lost before the jump to 0x%04h, a fragment every %0d cycles", lost, start, period);
+        check(rx_jumps[b] == 1 && start == target,
+              $sformatf("bundle %0d resumed at 0x%04h with %0d jumps after waiting at 0x%04h; expected one jump to the first new fragment 0x%04h (Receive, Start-up)",
+                        b, start, rx_jumps[b], old_end, target));
+        check(lost <= 16, $sformatf("bundle %0d lost %0d words before its re-synchronization to 0x%04h, expected at most 16 (Receive, Playing)", b, lost, target));
+        while (fe_generated[b] < sent + 15 && cycle < deadline + 1000)
+          @(posedge clk);
+        fe_on[b] = 0;
+        wait_shown(b, fe_seq[b] - 16'd1, 1500, shown);
+        check(shown, $sformatf("bundle %0d did not reach 0x%04h, next word due 0x%04h (Receive, Playing)", b, fe_seq[b] - 16'd1, rx_next[b]));
+        check(rx_jumps[b] == 1 && rx_lost[b] == lost,
+              $sformatf("bundle %0d made %0d jumps and lost %0d words after it resumed at 0x%04h; new fragments up to 2047 fragments beyond the kept head are kept in start-up (Receive, Start-up)",
+                        b, rx_jumps[b], rx_lost[b] - lost, start));
+        for (logic [15:0] seq = start; seq != fe_seq[b]; seq += 16'd16)
+          check(words_played(b, seq) == 16,
+                $sformatf("bundle %0d played %0d words of 0x%04h, which came after the far end restarted at 0x%04h (Receive, Start-up)", b, words_played(b, seq), seq, target));
+        pacing = 0;
+      end
+    join
+    out_ready_mode[b] = 0;
+    rx_jump_allowed[b] = 0;
+    for (int m = first; m < first + 2; m++)
+      expect_read(member_reg(m, M_DROPS), 32'hFF, 32'd0,
+                  $sformatf("DROPS.late of member %0d after new fragments 2048 fragments from the kept expected number (Receive, Start-up)", m));
+    expect_read(bundle_reg(b, B_RESTARTS), 32'hFFFF, 32'd1, $sformatf("RESTARTS of bundle %0d after one re-synchronization", b));
+
+    // the words after the last fragment are lost one by one until the bundle is disabled
+    rx_loss_allowed[b] = 1;
+    apb_write(bundle_reg(b, B_CTRL), 32'd0);
+    cycles(20);
+    rx_loss_allowed[b] = 0;
+    check_play_counters(b);
+  endtask
+
   // Bundle 0 gets the copy on member 2, and bundle 1 a network duplicate on member 3, which holds
-  // s + 32 itself.
+  // s + 32 itself. Bundle 2 takes members 6 and 7 for the far end's restart.
   task automatic test_resync_floor();
     logic [15:0] s;
     bench_start(40000);
-    for (int m = 0; m < 6; m++)
+    for (int m = 0; m < 8; m++)
       setup_member(m, m / 3, 1, 0);
     setup_bundle(0, 100, 0, 63, 0);
     setup_bundle(1, 100, 0, 63, 0);
+    setup_bundle(2, 150, 3, 63, 0);
     after_write_settle();
     s = 16'(random32()) & 16'hFFF0;
     part_start("resync_floor copy");
@@ -235,7 +327,10 @@
     part_start("resync_floor duplicate");
     resync_floor_case(1, 3, 4, 3, 3, s + 16'h5000, 5);
     part_end();
-    for (int m = 0; m < 6; m++)
+    part_start("resync_floor half space");
+    resync_half_space_case(2, 6, s + 16'hA000);
+    part_end();
+    for (int m = 0; m < 8; m++)
       check_member_counters(m);
     bench_finish();
   endtask
