@@ -44,6 +44,7 @@ FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_D
 # The driver repair lists nets at 0.9 ns, since sign-off's extraction read the
 # slew of a port's net 7% above the flow's (1.235 against 1.15 ns, r133).
 ECO_SLEW_LISTING = 0.9
+ECO_REPEATERS = 0
 ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
@@ -157,7 +158,7 @@ ECO_DIR = $(RUN_DIR)/eco
 ECO_ENV = PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
   PWB_ROUTE_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc_before_eco.rpt \
   PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib \
-  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PWB_ECO_SLEW_LISTING=$(ECO_SLEW_LISTING)
+  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PWB_ECO_SLEW_LISTING=$(ECO_SLEW_LISTING) PWB_ECO_REPEATERS=$(ECO_REPEATERS)
 
 ifneq ($(PWB_REVISION),m1)
 # FLOORPLAN
@@ -266,8 +267,12 @@ route: $(RUN_DIR)/route.done
 # twice: with one pass at 0.35 it stopped at +0.251 ns by the flow's timer and
 # sign-off read +0.125 ns on the read chain into the playout (r107); the two
 # passes end at +0.296 ns and sign-off reads +0.317 ns (r109). The branch
-# pass comes first in both revisions and feeds the reset tree's far leaves
-# from new chains (flow/reset_branch.tcl).
+# pass comes first in the base and feeds the reset tree's far leaves from new
+# chains (flow/reset_branch.tcl). The driver repair lists nets at 0.85 ns:
+# sign-off read a bank's pin of the base built at 4a3a136 at 1.012 ns where
+# the flow read 0.867 ns, at the end of a 700 um wire.
+ECO_SLEW_LISTING ?= 0.85
+ECO_REPEATERS ?= 1
 ECO_PASSES ?= capture:branch:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05
 
 # A setup pass is kept only if the functional and capture modes together did
@@ -282,7 +287,7 @@ eco_worst = for mode in func capture; do PWB_ODB=$(1) PWB_ECO_MODE=$$mode $(ECO_
   | awk 'NF { n++; if (n == 1 || $$1 < worst) worst = $$1 } END { if (n != 2) exit 1; printf "%.4f\n", worst }'
 
 $(STAMPS)/eco.sha: FORCE | $(RUN_DIR)/route.done
-	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl flow/keepout_cells.tcl flow/reset_branch.tcl,$(ECO_PASSES) $(ECO_TARGET) $(ECO_SLEW_LISTING))
+	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl flow/keepout_cells.tcl flow/reset_branch.tcl,$(ECO_PASSES) $(ECO_TARGET) $(ECO_SLEW_LISTING) $(ECO_REPEATERS))
 
 $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	@mkdir -p $(ECO_DIR)

@@ -96,7 +96,10 @@ proc route_changes {masters {moved {}}} {
 global_route -start_incremental
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 if {$check eq "hold"} {
-  repair_timing -hold -hold_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -verbose
+  # No cell is sized down for hold: the drop built at e1b0fed had its limit
+  # buffers taken to buf_1 here, at the fast corner, and sign-off found 18 pins
+  # over the slew limit at the slow one (up to 1.286 ns).
+  repair_timing -hold -hold_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -skip_size_down -verbose
 } elseif {$check eq "size"} {
   # Sizing alone leaves every wire where it is, for paths that new buffers and
   # their detours would only lengthen.
@@ -139,6 +142,7 @@ set listing $::env(PWB_ECO_DIR)/${mode}_limits.rpt
 report_check_types -max_slew -max_capacitance -violators > $listing
 set drivers [dict create]
 set buffered {}
+set repeaters {}
 set channel [open $listing]
 foreach line [split [read $channel] "\n"] {
   if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
@@ -148,7 +152,20 @@ foreach line [split [read $channel] "\n"] {
   if {$pin eq ""} {
     continue
   }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+  set net_drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+
+  # A load whose slew the wire makes, 0.25 ns or more above its driver's,
+  # gets a repeater halfway: the base built at 4a3a136 had a buf_12 reach a
+  # gate 700 um away at 0.87 ns by the flow and 1.012 ns at sign-off, where a
+  # larger driver would not help.
+  # The drop leaves it to the larger driver, since its 33 repeaters of the
+  # keep-out pass alone cost the functional mode 0.7 ns (the drop at 8235ee7).
+  if {$::env(PWB_ECO_REPEATERS) && [llength $net_drivers] == 1 && [get_property $pin direction] eq "input"
+      && [get_property $pin slew_max] - [get_property $net_drivers slew_max] >= 0.25} {
+    lappend repeaters [list $pin [get_cells -of_objects $net_drivers] [get_cells -of_objects $pin]]
+    continue
+  }
+  foreach driver $net_drivers {
     dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
 
@@ -200,11 +217,21 @@ foreach name [dict keys $drivers] {
     utl::info FLW 952 "$name from $master to $bigger for its slew or load limit"
   }
 }
-if {$check ne "hold" && [dict size $drivers] + [llength $buffered] > 0} {
+if {$check ne "hold" && [dict size $drivers] + [llength $buffered] + [llength $repeaters] > 0} {
   global_route -start_incremental
   foreach net [lsort -unique $buffered] {
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -buffer_name limit_buf -net_name limit_net]
     utl::info FLW 955 "[get_full_name $buffer] on [get_full_name $net], behind a gate, an SRAM output or an input port, for its slew or load limit"
+  }
+  foreach repeater $repeaters {
+    lassign $repeater pin driver load
+    lassign [[$block findInst [get_full_name $driver]] getLocation] x0 y0
+    lassign [[$block findInst [get_full_name $load]] getLocation] x1 y1
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name limit_repeater -net_name limit_repeater_net]
+    utl::info FLW 956 "[get_full_name $buffer] halfway to [get_full_name $pin], for its slew"
   }
   route_changes $masters
   extract_parasitics -ext_model_file $rules
