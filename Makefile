@@ -40,12 +40,15 @@ FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_D
 # second capture sizing pass follow them. That sizing pass aims 0.6 ns past
 # zero: sign-off read the drop's test-mode paths from rst_n 0.39 ns below the
 # flow's timer (+0.348 against -0.039 ns), 0.22 ns of it in the late clock
-# arrival at the input delay's reference pin.
+# arrival at the input delay's reference pin. A drivers pass comes last and
+# takes drivers over their limits at the slow corner up again, since the hold
+# passes left the limit buffers on the hasher's key inputs at buf_1 and
+# sign-off found 18 pins up to 1.286 ns (the drop built at e1b0fed).
 # The driver repair lists nets at 0.9 ns, since sign-off's extraction read the
 # slew of a port's net 7% above the flow's (1.235 against 1.15 ns, r133).
 ECO_SLEW_LISTING = 0.9
 ECO_REPEATERS = 0
-ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05
+ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05 func:drivers:0
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
 # metal changes.
@@ -301,7 +304,7 @@ $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	  grep -h -E 'FLW-095[0-4]|worst slack|DRT-0199|RSZ-00(32|38|39)' $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log; \
 	  [ -f $(ECO_DIR)/next.odb ] || continue; \
 	  if [ $$check = hold ]; then mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; continue; fi; \
-	  if [ $$check = limits ] || [ $$check = keepout ]; then \
+	  if [ $$check = limits ] || [ $$check = keepout ] || [ $$check = drivers ]; then \
 	    before=$$($(call eco_worst,$(ECO_DIR)/eco.odb)) || exit 1; \
 	    worst=$$($(call eco_worst,$(ECO_DIR)/next.odb)) || exit 1; \
 	    if awk "BEGIN { exit !($$worst >= 0 || $$worst >= $$before) }"; then \

@@ -96,9 +96,8 @@ proc route_changes {masters {moved {}}} {
 global_route -start_incremental
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 if {$check eq "hold"} {
-  # No cell is sized down for hold: the drop built at e1b0fed had its limit
-  # buffers taken to buf_1 here, at the fast corner, and sign-off found 18 pins
-  # over the slew limit at the slow one (up to 1.286 ns).
+  # No cell is sized down for hold, so that hold repair cannot take back a
+  # driver sized up for its slew limit. The drivers pass comes after it.
   repair_timing -hold -hold_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -skip_size_down -verbose
 } elseif {$check eq "size"} {
   # Sizing alone leaves every wire where it is, for paths that new buffers and
@@ -112,6 +111,10 @@ if {$check eq "hold"} {
   source $::env(FLOW_DIR)/keepout_cells.tcl
 } elseif {$check eq "branch"} {
   source $::env(FLOW_DIR)/reset_branch.tcl
+} elseif {$check eq "drivers"} {
+  # Only the drivers over their limits below, after the hold passes: in the
+  # drop built at e1b0fed the limit buffers on the hasher's key inputs ended
+  # at buf_1, and sign-off found 18 pins up to 1.286 ns.
 } else {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -verbose
@@ -249,11 +252,11 @@ file delete $spef
 # can lose more on the detours than its repair won (r83's capture pass went
 # from +0.089 to -0.389 ns). Such a pass is dropped and the next one starts
 # from the database this one was given.
-# A limits or keep-out pass stands while the slack stays positive, or loses
+# A limits, keep-out or drivers pass stands while the slack stays positive, or loses
 # none where it was negative, since sign-off holds limits and router
 # violations as hard as the slack.
 set slack_after [sta::worst_slack_cmd $slack_type]
-if {$slack_after < $slack_before && !($check in {limits keepout} && $slack_after >= 0)} {
+if {$slack_after < $slack_before && !($check in {limits keepout drivers} && $slack_after >= 0)} {
   utl::warn FLW 953 "$mode $check pass dropped: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"
 } else {
   utl::info FLW 954 "$mode $check pass kept: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"
