@@ -118,7 +118,8 @@ spares and metal revision cells moved the placement, its clock-tree repair aimed
 zero to make up the 1.06 ns that routing took, and its functional ECO passes are dropped because
 they took the test modes' reset paths below zero (run record r130).
 
-The drop with the realigner repairs has no mutant figure. Its extra bench's run ``prot_far_reset``
-fails with no mutant on, so sign-off's coverage and mutant checks stay open (r166). A far end that
-restarts exactly 2048 fragments from E loses 82 or 83 words there, because the re-synchronization
-now keeps E.
+The last column is the layout of r166, whose extra bench run ``prot_far_reset`` failed, so it has
+no mutant figure. With the half-space repair the run passes, and the function checks count 27 of
+30 and 19 of 20 mutants (r178). The drop laid out again with it at be08822 reads +0.112 ns
+functional and +0.163 ns shift and capture setup, and +0.108 ns hold (r192); that whole run was
+stopped before its physical checks after slack, so the column is not replaced.

@@ -763,7 +763,7 @@ both revisions share two runs. A new test joins the run of its group as one more
      - 13,932
      - 1.5
    * - ``+test=stall_resync,stalled_bundle,offer_wake,resync_floor,schedule_skip +seed=7``
-     - 27,105
+     - 28,818
      - 3.4
      - 26,937
      - 3.6
@@ -793,7 +793,9 @@ both revisions share two runs. A new test joins the run of its group as one more
      - 55,552
      - 6.0
 
-The figures of both metal revisions come from bench runs with the current testbench. The twelve
+The figures of both metal revisions come from bench runs with the testbench before the half-space
+part of ``resync_floor``, which adds 1,713 cycles to the seventh run in metal revision 0 (28,818
+cycles in r192; its seconds were not measured again, nor metal revision 1's run). Then the twelve
 runs took 39.6 s in metal revision 0, within the 40 s that sign-off asks for, and 41.4 s in metal
 revision 1, above it. The seventh run is shorter in metal revision 1 mainly because the writes of
 ``offer_wake`` end its stalls there (1,875 cycles against 2,038).

@@ -174,3 +174,21 @@ r173,2026-12-25,ce59887,sign-off,0.167,,,,,,,17,metal revision 1: sign-off's ele
 r174,2026-12-25,ce59887,sign-off,0.167,,0.063,0,0,924942,91897,17,metal revision 1's whole run with --record on r172's layout: SIGNOFF OPEN pwb_prot_m1 28 passed; open coverage and mutants on prot_far_reset; electrical passes
 r175,2026-12-25,d835582,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 30 minutes; the base's drop's and metal revision 1's final DEFs rebuilt byte for byte
 r176,2026-12-25,eec6dd7,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME after the ECO's nearest-spare proc: passes in about 28 minutes; the same three final DEFs
+r177,2026-12-25,8235ee7,function,,,,,,,,17,base function checks with the half-space repair and release 1.3's bench: bench 16 of 16; lines 99.6%; branches 99.3%; mutants 28 of 30 and 19 of 20
+r178,2026-12-25,8235ee7,function,,,,,,,,17,the drop's function checks: prot_far_reset passes with 3 words lost; lines 99.6%; branches 98.5%; mutants 27 of 30 and 19 of 20; coverage and mutants fail only on their four stale pending rows
+r179,2026-12-25,8235ee7,final,0.383,,0.134,,0,,,17,base layout: capture +0.062 by the flow's timer; 2 gcell edges short after the global-route stage
+r180,2026-12-25,8235ee7,sign-off,-0.112,,0.113,,,,,17,sign-off's slack check alone on r179: recovery from rst_n to tracker 0's flops misses in shift and capture at 7 endpoints
+r181,2026-12-25,uncommitted,eco,0.253,,,,0,,,17,trials of a branch pass for the reset tree on r179's ECO database: taps on the mux -2.311; one chain per tree buffer -0.026; shared chains +0.253 capture by the flow's timer
+r182,2026-12-25,8235ee7,final,,,,,,,,17,drop layout: the flow's antenna check fails on fkey_data[146] (met3 side-area ratio 561 against 400 in front of a hold delay cell)
+r183,2026-12-25,e77ef52,final,0.382,,0.134,,0,,,17,base with the branch pass first: capture +0.344 by the flow's timer
+r184,2026-12-25,e77ef52,sign-off,0.175,,0.112,,,,,17,sign-off's slack check alone on r183: passes
+r185,2026-12-25,e77ef52,final,0.055,,0.136,,1,,,17,drop with the antenna buffer: antenna passes; the keep-out pass dropped at -0.661 ns; one met1 spacing violation at the keep-out; 1 gcell edge short
+r186,2026-12-25,uncommitted,eco,0.411,,,,0,,,17,drop with the keep-out pass kept: the functional passes take capture to -0.216 and the limits pass stands at -0.199
+r187,2026-12-25,uncommitted,sign-off,-0.116,,,,0,,,17,drop with the branch pass after the functional passes: capture +0.175 by the flow's timer; sign-off's slack check misses at u_apb.core_ready and 11 recovery endpoints
+r188,2026-12-25,4a3a136,sign-off,-0.039,,0.109,,0,,,17,branch pass on any path's last buffer: base +0.342 capture and +0.418 functional by the flow and +0.169 at sign-off's slack check; drop +0.348 and -0.039
+r189,2026-12-25,e1b0fed,sign-off,0.112,,0.108,,0,,,17,drop with the capture sizing pass at 0.6 ns: capture +0.500 and functional +0.411 by the flow's timer; sign-off's slack check passes; metal revision 1 on it with 10 spares and no router violation
+r190,2026-12-25,badf83c,sign-off,,,,,,,,17,whole runs stopped: the base's electrical check finds one bank pin at 1.012 ns slew; the drop's 18 pins up to 1.286 ns behind limit buffers that hold repair sized down to buf_1; the drop's other checks pass but drc and goals, which did not finish before the run was stopped
+r191,2026-12-25,be08822,sign-off,0.171,,0.112,0,0,867573,86544,17,the base's whole run with --record: SIGNOFF PASS pwb 29 passed; +0.474 functional; IR 2.49%; 296.0 mW; clock pins up to 115.2 ps; port skew 0.236; mutants 28 of 30 and 19 of 20
+r192,2026-12-25,be08822,sign-off,0.112,,0.108,,,,,17,the drop's whole run with --record: stopped by the machine out of memory with three whole runs side by side after 17 checks passed (electrical and slack among them; +0.163 shift and capture); mutants routing drc lvs gatesim clocks sdc power ir and goals not reached
+r193,2026-12-25,be08822,sign-off,,,,,,,,17,metal revision 1's whole run: gatesim fails on a synthesis netlist left from the RTL before the half-space repair; stopped; the netlist built again
+r194,2026-12-25,be08822,sign-off,,,,,,,,17,metal revision 1's whole run again: 8 checks passed when it was stopped to leave the machine to CI

@@ -2,19 +2,19 @@ name,figure,value
 pwb,bench_cycles,11440
 pwb,bench_rx_words_per_cycle,1
 pwb,bench_tx_words_per_cycle,1
-pwb,cell_area_um2,851452
+pwb,cell_area_um2,867573
 pwb,core_area_um2,5.45996e+06
 pwb,die_area_um2,5.51274e+06
-pwb,excepted_endpoints,28632
+pwb,excepted_endpoints,29136
 pwb,exceptions,13
-pwb,hold_slack_ns,0.129865
+pwb,hold_slack_ns,0.111918
 pwb,max_delays_ns,9.3
 pwb,period_ns,9.3
-pwb,power_mw,294.572
-pwb,setup_slack_ns,0.262275
-pwb,synth_cells,65510
-pwb,timed_endpoints,107414
-pwb,wire_length_um,4.90743e+06
+pwb,power_mw,296.043
+pwb,setup_slack_ns,0.171334
+pwb,synth_cells,65978
+pwb,timed_endpoints,108710
+pwb,wire_length_um,5.05493e+06
 pwb_prot,bench_cycles,11440
 pwb_prot,bench_rx_words_per_cycle,1
 pwb_prot,bench_tx_words_per_cycle,1
