@@ -192,3 +192,4 @@ r191,2026-12-25,be08822,sign-off,0.171,,0.112,0,0,867573,86544,17,the base's who
 r192,2026-12-25,be08822,sign-off,0.112,,0.108,,,,,17,the drop's whole run with --record: stopped by the machine out of memory with three whole runs side by side after 17 checks passed (electrical and slack among them; +0.163 shift and capture); mutants routing drc lvs gatesim clocks sdc power ir and goals not reached
 r193,2026-12-25,be08822,sign-off,,,,,,,,17,metal revision 1's whole run: gatesim fails on a synthesis netlist left from the RTL before the half-space repair; stopped; the netlist built again
 r194,2026-12-25,be08822,sign-off,,,,,,,,17,metal revision 1's whole run again: 8 checks passed when it was stopped to leave the machine to CI
+r195,2026-12-25,ab10817,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 35 minutes; function checks of all three revisions pass (drop and metal revision 1: 27 of 30 and 19 of 20 mutants); the three final DEFs of be08822 rebuilt byte for byte

@@ -12,7 +12,7 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 364d4b6, run r151); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at 1bce1be, run r164)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at be08822, signed off in r191); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at be08822, run r192)](doc/pwb_layout.png)
 
 Releases
 --------
@@ -20,16 +20,19 @@ Releases
 Since release 1.3 the RTL that both revisions share has four repairs: a stalled bundle ends its
 stall at every offer, a re-synchronization keeps its expected number so that no word is played
 twice, the wait by `WAIT_LIMIT` declares no word lost that an active member holds, and the APB
-side takes the core reset at one `pclk` edge. Each has a test in the project's testbench that
-fails on release 1.3's RTL. Both revisions were laid out again with them, in the frozen outline
-with the same pins, pin order, bank places and keep-out. The base revision's layout built at
-364d4b6 is signed off (see *Status*). The protection revision's layout took more cell area with
-the repairs than its goal allows, so its repair after the clock tree now aims 0.6 ns past zero in
-place of 1.0 ns. Metal revision 0, built at 1bce1be, and metal revision 1 on it, built at
-ce59887, pass every physical check of sign-off, and both stay open on coverage and mutants alone,
-for one failing run of the drop's extra bench (see *Status*). Every ECO script and patch of release 1.3 is still
-used by these layouts. The records are [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst)
-and [runs/r158_drop_area.rst](runs/r158_drop_area.rst).
+side takes the core reset at one `pclk` edge. The start-up after a re-synchronization keeps a head
+with the expected number, so that a far end restarting its numbers half the fragment space away
+loses no more than the wait's words. Each has a test in the project's testbench that fails on
+release 1.3's RTL. All three layouts were made again with them, in the frozen outline with the same
+pins, pin order, bank places and keep-out: the base and metal revision 0 built at be08822, and
+metal revision 1 on that metal revision 0 (see *Status*). Their routed ECO gained a pass that
+feeds the far leaves of the reset tree from new buffer chains, the drop's ECO runs it after its
+functional passes, an input port whose net breaks an antenna rule gets a buffer beside its loads,
+hold repair sizes no cell down, and a load at the end of a long wire gets a repeater. Every ECO
+script and patch of release 1.3 is still used by these layouts. The records are
+[runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst),
+[runs/r158_drop_area.rst](runs/r158_drop_area.rst) and
+[runs/r177_half_space_relayout.rst](runs/r177_half_space_relayout.rst).
 
 Release 1.3 (tag `v1.3`) lays the protection revision out again
 as the tapeout database of its base layers, metal revision 0, with 56 groups of spare cells and a
@@ -82,29 +85,30 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r153, r154; layout at 364d4b6) | protection revision, metal revision 0 (r166; layout at 1bce1be) | metal revision 1 (r174; layout at ce59887) |
+| target | specification | base revision (r191; layout at be08822) | protection revision, metal revision 0 (r192; layout at be08822) | metal revision 1 (r194; on that metal revision 0) |
 |---|---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.285 ns functional, +0.262 ns shift and capture (release 1.3: +0.317 and +0.189) | +0.167 ns functional (the drop's +0.30 ns target is missed, as in release 1.3 at +0.166), +0.205 ns shift and capture | +0.167 ns functional, +0.205 ns shift and capture |
-| hold | 50 ps uncertainty, every mode and corner | +0.130 ns (fast corner) | +0.063 ns (fast corner, test modes), +0.116 ns functional | +0.063 ns (fast corner, test modes), +0.116 ns functional |
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.474 ns functional, +0.171 ns shift and capture | +0.112 ns functional (the drop's +0.30 ns target is missed), +0.163 ns shift and capture | not measured (r194 stopped) |
+| hold | 50 ps uncertainty, every mode and corner | +0.112 ns (fast corner, test modes), +0.130 ns functional | +0.108 ns (fast corner, test modes), +0.126 ns functional | not measured (r194 stopped) |
 | APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | crossings check passes |
-| scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains of 15,276 flops in all; shift simulation passes | shift simulation on the final netlist passes |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.126 ns on `clk` | met; skew 0.262 ns on `clk` | met; skew 0.264 ns on `clk` |
-| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 (bench `workload`) | 1.0 and 1.0 (bench `workload`) |
-| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 65,510 synthesized cells, 83,822 placed | 72,613 synthesized cells, 91,897 placed | the same cells |
-| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 54.8% of the free area (851,452 um2) | 59.52% (924,942 um2) | the same cell area, no cell added |
-| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, 798 cells, kept as placed (`check-spares`) | 10 spares used, 18.6 to 85.0 um from their logic |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | 0 cells added, removed, moved or resized against the drop (sign-off's frozen check) |
-| routing | no overflow before detailed routing, zero DRC | 1 gcell edge short after the global-route stage (listed); 0 router violations; DRC 0, LVS match | none short; 0 router violations; DRC 0, LVS match | 0 router violations; DRC 0, LVS match |
-| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 119.1 ps | pass; clock pins up to 115.6 ps | pass; clock pins up to 115.6 ps |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | 2.51% (estimate) | 2.51% (estimate) |
-| power | (no limit) | 294.6 mW on the workload (estimate) | 300.7 mW (estimate) | 300.7 mW (estimate) |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 28 of 30 and 19 of 20 (r171, with the reworked `schedule_skip`; 27 of 30 in r153 and r154) | bench passes; coverage and mutants stay open on the extra bench's `prot_far_reset` (listed) | bench passes; coverage and mutants stay open on the same extra-bench run (listed) |
-| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) |
+| scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains; shift simulation passes (CI) | shift simulation on the final netlist passes (CI) |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.236 ns on `clk` | met (slack check); skew not reached (r192 stopped) | not measured (r194 stopped) |
+| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 (bench `workload`) | not measured (r194 stopped) |
+| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 65,978 synthesized cells, 86,544 placed | sign-off's size check passes; counts not recorded (r192 stopped) | sign-off's size check passes |
+| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 55.8% of the free area (867,573 um2) | goals check not reached (r192 stopped) | no cell added to metal revision 0 |
+| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, kept as placed (`check-spares`) | 10 spares used, 8.5 to 112.7 um from their logic |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | frozen check not reached (r194 stopped); 22 nets routed again with no router violation |
+| routing | no overflow before detailed routing, zero DRC | 2 gcell edges short after the global-route stage (listed); 0 router violations; DRC 0, LVS match | 1 gcell edge short after the global-route stage (listed); 0 router violations and no antenna violation by the flow's checks; routing, drc and lvs checks not reached (r192 stopped) | 0 router violations by the flow's checks; sign-off's routing, drc and lvs not reached (r194 stopped) |
+| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 115.2 ps | electrical check passes; clocks check not reached (r192 stopped) | not measured (r194 stopped) |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | not reached (r192 stopped) | not measured (r194 stopped) |
+| power | (no limit) | 296.0 mW on the workload (estimate) | not reached (r192 stopped) | not measured (r194 stopped) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 28 of 30 and 19 of 20 | bench 16 of 16; coverage passes (lines 99.6%, branches 98.5%, own runs); mutants not reached (r192 stopped); 27 of 30 and 19 of 20 in r178 on the same RTL | not measured (r194 stopped); CI runs its function checks |
+| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv check; rtl not reached (r192 stopped); CI's `equiv-final`) | CI's `equiv-final` |
 
-The base's figures are from the whole run r153 with `--record` and the release run r154, both on
-the layout built at 364d4b6. Its function checks ran again with `schedule_skip` in the bench
-(r165) and with the reworked `schedule_skip` (r171), which gives its mutant figures. The drop's come from the whole run r166 with `--record` on its layout built at 1bce1be, and
-metal revision 1's from its whole run r174 with `--record`, built on that drop at ce59887. Paths that touch the
+The base's figures are from the whole run r191 with `--record` on the layout built at be08822.
+The drop's are from its whole run r192, which the machine stopped out of memory after its first
+17 checks had passed (three whole runs had been started side by side), and metal revision 1's from
+r194, stopped after 8 checks to leave the machine to CI; the rows say where a figure was not
+reached. Paths that touch the
 SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
 [runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
 [runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
@@ -112,59 +116,60 @@ SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates.
 Status
 ------
 
-The figures above come from builds at 364d4b6 (base), 1bce1be (metal revision 0) and ce59887
-(metal revision 1).
+The figures above come from the layouts built at be08822 (the base and metal revision 0, and
+metal revision 1 on it).
 
 Closed:
 
-* The base revision with the four repairs is signed off at the release bars:
-  `SIGNOFF PASS pwb: 30 passed` (r154, `--release`), after `SIGNOFF PASS pwb: 29 passed` (r153,
-  `--record`), both on the layout built at 364d4b6.
+* The base revision with the four repairs and the half-space repair is signed off:
+  `SIGNOFF PASS pwb: 29 passed` (r191, `--record`).
 * The four repairs and their tests: `offer_wake`, `resync_floor` (and `prot_resync_floor`),
   `wait_after_take` and `apb_core_reset_edge` fail on release 1.3's RTL and pass on the repaired
-  RTL in all three revisions.
-* The mutant that survived in the new wake logic (r153) is caught: `schedule_skip` now plays every
-  member but 2 beside the stalled bundle 2, fails with the fault injected for each of them, and the
-  base's function checks count 28 of 30 and 19 of 20 mutants (r171).
-* The drop's layout of the repaired RTL meets every physical target that sign-off measures:
-  59.52% of the free area, setup, hold, slew, clock slew, port skew, IR drop, DRC, LVS, antennas
-  and the frozen outline and pins (r166), and so does metal revision 1 on it (r174). Their only
-  open checks are coverage and mutants (below).
+  RTL in all three revisions. The start-up after a re-synchronization keeps a head with E, so the
+  extra bench run `prot_far_reset` passes in both protection configurations (3 words lost where at
+  most 16 are allowed), and the base bench's `resync_floor` plays the same case; it fails on the
+  RTL of 4c8741b.
+* The routed ECO feeds the reset tree's far leaves from new buffer chains (r181 to r189), gives an
+  input port that breaks an antenna rule a buffer beside its loads, and, in the drop, takes the
+  drivers over their slew limits up again after the hold passes.
 * The interface, integration and specification notes state the repaired behaviour, metal revision
   1's scheduler turns during writes, and the rules that were left to guess.
-* Metal revision 1's ECO script builds on the new database: its join plan reads gates with an
-  inverted input, ties a second mux of a group high, and takes a join only where the value's
-  driver keeps room in slew for the spare's load (r172).
 
 Open and listed in `signoff/pending`:
 
-* The test `prot_far_reset`, a run of the drop's extra bench, fails in the protection revision
-  and metal revision 1: a far end that restarts exactly 2048 fragments from E now loses 82 or 83
-  words against the 16 that release 1.3 lost, because its new fragments pass 2047 fragments beyond
-  the kept E during the start-up after the re-synchronization. The interface note states it. The
-  test stays in as a listed miss, so both revisions' coverage and mutant checks stay open, and
-  neither is signed off: `SIGNOFF OPEN pwb_prot: 28 passed; open: coverage, mutants` (r166) and
-  `SIGNOFF OPEN pwb_prot_m1: 28 passed; open: coverage, mutants` (r174).
-* The base layout leaves one gcell edge short after the global-route stage, which the project's
-  route check counts (`route_checks.short_edges`). The router finished it with no violation and
-  sign-off passed on that layout.
+* The base leaves two gcell edges short after its global-route stage and the drop one, which
+  metal revision 1 keeps; the project's route checks count them (`route_checks.short_edges`,
+  `route_checks_prot.short_edges`, `route_checks_m1.short_edges`). The router finished each with no
+  violation. Sign-off's routing and drc checks pass on the base (r191) and were not reached on the
+  drop.
 
 Open, not listed:
 
-* The drop's functional setup slack is +0.167 ns against its own +0.30 ns target from the design
-  review (release 1.3: +0.166 ns).
+* The drop and metal revision 1 are not signed off on these layouts. The drop's whole run r192
+  passed lock, design, size, grid, structure, macros, antenna, placement, crossings, equiv, bench,
+  parasitics, electrical, slack, corners, frozen and coverage before it was stopped; its mutants,
+  routing, drc, lvs, gatesim, clocks, sdc, power, ir and goals checks were not reached. Metal
+  revision 1's whole run r194 passed lock, design, size, structure, grid, placement, crossings and
+  antenna before it was stopped. Its first whole run, r193, failed gatesim on a synthesis netlist
+  left from the RTL before the half-space repair, and was stopped; the netlist was then built
+  again from the current RTL. Both need a whole run with `--record`.
+* No release run (`--release`) was made of these three layouts, and `make signoff` from a clean
+  checkout was not run. CI's test command from a clean clone of ab10817 with an empty `HOME`
+  passed in about 35 minutes, with the function checks of all three revisions (the drop and metal
+  revision 1 at 27 of 30 and 19 of 20 mutants), and rebuilt the three final DEFs above byte for
+  byte (base sha256 `3ed88e21...`, drop `9bd262c7...`, metal revision 1 `3ff6ec36...`, r195);
+  only documents and run records changed after it.
+* The drop's functional setup slack is +0.112 ns (r192) against its own +0.30 ns target from the
+  design review.
 * A copy behind the old E that arrives during the start-up of the drop's empty return is played
   again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
   needs.
-* The protection revision's and metal revision 1's twelve runs took 39.6 and 41.4 s together with
-  the current testbench, around sign-off's 40 s guideline.
-* The drop's whole run r166 ran before `schedule_skip` was reworked; the reworked test passes in
-  all three revisions' bench runs, and metal revision 1's whole run r174 ran with it.
-* No release run (`--release`) of the drop or of metal revision 1 was made on these layouts, and
-  `make signoff` from a clean checkout was not run. CI's test command from clean clones of d835582
-  and eec6dd7 with an empty `HOME` passed in about 30 minutes each and rebuilt the three final DEFs signed off above
-  byte for byte (base sha256 `d777b741...`, drop `a2d00f5a...`, metal revision 1 `8dea6a79...`,
-  r175, r176).
+* The protection revision's and metal revision 1's twelve bench runs grew with the half-space part
+  of `resync_floor` (1,713 cycles in metal revision 0); their times were last measured at 39.6 and 41.4 s
+  before it, around sign-off's 40 s guideline, and were not measured again.
+* The flow's timer reads the test modes' paths from `rst_n` up to 0.39 ns above sign-off, most of
+  it in the late clock arrival at the input delay's reference pin, which the flow's constraints do
+  not derate; the drop's ECO aims 0.6 ns past zero there to make up for it.
 
 The locked limits' `cells = 164000` is the ceiling of sign-off's size check. The planned size stays
 the requirements' 82,000 placed cells, which the size row measures.
