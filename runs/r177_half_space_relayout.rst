@@ -129,6 +129,9 @@ r193   metal rev. 1    gatesim failed on a synthesis netlist left from the
 r194   metal rev. 1    8 checks passed; stopped to leave the machine to CI
 =====  ==============  =====================================================
 
+CI's test command from a clean clone of ab10817 with an empty ``HOME`` passed
+in about 35 minutes and rebuilt the three final DEFs byte for byte (r195).
+
 Not done here: whole runs of the drop and metal revision 1 to their end,
 release runs (``--release``) of the three layouts, and a trial of the base's
 branch pass after its functional passes. The drop's utilization goal was not
