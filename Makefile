@@ -44,9 +44,12 @@ FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_D
 # takes drivers over their limits at the slow corner up again, since the hold
 # passes left the limit buffers on the hasher's key inputs at buf_1 and
 # sign-off found 18 pins up to 1.286 ns (the drop built at e1b0fed).
-# The driver repair lists nets at 0.9 ns, since sign-off's extraction read the
-# slew of a port's net 7% above the flow's (1.235 against 1.15 ns, r133).
-ECO_SLEW_LISTING = 0.9
+# The driver repair lists nets at 0.85 ns, since sign-off's extraction read the
+# slew of a port's net 7% above the flow's (1.235 against 1.15 ns, r133), and
+# an input buffer's long net to the hasher's key at 1.021 ns where the flow's
+# listing at 0.9 ns did not take it in (the drop built with the wait's and the
+# bridge's repairs).
+ECO_SLEW_LISTING = 0.85
 ECO_REPEATERS = 0
 ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05 func:drivers:0
 else ifeq ($(PWB_REVISION),m1)

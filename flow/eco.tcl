@@ -189,9 +189,13 @@ foreach name [dict keys $drivers] {
     continue
   }
 
-  # A logic gate, or a larger driver behind an SRAM output, which it would
-  # take over that pin's own load limit (r133), gets a buffer on its net.
-  set buffer_net [expr {![regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf|inv|clkinv))_(\d+)$} $master -> family size]}]
+  # A larger driver behind an SRAM output, which it would take over that
+  # pin's own load limit (r133), gets a buffer on its net, and so does a cell
+  # that has no larger size. A logic gate is sized up like a buffer: a buf_8
+  # behind an a2111oi_0 in the pick's start-up scan took its slew to 1.43 ns
+  # and cost the functional mode 0.4 ns (the drop built with the wait's and
+  # the bridge's repairs).
+  set buffer_net [expr {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> family size]}]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -218,6 +222,12 @@ foreach name [dict keys $drivers] {
   if {$bigger ne $master} {
     replace_cell $name $bigger
     utl::info FLW 952 "$name from $master to $bigger for its slew or load limit"
+  } elseif {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)$} $family]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend buffered [get_nets [[$iterm getNet] getName]]
+      }
+    }
   }
 }
 if {$check ne "hold" && [dict size $drivers] + [llength $buffered] + [llength $repeaters] > 0} {

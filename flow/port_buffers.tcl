@@ -7,7 +7,10 @@
 # its loads, so that the wire from the pin ends on the buffer's gate. The
 # router's diode did not cure fkey_data[146] in front of a hold delay cell's
 # small gate, nor did a buffer at the pin, whose net kept the long met3 wire
-# (the drop built at 8235ee7).
+# (the drop built at 8235ee7). Any other signal net that still breaks a rule
+# gets the same buffer beside its loads: the router's diodes did not cure a
+# met3 wire into a flop's D pin in the striper (u_striper._0922_, the drop
+# built with the wait's and the bridge's repairs).
 read_liberty $::env(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(PWB_SRAM_LIB)
 read_db $::env(PWB_ODB_IN)
@@ -52,6 +55,50 @@ foreach bterm [$block getBTerms] {
   set name [get_full_name $buffer]
   utl::info FLW 970 "[$bterm getName] gets $name"
   lappend added $name
+}
+
+# SIGNAL NETS THAT BREAK AN ANTENNA RULE
+set report $::env(PWB_ODB_OUT).antenna.rpt
+check_antennas -report_file $report
+set file [open $report]
+set violating {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> name]} {
+    lappend violating $name
+  }
+}
+close $file
+file delete $report
+foreach name $violating {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 972 "antenna report names net $name, which the database lacks"
+  }
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin [$iterm getName]]
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+  }
+  set count [llength $loads]
+  if {$count == 0} {
+    utl::error FLW 973 "net $name breaks an antenna rule and has no load"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+    -buffer_name antenna_buffer -net_name antenna_net]
+  set buffer_name [get_full_name $buffer]
+  utl::info FLW 971 "net $name gets $buffer_name beside its loads for an antenna rule"
+  lappend added $buffer_name
 }
 
 # LEGALIZE AND ROUTE
