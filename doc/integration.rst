@@ -196,8 +196,9 @@ pins act directly.
        ``prx_ready``, ``fkey_ready``, ``tdm_in_ready``, ``ptx_valid``, ``fres_valid`` and
        ``tdm_out_valid`` are low during the reset. The APB side stays up. It raises its flag of the
        core reset at the first ``pclk`` edge after ``rst_n`` falls and lowers it at the third after
-       ``rst_n`` rises. An access that completes at the first edge is served normally, and every
-       other access until the flag is lowered completes with ``apb_pslverr``.
+       ``rst_n`` rises. An access whose ``apb_pready`` rises at or before the first edge is served
+       normally, and every other access until the flag is lowered completes with ``apb_pslverr``
+       and no effect.
    * - ``presetn`` alone
      - Resets the ``pclk`` side of the APB bridge only. ``apb_pready`` is low during the reset.
        Configuration and traffic continue. An access cut by the reset has its full effect or

@@ -44,12 +44,13 @@ Core reset (``rst_n`` low, ``presetn`` high)
   ``rst_n`` rises. When ``rst_n`` changes within the setup window of the first edge, the change is
   taken one edge later. An access whose ``apb_pready`` rises at or before the edge that raises the
   flag completes normally, because the core served it before the reset, and the reset then clears
-  what a write set. An access still in progress at that edge completes at the next ``pclk`` edge,
-  and one that the bridge takes while the flag is raised, up to the edge that lowers it, completes
-  at once, both with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. An APB reset holds the
-  flag lowered, and the flag follows ``rst_n`` again from the first ``pclk`` edge after the bridge
-  leaves reset, so an access taken at that edge while the core is in reset completes one edge later
-  in the same way.
+  what a write set. For an access still in progress at that edge, or taken by the bridge at that
+  edge, ``apb_pready`` rises at the next ``pclk`` edge. For one that the bridge takes while the flag
+  is raised, up to the edge that lowers it, ``apb_pready`` rises at the edge that takes it. Each of
+  these completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. An APB reset holds
+  the flag lowered, and the flag follows ``rst_n`` again from the first ``pclk`` edge after the
+  bridge leaves reset, so for an access taken at that edge while the core is in reset
+  ``apb_pready`` rises one edge later, in the same way.
 
 APB reset (``presetn`` low, ``rst_n`` high)
   Only the APB side of the bridge is reset. ``apb_pready`` is low during the reset. The core keeps
@@ -292,7 +293,8 @@ Playing
     ``WAIT_LIMIT`` has been reached. It is played as the bundle's ``PATTERN`` with ``tdm_out_lost``
     high, and the expected number advances. With a non-zero ``WAIT_LIMIT``, while a bundle waits for
     a word that no member holds, its words leave at most ``WAIT_LIMIT`` + 10 cycles apart as long as
-    its ``tdm_out_ready`` bit stays high and none of its members changes its current fragment.
+    its ``tdm_out_ready`` bit stays high and no member discards a stale fragment while it stores
+    another one (see the last rule below).
   * With no match, when at least one active member holds a current fragment and every current
     fragment starts more than a non-zero ``MAX_LEAD`` words after the expected number, the bundle
     re-synchronizes. It returns to start-up without a flush and keeps its expected number, from
@@ -307,10 +309,12 @@ Playing
     takes one scheduler turn from the bundles that play. The wait counts cycles from the stall and
     ends whenever the expected number advances. A pick that discards a stale fragment neither stalls
     the bundle nor starts the wait.
-  * The wait declares no word lost in a pick that discards a stale fragment, nor while an active
-    member whose fragment was just taken or discarded waits for its next offer, which takes at most
-    11 cycles. A word whose fragment an active member holds is therefore never declared lost by
-    ``WAIT_LIMIT``. An offer can bring a loss by ``WAIT_LIMIT`` forward by one cycle.
+  * The wait declares no word lost in a pick that discards a stale fragment of a member that stores
+    another fragment, nor while an active member that stores another fragment, and whose current
+    fragment was just taken or discarded, waits for its next offer, which takes at most 11 cycles.
+    A member that stores no other fragment cannot hold the awaited word and holds no loss back. A
+    word whose fragment an active member holds is therefore never declared lost by ``WAIT_LIMIT``.
+    An offer can bring a loss by ``WAIT_LIMIT`` forward by one cycle.
 
 An active member is one whose ``enable`` and ``rx_active`` are set, whose bundle is this one, and
 that is not being flushed.

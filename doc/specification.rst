@@ -304,8 +304,8 @@ Two cases fall outside the 16-cycle bound: a head that turns out stale, which is
 first pick, and a swapped-in head whose first words were already declared lost. The next offer may
 then still be in its fresh sweep, and the member holds no head for up to 11 cycles. Its bundle
 waits only if E needs that member, and no word is lost by it. A loss by later heads needs every
-active member to hold a head, and a loss by ``WAIT_LIMIT`` waits while a member is settling, which
-covers those 11 cycles.
+active member to hold a head, and a loss by ``WAIT_LIMIT`` waits while a member that stores another
+fragment is settling, which covers those 11 cycles.
 
 Realigner states and the scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,9 +344,15 @@ heads as registered at the start of the cycle:
    non-zero ``MAX_LEAD`` words after E, the bundle returns to start-up without a flush.
 #. With no match and no re-synchronization, E is declared lost when at least one active member
    exists and every active member holds a later head, or when the wait counter has reached a
-   non-zero ``WAIT_LIMIT`` while step 1 discarded no head and no active member is settling. A
-   member is settling while its head is empty and a take lies in the last three cycles, its offer
-   copy is valid, or its tracker runs the fresh sweep after a take (``offer_held``).
+   non-zero ``WAIT_LIMIT`` while step 1 discarded no head that was not alone and no active member
+   is settling. A head is alone when it was taken, into an empty head or in place of a consumed
+   one, from an offer beside which the tracker stored no other slot that the pick does not hold
+   (``offer_alone``), and until the pick's copy shows another offer or a fresh sweep with a slot
+   stored. A member is settling while its head is empty and either a take lies in the last three
+   cycles and the head taken was not alone, or, after those three cycles, its offer copy is valid
+   or its tracker runs the fresh sweep after a take while it stores a slot that the pick does not
+   hold (``offer_held``). A member that stores no other fragment cannot hold E, so it holds no loss
+   back.
 #. Otherwise the bundle is marked stalled, and its wait counter starts, unless step 1 discarded a
    head in this pick.
 
@@ -519,11 +525,19 @@ The crossing survives a reset of either side:
   register that sampled it directly could resolve differently from its neighbours when the fall met
   its edge. Through the third register every bridge register sees the flag change at one ``pclk``
   edge: raised at the first edge after ``rst_n`` falls and lowered at the third after it rises (one
-  edge later when the pin changes within the first edge's setup window). An access that completes
-  at the raising edge is served normally, and one still in progress completes at the next edge with
-  ``apb_pslverr`` and no effect. The third register is set by the APB reset, so that the access
-  taken at the bridge's first edge after that reset is not refused on a stale flag. When the core is
-  in reset at that edge, the access completes with ``apb_pslverr`` one edge later.
+  edge later when the pin changes within the first edge's setup window). An access whose
+  ``apb_pready`` rises at the raising edge is served normally. The request alone also reads the
+  synchronizer's output, and is raised only while that output is high, so that no request rises
+  once the pin has fallen: the core's reset ends a few ``clk`` cycles after a short pulse, well
+  inside a ``pclk`` period, and the core side would take a later rise of the request as a new
+  access that the flag then refuses. Either value at an edge that meets the fall is safe. A request
+  held back leaves the bridge idle, so the bridge takes the access again at the next edge, where the
+  flag refuses it. A request raised just before the fall is still high when the core leaves reset,
+  and the core side does not take it (below). For an access in progress at the raising edge, or
+  taken at it, ``apb_pready`` rises at the next edge with ``apb_pslverr`` and no effect. The third
+  register is set by the APB reset, so that the access taken at the bridge's first edge after that
+  reset is not refused on a stale flag. When the core is in reset at that edge, ``apb_pready`` rises
+  with ``apb_pslverr`` one edge later.
 * The core side's register of the previous request level resets to one. A request that is still
   high when the core leaves reset is therefore not a rising edge, and it is acted on only after it
   has been seen low.
@@ -925,8 +939,9 @@ high:
      - 4
 
 A failed member holds nothing and has no offer coming, so it never settles and holds no loss
-off. A stale discard or a first load on another member in that time holds one loss off while that
-member settles, up to 11 cycles more.
+off, and neither does a member that discards a stale fragment and stores no other. A member that
+discards a stale fragment while it stores another one holds one loss off until its next offer, up
+to 11 cycles more.
 
 So a protected bundle needs ``WAIT_LIMIT`` from 1 to V - 10, which is 200 cycles at 512k words a
 second (V = 210) and 60 cycles at 24 members of 64k words a second each (V = 70). The bound in

@@ -100,10 +100,10 @@ Runs
 ----
 
 The tests take 2,000 to 20,000 core cycles each, except the register sweep at about 68,000. Tests
-share runs so that the list stays at twelve. The three APB reset tests share one run,
+share runs so that the list stays at twelve. The four APB reset tests share one run,
 ``ring_reset`` follows ``core_reset`` and ``ring_slots`` follows ``reorder``. ``resync_floor``
 follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_bundle``, and
-``wait_after_take`` follows ``late``.
+``wait_after_take`` and ``wait_after_stale`` follow ``late``.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +210,16 @@ follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_
        12 rounds. Whichever fragment sets the expected number, no word of the two held fragments
        may be lost. These are the ``WAIT_LIMIT`` rules of *Playing*.
      -
+   * - ``wait_after_stale``
+     - Bundle 0 plays a fragment from member 0 and one from member 1, which also holds the fragment
+       three further on, and then loses the 32 words between them by ``WAIT_LIMIT``. A copy of the
+       first missing fragment arrives on member 0 at six points, 2 to 16 cycles before the last of
+       its lost words is picked, so that it is stored and then discarded as stale (a copy refused as
+       late is counted as such, and at least one of the six must be stored). With ``WAIT_LIMIT`` 8,
+       16 and 24, every word up to member 1's fragment must be lost within ``WAIT_LIMIT`` + 10
+       cycles of the word before, as *Playing* states, and member 1's fragment must then play in
+       full.
+     -
    * - ``core_reset``
      - Core reset in full traffic: ports quiet during reset, the held transfers on ``prx``,
        ``tdm_in`` and ``fkey`` taken when ready rises, an APB write in the first ``pclk`` cycle after
@@ -241,6 +251,14 @@ follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_
        first sampled at the first to fifth ``pclk`` edge after ``rst_n`` rises must fail up to the
        third edge and be served from the fourth. These are the core reset rules of *Clocks and
        resets*.
+     - SR-5
+   * - ``apb_pulse_write``
+     - 75 writes of ``PATTERN`` of bundle 1, each cut by a core reset pulse of 0.5 to 35 ns that
+       falls 1 to 4 ns after the write's setup edge, 20 ns after it, or just before or after the
+       next ``pclk`` edge. The phase of ``clk`` moves from one write to the next. Each write must end
+       with ``apb_pslverr`` at the edge after the one that raises the flag, and once the flag has
+       been lowered ``PATTERN`` of bundles 0 to 2 and ``MAX_LEAD`` and ``LATE_LIMIT`` of bundle 1
+       must read their reset values. A write made after that must take effect.
      - SR-5
    * - ``reorder``
      - Fragments out of order within one member, each case on a bundle of its own with

@@ -395,6 +395,7 @@ module pwb #(
   logic [MEMBERS-1:0][11:0]  offer_fragment;
   logic [MEMBERS-1:0]        offer_new;
   logic [MEMBERS-1:0]        offer_held;
+  logic [MEMBERS-1:0]        offer_alone;
   logic [GROUPS-1:0][31:0]   group_status;
 
   pwb_pipe #(
@@ -440,6 +441,7 @@ module pwb #(
       .offer_fragment     (offer_fragment[member]),
       .offer_new          (offer_new[member]),
       .offer_held         (offer_held[member]),
+      .offer_alone        (offer_alone[member]),
       .delay_clear        (delay_clear[member]),
       .status_read        (status_read),
       .status_address     (status_address),
@@ -499,6 +501,7 @@ module pwb #(
     .offer_fragment   (offer_fragment),
     .offer_new        (offer_new),
     .offer_held       (offer_held),
+    .offer_alone      (offer_alone),
     .taken            (taken),
     .consumed         (consumed),
     .read_valid       (read_valid),

@@ -38,6 +38,12 @@ module pwb_apb (
   // The synchronizer is cleared from the rst_n pin, so a core reset pulse shorter than a pclk
   // period is still seen. Its output falls at the pin's edge, so one more register hands the
   // flag to the bridge at a pclk edge, and every register below sees it change at the same edge.
+  // The request alone also reads the synchronizer's output, so that no request rises after the
+  // pin has fallen: the core may already be out of reset, and would take the rise as a new
+  // access that the flag then refuses. Either value at an edge near the pin's fall is safe: a
+  // request held back leaves the bridge idle, so the access is taken again at the next edge, and
+  // a request raised before the pin fell is still high when the core leaves its reset, which
+  // its edge detector does not take as a new access.
   logic core_ready_sync;
   logic core_ready;
 
@@ -118,14 +124,14 @@ module pwb_apb (
           apb_pslverr <= 1'b1;
         end else if (!acknowledge_sync) begin
           pending <= 1'b0;
-          request <= 1'b1;
+          request <= core_ready_sync;
         end
       end else if (accept) begin
         if (!core_ready) begin
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
         end else if (!acknowledge_sync) begin
-          request <= 1'b1;
+          request <= core_ready_sync;
         end else begin
           pending <= 1'b1;
         end

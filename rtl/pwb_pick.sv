@@ -25,6 +25,7 @@ module pwb_pick
   input  logic [MEMBERS-1:0][11:0] offer_fragment,
   input  logic [MEMBERS-1:0]       offer_new,
   input  logic [MEMBERS-1:0]       offer_held,
+  input  logic [MEMBERS-1:0]       offer_alone,
   output logic [MEMBERS-1:0]       taken,
   output logic [MEMBERS-1:0]       consumed,
 
@@ -67,6 +68,7 @@ module pwb_pick
   logic [MEMBERS-1:0]       loadable;       // offer taken unless the head matches
   logic [MEMBERS-1:0]       renewed;        // copy of a new offer
   logic [MEMBERS-1:0]       settling;       // empty head with an offer to come
+  logic [MEMBERS-1:0]       alone;          // the head is all that the member stores
   logic [MEMBERS-1:0]       purge;          // stale head dropped in start-up
 
   logic [BUNDLES-1:0] any_head;
@@ -256,6 +258,7 @@ module pwb_pick
   end
 
   logic pick_wait_loss;
+  logic any_stale_kept;
 
   assign any_hit = |hit;
   assign any_stale = |stale;
@@ -263,12 +266,15 @@ module pwb_pick
   assign all_far = &(~holding | far);
 
   // A member whose head is stale or still loading may hold the word, so the
-  // wait declares no loss until every head has settled. The settling part
-  // comes from registers alone, which keeps it off the loop.
+  // wait declares no loss until every head has settled, nor in a pick that
+  // discards a stale head beside which the member stores another fragment.
+  // The settling and alone parts come from registers, which keeps them off
+  // the loop.
   assign pick_wait_loss = pick_wait_expired && !bundle_settling[schedule_bundle];
+  assign any_stale_kept = |(stale & ~alone);
   assign resync = pick_lead_rule && !any_hit && |holding && all_far;
   assign loss = pick_enable && !any_hit && !resync
-                && ((|in_pick && all_later) || (pick_wait_loss && !any_stale));
+                && ((|in_pick && all_later) || (pick_wait_loss && !any_stale_kept));
   assign advance = any_hit || loss;
   assign stall_case = pick_enable && !advance && !resync;
   assign stall_set = stall_case && !any_stale;
@@ -290,6 +296,7 @@ module pwb_pick
   for (genvar member = 0; member < MEMBERS; member++) begin : g_head
     logic        copy_valid;
     logic        copy_held;
+    logic        copy_alone;
     logic [3:0]  copy_slot;
     logic [11:0] copy_fragment;
     logic [2:0]  take_wait;
@@ -301,10 +308,12 @@ module pwb_pick
       if (!rst_n) begin
         copy_valid <= 1'b0;
         copy_held <= 1'b0;
+        copy_alone <= 1'b0;
         renewed[member] <= 1'b0;
       end else begin
         copy_valid <= offer_valid[member] && !flushing[member];
         copy_held <= offer_held[member] && !flushing[member];
+        copy_alone <= offer_alone[member] && !flushing[member];
         renewed[member] <= offer_new[member] && !flushing[member];
       end
     end
@@ -320,8 +329,27 @@ module pwb_pick
     assign loadable[member] = offer_usable && (!head_valid[member] || swap_ready);
     assign take[member] = offer_usable && (consume[member] || !head_valid[member] || (swap_ready && !hit[member]));
 
-    // Between a take and the tracker's next offer, an empty head says nothing
-    assign settling[member] = !head_valid[member] && (take_wait != '0 || copy_valid || copy_held);
+    // Between a take and the tracker's next offer, an empty head says nothing,
+    // unless the head taken was alone. The tracker holds its offer back after a
+    // take only while it stores a slot that the pick does not hold, so a member
+    // that stores no other fragment holds no loss back.
+    assign settling[member] = !head_valid[member]
+                              && (take_wait != '0 ? !alone[member] : (copy_valid || copy_held));
+
+    // A head taken from an offer that stood alone, into an empty head or in place
+    // of a consumed one, is all that the member stores until the copy shows another
+    // offer, or a fresh sweep with a slot stored, once the take's return is in.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        alone[member] <= 1'b0;
+      end else if (flushing[member] || purge[member]) begin
+        alone[member] <= 1'b0;
+      end else if (take[member]) begin
+        alone[member] <= copy_alone && (!head_valid[member] || consume[member]);
+      end else if (take_wait == '0 && (copy_valid || copy_held)) begin
+        alone[member] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -36,7 +36,8 @@ module pwb_tracker #(
   output logic [3:0]  offer_slot,
   output logic [11:0] offer_fragment,
   output logic        offer_new,        // a sweep ended with a fragment found
-  output logic        offer_held,       // a sweep after a take runs, offer low
+  output logic        offer_held,       // a sweep after a take runs with a slot stored, offer low
+  output logic        offer_alone,      // the offered slot is the only one stored and not held
 
   // REGISTERS
   input  logic        delay_clear,
@@ -291,7 +292,19 @@ module pwb_tracker #(
     end
   end
 
-  assign offer_held = sweep_fresh;
+  // A fresh sweep holds the pick's loss back only while the member stores a
+  // committed slot that the pick does not hold. Without one the member cannot hold
+  // the awaited word, and the end of the sweep finds nothing.
+  // The offer is alone when no other committed slot stands beside it and the
+  // held one, so that a head taken from it into an empty head or after a
+  // consume leaves the member nothing else that could hold the awaited word.
+  logic [15:0] held_mask;
+  logic [15:0] offer_mask;
+
+  assign held_mask = held_valid ? 16'(1) << held_slot : 16'(0);
+  assign offer_mask = 16'(1) << offer_slot;
+  assign offer_held = sweep_fresh && |(committed & ~held_mask);
+  assign offer_alone = offer_valid && !(|(committed & ~held_mask & ~offer_mask));
 
   // Without a found slot the found fields equal the offer, so no enable is needed
   always_ff @(posedge clk) begin

@@ -40,7 +40,7 @@ reason = "held on the sending clock from before the request rises until the ackn
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a reset synchroniser in every domain that it resets; rst_n also clears the two synchroniser stages of the pclk side's core-reset flag at once, and a third register on pclk passes the flag to the bridge, so that its fall and its release reach every bridge register at one pclk edge"
+reason = "each reset asserts asynchronously and is released through a reset synchroniser in every domain that it resets; rst_n also clears the two synchroniser stages of the pclk side's core-reset flag at once, and a third register on pclk passes the flag to the bridge, so that its fall and its release reach every bridge register at one pclk edge; the request alone also reads the synchroniser's output, so that no request rises once the pin has fallen, and either value that it takes at an edge meeting the fall leaves the bridge idle or the core ignoring the request"
 
 [[crossing]]
 scheme = "other"

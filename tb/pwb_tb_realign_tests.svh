@@ -423,3 +423,128 @@
     check_play_counters(2);
     bench_finish();
   endtask
+
+  // WAIT AFTER A STALE DISCARD
+  // Member 0 of bundle 0 carries s and member 1 carries s + 16 and s + 64, so the bundle loses
+  // s + 32 to s + 63 by WAIT_LIMIT. A copy of s + 32 comes on member 0 offset cycles after s + 44
+  // is shown. Stored near the end of s + 32, it commits behind the expected number and is
+  // discarded as stale. Stored or late, it holds no word that is still to come, so every word up
+  // to s + 63 must be lost and follow the one before within WAIT_LIMIT + 10 cycles. The copy
+  // is injected 2 to 16 cycles before s + 47 is picked, 4 cycles before it is shown, since an
+  // earlier copy commits in time to play the last words of s + 32.
+  localparam int STALE_PACE_MARGIN = 10;   // cycles beyond WAIT_LIMIT between two words
+
+  task automatic stale_wait_case(input int wait_limit, input int offset, input logic [15:0] s, output bit stored);
+    bit          shown;
+    int          words;
+    int          lost;
+    int          spacing;
+    int          widest;
+    logic [31:0] drops;
+    logic [31:0] late_before;
+    longint      previous;
+    longint      anchor;
+    longint      injected;
+    logic [15:0] seq;
+    apb_read(member_reg(0, M_DROPS), late_before);
+    apb_write(bundle_reg(0, B_WAIT_LIMIT), 32'(wait_limit));
+    bundle_restart(0);
+    send_fragment(K_GOOD, 0, 0, s, ST_SENT);
+    send_fragment(K_GOOD, 1, 0, s + 16'd16, ST_SENT);
+    send_fragment(K_GOOD, 1, 0, s + 16'd64, ST_SENT);
+    fe_state[0][12'((s + 16'd32) >> 4)] = ST_DROPPED;
+    fe_state[0][12'((s + 16'd48) >> 4)] = ST_DROPPED;
+    lost = rx_lost[0];
+    prx_drain();
+    wait_shown(0, s + 16'd31, startup_cycles(0) + 400, shown);
+    check(shown && rx_lost[0] == lost && rx_next[0] == s + 16'd32,
+          $sformatf("bundle 0 did not play 0x%04h and 0x%04h in full, next word due 0x%04h (Receive, Start-up)", s, s + 16'd16, rx_next[0]));
+    previous = rx_last_cycle[0];
+    widest = 0;
+    injected = 0;
+
+    // the copy, while every word from s + 32 to s + 64 is timed
+    fork
+      begin
+        wait_shown(0, s + 16'd44, 40 * (wait_limit + STALE_PACE_MARGIN), shown);
+        anchor = rx_last_cycle[0];
+        cycles(offset);
+        inject_packet(K_GOOD, 0, 0, s + 16'd32, 17, 1);
+        injected = cycle;
+      end
+      for (int k = 32; k <= 64; k++) begin
+        seq = s + 16'(k);
+        words = rx_words[0];
+        while (rx_words[0] == words && cycle < previous + 4 * (wait_limit + STALE_PACE_MARGIN))
+          @(posedge clk);
+        if (rx_words[0] == words) begin
+          fail($sformatf("bundle 0 showed no word for %0d cycles after 0x%04h with WAIT_LIMIT %0d, copy of 0x%04h injected %0d cycles after 0x%04h was shown (Receive, Playing)",
+                         cycle - previous, seq - 16'd1, wait_limit, s + 16'd32, offset, s + 16'd44));
+          break;
+        end
+        spacing = int'(rx_last_cycle[0] - previous);
+        previous = rx_last_cycle[0];
+        if (spacing > widest)
+          widest = spacing;
+        check(spacing <= wait_limit + STALE_PACE_MARGIN,
+              $sformatf("bundle 0 showed 0x%04h %0d cycles after the word before, with WAIT_LIMIT %0d, bound %0d, and a copy of 0x%04h injected %0d cycles after 0x%04h was shown (Receive, Playing)",
+                        seq, spacing, wait_limit, wait_limit + STALE_PACE_MARGIN, s + 16'd32, offset, s + 16'd44));
+        if (k < 64)
+          check(rx_lost[0] == lost + k - 31, $sformatf("bundle 0 did not show 0x%04h as a lost word, which no member holds (Receive, Playing)", seq));
+        else
+          check(played[0][seq] && rx_next[0] == seq + 16'd1,
+                $sformatf("bundle 0 did not play 0x%04h from member 1 after its lost words, next word due 0x%04h (Receive, Playing)", seq, rx_next[0]));
+      end
+    join
+    wait_shown(0, s + 16'd79, 200, shown);
+    check(shown && words_played(0, s + 16'd64) == 16,
+          $sformatf("bundle 0 played %0d words of 0x%04h, next word due 0x%04h (Receive, Playing)", words_played(0, s + 16'd64), s + 16'd64, rx_next[0]));
+
+    // a late copy is neither committed nor stored
+    cycles(20);
+    apb_read(member_reg(0, M_DROPS), drops);
+    stored = drops[7:0] == late_before[7:0];
+    if (!stored)
+      exp_commits[0]--;
+    $display("NOTE wait_after_stale WAIT_LIMIT %0d: copy of 0x%04h injected %0d cycles after 0x%04h was shown, %s, widest spacing %0d cycles",
+             wait_limit, s + 16'd32, injected - anchor, s + 16'd44, stored ? "stored" : "late", widest);
+
+    // the words after s + 79 are lost one by one until the bundle is disabled
+    rx_loss_allowed[0] = 1;
+    apb_write(bundle_reg(0, B_CTRL), 32'd0);
+    cycles(20);
+    rx_loss_allowed[0] = 0;
+  endtask
+
+  task automatic test_wait_after_stale();
+    logic [15:0] s;
+    int          limits [3];
+    int          ahead [6];
+    int          late;
+    bit          stored;
+    int          stored_cases;
+    bench_start(60000);
+    setup_member(0, 0, 1, 0);
+    setup_member(1, 0, 1, 0);
+    setup_bundle(0, 100, 0, 0, 0);
+    after_write_settle();
+    s = 16'(random32()) & 16'hFFF0;
+    limits = '{8, 16, 24};
+    ahead = '{16, 12, 8, 6, 4, 2};
+    late = 0;
+    for (int w = 0; w < 3; w++) begin
+      part_start($sformatf("wait_after_stale WAIT_LIMIT %0d", limits[w]));
+      stored_cases = 0;
+      for (int k = 0; k < 6; k++) begin
+        stale_wait_case(limits[w], 3 * (limits[w] + 2) - 4 - ahead[k], s + 16'(256 * (6 * w + k)), stored);
+        stored_cases += int'(stored);
+        late += int'(!stored);
+      end
+      check(stored_cases > 0, $sformatf("bench: no copy of the awaited fragment was stored with WAIT_LIMIT %0d", limits[w]));
+      part_end();
+    end
+    check_play_counters(0);
+    check_member_counters(0, late);
+    check_member_counters(1);
+    bench_finish();
+  endtask

@@ -1959,6 +1959,82 @@
     bench_finish();
   endtask
 
+  // APB WRITE CUT BY A CORE RESET PULSE
+  // Short core reset pulses from 1 ns after the setup edge of a write of PATTERN of bundle 1 to
+  // just after the next pclk edge. The flag rises at the first pclk edge after the fall, before
+  // the write can complete, so each write must end with apb_pslverr and leave no trace once the
+  // flag has been lowered again. A trial takes whole pclk periods, which are not whole clk
+  // periods, so the phase of clk at the setup edge moves from one trial to the next.
+  task automatic pulse_write_trial(input int trial, input real fall_after, input real width);
+    logic [31:0] rdata;
+    logic [31:0] written;
+    bit          error;
+    int          taken;
+    int          rises;
+    real         flag_edge;
+    real         ready_edge;
+    written = 32'hC0DE_0000 + 32'(trial);
+    rises = apb_ready_rises;
+    fork
+      apb_raw(1'b1, bundle_reg(1, B_PATTERN), written, rdata, error, taken, 14);
+      begin
+        @(posedge pclk);
+        #(fall_after);
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+      end
+    join
+    check(apb_ready_rises == rises + 1, $sformatf("trial %0d: %0d rises of apb_pready for one access (APB)", trial, apb_ready_rises - rises));
+    check(same_time(core_reset_fall_time - apb_setup_time, fall_after),
+          $sformatf("bench: trial %0d: rst_n fell %0.1f ns after the setup edge, not %0.1f ns", trial, core_reset_fall_time - apb_setup_time, fall_after));
+
+    // A fall up to 1 ns before an edge may be taken one edge later.
+    flag_edge = 40.0 * $ceil(fall_after / 40.0);
+    ready_edge = apb_ready_rise_time - apb_setup_time;
+    check(error === 1'b1,
+          $sformatf("trial %0d: write whose setup edge came %0.1f ns before a %0.1f ns core reset pulse completed without apb_pslverr; the flag rose before it could complete (Clocks and resets, core reset)",
+                    trial, fall_after, width));
+    check(same_time(ready_edge, flag_edge + 40.0) || (flag_edge - fall_after <= 1.0 && same_time(ready_edge, flag_edge + 80.0)),
+          $sformatf("trial %0d: apb_pready rose %0.1f ns after the setup edge, expected at the edge after the flag rose, %0.1f ns (Clocks and resets, core reset)",
+                    trial, ready_edge, flag_edge + 40.0));
+
+    // With apb_pslverr the write has no effect, and a write served before the reset is cleared
+    // by it, so every register reads its reset value either way.
+    repeat (4) @(posedge pclk);
+    cycles(4);
+    shadow_reset();
+    expect_read(bundle_reg(1, B_PATTERN), '1, 32'hFFFF_FFFF,
+                $sformatf("PATTERN of bundle 1 after trial %0d, a write of 0x%08h with a %0.1f ns core reset %0.1f ns after its setup edge (Clocks and resets, core reset: no effect)",
+                          trial, written, width, fall_after));
+    expect_read(bundle_reg(1, B_MAX_LEAD), '1, 32'd0, $sformatf("MAX_LEAD of bundle 1 after trial %0d", trial));
+    expect_read(bundle_reg(1, B_LATE_LIMIT), '1, 32'd0, $sformatf("LATE_LIMIT of bundle 1 after trial %0d", trial));
+    expect_read(bundle_reg(0, B_PATTERN), '1, 32'hFFFF_FFFF, $sformatf("PATTERN of bundle 0 after trial %0d", trial));
+    expect_read(bundle_reg(2, B_PATTERN), '1, 32'hFFFF_FFFF, $sformatf("PATTERN of bundle 2 after trial %0d", trial));
+
+    // a write long after the flag fell takes effect
+    apb_write(bundle_reg(1, B_PATTERN), 32'h0B0E_0000 + 32'(trial));
+    expect_read(bundle_reg(1, B_PATTERN), '1, 32'h0B0E_0000 + 32'(trial), $sformatf("PATTERN of bundle 1 written after trial %0d", trial));
+  endtask
+
+  task automatic test_apb_pulse_write();
+    real falls [9];
+    real widths [15];
+    int  trial;
+    bench_start(40000);
+    falls = '{1.0, 2.0, 3.0, 4.0, 20.0, 38.5, 39.5, 40.5, 42.0};
+    widths = '{0.5, 1.5, 3.0, 5.0, 7.0, 9.0, 11.0, 12.5, 14.0, 14.9, 17.0, 20.0, 25.0, 30.0, 35.0};
+    trial = 0;
+    for (int f = 0; f < 9; f++)
+      for (int w = 0; w < 15; w++)
+        if (f < 4 || w % 7 == 0) begin
+          pulse_write_trial(trial, falls[f], widths[w]);
+          trial++;
+        end
+    $display("NOTE apb_pulse_write: %0d writes cut by a core reset pulse", trial);
+    bench_finish();
+  endtask
+
   `include "pwb_tb_ring_tests.svh"
 
   `include "pwb_tb_realign_tests.svh"
@@ -1997,11 +2073,13 @@
       "offer_wake":          test_offer_wake();
       "resync_floor":        test_resync_floor();
       "wait_after_take":     test_wait_after_take();
+      "wait_after_stale":    test_wait_after_stale();
       "late":                test_late();
       "core_reset":          test_core_reset();
       "apb_reset":           test_apb_reset();
       "apb_core_reset":      test_apb_core_reset();
       "apb_core_reset_edge": test_apb_core_reset_edge();
+      "apb_pulse_write":     test_apb_pulse_write();
       "reorder":             test_reorder();
       "ring_slots":          test_ring_slots();
       "ring_reset":          test_ring_reset();
