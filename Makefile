@@ -276,10 +276,13 @@ route: $(RUN_DIR)/route.done
 # pass comes first in the base and feeds the reset tree's far leaves from new
 # chains (flow/reset_branch.tcl). The driver repair lists nets at 0.85 ns:
 # sign-off read a bank's pin of the base built at 4a3a136 at 1.012 ns where
-# the flow read 0.867 ns, at the end of a 700 um wire.
+# the flow read 0.867 ns, at the end of a 700 um wire. A drivers pass comes
+# last, as in the drop: a setup pass sized a limit buffer on a hasher key input
+# down to buf_1, and sign-off read its net at 1.041 ns (the base built with the
+# wait's and the bridge's repairs).
 ECO_SLEW_LISTING ?= 0.85
 ECO_REPEATERS ?= 1
-ECO_PASSES ?= capture:branch:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05
+ECO_PASSES ?= capture:branch:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05 func:drivers:0
 
 # A setup pass is kept only if the functional and capture modes together did
 # not fall further short of the passes' 0.35 ns target: the changed nets'

@@ -293,8 +293,10 @@ Playing
     ``WAIT_LIMIT`` has been reached. It is played as the bundle's ``PATTERN`` with ``tdm_out_lost``
     high, and the expected number advances. With a non-zero ``WAIT_LIMIT``, while a bundle waits for
     a word that no member holds, its words leave at most ``WAIT_LIMIT`` + 10 cycles apart as long as
-    its ``tdm_out_ready`` bit stays high and no member discards a stale fragment while it stores
-    another one (see the last rule below).
+    its ``tdm_out_ready`` bit stays high and no member of the bundle discards a stale fragment. A
+    stale fragment costs the bundle the pick that its offer takes and the pick that discards it, one
+    scheduler turn each, and a member that stores another fragment beside it holds the loss back
+    until its next offer (see the last rule below).
   * With no match, when at least one active member holds a current fragment and every current
     fragment starts more than a non-zero ``MAX_LEAD`` words after the expected number, the bundle
     re-synchronizes. It returns to start-up without a flush and keeps its expected number, from
@@ -309,9 +311,9 @@ Playing
     takes one scheduler turn from the bundles that play. The wait counts cycles from the stall and
     ends whenever the expected number advances. A pick that discards a stale fragment neither stalls
     the bundle nor starts the wait.
-  * The wait declares no word lost in a pick that discards a stale fragment of a member that stores
-    another fragment, nor while an active member that stores another fragment, and whose current
-    fragment was just taken or discarded, waits for its next offer, which takes at most 11 cycles.
+  * The wait declares no word lost in a pick that discards a stale fragment, nor while an active
+    member that stores another fragment, and whose current fragment was just taken or discarded,
+    waits for its next offer, which takes at most 11 cycles.
     A member that stores no other fragment cannot hold the awaited word and holds no loss back. A
     word whose fragment an active member holds is therefore never declared lost by ``WAIT_LIMIT``.
     An offer can bring a loss by ``WAIT_LIMIT`` forward by one cycle.

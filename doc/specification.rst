@@ -344,8 +344,8 @@ heads as registered at the start of the cycle:
    non-zero ``MAX_LEAD`` words after E, the bundle returns to start-up without a flush.
 #. With no match and no re-synchronization, E is declared lost when at least one active member
    exists and every active member holds a later head, or when the wait counter has reached a
-   non-zero ``WAIT_LIMIT`` while step 1 discarded no head that was not alone and no active member
-   is settling. A head is alone when it was taken, into an empty head or in place of a consumed
+   non-zero ``WAIT_LIMIT`` while step 1 discarded no head and no active member is settling. A
+   head is alone when it was taken, into an empty head or in place of a consumed
    one, from an offer beside which the tracker stored no other slot that the pick does not hold
    (``offer_alone``), and until the pick's copy shows another offer or a fresh sweep with a slot
    stored. A member is settling while its head is empty and either a take lies in the last three
@@ -939,9 +939,10 @@ high:
      - 4
 
 A failed member holds nothing and has no offer coming, so it never settles and holds no loss
-off, and neither does a member that discards a stale fragment and stores no other. A member that
-discards a stale fragment while it stores another one holds one loss off until its next offer, up
-to 11 cycles more.
+off, and neither does a member that discards a stale fragment and stores no other. A stale
+fragment still costs the bundle the pick that its offer takes and the pick that discards it, in
+which no word is declared lost, one scheduler turn each, and a member that discards one while it
+stores another fragment holds one loss off until its next offer, up to 11 cycles more.
 
 So a protected bundle needs ``WAIT_LIMIT`` from 1 to V - 10, which is 200 cycles at 512k words a
 second (V = 210) and 60 cycles at 24 members of 64k words a second each (V = 70). The bound in

@@ -258,7 +258,6 @@ module pwb_pick
   end
 
   logic pick_wait_loss;
-  logic any_stale_kept;
 
   assign any_hit = |hit;
   assign any_stale = |stale;
@@ -266,15 +265,12 @@ module pwb_pick
   assign all_far = &(~holding | far);
 
   // A member whose head is stale or still loading may hold the word, so the
-  // wait declares no loss until every head has settled, nor in a pick that
-  // discards a stale head beside which the member stores another fragment.
-  // The settling and alone parts come from registers, which keeps them off
-  // the loop.
+  // wait declares no loss until every head has settled. The settling part
+  // comes from registers alone, which keeps it off the loop.
   assign pick_wait_loss = pick_wait_expired && !bundle_settling[schedule_bundle];
-  assign any_stale_kept = |(stale & ~alone);
   assign resync = pick_lead_rule && !any_hit && |holding && all_far;
   assign loss = pick_enable && !any_hit && !resync
-                && ((|in_pick && all_later) || (pick_wait_loss && !any_stale_kept));
+                && ((|in_pick && all_later) || (pick_wait_loss && !any_stale));
   assign advance = any_hit || loss;
   assign stall_case = pick_enable && !advance && !resync;
   assign stall_set = stall_case && !any_stale;
