@@ -1,6 +1,7 @@
 # The router's verdict after the last global route in a log: how many gcell
-# edges carry more wires than free tracks. A log with no verdict after its
-# last route fails.
+# edges carry more wires than free tracks, or "congested" where the route
+# ended with overflow and the router gave no count. A log with no verdict
+# after its last route fails.
 /^global_route / {
   verdict = ""
 }
@@ -23,6 +24,12 @@
 
 /GRT-9012\]/ && match($0, /and [0-9]+ gcell edges short of free tracks/) {
   verdict = substr($0, RSTART + 4, RLENGTH - 4) + 0
+}
+
+# A route that ends with overflow and no count, after the router's advice on
+# the layer adjustment, is still a verdict of congestion: the count stays open.
+/GRT-0115\]/ && verdict == "" {
+  verdict = "congested"
 }
 
 END {
