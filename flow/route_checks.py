@@ -49,6 +49,9 @@ counted = short_edges.read_text().split() if short_edges.exists() else []
 if "groute" in reached and len(counted) == 1 and counted[0].isdigit():
     edges = int(counted[0])
     record("route_checks.short_edges", edges, edges > 0, "gcell edges over their free tracks after the global-route stage")
+elif "groute" in reached and counted == ["congested"]:
+    record("route_checks.short_edges", "congested", True,
+           "the global-route stage ended with overflow, and the router gave no count of short gcell edges")
 else:
     record("route_checks.short_edges", None, True, "no count of the global-route stage")
 
