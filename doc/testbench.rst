@@ -103,7 +103,7 @@ The tests take 2,000 to 20,000 core cycles each, except the register sweep at ab
 share runs so that the list stays at twelve. The four APB reset tests share one run,
 ``ring_reset`` follows ``core_reset`` and ``ring_slots`` follows ``reorder``. ``resync_floor``
 follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_bundle``, and
-``wait_after_take`` and ``wait_after_stale`` follow ``late``.
+``wait_after_take``, ``wait_after_stale`` and ``wait_after_take_slots`` follow ``late``.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,12 @@ follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_
        16 and 24, every word up to member 1's fragment must be lost within ``WAIT_LIMIT`` + 10
        cycles of the word before, as *Playing* states, and member 1's fragment must then play in
        full.
+     -
+   * - ``wait_after_take_slots``
+     - The stale discard of ``wait_after_take`` with ``WAIT_LIMIT`` 1, for member 0 in bundle 0
+       and member 4 in bundle 1, with the next fragment placed in each of the 16 ring slots in turn
+       by earlier fragments stored ahead of it (``MEMBER_STATUS`` confirms the count). The next
+       fragment must play in full every time.
      -
    * - ``core_reset``
      - Core reset in full traffic: ports quiet during reset, the held transfers on ``prx``,

@@ -424,6 +424,94 @@
     bench_finish();
   endtask
 
+  // WAIT AFTER A TAKE IN EVERY RING SLOT
+  // The stale discard of wait_after_take, with s + 16 placed in ring slot k of member m. After a
+  // restart the ring is empty and its write slot is 0. The k fragments before s are stored
+  // together while the framer holds the bundle, so they fill slots 0 to k - 1 and s + 16 then
+  // takes slot k. For k of 14 and 15 the ring has no room for s and its duplicate, so the framer
+  // lets the first two fragments play and holds the bundle again before they are sent. WAIT_LIMIT
+  // is 1 because with 2 a slot left out of the alone offer can go unseen.
+  task automatic wait_slot_case(input int b, input int m, input int k, input int wait_limit, input logic [15:0] s);
+    bit          shown;
+    int          lost;
+    int          stored;
+    logic [15:0] first;
+    logic [31:0] status;
+    apb_write(bundle_reg(b, B_WAIT_LIMIT), 32'(wait_limit));
+    out_ready_mode[b] = 1;
+    bundle_restart(b);
+    startup_checked[b] = 1;   // the framer holds the bundle past PLAYOUT_DELAY
+    lost = rx_lost[b];
+    first = s - 16'(16 * k);
+
+    // slots 0 to k - 1, then s + 16 in slot k
+    for (int j = 0; j < k; j++)
+      send_fragment(K_GOOD, m, b, first + 16'(16 * j), ST_SENT);
+    send_fragment(K_GOOD, m, b, s + 16'd16, ST_SENT);
+    fe_state[b][12'((s + 16'd32) >> 4)] = ST_DROPPED;
+    stored = k + 1;
+    if (k < 14) begin
+      send_fragment(K_GOOD, m, b, s, ST_SENT);
+      inject_packet(K_GOOD, m, b, s, 17, 1);
+      stored += 2;
+    end
+    prx_drain();
+    while (cycle < first_arrival[b] + longint'(cfg_playout[b]) + 60)
+      @(posedge clk);
+    apb_read(member_reg(m, M_STATUS), status);
+    check(int'(status[4:0]) == stored,
+          $sformatf("member %0d holds %0d slots with the framer holding bundle %0d, not %0d, so 0x%04h is not in slot %0d (Receive)",
+                    m, status[4:0], b, stored, s + 16'd16, k));
+
+    // room for s and its duplicate
+    if (k >= 14) begin
+      out_ready_mode[b] = 0;
+      wait_shown(b, first + 16'd31, 200, shown);
+      out_ready_mode[b] = 1;
+      check(shown, $sformatf("bundle %0d did not play 0x%04h, next word due 0x%04h (Receive, Playing)", b, first + 16'd16, rx_next[b]));
+      send_fragment(K_GOOD, m, b, s, ST_SENT);
+      inject_packet(K_GOOD, m, b, s, 17, 1);
+      prx_drain();
+      cycles(20);
+    end
+
+    out_ready_mode[b] = 0;
+    wait_shown(b, s + 16'd31, 300 + 20 * k, shown);
+    check(shown, $sformatf("bundle %0d did not reach 0x%04h with 0x%04h in slot %0d of member %0d and WAIT_LIMIT %0d, next word due 0x%04h (Receive, Playing)",
+                           b, s + 16'd31, s + 16'd16, k, m, wait_limit, rx_next[b]));
+    check(words_played(b, s) == 16 && words_played(b, s + 16'd16) == 16 && rx_lost[b] == lost,
+          $sformatf("bundle %0d with WAIT_LIMIT %0d played %0d words of 0x%04h and %0d of 0x%04h in slot %0d of member %0d and lost %0d, after its duplicate of 0x%04h was discarded as stale (Receive, Playing)",
+                    b, wait_limit, words_played(b, s), s, words_played(b, s + 16'd16), s + 16'd16, k, m, rx_lost[b] - lost, s));
+
+    // the words after s + 31 are lost one by one until the bundle is disabled
+    rx_loss_allowed[b] = 1;
+    apb_write(bundle_reg(b, B_CTRL), 32'd0);
+    cycles(20);
+    rx_loss_allowed[b] = 0;
+  endtask
+
+  task automatic test_wait_after_take_slots();
+    logic [15:0] s;
+    int          slot_members [2];
+    bench_start(40000);
+    setup_member(0, 0, 1, 0);
+    setup_member(4, 1, 1, 0);
+    setup_bundle(0, 100, 0, 0, 0);
+    setup_bundle(1, 100, 0, 0, 0);
+    after_write_settle();
+    s = 16'(random32()) & 16'hFFF0;
+    slot_members = '{0, 4};
+    for (int b = 0; b < 2; b++) begin
+      part_start($sformatf("wait_after_take_slots member %0d", slot_members[b]));
+      for (int k = 0; k < 16; k++)
+        wait_slot_case(b, slot_members[b], k, 1, s + 16'(512 * (16 * b + k)));
+      part_end();
+    end
+    check_play_counters(0);
+    check_play_counters(1);
+    bench_finish();
+  endtask
+
   // WAIT AFTER A STALE DISCARD
   // Member 0 of bundle 0 carries s and member 1 carries s + 16 and s + 64, so the bundle loses
   // s + 32 to s + 63 by WAIT_LIMIT. A copy of s + 32 comes on member 0 offset cycles after s + 44
