@@ -313,10 +313,10 @@ Playing
     the bundle nor starts the wait.
   * The wait declares no word lost in a pick that discards a stale fragment, nor while an active
     member that stores another fragment, and whose current fragment was just taken or discarded,
-    waits for its next offer, which takes at most 11 cycles.
-    A member that stores no other fragment cannot hold the awaited word and holds no loss back. A
-    word whose fragment an active member holds is therefore never declared lost by ``WAIT_LIMIT``.
-    An offer can bring a loss by ``WAIT_LIMIT`` forward by one cycle.
+    waits for its next offer, which takes at most 11 cycles. A member that stores no other
+    fragment cannot hold the awaited word and holds no loss back. A word whose fragment an active
+    member holds is therefore never declared lost by ``WAIT_LIMIT``. An offer can bring a loss by
+    ``WAIT_LIMIT`` forward by one cycle.
 
 An active member is one whose ``enable`` and ``rx_active`` are set, whose bundle is this one, and
 that is not being flushed.

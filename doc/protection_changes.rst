@@ -83,29 +83,29 @@ Base: release 1.1's run r86 (layout built at 6ed2afd) and release 1.2's run r113
 bbaebef), whole sign-off runs. Protection revision: run r100, layout built at c3a9964 (r99 with the
 routed port-buffer step), whole sign-off; release 1.2's release run r112 gave the same figures.
 Release 1.3's drop, metal revision 0 with its spares counted: run r140, layout built at c436732.
-The drop with the realigner repairs: run r166, layout built at 1bce1be.
+The drop with the realigner repairs and their mends: run r207, layout built at 7f58e9e.
 Slacks are at the slow corner for setup and the fast corner for hold. IR drop and power rest on the
 SRAM's typical-only view and are estimates.
 
 =========================================  ============  ============  ============  ============  ============
 figure                                     base 1.1      base 1.2      drop (r100)   drop 1.3      drop, repairs
-                                           (r86)         (r113)                      (r140)        (r166)
+                                           (r86)         (r113)                      (r140)        (r207)
 =========================================  ============  ============  ============  ============  ============
-setup, functional (ns)                     +0.169        +0.317        +0.405        +0.166        +0.167
-setup, shift and capture (ns)              +0.158        +0.189        +0.354        +0.567        +0.205
-hold, fast corner (ns)                     +0.137        +0.129        +0.108        +0.089        +0.063
-synthesized cells                          67,838        65,757        72,020        71,755        72,613
-registers                                  13,765        13,765        15,194        15,194        15,276
-placed cells                               84,762        83,094        91,532        92,965        91,897
-cell area (um2)                            847,922       833,059       921,530       923,658       924,942
-utilization of the free area (placed)      53.5%         53.2%         58.2%         58.4%         58.9%
-clock latency, slow corner (ns)            3.70          3.27          3.40          3.90          3.73
-port-register skew (ns)                    0.138         0.199         0.155         0.203         0.262
-wire length (mm)                           4,719         4,943         5,237         5,236         5,388
+setup, functional (ns)                     +0.169        +0.317        +0.405        +0.166        +0.202
+setup, shift and capture (ns)              +0.158        +0.189        +0.354        +0.567        +0.360
+hold, fast corner (ns)                     +0.137        +0.129        +0.108        +0.089        +0.099
+synthesized cells                          67,838        65,757        72,020        71,755        74,016
+registers                                  13,765        13,765        15,194        15,194        15,454
+placed cells                               84,762        83,094        91,532        92,965        94,711
+cell area (um2)                            847,922       833,059       921,530       923,658       948,171
+utilization of the free area (placed)      53.5%         53.2%         58.2%         58.4%         59.2%
+clock latency, slow corner (ns)            3.70          3.27          3.40          3.90          3.43
+port-register skew (ns)                    0.138         0.199         0.155         0.203         0.202
+wire length (mm)                           4,719         4,943         5,237         5,236         5,461
 static IR drop (estimate)                  2.50%         2.49%         2.52%         2.51%         2.51%
-power on the workload (mW, estimate)       292           293           300           300           301
+power on the workload (mW, estimate)       292           293           300           300           300
 DRC violations                             0             0             0             0             0
-mutants, all and control (all benches)     90.0%, 95.0%  93.3%, 95.0%  86.7%, 95.0%  90.0%, 95.0%  (open)
+mutants, all and control (all benches)     90.0%, 95.0%  93.3%, 95.0%  86.7%, 95.0%  90.0%, 95.0%  90.0%, 95.0%
 =========================================  ============  ============  ============  ============  ============
 
 The functional slack includes the pick loop with the removal mask. Release 1.1's drop had more
@@ -118,8 +118,10 @@ spares and metal revision cells moved the placement, its clock-tree repair aimed
 zero to make up the 1.06 ns that routing took, and its functional ECO passes are dropped because
 they took the test modes' reset paths below zero (run record r130).
 
-The last column is the layout of r166, whose extra bench run ``prot_far_reset`` failed, so it has
-no mutant figure. With the half-space repair the run passes, and the function checks count 27 of
-30 and 19 of 20 mutants (r178). The drop laid out again with it at be08822 reads +0.112 ns
-functional and +0.163 ns shift and capture setup, and +0.108 ns hold (r192); that whole run was
-stopped before its physical checks after slack, so the column is not replaced.
+The last column is the drop laid out with the realigner repairs, the half-space repair and the
+mends of the wait's pace and the bridge's refused write (r207). Its whole run passed every check
+but goals and record: sign-off measured 61.02% of the free area on the final layout, against the
+goal of at most 60%, where the drop last recorded (924,942 um2) measured 59.52%; the figure in
+the table is that of the placed design, 59.2%. The record check compares a run without ``--record`` with the recorded figures of the last
+signed-off drop, and cell area, utilization and excepted endpoints moved beyond its tolerance.
+

@@ -345,8 +345,8 @@ heads as registered at the start of the cycle:
 #. With no match and no re-synchronization, E is declared lost when at least one active member
    exists and every active member holds a later head, or when the wait counter has reached a
    non-zero ``WAIT_LIMIT`` while step 1 discarded no head and no active member is settling. A
-   head is alone when it was taken, into an empty head or in place of a consumed
-   one, from an offer beside which the tracker stored no other slot that the pick does not hold
+   head is alone when it was taken, into an empty head or in place of a consumed one, from an
+   offer beside which the tracker stored no other slot that the pick does not hold
    (``offer_alone``), and until the pick's copy shows another offer or a fresh sweep with a slot
    stored. A member is settling while its head is empty and either a take lies in the last three
    cycles and the head taken was not alone, or, after those three cycles, its offer copy is valid

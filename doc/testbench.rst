@@ -310,9 +310,9 @@ follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_
        and the held word must be taken at the second or third edge.
      - SR-5
 
-The twelve runs of ``design.json`` take 234,327 cycles together, of which the five newest tests
-(``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take`` and
-``apb_core_reset_edge``) take 20,974.
+The twelve runs of ``design.json`` take 292,099 cycles together, of which the eight newest tests
+(``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take``, ``wait_after_stale``,
+``wait_after_take_slots``, ``apb_core_reset_edge`` and ``apb_pulse_write``) take about 79,000.
 
 .. list-table::
    :header-rows: 1
@@ -323,43 +323,43 @@ The twelve runs of ``design.json`` take 234,327 cycles together, of which the fi
      - seconds
    * - ``+test=workload +seed=1``
      - 11,440
-     - 0.7
+     - 0.5
    * - ``+test=registers +seed=2``
      - 67,806
-     - 2.6
+     - 2.3
    * - ``+test=hasher +seed=3``
      - 5,387
-     - 0.4
+     - 0.3
    * - ``+test=delay +seed=4``
      - 13,961
-     - 0.8
+     - 0.7
    * - ``+test=packets +seed=5``
      - 9,711
-     - 0.6
+     - 0.5
    * - ``+test=bundle_change +seed=6``
      - 13,932
-     - 0.9
+     - 0.8
    * - ``+test=stall_resync,resync_floor +seed=7``
      - 12,017
-     - 0.6
+     - 0.5
    * - ``+test=stalled_bundle,offer_wake,schedule_skip +seed=8``
      - 16,821
-     - 1.0
-   * - ``+test=late,wait_after_take +seed=9``
-     - 20,352
-     - 0.9
+     - 0.6
+   * - ``+test=late,wait_after_take,wait_after_stale,wait_after_take_slots +seed=9``
+     - 59,535
+     - 2.4
    * - ``+test=core_reset,ring_reset +seed=10``
      - 28,278
-     - 1.7
-   * - ``+test=apb_reset,apb_core_reset,apb_core_reset_edge +seed=11``
-     - 13,483
-     - 0.8
+     - 1.9
+   * - ``+test=apb_reset,apb_core_reset,apb_core_reset_edge,apb_pulse_write +seed=11``
+     - 32,072
+     - 1.1
    * - ``+test=reorder,ring_slots +seed=12``
      - 21,139
-     - 0.9
+     - 0.8
 
-The figures come from the base's function checks of run r171, where the twelve runs took 11.8 s
-together, within the bench's 40-second guideline.
+The figures come from the base's whole run r206, where the twelve runs took 12.4 s together,
+within the bench's 40-second guideline.
 
 Running it
 ----------
@@ -758,71 +758,70 @@ both revisions share two runs. A new test joins the run of its group as one more
      - seconds, metal revision 1
    * - ``+test=workload +seed=1``
      - 11,440
-     - 1.6
+     - 1.1
      - 11,440
-     - 1.2
+     - 1.1
    * - ``+test=registers,prot_registers +seed=2``
      - 82,950
-     - 7.4
+     - 7.5
      - 82,950
-     - 7.9
+     - 7.1
    * - ``+test=hasher,ring_rewind +seed=3``
      - 6,958
-     - 0.7
+     - 0.8
      - 6,958
-     - 1.1
+     - 0.8
    * - ``+test=delay +seed=4``
      - 13,961
-     - 1.3
+     - 1.7
      - 13,961
-     - 1.6
+     - 1.5
    * - ``+test=packets +seed=5``
      - 9,711
-     - 1.4
+     - 1.1
      - 9,711
      - 1.3
    * - ``+test=bundle_change +seed=6``
      - 13,932
-     - 1.4
+     - 1.9
      - 13,932
-     - 1.5
+     - 1.3
    * - ``+test=stall_resync,stalled_bundle,offer_wake,resync_floor,schedule_skip +seed=7``
-     - 28,818
-     - 3.4
-     - 26,937
-     - 3.6
-   * - ``+test=late,reorder,ring_slots,wait_after_take +seed=9``
-     - 41,496
-     - 5.0
-     - 41,496
-     - 5.0
-   * - ``+test=core_reset,ring_reset,apb_reset,apb_core_reset,apb_core_reset_edge +seed=10``
-     - 41,784
-     - 4.2
-     - 41,784
-     - 4.2
+     - 28,838
+     - 2.9
+     - 28,679
+     - 2.8
+   * - ``+test=late,reorder,ring_slots,wait_after_take,wait_after_stale,wait_after_take_slots +seed=9``
+     - 80,692
+     - 8.1
+     - 80,692
+     - 7.4
+   * - ``+test=core_reset,ring_reset,apb_reset,apb_core_reset,apb_core_reset_edge,apb_pulse_write +seed=10``
+     - 60,374
+     - 6.0
+     - 60,374
+     - 5.8
    * - ``+test=prot_copy_train +seed=38``
      - 42,670
-     - 3.7
+     - 4.0
      - 42,670
-     - 5.1
+     - 3.9
    * - ``+test=prot_settings_write,prot_resync_floor +seed=39``
      - 29,763
-     - 3.4
+     - 4.1
      - 29,763
-     - 3.1
+     - 2.8
    * - ``+test=prot_resets,prot_reset_base +seed=36``
      - 55,552
-     - 6.1
+     - 5.2
      - 55,552
-     - 6.0
+     - 5.3
 
-The figures of both metal revisions come from bench runs with the testbench before the half-space
-part of ``resync_floor``, which adds 1,713 cycles to the seventh run in metal revision 0 (28,818
-cycles in r192; its seconds were not measured again, nor metal revision 1's run). Then the twelve
-runs took 39.6 s in metal revision 0, within the 40 s that sign-off asks for, and 41.4 s in metal
-revision 1, above it. The seventh run is shorter in metal revision 1 mainly because the writes of
-``offer_wake`` end its stalls there (1,875 cycles against 2,038).
+The figures come from the whole runs r207 (metal revision 0) and r208 (metal revision 1). The twelve
+runs took 44.2 s in metal revision 0 and 41.2 s in metal revision 1, above the 40 s that sign-off
+asks for; ``wait_after_stale``, ``wait_after_take_slots`` and ``apb_pulse_write`` added about
+58,000 cycles to the eighth and ninth runs. The seventh run is shorter in metal revision 1 mainly
+because the writes of ``offer_wake`` end its stalls there.
 
 The register sweep (``registers``, about 68,000 cycles) and the long protection runs
 (``prot_copy_train``, ``prot_resets`` and ``prot_reset_base``) take 48% of the cycles.

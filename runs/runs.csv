@@ -193,3 +193,16 @@ r192,2026-12-25,be08822,sign-off,0.112,,0.108,,,,,17,the drop's whole run with -
 r193,2026-12-25,be08822,sign-off,,,,,,,,17,metal revision 1's whole run: gatesim fails on a synthesis netlist left from the RTL before the half-space repair; stopped; the netlist built again
 r194,2026-12-25,be08822,sign-off,,,,,,,,17,metal revision 1's whole run again: 8 checks passed when it was stopped to leave the machine to CI
 r195,2026-12-25,ab10817,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 35 minutes; function checks of all three revisions pass (drop and metal revision 1: 27 of 30 and 19 of 20 mutants); the three final DEFs of be08822 rebuilt byte for byte
+r196,2026-12-26,uncommitted,sign-off,0.024,,,,,,,17,drop laid out with the first form of the wait and bridge repairs: sign-off's slack check +0.024 functional after a buf_8 behind an a2111oi_0 in the pick's start-up scan dropped five ECO passes; electrical fails at an input buffer's net (1.097 ns); one antenna violation on a striper net
+r197,2026-12-26,06de618,sign-off,0.279,,0.122,,,,,17,drop with logic gates sized up by the ECO's limits step and antenna buffers on any net and drivers listed from 0.85 ns: electrical and slack pass; +0.250 shift and capture
+r198,2026-12-26,ca36e67,function,,,,,,,,17,base bench with wait_after_stale and apb_pulse_write: 16 of 16; both fail on the RTL of eb980e3 (spacings up to WAIT_LIMIT + 14; 35 refused writes took effect)
+r199,2026-12-26,06de618,sign-off,0.250,,0.122,,0,943230,,17,the drop's whole run on r197's layout with a stale protection bench copy: every physical check passes; goals fail at 60.699% of the free area; bench coverage mutants and gatesim fail on the stale copy
+r200,2026-12-26,ca36e67,eco,-0.160,,,,,,,17,drop with an alone stale head let lose a word in its discard pick: the ECO's functional passes end at -0.160 on the pick loop by the flow's timer
+r201,2026-12-26,7f58e9e,probe,,,,,,,,17,pace probes of the wait after a stale discard: four bundles up to 16 cycles at WAIT_LIMIT 1 and 2 and 27 at 16; a later stored fragment 14 cycles at WAIT_LIMIT 2; no held word lost in about 4300 cases
+r202,2026-12-26,7f58e9e,sign-off,0.393,,0.096,,,,,17,base: electrical fails on a limit buffer sized down to buf_1 (1.041 ns); with a last drivers pass slack and electrical pass at +0.516 functional
+r203,2026-12-26,7f58e9e,sign-off,0.202,,0.099,,,,,17,drop: slack and electrical pass at +0.202 functional and +0.360 shift and capture
+r204,2026-12-26,7f58e9e,sign-off,0.393,,0.096,,0,878554,89284,17,the base's whole run: SIGNOFF FAIL pwb 28 passed; mutants 25 of 30 with three survivors in the tracker's offer_alone term
+r205,2026-12-26,uncommitted,eco,,,,,,,,17,drop area trials: a recover_power pass at 0.45 and 0.24 ns sizes nothing down; spend_slack sizes 2 cells down; clock-tree repair margins 0.30 and 0.45 ns end -0.55 and -3.6 functional; an area price of 0.6 or 0.3 leaves placement unchanged; base global-route trials at density 0.58 and 100 congestion rounds end congested as before
+r206,2026-12-26,35c8b12,sign-off,0.393,,0.096,,0,878554,89284,17,the base's whole run with --record: SIGNOFF PASS pwb 29 passed; +0.516 functional; mutants 28 of 30 and 19 of 20; IR 2.49%; 296.9 mW
+r207,2026-12-26,35c8b12,sign-off,0.202,,0.099,1,0,948171,94711,17,the drop's whole run: SIGNOFF FAIL pwb_prot 29 passed; goals fail at 61.018% of the free area; record fails on the figures that moved; mutants 27 of 30 and 19 of 20
+r208,2026-12-26,35c8b12,sign-off,0.202,,0.099,1,0,948171,94711,17,metal revision 1's whole run: SIGNOFF FAIL pwb_prot_m1 29 passed; goals fail at 61.018% of the free area; record fails on the figures that moved; 9 spares; mutants 27 of 30 and 19 of 20

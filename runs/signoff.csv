@@ -2,19 +2,19 @@ name,figure,value
 pwb,bench_cycles,11440
 pwb,bench_rx_words_per_cycle,1
 pwb,bench_tx_words_per_cycle,1
-pwb,cell_area_um2,867573
+pwb,cell_area_um2,878554
 pwb,core_area_um2,5.45996e+06
 pwb,die_area_um2,5.51274e+06
-pwb,excepted_endpoints,29136
+pwb,excepted_endpoints,29312
 pwb,exceptions,13
-pwb,hold_slack_ns,0.111918
+pwb,hold_slack_ns,0.095923
 pwb,max_delays_ns,9.3
 pwb,period_ns,9.3
-pwb,power_mw,296.043
-pwb,setup_slack_ns,0.171334
-pwb,synth_cells,65978
-pwb,timed_endpoints,108710
-pwb,wire_length_um,5.05493e+06
+pwb,power_mw,296.943
+pwb,setup_slack_ns,0.392962
+pwb,synth_cells,67268
+pwb,timed_endpoints,109016
+pwb,wire_length_um,5.06627e+06
 pwb_prot,bench_cycles,11440
 pwb_prot,bench_rx_words_per_cycle,1
 pwb_prot,bench_tx_words_per_cycle,1

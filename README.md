@@ -12,7 +12,7 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at be08822, signed off in r191); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at be08822, run r192)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 7f58e9e, signed off in r206); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at 7f58e9e, run r207)](doc/pwb_layout.png)
 
 Releases
 --------
@@ -22,17 +22,22 @@ stall at every offer, a re-synchronization keeps its expected number so that no 
 twice, the wait by `WAIT_LIMIT` declares no word lost that an active member holds, and the APB
 side takes the core reset at one `pclk` edge. The start-up after a re-synchronization keeps a head
 with the expected number, so that a far end restarting its numbers half the fragment space away
-loses no more than the wait's words. Each has a test in the project's testbench that fails on
-release 1.3's RTL. All three layouts were made again with them, in the frozen outline with the same
-pins, pin order, bank places and keep-out: the base and metal revision 0 built at be08822, and
-metal revision 1 on that metal revision 0 (see *Status*). Their routed ECO gained a pass that
-feeds the far leaves of the reset tree from new buffer chains, the drop's ECO runs it after its
-functional passes, an input port whose net breaks an antenna rule gets a buffer beside its loads,
-hold repair sizes no cell down, and a load at the end of a long wire gets a repeater. Every ECO
-script and patch of release 1.3 is still used by these layouts. The records are
+loses no more than the wait's words. Two more mend what two of those repairs broke: a member that
+stores no other fragment no longer holds the wait's loss back after a stale discard, and the APB
+side raises no request to the core once `rst_n` has fallen, so a write that it refuses for a short
+core reset has no effect. Each has a test in the project's testbench that fails on the RTL before
+it. All three layouts were made again with them, in the frozen outline with the same pins, pin
+order, bank places and keep-out: the base and metal revision 0 built at 7f58e9e, and metal
+revision 1 on that metal revision 0 (see *Status*). Their routed ECO feeds the far leaves of the
+reset tree from new buffer chains, sizes up a logic gate over its slew limit instead of buffering
+it, gives any net that breaks an antenna rule a buffer beside its loads, sizes no cell down in
+hold repair, ends with a pass that takes drivers over their limits up again, and, in the base,
+puts a repeater at the end of a long wire. Every ECO script and patch of release 1.3 is still used
+by these layouts. The records are
 [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst),
-[runs/r158_drop_area.rst](runs/r158_drop_area.rst) and
-[runs/r177_half_space_relayout.rst](runs/r177_half_space_relayout.rst).
+[runs/r158_drop_area.rst](runs/r158_drop_area.rst),
+[runs/r177_half_space_relayout.rst](runs/r177_half_space_relayout.rst) and
+[runs/r196_wait_pace_bridge_relayout.rst](runs/r196_wait_pace_bridge_relayout.rst).
 
 Release 1.3 (tag `v1.3`) lays the protection revision out again
 as the tapeout database of its base layers, metal revision 0, with 56 groups of spare cells and a
@@ -85,88 +90,88 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r191; layout at be08822) | protection revision, metal revision 0 (r192; layout at be08822) | metal revision 1 (r194; on that metal revision 0) |
+| target | specification | base revision (r206; layout at 7f58e9e) | protection revision, metal revision 0 (r207; layout at 7f58e9e) | metal revision 1 (r208; on that metal revision 0) |
 |---|---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.474 ns functional, +0.171 ns shift and capture | +0.112 ns functional (the drop's +0.30 ns target is missed), +0.163 ns shift and capture | not measured (r194 stopped) |
-| hold | 50 ps uncertainty, every mode and corner | +0.112 ns (fast corner, test modes), +0.130 ns functional | +0.108 ns (fast corner, test modes), +0.126 ns functional | not measured (r194 stopped) |
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.516 ns functional, +0.393 ns shift and capture | +0.202 ns functional (at least the +0.166 ns of release 1.3; the drop's +0.30 ns target is missed), +0.360 ns shift and capture | +0.202 ns functional, +0.360 ns shift and capture |
+| hold | 50 ps uncertainty, every mode and corner | +0.096 ns (fast corner, test modes), +0.138 ns functional | +0.099 ns (fast corner, every mode) | +0.099 ns (fast corner, every mode) |
 | APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | crossings check passes |
 | scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains; shift simulation passes (CI) | shift simulation on the final netlist passes (CI) |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.236 ns on `clk` | met (slack check); skew not reached (r192 stopped) | not measured (r194 stopped) |
-| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 (bench `workload`) | not measured (r194 stopped) |
-| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 65,978 synthesized cells, 86,544 placed | sign-off's size check passes; counts not recorded (r192 stopped) | sign-off's size check passes |
-| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 55.8% of the free area (867,573 um2) | goals check not reached (r192 stopped) | no cell added to metal revision 0 |
-| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, kept as placed (`check-spares`) | 10 spares used, 8.5 to 112.7 um from their logic |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | frozen check not reached (r194 stopped); 22 nets routed again with no router violation |
-| routing | no overflow before detailed routing, zero DRC | 2 gcell edges short after the global-route stage (listed); 0 router violations; DRC 0, LVS match | 1 gcell edge short after the global-route stage (listed); 0 router violations and no antenna violation by the flow's checks; routing, drc and lvs checks not reached (r192 stopped) | 0 router violations by the flow's checks; sign-off's routing, drc and lvs not reached (r194 stopped) |
-| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 115.2 ps | electrical check passes; clocks check not reached (r192 stopped) | not measured (r194 stopped) |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | not reached (r192 stopped) | not measured (r194 stopped) |
-| power | (no limit) | 296.0 mW on the workload (estimate) | not reached (r192 stopped) | not measured (r194 stopped) |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 28 of 30 and 19 of 20 | bench 16 of 16; coverage passes (lines 99.6%, branches 98.5%, own runs); mutants not reached (r192 stopped); 27 of 30 and 19 of 20 in r178 on the same RTL | not measured (r194 stopped); CI runs its function checks |
-| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv check; rtl not reached (r192 stopped); CI's `equiv-final`) | CI's `equiv-final` |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.229 ns on `clk` | met; skew 0.202 ns on `clk` | met; skew 0.202 ns on `clk` |
+| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 (bench `workload`) | 1.0 and 1.0 (bench `workload`) |
+| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 67,268 synthesized cells, 89,284 placed | 74,016 synthesized cells, 94,711 placed | 74,377 synthesized cells, 94,711 placed |
+| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 56.5% of the free area (878,554 um2) | 61.02% of the free area (948,171 um2): the goal is missed | 61.02%: no cell added to metal revision 0 |
+| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, kept as placed (`check-spares`) | 9 spares used, 18.6 to 83.4 um from their logic |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | sign-off's frozen check passes; 17 nets routed again |
+| routing | no overflow before detailed routing, zero DRC | the global-route stage ends with overflow and no count of short gcell edges (listed); 0 router violations; DRC 0, LVS match | 1 gcell edge short after the global-route stage (listed); 0 router violations; DRC 0, LVS match | the drop's short edge kept (listed); 0 router violations; DRC 0, LVS match |
+| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 116.1 ps | pass; clock pins up to 111.6 ps | pass; clock pins up to 111.6 ps |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | 2.51% (estimate) | 2.51% (estimate) |
+| power | (no limit) | 296.9 mW on the workload (estimate) | 300.3 mW on the workload (estimate) | 300.3 mW on the workload (estimate) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 28 of 30 and 19 of 20 | own runs: lines 99.6%, branches 98.5%; mutants 27 of 30 and 19 of 20 | own runs: lines 99.6%, branches 98.5%; mutants 27 of 30 and 19 of 20 |
+| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) |
 
-The base's figures are from the whole run r191 with `--record` on the layout built at be08822.
-The drop's are from its whole run r192, which the machine stopped out of memory after its first
-17 checks had passed (three whole runs had been started side by side), and metal revision 1's from
-r194, stopped after 8 checks to leave the machine to CI; the rows say where a figure was not
-reached. Paths that touch the
-SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
-[runs/runs.csv](runs/runs.csv), and each sign-off run's figures are in
-[runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
+The base's figures are from the whole run r206 with `--record` on the layout built at 7f58e9e.
+The drop's are from its whole run r207 on the layout built at 7f58e9e, which failed the goals check
+on utilization and, since it ran without `--record`, the record check on the figures that changed
+with it (cell area, utilization, excepted endpoints); metal revision 1's are from its whole run
+r208, which failed the same two checks. Paths that touch the SRAMs, power and IR drop rest on the SRAM's typical-only view and are
+estimates. Run ids refer to [runs/runs.csv](runs/runs.csv), and each recorded sign-off run's figures
+are in [runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
 
 Status
 ------
 
-The figures above come from the layouts built at be08822 (the base and metal revision 0, and
-metal revision 1 on it).
+The figures above come from the layouts built at 7f58e9e (the base and metal revision 0, and
+metal revision 1 on it), with the testbench of 35c8b12.
 
 Closed:
 
-* The base revision with the four repairs and the half-space repair is signed off:
-  `SIGNOFF PASS pwb: 29 passed` (r191, `--record`).
-* The four repairs and their tests: `offer_wake`, `resync_floor` (and `prot_resync_floor`),
-  `wait_after_take` and `apb_core_reset_edge` fail on release 1.3's RTL and pass on the repaired
-  RTL in all three revisions. The start-up after a re-synchronization keeps a head with E, so the
-  extra bench run `prot_far_reset` passes in both protection configurations (3 words lost where at
-  most 16 are allowed), and the base bench's `resync_floor` plays the same case; it fails on the
-  RTL of 4c8741b.
-* The routed ECO feeds the reset tree's far leaves from new buffer chains (r181 to r189), gives an
-  input port that breaks an antenna rule a buffer beside its loads, and, in the drop, takes the
-  drivers over their slew limits up again after the hold passes.
-* The interface, integration and specification notes state the repaired behaviour, metal revision
-  1's scheduler turns during writes, and the rules that were left to guess.
+* The base revision with the six repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r206,
+  `--record`).
+* The repairs and their tests: `offer_wake`, `resync_floor` (and `prot_resync_floor`),
+  `wait_after_take`, `apb_core_reset_edge`, `wait_after_stale` and `apb_pulse_write` fail on the
+  RTL before their repair and pass in all three revisions, and `wait_after_take_slots` holds the
+  stale-discard wait rule with the held fragment in every ring slot of two members. The extra
+  bench run `prot_far_reset` passes in both protection configurations (3 words lost where at most
+  16 are allowed).
+* The drop's functional setup slack is back above release 1.3's +0.166 ns: +0.202 ns (r207).
+* The interface, integration and specification notes state the repaired behaviour, with each
+  edge of the bridge's core-reset rules given as the one at which `apb_pready` rises.
 
 Open and listed in `signoff/pending`:
 
-* The base leaves two gcell edges short after its global-route stage and the drop one, which
-  metal revision 1 keeps; the project's route checks count them (`route_checks.short_edges`,
-  `route_checks_prot.short_edges`, `route_checks_m1.short_edges`). The router finished each with no
-  violation. Sign-off's routing and drc checks pass on the base (r191) and were not reached on the
-  drop.
+* The base's global-route stage ends with overflow, after the router's advice to lower the layer
+  adjustment, and gives no count of short gcell edges; the drop leaves one edge short, which
+  metal revision 1 keeps (`route_checks.short_edges`, `route_checks_prot.short_edges`,
+  `route_checks_m1.short_edges`). Each detailed route ends with no violation, and sign-off's
+  routing and drc checks pass on the base and the drop.
 
 Open, not listed:
 
-* The drop and metal revision 1 are not signed off on these layouts. The drop's whole run r192
-  passed lock, design, size, grid, structure, macros, antenna, placement, crossings, equiv, bench,
-  parasitics, electrical, slack, corners, frozen and coverage before it was stopped; its mutants,
-  routing, drc, lvs, gatesim, clocks, sdc, power, ir and goals checks were not reached. Metal
-  revision 1's whole run r194 passed lock, design, size, structure, grid, placement, crossings and
-  antenna before it was stopped. Its first whole run, r193, failed gatesim on a synthesis netlist
-  left from the RTL before the half-space repair, and was stopped; the netlist was then built
-  again from the current RTL. Both need a whole run with `--record`.
+* The drop and metal revision 1 are not signed off: their utilization is 61.02% of the free area
+  against the goal of at most 60% (r207: `SIGNOFF FAIL pwb_prot`, 29 passed, failed goals and
+  record). Every other check of the drop passed. Trials of area recovery in the routed ECO, of a
+  lower clock-tree repair margin and of a lower price of area for speed found no way back under
+  60% in this pass
+  ([runs/r196_wait_pace_bridge_relayout.rst](runs/r196_wait_pace_bridge_relayout.rst)).
+  Metal revision 1 has no cell of its own and the same 61.02% (r208: `SIGNOFF FAIL pwb_prot_m1`,
+  29 passed, failed goals and record).
+* The interface note's pace of lost words, `WAIT_LIMIT` + 10 cycles, holds only while no member
+  discards a stale fragment. With one bundle playing a copy behind the expected number costs at
+  most 4 cycles more than the pace of release 1.3 (`WAIT_LIMIT` + 4 against + 2), within the
+  bound; with four bundles playing, probes measured up to 16 cycles at `WAIT_LIMIT` 1 and 2, 15 at
+  4 and 27 at 16, since the copy's offer and its discard each take a pick; and a member that also
+  stores a later fragment holds the loss until its next offer (14 cycles at `WAIT_LIMIT` 2). The
+  note says so rather than state the bound without condition.
+* The drop's functional setup slack, +0.202 ns, misses its own +0.30 ns target from the design
+  review.
 * No release run (`--release`) was made of these three layouts, and `make signoff` from a clean
-  checkout was not run. CI's test command from a clean clone of ab10817 with an empty `HOME`
-  passed in about 35 minutes, with the function checks of all three revisions (the drop and metal
-  revision 1 at 27 of 30 and 19 of 20 mutants), and rebuilt the three final DEFs above byte for
-  byte (base sha256 `3ed88e21...`, drop `9bd262c7...`, metal revision 1 `3ff6ec36...`, r195);
-  only documents and run records changed after it.
-* The drop's functional setup slack is +0.112 ns (r192) against its own +0.30 ns target from the
-  design review.
+  checkout was not run.
 * A copy behind the old E that arrives during the start-up of the drop's empty return is played
   again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
   needs.
-* The protection revision's and metal revision 1's twelve bench runs grew with the half-space part
-  of `resync_floor` (1,713 cycles in metal revision 0); their times were last measured at 39.6 and 41.4 s
-  before it, around sign-off's 40 s guideline, and were not measured again.
+* The protection revision's and metal revision 1's twelve bench runs grew with `wait_after_stale`,
+  `apb_pulse_write` and `wait_after_take_slots`; their times in r207 and r208 are in
+  [doc/testbench.rst](doc/testbench.rst), against sign-off's 40 s guideline.
 * The flow's timer reads the test modes' paths from `rst_n` up to 0.39 ns above sign-off, most of
   it in the late clock arrival at the input delay's reference pin, which the flow's constraints do
   not derate; the drop's ECO aims 0.6 ns past zero there to make up for it.
@@ -217,7 +222,7 @@ to GDS, runs the project's own checks on each and then the whole `signoff run` o
 `signoff/pwb.toml`, `signoff/pwb_prot.toml` and `signoff/pwb_prot_m1.toml`, one after the other.
 It runs outside CI. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
 `SIGNOFF_FLAGS=--record` renews the recorded figures (sign-off refuses the two together). The
-flows take 6 to 20 minutes on this machine, and a whole run 31 to 62 minutes. Never start
+flows take 6 to 20 minutes on this machine, and a whole run 23 to 62 minutes. Never start
 `make -n signoff`: make runs every recipe line that calls make even in a dry run, and that line of
 the `signoff` target also starts the whole runs. `make handoff` writes each revision's integration
 views (GDS, abstract LEF, Liberty models and SPEF at three corners, netlist, and each mode's
