@@ -143,7 +143,7 @@ Open and listed in `signoff/pending`:
   adjustment, and gives no count of short gcell edges; the drop leaves one edge short, which
   metal revision 1 keeps (`route_checks.short_edges`, `route_checks_prot.short_edges`,
   `route_checks_m1.short_edges`). Each detailed route ends with no violation, and sign-off's
-  routing and drc checks pass on the base and the drop.
+  routing and drc checks pass on all three.
 
 Open, not listed:
 
@@ -170,8 +170,8 @@ Open, not listed:
   again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
   needs.
 * The protection revision's and metal revision 1's twelve bench runs grew with `wait_after_stale`,
-  `apb_pulse_write` and `wait_after_take_slots`; their times in r207 and r208 are in
-  [doc/testbench.rst](doc/testbench.rst), against sign-off's 40 s guideline.
+  `apb_pulse_write` and `wait_after_take_slots` and took 44.2 s (r207) and 41.2 s (r208), above
+  sign-off's 40 s guideline ([doc/testbench.rst](doc/testbench.rst)).
 * The flow's timer reads the test modes' paths from `rst_n` up to 0.39 ns above sign-off, most of
   it in the late clock arrival at the input delay's reference pin, which the flow's constraints do
   not derate; the drop's ECO aims 0.6 ns past zero there to make up for it.
