@@ -23,7 +23,7 @@ HANDOFF_DIR = build/handoff/pwb_prot
 LAYOUT_IMAGE = doc/pwb_prot_layout.png
 # The drop's picture marks each spare group, which is too small to see at its scale.
 MARK_SPARES = python3 scripts/mark_spares.py --def $(RUN_DIR)/final.def --image $(RUN_DIR)/layout.png --resolution 5.5
-FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57
+FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_DIR)/placed.def --utilization 57 --name check_floorplan_prot
 # The drop's routed ECO first moves the cells whose pins under the keep-out's
 # obstructions the router could not reach (r133). A sizing pass in the
 # capture mode follows: the test modes' reset tree missed its bound by 1.22 ns

@@ -98,7 +98,7 @@ synthesized cells                          67,838        65,757        72,020   
 registers                                  13,765        13,765        15,194        15,194        15,454
 placed cells                               84,762        83,094        91,532        92,965        94,711
 cell area (um2)                            847,922       833,059       921,530       923,658       948,171
-utilization of the free area (placed)      53.5%         53.2%         58.2%         58.4%         59.2%
+utilization of the free area (placed)      53.5%         53.2%         58.2%         58.4%         60.7%
 clock latency, slow corner (ns)            3.70          3.27          3.40          3.90          3.43
 port-register skew (ns)                    0.138         0.199         0.155         0.203         0.202
 wire length (mm)                           4,719         4,943         5,237         5,236         5,461
@@ -122,6 +122,6 @@ The last column is the drop laid out with the realigner repairs, the half-space 
 mends of the wait's pace and the bridge's refused write (r207). Its whole run passed every check
 but goals and record: sign-off measured 61.02% of the free area on the final layout, against the
 goal of at most 60%, where the drop last recorded (924,942 um2) measured 59.52%; the figure in
-the table is that of the placed design, 59.2%. The record check compares a run without ``--record`` with the recorded figures of the last
+the table is that of the placed design by the floorplan check, 60.7%. The record check compares a run without ``--record`` with the recorded figures of the last
 signed-off drop, and cell area, utilization and excepted endpoints moved beyond its tolerance.
 

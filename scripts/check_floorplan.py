@@ -37,13 +37,14 @@ BUFFERS = re.compile(r'sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)
 
 
 class Report:
-    def __init__(self, pending):
+    def __init__(self, pending, prefix='check_floorplan'):
         self.failures = 0
         self.pending = pending
+        self.prefix = prefix
 
     def check(self, name, passed, detail):
         # A listed miss is reported as open, and a listed check that passes is a stale row
-        listed = f'check_floorplan.{name}' in self.pending
+        listed = f'{self.prefix}.{name}' in self.pending
         if passed and listed:
             print(f'FAIL  {name}: passes but is still listed as pending: {detail}')
             self.failures += 1
@@ -250,10 +251,11 @@ def main():
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--utilization', type=float, default=53.0, help='target in percent')
     parser.add_argument('--tolerance', type=float, default=3.0, help='allowed distance from the target, in points')
-    parser.add_argument('--pending', help='list of open items; its check_floorplan.NAME rows are reported as open')
+    parser.add_argument('--pending', help='list of open items; its PREFIX.NAME rows are reported as open')
+    parser.add_argument('--name', default='check_floorplan', help='key prefix of the items, as the pending list names them')
     args = parser.parse_args()
 
-    report = Report(read_pending(args.pending))
+    report = Report(read_pending(args.pending), args.name)
     settings = read_config(args.config)
     masters, lef_vias = read_lefs(args.lef)
     parts = sections(args.def_file)

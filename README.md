@@ -139,6 +139,9 @@ Closed:
 
 Open and listed in `signoff/pending`:
 
+* The drop's placed design fills 60.7% of the free area against the floorplan check's target of
+  57% within 3 points (`check_floorplan_prot.utilization`); see the utilization item below.
+
 * The base's global-route stage ends with overflow, after the router's advice to lower the layer
   adjustment, and gives no count of short gcell edges; the drop leaves one edge short, which
   metal revision 1 keeps (`route_checks.short_edges`, `route_checks_prot.short_edges`,
