@@ -122,6 +122,7 @@ The last column is the drop laid out with the realigner repairs, the half-space 
 mends of the wait's pace and the bridge's refused write (r207). Its whole run passed every check
 but goals and record: sign-off measured 61.02% of the free area on the final layout, against the
 goal of at most 60%, where the drop last recorded (924,942 um2) measured 59.52%; the figure in
-the table is that of the placed design by the floorplan check, 60.7%. The record check compares a run without ``--record`` with the recorded figures of the last
-signed-off drop, and cell area, utilization and excepted endpoints moved beyond its tolerance.
+the table is that of the placed design by the floorplan check, 60.7%. The record check compares
+a run without ``--record`` with the recorded figures of the last signed-off drop, and cell area,
+utilization and excepted endpoints moved beyond its tolerance.
 

@@ -206,3 +206,5 @@ r205,2026-12-26,uncommitted,eco,,,,,,,,17,drop area trials: a recover_power pass
 r206,2026-12-26,35c8b12,sign-off,0.393,,0.096,,0,878554,89284,17,the base's whole run with --record: SIGNOFF PASS pwb 29 passed; +0.516 functional; mutants 28 of 30 and 19 of 20; IR 2.49%; 296.9 mW
 r207,2026-12-26,35c8b12,sign-off,0.202,,0.099,1,0,948171,94711,17,the drop's whole run: SIGNOFF FAIL pwb_prot 29 passed; goals fail at 61.018% of the free area; record fails on the figures that moved; mutants 27 of 30 and 19 of 20
 r208,2026-12-26,35c8b12,sign-off,0.202,,0.099,1,0,948171,94711,17,metal revision 1's whole run: SIGNOFF FAIL pwb_prot_m1 29 passed; goals fail at 61.018% of the free area; record fails on the figures that moved; 9 spares; mutants 27 of 30 and 19 of 20
+r209,2026-12-26,b7d6f7e,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: fails on the drop's floorplan check (60.7% placed against 57% within 3 points); function checks of all three revisions pass
+r210,2026-12-26,d5c3773,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME after listing the drop's floorplan utilization: passes in about 36 minutes; the three final DEFs of 7f58e9e rebuilt byte for byte

@@ -168,7 +168,10 @@ Open, not listed:
 * The drop's functional setup slack, +0.202 ns, misses its own +0.30 ns target from the design
   review.
 * No release run (`--release`) was made of these three layouts, and `make signoff` from a clean
-  checkout was not run.
+  checkout was not run. CI's test command from a clean clone of d5c3773 with an empty `HOME`
+  passed in about 36 minutes and rebuilt the three final DEFs byte for byte (base sha256
+  `dcae0440...`, drop `a7901494...`, metal revision 1 `f1b0c5d1...`, r210); only documents and run
+  records changed after it.
 * A copy behind the old E that arrives during the start-up of the drop's empty return is played
   again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
   needs.
