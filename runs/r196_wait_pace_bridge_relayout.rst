@@ -1,5 +1,5 @@
 r196 to r210: the wait's pace after a stale discard, the bridge's refused write, and the layouts of all three revisions
-======================================================================================================================
+=======================================================================================================================
 
 Two of the realigner and bridge repairs broke what they touched. After a
 stale discard the wait held back the loss of a word that no member holds for
