@@ -133,6 +133,25 @@ r208   metal rev. 1    ``SIGNOFF FAIL pwb_prot_m1``: 29 passed; the same
                        again; mutants 27 of 30, 19 of 20
 =====  ==============  =====================================================
 
+Excerpts of the three reports' last lines::
+
+    SIGNOFF PASS pwb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail free_utilisation_pct/max: 61.018 (at most 60)
+    FAIL  record       16 of 19 items passed, 0 s
+            fail cell_area_um2: 9.4817e+05, recorded as 9.2494e+05 (within 1.85e+04)
+            fail excepted_endpoints: 33072, recorded as 32340 (within 0.02)
+            fail free_utilisation_pct: 61.018, recorded as 59.523 (within 1.19)
+    SIGNOFF FAIL pwb_prot (not signed off): 29 passed; failed: goals, record
+
+    SIGNOFF FAIL pwb_prot_m1 (not signed off): 29 passed; failed: goals, record
+      (the same goals and record items, and synth_cells: 74377, recorded as 72481)
+
+After these runs the goals and record misses of both were listed in
+``signoff/pending``, so that a run of the same layouts ends in SIGNOFF OPEN; no
+run was made with those rows.
+
 The drop's and metal revision 1's whole runs were made without ``--record``,
 so the recorded figures stay those of the drop last signed off. Their twelve
 bench runs took 44.2 s and 41.2 s, above sign-off's 40 s guideline.

@@ -140,7 +140,13 @@ Closed:
 Open and listed in `signoff/pending`:
 
 * The drop's placed design fills 60.7% of the free area against the floorplan check's target of
-  57% within 3 points (`check_floorplan_prot.utilization`); see the utilization item below.
+  57% within 3 points (`check_floorplan_prot.utilization`), and sign-off's goals check reads
+  61.018% on the drop and metal revision 1 against at most 60%
+  (`pwb_prot:goals:free_utilisation_pct/max`, `pwb_prot_m1:goals:free_utilisation_pct/max`);
+  their record checks fail on the figures that moved with the new layout, which are not recorded
+  while neither is signed off (`pwb_prot:record`, `pwb_prot_m1:record`). These rows came after
+  r207 and r208, so no run has yet ended in SIGNOFF OPEN with them; see the utilization item
+  below.
 
 * The base's global-route stage ends with overflow, after the router's advice to lower the layer
   adjustment, and gives no count of short gcell edges; the drop leaves one edge short, which
