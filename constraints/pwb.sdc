@@ -134,7 +134,16 @@ if {$mode eq "flow"} {
 }
 
 # RESETS
-set_input_delay {*}$core_ref 0.0 [get_ports rst_n]
+# Before the tree the clocks are ideal, and the reset wire would get the whole
+# period, of which the tree's latency later takes 3.2 to 3.9 ns. Until the tree
+# is built, the flow mode charges 3.5 ns of it to rst_n, so that placement
+# builds the test modes' reset tree short enough for the bound after the tree.
+if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set reset_delay 3.5
+} else {
+  set reset_delay 0.0
+}
+set_input_delay {*}$core_ref $reset_delay [get_ports rst_n]
 set_input_delay {*}$apb_ref 0.0 [get_ports presetn]
 # rst_n and presetn assert asynchronously and are released through reset
 # synchronizers, so only the wire from the pin is bounded, to one core period.
