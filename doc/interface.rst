@@ -293,10 +293,7 @@ Playing
     ``WAIT_LIMIT`` has been reached. It is played as the bundle's ``PATTERN`` with ``tdm_out_lost``
     high, and the expected number advances. With a non-zero ``WAIT_LIMIT``, while a bundle waits for
     a word that no member holds, its words leave at most ``WAIT_LIMIT`` + 10 cycles apart as long as
-    its ``tdm_out_ready`` bit stays high and no member of the bundle discards a stale fragment. A
-    stale fragment costs the bundle the pick that its offer takes and the pick that discards it, one
-    scheduler turn each, and a member that stores another fragment beside it holds the loss back
-    until its next offer (see the last rule below).
+    its ``tdm_out_ready`` bit stays high.
   * With no match, when at least one active member holds a current fragment and every current
     fragment starts more than a non-zero ``MAX_LEAD`` words after the expected number, the bundle
     re-synchronizes. It returns to start-up without a flush and keeps its expected number, from
@@ -309,14 +306,18 @@ Playing
     for the next offer of another member. Metal revision 1 ends the stall on such writes (see *Metal
     revisions* below). An offer that gives the bundle no reason to advance costs it one pick, which
     takes one scheduler turn from the bundles that play. The wait counts cycles from the stall and
-    ends whenever the expected number advances. A pick that discards a stale fragment neither stalls
-    the bundle nor starts the wait.
-  * The wait declares no word lost in a pick that discards a stale fragment, nor while an active
-    member that stores another fragment, and whose current fragment was just taken or discarded,
-    waits for its next offer, which takes at most 11 cycles. A member that stores no other
-    fragment cannot hold the awaited word and holds no loss back. A word whose fragment an active
-    member holds is therefore never declared lost by ``WAIT_LIMIT``. An offer can bring a loss by
-    ``WAIT_LIMIT`` forward by one cycle.
+    ends whenever the expected number advances. A pick that discards the stale fragment of a member
+    that holds the loss back (next rule) neither stalls the bundle nor starts the wait.
+  * The wait declares no word lost while an active member may still store the awaited word. A
+    member is taken to store what its current fragment and its offers show. In a pick that discards
+    its stale current fragment, a member holds the loss back unless it stores nothing else, or only
+    a single fragment that its offer shows behind the expected number, or only the later current
+    fragment that it gave back for the stale one. A member whose current fragment was just taken
+    or discarded holds the loss back until its next offer, which takes at most 11 cycles, with the
+    same exceptions. A fragment given back counts as later only until another offer shows or the
+    expected number may have reached it. A word whose fragment an active member holds is therefore
+    never declared lost by ``WAIT_LIMIT``. An offer can bring a loss by ``WAIT_LIMIT`` forward by one
+    cycle.
 
 An active member is one whose ``enable`` and ``rx_active`` are set, whose bundle is this one, and
 that is not being flushed.

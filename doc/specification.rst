@@ -939,10 +939,9 @@ high:
      - 4
 
 A failed member holds nothing and has no offer coming, so it never settles and holds no loss
-off, and neither does a member that discards a stale fragment and stores no other. A stale
-fragment still costs the bundle the pick that its offer takes and the pick that discards it, in
-which no word is declared lost, one scheduler turn each, and a member that discards one while it
-stores another fragment holds one loss off until its next offer, up to 11 cycles more.
+off. Neither does a member that discards a stale fragment while, as far as its offers show, it
+stores nothing else that could be the awaited word, and the pick that discards it declares the
+word lost.
 
 So a protected bundle needs ``WAIT_LIMIT`` from 1 to V - 10, which is 200 cycles at 512k words a
 second (V = 210) and 60 cycles at 24 members of 64k words a second each (V = 70). The bound in

@@ -69,6 +69,11 @@ module pwb_pick
   logic [MEMBERS-1:0]       renewed;        // copy of a new offer
   logic [MEMBERS-1:0]       settling;       // empty head with an offer to come
   logic [MEMBERS-1:0]       alone;          // the head is all that the member stores
+  logic [MEMBERS-1:0]       later_kept;     // besides its head the member stores only a head given back, later than E
+  logic [MEMBERS-1:0]       copy_shown;     // the copy shows the earliest slot stored beside the head
+  logic [MEMBERS-1:0]       copy_only;      // and it is the only one
+  logic [MEMBERS-1:0]       settling_pick;  // settling, unless the copy is all that comes and lies behind E
+  logic [MEMBERS-1:0][11:0] copy_fragment;
   logic [MEMBERS-1:0]       purge;          // stale head dropped in start-up
 
   logic [BUNDLES-1:0] any_head;
@@ -84,9 +89,10 @@ module pwb_pick
 
   // WAKES AND SETTLING BY BUNDLE
   // Every offer wakes a stalled bundle, and so does a load that needs no pick.
-  // A load after a consume never needs to wake its bundle, because that pick
-  // advanced or discarded a stale head and so set no stall, which keeps the
-  // wake off the loop.
+  // A load after a consume never needs to wake its bundle, which keeps the
+  // wake off the loop. That pick advanced, or discarded a stale head and set no
+  // stall, or discarded only stale heads whose members can load nothing but
+  // another stale copy at once.
   logic [BUNDLES-1:0] bundle_wake;
   logic [BUNDLES-1:0] bundle_settling;
 
@@ -192,15 +198,28 @@ module pwb_pick
   logic [MEMBERS-1:0] far;
   logic [MEMBERS-1:0] hit;
   logic [MEMBERS-1:0] stale;
+  logic [MEMBERS-1:0] next_fragment;  // the head may be the fragment after E's
+  logic [MEMBERS-1:0] second_fragment; // or the one after that
+  logic [MEMBERS-1:0] copy_earlier;   // the copy lies behind E
+  logic [3:0]         pick_next;
+  logic [3:0]         pick_second;
+
+  // Four bits of the fragments after E's are compared, so a head 16 fragments
+  // further on counts as one of them as well, which can only end a flag early.
+  assign pick_next = pick_expected[7:4] + 4'd1;
+  assign pick_second = pick_expected[7:4] + 4'd2;
 
   for (genvar member = 0; member < MEMBERS; member++) begin : g_compare
     logic        behind_sign;
     logic [10:0] unused_behind;
     logic        margin_sign;
     logic [14:0] unused_margin;
+    logic        copy_sign;
+    logic [10:0] copy_behind;
 
     assign {behind_sign, unused_behind} = pick_expected[15:4] - head_fragment[member];
     assign {margin_sign, unused_margin} = {head_fragment[member], 4'b0000} - pick_bound;
+    assign {copy_sign, copy_behind} = pick_expected[15:4] - copy_fragment[member];
 
     // A head half the fragment space away counts as later, as in the loss rule.
     // Far compares against E + MAX_LEAD + 1, so it needs one subtraction.
@@ -212,6 +231,9 @@ module pwb_pick
     assign far[member] = later[member] && !margin_sign;
     assign hit[member] = holding[member] && same[member];
     assign stale[member] = holding[member] && earlier[member];
+    assign next_fragment[member] = head_fragment[member][3:0] == pick_next;
+    assign second_fragment[member] = head_fragment[member][3:0] == pick_second;
+    assign copy_earlier[member] = !copy_sign && |copy_behind;
   end
 
   // HEAD AHEAD OF A RESYNCHRONIZATION
@@ -257,23 +279,35 @@ module pwb_pick
     end
   end
 
-  logic pick_wait_loss;
+  logic               pick_wait_loss;
+  logic [MEMBERS-1:0] rest_later;
+  logic [MEMBERS-1:0] stale_kept;
+  logic               any_stale_kept;
+
+  // A stale head holds the wait's loss back only while its member may store
+  // the awaited word besides it, so not if the head is all that it stores, if
+  // what it stores besides is a head that it gave back later than E, or if it
+  // is a single slot that the copy shows behind E.
+  assign rest_later = alone | later_kept | (copy_only & copy_earlier);
+  assign stale_kept = stale & ~rest_later;
 
   assign any_hit = |hit;
   assign any_stale = |stale;
+  assign any_stale_kept = |stale_kept;
   assign all_later = &(~in_pick | (head_valid & later));
   assign all_far = &(~holding | far);
 
   // A member whose head is stale or still loading may hold the word, so the
   // wait declares no loss until every head has settled. The settling part
-  // comes from registers alone, which keeps it off the loop.
-  assign pick_wait_loss = pick_wait_expired && !bundle_settling[schedule_bundle];
+  // comes from registers and from the copies' compare with E, which runs beside
+  // the heads' compares.
+  assign pick_wait_loss = pick_wait_expired && !(|(in_pick & settling_pick));
   assign resync = pick_lead_rule && !any_hit && |holding && all_far;
   assign loss = pick_enable && !any_hit && !resync
-                && ((|in_pick && all_later) || (pick_wait_loss && !any_stale));
+                && ((|in_pick && all_later) || (pick_wait_loss && !any_stale_kept));
   assign advance = any_hit || loss;
   assign stall_case = pick_enable && !advance && !resync;
-  assign stall_set = stall_case && !any_stale;
+  assign stall_set = stall_case && !any_stale_kept;
 
   assign last_word = &pick_expected[3:0];
   assign consume = stale | (winner & {MEMBERS{last_word}});
@@ -294,10 +328,15 @@ module pwb_pick
     logic        copy_held;
     logic        copy_alone;
     logic [3:0]  copy_slot;
-    logic [11:0] copy_fragment;
     logic [2:0]  take_wait;
     logic        offer_usable;
     logic        swap_ready;
+    logic        member_playing;
+    logic        head_later;        // the head lies after E, as of the last pick
+    logic        head_near;         // and may be the fragment after E's
+    logic        later_next;
+    logic        near_next;
+    logic        kept_near;         // the head given back may be the fragment after E's
 
     // Offer copy
     always_ff @(posedge clk or negedge rst_n) begin
@@ -316,21 +355,28 @@ module pwb_pick
 
     always_ff @(posedge clk) begin
       copy_slot <= offer_slot[member];
-      copy_fragment <= offer_fragment[member];
+      copy_fragment[member] <= offer_fragment[member];
     end
 
     assign offer_usable = copy_valid && take_wait == '0 && !flushing[member] && !purge[member];
     assign swap_ready = head_valid[member] && !head_started[member]
-                        && fragment_earlier(copy_fragment, head_fragment[member]);
+                        && fragment_earlier(copy_fragment[member], head_fragment[member]);
     assign loadable[member] = offer_usable && (!head_valid[member] || swap_ready);
     assign take[member] = offer_usable && (consume[member] || !head_valid[member] || (swap_ready && !hit[member]));
 
     // Between a take and the tracker's next offer, an empty head says nothing,
     // unless the head taken was alone. The tracker holds its offer back after a
     // take only while it stores a slot that the pick does not hold, so a member
-    // that stores no other fragment holds no loss back.
-    assign settling[member] = !head_valid[member]
+    // that stores no other fragment holds no loss back, and neither does one that
+    // stores only a later head that it gave back.
+    assign settling[member] = !head_valid[member] && !later_kept[member]
                               && (take_wait != '0 ? !alone[member] : (copy_valid || copy_held));
+    assign copy_shown[member] = copy_valid && take_wait == '0;
+    assign copy_only[member] = copy_shown[member] && copy_alone;
+
+    // In the pick, an offer that is all that the member stores and lies behind
+    // E cannot hold the awaited word either.
+    assign settling_pick[member] = settling[member] && !(copy_only[member] && copy_earlier[member]);
 
     // A head taken from an offer that stood alone, into an empty head or in place
     // of a consumed one, is all that the member stores until the copy shows another
@@ -344,6 +390,51 @@ module pwb_pick
         alone[member] <= copy_alone && (!head_valid[member] || consume[member]);
       end else if (take_wait == '0 && (copy_valid || copy_held)) begin
         alone[member] <= 1'b0;
+      end
+    end
+
+    // A head is later than E after a pick if it was later before it, unless the
+    // pick ended a fragment and the head is the next one. It is near if it is
+    // the fragment after E's once the pick is done.
+    assign member_playing = playing[member_bundle[member]];
+    assign later_next = holding[member] && later[member] && !(last_word && next_fragment[member]);
+    assign near_next = later_next && (last_word ? second_fragment[member] : next_fragment[member]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_later <= 1'b0;
+        head_near <= 1'b0;
+      end else if (!active[member] || !member_playing || purge[member] || take[member] || consume[member]) begin
+        head_later <= 1'b0;
+        head_near <= 1'b0;
+      end else if (in_pick[member]) begin
+        head_later <= later_next;
+        head_near <= near_next;
+      end
+    end
+
+    // A head that a stale or earlier offer takes the place of goes back to the
+    // tracker, which finds it again in a fresh sweep. If the offer stood alone,
+    // the member then stores that head and nothing else besides its new one, so
+    // while the head given back is later than E the member cannot supply the
+    // awaited word. That holds until the copy shows another slot, or until E
+    // may have reached the head given back.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        later_kept[member] <= 1'b0;
+        kept_near <= 1'b0;
+      end else if (!active[member] || !member_playing || purge[member]) begin
+        later_kept[member] <= 1'b0;
+        kept_near <= 1'b0;
+      end else if (take[member]) begin
+        later_kept[member] <= head_valid[member] && !consume[member] && copy_alone
+                              && (in_pick[member] ? later_next : head_later);
+        kept_near <= in_pick[member] ? near_next : head_near;
+      end else if (copy_shown[member] && !copy_alone) begin
+        later_kept[member] <= 1'b0;
+      end else if (in_pick[member] && last_word && advance) begin
+        later_kept[member] <= later_kept[member] && !kept_near;
+        kept_near <= 1'b1;
       end
     end
 
@@ -366,7 +457,7 @@ module pwb_pick
 
     always_ff @(posedge clk) begin
       if (take[member]) begin
-        head_fragment[member] <= copy_fragment;
+        head_fragment[member] <= copy_fragment[member];
         head_slot[member] <= copy_slot;
       end
     end
