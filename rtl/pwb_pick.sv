@@ -71,9 +71,6 @@ module pwb_pick
   logic [MEMBERS-1:0]       alone;          // the head is all that the member stores
   logic [MEMBERS-1:0]       later_kept;     // besides its head the member stores only a head given back, later than E
   logic [MEMBERS-1:0]       copy_shown;     // the copy shows the earliest slot stored beside the head
-  logic [MEMBERS-1:0]       copy_only;      // and it is the only one
-  logic [MEMBERS-1:0]       settling_pick;  // settling, unless the copy is all that comes and lies behind E
-  logic [MEMBERS-1:0][11:0] copy_fragment;
   logic [MEMBERS-1:0]       purge;          // stale head dropped in start-up
 
   logic [BUNDLES-1:0] any_head;
@@ -200,7 +197,6 @@ module pwb_pick
   logic [MEMBERS-1:0] stale;
   logic [MEMBERS-1:0] next_fragment;  // the head may be the fragment after E's
   logic [MEMBERS-1:0] second_fragment; // or the one after that
-  logic [MEMBERS-1:0] copy_earlier;   // the copy lies behind E
   logic [3:0]         pick_next;
   logic [3:0]         pick_second;
 
@@ -214,12 +210,9 @@ module pwb_pick
     logic [10:0] unused_behind;
     logic        margin_sign;
     logic [14:0] unused_margin;
-    logic        copy_sign;
-    logic [10:0] copy_behind;
 
     assign {behind_sign, unused_behind} = pick_expected[15:4] - head_fragment[member];
     assign {margin_sign, unused_margin} = {head_fragment[member], 4'b0000} - pick_bound;
-    assign {copy_sign, copy_behind} = pick_expected[15:4] - copy_fragment[member];
 
     // A head half the fragment space away counts as later, as in the loss rule.
     // Far compares against E + MAX_LEAD + 1, so it needs one subtraction.
@@ -233,7 +226,6 @@ module pwb_pick
     assign stale[member] = holding[member] && earlier[member];
     assign next_fragment[member] = head_fragment[member][3:0] == pick_next;
     assign second_fragment[member] = head_fragment[member][3:0] == pick_second;
-    assign copy_earlier[member] = !copy_sign && |copy_behind;
   end
 
   // HEAD AHEAD OF A RESYNCHRONIZATION
@@ -259,7 +251,6 @@ module pwb_pick
   // WINNER AND OUTCOME
   logic [MEMBERS-1:0] winner;
   logic               any_hit;
-  logic               any_stale;
   logic               all_later;
   logic               all_far;
   logic               resync;
@@ -285,23 +276,20 @@ module pwb_pick
   logic               any_stale_kept;
 
   // A stale head holds the wait's loss back only while its member may store
-  // the awaited word besides it, so not if the head is all that it stores, if
-  // what it stores besides is a head that it gave back later than E, or if it
-  // is a single slot that the copy shows behind E.
-  assign rest_later = alone | later_kept | (copy_only & copy_earlier);
+  // the awaited word besides it, so not if the head is all that it stores, or
+  // if what it stores besides is a head that it gave back later than E.
+  assign rest_later = alone | later_kept;
   assign stale_kept = stale & ~rest_later;
 
   assign any_hit = |hit;
-  assign any_stale = |stale;
   assign any_stale_kept = |stale_kept;
   assign all_later = &(~in_pick | (head_valid & later));
   assign all_far = &(~holding | far);
 
   // A member whose head is stale or still loading may hold the word, so the
   // wait declares no loss until every head has settled. The settling part
-  // comes from registers and from the copies' compare with E, which runs beside
-  // the heads' compares.
-  assign pick_wait_loss = pick_wait_expired && !(|(in_pick & settling_pick));
+  // comes from registers alone, which keeps it off the loop.
+  assign pick_wait_loss = pick_wait_expired && !bundle_settling[schedule_bundle];
   assign resync = pick_lead_rule && !any_hit && |holding && all_far;
   assign loss = pick_enable && !any_hit && !resync
                 && ((|in_pick && all_later) || (pick_wait_loss && !any_stale_kept));
@@ -328,6 +316,7 @@ module pwb_pick
     logic        copy_held;
     logic        copy_alone;
     logic [3:0]  copy_slot;
+    logic [11:0] copy_fragment;
     logic [2:0]  take_wait;
     logic        offer_usable;
     logic        swap_ready;
@@ -355,12 +344,12 @@ module pwb_pick
 
     always_ff @(posedge clk) begin
       copy_slot <= offer_slot[member];
-      copy_fragment[member] <= offer_fragment[member];
+      copy_fragment <= offer_fragment[member];
     end
 
     assign offer_usable = copy_valid && take_wait == '0 && !flushing[member] && !purge[member];
     assign swap_ready = head_valid[member] && !head_started[member]
-                        && fragment_earlier(copy_fragment[member], head_fragment[member]);
+                        && fragment_earlier(copy_fragment, head_fragment[member]);
     assign loadable[member] = offer_usable && (!head_valid[member] || swap_ready);
     assign take[member] = offer_usable && (consume[member] || !head_valid[member] || (swap_ready && !hit[member]));
 
@@ -372,11 +361,6 @@ module pwb_pick
     assign settling[member] = !head_valid[member] && !later_kept[member]
                               && (take_wait != '0 ? !alone[member] : (copy_valid || copy_held));
     assign copy_shown[member] = copy_valid && take_wait == '0;
-    assign copy_only[member] = copy_shown[member] && copy_alone;
-
-    // In the pick, an offer that is all that the member stores and lies behind
-    // E cannot hold the awaited word either.
-    assign settling_pick[member] = settling[member] && !(copy_only[member] && copy_earlier[member]);
 
     // A head taken from an offer that stood alone, into an empty head or in place
     // of a consumed one, is all that the member stores until the copy shows another
@@ -457,7 +441,7 @@ module pwb_pick
 
     always_ff @(posedge clk) begin
       if (take[member]) begin
-        head_fragment[member] <= copy_fragment[member];
+        head_fragment[member] <= copy_fragment;
         head_slot[member] <= copy_slot;
       end
     end
