@@ -99,11 +99,12 @@ Resets
 Runs
 ----
 
-The tests take 2,000 to 20,000 core cycles each, except the register sweep at about 68,000. Tests
-share runs so that the list stays at twelve. The four APB reset tests share one run,
-``ring_reset`` follows ``core_reset`` and ``ring_slots`` follows ``reorder``. ``resync_floor``
-follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_bundle``, and
-``wait_after_take``, ``wait_after_stale`` and ``wait_after_take_slots`` follow ``late``.
+The tests take 2,000 to 20,000 core cycles each, except ``wait_after_stale_busy`` at about 26,000
+and the register sweep at about 68,000. Tests share runs so that the list stays at twelve. The
+four APB reset tests share one run, ``ring_reset`` follows ``core_reset`` and ``ring_slots``
+follows ``reorder``. ``resync_floor`` follows ``stall_resync``, ``offer_wake`` and
+``schedule_skip`` follow ``stalled_bundle``, and ``wait_after_take``, the three
+``wait_after_stale`` tests and ``wait_after_take_slots`` follow ``late``.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +220,20 @@ follows ``stall_resync``, ``offer_wake`` and ``schedule_skip`` follow ``stalled_
        16 and 24, every word up to member 1's fragment must be lost within ``WAIT_LIMIT`` + 10
        cycles of the word before, as *Playing* states, and member 1's fragment must then play in
        full.
+     -
+   * - ``wait_after_stale_busy``
+     - The copy of ``wait_after_stale`` while bundles 1 to 3, each with three members, a fragment
+       every 56 cycles and ``PLAYOUT_DELAY`` 600, play from a backlog and take every scheduler
+       turn beside bundle 0. With ``WAIT_LIMIT`` 4, 16 and 40 and the copy's header taken at
+       five points from the 15th lost word (no earlier than 27 cycles before the 16th is due) to 3
+       cycles before the 16th, the same pace must hold.
+     -
+   * - ``wait_after_stale_later``
+     - Bundle 0 alone, with ``WAIT_LIMIT`` 1, 2 and 3, loses the same 32 words, and member 0
+       receives the fragment six after its own and right behind it the copy, 0 to 8 cycles after
+       the eighth lost word (after the fourth, every other cycle, with ``WAIT_LIMIT`` 1). The copy
+       is then discarded while member 0 also stores a later fragment, and the same pace must hold,
+       with both later fragments played in full.
      -
    * - ``wait_after_take_slots``
      - The stale discard of ``wait_after_take`` with ``WAIT_LIMIT`` 1, for member 0 in bundle 0

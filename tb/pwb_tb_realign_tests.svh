@@ -636,3 +636,357 @@
     check_member_counters(1);
     bench_finish();
   endtask
+
+  // WAIT AFTER A STALE DISCARD, BUSY AND WITH A LATER FRAGMENT
+  // Both tests lose s + 32 to s + 63 of bundle 0 by WAIT_LIMIT as wait_after_stale does, and time
+  // every word from s + 32 to s + 64 against the word before. In wait_after_stale_busy three more
+  // bundles take their scheduler turns, and in wait_after_stale_later member 0 also stores s + 96,
+  // which lies after the expected number, when a copy of s + 32 comes.
+  localparam int HEADER_LAG = 2;      // injection to its header taken on an idle prx
+  localparam int BUSY_BACKLOG = 14;   // fragments each busy bundle holds at the start of a case
+  localparam int COPY_AHEAD = 27;     // a copy taken 30 cycles before s + 47 is due can still play it
+
+  longint pace_at [65];   // cycle at which bundle 0 showed s + k
+  bit     pace_lost [65];
+
+  function automatic void pace_start();
+    pace_at[31] = rx_last_cycle[0];
+    for (int k = 32; k <= 64; k++) begin
+      pace_at[k] = 0;
+      pace_lost[k] = 0;
+    end
+  endfunction
+
+  // Record the words of bundle 0 from s + 32 to s + 64. A word that takes four times the bound
+  // ends the record.
+  task automatic pace_record(input int bound, output bit complete);
+    int words;
+    int lost;
+    complete = 1;
+    for (int k = 32; k <= 64; k++) begin
+      words = rx_words[0];
+      lost = rx_lost[0];
+      while (rx_words[0] == words && cycle < pace_at[k - 1] + 4 * bound)
+        @(posedge clk);
+      if (rx_words[0] == words) begin
+        complete = 0;
+        return;
+      end
+      pace_at[k] = rx_last_cycle[0];
+      pace_lost[k] = rx_lost[0] != lost;
+    end
+  endtask
+
+  // Check the record. Every word up to s + 63 is lost and s + 64 plays, each within
+  // WAIT_LIMIT + 10 cycles of the word before.
+  function automatic int pace_check(input int wait_limit, input logic [15:0] s, input bit complete, input string setting);
+    int widest;
+    int spacing;
+    widest = 0;
+    for (int k = 32; k <= 64; k++) begin
+      if (!complete && pace_at[k] <= pace_at[k - 1]) begin
+        fail($sformatf("bundle 0 showed no word for %0d cycles after 0x%04h with %s (Receive, Playing)",
+                       4 * (wait_limit + STALE_PACE_MARGIN), s + 16'(k - 1), setting));
+        return 4 * (wait_limit + STALE_PACE_MARGIN);
+      end
+      spacing = int'(pace_at[k] - pace_at[k - 1]);
+      if (spacing > widest)
+        widest = spacing;
+      check(spacing <= wait_limit + STALE_PACE_MARGIN,
+            $sformatf("bundle 0 showed 0x%04h %0d cycles after the word before, bound %0d, with %s (Receive, Playing)",
+                      s + 16'(k), spacing, wait_limit + STALE_PACE_MARGIN, setting));
+      if (k < 64)
+        check(pace_lost[k], $sformatf("bundle 0 did not show 0x%04h as a lost word, which no member holds, with %s (Receive, Playing)", s + 16'(k), setting));
+      else
+        check(!pace_lost[k] && played[0][s + 16'd64],
+              $sformatf("bundle 0 did not play 0x%04h from member 1 after its lost words, with %s (Receive, Playing)", s + 16'd64, setting));
+    end
+    return widest;
+  endfunction
+
+  // Wait for the next header of member m after count, and give the cycle it was taken.
+  task automatic wait_header(input int m, input int count, input int limit, output longint taken);
+    longint deadline;
+    deadline = cycle + limit;
+    while (headers_seen[m] <= count && cycle < deadline)
+      @(posedge clk);
+    taken = headers_seen[m] > count ? cycle : -1;
+  endtask
+
+  // Wait until offset cycles after the word s + k is due, as the spacing of the two words before
+  // it predicts, less the cycles an injected header takes to reach prx.
+  task automatic wait_before_word(input int k, input int offset);
+    longint due;
+    while (pace_at[k - 1] <= pace_at[k - 2])
+      @(posedge clk);
+    due = 2 * pace_at[k - 1] - pace_at[k - 2] + longint'(offset - HEADER_LAG);
+    while (cycle < due)
+      @(posedge clk);
+  endtask
+
+  // Bundle 0 restarts with s on member 0 and s + 16 and s + 64 on member 1.
+  task automatic stale_pace_start(input int wait_limit, input logic [15:0] s, output int lost);
+    apb_write(bundle_reg(0, B_WAIT_LIMIT), 32'(wait_limit));
+    bundle_restart(0);
+    send_fragment(K_GOOD, 0, 0, s, ST_SENT);
+    send_fragment(K_GOOD, 1, 0, s + 16'd16, ST_SENT);
+    send_fragment(K_GOOD, 1, 0, s + 16'd64, ST_SENT);
+    fe_state[0][12'((s + 16'd32) >> 4)] = ST_DROPPED;
+    fe_state[0][12'((s + 16'd48) >> 4)] = ST_DROPPED;
+    lost = rx_lost[0];
+  endtask
+
+  // The copy's outcome from DROPS.late of member 0. A late copy is not committed.
+  task automatic stale_copy_outcome(input logic [31:0] late_before, output bit stored);
+    logic [31:0] drops;
+    apb_read(member_reg(0, M_DROPS), drops);
+    stored = drops[7:0] == late_before[7:0];
+    if (!stored)
+      exp_commits[0]--;
+  endtask
+
+  // Fragments ahead of the expected number in the busy bundle that has fewest
+  function automatic int busy_backlog();
+    int least;
+    least = 4096;
+    for (int b = 1; b < BUNDLES; b++)
+      if (serial_diff(fe_seq[b], rx_next[b]) / 16 < least)
+        least = serial_diff(fe_seq[b], rx_next[b]) / 16;
+    return least;
+  endfunction
+
+  // Bundle 0 loses s + 32 to s + 63 while bundles 1 to 3 play from their backlogs. The framer holds
+  // bundles 1 to 3 from the restart of bundle 0 to its first word when their backlog is short,
+  // since a bundle that waits beside bundle 0 plays faster than its far end sends. A copy of s + 32
+  // comes on member 0 at one of five points from s + 46, or COPY_AHEAD cycles before s + 47 is due
+  // if that is later, to 3 cycles before s + 47. prx carries no other packet from s + 43 on, so
+  // that the copy's header is taken on time.
+  task automatic busy_case(input int wait_limit, input int point, input logic [15:0] s, output bit stored);
+    int          spacing;
+    int          earliest;
+    int          offset;
+    bit          shown;
+    bit          complete;
+    int          lost;
+    int          headers;
+    int          busy_gap;
+    int          widest;
+    logic [31:0] late_before;
+    longint      taken;
+    string       setting;
+    apb_read(member_reg(0, M_DROPS), late_before);
+    if (busy_backlog() < BUSY_BACKLOG)
+      for (int b = 1; b < BUNDLES; b++)
+        out_ready_mode[b] = 1;
+    stale_pace_start(wait_limit, s, lost);
+    wait_shown(0, s, startup_cycles(0) + 400, shown);
+    for (int b = 1; b < BUNDLES; b++)
+      out_ready_mode[b] = 0;
+    wait_shown(0, s + 16'd31, 400, shown);
+    check(shown && rx_lost[0] == lost && rx_next[0] == s + 16'd32,
+          $sformatf("bundle 0 did not play 0x%04h and 0x%04h in full, next word due 0x%04h (Receive, Start-up)", s, s + 16'd16, rx_next[0]));
+    check(busy_backlog() >= 6, $sformatf("bench: a busy bundle holds only %0d fragments", busy_backlog()));
+    pace_start();
+    taken = -1;
+    busy_gap = 0;
+    complete = 0;
+
+    fork
+      begin
+        wait_shown(0, s + 16'd43, 40 * (wait_limit + STALE_PACE_MARGIN), shown);
+        prx_pause = 1;
+        while (pace_at[45] <= pace_at[44])
+          @(posedge clk);
+        spacing = int'(pace_at[45] - pace_at[44]);
+        earliest = spacing > COPY_AHEAD ? spacing - COPY_AHEAD : 0;
+        offset = earliest + (spacing - 3 - earliest) * point / 4;
+        wait_before_word(46, offset);
+        headers = headers_seen[0];
+        inject_packet(K_GOOD, 0, 0, s + 16'd32, 17, 1);
+        prx_pause = 0;
+        wait_header(0, headers, 100, taken);
+      end
+      pace_record(wait_limit + STALE_PACE_MARGIN, complete);
+      // busy bundles show a word at least every fourth cycle
+      while (rx_next[0] != s + 16'd65 && cycle < pace_at[31] + 40 * (wait_limit + STALE_PACE_MARGIN)) begin
+        @(posedge clk);
+        for (int b = 1; b < BUNDLES; b++)
+          if (cycle - (rx_last_cycle[b] > pace_at[31] ? rx_last_cycle[b] : pace_at[31]) > busy_gap)
+            busy_gap = int'(cycle - (rx_last_cycle[b] > pace_at[31] ? rx_last_cycle[b] : pace_at[31]));
+      end
+    join
+    prx_pause = 0;
+    wait_shown(0, s + 16'd79, 400, shown);
+    check(shown && words_played(0, s + 16'd64) == 16,
+          $sformatf("bundle 0 played %0d words of 0x%04h, next word due 0x%04h (Receive, Playing)", words_played(0, s + 16'd64), s + 16'd64, rx_next[0]));
+    cycles(20);
+    stale_copy_outcome(late_before, stored);
+    setting = $sformatf("WAIT_LIMIT %0d, three other bundles playing and a copy of 0x%04h taken %0d cycles after 0x%04h was shown",
+                        wait_limit, s + 16'd32, taken - pace_at[46], s + 16'd46);
+    check(busy_gap <= 4, $sformatf("bench: a busy bundle showed no word for %0d cycles with %s, and holds %0d fragments now", busy_gap, setting, busy_backlog()));
+    widest = pace_check(wait_limit, s, complete, setting);
+    $display("NOTE wait_after_stale_busy WAIT_LIMIT %0d: copy of 0x%04h taken %0d cycles after 0x%04h was shown, %s, widest spacing %0d cycles",
+             wait_limit, s + 16'd32, taken - pace_at[46], s + 16'd46, stored ? "stored" : "late", widest);
+
+    // the words after s + 79 are lost one by one until the bundle is disabled
+    rx_loss_allowed[0] = 1;
+    apb_write(bundle_reg(0, B_CTRL), 32'd0);
+    cycles(20);
+    rx_loss_allowed[0] = 0;
+  endtask
+
+  task automatic test_wait_after_stale_busy();
+    logic [15:0] s;
+    int          limits [3];
+    logic [15:0] start [BUNDLES];
+    int          first;
+    int          late;
+    bit          stored;
+    int          stored_cases;
+    bit          shown;
+    bench_start(60000);
+    setup_member(0, 0, 1, 0);
+    setup_member(1, 0, 1, 0);
+    for (int b = 1; b < BUNDLES; b++) begin
+      first = members - 3 * b;
+      for (int m = first; m < first + 3; m++)
+        setup_member(m, b, 1, 0);
+      fe_set_members(b, first, 3, 1);
+      setup_bundle(b, 600, 0, 0, 0);
+    end
+    setup_bundle(0, 100, 0, 0, 0);
+    after_write_settle();
+    for (int b = 1; b < BUNDLES; b++) begin
+      start[b] = fe_seq[b];
+      far_end_start(b, 56);
+    end
+    for (int b = 1; b < BUNDLES; b++) begin
+      wait_shown(b, start[b] + 16'd15, startup_cycles(b) + 400, shown);
+      check(shown, $sformatf("bundle %0d did not start, next word due 0x%04h (Receive, Start-up)", b, rx_next[b]));
+    end
+
+    s = 16'(random32()) & 16'hFFF0;
+    limits = '{4, 16, 40};
+    late = 0;
+    for (int w = 0; w < 3; w++) begin
+      part_start($sformatf("wait_after_stale_busy WAIT_LIMIT %0d", limits[w]));
+      stored_cases = 0;
+      for (int k = 0; k < 5; k++) begin
+        busy_case(limits[w], k, s + 16'(256 * (5 * w + k)), stored);
+        stored_cases += int'(stored);
+        late += int'(!stored);
+      end
+      check(stored_cases > 0, $sformatf("bench: no copy of the awaited fragment was stored with WAIT_LIMIT %0d", limits[w]));
+      part_end();
+    end
+
+    // busy bundles play out
+    for (int b = 1; b < BUNDLES; b++)
+      fe_on[b] = 0;
+    prx_drain();
+    for (int b = 1; b < BUNDLES; b++) begin
+      wait_shown(b, fe_seq[b] - 16'd1, 4000, shown);
+      check(shown && rx_lost[b] == 0, $sformatf("bundle %0d did not play to 0x%04h, next word due 0x%04h, %0d lost (Receive, Playing)",
+                                                b, fe_seq[b] - 16'd1, rx_next[b], rx_lost[b]));
+      check_all_played(b, 16 * 20);
+      check_play_counters(b);
+    end
+    check_play_counters(0);
+    check_member_counters(0, late);
+    check_member_counters(1);
+    for (int m = members - 9; m < members; m++)
+      check_member_counters(m);
+    bench_finish();
+  endtask
+
+  // Bundle 0 alone loses s + 32 to s + 63. Member 0 receives s + 96 offset cycles after s + 39 is
+  // due, and a copy of s + 32 right behind it. Every member then holds a later fragment until the
+  // copy commits and takes the place of s + 96 as member 0's current fragment. After the stale
+  // discard member 0 stores only s + 96, so it may not hold the loss of s + 48 to s + 63 back.
+  // With WAIT_LIMIT 1 the lost words leave about three cycles apart, so s + 96 follows s + 35
+  // instead, or the copy's header would come after s + 47 is lost.
+  task automatic later_copy_case(input int wait_limit, input int offset, input logic [15:0] s, output bit stored);
+    int          anchor;
+    bit          shown;
+    bit          complete;
+    int          lost;
+    int          headers;
+    logic [31:0] late_before;
+    longint      later_taken;
+    longint      copy_taken;
+    int          widest;
+    string       setting;
+    apb_read(member_reg(0, M_DROPS), late_before);
+    stale_pace_start(wait_limit, s, lost);
+    fe_state[0][12'((s + 16'd80) >> 4)] = ST_DROPPED;
+    prx_drain();
+    wait_shown(0, s + 16'd31, startup_cycles(0) + 400, shown);
+    check(shown && rx_lost[0] == lost && rx_next[0] == s + 16'd32,
+          $sformatf("bundle 0 did not play 0x%04h and 0x%04h in full, next word due 0x%04h (Receive, Start-up)", s, s + 16'd16, rx_next[0]));
+    pace_start();
+    anchor = wait_limit > 1 ? 39 : 35;
+    later_taken = -1;
+    copy_taken = -1;
+    complete = 0;
+
+    fork
+      begin
+        wait_shown(0, s + 16'(anchor - 2), 40 * (wait_limit + STALE_PACE_MARGIN), shown);
+        wait_before_word(anchor, offset);
+        headers = headers_seen[0];
+        send_fragment(K_GOOD, 0, 0, s + 16'd96, ST_SENT);
+        inject_packet(K_GOOD, 0, 0, s + 16'd32, 17, 1);
+        wait_header(0, headers, 100, later_taken);
+        wait_header(0, headers + 1, 100, copy_taken);
+      end
+      pace_record(wait_limit + STALE_PACE_MARGIN, complete);
+    join
+
+    // s + 80 to s + 95 are lost, then s + 96 plays
+    wait_shown(0, s + 16'd111, 32 * (wait_limit + STALE_PACE_MARGIN) + 200, shown);
+    check(shown && words_played(0, s + 16'd64) == 16 && words_played(0, s + 16'd96) == 16,
+          $sformatf("bundle 0 played %0d words of 0x%04h and %0d of 0x%04h, next word due 0x%04h (Receive, Playing)",
+                    words_played(0, s + 16'd64), s + 16'd64, words_played(0, s + 16'd96), s + 16'd96, rx_next[0]));
+    cycles(20);
+    stale_copy_outcome(late_before, stored);
+    setting = $sformatf("WAIT_LIMIT %0d, 0x%04h taken %0d cycles after 0x%04h was shown and a copy of 0x%04h %0d cycles after it",
+                        wait_limit, s + 16'd96, later_taken - pace_at[anchor], s + 16'(anchor), s + 16'd32, copy_taken - later_taken);
+    widest = pace_check(wait_limit, s, complete, setting);
+    $display("NOTE wait_after_stale_later WAIT_LIMIT %0d: 0x%04h taken %0d cycles after 0x%04h was shown, copy of 0x%04h %s, widest spacing %0d cycles",
+             wait_limit, s + 16'd96, later_taken - pace_at[anchor], s + 16'(anchor), s + 16'd32, stored ? "stored" : "late", widest);
+
+    // the words after s + 111 are lost one by one until the bundle is disabled
+    rx_loss_allowed[0] = 1;
+    apb_write(bundle_reg(0, B_CTRL), 32'd0);
+    cycles(20);
+    rx_loss_allowed[0] = 0;
+  endtask
+
+  task automatic test_wait_after_stale_later();
+    logic [15:0] s;
+    int          late;
+    bit          stored;
+    int          stored_cases;
+    bench_start(60000);
+    setup_member(0, 0, 1, 0);
+    setup_member(1, 0, 1, 0);
+    setup_bundle(0, 100, 0, 0, 0);
+    after_write_settle();
+    s = 16'(random32()) & 16'hFFF0;
+    late = 0;
+    for (int w = 1; w <= 3; w++) begin
+      part_start($sformatf("wait_after_stale_later WAIT_LIMIT %0d", w));
+      stored_cases = 0;
+      for (int offset = 0; offset <= 8; offset += w > 1 ? 1 : 2) begin
+        later_copy_case(w, offset, s + 16'(256 * (9 * (w - 1) + offset)), stored);
+        stored_cases += int'(stored);
+        late += int'(!stored);
+      end
+      check(stored_cases > 0, $sformatf("bench: no copy of the awaited fragment was stored with WAIT_LIMIT %0d", w));
+      part_end();
+    end
+    check_play_counters(0);
+    check_member_counters(0, late);
+    check_member_counters(1);
+    bench_finish();
+  endtask

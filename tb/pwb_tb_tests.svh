@@ -2074,6 +2074,8 @@
       "resync_floor":        test_resync_floor();
       "wait_after_take":     test_wait_after_take();
       "wait_after_stale":    test_wait_after_stale();
+      "wait_after_stale_busy": test_wait_after_stale_busy();
+      "wait_after_stale_later": test_wait_after_stale_later();
       "wait_after_take_slots": test_wait_after_take_slots();
       "late":                test_late();
       "core_reset":          test_core_reset();
