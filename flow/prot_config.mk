@@ -46,4 +46,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
 # The drop takes the base's guide boxes, each with the density of its kind,
 # read channel or other. The drop chose 50% and 40% first, for its 10% more
 # cell area (r90 to r93), and the base has used them since release 1.2.
+# With the stale-discard repair the drop's global route left 31 to 113 gcell
+# edges short in the 40 um read channel between bank columns 2 and 3, below
+# its mouth, and its routed setup slack fell to -1.16 ns. At 40% in the read
+# channels as well, no edge is left short and that channel is no longer the
+# tightest area (r218).
 export PWB_BASE_READ_CHANNEL_DENSITY := $(PWB_READ_CHANNEL_DENSITY)
+export PWB_READ_CHANNEL_DENSITY = 40
