@@ -66,6 +66,8 @@ else
 PROT_FLOORPLAN =
 PROT_PLACE =
 FLOORPLAN_CHECK_ARGS = --base flow/frozen/pwb_floorplan.def
+# Metal holes that sign-off's drc check found in the base, which name its nets
+PWB_ROUTE_HOLES = flow/route_holes.txt
 endif
 
 # The base revision's values of the above. Every variable that a rule's
@@ -368,19 +370,22 @@ endif
 # allows (ct.1_b, two markers on one via in r110). The routed database is
 # searched for such vias, each net found is routed again clear of the
 # contact, and the stage fails if any is left. It changes nothing where it
-# finds none.
+# finds none. A revision's list of metal holes that sign-off's drc check found
+# (PWB_ROUTE_HOLES) joins the search's list, and those nets are routed again
+# too, clear of the hole.
 MCON_DIR = $(RUN_DIR)/mcon
 MCON_SEARCH = python3 flow/mcon_overlaps.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
   --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
 $(STAMPS)/mcon.sha: FORCE | $(RUN_DIR)/ports.done
-	$(call stamp,$(STAMPS)/ports.sha flow/mcon_overlaps.py flow/mcon_fix.tcl flow/write_def.tcl,)
+	$(call stamp,$(STAMPS)/ports.sha flow/mcon_overlaps.py flow/mcon_fix.tcl flow/write_def.tcl $(PWB_ROUTE_HOLES),)
 
 $(RUN_DIR)/mcon.done: $(STAMPS)/mcon.sha $(RUN_DIR)/ports.done
 	@rm -rf $(MCON_DIR) && mkdir -p $(MCON_DIR)
 	PWB_ODB=$(ORFS_RESULTS)/5_2_route.odb PWB_DEF=$(MCON_DIR)/routed.def \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $(MCON_DIR)/write_def.log 2>&1
 	$(MCON_SEARCH) --def $(MCON_DIR)/routed.def > $(MCON_DIR)/overlaps.txt
+	$(if $(PWB_ROUTE_HOLES),{ grep -v '^#' $(PWB_ROUTE_HOLES) || true; } >> $(MCON_DIR)/overlaps.txt)
 	if [ -s $(MCON_DIR)/overlaps.txt ]; then \
 	  cp $(ORFS_RESULTS)/5_2_route.odb $(MCON_DIR)/before.odb; \
 	  PWB_ODB_IN=$(MCON_DIR)/before.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb PWB_OVERLAPS=$(MCON_DIR)/overlaps.txt $(ECO_ENV) \
