@@ -126,3 +126,9 @@ the table is that of the placed design by the floorplan check, 60.7%. The record
 a run without ``--record`` with the recorded figures of the last signed-off drop, and cell area,
 utilization and excepted endpoints moved beyond its tolerance.
 
+The drop laid out again with the mended stale discard (layout built at 0e87093) is not in the
+table, since no whole run was made of it. Sign-off's slack check alone reads -0.467 ns functional
+and +0.105 ns hold on it, and 34 pins over the slew limit (r222); its placed design fills 60.6% of
+the free area and its final layout 61.64% (957,814 um2), with 74,822 synthesized cells and 15,522
+registers.
+

@@ -208,3 +208,15 @@ r207,2026-12-26,35c8b12,sign-off,0.202,,0.099,1,0,948171,94711,17,the drop's who
 r208,2026-12-26,35c8b12,sign-off,0.202,,0.099,1,0,948171,94711,17,metal revision 1's whole run: SIGNOFF FAIL pwb_prot_m1 29 passed; goals fail at 61.018% of the free area; record fails on the figures that moved; 9 spares; mutants 27 of 30 and 19 of 20
 r209,2026-12-26,b7d6f7e,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: fails on the drop's floorplan check (60.7% placed against 57% within 3 points); function checks of all three revisions pass
 r210,2026-12-26,d5c3773,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME after listing the drop's floorplan utilization: passes in about 36 minutes; the three final DEFs of 7f58e9e rebuilt byte for byte
+r211,2026-12-26,uncommitted,cts,,,,,,948122,,17,drop area trials to the clock tree's repair on the repaired RTL: top synthesis effort 951401; density 0.70 945033; guides 60/50 945767; sink clusters 20 within 100 um 940909; joined registers with density 0.70 and clusters 926768; none near the 60% goal once routed
+r212,2026-12-26,uncommitted,sign-off,-0.041,,0.110,0,0,,,17,base with the first form of the stale-discard repair: sign-off's slack check fails recovery from rst_n to u_tx_fifo.ptx_data in shift and capture (25 endpoints) where the flow's timer read +0.084
+r213,2026-12-26,cd06de3,sign-off,0.234,,0.092,0,0,,,17,base with the flow mode charging 3.5 ns of the tree's latency to rst_n before the tree: slack and electrical pass
+r214,2026-12-26,uncommitted,eco,-0.845,,,37,,,,17,drop with the first forms of the repair: 37 and 31 gcell edges short in the read channel between bank columns 2 and 3; every functional ECO pass dropped; one ECO stopped on a full disk
+r215,2026-12-26,uncommitted,groute,,,,0,,952496,,17,drop trial without the copies' compare with E: no gcell edge short; total congestion 6559 against 9815
+r216,2026-12-26,f49ab04,sign-off,0.264,,0.141,0,0,,,17,base with the final form of the repair: sign-off's slack and electrical checks pass; all eight ECO passes kept
+r217,2026-12-26,f49ab04,route,-1.160,-564.1,0.064,113,,,,17,drop with the final form at 50% read-channel guides: 113 gcell edges short in the same read channel; routed setup -1.160 ns by the flow; stopped
+r218,2026-12-26,uncommitted,groute,,,,0,,951065,,17,drop trials: read-channel guides at 40% leave no edge short and move the tightest area out of the channel; a routability target of 0.9 leaves none short with the channel still tightest
+r219,2026-12-26,f49ab04,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's whole run: SIGNOFF FAIL pwb 28 passed; drc fails on one met3 hole of 0.096 um2 (m3.7) closed by net _03868_
+r220,2026-12-26,0e87093,final,-0.753,,0.120,0,0,957814,,17,drop with read channels at 40%: no gcell edge short; routed setup -1.955 ns by the flow and -0.753 ns after the ECO with every functional pass dropped; 61.64% of the free area; metal revision 1 on it with 10 spares
+r221,2026-12-26,266b9f8,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's whole run with --record after the hole's net was routed again: SIGNOFF PASS pwb 29 passed; IR 2.49%; 295.5 mW; clock pins up to 121.6 ps; mutants 27 of 30 and 18 of 20
+r222,2026-12-26,0e87093,sign-off,-0.467,,0.105,0,,,,17,sign-off's slack and electrical checks alone on the drop: functional setup -0.467 ns at 22 endpoints on tracker 7's sweep; 34 pins over the slew limit and 4 over their load limit

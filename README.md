@@ -12,7 +12,7 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 7f58e9e, signed off in r206); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at 7f58e9e, run r207)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 266b9f8, signed off in r221); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at 0e87093, run r220, not signed off)](doc/pwb_layout.png)
 
 Releases
 --------
@@ -23,12 +23,15 @@ twice, the wait by `WAIT_LIMIT` declares no word lost that an active member hold
 side takes the core reset at one `pclk` edge. The start-up after a re-synchronization keeps a head
 with the expected number, so that a far end restarting its numbers half the fragment space away
 loses no more than the wait's words. Two more mend what two of those repairs broke: a member that
-stores no other fragment no longer holds the wait's loss back after a stale discard, and the APB
-side raises no request to the core once `rst_n` has fallen, so a write that it refuses for a short
-core reset has no effect. Each has a test in the project's testbench that fails on the RTL before
-it. All three layouts were made again with them, in the frozen outline with the same pins, pin
-order, bank places and keep-out: the base and metal revision 0 built at 7f58e9e, and metal
-revision 1 on that metal revision 0 (see *Status*). Their routed ECO feeds the far leaves of the
+cannot supply the awaited word no longer holds the wait's loss back after a stale discard, also
+with four bundles playing and beside a later stored fragment, and the APB side raises no request
+to the core once `rst_n` has fallen, so a write that it refuses for a short core reset has no
+effect. Each has a test in the project's testbench that fails on the RTL before it. All three
+layouts were made again with them, in the frozen outline with the same pins, pin order, bank
+places and keep-out: the base built at 266b9f8, metal revision 0 at 0e87093, and metal revision 1
+on that metal revision 0 (see *Status*). Before the clock tree the flow mode charges 3.5 ns of the
+tree's latency to `rst_n`, the contact repair routes again the nets of a revision's list of metal
+holes, and the drop's read channels take at most 40% of cells, as its other channels. Their routed ECO feeds the far leaves of the
 reset tree from new buffer chains, sizes up a logic gate over its slew limit instead of buffering
 it, gives any net that breaks an antenna rule a buffer beside its loads, sizes no cell down in
 hold repair, ends with a pass that takes drivers over their limits up again, and, in the base,
@@ -36,8 +39,9 @@ puts a repeater at the end of a long wire. Every ECO script and patch of release
 by these layouts. The records are
 [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst),
 [runs/r158_drop_area.rst](runs/r158_drop_area.rst),
-[runs/r177_half_space_relayout.rst](runs/r177_half_space_relayout.rst) and
-[runs/r196_wait_pace_bridge_relayout.rst](runs/r196_wait_pace_bridge_relayout.rst).
+[runs/r177_half_space_relayout.rst](runs/r177_half_space_relayout.rst),
+[runs/r196_wait_pace_bridge_relayout.rst](runs/r196_wait_pace_bridge_relayout.rst) and
+[runs/r211_stale_pace_relayout.rst](runs/r211_stale_pace_relayout.rst).
 
 Release 1.3 (tag `v1.3`) lays the protection revision out again
 as the tapeout database of its base layers, metal revision 0, with 56 groups of spare cells and a
@@ -90,103 +94,87 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r206; layout at 7f58e9e) | protection revision, metal revision 0 (r207; layout at 7f58e9e) | metal revision 1 (r208; on that metal revision 0) |
+| target | specification | base revision (r221; layout at 266b9f8) | protection revision, metal revision 0 (layout at 0e87093; r220, r222) | metal revision 1 (on that metal revision 0; r220) |
 |---|---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.516 ns functional, +0.393 ns shift and capture | +0.202 ns functional (at least the +0.166 ns of release 1.3; the drop's +0.30 ns target is missed), +0.360 ns shift and capture | +0.202 ns functional, +0.360 ns shift and capture |
-| hold | 50 ps uncertainty, every mode and corner | +0.096 ns (fast corner, test modes), +0.138 ns functional | +0.099 ns (fast corner, every mode) | +0.099 ns (fast corner, every mode) |
-| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | crossings check passes |
-| scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains; shift simulation passes (CI) | shift simulation on the final netlist passes (CI) |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.229 ns on `clk` | met; skew 0.202 ns on `clk` | met; skew 0.202 ns on `clk` |
-| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 (bench `workload`) | 1.0 and 1.0 (bench `workload`) |
-| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 67,268 synthesized cells, 89,284 placed | 74,016 synthesized cells, 94,711 placed | 74,377 synthesized cells, 94,711 placed |
-| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 56.5% of the free area (878,554 um2) | 61.02% of the free area (948,171 um2): the goal is missed | 61.02%: no cell added to metal revision 0 |
-| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, kept as placed (`check-spares`) | 9 spares used, 18.6 to 83.4 um from their logic |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | sign-off's frozen check passes; 17 nets routed again |
-| routing | no overflow before detailed routing, zero DRC | the global-route stage ends with overflow and no count of short gcell edges (listed); 0 router violations; DRC 0, LVS match | 1 gcell edge short after the global-route stage (listed); 0 router violations; DRC 0, LVS match | the drop's short edge kept (listed); 0 router violations; DRC 0, LVS match |
-| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 116.1 ps | pass; clock pins up to 111.6 ps | pass; clock pins up to 111.6 ps |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | 2.51% (estimate) | 2.51% (estimate) |
-| power | (no limit) | 296.9 mW on the workload (estimate) | 300.3 mW on the workload (estimate) | 300.3 mW on the workload (estimate) |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.6%, branches 99.3%; mutants 28 of 30 and 19 of 20 | own runs: lines 99.6%, branches 98.5%; mutants 27 of 30 and 19 of 20 | own runs: lines 99.6%, branches 98.5%; mutants 27 of 30 and 19 of 20 |
-| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) |
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.264 ns over every mode (sign-off); +0.300 ns functional and +0.371 ns shift and capture by the flow's timer | -0.467 ns functional (sign-off, 22 endpoints on tracker 7's sweep): missed; +0.496 ns shift and capture by the flow's timer | -0.753 ns functional by the flow's timer, as the drop: missed |
+| hold | 50 ps uncertainty, every mode and corner | +0.141 ns (fast corner) | +0.105 ns (fast corner, sign-off) | +0.12 ns by the flow's timer |
+| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | not run on this layout | not run on this layout |
+| scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains of 1,940 and 1,941 flops; shift simulation passes (CI) | shift simulation on the final netlist passes (CI) |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.150 ns on `clk` | not run on this layout | not run on this layout |
+| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | bench not run by sign-off on this layout | bench not run by sign-off on this layout |
+| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 68,246 synthesized cells, 88,423 placed | 74,822 synthesized cells, about 97,000 placed (count of the final DEF) | the drop's, with 10 spares used |
+| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 56.81% of the free area (882,832 um2) | 61.64% of the free area (957,814 um2, count of the final DEF): the goal is missed | 61.64%: no cell added to metal revision 0 |
+| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, kept as placed (`check-spares`) | 10 spares used, 20.9 to 72.0 um from their logic |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check) | not checked by sign-off's frozen check on this layout; 17 nets routed again |
+| routing | no overflow before detailed routing, zero DRC | no gcell edge short after the global-route stage; 0 router violations; DRC 0 (one met3 hole routed again, see r211), LVS match | no gcell edge short after the global-route stage; 0 router violations (route checks); DRC and LVS not run on this layout | no gcell edge short; 0 router violations by the route checks |
+| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 121.6 ps | 34 pins over the slew limit and 4 over their load limit (sign-off's electrical check): missed | not run on this layout |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | not run on this layout | not run on this layout |
+| power | (no limit) | 295.5 mW on the workload (estimate) | not run on this layout | not run on this layout |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.9%, branches 99.5%; mutants 27 of 30 and 18 of 20 | the bench's twelve runs pass in the simulator's own build; sign-off's bench not run on this RTL | as the drop |
+| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | CI's `equiv-final` | CI's `equiv-final` |
 
-The base's figures are from the whole run r206 with `--record` on the layout built at 7f58e9e.
-The drop's are from its whole run r207 on the layout built at 7f58e9e, which failed the goals check
-on utilization and, since it ran without `--record`, the record check on the figures that changed
-with it (cell area, utilization, excepted endpoints); metal revision 1's are from its whole run
-r208, which failed the same two checks. Paths that touch the SRAMs, power and IR drop rest on the SRAM's typical-only view and are
-estimates. Run ids refer to [runs/runs.csv](runs/runs.csv), and each recorded sign-off run's figures
-are in [runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
+The base's figures are from the whole run r221 with `--record` on the layout built at 266b9f8.
+No whole run was made of the drop or metal revision 1 on this RTL: the drop's figures are from the
+route checks of its layout built at 0e87093 (r220) and from sign-off's slack and electrical
+checks alone on it (r222), and metal revision 1's from its route checks. Paths that touch the
+SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
+[runs/runs.csv](runs/runs.csv), and each recorded sign-off run's figures are in
+[runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
 
 Status
 ------
 
-The figures above come from the layouts built at 7f58e9e (the base and metal revision 0, and
-metal revision 1 on it), with the testbench of 35c8b12.
+The figures above come from the base built at 266b9f8 and the drop built at 0e87093 with metal
+revision 1 on it, with the testbench of 359fd97.
 
 Closed:
 
-* The base revision with the six repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r206,
+* The base revision with the repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r221,
   `--record`).
+* The wait's pace after a stale copy holds the interface note's `WAIT_LIMIT` + 10 cycles without
+  condition. `wait_after_stale_busy` (four bundles playing) and `wait_after_stale_later` (the copy
+  behind a later stored fragment) fail on the RTL before b61ecee and pass at 17 and 24 members, with
+  spacings of `WAIT_LIMIT` + 7 and + 3, as release 1.3's RTL gives.
 * The repairs and their tests: `offer_wake`, `resync_floor` (and `prot_resync_floor`),
   `wait_after_take`, `apb_core_reset_edge`, `wait_after_stale` and `apb_pulse_write` fail on the
-  RTL before their repair and pass in all three revisions, and `wait_after_take_slots` holds the
-  stale-discard wait rule with the held fragment in every ring slot of two members. The extra
-  bench run `prot_far_reset` passes in both protection configurations (3 words lost where at most
-  16 are allowed).
-* The drop's functional setup slack is back above release 1.3's +0.166 ns: +0.202 ns (r207).
+  RTL before their repair, and `wait_after_take_slots` holds the stale-discard wait rule with the
+  held fragment in every ring slot of two members.
 * The interface, integration and specification notes state the repaired behaviour, with each
   edge of the bridge's core-reset rules given as the one at which `apb_pready` rises.
 
 Open and listed in `signoff/pending`:
 
-* The drop's placed design fills 60.7% of the free area against the floorplan check's target of
-  57% within 3 points (`check_floorplan_prot.utilization`), and sign-off's goals check reads
-  61.018% on the drop and metal revision 1 against at most 60%
-  (`pwb_prot:goals:free_utilisation_pct/max`, `pwb_prot_m1:goals:free_utilisation_pct/max`);
-  their record checks fail on the figures that moved with the new layout, which are not recorded
-  while neither is signed off (`pwb_prot:record`, `pwb_prot_m1:record`). These rows came after
-  r207 and r208, so no run has yet ended in SIGNOFF OPEN with them; see the utilization item
-  below.
-
-* The base's global-route stage ends with overflow, after the router's advice to lower the layer
-  adjustment, and gives no count of short gcell edges; the drop leaves one edge short, which
-  metal revision 1 keeps (`route_checks.short_edges`, `route_checks_prot.short_edges`,
-  `route_checks_m1.short_edges`). Each detailed route ends with no violation, and sign-off's
-  routing and drc checks pass on all three.
+* The drop's placed design fills 60.6% of the free area against the floorplan check's target of
+  57% within 3 points (`check_floorplan_prot.utilization`), and its final layout 61.64% against
+  sign-off's goal of at most 60%, as metal revision 1
+  (`pwb_prot:goals:free_utilisation_pct/max`, `pwb_prot_m1:goals:free_utilisation_pct/max`). Trials
+  of synthesis effort, placement density, channel guides, sink clusters and joined registers found
+  no setting of the flow that brings it under 60% (r211). Their record checks would fail on the
+  figures that moved (`pwb_prot:record`, `pwb_prot_m1:record`).
+* The drop's functional setup slack is -0.467 ns at sign-off on tracker 7's sweep, and 34 pins
+  are over the slew limit (`pwb_prot:slack`, `pwb_prot:electrical`, r222); the route checks of
+  the drop and metal revision 1 read -0.753 ns (`route_checks_prot.setup_func_slow`,
+  `route_checks_m1.setup_func_slow`). Its layout with the repaired RTL routed with a global route
+  that left 31 to 113 gcell edges short in one read channel, or, with 40% there, none but a routed
+  setup slack of -1.955 ns that the ECO could not recover (r214, r217, r220).
 
 Open, not listed:
 
-* The drop and metal revision 1 are not signed off: their utilization is 61.02% of the free area
-  against the goal of at most 60% (r207: `SIGNOFF FAIL pwb_prot`, 29 passed, failed goals and
-  record). Every other check of the drop passed. Trials of area recovery in the routed ECO, of a
-  lower clock-tree repair margin and of a lower price of area for speed found no way back under
-  60% in this pass
-  ([runs/r196_wait_pace_bridge_relayout.rst](runs/r196_wait_pace_bridge_relayout.rst)).
-  Metal revision 1 has no cell of its own and the same 61.02% (r208: `SIGNOFF FAIL pwb_prot_m1`,
-  29 passed, failed goals and record).
-* The interface note's pace of lost words, `WAIT_LIMIT` + 10 cycles, holds only while no member
-  discards a stale fragment. With one bundle playing a copy behind the expected number costs at
-  most 4 cycles more than the pace of release 1.3 (`WAIT_LIMIT` + 4 against + 2), within the
-  bound; with four bundles playing, probes measured up to 16 cycles at `WAIT_LIMIT` 1 and 2, 15 at
-  4 and 27 at 16, since the copy's offer and its discard each take a pick; and a member that also
-  stores a later fragment holds the loss until its next offer (14 cycles at `WAIT_LIMIT` 2). The
-  note says so rather than state the bound without condition.
-* The drop's functional setup slack, +0.202 ns, misses its own +0.30 ns target from the design
-  review.
-* No release run (`--release`) was made of these three layouts, and `make signoff` from a clean
-  checkout was not run. CI's test command from a clean clone of d5c3773 with an empty `HOME`
-  passed in about 36 minutes and rebuilt the three final DEFs byte for byte (base sha256
-  `dcae0440...`, drop `a7901494...`, metal revision 1 `f1b0c5d1...`, r210); only documents and run
-  records changed after it.
+* The drop and metal revision 1 are not signed off, and no whole run of either was made on this
+  RTL.
+* Sign-off's mutant check on the base left two new survivors in the pick: member 9's
+  `copy_alone` stuck at 1, and member 15's kept-head flags updated as on a take in every cycle.
+* At 24 members `ring_slots` fails with this testbench and the one before it: bundle 3 starts 167
+  cycles after its first fragment against `PLAYOUT_DELAY` 100. The bench runs at the RTL's 17.
+* No release run (`--release`) was made, and `make signoff` from a clean checkout was not run.
 * A copy behind the old E that arrives during the start-up of the drop's empty return is played
   again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
   needs.
-* The protection revision's and metal revision 1's twelve bench runs grew with `wait_after_stale`,
-  `apb_pulse_write` and `wait_after_take_slots` and took 44.2 s (r207) and 41.2 s (r208), above
-  sign-off's 40 s guideline ([doc/testbench.rst](doc/testbench.rst)).
-* The flow's timer reads the test modes' paths from `rst_n` up to 0.39 ns above sign-off, most of
-  it in the late clock arrival at the input delay's reference pin, which the flow's constraints do
-  not derate; the drop's ECO aims 0.6 ns past zero there to make up for it.
+* The protection revision's and metal revision 1's twelve bench runs took 44.2 s and 41.2 s in
+  r207 and r208, above sign-off's 40 s guideline, before the two new tests lengthened the ninth
+  run by about 4 s ([doc/testbench.rst](doc/testbench.rst)).
+* The flow's timer reads the test modes' paths from `rst_n` faster than sign-off, by 0.125 ns on
+  the base built at f49ab04 before the flow mode charged the tree's latency to `rst_n`.
 
 The locked limits' `cells = 164000` is the ceiling of sign-off's size check. The planned size stays
 the requirements' 82,000 placed cells, which the size row measures.
