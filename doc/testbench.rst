@@ -104,7 +104,8 @@ and the register sweep at about 68,000. Tests share runs so that the list stays 
 four APB reset tests share one run, ``ring_reset`` follows ``core_reset`` and ``ring_slots``
 follows ``reorder``. ``resync_floor`` follows ``stall_resync``, ``offer_wake`` and
 ``schedule_skip`` follow ``stalled_bundle``, and ``wait_after_take``, the three
-``wait_after_stale`` tests and ``wait_after_take_slots`` follow ``late``.
+``wait_after_stale`` tests, ``wait_after_take_slots`` and ``wait_after_take_members`` follow
+``late``.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,14 @@ follows ``reorder``. ``resync_floor`` follows ``stall_resync``, ``offer_wake`` a
        and member 4 in bundle 1, with the next fragment placed in each of the 16 ring slots in turn
        by earlier fragments stored ahead of it (``MEMBER_STATUS`` confirms the count). The next
        fragment must play in full every time.
+     -
+   * - ``wait_after_take_members``
+     - The same discard with the next fragment in ring slot 0, run on every member that ``CAPS``
+       gives, one at a time as the only active member of bundle 0. Every member keeps its own
+       record of whether its head is all that it stores, so the next fragment must play in full on
+       each of them. Then one case of ``wait_after_stale_later`` runs with member 15 in the place of
+       member 0, ``WAIT_LIMIT`` 3 and the later fragment 4 cycles after the eighth lost word, and
+       the same pace must hold.
      -
    * - ``core_reset``
      - Core reset in full traffic: ports quiet during reset, the held transfers on ``prx``,

@@ -512,6 +512,42 @@
     bench_finish();
   endtask
 
+  // WAIT AFTER A TAKE ON EVERY MEMBER
+  // The case of wait_after_take_slots with s + 16 in slot 0, run on each member in turn as the only
+  // active member of bundle 0, because every member keeps its own copy of the alone bit. Then one
+  // case of wait_after_stale_later runs with member 15 in the place of member 0, so that the flag
+  // for a later head given back is also seen on a member other than 0.
+  task automatic test_wait_after_take_members();
+    logic [15:0] s;
+    bit          stored;
+    bench_start(30000);
+    setup_bundle(0, 100, 0, 0, 0);
+    after_write_settle();
+    s = 16'(random32()) & 16'hFFF0;
+    part_start("wait_after_take_members");
+    for (int m = 0; m < members; m++) begin
+      setup_member(m, 0, 1, 0);
+      after_write_settle();
+      wait_slot_case(0, m, 0, 1, s + 16'(512 * m));
+      setup_member(m, 0, 0, 0);
+    end
+    part_end();
+
+    // later head given back on member 15
+    if (members > 15) begin
+      part_start("wait_after_take_members later copy on member 15");
+      setup_member(1, 0, 1, 0);
+      setup_member(15, 0, 1, 0);
+      after_write_settle();
+      later_copy_case(15, 3, 4, s + 16'(512 * members), stored);
+      check(stored, "bench: the copy of the awaited fragment on member 15 was not stored");
+      part_end();
+      check_member_counters(15, int'(!stored));
+    end
+    check_play_counters(0);
+    bench_finish();
+  endtask
+
   // WAIT AFTER A STALE DISCARD
   // Member 0 of bundle 0 carries s and member 1 carries s + 16 and s + 64, so the bundle loses
   // s + 32 to s + 63 by WAIT_LIMIT. A copy of s + 32 comes on member 0 offset cycles after s + 44
@@ -724,11 +760,11 @@
       @(posedge clk);
   endtask
 
-  // Bundle 0 restarts with s on member 0 and s + 16 and s + 64 on member 1.
-  task automatic stale_pace_start(input int wait_limit, input logic [15:0] s, output int lost);
+  // Bundle 0 restarts with s on member m and s + 16 and s + 64 on member 1.
+  task automatic stale_pace_start(input int m, input int wait_limit, input logic [15:0] s, output int lost);
     apb_write(bundle_reg(0, B_WAIT_LIMIT), 32'(wait_limit));
     bundle_restart(0);
-    send_fragment(K_GOOD, 0, 0, s, ST_SENT);
+    send_fragment(K_GOOD, m, 0, s, ST_SENT);
     send_fragment(K_GOOD, 1, 0, s + 16'd16, ST_SENT);
     send_fragment(K_GOOD, 1, 0, s + 16'd64, ST_SENT);
     fe_state[0][12'((s + 16'd32) >> 4)] = ST_DROPPED;
@@ -736,13 +772,13 @@
     lost = rx_lost[0];
   endtask
 
-  // The copy's outcome from DROPS.late of member 0. A late copy is not committed.
-  task automatic stale_copy_outcome(input logic [31:0] late_before, output bit stored);
+  // The copy's outcome from DROPS.late of member m. A late copy is not committed.
+  task automatic stale_copy_outcome(input int m, input logic [31:0] late_before, output bit stored);
     logic [31:0] drops;
-    apb_read(member_reg(0, M_DROPS), drops);
+    apb_read(member_reg(m, M_DROPS), drops);
     stored = drops[7:0] == late_before[7:0];
     if (!stored)
-      exp_commits[0]--;
+      exp_commits[m]--;
   endtask
 
   // Fragments ahead of the expected number in the busy bundle that has fewest
@@ -778,7 +814,7 @@
     if (busy_backlog() < BUSY_BACKLOG)
       for (int b = 1; b < BUNDLES; b++)
         out_ready_mode[b] = 1;
-    stale_pace_start(wait_limit, s, lost);
+    stale_pace_start(0, wait_limit, s, lost);
     wait_shown(0, s, startup_cycles(0) + 400, shown);
     for (int b = 1; b < BUNDLES; b++)
       out_ready_mode[b] = 0;
@@ -820,7 +856,7 @@
     check(shown && words_played(0, s + 16'd64) == 16,
           $sformatf("bundle 0 played %0d words of 0x%04h, next word due 0x%04h (Receive, Playing)", words_played(0, s + 16'd64), s + 16'd64, rx_next[0]));
     cycles(20);
-    stale_copy_outcome(late_before, stored);
+    stale_copy_outcome(0, late_before, stored);
     setting = $sformatf("WAIT_LIMIT %0d, three other bundles playing and a copy of 0x%04h taken %0d cycles after 0x%04h was shown",
                         wait_limit, s + 16'd32, taken - pace_at[46], s + 16'd46);
     check(busy_gap <= 4, $sformatf("bench: a busy bundle showed no word for %0d cycles with %s, and holds %0d fragments now", busy_gap, setting, busy_backlog()));
@@ -899,13 +935,13 @@
     bench_finish();
   endtask
 
-  // Bundle 0 alone loses s + 32 to s + 63. Member 0 receives s + 96 offset cycles after s + 39 is
+  // Bundle 0 alone loses s + 32 to s + 63. Member m receives s + 96 offset cycles after s + 39 is
   // due, and a copy of s + 32 right behind it. Every member then holds a later fragment until the
-  // copy commits and takes the place of s + 96 as member 0's current fragment. After the stale
-  // discard member 0 stores only s + 96, so it may not hold the loss of s + 48 to s + 63 back.
+  // copy commits and takes the place of s + 96 as member m's current fragment. After the stale
+  // discard member m stores only s + 96, so it may not hold the loss of s + 48 to s + 63 back.
   // With WAIT_LIMIT 1 the lost words leave about three cycles apart, so s + 96 follows s + 35
   // instead, or the copy's header would come after s + 47 is lost.
-  task automatic later_copy_case(input int wait_limit, input int offset, input logic [15:0] s, output bit stored);
+  task automatic later_copy_case(input int m, input int wait_limit, input int offset, input logic [15:0] s, output bit stored);
     int          anchor;
     bit          shown;
     bit          complete;
@@ -916,8 +952,8 @@
     longint      copy_taken;
     int          widest;
     string       setting;
-    apb_read(member_reg(0, M_DROPS), late_before);
-    stale_pace_start(wait_limit, s, lost);
+    apb_read(member_reg(m, M_DROPS), late_before);
+    stale_pace_start(m, wait_limit, s, lost);
     fe_state[0][12'((s + 16'd80) >> 4)] = ST_DROPPED;
     prx_drain();
     wait_shown(0, s + 16'd31, startup_cycles(0) + 400, shown);
@@ -933,11 +969,11 @@
       begin
         wait_shown(0, s + 16'(anchor - 2), 40 * (wait_limit + STALE_PACE_MARGIN), shown);
         wait_before_word(anchor, offset);
-        headers = headers_seen[0];
-        send_fragment(K_GOOD, 0, 0, s + 16'd96, ST_SENT);
-        inject_packet(K_GOOD, 0, 0, s + 16'd32, 17, 1);
-        wait_header(0, headers, 100, later_taken);
-        wait_header(0, headers + 1, 100, copy_taken);
+        headers = headers_seen[m];
+        send_fragment(K_GOOD, m, 0, s + 16'd96, ST_SENT);
+        inject_packet(K_GOOD, m, 0, s + 16'd32, 17, 1);
+        wait_header(m, headers, 100, later_taken);
+        wait_header(m, headers + 1, 100, copy_taken);
       end
       pace_record(wait_limit + STALE_PACE_MARGIN, complete);
     join
@@ -948,7 +984,7 @@
           $sformatf("bundle 0 played %0d words of 0x%04h and %0d of 0x%04h, next word due 0x%04h (Receive, Playing)",
                     words_played(0, s + 16'd64), s + 16'd64, words_played(0, s + 16'd96), s + 16'd96, rx_next[0]));
     cycles(20);
-    stale_copy_outcome(late_before, stored);
+    stale_copy_outcome(m, late_before, stored);
     setting = $sformatf("WAIT_LIMIT %0d, 0x%04h taken %0d cycles after 0x%04h was shown and a copy of 0x%04h %0d cycles after it",
                         wait_limit, s + 16'd96, later_taken - pace_at[anchor], s + 16'(anchor), s + 16'd32, copy_taken - later_taken);
     widest = pace_check(wait_limit, s, complete, setting);
@@ -978,7 +1014,7 @@
       part_start($sformatf("wait_after_stale_later WAIT_LIMIT %0d", w));
       stored_cases = 0;
       for (int offset = 0; offset <= 8; offset += w > 1 ? 1 : 2) begin
-        later_copy_case(w, offset, s + 16'(256 * (9 * (w - 1) + offset)), stored);
+        later_copy_case(0, w, offset, s + 16'(256 * (9 * (w - 1) + offset)), stored);
         stored_cases += int'(stored);
         late += int'(!stored);
       end

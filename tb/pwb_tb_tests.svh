@@ -2077,6 +2077,7 @@
       "wait_after_stale_busy": test_wait_after_stale_busy();
       "wait_after_stale_later": test_wait_after_stale_later();
       "wait_after_take_slots": test_wait_after_take_slots();
+      "wait_after_take_members": test_wait_after_take_members();
       "late":                test_late();
       "core_reset":          test_core_reset();
       "apb_reset":           test_apb_reset();
