@@ -693,7 +693,10 @@ PROT_CI_CHECKS = place check-floorplan check-floorplan-spare-fails check-reset-x
   equiv-final check-scan-final check-spares check-spares-fails
 M1_CI_CHECKS = route-checks equiv-final check-scan-final check-spares
 
+# The patched sources come first, once: each list below would otherwise copy
+# and patch them again beside a sign-off check that reads them.
 ci:
+	$(MAKE) --no-print-directory prot-sources m1-sources
 	$(MAKE) --no-print-directory -j5 ci-base ci-base-function ci-prot ci-prot-function ci-m1-function
 
 ci-base-function:
