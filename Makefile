@@ -357,7 +357,7 @@ $(STAMPS)/ports.sha: FORCE | $(RUN_DIR)/eco.done
 	$(call stamp,$(STAMPS)/eco.sha flow/port_buffers.tcl,)
 
 $(RUN_DIR)/ports.done: $(STAMPS)/ports.sha $(RUN_DIR)/eco.done
-	PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb $(ECO_ENV) \
+	PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route_ports.odb $(ECO_ENV) \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/port_buffers.tcl > $(ORFS_LOGS)/5_2_port_buffers.log 2>&1 \
 	  || { tail -5 $(ORFS_LOGS)/5_2_port_buffers.log; exit 1; }
 	grep -h 'FLW-0970\|DRT-0199' $(ORFS_LOGS)/5_2_port_buffers.log
@@ -370,7 +370,9 @@ endif
 # allows (ct.1_b, two markers on one via in r110). The routed database is
 # searched for such vias, each net found is routed again clear of the
 # contact, and the stage fails if any is left. It changes nothing where it
-# finds none. A revision's list of metal holes that sign-off's drc check found
+# finds none. It starts from the port buffer step's database, never from its
+# own result, so that it gives the same database when it runs again. A
+# revision's list of metal holes that sign-off's drc check found
 # (PWB_ROUTE_HOLES) joins the search's list, and those nets are routed again
 # too, clear of the hole.
 MCON_DIR = $(RUN_DIR)/mcon
@@ -382,13 +384,12 @@ $(STAMPS)/mcon.sha: FORCE | $(RUN_DIR)/ports.done
 
 $(RUN_DIR)/mcon.done: $(STAMPS)/mcon.sha $(RUN_DIR)/ports.done
 	@rm -rf $(MCON_DIR) && mkdir -p $(MCON_DIR)
-	PWB_ODB=$(ORFS_RESULTS)/5_2_route.odb PWB_DEF=$(MCON_DIR)/routed.def \
+	PWB_ODB=$(ORFS_RESULTS)/5_2_route_ports.odb PWB_DEF=$(MCON_DIR)/routed.def \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $(MCON_DIR)/write_def.log 2>&1
 	$(MCON_SEARCH) --def $(MCON_DIR)/routed.def > $(MCON_DIR)/overlaps.txt
 	$(if $(PWB_ROUTE_HOLES),{ grep -v '^#' $(PWB_ROUTE_HOLES) || true; } >> $(MCON_DIR)/overlaps.txt)
 	if [ -s $(MCON_DIR)/overlaps.txt ]; then \
-	  cp $(ORFS_RESULTS)/5_2_route.odb $(MCON_DIR)/before.odb; \
-	  PWB_ODB_IN=$(MCON_DIR)/before.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb PWB_OVERLAPS=$(MCON_DIR)/overlaps.txt $(ECO_ENV) \
+	  PWB_ODB_IN=$(ORFS_RESULTS)/5_2_route_ports.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb PWB_OVERLAPS=$(MCON_DIR)/overlaps.txt $(ECO_ENV) \
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/mcon_fix.tcl > $(MCON_DIR)/fix.log 2>&1 \
 	    || { tail -5 $(MCON_DIR)/fix.log; exit 1; }; \
 	  grep -h 'FLW-0980\|DRT-0199' $(MCON_DIR)/fix.log; \
@@ -396,7 +397,7 @@ $(RUN_DIR)/mcon.done: $(STAMPS)/mcon.sha $(RUN_DIR)/ports.done
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $(MCON_DIR)/write_def_repaired.log 2>&1; \
 	  $(MCON_SEARCH) --def $(MCON_DIR)/repaired.def > $(MCON_DIR)/left.txt; \
 	  if [ -s $(MCON_DIR)/left.txt ]; then echo "vias still over a cell contact:"; cat $(MCON_DIR)/left.txt; exit 1; fi; \
-	fi
+	else cp $(ORFS_RESULTS)/5_2_route_ports.odb $(ORFS_RESULTS)/5_2_route.odb; fi
 	touch $@
 
 # The search must list the via of a bad case and pass a good one.
@@ -566,7 +567,7 @@ $(STAMPS)/ports.sha: FORCE
 
 $(RUN_DIR)/ports.done: $(STAMPS)/ports.sha | views $(RUN_DIR)/base/floorplan.mk
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS)
-	PWB_ODB_IN=$(DROP_RESULTS)/6_final.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route.odb PWB_METAL_ROUTE_TCL=$(METAL_ROUTE_TCL) PWB_NET_LOAD_TCL=$(NET_LOAD_TCL) $(ECO_ENV) \
+	PWB_ODB_IN=$(DROP_RESULTS)/6_final.odb PWB_ODB_OUT=$(ORFS_RESULTS)/5_2_route_ports.odb PWB_METAL_ROUTE_TCL=$(METAL_ROUTE_TCL) PWB_NET_LOAD_TCL=$(NET_LOAD_TCL) $(ECO_ENV) \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/metal_eco.tcl > $(ORFS_LOGS)/5_2_metal_eco.log 2>&1 \
 	  || { tail -5 $(ORFS_LOGS)/5_2_metal_eco.log; exit 1; }
 	grep -h 'FLW-10[01][0-9]\|worst slack\|DRT-0199' $(ORFS_LOGS)/5_2_metal_eco.log
