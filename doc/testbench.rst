@@ -334,9 +334,10 @@ follows ``reorder``. ``resync_floor`` follows ``stall_resync``, ``offer_wake`` a
        and the held word must be taken at the second or third edge.
      - SR-5
 
-The twelve runs of ``design.json`` take 292,099 cycles together, of which the eight newest tests
+The twelve runs of ``design.json`` take 342,787 cycles together, of which the eleven newest tests
 (``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take``, ``wait_after_stale``,
-``wait_after_take_slots``, ``apb_core_reset_edge`` and ``apb_pulse_write``) take about 79,000.
+``wait_after_stale_busy``, ``wait_after_stale_later``, ``wait_after_take_slots``,
+``wait_after_take_members``, ``apb_core_reset_edge`` and ``apb_pulse_write``) take about 130,000.
 
 .. list-table::
    :header-rows: 1
@@ -350,39 +351,39 @@ The twelve runs of ``design.json`` take 292,099 cycles together, of which the ei
      - 0.5
    * - ``+test=registers +seed=2``
      - 67,806
-     - 2.3
+     - 2.7
    * - ``+test=hasher +seed=3``
      - 5,387
-     - 0.3
+     - 0.2
    * - ``+test=delay +seed=4``
      - 13,961
-     - 0.7
+     - 0.5
    * - ``+test=packets +seed=5``
      - 9,711
-     - 0.5
+     - 0.6
    * - ``+test=bundle_change +seed=6``
      - 13,932
-     - 0.8
+     - 0.6
    * - ``+test=stall_resync,resync_floor +seed=7``
      - 12,017
-     - 0.5
+     - 0.6
    * - ``+test=stalled_bundle,offer_wake,schedule_skip +seed=8``
      - 16,821
      - 0.6
-   * - ``+test=late,wait_after_take,wait_after_stale,wait_after_take_slots +seed=9``
-     - 59,535
-     - 2.4
+   * - ``+test=late,wait_after_take,wait_after_stale,wait_after_stale_busy,wait_after_stale_later,wait_after_take_slots,wait_after_take_members +seed=9``
+     - 110,223
+     - 4.0
    * - ``+test=core_reset,ring_reset +seed=10``
      - 28,278
-     - 1.9
+     - 1.1
    * - ``+test=apb_reset,apb_core_reset,apb_core_reset_edge,apb_pulse_write +seed=11``
      - 32,072
-     - 1.1
+     - 1.2
    * - ``+test=reorder,ring_slots +seed=12``
      - 21,139
      - 0.8
 
-The figures come from the base's whole run r206, where the twelve runs took 12.4 s together,
+The figures come from the base's whole run r224, where the twelve runs took 13.3 s together,
 within the bench's 40-second guideline.
 
 Running it

@@ -1,4 +1,4 @@
-r211 to r223: the wait's pace after a stale copy, and the layouts of all three revisions
+r211 to r224: the wait's pace after a stale copy, and the layouts of all three revisions
 =========================================================================================
 
 Two inputs still broke the pace of lost words after a stale copy, which the
@@ -161,7 +161,26 @@ Excerpts::
 
 The base's mutant check left two new survivors in the pick, besides three
 that are never reset: member 9's ``copy_alone`` stuck at 1, and member 15's
-kept-head flags updated as on a take in every cycle.
+kept-head flags updated as on a take in every cycle. ``wait_after_take_members``
+(62b75b7) runs the stale discard beside a held fragment on every member and the
+later-copy case on member 15; it fails on a hand-made copy of each (a held word
+lost on member 9; 14 cycles against 13 on member 15) and passes on the RTL.
+
+CI's test command from a clean clone of 0626e4a passed in about 36 minutes
+(r223), but its base's final DEF (``d9b0eb20...``) differed from r221's: run
+again for the hole list, the contact repair had read the database that its
+first run had already repaired and routed only the hole's net, where the clean
+build routes both nets at once. The stage now starts from the port buffer
+step's database each time (2fd31f4), which gives CI's database byte for byte,
+and the base's whole run on CI's layout passed (r224)::
+
+    SIGNOFF PASS pwb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    note: survivor 0 (all): rtl/pwb_pick.sv:413: u_pick.take[15] stuck at 1 as the condition of 'end else if (take[member]) begin', in the logic of u_pick.g_head[15].kept_near
+
+Its figures equal r221's, mutants 27 of 30 and 19 of 20. The survivor left
+keeps member 15's given-back head counted as later through the crossing that
+reaches it, which needs a head that is the fragment right after E; no test
+reaches it yet.
 
 The drop's and metal revision 1's route checks fail only on the functional
 setup slack at the slow corner (-0.753 ns), which the pending list names with

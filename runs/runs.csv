@@ -220,3 +220,5 @@ r219,2026-12-26,f49ab04,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's who
 r220,2026-12-26,0e87093,final,-0.753,,0.120,0,0,957814,,17,drop with read channels at 40%: no gcell edge short; routed setup -1.955 ns by the flow and -0.753 ns after the ECO with every functional pass dropped; 61.64% of the free area; metal revision 1 on it with 10 spares
 r221,2026-12-26,266b9f8,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's whole run with --record after the hole's net was routed again: SIGNOFF PASS pwb 29 passed; IR 2.49%; 295.5 mW; clock pins up to 121.6 ps; mutants 27 of 30 and 18 of 20
 r222,2026-12-26,0e87093,sign-off,-0.467,,0.105,0,,,,17,sign-off's slack and electrical checks alone on the drop: functional setup -0.467 ns at 22 endpoints on tracker 7's sweep; 34 pins over the slew limit and 4 over their load limit
+r223,2026-12-26,0626e4a,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 36 minutes; the base's contact repair routes two nets at once (final DEF d9b0eb20) where the layout of r221 had them routed one after the other; drop fa010c70 and metal revision 1 976f1cd5 as built here
+r224,2026-12-26,2fd31f4,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's whole run with --record on CI's base (final DEF d9b0eb20): SIGNOFF PASS pwb 29 passed; mutants 27 of 30 and 19 of 20, one survivor in member 15's kept_near

@@ -12,7 +12,7 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 266b9f8, signed off in r221); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at 0e87093, run r220, not signed off)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 2fd31f4, signed off in r224); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at 0e87093, run r220, not signed off)](doc/pwb_layout.png)
 
 Releases
 --------
@@ -28,7 +28,7 @@ with four bundles playing and beside a later stored fragment, and the APB side r
 to the core once `rst_n` has fallen, so a write that it refuses for a short core reset has no
 effect. Each has a test in the project's testbench that fails on the RTL before it. All three
 layouts were made again with them, in the frozen outline with the same pins, pin order, bank
-places and keep-out: the base built at 266b9f8, metal revision 0 at 0e87093, and metal revision 1
+places and keep-out: the base built at 2fd31f4, metal revision 0 at 0e87093, and metal revision 1
 on that metal revision 0 (see *Status*). Before the clock tree the flow mode charges 3.5 ns of the
 tree's latency to `rst_n`, the contact repair routes again the nets of a revision's list of metal
 holes, and the drop's read channels take at most 40% of cells, as its other channels. Their routed ECO feeds the far leaves of the
@@ -94,7 +94,7 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r221; layout at 266b9f8) | protection revision, metal revision 0 (layout at 0e87093; r220, r222) | metal revision 1 (on that metal revision 0; r220) |
+| target | specification | base revision (r224; layout at 2fd31f4) | protection revision, metal revision 0 (layout at 0e87093; r220, r222) | metal revision 1 (on that metal revision 0; r220) |
 |---|---|---|---|---|
 | core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.264 ns over every mode (sign-off); +0.300 ns functional and +0.371 ns shift and capture by the flow's timer | -0.467 ns functional (sign-off, 22 endpoints on tracker 7's sweep): missed; +0.496 ns shift and capture by the flow's timer | -0.753 ns functional by the flow's timer, as the drop: missed |
 | hold | 50 ps uncertainty, every mode and corner | +0.141 ns (fast corner) | +0.105 ns (fast corner, sign-off) | +0.12 ns by the flow's timer |
@@ -110,10 +110,10 @@ Targets against measured results
 | electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 121.6 ps | 34 pins over the slew limit and 4 over their load limit (sign-off's electrical check): missed | not run on this layout |
 | static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | not run on this layout | not run on this layout |
 | power | (no limit) | 295.5 mW on the workload (estimate) | not run on this layout | not run on this layout |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.9%, branches 99.5%; mutants 27 of 30 and 18 of 20 | the bench's twelve runs pass in the simulator's own build; sign-off's bench not run on this RTL | as the drop |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.9%, branches 99.5%; mutants 27 of 30 and 19 of 20 | the bench's twelve runs pass in the simulator's own build; sign-off's bench not run on this RTL | as the drop |
 | equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | CI's `equiv-final` | CI's `equiv-final` |
 
-The base's figures are from the whole run r221 with `--record` on the layout built at 266b9f8.
+The base's figures are from the whole run r224 with `--record` on the layout built at 2fd31f4, the same final DEF (sha256 `d9b0eb20...`) as CI's clean build of 0626e4a (r223).
 No whole run was made of the drop or metal revision 1 on this RTL: the drop's figures are from the
 route checks of its layout built at 0e87093 (r220) and from sign-off's slack and electrical
 checks alone on it (r222), and metal revision 1's from its route checks. Paths that touch the
@@ -124,12 +124,15 @@ SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates.
 Status
 ------
 
-The figures above come from the base built at 266b9f8 and the drop built at 0e87093 with metal
-revision 1 on it, with the testbench of 359fd97.
+The figures above come from the base built at 2fd31f4 and the drop built at 0e87093 with metal
+revision 1 on it, with the testbench of 62b75b7. CI's test command from a clean clone of 0626e4a
+with an empty `HOME` passed in about 36 minutes (r223) and built the three final DEFs (base sha256
+`d9b0eb20...`, drop `fa010c70...`, metal revision 1 `976f1cd5...`); the flow's later change to the
+contact repair gives the same databases.
 
 Closed:
 
-* The base revision with the repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r221,
+* The base revision with the repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r224,
   `--record`).
 * The wait's pace after a stale copy holds the interface note's `WAIT_LIMIT` + 10 cycles without
   condition. `wait_after_stale_busy` (four bundles playing) and `wait_after_stale_later` (the copy
@@ -162,8 +165,12 @@ Open, not listed:
 
 * The drop and metal revision 1 are not signed off, and no whole run of either was made on this
   RTL.
-* Sign-off's mutant check on the base left two new survivors in the pick: member 9's
-  `copy_alone` stuck at 1, and member 15's kept-head flags updated as on a take in every cycle.
+* Sign-off's mutant check on the base (r224, 27 of 30 and 19 of 20) leaves one survivor in the
+  new logic: member 15's `kept_near` updated as on a take in every cycle, which keeps a given-back
+  head counted as later through the crossing that reaches it. `wait_after_take_members` catches
+  member 9's `copy_alone` stuck at 1 and a hand-made mutant of both kept-head flags of member 15
+  (14 cycles against 13), but no test yet reaches a given-back head that is the fragment right
+  after E. The other survivors are registers never reset.
 * At 24 members `ring_slots` fails with this testbench and the one before it: bundle 3 starts 167
   cycles after its first fragment against `PLAYOUT_DELAY` 100. The bench runs at the RTL's 17.
 * No release run (`--release`) was made, and `make signoff` from a clean checkout was not run.
