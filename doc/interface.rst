@@ -313,10 +313,10 @@ Playing
     its stale current fragment, a member holds the loss back unless it stores nothing else, or only
     the later current fragment that it gave back for the stale one. A member whose current fragment
     was just taken or discarded holds the loss back until its next offer, which takes at most 11
-    cycles, with the same exceptions. A fragment given back counts as later only until another offer shows or the
-    expected number may have reached it. A word whose fragment an active member holds is therefore
-    never declared lost by ``WAIT_LIMIT``. An offer can bring a loss by ``WAIT_LIMIT`` forward by one
-    cycle.
+    cycles, with the same exceptions. A fragment given back counts as later only until another
+    offer shows or the expected number may have reached it. A word whose fragment an active member
+    holds is therefore never declared lost by ``WAIT_LIMIT``. An offer can bring a loss by
+    ``WAIT_LIMIT`` forward by one cycle.
 
 An active member is one whose ``enable`` and ``rx_active`` are set, whose bundle is this one, and
 that is not being flushed.

@@ -846,7 +846,11 @@ The figures come from the whole runs r207 (metal revision 0) and r208 (metal rev
 runs took 44.2 s in metal revision 0 and 41.2 s in metal revision 1, above the 40 s that sign-off
 asks for; ``wait_after_stale``, ``wait_after_take_slots`` and ``apb_pulse_write`` added about
 58,000 cycles to the eighth and ninth runs. The seventh run is shorter in metal revision 1 mainly
-because the writes of ``offer_wake`` end its stalls there.
+because the writes of ``offer_wake`` end its stalls there. These figures predate
+``wait_after_stale_busy``, ``wait_after_stale_later`` and ``wait_after_take_members``, which take
+the eighth run to 131,380 cycles in both. No whole run of either metal revision has measured the
+bench's time since; CI's function checks (r223) ran beside the layout flows and are no measure of
+it.
 
 The register sweep (``registers``, about 68,000 cycles) and the long protection runs
 (``prot_copy_train``, ``prot_resets`` and ``prot_reset_base``) take 48% of the cycles.
