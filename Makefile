@@ -49,9 +49,25 @@ FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_D
 # an input buffer's long net to the hasher's key at 1.021 ns where the flow's
 # listing at 0.9 ns did not take it in (the drop built with the wait's and the
 # bridge's repairs).
+# The skew pass clocks the registers whose inputs miss setup and whose
+# outputs have time to spare later, through a clock delay buffer on their leaf
+# (flow/useful_skew.tcl); a buffer that the legalizer cannot place within 12
+# rows of its registers is taken out again, as most are in the crowded
+# trackers. Those registers' scan inputs then need hold at the new clock
+# arrival, which the shift hold pass gives. The functional timing passes
+# repair setup without the design repair before it: in the drop built with the
+# stale-discard repair the design repair's buffers on the functional reset
+# tree were routed round the crowded band, took its recovery checks from
+# +0.85 to -0.79 ns, and every functional setup pass was dropped.
+# The drop's register clock pins are held to 0.23 ns at the slow corner, about
+# 135 ps at sign-off's typical corner against its limit of 150 ps: the tree
+# builder gives gated clocks' small trees inv_1 leaves, which read up to
+# 154 ps there. A drivers pass may lose up to 0.02 ns from a negative slack.
 ECO_SLEW_LISTING = 0.85
 ECO_REPEATERS = 0
-ECO_PASSES = func:keepout:0 capture:size:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05 func:drivers:0
+ECO_CLOCK_SLEW = 0.23
+ECO_DRIVERS_LOSS = 0.02
+ECO_PASSES = func:keepout:0 func:skew:0.35 capture:size:0.35 capture:setup:0.35 func:timing:0.5 func:timing:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05 shift:hold:0.05 func:drivers:0
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
 # metal changes.
@@ -166,7 +182,8 @@ ECO_DIR = $(RUN_DIR)/eco
 ECO_ENV = PWB_ECO_DIR=$(ECO_DIR) PWB_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
   PWB_ROUTE_DRC_REPORT=$(abspath $(ORFS_REPORTS))/5_route_drc_before_eco.rpt \
   PWB_RCX_MAX=$(RCX_MAX) PWB_RCX_MIN=$(RCX_MIN) FLOW_DIR=flow PWB_SRAM_LIB=$(VIEWS)/$(SRAM).lib \
-  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PWB_ECO_SLEW_LISTING=$(ECO_SLEW_LISTING) PWB_ECO_REPEATERS=$(ECO_REPEATERS)
+  SC_LIB_DIR=$(SC_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PWB_ECO_SLEW_LISTING=$(ECO_SLEW_LISTING) PWB_ECO_REPEATERS=$(ECO_REPEATERS) \
+  PWB_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) PWB_ECO_DRIVERS_LOSS=$(ECO_DRIVERS_LOSS)
 
 ifneq ($(PWB_REVISION),m1)
 # FLOORPLAN
@@ -284,6 +301,10 @@ route: $(RUN_DIR)/route.done
 # wait's and the bridge's repairs).
 ECO_SLEW_LISTING ?= 0.85
 ECO_REPEATERS ?= 1
+# The base's register clock pins read at most 121.6 ps at sign-off's typical
+# corner against 150 ps (r224), and its drivers pass lists no clock driver.
+ECO_CLOCK_SLEW ?=
+ECO_DRIVERS_LOSS ?= 0
 ECO_PASSES ?= capture:branch:0.35 capture:setup:0.35 func:setup:0.5 func:setup:0.5 func:size:0.2 capture:hold:0.05 func:hold:0.05 func:drivers:0
 
 # A setup pass is kept only if the functional and capture modes together did
@@ -298,7 +319,7 @@ eco_worst = for mode in func capture; do PWB_ODB=$(1) PWB_ECO_MODE=$$mode $(ECO_
   | awk 'NF { n++; if (n == 1 || $$1 < worst) worst = $$1 } END { if (n != 2) exit 1; printf "%.4f\n", worst }'
 
 $(STAMPS)/eco.sha: FORCE | $(RUN_DIR)/route.done
-	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl flow/keepout_cells.tcl flow/reset_branch.tcl,$(ECO_PASSES) $(ECO_TARGET) $(ECO_SLEW_LISTING) $(ECO_REPEATERS))
+	$(call stamp,$(STAMPS)/route.sha flow/eco.tcl flow/eco_score.tcl flow/padding.tcl flow/keepout_cells.tcl flow/reset_branch.tcl flow/useful_skew.tcl,$(ECO_PASSES) $(ECO_TARGET) $(ECO_SLEW_LISTING) $(ECO_REPEATERS) $(ECO_CLOCK_SLEW) $(ECO_DRIVERS_LOSS))
 
 $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	@mkdir -p $(ECO_DIR)
@@ -309,13 +330,14 @@ $(RUN_DIR)/eco.done: $(STAMPS)/eco.sha $(RUN_DIR)/route.done
 	  PWB_ODB_IN=$(ECO_DIR)/eco.odb PWB_ODB_OUT=$(ECO_DIR)/next.odb PWB_ECO_MODE=$$mode PWB_ECO_CHECK=$$check PWB_ECO_MARGIN=$${pass##*:} \
 	  $(ECO_ENV) $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log 2>&1 \
 	  || { tail -5 $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log; exit 1; }; \
-	  grep -h -E 'FLW-095[0-4]|worst slack|DRT-0199|RSZ-00(32|38|39)' $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log; \
+	  grep -h -E 'FLW-09(5[0-9]|6[67])|worst slack|DRT-0199|RSZ-00(32|38|39)' $(ORFS_LOGS)/5_2_eco_$${mode}_$$check.log; \
 	  [ -f $(ECO_DIR)/next.odb ] || continue; \
 	  if [ $$check = hold ]; then mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; continue; fi; \
 	  if [ $$check = limits ] || [ $$check = keepout ] || [ $$check = drivers ]; then \
 	    before=$$($(call eco_worst,$(ECO_DIR)/eco.odb)) || exit 1; \
 	    worst=$$($(call eco_worst,$(ECO_DIR)/next.odb)) || exit 1; \
-	    if awk "BEGIN { exit !($$worst >= 0 || $$worst >= $$before) }"; then \
+	    if [ $$check = drivers ]; then loss=$(ECO_DRIVERS_LOSS); else loss=0; fi; \
+	    if awk "BEGIN { exit !($$worst >= 0 || $$worst >= $$before - $$loss) }"; then \
 	      echo "$$mode $$check pass kept: worst setup slack of both modes $$worst ns after it"; \
 	      mv $(ECO_DIR)/next.odb $(ECO_DIR)/eco.odb; score=$$($(call eco_score,$(ECO_DIR)/eco.odb)) || exit 1; \
 	    else echo "$$mode $$check pass dropped: worst setup slack of both modes $$worst ns after it"; fi; \

@@ -37,9 +37,51 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The next size below current in its family that is still above original,
+# or original itself
+proc smaller_master {current original} {
+  if {![regexp {^(.*)_(\d+)$} $current -> family size]
+      || ![regexp {^(.*)_(\d+)$} $original -> original_family original_size]
+      || $family ne $original_family} {
+    return $original
+  }
+  set next $original_size
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $family]_(\\d+)\$" [$master getName] -> other]
+          && $other > $next && $other < $size} {
+        set next $other
+      }
+    }
+  }
+  return ${family}_$next
+}
+
 # Legalizes the cells that are new or of another master since the masters
 # were noted, with all others locked, and routes their nets again.
-proc route_changes {masters {moved {}}} {
+# Takes a new buffer out again, its loads back on its input's net, which is
+# returned
+proc take_out_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set in_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set out_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $in_net
+}
+
+proc route_changes {masters {moved {}} {removable {}}} {
   set block [ord::get_db_block]
   set changed {}
   set locked {}
@@ -57,7 +99,58 @@ proc route_changes {masters {moved {}}} {
   lappend changed {*}$moved
   utl::info FLW 950 "ECO changed, added or moved [llength $changed] cells"
   source $::env(FLOW_DIR)/padding.tcl
-  detailed_placement
+
+  # A cell sized up where no site is free nearby would be moved away from its
+  # nets, and a long net then breaks its slew and load limits, or a clock
+  # leaf's slew limit. A resized cell that the legalizer moves further than
+  # 12 rows, the distance that it warns of, is taken one size back, down to
+  # its old master, and a new buffer of the removable list is taken out
+  # again; the changed cells are then placed again from where they stood.
+  set dbu [$block getDbUnitsPerMicron]
+  set bound [expr {12 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set start [dict create]
+  foreach inst $changed {
+    dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set rejoined {}
+  while 1 {
+    detailed_placement
+    set far {}
+    set gone {}
+    foreach inst $changed {
+      set name [$inst getName]
+      lassign [dict get $start $name] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $bound} {
+        continue
+      }
+      if {$name in $removable} {
+        lappend gone $inst
+        utl::info FLW 966 "$name taken out again: it was moved [format %.1f [expr {double($distance) / $dbu}]] um"
+      } elseif {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend far $inst
+        utl::info FLW 957 "$name, [dict get $masters $name] before, was moved [format %.1f [expr {double($distance) / $dbu}]] um as [[$inst getMaster] getName]"
+      }
+    }
+    if {[llength $far] + [llength $gone] == 0} {
+      break
+    }
+    foreach inst $far {
+      $inst swapMaster [[ord::get_db] findMaster [smaller_master [[$inst getMaster] getName] [dict get $masters [$inst getName]]]]
+    }
+    foreach inst $gone {
+      set index [lsearch -exact $changed $inst]
+      set changed [lreplace $changed $index $index]
+      lappend rejoined [take_out_buffer $inst]
+    }
+    foreach inst $changed {
+      lassign [dict get $start [$inst getName]] x0 y0 orient
+      $inst setOrient $orient
+      $inst setLocation $x0 $y0
+      $inst setPlacementStatus PLACED
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -67,6 +160,9 @@ proc route_changes {masters {moved {}}} {
   check_placement
 
   set nets [dict create]
+  foreach net $rejoined {
+    dict set nets [$net getName] $net
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -103,6 +199,11 @@ if {$check eq "hold"} {
   # Sizing alone leaves every wire where it is, for paths that new buffers and
   # their detours would only lengthen.
   repair_timing -setup -setup_margin $::env(PWB_ECO_MARGIN) -sequence sizeup,swap -verbose
+} elseif {$check eq "timing"} {
+  # Setup repair with no design repair before it: in the drop, the design
+  # repair's buffers on the functional reset tree were routed round the
+  # crowded band and cost its recovery checks more than the pass won.
+  repair_timing -setup -setup_margin $::env(PWB_ECO_MARGIN) -skip_pin_swap -verbose
 } elseif {$check eq "limits"} {
   # Slew and load limits alone, broken where the router's antenna buffers
   # and diodes load long nets, with the pass's margin in percent
@@ -111,6 +212,9 @@ if {$check eq "hold"} {
   source $::env(FLOW_DIR)/keepout_cells.tcl
 } elseif {$check eq "branch"} {
   source $::env(FLOW_DIR)/reset_branch.tcl
+} elseif {$check eq "skew"} {
+  set skew_buffers {}
+  source $::env(FLOW_DIR)/useful_skew.tcl
 } elseif {$check eq "drivers"} {
   # Only the drivers over their limits below, after the hold passes: in the
   # drop built at e1b0fed the limit buffers on the hasher's key inputs ended
@@ -121,6 +225,9 @@ if {$check eq "hold"} {
 }
 if {$check in {keepout branch}} {
   route_changes $masters $moved
+} elseif {$check eq "skew"} {
+  # A clock delay buffer that cannot stand near its registers is taken out.
+  route_changes $masters {} $skew_buffers
 } else {
   route_changes $masters
 }
@@ -178,6 +285,35 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
+
+# A hold pass sizes nothing up here: its cells would be left unplaced and
+# unrouted, since it routes only its own changes. The drivers pass follows it.
+if {$check eq "hold"} {
+  set drivers [dict create]
+  set buffered {}
+  set repeaters {}
+}
+
+# A clock tree driver whose registers' clock pins read over the revision's
+# clock slew target at this corner is taken two sizes up as well. Sign-off
+# holds those pins to 150 ps at the typical corner, which the slow corner
+# reads about 1.7 times as long: a gated clock's leaf inv_1 read 154 ps there
+# and 0.261 ns here.
+if {$check ne "hold" && [info exists ::env(PWB_ECO_CLOCK_SLEW)] && $::env(PWB_ECO_CLOCK_SLEW) ne ""} {
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == CLK"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(PWB_ECO_CLOCK_SLEW)} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_\d+$} [get_property $cell ref_name]]
+          && ![[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+        dict set drivers [get_full_name $cell] 1
+      }
+    }
+  }
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -231,6 +367,7 @@ foreach name [dict keys $drivers] {
   }
 }
 if {$check ne "hold" && [dict size $drivers] + [llength $buffered] + [llength $repeaters] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
   global_route -start_incremental
   foreach net [lsort -unique $buffered] {
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -buffer_name limit_buf -net_name limit_net]
@@ -240,7 +377,6 @@ if {$check ne "hold" && [dict size $drivers] + [llength $buffered] + [llength $r
     lassign $repeater pin driver load
     lassign [[$block findInst [get_full_name $driver]] getLocation] x0 y0
     lassign [[$block findInst [get_full_name $load]] getLocation] x1 y1
-    set dbu [$block getDbUnitsPerMicron]
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
       -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
       -buffer_name limit_repeater -net_name limit_repeater_net]
@@ -251,6 +387,60 @@ if {$check ne "hold" && [dict size $drivers] + [llength $buffered] + [llength $r
   write_spef $spef
   read_spef $spef
   report_worst_slack -max -digits 3
+
+  # A driver that kept its old master, since no site near it was free for a
+  # larger one, gets a repeater halfway to each of its loads still over the
+  # listing limit, where one stands within 12 rows of that point. An antenna
+  # diode stays on the net that it guards.
+  set halfway {}
+  report_check_types -max_slew -violators > $listing
+  set channel [open $listing]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"
+        || [string match *__diode_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set net_drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $net_drivers] != 1} {
+      continue
+    }
+    set driver [get_cells -of_objects $net_drivers]
+    set driver_name [get_full_name $driver]
+    set driver_inst [$block findInst $driver_name]
+    if {![dict exists $drivers $driver_name] || $driver_inst eq "NULL"
+        || [[$driver_inst getMaster] getName] ne [dict get $masters [$driver_inst getName]]} {
+      continue
+    }
+    lappend halfway [list $pin $driver [get_cells -of_objects $pin]]
+  }
+  close $channel
+  if {[llength $halfway] > 0} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    set new_repeaters {}
+    foreach repeater $halfway {
+      lassign $repeater pin driver load
+      lassign [[$block findInst [get_full_name $driver]] getLocation] x0 y0
+      lassign [[$block findInst [get_full_name $load]] getLocation] x1 y1
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
+        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -buffer_name limit_repeater -net_name limit_repeater_net]
+      lappend new_repeaters [get_full_name $buffer]
+      utl::info FLW 967 "[get_full_name $buffer] halfway to [get_full_name $pin], whose driver could not be sized up"
+    }
+    route_changes $masters {} $new_repeaters
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
+    report_worst_slack -max -digits 3
+  }
   report_check_types -max_slew -max_capacitance -violators
 }
 
@@ -265,8 +455,15 @@ file delete $spef
 # A limits, keep-out or drivers pass stands while the slack stays positive, or loses
 # none where it was negative, since sign-off holds limits and router
 # violations as hard as the slack.
+# A drivers pass may also lose the revision's allowance from a negative
+# slack: sign-off holds the limits as hard as the slack, and where the slack
+# is short already, a few ps of it buy a check that passes.
 set slack_after [sta::worst_slack_cmd $slack_type]
-if {$slack_after < $slack_before && !($check in {limits keepout drivers} && $slack_after >= 0)} {
+set allowance 0
+if {$check eq "drivers" && [info exists ::env(PWB_ECO_DRIVERS_LOSS)] && $::env(PWB_ECO_DRIVERS_LOSS) ne ""} {
+  set allowance [expr {$::env(PWB_ECO_DRIVERS_LOSS) * 1e-9}]
+}
+if {$slack_after < $slack_before - $allowance && !($check in {limits keepout drivers} && $slack_after >= 0)} {
   utl::warn FLW 953 "$mode $check pass dropped: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"
 } else {
   utl::info FLW 954 "$mode $check pass kept: worst slack [format %.3f [expr {$slack_before * 1e9}]] ns before it, [format %.3f [expr {$slack_after * 1e9}]] ns after"
