@@ -76,6 +76,17 @@ r151), and most of the growth came from the clock-tree repair's 1.0 ns margin. T
 0.6 ns past zero. It spends 6,700 um2 where 1.0 ns took 17,800, and the routed repair and ECO still
 end above zero (run record r158).
 
+The drop's routed ECO keeps its changes beside their nets (run record r225). A cell sized up where
+the legalizer finds no free site within 12 rows goes one size back, down to its old master, and a
+driver left at its old master gets a repeater halfway to each load still over the listing limit.
+A skew pass clocks the registers whose inputs miss setup and whose outputs have time to spare later,
+through a clock delay buffer on their leaf, which is taken out again where it cannot stand within
+12 rows of them; a shift-mode hold pass follows for their scan inputs. The functional setup passes
+repair timing without the design repair before it, register clock pins are held to 0.23 ns at the
+slow corner, and the drivers pass may cost up to 0.02 ns of a negative slack. The trackers' rows
+are full, so most sizes and delay buffers find no room there, and the drop's functional setup
+slack stays short of zero.
+
 Figures
 -------
 

@@ -222,3 +222,11 @@ r221,2026-12-26,266b9f8,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's who
 r222,2026-12-26,0e87093,sign-off,-0.467,,0.105,0,,,,17,sign-off's slack and electrical checks alone on the drop: functional setup -0.467 ns at 22 endpoints on tracker 7's sweep; 34 pins over the slew limit and 4 over their load limit
 r223,2026-12-26,0626e4a,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 36 minutes; the base's contact repair routes two nets at once (final DEF d9b0eb20) where the layout of r221 had them routed one after the other; drop fa010c70 and metal revision 1 976f1cd5 as built here
 r224,2026-12-26,2fd31f4,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's whole run with --record on CI's base (final DEF d9b0eb20): SIGNOFF PASS pwb 29 passed; mutants 27 of 30 and 19 of 20, one survivor in member 15's kept_near
+r225,2026-12-27,f1e6cd1,final,-0.753,,0.120,0,0,957814,,17,all three layouts built again on this machine: CI's final DEFs (base d9b0eb20; drop fa010c70; metal revision 1 976f1cd5); the drop's ECO had moved 50 sized cells over 12 rows; tracker 7's offer_new 275 um
+r226,2026-12-27,uncommitted,sign-off,-0.467,,0.105,0,,,,17,drop with sized cells kept within 12 rows; slack electrical and clocks checks alone: 18 endpoints; 14 pins over the slew limit and 1 over its load limit on input601; 5 clock pins at 153.85 ps on gated inv_1 leaves
+r227,2026-12-27,uncommitted,eco,-0.589,,,0,,,,17,skew pass trials on r226's ECO database: delay buffers left up to 227 um from their registers took the flow's timer to -0.589 ns and -0.115 ns after a timing pass; with the 12-row rule 24 of 28 buffers are taken out
+r228,2026-12-27,uncommitted,sign-off,-0.431,,0.105,0,,,,17,drop with the skew timing and shift hold passes and the clock slew target; clocks pass; 4 pins over the slew limit and 1 over its load limit on input601 after the drivers pass was dropped for 6 ps
+r229,2026-12-27,uncommitted,sign-off,-0.424,,0.105,0,,,,17,drop with the drivers allowance of 0.02 ns: 1 pin over the slew limit (rebuffer1394/A 1.017 ns); clocks pass
+r230,2026-12-27,uncommitted,sign-off,-0.424,,0.105,0,,,,17,metal revision 1 on r229's drop: the same slack electrical and clocks figures
+r231,2026-12-27,uncommitted,final,,,,0,0,882832,88423,17,the base's ECO again with the new rules: final DEF d9b0eb20 unchanged
+r232,2026-12-27,2cbbe94,sign-off,-0.398,,0.105,0,0,958630,97339,17,the drop's whole run: SIGNOFF FAIL pwb_prot 27 passed; electrical failed only on the stale pending row; open slack (18 endpoints) goals (61.69%) and record; clocks up to 134.6 ps; IR 2.51%; 303.1 mW; mutants 26 of 30 and 19 of 20; route checks -0.729 ns
