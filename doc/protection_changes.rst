@@ -137,9 +137,11 @@ the table is that of the placed design by the floorplan check, 60.7%. The record
 a run without ``--record`` with the recorded figures of the last signed-off drop, and cell area,
 utilization and excepted endpoints moved beyond its tolerance.
 
-The drop laid out again with the mended stale discard (layout built at 0e87093) is not in the
-table, since no whole run was made of it. Sign-off's slack check alone reads -0.467 ns functional
-and +0.105 ns hold on it, and 34 pins over the slew limit (r222); its placed design fills 60.6% of
-the free area and its final layout 61.64% (957,814 um2), with 74,822 synthesized cells and 15,522
-registers.
+The drop laid out again with the mended stale discard and the routed ECO's rules above (laid out
+at 2cbbe94) is not in the table, since it is not signed off: its whole run (r232) fails on the
+functional setup slack, -0.398 ns at 18 endpoints, on the utilization goal and on the record.
+Its other figures: +1.026 ns setup in shift and capture, +0.105 ns hold, 75,182 synthesized
+cells and 15,522 registers, 97,339 placed cells, 958,630 um2 of cells (61.69% of the free area;
+60.6% placed), port-register skew 0.172 ns, wire length 5,683 mm, static IR drop 2.51% and
+303.1 mW on the workload (estimates), no DRC violation, and mutants 86.7% and 95.0%.
 

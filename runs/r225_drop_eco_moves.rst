@@ -112,4 +112,23 @@ r229   drop        with the drivers allowance: setup -0.424 ns (18 endpoints);
                    clocks pass
 r230   m1          on r229's drop: the same three checks read the same
 r231   base        ECO again with the new rules: final DEF ``d9b0eb20...``
+r232   drop        laid out at 2cbbe94 (final DEF ``e1b8e4e9...``), whole run:
+                   ``SIGNOFF FAIL pwb_prot``: 27 passed; electrical failed
+                   only on its pending row, since nothing fails under it;
+                   open: slack (-0.398 ns, 18 endpoints), goals (61.69%),
+                   record; clock pins up to 134.6 ps; hold +0.105 ns; IR
+                   2.51%; 303.1 mW; mutants 26 of 30 and 19 of 20; route
+                   checks -0.729 ns
+r233   m1          on r232's drop (final DEF ``e54b06b9...``), whole run:
+                   ``SIGNOFF OPEN pwb_prot_m1: 28 passed``; open: slack,
+                   goals, record, with the drop's figures
 =====  ==========  ===========================================================
+
+Excerpts::
+
+    fail setup/func/ss_100C_1v60: -0.39825 ns (at least 0), g_tracker[7].u_tracker.sweep_step[0]$_DFFE_PP0P_/Q to g_tracker[7].u_tracker.offer_fragment[6]$_DFFE_PP_/D; 18 of 31974 endpoints miss, by 4.121 ns in all
+    PASS  clocks       18 of 18 items passed
+    SIGNOFF OPEN pwb_prot_m1 (not signed off): 28 passed; open: slack, goals, record; not applicable: rebuilt, levels, faults
+
+The pending row of the drop's electrical check went with these runs, and
+metal revision 1's slack has a row of its own.

@@ -12,7 +12,7 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 2fd31f4, signed off in r224); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (built at 0e87093, run r220, not signed off)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 2fd31f4, signed off in r224); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (laid out at 2cbbe94, run r232, not signed off)](doc/pwb_layout.png)
 
 Releases
 --------
@@ -28,20 +28,24 @@ with four bundles playing and beside a later stored fragment, and the APB side r
 to the core once `rst_n` has fallen, so a write that it refuses for a short core reset has no
 effect. Each has a test in the project's testbench that fails on the RTL before it. All three
 layouts were made again with them, in the frozen outline with the same pins, pin order, bank
-places and keep-out: the base built at 2fd31f4, metal revision 0 at 0e87093, and metal revision 1
-on that metal revision 0 (see *Status*). Before the clock tree the flow mode charges 3.5 ns of the
+places and keep-out: the base built at 2fd31f4, metal revision 0 laid out at 2cbbe94, and metal
+revision 1 on that metal revision 0 (see *Status*). Before the clock tree the flow mode charges 3.5 ns of the
 tree's latency to `rst_n`, the contact repair routes again the nets of a revision's list of metal
 holes, and the drop's read channels take at most 40% of cells, as its other channels. Their routed ECO feeds the far leaves of the
 reset tree from new buffer chains, sizes up a logic gate over its slew limit instead of buffering
 it, gives any net that breaks an antenna rule a buffer beside its loads, sizes no cell down in
 hold repair, ends with a pass that takes drivers over their limits up again, and, in the base,
-puts a repeater at the end of a long wire. Every ECO script and patch of release 1.3 is still used
+puts a repeater at the end of a long wire. A cell that it sizes up where no site is free within 12
+rows goes back one size at a time, and its driver's loads get repeaters instead; in the drop, a
+skew pass clocks registers with time to spare on their outputs later, and register clock pins are
+held to 0.23 ns at the slow corner ([runs/r225_drop_eco_moves.rst](runs/r225_drop_eco_moves.rst)). Every ECO script and patch of release 1.3 is still used
 by these layouts. The records are
 [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst),
 [runs/r158_drop_area.rst](runs/r158_drop_area.rst),
 [runs/r177_half_space_relayout.rst](runs/r177_half_space_relayout.rst),
-[runs/r196_wait_pace_bridge_relayout.rst](runs/r196_wait_pace_bridge_relayout.rst) and
-[runs/r211_stale_pace_relayout.rst](runs/r211_stale_pace_relayout.rst).
+[runs/r196_wait_pace_bridge_relayout.rst](runs/r196_wait_pace_bridge_relayout.rst),
+[runs/r211_stale_pace_relayout.rst](runs/r211_stale_pace_relayout.rst) and
+[runs/r225_drop_eco_moves.rst](runs/r225_drop_eco_moves.rst).
 
 Release 1.3 (tag `v1.3`) lays the protection revision out again
 as the tapeout database of its base layers, metal revision 0, with 56 groups of spare cells and a
@@ -94,29 +98,29 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r224; layout at 2fd31f4) | protection revision, metal revision 0 (layout at 0e87093; r220, r222) | metal revision 1 (on that metal revision 0; r220) |
+| target | specification | base revision (r224; layout at 2fd31f4) | protection revision, metal revision 0 (laid out at 2cbbe94; r232) | metal revision 1 (on that metal revision 0; r233) |
 |---|---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.264 ns over every mode (sign-off); +0.300 ns functional and +0.371 ns shift and capture by the flow's timer | -0.467 ns functional (sign-off, 22 endpoints on tracker 7's sweep): missed; +0.496 ns shift and capture by the flow's timer | -0.753 ns functional by the flow's timer, as the drop: missed |
-| hold | 50 ps uncertainty, every mode and corner | +0.141 ns (fast corner) | +0.105 ns (fast corner, sign-off) | +0.12 ns by the flow's timer |
-| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | not run on this layout | not run on this layout |
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.264 ns over every mode (sign-off); +0.300 ns functional and +0.371 ns shift and capture by the flow's timer | -0.398 ns functional (sign-off, 18 endpoints on tracker 7's sweep and the striper's input): missed; +1.026 ns shift and capture | -0.398 ns functional (sign-off), as the drop: missed; +1.026 ns shift and capture |
+| hold | 50 ps uncertainty, every mode and corner | +0.141 ns (fast corner) | +0.105 ns (fast corner) | +0.105 ns (fast corner) |
+| APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | crossings check passes |
 | scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains of 1,940 and 1,941 flops; shift simulation passes (CI) | shift simulation on the final netlist passes (CI) |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.150 ns on `clk` | not run on this layout | not run on this layout |
-| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | bench not run by sign-off on this layout | bench not run by sign-off on this layout |
-| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 68,246 synthesized cells, 88,423 placed | 74,822 synthesized cells, about 97,000 placed (count of the final DEF) | the drop's, with 10 spares used |
-| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 56.81% of the free area (882,832 um2) | 61.64% of the free area (957,814 um2, count of the final DEF): the goal is missed | 61.64%: no cell added to metal revision 0 |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.150 ns on `clk` | met but for the striper's input `tdm_in_data[18]` (in the setup row); skew 0.172 ns on `clk` | as the drop; skew 0.172 ns on `clk` |
+| throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) |
+| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 68,246 synthesized cells, 88,423 placed | 75,182 synthesized cells, 97,339 placed (count of the final DEF) | the drop's, with 10 spares used |
+| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 56.81% of the free area (882,832 um2) | 61.69% of the free area (958,630 um2): the goal is missed | 61.69%: no cell added to metal revision 0 |
 | spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, kept as placed (`check-spares`) | 10 spares used, 20.9 to 72.0 um from their logic |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check) | not checked by sign-off's frozen check on this layout; 17 nets routed again |
-| routing | no overflow before detailed routing, zero DRC | no gcell edge short after the global-route stage; 0 router violations; DRC 0 (one met3 hole routed again, see r211), LVS match | no gcell edge short after the global-route stage; 0 router violations (route checks); DRC and LVS not run on this layout | no gcell edge short; 0 router violations by the route checks |
-| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 121.6 ps | 34 pins over the slew limit and 4 over their load limit (sign-off's electrical check): missed | not run on this layout |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | not run on this layout | not run on this layout |
-| power | (no limit) | 295.5 mW on the workload (estimate) | not run on this layout | not run on this layout |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.9%, branches 99.5%; mutants 27 of 30 and 19 of 20 | the bench's twelve runs pass in the simulator's own build; sign-off's bench not run on this RTL | as the drop |
-| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | CI's `equiv-final` | CI's `equiv-final` |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | sign-off's frozen check: no change to the drop's base layers, pins, pin order or outline; 17 nets routed again |
+| routing | no overflow before detailed routing, zero DRC | no gcell edge short after the global-route stage; 0 router violations; DRC 0 (one met3 hole routed again, see r211), LVS match | no gcell edge short after the global-route stage; 0 router violations; DRC 0, LVS match | 0 router violations; DRC 0, LVS match |
+| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 121.6 ps | pass; clock pins up to 134.6 ps | pass; clock pins up to 134.6 ps |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | 2.51% (estimate) | 2.51% (estimate) |
+| power | (no limit) | 295.5 mW on the workload (estimate) | 303.1 mW on the workload (estimate) | 303.1 mW on the workload (estimate) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.9%, branches 99.5%; mutants 27 of 30 and 19 of 20 | lines 99.9%, branches 98.7%; mutants 26 of 30 and 19 of 20; the twelve runs took 56 s | lines 99.9%, branches 98.7%; mutants 26 of 30 and 19 of 20 |
+| equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) |
 
 The base's figures are from the whole run r224 with `--record` on the layout built at 2fd31f4, the same final DEF (sha256 `d9b0eb20...`) as CI's clean build of 0626e4a (r223).
-No whole run was made of the drop or metal revision 1 on this RTL: the drop's figures are from the
-route checks of its layout built at 0e87093 (r220) and from sign-off's slack and electrical
-checks alone on it (r222), and metal revision 1's from its route checks. Paths that touch the
+The drop's figures are from its whole run r232 on the layout laid out at 2cbbe94 (final DEF sha256
+`e1b8e4e9...`), and metal revision 1's from its whole run r233 on its ECO of that drop (final DEF
+`e54b06b9...`); the flow's timer figures are from their route checks. Paths that touch the
 SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
 [runs/runs.csv](runs/runs.csv), and each recorded sign-off run's figures are in
 [runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
@@ -124,16 +128,19 @@ SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates.
 Status
 ------
 
-The figures above come from the base built at 2fd31f4 and the drop built at 0e87093 with metal
+The figures above come from the base built at 2fd31f4 and the drop laid out at 2cbbe94 with metal
 revision 1 on it, with the testbench of 62b75b7. CI's test command from a clean clone of 0626e4a
-with an empty `HOME` passed in about 36 minutes (r223) and built the three final DEFs (base sha256
-`d9b0eb20...`, drop `fa010c70...`, metal revision 1 `976f1cd5...`); the flow's later change to the
-contact repair gives the same databases.
+with an empty `HOME` passed in about 36 minutes (r223) and built the base's final DEF (sha256
+`d9b0eb20...`), which the flow still gives (r231).
 
 Closed:
 
 * The base revision with the repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r224,
   `--record`).
+* The drop's and metal revision 1's clock slew, slew and load limits pass at sign-off (r232, r233):
+  the routed ECO had sized cells up where no site was free and the legalizer moved them up to
+  296 um from their nets; a sized cell now stays within 12 rows or goes back one size at a time, and
+  its driver's loads get repeaters instead ([runs/r225_drop_eco_moves.rst](runs/r225_drop_eco_moves.rst)).
 * The wait's pace after a stale copy holds the interface note's `WAIT_LIMIT` + 10 cycles without
   condition. `wait_after_stale_busy` (four bundles playing) and `wait_after_stale_later` (the copy
   behind a later stored fragment) fail on the RTL before b61ecee and pass at 17 and 24 members, with
@@ -147,39 +154,40 @@ Closed:
 
 Open and listed in `signoff/pending`:
 
+* The drop's functional setup slack is -0.398 ns at sign-off, at 18 endpoints on tracker 7's sweep
+  into `offer_fragment` and `offer_slot` and the striper's input `tdm_in_data[18]`, and metal
+  revision 1 keeps it (`pwb_prot:slack`, `pwb_prot_m1:slack`, r232, r233); the route checks of both
+  read -0.729 ns (`route_checks_prot.setup_func_slow`, `route_checks_m1.setup_func_slow`). The
+  paths lose about 1.5 ns from the estimate after the tree to the routed extraction, and the routed
+  ECO finds no free site in the trackers' rows for larger cells or clock delay buffers.
 * The drop's placed design fills 60.6% of the free area against the floorplan check's target of
-  57% within 3 points (`check_floorplan_prot.utilization`), and its final layout 61.64% against
+  57% within 3 points (`check_floorplan_prot.utilization`), and its final layout 61.69% against
   sign-off's goal of at most 60%, as metal revision 1
   (`pwb_prot:goals:free_utilisation_pct/max`, `pwb_prot_m1:goals:free_utilisation_pct/max`). Trials
   of synthesis effort, placement density, channel guides, sink clusters and joined registers found
-  no setting of the flow that brings it under 60% (r211). Their record checks would fail on the
-  figures that moved (`pwb_prot:record`, `pwb_prot_m1:record`).
-* The drop's functional setup slack is -0.467 ns at sign-off on tracker 7's sweep, and 34 pins
-  are over the slew limit (`pwb_prot:slack`, `pwb_prot:electrical`, r222); the route checks of
-  the drop and metal revision 1 read -0.753 ns (`route_checks_prot.setup_func_slow`,
-  `route_checks_m1.setup_func_slow`). Its layout with the repaired RTL routed with a global route
-  that left 31 to 113 gcell edges short in one read channel, or, with 40% there, none but a routed
-  setup slack of -1.955 ns that the ECO could not recover (r214, r217, r220).
+  no setting of the flow that brings it under 60% (r211). Their record checks fail on the figures
+  that moved (`pwb_prot:record`, `pwb_prot_m1:record`).
 
 Open, not listed:
 
-* The drop and metal revision 1 are not signed off, and no whole run of either was made on this
-  RTL.
-* Sign-off's mutant check on the base (r224, 27 of 30 and 19 of 20) leaves one survivor in the
-  new logic: member 15's `kept_near` updated as on a take in every cycle, which keeps a given-back
-  head counted as later through the crossing that reaches it. `wait_after_take_members` catches
-  member 9's `copy_alone` stuck at 1 and a hand-made mutant of both kept-head flags of member 15
-  (14 cycles against 13), but no test yet reaches a given-back head that is the fragment right
-  after E. The other survivors are registers never reset.
+* The drop and metal revision 1 are not signed off: their whole runs leave the slack, goals and
+  record checks above open (r232, which also failed its electrical check on the pending row that
+  this layout no longer needs, and r233: `SIGNOFF OPEN pwb_prot_m1: 28 passed`).
+* Sign-off's mutant checks (base r224, 27 of 30 and 19 of 20; drop r232, 26 of 30 and 19 of 20)
+  leave one survivor in the new logic: member 15's `kept_near` updated as on a take in every cycle,
+  which keeps a given-back head counted as later through the crossing that reaches it.
+  `wait_after_take_members` catches member 9's `copy_alone` stuck at 1 and a hand-made mutant of
+  both kept-head flags of member 15 (14 cycles against 13), but no test yet reaches a given-back
+  head that is the fragment right after E. The other survivors are registers never reset.
 * At 24 members `ring_slots` fails with this testbench and the one before it: bundle 3 starts 167
   cycles after its first fragment against `PLAYOUT_DELAY` 100. The bench runs at the RTL's 17.
-* No release run (`--release`) was made, and `make signoff` from a clean checkout was not run.
+* No release run (`--release`) was made, and `make signoff` from a clean checkout was not run on
+  this commit.
 * A copy behind the old E that arrives during the start-up of the drop's empty return is played
   again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
   needs.
-* The protection revision's and metal revision 1's twelve bench runs took 44.2 s and 41.2 s in
-  r207 and r208, above sign-off's 40 s guideline, before the two new tests lengthened the ninth
-  run by about 4 s ([doc/testbench.rst](doc/testbench.rst)).
+* The protection revision's twelve bench runs took 56 s in r232, above sign-off's 40 s guideline
+  ([doc/testbench.rst](doc/testbench.rst)).
 * The flow's timer reads the test modes' paths from `rst_n` faster than sign-off, by 0.125 ns on
   the base built at f49ab04 before the flow mode charged the tree's latency to `rst_n`.
 
