@@ -76,11 +76,12 @@ The drop's setup slack
 The drop's functional misses at sign-off are tracker 7's sweep into
 ``offer_fragment`` and ``offer_slot`` (30 logic levels, all within 100 um of
 each other), the striper's ``buffer_data`` from ``tdm_in_data`` through six
-``inv_2`` stages of 0.6 to 0.76 ns, and similar paths in trackers 3, 5, 15 and
-16 that sign-off reads met. The flow's timer reads tracker 7's path 0.29 ns
-worse than sign-off. At the tree the flow read +0.731 ns on it, after routing
--0.776 ns: the path's 30 stages each gain wire delay from placement estimates to
-the maximum extraction. The routed repair cannot size these cells: the
+``inv_2`` stages of 0.6 to 0.76 ns; the flow's timer also reads similar paths
+in trackers 3, 5, 15 and 16 short. The flow's timer reads tracker 7's path 0.29 ns
+worse than sign-off. After the tree the flow's worst slack over the whole
+design was +0.731 ns; after routing and the keep-out pass tracker 7's path reads
+-0.776 ns, so its 30 stages lose at least 1.5 ns from placement estimates to the
+maximum extraction. The routed repair cannot size these cells: the
 legalizer finds no free site within 12 rows for a larger master, nor for a
 clock delay buffer. Left where the legalizer put them, up to 227 um away, the
 clock delay buffers took the flow's timer to -0.077 ns after a timing pass

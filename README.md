@@ -158,7 +158,7 @@ Open and listed in `signoff/pending`:
   into `offer_fragment` and `offer_slot` and the striper's input `tdm_in_data[18]`, and metal
   revision 1 keeps it (`pwb_prot:slack`, `pwb_prot_m1:slack`, r232, r233); the route checks of both
   read -0.729 ns (`route_checks_prot.setup_func_slow`, `route_checks_m1.setup_func_slow`). The
-  paths lose about 1.5 ns from the estimate after the tree to the routed extraction, and the routed
+  paths lose at least 1.5 ns from the estimate after the tree to the routed extraction, and the routed
   ECO finds no free site in the trackers' rows for larger cells or clock delay buffers.
 * The drop's placed design fills 60.6% of the free area against the floorplan check's target of
   57% within 3 points (`check_floorplan_prot.utilization`), and its final layout 61.69% against
