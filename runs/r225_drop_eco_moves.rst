@@ -1,4 +1,4 @@
-r225 to r233: the drop's routed ECO, cells moved far from their nets
+r225 to r234: the drop's routed ECO, cells moved far from their nets
 =====================================================================
 
 ``make signoff`` from a clean checkout of f1e6cd1 failed on checks of the drop
@@ -123,6 +123,9 @@ r232   drop        laid out at 2cbbe94 (final DEF ``e1b8e4e9...``), whole run:
 r233   m1          on r232's drop (final DEF ``e54b06b9...``), whole run:
                    ``SIGNOFF OPEN pwb_prot_m1: 28 passed``; open: slack,
                    goals, record, with the drop's figures
+r234   all three   CI's test command from a clean clone of 31ba123 with an
+                   empty ``HOME``: passes in about 48 minutes, with the
+                   final DEFs of r231 to r233
 =====  ==========  ===========================================================
 
 Excerpts::

@@ -129,9 +129,9 @@ Status
 ------
 
 The figures above come from the base built at 2fd31f4 and the drop laid out at 2cbbe94 with metal
-revision 1 on it, with the testbench of 62b75b7. CI's test command from a clean clone of 0626e4a
-with an empty `HOME` passed in about 36 minutes (r223) and built the base's final DEF (sha256
-`d9b0eb20...`), which the flow still gives (r231).
+revision 1 on it, with the testbench of 62b75b7. CI's test command from a clean clone of 31ba123
+with an empty `HOME` passed in about 48 minutes (r234) and built the three final DEFs of the
+figures (base sha256 `d9b0eb20...`, drop `e1b8e4e9...`, metal revision 1 `e54b06b9...`).
 
 Closed:
 
