@@ -57,8 +57,6 @@ proc smaller_master {current original} {
   return ${family}_$next
 }
 
-# Legalizes the cells that are new or of another master since the masters
-# were noted, with all others locked, and routes their nets again.
 # Takes a new buffer out again, its loads back on its input's net, which is
 # returned
 proc take_out_buffer {inst} {
@@ -81,6 +79,19 @@ proc take_out_buffer {inst} {
   return $in_net
 }
 
+# A buf_4 halfway from driver to load that drives the load's pin alone
+proc insert_repeater {pin driver load} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findInst [get_full_name $driver]] getLocation] x0 y0
+  lassign [[$block findInst [get_full_name $load]] getLocation] x1 y1
+  return [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name limit_repeater -net_name limit_repeater_net]
+}
+
+# Legalizes the cells that are new or of another master since the masters
+# were noted, with all others locked, and routes their nets again.
 proc route_changes {masters {moved {}} {removable {}}} {
   set block [ord::get_db_block]
   set changed {}
@@ -367,19 +378,14 @@ foreach name [dict keys $drivers] {
   }
 }
 if {$check ne "hold" && [dict size $drivers] + [llength $buffered] + [llength $repeaters] > 0} {
-  set dbu [$block getDbUnitsPerMicron]
   global_route -start_incremental
   foreach net [lsort -unique $buffered] {
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -buffer_name limit_buf -net_name limit_net]
     utl::info FLW 955 "[get_full_name $buffer] on [get_full_name $net], behind a gate, an SRAM output or an input port, for its slew or load limit"
   }
   foreach repeater $repeaters {
-    lassign $repeater pin driver load
-    lassign [[$block findInst [get_full_name $driver]] getLocation] x0 y0
-    lassign [[$block findInst [get_full_name $load]] getLocation] x1 y1
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
-      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-      -buffer_name limit_repeater -net_name limit_repeater_net]
+    lassign $repeater pin
+    set buffer [insert_repeater {*}$repeater]
     utl::info FLW 956 "[get_full_name $buffer] halfway to [get_full_name $pin], for its slew"
   }
   route_changes $masters
@@ -426,12 +432,8 @@ if {$check ne "hold" && [dict size $drivers] + [llength $buffered] + [llength $r
     global_route -start_incremental
     set new_repeaters {}
     foreach repeater $halfway {
-      lassign $repeater pin driver load
-      lassign [[$block findInst [get_full_name $driver]] getLocation] x0 y0
-      lassign [[$block findInst [get_full_name $load]] getLocation] x1 y1
-      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
-        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-        -buffer_name limit_repeater -net_name limit_repeater_net]
+      lassign $repeater pin
+      set buffer [insert_repeater {*}$repeater]
       lappend new_repeaters [get_full_name $buffer]
       utl::info FLW 967 "[get_full_name $buffer] halfway to [get_full_name $pin], whose driver could not be sized up"
     }

@@ -1,4 +1,4 @@
-r225 to r234: the drop's routed ECO, cells moved far from their nets
+r225 to r235: the drop's routed ECO, cells moved far from their nets
 =====================================================================
 
 ``make signoff`` from a clean checkout of f1e6cd1 failed on checks of the drop
@@ -126,6 +126,9 @@ r233   m1          on r232's drop (final DEF ``e54b06b9...``), whole run:
 r234   all three   CI's test command from a clean clone of 31ba123 with an
                    empty ``HOME``: passes in about 48 minutes, with the
                    final DEFs of r231 to r233
+r235   drop        the two repeater insertions made one procedure: a drivers
+                   pass with repeaters on the drop's routed database writes
+                   the same database byte for byte before and after
 =====  ==========  ===========================================================
 
 Excerpts::

@@ -232,3 +232,4 @@ r231,2026-12-27,uncommitted,final,,,,0,0,882832,88423,17,the base's ECO again wi
 r232,2026-12-27,2cbbe94,sign-off,-0.398,,0.105,0,0,958630,97339,17,the drop's whole run: SIGNOFF FAIL pwb_prot 27 passed; electrical failed only on the stale pending row; open slack (18 endpoints) goals (61.69%) and record; clocks up to 134.6 ps; IR 2.51%; 303.1 mW; mutants 26 of 30 and 19 of 20; route checks -0.729 ns
 r233,2026-12-27,2cbbe94,sign-off,-0.398,,0.105,0,0,958630,,17,metal revision 1's whole run on r232's drop: SIGNOFF OPEN pwb_prot_m1 28 passed; open slack (18 endpoints) goals (61.69%) and record; clocks up to 134.6 ps; frozen base layers unchanged; mutants 26 of 30 and 19 of 20
 r234,2026-12-27,31ba123,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 48 minutes; final DEFs base d9b0eb20; drop e1b8e4e9; metal revision 1 e54b06b9 as in r231 to r233
+r235,2026-12-27,uncommitted,eco,,,,,,,,17,the repeater insertion of flow/eco.tcl made one procedure: a drivers pass with repeaters on the drop's routed database writes a byte-identical database with the script before and after (17 end-of-wire and 16 halfway repeaters)
