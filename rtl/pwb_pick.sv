@@ -71,6 +71,7 @@ module pwb_pick
   logic [MEMBERS-1:0]       alone;          // the head is all that the member stores
   logic [MEMBERS-1:0]       later_kept;     // besides its head the member stores only a head given back, later than E
   logic [MEMBERS-1:0]       copy_shown;     // the copy shows the earliest slot stored beside the head
+  logic [MEMBERS-1:0]       copy_other;     // the copy shows the member's only slot, not E's fragment
   logic [MEMBERS-1:0]       purge;          // stale head dropped in start-up
 
   logic [BUNDLES-1:0] any_head;
@@ -287,9 +288,11 @@ module pwb_pick
   assign all_far = &(~holding | far);
 
   // A member whose head is stale or still loading may hold the word, so the
-  // wait declares no loss until every head has settled. The settling part
-  // comes from registers alone, which keeps it off the loop.
-  assign pick_wait_loss = pick_wait_expired && !bundle_settling[schedule_bundle];
+  // wait declares no loss until every head has settled. A member whose copy
+  // shows the only slot that it stores, and not E's fragment, cannot supply
+  // the word and has settled. The settling part comes from registers alone,
+  // which keeps it off the loop.
+  assign pick_wait_loss = pick_wait_expired && !(|(in_pick & settling & ~copy_other));
   assign resync = pick_lead_rule && !any_hit && |holding && all_far;
   assign loss = pick_enable && !any_hit && !resync
                 && ((|in_pick && all_later) || (pick_wait_loss && !any_stale_kept));
@@ -361,6 +364,7 @@ module pwb_pick
     assign settling[member] = !head_valid[member] && !later_kept[member]
                               && (take_wait != '0 ? !alone[member] : (copy_valid || copy_held));
     assign copy_shown[member] = copy_valid && take_wait == '0;
+    assign copy_other[member] = copy_shown[member] && copy_alone && copy_fragment != pick_expected[15:4];
 
     // A head taken from an offer that stood alone, into an empty head or in place
     // of a consumed one, is all that the member stores until the copy shows another
