@@ -43,7 +43,7 @@
       "+test=bundle_change +seed=6",
       "+test=stall_resync,resync_floor +seed=7",
       "+test=stalled_bundle,offer_wake,schedule_skip +seed=8",
-      "+test=late,wait_after_take,wait_after_stale,wait_after_stale_busy,wait_after_stale_later,wait_after_take_slots,wait_after_take_members +seed=9",
+      "+test=late,wait_after_take,wait_after_stale,wait_after_stale_busy,wait_after_stale_turn,wait_after_stale_later,wait_after_take_slots,wait_after_take_members +seed=9",
       "+test=core_reset,ring_reset +seed=10",
       "+test=apb_reset,apb_core_reset,apb_core_reset_edge,apb_pulse_write +seed=11",
       "+test=reorder,ring_slots +seed=12"

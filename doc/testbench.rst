@@ -99,11 +99,11 @@ Resets
 Runs
 ----
 
-The tests take 2,000 to 20,000 core cycles each, except ``wait_after_stale_busy`` at about 26,000
-and the register sweep at about 68,000. Tests share runs so that the list stays at twelve. The
-four APB reset tests share one run, ``ring_reset`` follows ``core_reset`` and ``ring_slots``
-follows ``reorder``. ``resync_floor`` follows ``stall_resync``, ``offer_wake`` and
-``schedule_skip`` follow ``stalled_bundle``, and ``wait_after_take``, the three
+The tests take 2,000 to 20,000 core cycles each, except ``wait_after_stale_busy`` at about 26,000,
+``wait_after_stale_turn`` at about 32,000 and the register sweep at about 68,000. Tests share runs
+so that the list stays at twelve. The four APB reset tests share one run, ``ring_reset`` follows
+``core_reset`` and ``ring_slots`` follows ``reorder``. ``resync_floor`` follows ``stall_resync``,
+``offer_wake`` and ``schedule_skip`` follow ``stalled_bundle``, and ``wait_after_take``, the four
 ``wait_after_stale`` tests, ``wait_after_take_slots`` and ``wait_after_take_members`` follow
 ``late``.
 
@@ -229,6 +229,14 @@ follows ``reorder``. ``resync_floor`` follows ``stall_resync``, ``offer_wake`` a
        five points from the 15th lost word (no earlier than 27 cycles before the 16th is due) to 3
        cycles before the 16th, the same pace must hold.
      -
+   * - ``wait_after_stale_turn``
+     - The case of ``wait_after_stale_busy`` with ``WAIT_LIMIT`` 16 and the copy's header taken in
+       every cycle from the 15th lost word to 3 cycles before the 16th is due (0 to 20 cycles after
+       the 15th). In one of these cycles the copy's first offer reaches the realigner just as
+       bundle 0's turn comes after the wait for the 17th lost word has run out. Member 0 stores
+       nothing else, so the copy must not hold that word's loss back, and the same pace must hold
+       in all 21 cases.
+     -
    * - ``wait_after_stale_later``
      - Bundle 0 alone, with ``WAIT_LIMIT`` 1, 2 and 3, loses the same 32 words, and member 0
        receives the fragment six after its own and right behind it the copy, 0 to 8 cycles after
@@ -334,10 +342,11 @@ follows ``reorder``. ``resync_floor`` follows ``stall_resync``, ``offer_wake`` a
        and the held word must be taken at the second or third edge.
      - SR-5
 
-The twelve runs of ``design.json`` take 342,787 cycles together, of which the eleven newest tests
-(``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take``, ``wait_after_stale``,
-``wait_after_stale_busy``, ``wait_after_stale_later``, ``wait_after_take_slots``,
-``wait_after_take_members``, ``apb_core_reset_edge`` and ``apb_pulse_write``) take about 130,000.
+The twelve runs of ``design.json`` take about 375,000 cycles together, of which the twelve newest
+tests (``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take``,
+``wait_after_stale``, ``wait_after_stale_busy``, ``wait_after_stale_turn``,
+``wait_after_stale_later``, ``wait_after_take_slots``, ``wait_after_take_members``,
+``apb_core_reset_edge`` and ``apb_pulse_write``) take about 162,000.
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +379,9 @@ The twelve runs of ``design.json`` take 342,787 cycles together, of which the el
    * - ``+test=stalled_bundle,offer_wake,schedule_skip +seed=8``
      - 16,821
      - 0.6
-   * - ``+test=late,wait_after_take,wait_after_stale,wait_after_stale_busy,wait_after_stale_later,wait_after_take_slots,wait_after_take_members +seed=9``
-     - 110,223
-     - 4.0
+   * - ``+test=late,wait_after_take,wait_after_stale,wait_after_stale_busy,wait_after_stale_turn,wait_after_stale_later,wait_after_take_slots,wait_after_take_members +seed=9``
+     - 142,266
+     - not timed
    * - ``+test=core_reset,ring_reset +seed=10``
      - 28,278
      - 1.1
@@ -384,7 +393,9 @@ The twelve runs of ``design.json`` take 342,787 cycles together, of which the el
      - 0.8
 
 The figures come from the base's whole run r224, where the twelve runs took 13.3 s together,
-within the bench's 40-second guideline.
+within the bench's 40-second guideline. The ninth run took 110,223 cycles and 4.0 s there. Its
+figure in the table includes ``wait_after_stale_turn`` (32,055 cycles), which was added since and
+counted in the four-state simulator. No whole run has timed the list since.
 
 Running it
 ----------
@@ -848,9 +859,9 @@ asks for; ``wait_after_stale``, ``wait_after_take_slots`` and ``apb_pulse_write`
 58,000 cycles to the eighth and ninth runs. The seventh run is shorter in metal revision 1 mainly
 because the writes of ``offer_wake`` end its stalls there. These figures predate
 ``wait_after_stale_busy``, ``wait_after_stale_later`` and ``wait_after_take_members``, which take
-the eighth run to 131,380 cycles in both. No whole run of either metal revision has measured the
-bench's time since; CI's function checks (r223) ran beside the layout flows and are no measure of
-it.
+the eighth run to 131,380 cycles in both, and ``wait_after_stale_turn``, which takes it to 163,410
+in the four-state simulator. No whole run of either metal revision has measured the bench's time
+since; CI's function checks (r223) ran beside the layout flows and are no measure of it.
 
 The register sweep (``registers``, about 68,000 cycles) and the long protection runs
 (``prot_copy_train``, ``prot_resets`` and ``prot_reset_base``) take 48% of the cycles.

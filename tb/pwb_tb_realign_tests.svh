@@ -795,9 +795,11 @@
   // bundles 1 to 3 from the restart of bundle 0 to its first word when their backlog is short,
   // since a bundle that waits beside bundle 0 plays faster than its far end sends. A copy of s + 32
   // comes on member 0 at one of five points from s + 46, or COPY_AHEAD cycles before s + 47 is due
-  // if that is later, to 3 cycles before s + 47. prx carries no other packet from s + 43 on, so
-  // that the copy's header is taken on time.
-  task automatic busy_case(input int wait_limit, input int point, input logic [15:0] s, output bit stored);
+  // if that is later, to 3 cycles before s + 47. A copy_at of 0 or more takes the copy's header that
+  // many cycles after s + 46 is shown instead. prx carries no other packet from s + 43 on, so that
+  // the copy's header is taken on time.
+  task automatic busy_case(input int wait_limit, input int point, input logic [15:0] s, output bit stored,
+                           input int copy_at = -1);
     int          spacing;
     int          earliest;
     int          offset;
@@ -835,7 +837,7 @@
           @(posedge clk);
         spacing = int'(pace_at[45] - pace_at[44]);
         earliest = spacing > COPY_AHEAD ? spacing - COPY_AHEAD : 0;
-        offset = earliest + (spacing - 3 - earliest) * point / 4;
+        offset = copy_at >= 0 ? copy_at : earliest + (spacing - 3 - earliest) * point / 4;
         wait_before_word(46, offset);
         headers = headers_seen[0];
         inject_packet(K_GOOD, 0, 0, s + 16'd32, 17, 1);
@@ -861,8 +863,8 @@
                         wait_limit, s + 16'd32, taken - pace_at[46], s + 16'd46);
     check(busy_gap <= 4, $sformatf("bench: a busy bundle showed no word for %0d cycles with %s, and holds %0d fragments now", busy_gap, setting, busy_backlog()));
     widest = pace_check(wait_limit, s, complete, setting);
-    $display("NOTE wait_after_stale_busy WAIT_LIMIT %0d: copy of 0x%04h taken %0d cycles after 0x%04h was shown, %s, widest spacing %0d cycles",
-             wait_limit, s + 16'd32, taken - pace_at[46], s + 16'd46, stored ? "stored" : "late", widest);
+    $display("NOTE %s: copy of 0x%04h taken %0d cycles after 0x%04h was shown, %s, widest spacing %0d cycles",
+             test_name, s + 16'd32, taken - pace_at[46], s + 16'd46, stored ? "stored" : "late", widest);
 
     // the words after s + 79 are lost one by one until the bundle is disabled
     rx_loss_allowed[0] = 1;
@@ -871,16 +873,11 @@
     rx_loss_allowed[0] = 0;
   endtask
 
-  task automatic test_wait_after_stale_busy();
-    logic [15:0] s;
-    int          limits [3];
+  // Bundle 0 takes members 0 and 1, and bundles 1 to 3 take three members each and start playing.
+  task automatic busy_start();
     logic [15:0] start [BUNDLES];
     int          first;
-    int          late;
-    bit          stored;
-    int          stored_cases;
     bit          shown;
-    bench_start(60000);
     setup_member(0, 0, 1, 0);
     setup_member(1, 0, 1, 0);
     for (int b = 1; b < BUNDLES; b++) begin
@@ -900,23 +897,11 @@
       wait_shown(b, start[b] + 16'd15, startup_cycles(b) + 400, shown);
       check(shown, $sformatf("bundle %0d did not start, next word due 0x%04h (Receive, Start-up)", b, rx_next[b]));
     end
+  endtask
 
-    s = 16'(random32()) & 16'hFFF0;
-    limits = '{4, 16, 40};
-    late = 0;
-    for (int w = 0; w < 3; w++) begin
-      part_start($sformatf("wait_after_stale_busy WAIT_LIMIT %0d", limits[w]));
-      stored_cases = 0;
-      for (int k = 0; k < 5; k++) begin
-        busy_case(limits[w], k, s + 16'(256 * (5 * w + k)), stored);
-        stored_cases += int'(stored);
-        late += int'(!stored);
-      end
-      check(stored_cases > 0, $sformatf("bench: no copy of the awaited fragment was stored with WAIT_LIMIT %0d", limits[w]));
-      part_end();
-    end
-
-    // busy bundles play out
+  // The busy bundles play out, and the counters of every member used are compared.
+  task automatic busy_finish(input int late);
+    bit shown;
     for (int b = 1; b < BUNDLES; b++)
       fe_on[b] = 0;
     prx_drain();
@@ -932,6 +917,31 @@
     check_member_counters(1);
     for (int m = members - 9; m < members; m++)
       check_member_counters(m);
+  endtask
+
+  task automatic test_wait_after_stale_busy();
+    logic [15:0] s;
+    int          limits [3];
+    int          late;
+    bit          stored;
+    int          stored_cases;
+    bench_start(60000);
+    busy_start();
+    s = 16'(random32()) & 16'hFFF0;
+    limits = '{4, 16, 40};
+    late = 0;
+    for (int w = 0; w < 3; w++) begin
+      part_start($sformatf("wait_after_stale_busy WAIT_LIMIT %0d", limits[w]));
+      stored_cases = 0;
+      for (int k = 0; k < 5; k++) begin
+        busy_case(limits[w], k, s + 16'(256 * (5 * w + k)), stored);
+        stored_cases += int'(stored);
+        late += int'(!stored);
+      end
+      check(stored_cases > 0, $sformatf("bench: no copy of the awaited fragment was stored with WAIT_LIMIT %0d", limits[w]));
+      part_end();
+    end
+    busy_finish(late);
     bench_finish();
   endtask
 
@@ -1024,5 +1034,36 @@
     check_play_counters(0);
     check_member_counters(0, late);
     check_member_counters(1);
+    bench_finish();
+  endtask
+
+  // WAIT AFTER A STALE DISCARD AT BUNDLE 0'S TURN
+  // The case of wait_after_stale_busy with WAIT_LIMIT 16. The first offer of the copy of s + 32 can
+  // reach the realigner in the cycle in which bundle 0's turn comes after the wait for s + 48 has
+  // run out. Member 0 stores nothing else, so the copy must not hold the loss of s + 48 back.
+  // Only one cycle of the copy's header meets that turn, so the header is moved
+  // a cycle at a time from the output of s + 46 to 3 cycles before s + 47 is due, the window in
+  // which the copy is stored.
+  localparam int TURN_LAST = 20;   // last header time after s + 46 is shown, at a 23-cycle spacing
+
+  task automatic test_wait_after_stale_turn();
+    logic [15:0] s;
+    int          late;
+    bit          stored;
+    int          stored_cases;
+    bench_start(60000);
+    busy_start();
+    s = 16'(random32()) & 16'hFFF0;
+    late = 0;
+    stored_cases = 0;
+    part_start("wait_after_stale_turn WAIT_LIMIT 16");
+    for (int copy_at = 0; copy_at <= TURN_LAST; copy_at++) begin
+      busy_case(16, 0, s + 16'(256 * copy_at), stored, copy_at);
+      stored_cases += int'(stored);
+      late += int'(!stored);
+    end
+    check(stored_cases > 0, "bench: no copy of the awaited fragment was stored with WAIT_LIMIT 16");
+    part_end();
+    busy_finish(late);
     bench_finish();
   endtask

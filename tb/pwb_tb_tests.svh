@@ -2075,6 +2075,7 @@
       "wait_after_take":     test_wait_after_take();
       "wait_after_stale":    test_wait_after_stale();
       "wait_after_stale_busy": test_wait_after_stale_busy();
+      "wait_after_stale_turn": test_wait_after_stale_turn();
       "wait_after_stale_later": test_wait_after_stale_later();
       "wait_after_take_slots": test_wait_after_take_slots();
       "wait_after_take_members": test_wait_after_take_members();
