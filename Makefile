@@ -63,11 +63,16 @@ FLOORPLAN_CHECK_ARGS = --config $(RUN_DIR)/base/floorplan.mk --base $(BASE_RUN_D
 # 135 ps at sign-off's typical corner against its limit of 150 ps: the tree
 # builder gives gated clocks' small trees inv_1 leaves, which read up to
 # 154 ps there. A drivers pass may lose up to 0.02 ns from a negative slack.
+# The paths pass after the keep-out pass takes each buffer or inverter of 0.6 ns
+# or more on a functional path within 0.3 ns of zero one size up: the setup
+# passes priced such steps out or were dropped, and sign-off read the read path
+# from bank 6 into the playout at +0.101 ns, with a buf_2 and a buf_4 of 0.79
+# and 0.92 ns on it (the drop built with the stale copy's repair).
 ECO_SLEW_LISTING = 0.85
 ECO_REPEATERS = 0
 ECO_CLOCK_SLEW = 0.23
 ECO_DRIVERS_LOSS = 0.02
-ECO_PASSES = func:keepout:0 func:skew:0.35 capture:size:0.35 capture:setup:0.35 func:timing:0.5 func:timing:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05 shift:hold:0.05 func:drivers:0
+ECO_PASSES = func:keepout:0 func:paths:0.3 func:skew:0.35 capture:size:0.35 capture:setup:0.35 func:timing:0.5 func:timing:0.5 func:size:0.2 capture:branch:0.35 capture:size:0.6 func:limits:0 capture:hold:0.05 func:hold:0.05 shift:hold:0.05 func:drivers:0
 else ifeq ($(PWB_REVISION),m1)
 # Metal revision 1 is laid out on the drop's final database, and only its
 # metal changes.

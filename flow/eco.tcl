@@ -219,6 +219,44 @@ if {$check eq "hold"} {
   # Slew and load limits alone, broken where the router's antenna buffers
   # and diodes load long nets, with the pass's margin in percent
   repair_design -slew_margin $::env(PWB_ECO_MARGIN) -cap_margin $::env(PWB_ECO_MARGIN)
+} elseif {$check eq "paths"} {
+  # A buffer or inverter that takes 0.6 ns or more on a path under the margin
+  # drives a long wire, and goes one size up. Two sizes up and from 0.4 ns,
+  # the larger gates loaded a writer path's drivers and took it 0.24 ns below
+  # the pass's start (the drop built with the stale copy's repair).
+  set stages [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $::env(PWB_ECO_MARGIN) -sort_by_slack] {
+    set input_arrival ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        set input_arrival [get_property $point arrival]
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set input_arrival [get_property $point arrival]
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {$input_arrival ne "" && [get_property $point arrival] - $input_arrival >= 0.6
+          && [regexp {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv)_\d+$} [get_property $cell ref_name]]} {
+        dict set stages [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach name [dict keys $stages] {
+    set master [get_property [get_cells $name] ref_name]
+    regexp {^(sky130_fd_sc_hd__[a-z]+)_(\d+)$} $master -> family size
+    set sizes [lsort -integer -unique [lmap cell [get_lib_cells */${family}_*] {
+      lindex [split [get_name $cell] _] end
+    }]]
+    set bigger ${family}_[lindex $sizes [expr {min([lsearch $sizes $size] + 1, [llength $sizes] - 1)}]]
+    if {$bigger ne $master} {
+      replace_cell $name $bigger
+      utl::info FLW 968 "$name from $master to $bigger on a path under the margin"
+    }
+  }
 } elseif {$check eq "keepout"} {
   source $::env(FLOW_DIR)/keepout_cells.tcl
 } elseif {$check eq "branch"} {
@@ -299,7 +337,11 @@ close $channel
 
 # A hold pass sizes nothing up here: its cells would be left unplaced and
 # unrouted, since it routes only its own changes. The drivers pass follows it.
-if {$check eq "hold"} {
+# Neither do the keep-out and path passes: in the drop built with the stale
+# copy's repair the keep-out pass's one move cost 3 ps, and the drivers that
+# it sized then cost 0.22 ns, so the pass was dropped with the violations
+# left.
+if {$check in {hold keepout paths}} {
   set drivers [dict create]
   set buffered {}
   set repeaters {}
@@ -310,7 +352,7 @@ if {$check eq "hold"} {
 # holds those pins to 150 ps at the typical corner, which the slow corner
 # reads about 1.7 times as long: a gated clock's leaf inv_1 read 154 ps there
 # and 0.261 ns here.
-if {$check ne "hold" && [info exists ::env(PWB_ECO_CLOCK_SLEW)] && $::env(PWB_ECO_CLOCK_SLEW) ne ""} {
+if {$check ni {hold keepout paths} && [info exists ::env(PWB_ECO_CLOCK_SLEW)] && $::env(PWB_ECO_CLOCK_SLEW) ne ""} {
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == CLK"] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $::env(PWB_ECO_CLOCK_SLEW)} {
@@ -377,7 +419,7 @@ foreach name [dict keys $drivers] {
     }
   }
 }
-if {$check ne "hold" && [dict size $drivers] + [llength $buffered] + [llength $repeaters] > 0} {
+if {$check ni {hold keepout paths} && [dict size $drivers] + [llength $buffered] + [llength $repeaters] > 0} {
   global_route -start_incremental
   foreach net [lsort -unique $buffered] {
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -buffer_name limit_buf -net_name limit_net]

@@ -62,9 +62,14 @@ set report $::env(PWB_ODB_OUT).antenna.rpt
 check_antennas -report_file $report
 set file [open $report]
 set violating {}
+set gates {}
 foreach line [split [read $file] "\n"] {
   if {[regexp {^Net: (\S+)} $line -> name]} {
     lappend violating $name
+  } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+    set gate $inst_name
+  } elseif {[string match *VIOLATED* $line]} {
+    dict lappend gates $name $gate
   }
 }
 close $file
@@ -99,6 +104,40 @@ foreach name $violating {
   set buffer_name [get_full_name $buffer]
   utl::info FLW 971 "net $name gets $buffer_name beside its loads for an antenna rule"
   lappend added $buffer_name
+}
+
+# CLOCK NETS THAT BREAK AN ANTENNA RULE
+# A buffer in a clock net would add a level to the tree, so the tree's buffer
+# or inverter whose gate breaks the rule is taken to the next size of its
+# family instead, whose larger gate carries more metal. The router's diodes
+# did not cure a met3 wire into a leaf buffer beside the keep-out (the drop
+# built with the stale copy's repair).
+foreach name [dict keys $gates] {
+  if {[[$block findNet $name] getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach inst_name [lsort -unique [dict get $gates $name]] {
+    set inst [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    if {![regexp $buffers $master] || ![regexp {^(.*)_(\d+)$} $master -> family size]} {
+      utl::error FLW 974 "clock net $name breaks an antenna rule at $inst_name, a $master"
+    }
+    set next 0
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        if {[regexp "^${family}_(\\d+)\$" [$other getName] -> other_size]
+            && $other_size > $size && ($next == 0 || $other_size < $next)} {
+          set next $other_size
+        }
+      }
+    }
+    if {$next == 0} {
+      utl::error FLW 975 "clock net $name breaks an antenna rule at $inst_name, which has no larger size"
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${family}_$next]
+    utl::info FLW 976 "$inst_name on clock net $name taken from $master to ${family}_$next for an antenna rule"
+    lappend added $inst_name
+  }
 }
 
 # LEGALIZE AND ROUTE
