@@ -2,19 +2,19 @@ name,figure,value
 pwb,bench_cycles,11440
 pwb,bench_rx_words_per_cycle,1
 pwb,bench_tx_words_per_cycle,1
-pwb,cell_area_um2,882832
+pwb,cell_area_um2,904807
 pwb,core_area_um2,5.45996e+06
 pwb,die_area_um2,5.51274e+06
-pwb,excepted_endpoints,29580
+pwb,excepted_endpoints,29608
 pwb,exceptions,13
-pwb,hold_slack_ns,0.140976
+pwb,hold_slack_ns,0.122903
 pwb,max_delays_ns,9.3
 pwb,period_ns,9.3
-pwb,power_mw,295.477
-pwb,setup_slack_ns,0.263621
-pwb,synth_cells,68246
+pwb,power_mw,298.41
+pwb,setup_slack_ns,0.073046
+pwb,synth_cells,68910
 pwb,timed_endpoints,109628
-pwb,wire_length_um,5.19692e+06
+pwb,wire_length_um,5.27901e+06
 pwb_prot,bench_cycles,11440
 pwb_prot,bench_rx_words_per_cycle,1
 pwb_prot,bench_tx_words_per_cycle,1
