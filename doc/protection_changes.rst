@@ -137,11 +137,11 @@ the table is that of the placed design by the floorplan check, 60.7%. The record
 a run without ``--record`` with the recorded figures of the last signed-off drop, and cell area,
 utilization and excepted endpoints moved beyond its tolerance.
 
-The drop laid out again with the mended stale discard and the routed ECO's rules above (laid out
-at 2cbbe94) is not in the table, since it is not signed off: its whole run (r232) fails on the
-functional setup slack, -0.398 ns at 18 endpoints, on the utilization goal and on the record.
-Its other figures: +1.026 ns setup in shift and capture, +0.105 ns hold, 75,182 synthesized
-cells and 15,522 registers, 97,339 placed cells, 958,630 um2 of cells (61.69% of the free area;
-60.6% placed), port-register skew 0.172 ns, wire length 5,683 mm, static IR drop 2.51% and
-303.1 mW on the workload (estimates), no DRC violation, and mutants 86.7% and 95.0%.
+The drop laid out again with the repaired stale copy at its bundle's turn and the routed ECO's
+keep-out and paths passes (laid out at cca3be9) is not in the table either, since it is not signed
+off: its whole run (r247) fails on the utilization goal and on the record alone. Its figures:
++0.215 ns functional setup and +0.164 ns in shift and capture, +0.120 ns hold, 75,511 synthesized
+cells, 96,363 placed cells, 953,630 um2 of cells (61.37% of the free area; 60.6% placed),
+port-register skew 0.155 ns, wire length 5,534 mm, static IR drop 2.52% and 301.5 mW on the
+workload (estimates), no DRC violation, and mutants 86.7% and 95.0%.
 

@@ -352,7 +352,9 @@ heads as registered at the start of the cycle:
    cycles and the head taken was not alone, or, after those three cycles, its offer copy is valid
    or its tracker runs the fresh sweep after a take while it stores a slot that the pick does not
    hold (``offer_held``). A member that stores no other fragment cannot hold E, so it holds no loss
-   back.
+   back. Neither does a member whose valid copy, after those three cycles, shows the only slot
+   that it stores and a fragment other than E's. The pick compares each copy with E[15:4] beside
+   the heads, from registers alone.
 #. Otherwise the bundle is marked stalled, and its wait counter starts, unless step 1 discarded a
    head in this pick.
 

@@ -381,7 +381,7 @@ tests (``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take``,
      - 0.6
    * - ``+test=late,wait_after_take,wait_after_stale,wait_after_stale_busy,wait_after_stale_turn,wait_after_stale_later,wait_after_take_slots,wait_after_take_members +seed=9``
      - 142,266
-     - not timed
+     - 5.4
    * - ``+test=core_reset,ring_reset +seed=10``
      - 28,278
      - 1.1
@@ -393,9 +393,8 @@ tests (``resync_floor``, ``offer_wake``, ``schedule_skip``, ``wait_after_take``,
      - 0.8
 
 The figures come from the base's whole run r224, where the twelve runs took 13.3 s together,
-within the bench's 40-second guideline. The ninth run took 110,223 cycles and 4.0 s there. Its
-figure in the table includes ``wait_after_stale_turn`` (32,055 cycles), which was added since and
-counted in the four-state simulator. No whole run has timed the list since.
+and those of the ninth run, which ``wait_after_stale_turn`` (32,055 cycles) has joined since, from
+r242, where the twelve took 14.4 s. Both are within the bench's 40-second guideline.
 
 Running it
 ----------
@@ -859,9 +858,9 @@ asks for; ``wait_after_stale``, ``wait_after_take_slots`` and ``apb_pulse_write`
 58,000 cycles to the eighth and ninth runs. The seventh run is shorter in metal revision 1 mainly
 because the writes of ``offer_wake`` end its stalls there. These figures predate
 ``wait_after_stale_busy``, ``wait_after_stale_later`` and ``wait_after_take_members``, which take
-the eighth run to 131,380 cycles in both, and ``wait_after_stale_turn``, which takes it to 163,410
-in the four-state simulator. No whole run of either metal revision has measured the bench's time
-since; CI's function checks (r223) ran beside the layout flows and are no measure of it.
+the eighth run to 131,380 cycles in both, and ``wait_after_stale_turn``, which takes it to
+163,410. The drop's whole run r247 timed its twelve runs at 51 s together, above the 40-second
+guideline.
 
 The register sweep (``registers``, about 68,000 cycles) and the long protection runs
 (``prot_copy_train``, ``prot_resets`` and ``prot_reset_base``) take 48% of the cycles.

@@ -187,7 +187,7 @@ r186,2026-12-25,uncommitted,eco,0.411,,,,0,,,17,drop with the keep-out pass kept
 r187,2026-12-25,uncommitted,sign-off,-0.116,,,,0,,,17,drop with the branch pass after the functional passes: capture +0.175 by the flow's timer; sign-off's slack check misses at u_apb.core_ready and 11 recovery endpoints
 r188,2026-12-25,4a3a136,sign-off,-0.039,,0.109,,0,,,17,branch pass on any path's last buffer: base +0.342 capture and +0.418 functional by the flow and +0.169 at sign-off's slack check; drop +0.348 and -0.039
 r189,2026-12-25,e1b0fed,sign-off,0.112,,0.108,,0,,,17,drop with the capture sizing pass at 0.6 ns: capture +0.500 and functional +0.411 by the flow's timer; sign-off's slack check passes; metal revision 1 on it with 10 spares and no router violation
-r190,2026-12-25,badf83c,sign-off,,,,,,,,17,whole runs stopped: the base's electrical check finds one bank pin at 1.012 ns slew; the drop's 18 pins up to 1.286 ns behind limit buffers that hold repair sized down to buf_1; the drop's other checks pass but drc and goals, which did not finish before the run was stopped
+r190,2026-12-25,badf83c,sign-off,,,,,,,,17,whole runs stopped: the base's electrical check finds one bank pin at 1.012 ns slew; the drop's 18 pins up to 1.286 ns behind limit buffers that hold repair sized down to buf_1; the drop's other checks pass but drc and goals; these did not finish before the run was stopped
 r191,2026-12-25,be08822,sign-off,0.171,,0.112,0,0,867573,86544,17,the base's whole run with --record: SIGNOFF PASS pwb 29 passed; +0.474 functional; IR 2.49%; 296.0 mW; clock pins up to 115.2 ps; port skew 0.236; mutants 28 of 30 and 19 of 20
 r192,2026-12-25,be08822,sign-off,0.112,,0.108,,,,,17,the drop's whole run with --record: stopped by the machine out of memory with three whole runs side by side after 17 checks passed (electrical and slack among them; +0.163 shift and capture); mutants routing drc lvs gatesim clocks sdc power ir and goals not reached
 r193,2026-12-25,be08822,sign-off,,,,,,,,17,metal revision 1's whole run: gatesim fails on a synthesis netlist left from the RTL before the half-space repair; stopped; the netlist built again
@@ -221,7 +221,7 @@ r220,2026-12-26,0e87093,final,-0.753,,0.120,0,0,957814,,17,drop with read channe
 r221,2026-12-26,266b9f8,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's whole run with --record after the hole's net was routed again: SIGNOFF PASS pwb 29 passed; IR 2.49%; 295.5 mW; clock pins up to 121.6 ps; mutants 27 of 30 and 18 of 20
 r222,2026-12-26,0e87093,sign-off,-0.467,,0.105,0,,,,17,sign-off's slack and electrical checks alone on the drop: functional setup -0.467 ns at 22 endpoints on tracker 7's sweep; 34 pins over the slew limit and 4 over their load limit
 r223,2026-12-26,0626e4a,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 36 minutes; the base's contact repair routes two nets at once (final DEF d9b0eb20) where the layout of r221 had them routed one after the other; drop fa010c70 and metal revision 1 976f1cd5 as built here
-r224,2026-12-26,2fd31f4,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's whole run with --record on CI's base (final DEF d9b0eb20): SIGNOFF PASS pwb 29 passed; mutants 27 of 30 and 19 of 20, one survivor in member 15's kept_near
+r224,2026-12-26,2fd31f4,sign-off,0.264,,0.141,0,0,882832,88423,17,the base's whole run with --record on CI's base (final DEF d9b0eb20): SIGNOFF PASS pwb 29 passed; mutants 27 of 30 and 19 of 20; one survivor in member 15's kept_near
 r225,2026-12-27,f1e6cd1,final,-0.753,,0.120,0,0,957814,,17,all three layouts built again on this machine: CI's final DEFs (base d9b0eb20; drop fa010c70; metal revision 1 976f1cd5); the drop's ECO had moved 50 sized cells over 12 rows; tracker 7's offer_new 275 um
 r226,2026-12-27,uncommitted,sign-off,-0.467,,0.105,0,,,,17,drop with sized cells kept within 12 rows; slack electrical and clocks checks alone: 18 endpoints; 14 pins over the slew limit and 1 over its load limit on input601; 5 clock pins at 153.85 ps on gated inv_1 leaves
 r227,2026-12-27,uncommitted,eco,-0.589,,,0,,,,17,skew pass trials on r226's ECO database: delay buffers left up to 227 um from their registers took the flow's timer to -0.589 ns and -0.115 ns after a timing pass; with the 12-row rule 24 of 28 buffers are taken out
@@ -233,3 +233,16 @@ r232,2026-12-27,2cbbe94,sign-off,-0.398,,0.105,0,0,958630,97339,17,the drop's wh
 r233,2026-12-27,2cbbe94,sign-off,-0.398,,0.105,0,0,958630,,17,metal revision 1's whole run on r232's drop: SIGNOFF OPEN pwb_prot_m1 28 passed; open slack (18 endpoints) goals (61.69%) and record; clocks up to 134.6 ps; frozen base layers unchanged; mutants 26 of 30 and 19 of 20
 r234,2026-12-27,31ba123,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 48 minutes; final DEFs base d9b0eb20; drop e1b8e4e9; metal revision 1 e54b06b9 as in r231 to r233
 r235,2026-12-27,uncommitted,eco,,,,,,,,17,the repeater insertion of flow/eco.tcl made one procedure: a drivers pass with repeaters on the drop's routed database writes a byte-identical database with the script before and after (17 end-of-wire and 16 halfway repeaters)
+r236,2026-12-27,9d580b1,route,0.159,,0.126,0,4,953900,96480,17,the drop laid out with the stale copy's repair and the flow before cca3be9: 61.39%; 4 router violations against the keep-out's obstruction left since the keep-out pass was dropped (its drivers step took the slack to -0.065 ns); 1 clock net over its antenna rule; every functional ECO pass dropped
+r237,2026-12-27,9d580b1,cts,0.486,,0.150,1140,,945084,,17,trial on the drop: sink clusters of 20 within 100 um and the repair after the tree to 0.4 ns; no area saved; 1140 gcell edges short at global route
+r238,2026-12-27,9d580b1,cts,0.109,,0.150,,,991284,,17,trial on the drop: estimates from the max extraction rules from placement on and the repair after the tree to 0.3 ns; 47000 um2 more after the tree
+r239,2026-12-27,9d580b1,cts,-0.118,,0.144,64,,944147,,17,trial on the drop: setup repairs in placement and after the tree that change only cells of failing paths; no area saved; 64 gcell edges short
+r240,2026-12-27,9d580b1,eco,0.144,,,,,,,17,trial on r236's routed database: a power recovery pass with a 0.2 ns margin changed no cell
+r241,2026-12-27,uncommitted,route,0.156,,0.126,0,0,953577,96363,17,the drop with the keep-out pass sizing no drivers and a clock net's antenna cured at its gate: no router or antenna violation; sign-off's slack check +0.101 ns functional on bank 6's read path into the playout; electrical passes
+r242,2026-12-27,cca3be9,sign-off,0.073,,0.123,0,0,904807,90747,17,the base's whole run with --record on the layout built with ed2856c: SIGNOFF PASS pwb 29 passed; +0.156 ns functional and +0.073 ns in the test modes; IR 2.49%; 298.4 mW; clock pins up to 123.5 ps; mutants 27 of 30 and 19 of 20
+r243,2026-12-27,uncommitted,eco,0.156,,,,,,,17,trial on r241's routed database: a functional sizing pass aiming 0.3 ns changed no cell at the default price of area and at ten times it
+r244,2026-12-27,uncommitted,eco,-0.080,,,,,,,17,trial on r241's routed database: a paths pass taking stages of 0.4 ns or more two sizes up changed 79 cells and loaded a writer path's drivers; dropped
+r245,2026-12-27,cca3be9,eco,0.162,,0.126,0,0,953630,96363,17,the drop with the paths pass (stages of 0.6 ns or more one size up; 14 cells): no router or antenna violation; 61.37%
+r246,2026-12-27,cca3be9,sign-off,0.215,,0.120,0,,953630,,17,slack and electrical checks alone on r245: +0.215 ns functional; +0.164 ns in the test modes; electrical passes
+r247,2026-12-27,cca3be9,sign-off,0.164,,0.120,0,0,953630,96363,17,the drop's whole run on r245: SIGNOFF OPEN pwb_prot 29 passed; open goals (61.37%) and record; +0.215 ns functional and +0.164 ns in the test modes; clocks up to 114.0 ps; IR 2.52%; 301.5 mW; mutants 26 of 30 and 19 of 20; bench runs 51 s
+r248,2026-12-27,cca3be9,sign-off,0.164,,0.120,0,0,953630,,17,metal revision 1's whole run on r247's drop: SIGNOFF OPEN pwb_prot_m1 29 passed; open goals (61.37%) and record; +0.216 ns functional; frozen base layers unchanged; 10 spares used; mutants 26 of 30 and 19 of 20

@@ -12,7 +12,7 @@ revision, which adds hitless member protection (a loss-of-packets timer per memb
 failed member from the pick and the striper's rotation, and restoration once its delay is measured
 again).
 
-![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision built at 2fd31f4, signed off in r224); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (laid out at 2cbbe94, run r232, not signed off)](doc/pwb_layout.png)
+![Routed layout of pwb in the frozen outline: twelve turned SRAM banks in six columns of two, the logic band above them and the north-east keep-out (base revision laid out at cca3be9, signed off in r242); the protection revision's metal revision 0, with its spare groups marked, is [doc/pwb_prot_layout.png](doc/pwb_prot_layout.png) (laid out at cca3be9, run r247, not signed off)](doc/pwb_layout.png)
 
 Releases
 --------
@@ -26,10 +26,12 @@ loses no more than the wait's words. Two more mend what two of those repairs bro
 cannot supply the awaited word no longer holds the wait's loss back after a stale discard, also
 with four bundles playing and beside a later stored fragment, and the APB side raises no request
 to the core once `rst_n` has fallen, so a write that it refuses for a short core reset has no
-effect. Each has a test in the project's testbench that fails on the RTL before it. All three
-layouts were made again with them, in the frozen outline with the same pins, pin order, bank
-places and keep-out: the base built at 2fd31f4, metal revision 0 laid out at 2cbbe94, and metal
-revision 1 on that metal revision 0 (see *Status*). Before the clock tree the flow mode charges 3.5 ns of the
+effect. A last mend keeps that pace where a stale copy's first offer meets its bundle's turn: a
+member whose offer copy shows the only slot that it stores, and not the awaited fragment, holds no
+loss back. Each has a test in the project's testbench that fails on the RTL before it. All three
+layouts were made again with them at cca3be9, in the frozen outline with the same pins, pin
+order, bank places and keep-out: the base, metal revision 0, and metal revision 1 on that metal
+revision 0 (see *Status*). Before the clock tree the flow mode charges 3.5 ns of the
 tree's latency to `rst_n`, the contact repair routes again the nets of a revision's list of metal
 holes, and the drop's read channels take at most 40% of cells, as its other channels. Their routed ECO feeds the far leaves of the
 reset tree from new buffer chains, sizes up a logic gate over its slew limit instead of buffering
@@ -38,14 +40,18 @@ hold repair, ends with a pass that takes drivers over their limits up again, and
 puts a repeater at the end of a long wire. A cell that it sizes up where no site is free within 12
 rows goes back one size at a time, and its driver's loads get repeaters instead; in the drop, a
 skew pass clocks registers with time to spare on their outputs later, and register clock pins are
-held to 0.23 ns at the slow corner ([runs/r225_drop_eco_moves.rst](runs/r225_drop_eco_moves.rst)). Every ECO script and patch of release 1.3 is still used
-by these layouts. The records are
+held to 0.23 ns at the slow corner ([runs/r225_drop_eco_moves.rst](runs/r225_drop_eco_moves.rst)).
+The drop's keep-out pass sizes no drivers, a paths pass takes the long-wire stages of its worst
+functional paths one size up, and a clock net over its antenna rule gets its gate one size up
+([runs/r236_stale_turn_relayout.rst](runs/r236_stale_turn_relayout.rst)). Every ECO script and
+patch of release 1.3 is still used by these layouts. The records are
 [runs/r145_realigner_repairs.rst](runs/r145_realigner_repairs.rst),
 [runs/r158_drop_area.rst](runs/r158_drop_area.rst),
 [runs/r177_half_space_relayout.rst](runs/r177_half_space_relayout.rst),
 [runs/r196_wait_pace_bridge_relayout.rst](runs/r196_wait_pace_bridge_relayout.rst),
-[runs/r211_stale_pace_relayout.rst](runs/r211_stale_pace_relayout.rst) and
-[runs/r225_drop_eco_moves.rst](runs/r225_drop_eco_moves.rst).
+[runs/r211_stale_pace_relayout.rst](runs/r211_stale_pace_relayout.rst),
+[runs/r225_drop_eco_moves.rst](runs/r225_drop_eco_moves.rst) and
+[runs/r236_stale_turn_relayout.rst](runs/r236_stale_turn_relayout.rst).
 
 Release 1.3 (tag `v1.3`) lays the protection revision out again
 as the tapeout database of its base layers, metal revision 0, with 56 groups of spare cells and a
@@ -98,82 +104,81 @@ and r100 without the release bars.
 Targets against measured results
 --------------------------------
 
-| target | specification | base revision (r224; layout at 2fd31f4) | protection revision, metal revision 0 (laid out at 2cbbe94; r232) | metal revision 1 (on that metal revision 0; r233) |
+| target | specification | base revision (laid out at cca3be9; r242) | protection revision, metal revision 0 (laid out at cca3be9; r247) | metal revision 1 (on that metal revision 0; r248) |
 |---|---|---|---|---|
-| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.264 ns over every mode (sign-off); +0.300 ns functional and +0.371 ns shift and capture by the flow's timer | -0.398 ns functional (sign-off, 18 endpoints on tracker 7's sweep and the striper's input): missed; +1.026 ns shift and capture | -0.398 ns functional (sign-off), as the drop: missed; +1.026 ns shift and capture |
-| hold | 50 ps uncertainty, every mode and corner | +0.141 ns (fast corner) | +0.105 ns (fast corner) | +0.105 ns (fast corner) |
+| core clock, setup | 9.30 ns at ss 1.60 V 100 C, 0.30 ns uncertainty, 5% OCV; the drop's own target +0.30 ns | +0.073 ns over every mode (sign-off): +0.156 ns functional, +0.073 ns shift and capture; +0.116 ns functional and +0.139 ns shift and capture by the flow's timer | +0.215 ns functional (sign-off), above the +0.166 ns of release 1.3's listed miss and under the drop's own +0.30 ns: missed; +0.164 ns shift and capture | +0.216 ns functional (sign-off), as the drop; +0.164 ns shift and capture |
+| hold | 50 ps uncertainty, every mode and corner | +0.123 ns (fast corner) | +0.120 ns (fast corner) | +0.120 ns (fast corner) |
 | APB clock | 40 ns, asynchronous, bounded crossing | crossings check passes | crossings check passes | crossings check passes |
 | scan | 8 chains, shift at 40 ns, clock gates | shift simulation through every chain passes (CI) | 8 chains of 1,940 and 1,941 flops; shift simulation passes (CI) | shift simulation on the final netlist passes (CI) |
-| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.150 ns on `clk` | met but for the striper's input `tdm_in_data[18]` (in the setup row); skew 0.172 ns on `clk` | as the drop; skew 0.172 ns on `clk` |
+| port budgets and port-register skew | west 4.2/4.6 ns, east 3.3 ns, APB 18 ns | met; skew 0.398 ns on `clk` at the slow corner, against 0.5 ns | met; skew 0.168 ns | as the drop; skew 0.168 ns |
 | throughput | one word a cycle each way | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) | 1.0 and 1.0 words a cycle (bench `workload`) |
-| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 68,246 synthesized cells, 88,423 placed | 75,182 synthesized cells, 97,339 placed (count of the final DEF) | the drop's, with 10 spares used |
-| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 56.81% of the free area (882,832 um2) | 61.69% of the free area (958,630 um2): the goal is missed | 61.69%: no cell added to metal revision 0 |
-| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, kept as placed (`check-spares`) | 10 spares used, 20.9 to 72.0 um from their logic |
-| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | sign-off's frozen check: no change to the drop's base layers, pins, pin order or outline; 17 nets routed again |
-| routing | no overflow before detailed routing, zero DRC | no gcell edge short after the global-route stage; 0 router violations; DRC 0 (one met3 hole routed again, see r211), LVS match | no gcell edge short after the global-route stage; 0 router violations; DRC 0, LVS match | 0 router violations; DRC 0, LVS match |
-| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 121.6 ps | pass; clock pins up to 134.6 ps | pass; clock pins up to 134.6 ps |
-| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | 2.51% (estimate) | 2.51% (estimate) |
-| power | (no limit) | 295.5 mW on the workload (estimate) | 303.1 mW on the workload (estimate) | 303.1 mW on the workload (estimate) |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.9%, branches 99.5%; mutants 27 of 30 and 19 of 20 | lines 99.9%, branches 98.7%; mutants 26 of 30 and 19 of 20; the twelve runs took 56 s | lines 99.9%, branches 98.7%; mutants 26 of 30 and 19 of 20 |
+| size | about 82,000 placed cells, about 8% more logic in the drop; spares apart | 68,910 synthesized cells, 90,747 placed (count of the final DEF) | 75,511 synthesized cells, 96,363 placed | the drop's, with 10 spares used |
+| utilization | 53% at RTL freeze, at most 60% for the drop, spares counted | 58.23% of the free area (904,807 um2) | 61.37% of the free area (953,630 um2): the goal is missed | 61.37%: no cell added to metal revision 0 |
+| spare cells | about 60 groups, about 0.5% of cell area, pitch near 160 um | (none) | 56 groups, kept as placed (`check-spares`) | 10 spares used, 15.7 to 81.1 um from their logic |
+| outline, pins and keep-out | frozen with the RTL; the drop keeps them | the same as release 1.3 (floorplan check) | the same outline, pins, pin order, bank places and keep-out (floorplan check, sign-off's frozen check) | sign-off's frozen check: no change to the drop's base layers, pins, pin order or outline; 18 nets routed again |
+| routing | no overflow before detailed routing, zero DRC | two gcell edges short after the global-route stage: missed (listed); 0 router violations; DRC 0, LVS match | one gcell edge short after the global-route stage: missed (listed); 0 router violations; DRC 0, LVS match | the drop's global route; 0 router violations; DRC 0, LVS match |
+| electrical | slew 1 ns, clock slew 150 ps | pass; clock pins up to 123.5 ps | pass; clock pins up to 114.0 ps | pass; clock pins up to 114.0 ps |
+| static IR drop | 3% per rail, 6 mA per SRAM | 2.49% (estimate) | 2.52% (estimate) | 2.52% (estimate) |
+| power | (no limit) | 298.4 mW on the workload (estimate) | 301.5 mW on the workload (estimate) | 301.5 mW on the workload (estimate) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants, by the design's own runs at a release | own runs: lines 99.9%, branches 99.5%; mutants 27 of 30 and 19 of 20; the twelve runs took 14.4 s | lines 99.9%, branches 98.7%; mutants 26 of 30 and 19 of 20; the twelve runs took 51 s | lines 99.9%, branches 98.7%; mutants 26 of 30 and 19 of 20; the twelve runs took 48 s |
 | equivalence | last netlist equal to the RTL | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) | proved (equiv and rtl checks, CI's `equiv-final`) |
 
-The base's figures are from the whole run r224 with `--record` on the layout built at 2fd31f4, the same final DEF (sha256 `d9b0eb20...`) as CI's clean build of 0626e4a (r223).
-The drop's figures are from its whole run r232 on the layout laid out at 2cbbe94 (final DEF sha256
-`e1b8e4e9...`), and metal revision 1's from its whole run r233 on its ECO of that drop (final DEF
-`e54b06b9...`); the flow's timer figures are from their route checks. Paths that touch the
-SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates. Run ids refer to
-[runs/runs.csv](runs/runs.csv), and each recorded sign-off run's figures are in
+The base's figures are from its whole run r242 with `--record` on the layout laid out at cca3be9
+(final DEF sha256 `f356e1ef...`), the drop's from its whole run r247 on its layout laid out at
+cca3be9 (final DEF `014c81af...`), and metal revision 1's from its whole run r248 on its ECO of
+that drop (final DEF `e69cf891...`); the flow's timer figures are from their route checks. Paths
+that touch the SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates.
+Run ids refer to [runs/runs.csv](runs/runs.csv), and each recorded sign-off run's figures are in
 [runs/signoff.csv](runs/signoff.csv). Release 1.3's figures of both revisions are in its tag.
 
 Status
 ------
 
-The figures above come from the base built at 2fd31f4 and the drop laid out at 2cbbe94 with metal
-revision 1 on it, with the testbench of 62b75b7. CI's test command from a clean clone of 31ba123
-with an empty `HOME` passed in about 48 minutes (r234) and built the three final DEFs of the
-figures (base sha256 `d9b0eb20...`, drop `e1b8e4e9...`, metal revision 1 `e54b06b9...`).
+The figures above come from the three layouts laid out at cca3be9, with the testbench of 9d580b1.
+CI's test command has not yet been run from a clean clone of the commit that laid these layouts
+out; its last clean run was of 31ba123 (r234).
 
 Closed:
 
-* The base revision with the repairs is signed off: `SIGNOFF PASS pwb: 29 passed` (r224,
+* The base revision with every repair is signed off: `SIGNOFF PASS pwb: 29 passed` (r242,
   `--record`).
-* The drop's and metal revision 1's clock slew, slew and load limits pass at sign-off (r232, r233):
-  the routed ECO had sized cells up where no site was free and the legalizer moved them up to
-  296 um from their nets; a sized cell now stays within 12 rows or goes back one size at a time, and
-  its driver's loads get repeaters instead ([runs/r225_drop_eco_moves.rst](runs/r225_drop_eco_moves.rst)).
 * The wait's pace after a stale copy holds the interface note's `WAIT_LIMIT` + 10 cycles without
-  condition. `wait_after_stale_busy` (four bundles playing) and `wait_after_stale_later` (the copy
-  behind a later stored fragment) fail on the RTL before b61ecee and pass at 17 and 24 members, with
-  spacings of `WAIT_LIMIT` + 7 and + 3, as release 1.3's RTL gives.
+  condition, also where the copy's first offer meets its bundle's turn after the wait has run
+  out. `wait_after_stale_busy`, `wait_after_stale_later` and `wait_after_stale_turn` fail on the
+  RTL before their repairs and pass at 17 and 24 members, with spacings of `WAIT_LIMIT` + 7 and
+  + 3, as release 1.3's RTL gives ([runs/r236_stale_turn_relayout.rst](runs/r236_stale_turn_relayout.rst)).
+* The drop's functional setup slack is +0.215 ns at sign-off (r247), and metal revision 1's
+  +0.216 ns (r248), above the +0.166 ns of release 1.3's listed miss. Their clock slew, slew and
+  load limits, router violations and antennas pass.
 * The repairs and their tests: `offer_wake`, `resync_floor` (and `prot_resync_floor`),
   `wait_after_take`, `apb_core_reset_edge`, `wait_after_stale` and `apb_pulse_write` fail on the
   RTL before their repair, and `wait_after_take_slots` holds the stale-discard wait rule with the
   held fragment in every ring slot of two members.
-* The interface, integration and specification notes state the repaired behaviour, with each
-  edge of the bridge's core-reset rules given as the one at which `apb_pready` rises.
+* The interface, integration and specification notes state the repaired behaviour.
 
 Open and listed in `signoff/pending`:
 
-* The drop's functional setup slack is -0.398 ns at sign-off, at 18 endpoints on tracker 7's sweep
-  into `offer_fragment` and `offer_slot` and the striper's input `tdm_in_data[18]`, and metal
-  revision 1 keeps it (`pwb_prot:slack`, `pwb_prot_m1:slack`, r232, r233); the route checks of both
-  read -0.729 ns (`route_checks_prot.setup_func_slow`, `route_checks_m1.setup_func_slow`). The
-  paths lose at least 1.5 ns from the estimate after the tree to the routed extraction, and the routed
-  ECO finds no free site in the trackers' rows for larger cells or clock delay buffers.
 * The drop's placed design fills 60.6% of the free area against the floorplan check's target of
-  57% within 3 points (`check_floorplan_prot.utilization`), and its final layout 61.69% against
+  57% within 3 points (`check_floorplan_prot.utilization`), and its final layout 61.37% against
   sign-off's goal of at most 60%, as metal revision 1
-  (`pwb_prot:goals:free_utilisation_pct/max`, `pwb_prot_m1:goals:free_utilisation_pct/max`). Trials
-  of synthesis effort, placement density, channel guides, sink clusters and joined registers found
-  no setting of the flow that brings it under 60% (r211). Their record checks fail on the figures
+  (`pwb_prot:goals:free_utilisation_pct/max`, `pwb_prot_m1:goals:free_utilisation_pct/max`). The
+  RTL's repairs since release 1.3 add about 2,900 synthesized cells, and trials of synthesis
+  effort, placement density, channel guides, sink clusters, joined registers, estimates from the
+  extraction rules, repairs of failing paths alone and a routed power recovery found no setting of
+  the flow that brings it under 60% (r211, r237 to r240). Their record checks fail on the figures
   that moved (`pwb_prot:record`, `pwb_prot_m1:record`).
+* The global route leaves gcell edges over their free tracks, which the project's route checks
+  count against its target of no overflow before detailed routing: two in the base near
+  (1407.6, 745.2) um (`route_checks.short_edges`) and one in the drop near (1407.6, 1366.2) um,
+  which metal revision 1 keeps (`route_checks_prot.short_edges`, `route_checks_m1.short_edges`).
+  Detailed routing closes them with no violation, and sign-off's routing and drc checks pass.
 
 Open, not listed:
 
-* The drop and metal revision 1 are not signed off: their whole runs leave the slack, goals and
-  record checks above open (r232, which also failed its electrical check on the pending row that
-  this layout no longer needs, and r233: `SIGNOFF OPEN pwb_prot_m1: 28 passed`).
-* Sign-off's mutant checks (base r224, 27 of 30 and 19 of 20; drop r232, 26 of 30 and 19 of 20)
+* The drop and metal revision 1 are not signed off: their whole runs leave the goals and record
+  checks above open (r247: `SIGNOFF OPEN pwb_prot: 29 passed`, and r248: `SIGNOFF OPEN pwb_prot_m1: 29 passed`).
+* The drop's own functional setup target of +0.30 ns is missed at +0.215 ns.
+* Sign-off's mutant checks (base r242, 27 of 30 and 19 of 20; drop r247, 26 of 30 and 19 of 20)
   leave one survivor in the new logic: member 15's `kept_near` updated as on a take in every cycle,
   which keeps a given-back head counted as later through the crossing that reaches it.
   `wait_after_take_members` catches member 9's `copy_alone` stuck at 1 and a hand-made mutant of
@@ -186,7 +191,7 @@ Open, not listed:
 * A copy behind the old E that arrives during the start-up of the drop's empty return is played
   again, since that start-up takes E from the new arrivals as the recovery from a far end's reset
   needs.
-* The protection revision's twelve bench runs took 56 s in r232, above sign-off's 40 s guideline
+* The protection revision's twelve bench runs took 51 s in r247 and 48 s in r248, above sign-off's 40 s guideline
   ([doc/testbench.rst](doc/testbench.rst)).
 * The flow's timer reads the test modes' paths from `rst_n` faster than sign-off, by 0.125 ns on
   the base built at f49ab04 before the flow mode charged the tree's latency to `rst_n`.
