@@ -859,8 +859,8 @@ asks for; ``wait_after_stale``, ``wait_after_take_slots`` and ``apb_pulse_write`
 because the writes of ``offer_wake`` end its stalls there. These figures predate
 ``wait_after_stale_busy``, ``wait_after_stale_later`` and ``wait_after_take_members``, which take
 the eighth run to 131,380 cycles in both, and ``wait_after_stale_turn``, which takes it to
-163,410. The drop's whole run r247 timed its twelve runs at 51 s together, above the 40-second
-guideline.
+163,410. The whole runs r247 and r248 timed the twelve runs at 51 s in metal revision 0 and 48 s
+in metal revision 1, above the 40-second guideline.
 
 The register sweep (``registers``, about 68,000 cycles) and the long protection runs
 (``prot_copy_train``, ``prot_resets`` and ``prot_reset_base``) take 48% of the cycles.

@@ -136,5 +136,9 @@ detailed routing closed with no violation; they are listed in
     FAIL     route_checks.short_edges             2  gcell edges over their free tracks after the global-route stage
     [WARNING GRT-9012] ... up to 154% near (1407.6, 1366.2) um. With 1310 tracks over 115% and 1 gcell edges short of free tracks
 
+CI's test command from a clean clone of 252ae9e with an empty ``HOME`` passed
+in about 28 minutes (r249) and built the same three final DEFs (base
+``f356e1ef...``, drop ``014c81af...``, metal revision 1 ``e69cf891...``).
+
 Not done: a layout that meets the drop's utilization goal, a release run, and
 ``make signoff`` from a clean checkout.

@@ -246,3 +246,4 @@ r245,2026-12-27,cca3be9,eco,0.162,,0.126,0,0,953630,96363,17,the drop with the p
 r246,2026-12-27,cca3be9,sign-off,0.215,,0.120,0,,953630,,17,slack and electrical checks alone on r245: +0.215 ns functional; +0.164 ns in the test modes; electrical passes
 r247,2026-12-27,cca3be9,sign-off,0.164,,0.120,0,0,953630,96363,17,the drop's whole run on r245: SIGNOFF OPEN pwb_prot 29 passed; open goals (61.37%) and record; +0.215 ns functional and +0.164 ns in the test modes; clocks up to 114.0 ps; IR 2.52%; 301.5 mW; mutants 26 of 30 and 19 of 20; bench runs 51 s
 r248,2026-12-27,cca3be9,sign-off,0.164,,0.120,0,0,953630,,17,metal revision 1's whole run on r247's drop: SIGNOFF OPEN pwb_prot_m1 29 passed; open goals (61.37%) and record; +0.216 ns functional; frozen base layers unchanged; 10 spares used; mutants 26 of 30 and 19 of 20
+r249,2026-12-27,252ae9e,ci,,,,,,,,17,CI's test command from a clean clone with an empty HOME: passes in about 28 minutes; final DEFs base f356e1ef; drop 014c81af; metal revision 1 e69cf891 as in r242 r247 and r248

@@ -135,8 +135,9 @@ Status
 ------
 
 The figures above come from the three layouts laid out at cca3be9, with the testbench of 9d580b1.
-CI's test command has not yet been run from a clean clone of the commit that laid these layouts
-out; its last clean run was of 31ba123 (r234).
+CI's test command from a clean clone of 252ae9e with an empty `HOME` passed in about 28 minutes
+(r249) and built the three final DEFs of the figures (base sha256 `f356e1ef...`, drop
+`014c81af...`, metal revision 1 `e69cf891...`). The commits after it change documents alone.
 
 Closed:
 
