@@ -142,6 +142,6 @@ keep-out and paths passes (laid out at cca3be9) is not in the table either, sinc
 off: its whole run (r247) fails on the utilization goal and on the record alone. Its figures:
 +0.215 ns functional setup and +0.164 ns in shift and capture, +0.120 ns hold, 75,511 synthesized
 cells, 96,363 placed cells, 953,630 um2 of cells (61.37% of the free area; 60.6% placed),
-port-register skew 0.155 ns, wire length 5,534 mm, static IR drop 2.52% and 301.5 mW on the
+port-register skew 0.168 ns, wire length 5,534 mm, static IR drop 2.52% and 301.5 mW on the
 workload (estimates), no DRC violation, and mutants 86.7% and 95.0%.
 

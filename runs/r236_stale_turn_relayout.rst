@@ -25,8 +25,10 @@ cycles after s + 46 is shown. On the RTL before ed2856c only the copy taken
 18 cycles after s + 46 meets the turn, and the test fails there at 17 and 24
 members, in the base and in both metal revisions with protection off::
 
-    bundle 0 showed 0x..30 27 cycles after the word before, bound 26, with WAIT_LIMIT 16,
-    three other bundles playing and a copy of 0x..20 taken 18 cycles after 0x..2e was shown
+    ERROR 254633.7 ns cycle 27380 [wait_after_stale_turn WAIT_LIMIT 16] bundle 0 showed 0x3b00
+      27 cycles after the word before, bound 26, with WAIT_LIMIT 16, three other bundles playing
+      and a copy of 0x3af0 taken 18 cycles after 0x3afe was shown (Receive, Playing)
+    BENCH FAIL
 
 On ed2856c it passes in all of them, with a widest spacing of 23 cycles in
 all 21 cases, as without the copy. The whole seed-9 run passes in the base at
@@ -52,8 +54,9 @@ routing and routed ECO                                 953,900
 The timing-driven placement kept 13,000 buffers and inverters (74,000 um2)
 against estimated slacks down to -3.4 ns on nets whose slew the later design
 repair brings down anyway. Synthesis gives 2,900 cells more than at r161,
-which alone is about the distance to the goal. Trials from placement on, judged
-after the clock tree (944,392 um2 in r236):
+about 25,000 um2, near the distance to the goal. Trials from placement on,
+judged by the movable cell area after the tree's repair, spares apart
+(944,392 um2 in r236):
 
 =====  ====================================================  ===============  =============================
 run    change                                                after the tree   result
@@ -64,16 +67,15 @@ r239   repairs that change only cells of failing paths       944,147          -0
 r240   routed power recovery pass                            --               no cell changed
 =====  ====================================================  ===============  =============================
 
-Estimates from the extraction rules foretell the routed delays that the drop
-loses after the tree, and the repairs then spent 47,000 um2 more. No trial
-saved area, and the drop stays at 61.37% (listed in ``signoff/pending``).
+With estimates from the extraction rules the repairs in placement and after
+the tree spent 47,000 um2 more. No trial saved area, and the drop stays at 61.37% (listed in ``signoff/pending``).
 
 The drop's routed ECO
 ---------------------
 
 r236's route left 4 router violations against the keep-out's obstruction at a
-tracker 13 ``or3b_1`` in the row under its edge, and the ports step found one
-clock net over its antenna rule (met3 side area 498 against 400 at a leaf
+tracker 13 ``or3b_1`` in the row under its edge, and the antenna check after the
+ports step found one clock net over its antenna rule (met3 side area 498 against 400 at a leaf
 buffer). The keep-out pass moved the cell for 3 ps, but the drivers step that
 each setup-side pass runs then sized drivers over the listing limit and took
 the functional slack from +0.159 to -0.065 ns, and the pass was dropped with
@@ -82,8 +84,9 @@ the violations left. Every functional pass was dropped for the same reason.
 * The keep-out pass sizes no drivers (cca3be9): the violations go at +0.156 ns
   (r241).
 * A clock net over its antenna rule at the ports step gets its gate one size
-  up, since a buffer would add a tree level: the leaf buffer as ``buf_6``
-  passed the antenna check.
+  up, since a buffer would add a tree level: on r236's database the leaf
+  buffer as ``buf_6`` passed the antenna check. The layouts of r241 and r245
+  and the base left no clock net over its rule, so the step changed nothing there.
 * Sign-off then read the functional setup at +0.101 ns, the read path from
   bank 6 into the playout through a ``buf_2`` and a ``buf_4`` of 0.79 and
   0.92 ns on long wires. A sizing pass on r241's database changed no cell, at
